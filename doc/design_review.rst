@@ -1,0 +1,129 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. Each finding below gives that case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Runs marked (planned) need a routed layout and come later.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A reader centred on the plus track gives an offset of exactly +1.0, which wraps to -1.0 in a signed fraction and selects set 0, the minus-track set. With noise, weights of (-0.02, 0.03, 0.99) give 1.01 and pass every flag test.
+     - high
+     - The solver compares \|num\| with den before dividing, saturates to -1 and to 1 - 1 LSB (sets 0 and 63) and flags a saturated estimate.
+     - Model tests with weights (0, 0, 1), (1, 0, 0) and just beyond each end. Testbench offset_ends.
+   * - DR-2
+     - At a detector latency of 256 cycles a decision reaches the correlator 265 cycles after its sample. Reader 0 wrote its samples at cycle 2 and needed 262 cycles of storage, but the buffer holds 255.
+     - high
+     - Every reader writes at cycle 5 after 3 - ``reader_index`` padding stages, and a read side of at least 5 cycles follows the buffer. The delay is set in samples, and the range from L_MIN to 1,024 is derived in the specification.
+     - Testbench latency_max and latency_min, in every reader.
+   * - DR-3
+     - An AXI reset two cycles into an 11-cycle write to reader 0 leaves an untagged response, which the next access takes, so every later access gets the previous one's response. A core reset clears a station that holds a read, so RVALID never rises. At core reset release the top runs before the partitions, so a request can reach a station still in reset.
+     - high
+     - The core-side node keeps an outstanding flag, and after an AXI reset the slave holds ready low until it clears. An access cut by a core reset is answered with SLVERR, ready stays low until the partitions have left reset, and relay stations hold stop in reset.
+     - Testbench reset_axi and reset_core, each reset in mid-access to reader 0 and to the top, and an access in the first cycle after each reset.
+   * - DR-4
+     - The AXI slave holds a request for one AXI period, two core edges, so a core-side station takes it twice and two responses return. A response offered for one core cycle that ends where ``axi_clk`` does not rise is never seen.
+     - high
+     - The top's node takes a request, and changes the response it offers, only in a core cycle that ends on an ``axi_clk`` edge.
+     - Testbench axi_phases, with accesses on both divider phases and an assertion of one response per request.
+   * - DR-5
+     - Held in the core reset, the divider stops ``axi_clk``, so with both resets released together the AXI side never sees its own reset. Without a reset its flop is unknown in four-state simulation.
+     - medium
+     - The phase flop is cleared once at the start of each core reset and then toggles. Each reset is held for at least 8 core cycles.
+     - Four-state run with both resets released on one edge. Testbench reset_axi, with an AXI reset during a core reset.
+   * - DR-6
+     - The equalizer takes beats 0 and 1, beat 2 is offered with ready low and a core reset withdraws it. The next set sends beats 0 to 3, so the equalizer sees six beats before the last.
+     - medium
+     - Each beat carries its number on ``coef_beat``, and the interface states that a core reset can withdraw a beat on offer.
+     - Testbench reset_core, with a beat on offer and ready low, checked by the bench's equalizer model.
+   * - DR-7
+     - The bank (46.8 um) and the buffer (33.6 um) along the 114 um west edge block M1 to M4 over 80 um. About 640 pins on the remaining 33.6 um would fill 91% of the M4 tracks.
+     - high
+     - Both macros sit along the south edge, clear of the west and east edges, and the pins use M4 over the full height of both edges. The pin count per edge is derived in the specification.
+     - Floorplan check (pin sides, macro orientation). Global route of the partition with no overflow (planned).
+   * - DR-8
+     - The memories alone draw 42 mW over 360 by 120 um, about 1 W/mm2. Point feeds 50 um apart give 1.6% from the memories alone, above a top share of 1.5%, while a partition fed at its pins drops about 0.2%.
+     - medium
+     - The shares are 0.5% in a partition and 2.0% at the top, and the top is fed over 16 um pads at a 50 um pitch on the M9 straps.
+     - Sign-off IR check at both levels with those sources (planned).
+   * - DR-9
+     - The solver and the Gram transfer run after the next sector has started, so the accumulators need holding copies.
+     - low
+     - The totals and the Gram terms are copied to holding registers at the sector end.
+     - Testbench workload, with starts on the cycle after an end.
+   * - DR-10
+     - A tap or delay written during a sector, or the first sector after a reset, gives a misaligned fit that passes the flag tests.
+     - low
+     - Shadow registers take effect at the next sector start after a commit, and a sector that starts before the buffers have filled is held and flagged.
+     - Testbench taps_mid_sector, and reset_core with a sector right after the reset.
+   * - DR-11
+     - A request to an address that no node claims leaves the chain and is never answered.
+     - low
+     - The top's node answers it with SLVERR.
+     - Testbench axi_phases, with accesses to unmapped windows and offsets.
+   * - DR-12
+     - The 64x256 macro has no write mask, so a partial firmware write would copy stale staging words.
+     - low
+     - A valid bit per staged word and a read-modify-write at commit.
+     - Testbench bank_partial.
+   * - DR-13
+     - A clock gate enabled every other cycle gives a clock that is high for 455 ps of 1,818 ps, not a 50% divide by 2.
+     - low
+     - The generated clock uses edges 1, 2 and 5 of ``clk``.
+     - Sign-off timing in the functional mode.
+   * - DR-14
+     - The AXI branch may spend its 714 ps cap while the core tree sits near 560 ps, which skews every timed path between the domains and every chain that mixes them.
+     - low
+     - The AXI branch is balanced to the core tree, and the AXI flops have a scan chain of their own.
+     - The insertion and skew script (planned). Flat timing of the paths between the domains in both modes (planned).
+   * - DR-15
+     - About 1,300 transport flops per partition may be missing from the 22,000-cell estimate, which would raise the first outline to about 61%.
+     - low
+     - The outline is set from the first synthesis at 52%.
+     - First synthesis, cell count by unit and the utilization figure.
+
+Sign-off timing also needs a layout, so the DR-13 check gives slack only once the partition and the top are routed.
+
+Second review
+=============
+
+A second review of the revised plan found five more cases. The plan now handles them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 38 22
+
+   * - Id
+     - Failing case
+     - What the plan does now
+     - Covered by
+   * - R2-1
+     - Three tap sets need several writes, so a sector could start with a mix of old and new taps.
+     - A COMMIT register. All shadows at both levels are copied together at the first sector start after it, and shadow writes are refused with SLVERR while a commit is pending.
+     - Testbench taps_mid_sector, with every tap doubled in stages.
+   * - R2-2
+     - A new coefficient set could meet one that the equalizer has not finished taking.
+     - The set in progress always finishes. One pending set index is kept and overwritten by newer estimates, and the bank is read for it only after beat 3 has left the beat register.
+     - Testbench coef_backpressure.
+   * - R2-3
+     - ``dec_adj_valid`` was lost in the skew buffer.
+     - The buffer is written every cycle, and the times at which ``dec_adj_valid`` changes are queued and replayed after the set delay. Invalid adjacent decisions enter the FIR as 0, and a sector with any invalid adjacent decision holds, flagged and with the set unchanged.
+     - Testbench skew_bits, with a gap in ``dec_adj_valid`` inside a sector. Model tests.
+   * - R2-4
+     - Adjacent tracks could be aligned only to four bits.
+     - Each set delay is given in bits. A shift of 0 to 3 bits follows each skew buffer, and its register stage counts in the set delay.
+     - Testbench skew_bits. Model test of a set delay that is not a multiple of 4.
+   * - R2-5
+     - A sector flagged for unfilled buffers still changed the coefficient set.
+     - Unfilled skew or sample buffers hold the set. The top's fill status travels with the sector markers as the hold bit.
+     - Testbench reset_core, with a sector right after the reset.

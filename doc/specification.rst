@@ -1,0 +1,631 @@
+=============================================
+Cross-track position estimator specification
+=============================================
+
+The cross-track position estimator measures, once per sector, how far each of the four readers of a TDMR head sits from the centre of the main track. Each reader's samples are fitted by least squares to the ideal readback of the main track and of both adjacent tracks. The weights of the adjacent tracks give a fractional offset, which goes to servo and selects one of 64 equalizer coefficient sets for that reader. The set is streamed to the read channel's equalizer. The design runs at 1.1 GHz (909 ps) at the SS corner of ASAP7 (0.63 V, 100 C).
+
+The design has two levels. The top, ``crosstrack_top``, holds the logic that the readers share: the decision ports, the skew buffers of the adjacent tracks, the rebuilt readback streams and their Gram matrix, the register port and the servo port. Four instances of the hardened partition ``crosstrack_reader`` hold one reader each, ``u_reader0`` at the west end to ``u_reader3`` next to the top column. The partitions are identical, and each learns its place from the strap input ``reader_index``, which the top ties to its number.
+
+Ports and registers are described in *Interface*, and the clocks, resets, port budgets and power feed at the boundary in *Integration notes*.
+
+Data flow
+=========
+
+The read channel delivers 32 bits per reader in every cycle on ``smp_data``, four 8-bit two's complement samples with phase 0, the earliest, in the low byte. Samples carry no valid and no back-pressure. Each partition delays its own reader's samples by the detector latency in a 128x64 buffer, so that every sample meets the decisions of the bits it was read from.
+
+The detector sends four main-track decisions per cycle on ``dec_main`` with ``dec_valid`` and the sector markers. The formatter sends the decisions of both adjacent tracks, read earlier, on ``dec_adj_minus`` and ``dec_adj_plus`` with ``dec_adj_valid``. Because the formatter sends the adjacent tracks ahead of the main track, each adjacent track passes its own skew buffer, which delays it by a programmed set delay D counted in decisions (bits). The top maps each decision to +1 or -1, rebuilds each track's ideal readback with an 8-tap FIR whose taps firmware loads, and saturates every output to 7 bits. Three tracks of four phases give an 84-bit stream per cycle. The top broadcasts the streams with the sector markers to all partitions and accumulates the six distinct terms of the 3x3 Gram matrix of the streams over each sector.
+
+Each partition correlates its delayed samples with the three streams and with themselves, in four sector accumulators. At the sector end the totals are copied to holding registers, because the next sector may start on the following cycle, and the top sends the six Gram terms to every partition over the broadcast. The partition then solves the three-term fit, derives the offset and the explained fraction, and selects a coefficient set. The set is read from the 64x256 coefficient bank in one access and streamed as four 64-bit beats over valid/ready. The offset, its flag and the set in force go to servo.
+
+The number of sample phases correlated per cycle is ``CORRELATED_PHASES`` (N) in the package ``crosstrack_pkg``. It is 4 in this design, and the RTL works at 2 and 3 as well. At N below 4 only phases 0 to N-1 of each cycle are accumulated, in the partitions and in the Gram accumulator alike, so each fit uses N/4 of the sector's samples.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Level
+     - Function
+   * - ``decision_input``
+     - top
+     - Port registers of the decisions, sector markers, the commit's apply, the top hold.
+   * - ``skew_buffer`` (2)
+     - top
+     - One per adjacent track. Packs 8 cycles of decisions into a 32-bit word of a single-port 256x32 memory, fine delay of 0 to 7 cycles in flops, bit shift of 0 to 3 bits, delayed adjacent valid, fill status.
+   * - ``skew_memory``
+     - top
+     - Wrapper of the ``fakeram7_256x32`` macro.
+   * - ``response_rebuild``
+     - top
+     - Three 8-tap FIRs on +1, -1 and 0, four phases each, saturation to 7 bits.
+   * - ``gram_accumulator``
+     - top
+     - Six Gram terms over N phases per cycle, holding copy at the sector end, six-beat transfer.
+   * - ``broadcast_launch``
+     - top
+     - First station of the broadcast chain, and the copy of the partitions' reset.
+   * - ``control_registers``
+     - top
+     - Tap and skew shadow registers, COMMIT and STATUS.
+   * - ``axi_slave``
+     - top, ``axi_clk``
+     - AXI4-Lite slave with one access in flight, issues requests to the register chain.
+   * - ``register_node``
+     - both
+     - One hop of the register chain. It claims its own address window. The top's node answers unmapped windows with SLVERR.
+   * - ``servo_output``
+     - top
+     - Port registers of the offsets.
+   * - ``clock_divider``
+     - top
+     - Phase flop and the clock gate that makes ``axi_clk``.
+   * - ``clock_gate``, ``reset_sync``
+     - both
+     - The only instances of the ICG cell and the only synchronizers.
+   * - ``relay_station``
+     - both
+     - Two-entry storage with a registered stop, after the relay station of "Latency-insensitive interface circuits" (section III).
+   * - ``sample_stage``
+     - partition
+     - Station of the sample lanes and the padding of 3 - ``reader_index`` stages.
+   * - ``sample_delay``, ``sample_memory``
+     - partition
+     - The 128x64 two-port buffer (``fakeregfile_128x64``) with masked 32-bit writes every cycle, 64-bit reads every second cycle and the read side.
+   * - ``broadcast_stage``
+     - partition
+     - Station of the broadcast and the alignment delay of ``reader_index`` cycles.
+   * - ``correlator``
+     - partition
+     - Products and the four sector accumulators. These are the critical paths.
+   * - ``fit_solver``
+     - partition
+     - Normalisation, adjugate, two divisions, conditions and set selection, sequential with one shared multiplier and one divider.
+   * - ``coefficient_bank``, ``coefficient_memory``
+     - partition
+     - The 64x256 bank (``fakeram7_64x256``), eight staging words with a valid bit each, read-modify-write commit, load, beat register.
+   * - ``coefficient_streamer``
+     - partition
+     - Pending set index, four beats over valid/ready, relay stations of the lanes from the east.
+   * - ``offset_stage``
+     - partition
+     - Stations of the offset lanes.
+
+Pipeline and latency
+====================
+
+Latencies are counted in core cycles from the cycle in which a value is on the port. Stage k is the register whose output is valid k cycles after the port.
+
+Decision path
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Stage
+     - Main track and markers
+     - Adjacent tracks
+   * - 1
+     - Port register
+     - Port register, then the skew buffer
+   * - 2
+     - Register that matches the bit shift
+     - Bit shift of 0 to 3 bits
+   * - 3, 4
+     - FIR, two stages, saturation in the second
+     - FIR
+   * - 5
+     - Broadcast launch, the input of reader 3's east edge
+     -
+   * - 6 to 9
+     - Stations in readers 3, 2, 1 and 0, one cycle each, so reader r's station output is stage 9 - r
+     -
+   * - 9
+     - Aligned broadcast in every partition, after r cycles of alignment delay in reader r
+     -
+   * - 10
+     - Correlator input register
+     -
+
+A decision on the ``dec_`` ports reaches every correlator exactly 10 cycles later, in all four partitions, because reader r's station sees the broadcast at stage 5 + (3 - r) and its alignment delay adds r cycles. An adjacent decision takes exactly D bits longer than a main decision. The skew buffer's own read latency and the bit-shift register are counted inside D.
+
+Sample path
+-----------
+
+Reader r's samples cross one station in each partition from reader 0 to reader r, so reader r's station holds them at stage r + 1. Then 3 - r padding stages bring them to stage 4 and the masked 32-bit write into the sample buffer happens at stage 5, in every reader. The read side after the buffer takes |SAMPLE_READ| cycles from the read of a 64-bit pair to the aligned sample word, which meets the aligned broadcast at stage 9 and enters the correlator input register with it.
+
+Estimate path
+-------------
+
+The budget for the last decision of a sector to ``servo_valid`` is 400 cycles. The path and the design's values are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 18 24
+
+   * - Step
+     - Budget
+     - Design
+   * - ``dec_sector_end`` on the port to the aligned sector end
+     - 9
+     - 9
+   * - Aligned sector end to the correlator totals
+     - at most 16
+     - |CORRELATOR_DRAIN|
+   * - Aligned sector end to the sixth Gram beat
+     - at most 16
+     - |GRAM_LAST_BEAT|
+   * - Both of these to the solver start
+     - 1
+     - 1
+   * - Solver start to done
+     - at most 200
+     - |SOLVER_CYCLES|
+   * - Solver done to the offset lane leaving the partition
+     - at most 2
+     - |OFFSET_LAUNCH|
+   * - Offset stations in the partitions east of reader r
+     - 3 - r
+     - 3 - r
+   * - Servo port register
+     - 1
+     - 1
+   * - Total for reader 0, the longest
+     - at most 232
+     - |ESTIMATE_LATENCY|
+
+The budgets leave 168 cycles of the 400. All partitions receive the Gram terms on the same cycle, so reader r's estimate reaches the servo port 3 - r cycles after reader 3's when the solvers take equal time.
+
+A new sector can start on the cycle after an end, and it lasts at least 256 cycles (see Sectors). The solver holds its inputs for at most 16 + 1 + 200 = 217 cycles after the aligned sector end, so it is done before the next sector's totals can arrive, with 39 cycles to spare. The six Gram beats of one sector are likewise finished long before the next sector's end.
+
+Coefficient and offset paths
+----------------------------
+
+When an estimate selects a set and the beat register is empty, beat 0 of that set is offered on reader r's lane of the ``coef_`` ports |COEF_FIRST_BEAT| + r cycles after the solver finishes, if no bank command holds the bank and the lanes are not stopped. Reader r's beats cross one relay station in each of readers r - 1 to 0. The offset lane of reader r crosses one station in each of readers r + 1 to 3 and then the servo port register.
+
+Register requests run from the top's node westward through one relay station per partition, and responses run back eastward the same way. The round trip therefore grows by two stations for each partition further west, and it is not fixed, because each station can stop.
+
+Arithmetic
+==========
+
+The reference model follows this section bit for bit. Integers are exact, ``>>>`` is an arithmetic shift (floor), and ``floor`` rounds toward minus infinity.
+
+Decisions and streams
+---------------------
+
+Decision index m = 4u + j counts decisions from the port, with u the port cycle and j the phase. Sample index s = 4u + p counts samples the same way. Every cycle counts, whether valid or not.
+
+A decision bit maps to a = +1 for 1 and -1 for 0. A main decision whose cycle has ``dec_valid`` low, and an adjacent decision whose delayed valid is low, enter as a = 0. Adjacent decision k is valid when ``dec_adj_valid`` was high in its port cycle floor(k/4). The adjacent tracks are aligned as ``aligned_adj[m] = adj_port[m - D]``, with D from the SKEW register of that track.
+
+Each track t (0 minus, 1 main, 2 plus) is rebuilt as::
+
+   y_t[m] = sat7( sum over i = 0..7 of h_t[i] * a_t[m - i] )
+
+where h_t[i] are 8-bit signed taps and sat7 clamps to -64 and 63. The FIR history runs on across sectors and is cleared by the core reset, so decisions before the reset count as 0.
+
+Sectors
+-------
+
+A sector runs from the cycle with ``dec_sector_start`` and ``dec_valid`` high to the cycle with ``dec_sector_end`` and ``dec_valid`` high, both included. A start and an end on one cycle make a one-cycle sector. A start while a sector is open restarts it, and the open sector is dropped without an estimate. An end with no open sector is ignored. Only cycles with ``dec_valid`` high accumulate, and in them only phases j < N.
+
+A sector lasts at least 256 and at most 32,767 cycles. Outside that range the estimate is not specified.
+
+Sums and their widths
+---------------------
+
+Each accumulating decision m is paired with the sample x of index s = m - L. Every sector accumulates:
+
+* ``G_tu = sum y_t[m] * y_u[m]`` at the top, for G00, G01, G02, G11, G12 and G22, 32-bit signed.
+* ``c_t = sum x * y_t[m]`` in each partition, 32-bit signed.
+* ``E = sum x * x`` in each partition, 32-bit unsigned.
+
+The widths follow from the longest sector, which has 32,767 cycles of 4 products each, 131,068 products in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 34 26
+
+   * - Sum
+     - Largest product
+     - Largest sum
+     - Format
+   * - G
+     - 64 x 64 = 4,096
+     - 536,854,528, below 2^29
+     - 32-bit signed, 2 bits spare
+   * - c
+     - 128 x 64 = 8,192
+     - 1,073,709,056, below 2^30
+     - 32-bit signed, 1 bit spare
+   * - E
+     - 128 x 128 = 16,384
+     - 2,147,418,112, below 2^31
+     - 32-bit unsigned, 1 bit spare
+
+The sector limit of 32,767 cycles keeps every sum below the top bit of its format. Inside a cycle the FIR sum stays within 8 x 128 = 1,024 in magnitude before saturation.
+
+Solver
+------
+
+The solver runs these steps once per sector and reader.
+
+#. Normalise. M = max(G00, G11, G22, E), b is the bit length of M (0 for M = 0) and s = max(0, b - 16). Then ``G'_tu = sat17(G_tu >>> s)``, ``c'_t = sat17(c_t >>> s)`` and ``E' = E >> s``, where sat17 clamps to -65,536 and 65,535. E' fits in 16 bits.
+#. Adjugate, from the normalised terms::
+
+      A00 = G11 G22 - G12^2     A01 = G02 G12 - G01 G22
+      A11 = G00 G22 - G02^2     A02 = G01 G12 - G02 G11
+      A22 = G00 G11 - G01^2     A12 = G01 G02 - G00 G12
+
+   The adjugate is symmetric.
+#. ``det = G00 A00 + G01 A01 + G02 A02``.
+#. ``n_t = sum over u of A_tu c'_u``, so n = adj(G) c and no division by det is needed.
+#. ``num = n2 - n0`` and ``den = n0 + n1 + n2``.
+#. Offset, signed Q1.15 in 16 bits. If det <= 0 or den <= 0 the offset is 0. Else if num >= den it is 32,767 and if -num >= den it is -32,768, both saturated. Otherwise ``q = floor(|num| * 2^15 / den)`` and the offset is q with the sign of num.
+#. Explained fraction, unsigned Q0.16. With ``P = sum n_t c'_t`` and ``Q = det * E'``, the fraction is 0 if det <= 0, P <= 0 or Q <= 0, it is 65,535 if P >= Q, and otherwise ``floor(P * 2^16 / Q)``.
+#. Conditions. singular = det <= 0. nonpositive = not singular and den <= 0. below = not singular, not nonpositive and fraction < FLOOR. saturated = not singular, not nonpositive and \|num\| >= den. hold = the top hold or the partition hold (see Fill and hold).
+#. flag = singular, nonpositive, below, saturated or hold. keep = singular, nonpositive, below or hold. With keep the set in force stays and no set is streamed. Otherwise the set ``{~offset[15], offset[14:10]}`` becomes the set in force and is streamed. Set 0 stands for -1 and set 63 for just under +1, and each set covers 1/32 of a track pitch.
+
+A reader centred on an adjacent track gives an offset of exactly +1 or -1, and noise takes it beyond. The comparison of \|num\| with den before the division keeps such an estimate from wrapping to the opposite end. A saturated estimate is flagged, and its set (0 or 63) is still streamed.
+
+The widths follow the rule that a signed product of a and b bits takes a + b bits and a sum of three terms two bits more than its terms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Format
+   * - G', c'
+     - 17-bit signed
+   * - E'
+     - 16-bit unsigned
+   * - Minors A
+     - 35-bit signed (17 + 17, and one bit for the difference)
+   * - det, n_t
+     - 54-bit signed (17 + 35, three terms)
+   * - num, den
+     - 55 and 56-bit signed
+   * - P
+     - 73-bit signed (54 + 17, three terms)
+   * - Q
+     - 71-bit signed (54 + 17)
+   * - Offset quotient q
+     - 15 bits, because \|num\| < den
+   * - Fraction quotient
+     - 16 bits, because P < Q
+
+Every product is at most 54 by 17 bits, which sets the size of the shared multiplier. The divider is a restoring divider shared by the two divisions.
+
+Buffers
+=======
+
+Sample delay
+------------
+
+The buffer holds 128 words of 64 bits, which is 256 cycles of 32-bit sample words, or 1,024 samples. A half-word is written every cycle at stage 5, and a 64-bit pair is read every second cycle. The SAMPLE_DELAY register holds the detector latency L in samples, so that sample s meets decision m = s + L.
+
+Write L = 4q + r with r from 0 to 3. Decision cycle u' takes its samples from sample cycle u' - q, and also from cycle u' - q - 1 when r is not 0. A sample word written at stage 5 must reach stage 9 of the decision path, so the newer word waits q + 4 cycles after its write and the older word q + 5 cycles. The longest wait is 260 cycles, at L = 1,024 (q = 256, r = 0) and at L = 1,021 to 1,023 (q = 255). A half-word location is written again 256 cycles after it was written, so a word can stay at most 255 cycles in the buffer. The read side must therefore take at least 5 cycles, and the design uses |SAMPLE_READ|. At the short end a pair is read only after both its halves are written, so the newer word must stay at least 2 cycles in the buffer. With a 5-cycle read side that holds down to q = 3, which is L = 12. The partition sets the lowest delay, L_MIN, to |L_MIN| samples.
+
+Every reader covers L from |L_MIN| to 1,024 samples in steps of one sample. A value outside that range gives a pairing that is not specified.
+
+Skew buffers
+------------
+
+A skew buffer packs 8 cycles of 4 decisions into one 32-bit word, so its 256 words hold 2,048 cycles. The single port makes one write and two reads in every 8 cycles. A word is written once its eighth cycle has arrived and must be read before its location is written again, which costs one word of 8 cycles. The coarse delay therefore reaches 2,040 cycles (8,160 bits), and the bit shift of 0 to 3 bits after the buffer takes the set delay to 8,163 bits. The shortest set delay, D_MIN, is the time through packing, the memory read and the bit shift, |D_MIN| bits.
+
+Each skew buffer keeps two read lanes, one for the set delay in force and one that follows the shadow SKEW register, so that a committed delay takes effect exactly at a sector start. A lane that takes a new delay needs 32 cycles to settle, so a sector that applies a set delay written fewer than 32 cycles before its start can be held.
+
+The buffer is written every cycle, valid or not. The times at which ``dec_adj_valid`` changes are kept in a queue of |ADJ_QUEUE_DEPTH| entries and replayed D bits later, so each adjacent decision keeps the valid of its own port cycle. A change that finds the queue full sets STATUS bit 1, which stays until the core reset, and holds every sector that it can affect.
+
+Fill and hold
+-------------
+
+Both kinds of buffer are written every cycle from the end of the core reset on, and a delay change moves only the read side. A skew buffer counts as filled once ceil(D/4) cycles and a margin of less than 32 cycles have passed since the core reset ended, and the sample buffer likewise with ceil(L/4). A sector that starts fewer than ceil(D/4) or ceil(L/4) cycles after the end of the core reset is always held, and one that starts 32 or more cycles later than that is not held for this reason.
+
+The top hold travels with the sector end on the broadcast. It is set when either skew buffer was not filled at the sector start, when the delayed adjacent valid was low for any of the four decisions of any cycle from the sector start to its end, or when the change queue overflowed during the sector. The partition hold is set when the sample buffer was not filled at the sector start. A held estimate is flagged and keeps the set in force.
+
+Shadow registers
+----------------
+
+The taps, both set delays and the four sample delays are written into shadow registers. A write of 1 to COMMIT makes a commit pending. At the first sector start after that, the top copies its shadows into the registers in force, clears the pending state and sends ``bcast_apply`` with the sector start. Every partition copies its SAMPLE_DELAY on it. From the first decision of that sector on, every stream value is computed with the new taps, the adjacent tracks are aligned with the new set delays and the samples are paired with the new detector latencies. While a commit is pending, every write to a shadow register at either level is refused with SLVERR.
+
+Note that ``bcast_apply`` reaches reader 0 at stage 9, after the buffer reads for the first cycles of that sector have been issued. The sample read side must therefore follow the shadow delay as well, in the read cycles that the 64-bit reads leave free, to switch on exactly the first cycle. The skew buffers do the same with their second read lane.
+
+Resets
+======
+
+Each reset is asynchronous at its port, synchronized once in its own domain by ``reset_sync`` (two flops) and must be held for at least 8 core cycles. Every flop has a synchronous reset or none. Register values are cleared only by the core reset.
+
+Core reset alone
+----------------
+
+The core reset stops the streams, drops the sector in progress and clears the Gram and correlation sums, the FIR history, the fill counts, the pending commit and the pending coefficient sets. Every coefficient and offset output is withdrawn, even a beat that is on offer. The synchronized core reset travels to the partitions with the broadcast, so all four leave reset on the same cycle, 4 cycles after the broadcast launch flop does. The top keeps a copy delayed to match. Relay stations hold stop while in reset. An AXI access in flight is answered with SLVERR, and the AXI port accepts no new transfer until the partitions have left reset.
+
+The divider's phase flop is cleared in the first cycle of each core reset and toggles in all other cycles, so ``axi_clk`` runs through the core reset.
+
+AXI reset alone
+---------------
+
+The AXI reset resets ``axi_slave`` only. All registers keep their values and the estimation runs on. A write in flight may still be performed. Its response, like that of a read in flight, is discarded. The core-side node keeps an outstanding flag, and after its reset the AXI port holds its ready outputs low until that flag clears.
+
+Both resets
+-----------
+
+Both resets can be asserted and released in any order and on the same edge. Because ``axi_clk`` runs through the core reset, the AXI side always sees its own reset.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 909 ps, 5 ns in shift
+     - Port on the north edge
+   * - ``axi_clk``
+     - 1,818 ps
+     - Output of the clock gate in ``clock_divider``, enabled by the phase flop
+
+The phase flop toggles every core cycle, so ``axi_clk`` pulses on every second rising edge of ``clk``. Its high time is half a core period, and it is defined as a generated clock with edges 1, 2 and 5 of ``clk``. In shift mode ``scan_en`` holds the gate open and ``axi_clk`` follows ``clk``. The two domains are synchronous, so paths between them are timed in every cycle and carry no synchronizer. The top's register node takes a request from the AXI slave, and changes the response it offers, only in a core cycle that ends on an ``axi_clk`` edge, which ``axi_phase`` marks. Each request is therefore taken exactly once and each response seen exactly once.
+
+Insertion delay
+---------------
+
+The insertion delay from the ``clk`` port to any flop or SRAM clock pin must stay within 595 ps on the core clock and 714 ps on the divided clock, both levels together. The plan splits it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Slow corner
+   * - Top spine along the north margin, about 150 um from the die's middle to reader 0 and to the top column, buffered in the channels
+     - 230 ps
+   * - Partition tree from its clock pin at the middle of its north edge
+     - 330 ps
+   * - Sum
+     - 560 ps
+   * - Margin to the 595 ps cap
+     - 35 ps
+
+The top column's own flops at the chain hops are balanced to the partitions' registers. The AXI branch leaves the clock gate near the root and runs to the AXI logic at the east end. It is balanced to the core tree rather than spending its 714 ps cap, because every path between the domains is timed in every cycle.
+
+Boundary margins
+----------------
+
+Every partition input is captured by a flop and every output comes from a flop, so a hop between neighbours is one flop to flop path across a 12 um channel. The first-cut budget gives 60% of the period outside on every partition input and output. Each side then keeps 364 ps for its own part of the hop, and the remaining 20% of the period, 182 ps, must hold the channel wire, the skew between the neighbours' clock pins and OCV. With 5% OCV on the two non-common partition trees of 330 ps each, the clock pessimism of a hop is about 33 ps at the slow corner. Setup at a hop therefore has about 182 - 33 - 30 = 119 ps for the wire and the nominal skew, and hold needs the data to arrive at least 33 + 10 = 43 ps plus the nominal skew after the capturing edge. The budgets are redone from flat timing with extracted parasitics across both levels.
+
+Floorplan
+=========
+
+The die is a 3:1 rectangle of about 360 by 120 um, long side east-west. From west to east it holds reader 0, reader 1, reader 2, reader 3 and the top column, all at full height, with 12 um channels between them and margins of 2 to 3 um at the die edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Region
+     - First size
+     - Contents
+   * - Partition
+     - 64 by 114 um
+     - 22,000 cells at 52%, the 128x64 sample buffer and the 64x256 bank
+   * - Top column
+     - 50 by 114 um
+     - 19,000 cells, the two 256x32 skew buffers near the north edge
+   * - Channels
+     - 12 um
+     - Hops of the chains on M4 and the clock spine buffers
+   * - Die
+     - 359 by 120 um
+     - 2.5 + 4 x 64 + 4 x 12 + 50 + 2.5 um wide, 114 + 2 x 3 um high
+
+Inside a partition the sample buffer (8.36 by 33.6 um) and the coefficient bank (33.25 by 46.8 um) sit side by side along the south edge, clear of the west and east edges, with the sample buffer as the western one near the sample lanes. Their LEFs block M1 to M4, and the chain pins need the full height of both edges. Their pins face the logic. The correlator sits above the sample buffer, between the sample path and the broadcast entering at the east edge, with the solver beside it. Top ports are placed as follows: samples and coefficients on the west edge on M4, decisions and ``clk`` on the north edge, and servo, AXI, resets and scan on the east edge.
+
+Partition outline
+-----------------
+
+Utilization is standard-cell area over the core less the macros and their halos.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - Partition core, 64 by 114 um
+     - 7,296 um2
+   * - Sample buffer, 8.36 by 33.6 um
+     - 281 um2
+   * - Coefficient bank, 33.25 by 46.8 um
+     - 1,556 um2
+   * - Halos of 2 um around both macros
+     - 520 um2
+   * - Placeable area
+     - 4,939 um2
+   * - Cell area at 52%
+     - 2,568 um2, 0.117 um2 a cell for 22,000 cells
+
+The partitions carry about 1,370 transport flops each, counted below for identical partitions that hold every padding and alignment stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Chain
+     - Flops
+   * - Samples, 4 lanes of 32 in the station and 3 padding stages of 32
+     - 224
+   * - Broadcast, 127 bits in the station and 3 alignment stages
+     - 508
+   * - Coefficients, relay stations of 3 lanes of 67 bits with two entries
+     - 402
+   * - Register chain, one relay station each way with two entries
+     - 164
+   * - Offsets, 3 lanes of 24 bits
+     - 72
+   * - Sum
+     - 1,370
+
+As scan flops of 0.365 um2 they take about 500 um2. If they were missing from the estimate, the first outline would reach about 62%. The outline is therefore set from the first synthesis. The height stays at 114 um, and the width becomes (cell area / 0.52 + macro and halo area) / 114 um. The top column follows the same rule, and at 0.117 um2 a cell its first size gives about 49%.
+
+Pins per partition edge
+-----------------------
+
+The bus pins are on M4, which runs east-west at a pitch of 48 nm, so a 114 um edge has 2,375 tracks. Pins go on every second track to keep them accessible, which leaves 1,187 pin sites per edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Bus
+     - West edge
+     - East edge
+   * - Samples
+     - 128
+     - 96
+   * - Broadcast
+     - 127
+     - 127
+   * - Coefficients with ready
+     - 272
+     - 204
+   * - Register chain
+     - 84
+     - 84
+   * - Offsets
+     - 72
+     - 96
+   * - Sum
+     - 683
+     - 607
+   * - Share of the 1,187 pin sites
+     - 58%
+     - 51%
+
+The clock, the strap and the scan pins (12 in all) are on the north edge. Each east pin sits at the same height as the west pin of the same lane number, which is the pin it feeds in the identical neighbour, so each hop crosses its channel straight. Placed beside the macros on the west edge, the same 683 pins would have had only 33.6 um, or 700 tracks, to use.
+
+Power
+=====
+
+Partitions route signals and power on M1 to M5, with their power pins as M5 straps. The top routes signals up to M7 and has its mesh on M8 and M9, joined to the partitions' M5 straps by via stacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Memory
+     - Count
+     - Each
+     - Sum
+   * - ``fakeram7_256x32``
+     - 2
+     - 3 mW
+     - 6 mW
+   * - ``fakeregfile_128x64``
+     - 4
+     - 3 mW
+     - 12 mW
+   * - ``fakeram7_64x256``
+     - 4
+     - 6 mW
+     - 24 mW
+   * - All
+     - 10
+     -
+     - 42 mW
+
+Over the die of 0.0432 mm2 the memories alone draw about 0.97 W/mm2, and the logic adds more. The static IR drop limit of 2.5% per rail is shared between the levels, because their drops add. A partition fed at its pins from a short via stack drops about 0.2%, so it gets 0.5%. The top gets 2.0%. Fed at single points on its M9 straps 50 um apart, the top would drop about 1.6% from the memories alone, so it is fed over pad-sized areas instead, as the integration notes describe. Power figures rest on the macros' single typical view and are estimates.
+
+Test
+====
+
+All flops are scan flops with a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. Every clock gate takes ``scan_en`` on its test enable, so every flop shifts in shift mode, the AXI domain included. Each partition has four chains and the top four more. Chain 19, the last of the top's, holds the AXI-domain flops alone, so that no chain mixes the AXI branch with the core tree and needs hold padding in shift. Chains are stitched by location after global placement. The functional mode holds ``scan_en`` at 0 and the shift mode at 1, with ``clk`` at 5 ns.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Clocks
+     - ``clk`` 909 ps, ``axi_clk`` 1,818 ps, shift 5 ns
+   * - Uncertainty
+     - Setup 30 ps, hold 10 ps, all clocks and modes
+   * - OCV
+     - 5% early and late on cells and nets, 10% on the SRAMs
+   * - Insertion delay
+     - At most 595 ps on ``clk`` and 714 ps on ``axi_clk``
+   * - Decision ports to every correlator
+     - At most 10 cycles beyond the set delay, equal in all partitions
+   * - Sample port to the buffer write
+     - At most 5 cycles, equal in all readers
+   * - Sector end to ``servo_valid``
+     - At most 400 cycles, one estimate per reader and sector
+   * - Utilization
+     - 52% in a partition at the start, channels at most 12 um
+   * - Layers
+     - Partitions M1 to M5, top M1 to M7, M8 and M9 for power
+   * - Vt
+     - LVT free, SLVT at most 35% of cells
+   * - Static IR drop
+     - 0.5% in a partition, 2.0% at the top, 2.5% in all
+   * - Cells
+     - 22,000 a partition, 19,000 at the top, 107,000 in all (estimates)
+
+Port delays at the top and the partition budgets are given in the integration notes.
+
+Verification
+============
+
+The reference model (``model/crosstrack_model.py``) is bit-exact to the Arithmetic and Buffers sections and writes the expected estimates for the testbench's vector cases. The self-checking testbench drives the top and checks every servo output and every streamed beat. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Checks
+   * - workload
+     - Several sectors with back-to-back pairs on all readers. It measures the estimate latency against 400 cycles and gives the activity for power.
+   * - latency_max, latency_min
+     - Detector latency of 1,024 samples and of L_MIN in every reader.
+   * - offset_ends
+     - Offsets at and beyond +1 and -1, a denominator of zero or less, a singular Gram and a fraction under the floor.
+   * - skew_bits
+     - Set delays that are not multiples of 4 bits, and a gap in ``dec_adj_valid`` inside a sector.
+   * - taps_mid_sector
+     - Shadow writes in mid-sector without and then with a commit.
+   * - reset_core, reset_axi
+     - Each reset alone in mid-traffic, an access in the first cycle after it, and a sector right after it.
+   * - axi_phases
+     - Accesses starting on both divider phases, unmapped addresses and partial strobes.
+   * - coef_backpressure
+     - Ready held low while newer sets are selected.
+   * - bank_partial
+     - A commit of three staged words, then a load and read-back.
+
+A short four-state simulation releases both resets on the same edge and checks that no control output is unknown afterwards.
+
+.. values set by the RTL
+
+.. |L_MIN| replace:: 16
+.. |D_MIN| replace:: 48
+.. |SAMPLE_READ| replace:: 5
+.. |ADJ_QUEUE_DEPTH| replace:: 8
+.. |CORRELATOR_DRAIN| replace:: 5
+.. |GRAM_LAST_BEAT| replace:: 9
+.. |SOLVER_CYCLES| replace:: 88
+.. |OFFSET_LAUNCH| replace:: 1
+.. |ESTIMATE_LATENCY| replace:: 112
+.. |COEF_FIRST_BEAT| replace:: 4
