@@ -1,0 +1,235 @@
+import pytest
+
+import crosstrack_model as model
+import generate_cases
+from crosstrack_model import MINUS, MAIN, PLUS, RegisterWrite, StreamCycle
+
+CASES = generate_cases.ROOT / "tests" / "cases"
+PACKAGE = generate_cases.ROOT / "rtl" / "common" / "crosstrack_pkg.sv"
+
+# G00 G01 G02 G11 G12 G22 with a determinant of 98
+GRAM = (4, 1, 0, 5, 2, 6)
+
+
+def idle(cycles, **ports):
+    return [StreamCycle(**ports) for _ in range(cycles)]
+
+
+def mark(stimulus, cycle, **ports):
+    for name, value in ports.items():
+        setattr(stimulus[cycle], name, value)
+
+
+def run_small(stimulus, writes=(), phases=4):
+    return model.run(stimulus, writes, phases, skew_reset=0, sample_delay_reset=0, fill_margin=0)
+
+
+def test_centred_on_plus_track():
+    solution = model.solve(GRAM, (0, 2, 6), 6, 0)
+    assert solution.offset == 32767
+    assert solution.saturated
+    assert not (solution.singular or solution.nonpositive or solution.below)
+    assert solution.selected_set == 63
+    assert solution.fraction == 65535
+
+
+def test_centred_on_minus_track():
+    solution = model.solve(GRAM, (4, 1, 0), 4, 0)
+    assert solution.offset == -32768
+    assert solution.saturated
+    assert solution.selected_set == 0
+
+
+def test_saturated_estimate_is_flagged_and_streamed():
+    solution = model.solve(GRAM, (0, 2, 6), 6, 0)
+    estimate = model.Estimate(reader=3, cycle=0, solution=solution, top_hold=False,
+                              sample_hold=False, current_set=63)
+    assert estimate.flag and not estimate.keep
+    assert estimate.word() == 3 | 0x7FFF << 2 | 1 << 18 | 63 << 19 | 65535 << 25 | 1 << 41 | 1 << 47
+
+
+def test_offset_between_tracks():
+    # weights (1, 2, 0) give c = G w and n = 98 w
+    solution = model.solve(GRAM, (6, 11, 4), 56, 0)
+    assert solution.offset == -10922
+    assert not solution.saturated
+    assert solution.selected_set == 21
+    assert solution.fraction == 32768
+
+
+def test_fraction_under_floor():
+    assert not model.solve(GRAM, (6, 11, 4), 56, 32768).below
+    solution = model.solve(GRAM, (6, 11, 4), 56, 32769)
+    assert solution.below
+    estimate = model.Estimate(reader=0, cycle=0, solution=solution, top_hold=False,
+                              sample_hold=False, current_set=5)
+    assert estimate.keep and estimate.flag
+    assert estimate.flags == 0b1000
+
+
+def test_singular_gram():
+    for gram in ((4, 1, 0, 5, 0, 0), (1, 2, 0, 1, 0, 1)):
+        solution = model.solve(gram, (3, 7, 0), 100, 40000)
+        assert solution.singular
+        assert solution.offset == 0
+        assert solution.fraction == 0
+        assert not (solution.saturated or solution.nonpositive or solution.below)
+
+
+def test_denominator_zero_or_less():
+    negative = model.solve(GRAM, (-1, -5, -2), 5, 0)
+    zero = model.solve(GRAM, (2, -7, 2), 20, 0)
+    for solution in (negative, zero):
+        assert solution.nonpositive
+        assert solution.offset == 0
+        assert not (solution.singular or solution.saturated or solution.below)
+
+
+def test_normalisation_floors_negative_terms():
+    # bit length 20 gives a shift of 4, and -131077 >> 4 is -8193
+    big = 3 << 18
+    solution = model.solve((big, 0, 0, big, 0, big), (131077, big, -131077), big, 0)
+    assert solution.offset == -10923
+
+
+def test_correlation_saturates_to_17_bits():
+    solution = model.solve((100, 0, 0, 100, 0, 100), (-70000, 140000, 0), 100, 0)
+    assert solution.nonpositive
+
+
+def test_fir_saturates_to_7_bits():
+    assert model.rebuild((127,) * 8, (1,) * 8) == 63
+    assert model.rebuild((127,) * 8, (-1,) * 8) == -64
+    assert model.rebuild((64, 0, 0, 0, 0, 0, 0, 0), (1,) * 8) == 63
+    assert model.rebuild((-65, 0, 0, 0, 0, 0, 0, 0), (1,) * 8) == -64
+    assert model.rebuild((1, 2, 3, 4, 5, 6, 7, 8), (1, -1, 1, -1, 0, 0, 0, 0)) == -2
+
+
+def test_adjacent_alignment_in_bits():
+    stimulus = idle(6, dec_valid=1)
+    minus = (0x1, 0x3, 0xF, 0x0, 0x8, 0x5)
+    plus = (0x2, 0x0, 0xF, 0x7, 0x1, 0xA)
+    valid = (1, 1, 0, 1, 1, 1)
+    for cycle, ports in enumerate(zip(minus, plus, valid)):
+        mark(stimulus, cycle, dec_adj_minus=ports[0], dec_adj_plus=ports[1],
+             dec_adj_valid=ports[2])
+    mark(stimulus, 0, dec_sector_start=1)
+    writes = [RegisterWrite(0, model.register_address("TAP_MINUS_LO"), 1),
+              RegisterWrite(0, model.register_address("TAP_PLUS_LO"), 1),
+              RegisterWrite(0, model.register_address("SKEW_MINUS"), 5),
+              RegisterWrite(0, model.register_address("SKEW_PLUS"), 6),
+              RegisterWrite(0, model.register_address("COMMIT"), 1)]
+    estimator = run_small(stimulus, writes)
+    assert estimator.rebuilt[MINUS] == [0, 0, 0, 0, 0,
+                                        1, -1, -1, -1,
+                                        1, 1, -1, -1,
+                                        0, 0, 0, 0,
+                                        -1, -1, -1, -1,
+                                        -1, -1, -1]
+    assert estimator.rebuilt[PLUS] == [0, 0, 0, 0, 0, 0,
+                                       -1, 1, -1, -1,
+                                       -1, -1, -1, -1,
+                                       0, 0, 0, 0,
+                                       1, 1, 1, -1,
+                                       1, -1]
+
+
+def test_adjacent_gap_holds_the_sector():
+    stimulus = idle(600, dec_valid=1, dec_adj_valid=1)
+    mark(stimulus, 20, dec_sector_start=1)
+    mark(stimulus, 200, dec_adj_valid=0)
+    mark(stimulus, 299, dec_sector_end=1)
+    mark(stimulus, 310, dec_adj_valid=0)
+    mark(stimulus, 320, dec_sector_start=1)
+    mark(stimulus, 599, dec_sector_end=1)
+    estimator = run_small(stimulus)
+    held = [estimate.top_hold for estimate in estimator.estimates]
+    assert held == [True] * 4 + [False] * 4
+    for estimate in estimator.estimates[:4]:
+        assert estimate.keep
+        assert estimate.flags & 0b10000
+
+
+def test_shadow_registers_wait_for_commit_and_start():
+    stimulus = idle(40, dec_valid=1, dec_main=0xF)
+    mark(stimulus, 5, dec_sector_start=1)
+    mark(stimulus, 30, dec_sector_start=1)
+    tap = model.register_address("TAP_MAIN_LO")
+    writes = [RegisterWrite(0, tap, 5),
+              RegisterWrite(10, model.register_address("COMMIT"), 1),
+              RegisterWrite(12, tap, 7),
+              RegisterWrite(20, model.register_address("SAMPLE_DELAY", 2), 9),
+              RegisterWrite(34, tap, 7)]
+    estimator = run_small(stimulus, writes)
+    assert [okay for *_, okay in estimator.responses] == [True, True, False, False, True]
+    assert set(estimator.rebuilt[MAIN][:4 * 30]) == {0}
+    assert set(estimator.rebuilt[MAIN][4 * 30:]) == {5}
+    assert estimator.delays[2] == [0] * 40
+
+
+def test_sector_rules():
+    stimulus = idle(700, dec_valid=1, dec_adj_valid=1, smp_data=(1 << 128) // 255)
+    mark(stimulus, 10, dec_sector_start=1)
+    mark(stimulus, 100, dec_sector_start=1)
+    mark(stimulus, 400, dec_sector_end=1)
+    mark(stimulus, 450, dec_sector_end=1)
+    mark(stimulus, 500, dec_sector_start=1, dec_valid=0)
+    mark(stimulus, 699, dec_sector_end=1)
+    for cycle in range(200, 210):
+        mark(stimulus, cycle, dec_valid=0)
+    for phases in (2, 3, 4):
+        estimator = run_small(stimulus, phases=phases)
+        assert [estimate.cycle for estimate in estimator.estimates] == [400] * 4
+        assert estimator.estimates[0].energy == phases * 291
+
+
+def test_sector_length_limits():
+    stimulus = idle(300, dec_valid=1)
+    mark(stimulus, 10, dec_sector_start=1)
+    mark(stimulus, 264, dec_sector_end=1)
+    with pytest.raises(ValueError, match="255 cycles"):
+        run_small(stimulus)
+
+
+def test_buffer_fill_at_sector_start():
+    stimulus = idle(380, dec_valid=1, dec_adj_valid=1)
+    mark(stimulus, 60, dec_sector_start=1)
+    mark(stimulus, 359, dec_sector_end=1)
+    writes = [RegisterWrite(0, model.register_address("SAMPLE_DELAY", 1), 200),
+              RegisterWrite(0, model.register_address("COMMIT"), 1)]
+    with pytest.raises(ValueError, match="before the buffers have filled"):
+        model.run(stimulus, writes, skew_reset=0, sample_delay_reset=0)
+    estimator = model.run(stimulus, writes, skew_reset=0, sample_delay_reset=0, fill_margin=30)
+    assert [estimate.sample_hold for estimate in estimator.estimates] == [False, True, False, False]
+    assert estimator.estimates[1].flags & 0b100000
+
+
+def test_adjacent_change_queue_depth():
+    writes = [RegisterWrite(0, model.register_address("SKEW_PLUS"), 64),
+              RegisterWrite(0, model.register_address("COMMIT"), 1)]
+    stimulus = idle(60, dec_valid=1)
+    mark(stimulus, 0, dec_sector_start=1)
+    for cycle in range(0, 60, 10):
+        mark(stimulus, cycle, dec_adj_valid=1)
+    model.run(stimulus, writes, skew_reset=0, sample_delay_reset=0)
+    for cycle in range(0, 60, 2):
+        mark(stimulus, cycle, dec_adj_valid=1)
+    with pytest.raises(ValueError, match="beyond the queue depth"):
+        model.run(stimulus, writes, skew_reset=0, sample_delay_reset=0)
+
+
+@pytest.mark.parametrize("case", [case.name for case in generate_cases.CASES])
+def test_case_replays_from_files(case):
+    stimulus, writes, expected = model.read_case(CASES, case)
+    estimator = model.run(stimulus, writes, generate_cases.correlated_phases(PACKAGE),
+                          skew_reset=generate_cases.SKEW_LOWEST,
+                          sample_delay_reset=generate_cases.L_MIN)
+    assert [estimate.word() for estimate in estimator.estimates] == expected
+
+
+def test_case_files_are_up_to_date(tmp_path):
+    generate_cases.generate(tmp_path, PACKAGE)
+    generated = sorted(path.name for path in tmp_path.iterdir())
+    assert generated == sorted(path.name for path in CASES.glob("*.mem"))
+    for name in generated:
+        assert (tmp_path / name).read_text() == (CASES / name).read_text(), name
