@@ -1,0 +1,34 @@
+# core clock, 1.1 GHz
+set period 909
+create_clock -name clk -period $period [get_ports clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM Liberty files hold a typical view only, so they carry 10%
+set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# first-cut budgets leave 60% of the period on every input and output to the
+# neighbour's flop and the channel hop, until flat timing rebudgets them
+set budget [expr {0.6 * $period}]
+set inputs [get_ports -filter "direction == input" {west_* east_* reader_index* scan_en scan_in*}]
+set outputs [get_ports -filter "direction == output" {west_* east_* scan_out*}]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs

@@ -1,0 +1,56 @@
+include = "signoff/crosstrack_reader.limits.toml"
+design = "designs/crosstrack_reader.json"
+
+[files]
+synth = "build/crosstrack_reader/synth.v"
+def = "build/crosstrack_reader/final.def"
+gds = "build/crosstrack_reader/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crosstrack_reader_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crosstrack_reader_shift.sdc"]
+
+# sample buffer
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["models/fakeregfile_128x64.sv"]
+
+# coefficient bank
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["models/fakeram7_64x256.sv"]
+
+# first-cut budgets leave 60% of the period outside every bus input and
+# output, for the neighbour's flop and the channel hop
+[[timing.port]]
+name = ["west_*", "east_*"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# the strap and the scan ports come straight from the top, same share
+[[timing.port]]
+name = ["reader_index*", "scan_in*", "scan_out*"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after global placement, and the RTL only declares the ports"
