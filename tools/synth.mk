@@ -1,0 +1,63 @@
+BUILD_DIR ?= build
+SYNTH_THREADS ?= 4
+
+design_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
+
+reader_files := $(call design_key,crosstrack_reader,files)
+top_files := $(call design_key,crosstrack_top,files)
+
+.PHONY: synth synth-reader synth-top
+
+synth: synth-reader synth-top
+synth-reader: $(BUILD_DIR)/crosstrack_reader/synth.v
+synth-top: $(BUILD_DIR)/crosstrack_top/synth.v
+
+# partition, as its own netlist
+$(BUILD_DIR)/crosstrack_reader/synth.v: $(reader_files) constraints/crosstrack_reader.sdc tools/synth.tcl designs/crosstrack_reader.json
+	mkdir -p $(@D)
+	SYNTH_TOP=crosstrack_reader \
+	SYNTH_OUT=$(@D) \
+	SYNTH_FILES="$(reader_files)" \
+	SYNTH_MACROS="$(call design_key,crosstrack_reader,macros)" \
+	SYNTH_BLACKBOX="" \
+	SYNTH_SDC=constraints/crosstrack_reader.sdc \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	gatesyn --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
+# top, with the partition left as a black box
+$(BUILD_DIR)/crosstrack_top/synth.v: $(top_files) constraints/crosstrack_top.sdc tools/synth.tcl designs/crosstrack_top.json
+	mkdir -p $(@D)
+	SYNTH_TOP=crosstrack_top \
+	SYNTH_OUT=$(@D) \
+	SYNTH_FILES="$(top_files)" \
+	SYNTH_MACROS="$(filter-out crosstrack_reader,$(call design_key,crosstrack_top,macros))" \
+	SYNTH_BLACKBOX=crosstrack_reader \
+	SYNTH_SDC=constraints/crosstrack_top.sdc \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	gatesyn --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
+EQCHECK_NETLIST ?= $(BUILD_DIR)/crosstrack_reader/synth.v
+EQCHECK_STAGES ?= $(BUILD_DIR)/crosstrack_reader/stages
+EQCHECK_THREADS ?= 4
+
+# the checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with everything it reads one level below
+equivalence_dir = $(realpath $(BUILD_DIR))/crosstrack_reader/eqcheck
+
+.PHONY: eqcheck-reader
+
+eqcheck-reader: $(EQCHECK_NETLIST)
+	rm -rf $(equivalence_dir)
+	mkdir -p $(equivalence_dir)/in
+	SYNTH_TOP=crosstrack_reader \
+	SYNTH_FILES="$(reader_files)" \
+	SYNTH_MACROS="$(call design_key,crosstrack_reader,macros)" \
+	REFERENCE_REMOVED_PORTS=scan_out \
+	REFERENCE_OUT=$(equivalence_dir) \
+	SYNTH_THREADS=$(EQCHECK_THREADS) \
+	gatesyn tools/reference.tcl > $(equivalence_dir)/reference.log 2>&1 || { tail -40 $(equivalence_dir)/reference.log; exit 1; }
+	python3 scripts/drop_output_ports.py $(EQCHECK_NETLIST) $(equivalence_dir)/in/net.v --top crosstrack_reader --port scan_out
+	cp -rL $(EQCHECK_STAGES) $(equivalence_dir)/in/stages
+	cd $(equivalence_dir) && eqcheck --config job.yaml
