@@ -502,7 +502,7 @@ Reader window
      - 0
      - Write [5:0] set and [8] operation, 0 for commit and 1 for load. Read [5:0] last set commanded and [23:16] the valid bits of the staging words.
 
-D_MIN and L_MIN are the shortest set delay and detector latency, given in the specification (Buffers). A SKEW value above 8,163 and a SAMPLE_DELAY value outside L_MIN to 1,024 give an alignment that is not specified. Reads of shadow registers return the shadow value. A FLOOR write takes effect at the next solver start.
+D_MIN and L_MIN are the shortest set delay and detector latency, given in the specification (Buffers). A SKEW value above 8,163 gives an alignment that is not specified. A SAMPLE_DELAY write whose field [10:0] lies outside L_MIN to 1,024 is answered with SLVERR and changes nothing, and bits [31:11] are ignored. Reads of shadow registers return the shadow value. A FLOOR write takes effect at the next solver start.
 
 Shadow registers and commit
 ---------------------------

@@ -309,7 +309,7 @@ The buffer holds 128 words of 64 bits, which is 256 cycles of 32-bit sample word
 
 Write L = 4q + r with r from 0 to 3. Decision cycle u' takes its samples from sample cycle u' - q, and also from cycle u' - q - 1 when r is not 0. A sample word written at stage 5 must reach stage 9 of the decision path, so the newer word waits q + 4 cycles after its write and the older word q + 5 cycles. The longest wait is 260 cycles, at L = 1,024 (q = 256, r = 0) and at L = 1,021 to 1,023 (q = 255). A half-word location is written again 256 cycles after it was written, so a word can stay at most 255 cycles in the buffer. The read side must therefore take at least 5 cycles, and the design uses |SAMPLE_READ|. At the short end a pair is read only after both its halves are written, so the newer word must stay at least 2 cycles in the buffer. With a 5-cycle read side that holds down to q = 3, which is L = 12. The partition sets the lowest delay, L_MIN, to |L_MIN| samples.
 
-Every reader covers L from |L_MIN| to 1,024 samples in steps of one sample. A value outside that range gives a pairing that is not specified.
+Every reader covers L from |L_MIN| to 1,024 samples in steps of one sample. A write outside that range is refused with SLVERR.
 
 Skew buffers
 ------------
@@ -619,7 +619,7 @@ A short four-state simulation releases both resets on the same edge and checks t
 
 .. values set by the RTL
 
-.. |L_MIN| replace:: 16
+.. |L_MIN| replace:: 13
 .. |D_MIN| replace:: 48
 .. |SAMPLE_READ| replace:: 5
 .. |ADJ_QUEUE_DEPTH| replace:: 8

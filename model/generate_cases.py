@@ -9,7 +9,7 @@ import crosstrack_model as model
 from crosstrack_model import MINUS, MAIN, PLUS, READERS, PHASES_PER_CYCLE, RegisterWrite
 
 # the partition RTL sets the real reset value of SAMPLE_DELAY, so change this when it does
-L_MIN = 16
+L_MIN = 13
 
 # the top RTL sets D_MIN, and every skew below stays at or above this value
 SKEW_LOWEST = 128

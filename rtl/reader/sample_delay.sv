@@ -47,7 +47,7 @@ module sample_delay
   logic [STREAMS-1:0]              filled;
 
   // shadow register
-  assign delay_acceptable = (delay_data >= REG_DATA_WIDTH'(DELAY_MIN)) && (delay_data <= REG_DATA_WIDTH'(DELAY_MAX));
+  assign delay_acceptable = (delay_data[DELAY_WIDTH-1:0] >= DELAY_WIDTH'(DELAY_MIN)) && (delay_data[DELAY_WIDTH-1:0] <= DELAY_WIDTH'(DELAY_MAX));
   assign delay_read = REG_DATA_WIDTH'(delay_shadow);
 
   always_ff @(posedge clk) begin
