@@ -1,0 +1,36 @@
+set die_height 114.048
+
+# pitch shared by sites and M5 tracks
+set width_step 0.432
+
+set block [ord::get_db_block]
+set halo $::env(MACRO_ROWS_HALO_X)
+
+# cell and macro areas
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  if {[$master isBlock]} {
+    # no halo below, the macros stand on the south edge
+    set macro_area [expr {$macro_area + ($width + 2 * $halo) * ($height + $halo)}]
+  } else {
+    set cell_area [expr {$cell_area + $width * $height}]
+  }
+}
+
+# cells take CORE_UTILIZATION percent of the core that macros and halos leave
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set die_width [expr {$width_step * ceil(($cell_area / $utilization + $macro_area) / $die_height / $width_step)}]
+
+# rows reach the die edge, because a margin under the SRAMs would be the only
+# horizontal passage below them and would draw lanes out of the side strips;
+# the floorplan step takes one way of sizing, so the utilization goes
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) $::env(DIE_AREA)
+unset ::env(CORE_UTILIZATION)
+
+puts [format "outline: %.1f um2 of cells, %.1f um2 of macros with halos, die %.3f x %.3f um" \
+  $cell_area $macro_area $die_width $die_height]
