@@ -40,7 +40,7 @@ early: $(BUILD_DIR)/crosstrack_reader/placed.def $(BUILD_DIR)/crosstrack_top/syn
 		-j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff-early/crosstrack_top
 
 # the landing checks, each counted; the last line gives the totals
-ci_steps = model-test mutants ci-place-reader eqcheck-reader early four-state
+ci_steps = model-test mutants ci-place-reader equivalence-reader early four-state
 
 ci:
 	@mkdir -p $(BUILD_DIR)/ci

@@ -46,9 +46,9 @@ EQCHECK_THREADS ?= 4
 # runs in the real build folder with everything it reads one level below
 equivalence_dir = $(realpath $(BUILD_DIR))/crosstrack_reader/eqcheck
 
-.PHONY: eqcheck-reader
+.PHONY: equivalence-reader
 
-eqcheck-reader: $(EQCHECK_NETLIST)
+equivalence-reader: $(EQCHECK_NETLIST)
 	rm -rf $(equivalence_dir)
 	mkdir -p $(equivalence_dir)/in
 	SYNTH_TOP=crosstrack_reader \

@@ -1,0 +1,120 @@
+BUILD_DIR ?= build
+CONSTRAINTS_DIR ?= constraints
+FLOW_THREADS ?= 4
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+DEF_TOOL ?= openroad
+
+build_root = $(abspath $(BUILD_DIR))
+platform_dir = $(FLOW_HOME)/platforms/asap7
+
+# work, result and log folders of one level
+work_dir = $(build_root)/$(1)/layout
+results_dir = $(call work_dir,$(1))/results/asap7/$(1)/base
+logs_dir = $(call work_dir,$(1))/logs/asap7/$(1)/base
+
+# the netlist comes from synthesis, so the flow's own synthesis is skipped,
+# its two outputs copied in, and -o keeps make from rebuilding them
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(call work_dir,$(1)) \
+	OPENROAD_EXE=$(LAYOUT_EXE) \
+	NUM_CORES=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(build_root)/$(1)/synth.v \
+	-o $(call results_dir,$(1))/1_2_yosys.v \
+	-o $(call results_dir,$(1))/1_2_yosys.sdc
+
+define take_netlist
+	mkdir -p $(call results_dir,$(1))
+	cp -p $(BUILD_DIR)/$(1)/synth.v $(call results_dir,$(1))/1_2_yosys.v
+	cp -p $(CONSTRAINTS_DIR)/$(1).sdc $(call results_dir,$(1))/1_2_yosys.sdc
+	$(call orfs,$(1)) synth
+endef
+
+# every stage leaves its database in the result folder, but the flow's make
+# tracks only some of the hooks, so a layout is redone from the stage named
+# here (FROM=place starts again from the saved floorplan)
+FROM ?= floorplan
+stages_from_floorplan = do-floorplan do-place
+stages_from_place = do-place
+stages = $(or $(stages_from_$(FROM)),$(error FROM is floorplan or place))
+
+# views that a DEF of each level needs outside the layout tool
+cell_lefs = $(platform_dir)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(platform_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+reader_lefs = $(cell_lefs) $(platform_dir)/lef/fakeregfile_128x64.lef $(platform_dir)/lef/fakeram7_64x256.lef
+top_lefs = $(cell_lefs) $(platform_dir)/lef/fakeram7_256x32.lef $(BUILD_DIR)/crosstrack_reader/crosstrack_reader.lef
+
+.PHONY: place-reader place-top abstract-reader timing-reader timing-top \
+	check-floorplan-reader check-floorplan-top picture-reader picture-top ci-place-reader
+
+# partition through detailed placement
+place-reader: $(BUILD_DIR)/crosstrack_reader/placed.def
+
+$(BUILD_DIR)/crosstrack_reader/placed.def: $(BUILD_DIR)/crosstrack_reader/synth.v flow/crosstrack_reader/config.mk $(wildcard flow/scripts/*.tcl) $(CONSTRAINTS_DIR)/crosstrack_reader.sdc
+	$(call take_netlist,crosstrack_reader)
+	$(call orfs,crosstrack_reader) $(stages)
+	$(call orfs,crosstrack_reader) 3_place.odb.def
+	cp $(call results_dir,crosstrack_reader)/3_place.odb.def $@
+
+# Each Liberty view of the placed partition is written in a session of its
+# own, since a session with several corners gives every view the slow
+# clock-to-output. The SDC for the views drops set_driving_cell, which
+# write_timing_model would count into every arc.
+reader_views = $(BUILD_DIR)/crosstrack_reader/crosstrack_reader.lef \
+	$(foreach corner,slow typical fast,$(BUILD_DIR)/crosstrack_reader/crosstrack_reader_$(corner).lib)
+
+abstract-reader: $(reader_views)
+
+$(reader_views) &: $(BUILD_DIR)/crosstrack_reader/placed.def flow/scripts/reader_abstract.tcl
+	grep -v set_driving_cell $(call results_dir,crosstrack_reader)/3_place.sdc > $(call results_dir,crosstrack_reader)/3_place_views.sdc
+	for corner in slow typical fast; do \
+		$(call orfs,crosstrack_reader) run CORNERS=$$corner \
+			RUN_SCRIPT=$(CURDIR)/flow/scripts/reader_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+	cp $(call results_dir,crosstrack_reader)/crosstrack_reader.lef $(BUILD_DIR)/crosstrack_reader/
+	for corner in slow typical fast; do \
+		cp $(call results_dir,crosstrack_reader)/crosstrack_reader_$$corner.lib $(BUILD_DIR)/crosstrack_reader/ || exit 1; \
+	done
+
+# top through detailed placement, with the partition as a macro
+place-top: $(BUILD_DIR)/crosstrack_top/placed.def
+
+$(BUILD_DIR)/crosstrack_top/placed.def: $(BUILD_DIR)/crosstrack_top/synth.v $(reader_views) flow/crosstrack_top/config.mk $(wildcard flow/scripts/*.tcl) $(CONSTRAINTS_DIR)/crosstrack_top.sdc
+	$(call take_netlist,crosstrack_top)
+	$(call orfs,crosstrack_top) $(stages)
+	$(call orfs,crosstrack_top) 3_place.odb.def
+	cp $(call results_dir,crosstrack_top)/3_place.odb.def $@
+
+# placed timing at the slow corner
+timing-reader timing-top: timing-%:
+	$(call orfs,crosstrack_$*) run CORNERS=slow \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
+
+check-floorplan-reader: $(BUILD_DIR)/crosstrack_reader/placed.def
+	CHECK_DEF=$< CHECK_CONFIG=flow/crosstrack_reader/config.mk CHECK_LEFS="$(reader_lefs)" \
+		$(DEF_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: $(BUILD_DIR)/crosstrack_top/placed.def
+	CHECK_DEF=$< CHECK_CONFIG=flow/crosstrack_top/config.mk CHECK_LEFS="$(top_lefs)" \
+		$(DEF_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+picture-reader: $(BUILD_DIR)/crosstrack_reader/placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(reader_lefs)" PICTURE_PNG=$(BUILD_DIR)/crosstrack_reader/placed.png \
+		$(DEF_TOOL) -no_init -no_splash -exit scripts/layout_picture.tcl
+
+picture-top: $(BUILD_DIR)/crosstrack_top/placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(top_lefs)" PICTURE_PNG=$(BUILD_DIR)/crosstrack_top/placed.png \
+		$(DEF_TOOL) -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# CI places the partition, holds it to its floorplan and scan targets, and
+# searches the database after global placement for the faults that stop a
+# landing. A constraint that matches nothing shows only as a warning where
+# the SDC is first read, so the logs are searched for it.
+unmatched_constraint = \[WARNING STA-[0-9]+\] .*( not found\.| does nothing)
+
+ci-place-reader: check-floorplan-reader
+	test -s $(call logs_dir,crosstrack_reader)/1_synth.log
+	@if grep -E '$(unmatched_constraint)' $(call logs_dir,crosstrack_reader)/[1-3]_*.log; then \
+		echo "ci: constraints that match nothing"; exit 1; \
+	fi
+	$(call orfs,crosstrack_reader) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_checks.tcl RUN_LOG_NAME_STEM=placed_checks
