@@ -89,8 +89,14 @@ module skew_buffer
     end
   end
 
+  // one compare per slot, because a part-select indexed by slot on the left
+  // comes out of synthesis as a shift by a negative offset, read as zero in simulation
   always_ff @(posedge clk) begin
-    packed_bits[PHASES*slot +: PHASES] <= in_bits;
+    for (int s = 0; s < BLOCK_CYCLES; s++) begin
+      if (slot == SLOT_WIDTH'(s)) begin
+        packed_bits[PHASES*s +: PHASES] <= in_bits;
+      end
+    end
   end
 
   // write in slot 0, lane 0 reads in slot 1, lane 1 in slot 2
