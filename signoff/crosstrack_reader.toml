@@ -28,6 +28,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
 model = ["models/fakeram7_64x256.sv"]
 
+# the top's skew buffers, which the bench around the partition needs
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
 # first-cut budgets leave 60% of the period outside every bus input and
 # output, for the neighbour's flop and the channel hop
 [[timing.port]]
