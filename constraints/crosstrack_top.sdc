@@ -73,6 +73,11 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core_outside -max 364 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
+# scan_out carries data only while the chains shift, where the shift mode
+# times it at 5 ns. In functional operation nothing reads it, and the chains
+# of reader 0 end 340 um from the east edge, so its setup is not timed here.
+set_false_path -setup -to [get_ports scan_out*]
+
 # both resets are asynchronous at the pins and only feed reset_sync, so the
 # wire to its first stage is bounded by one core period and hold is not checked
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n rst_axi_n}]

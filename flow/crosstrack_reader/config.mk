@@ -1,7 +1,7 @@
 export DESIGN_NAME = crosstrack_reader
 export PLATFORM = asap7
 
-export SDC_FILE = $(DESIGN_DIR)/../../constraints/crosstrack_reader.sdc
+export SDC_FILE = $(DESIGN_DIR)/../../constraints/crosstrack_reader_layout.sdc
 
 # cells and corners
 export ASAP7_USE_VT = LVT RVT SLVT

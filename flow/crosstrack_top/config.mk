@@ -1,7 +1,7 @@
 export DESIGN_NAME = crosstrack_top
 export PLATFORM = asap7
 
-export SDC_FILE = $(DESIGN_DIR)/../../constraints/crosstrack_top.sdc
+export SDC_FILE = $(DESIGN_DIR)/../../constraints/crosstrack_top_layout.sdc
 
 # cells and corners; the placed partition's views lie beside this level's
 # work folder
