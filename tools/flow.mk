@@ -13,7 +13,7 @@ results_dir = $(call work_dir,$(1))/results/asap7/$(1)/base
 logs_dir = $(call work_dir,$(1))/logs/asap7/$(1)/base
 
 # the netlist comes from synthesis, so the flow's own synthesis is skipped,
-# its two outputs copied in, and -o keeps make from rebuilding them
+# its two outputs put in place, and -o keeps make from rebuilding them
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(call work_dir,$(1)) \
@@ -23,11 +23,16 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(call results_dir,$(1))/1_2_yosys.v \
 	-o $(call results_dir,$(1))/1_2_yosys.sdc
 
+# The layout SDC sources the level's SDC beside it, so the flow's copy only
+# points at it. The database is read in again every time, because -o also
+# hides a new netlist or SDC from the rule that would redo it.
+layout_sdc = $(CONSTRAINTS_DIR)/$(1)_layout.sdc
+
 define take_netlist
 	mkdir -p $(call results_dir,$(1))
 	cp -p $(BUILD_DIR)/$(1)/synth.v $(call results_dir,$(1))/1_2_yosys.v
-	cp -p $(CONSTRAINTS_DIR)/$(1).sdc $(call results_dir,$(1))/1_2_yosys.sdc
-	$(call orfs,$(1)) synth
+	echo "source $(abspath $(call layout_sdc,$(1)))" > $(call results_dir,$(1))/1_2_yosys.sdc
+	$(call orfs,$(1)) do-1_synth
 endef
 
 # every stage leaves its database in the result folder, but the flow's make
@@ -50,23 +55,30 @@ top_lefs = $(cell_lefs) $(platform_dir)/lef/fakeram7_256x32.lef $(BUILD_DIR)/cro
 # partition through detailed placement
 place-reader: $(BUILD_DIR)/crosstrack_reader/placed.def
 
-$(BUILD_DIR)/crosstrack_reader/placed.def: $(BUILD_DIR)/crosstrack_reader/synth.v flow/crosstrack_reader/config.mk $(wildcard flow/scripts/*.tcl) $(CONSTRAINTS_DIR)/crosstrack_reader.sdc
+$(BUILD_DIR)/crosstrack_reader/placed.def: $(BUILD_DIR)/crosstrack_reader/synth.v flow/crosstrack_reader/config.mk $(wildcard flow/scripts/*.tcl) $(CONSTRAINTS_DIR)/crosstrack_reader.sdc $(call layout_sdc,crosstrack_reader)
 	$(call take_netlist,crosstrack_reader)
 	$(call orfs,crosstrack_reader) $(stages)
 	$(call orfs,crosstrack_reader) 3_place.odb.def
 	cp $(call results_dir,crosstrack_reader)/3_place.odb.def $@
 
+# the placed and stitched partition, for the equivalence check
+$(BUILD_DIR)/crosstrack_reader/placed.v: $(BUILD_DIR)/crosstrack_reader/placed.def
+	$(call orfs,crosstrack_reader) 3_place.odb.v
+	cp $(call results_dir,crosstrack_reader)/3_place.odb.v $@
+
 # Each Liberty view of the placed partition is written in a session of its
 # own, since a session with several corners gives every view the slow
-# clock-to-output. The SDC for the views drops set_driving_cell, which
-# write_timing_model would count into every arc.
+# clock-to-output. The views are written against the level's own SDC, not
+# the layout one, whose exception on scan_en would drop that pin's setup arc,
+# and without set_driving_cell, which write_timing_model would count into
+# every arc.
 reader_views = $(BUILD_DIR)/crosstrack_reader/crosstrack_reader.lef \
 	$(foreach corner,slow typical fast,$(BUILD_DIR)/crosstrack_reader/crosstrack_reader_$(corner).lib)
 
 abstract-reader: $(reader_views)
 
-$(reader_views) &: $(BUILD_DIR)/crosstrack_reader/placed.def flow/scripts/reader_abstract.tcl
-	grep -v set_driving_cell $(call results_dir,crosstrack_reader)/3_place.sdc > $(call results_dir,crosstrack_reader)/3_place_views.sdc
+$(reader_views) &: $(BUILD_DIR)/crosstrack_reader/placed.def flow/scripts/reader_abstract.tcl $(CONSTRAINTS_DIR)/crosstrack_reader.sdc
+	grep -v set_driving_cell $(CONSTRAINTS_DIR)/crosstrack_reader.sdc > $(call results_dir,crosstrack_reader)/3_place_views.sdc
 	for corner in slow typical fast; do \
 		$(call orfs,crosstrack_reader) run CORNERS=$$corner \
 			RUN_SCRIPT=$(CURDIR)/flow/scripts/reader_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
@@ -79,7 +91,7 @@ $(reader_views) &: $(BUILD_DIR)/crosstrack_reader/placed.def flow/scripts/reader
 # top through detailed placement, with the partition as a macro
 place-top: $(BUILD_DIR)/crosstrack_top/placed.def
 
-$(BUILD_DIR)/crosstrack_top/placed.def: $(BUILD_DIR)/crosstrack_top/synth.v $(reader_views) flow/crosstrack_top/config.mk $(wildcard flow/scripts/*.tcl) $(CONSTRAINTS_DIR)/crosstrack_top.sdc
+$(BUILD_DIR)/crosstrack_top/placed.def: $(BUILD_DIR)/crosstrack_top/synth.v $(reader_views) flow/crosstrack_top/config.mk $(wildcard flow/scripts/*.tcl) $(CONSTRAINTS_DIR)/crosstrack_top.sdc $(call layout_sdc,crosstrack_top)
 	$(call take_netlist,crosstrack_top)
 	$(call orfs,crosstrack_top) $(stages)
 	$(call orfs,crosstrack_top) 3_place.odb.def

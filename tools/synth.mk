@@ -38,7 +38,8 @@ $(BUILD_DIR)/crosstrack_top/synth.v: $(top_files) constraints/crosstrack_top.sdc
 	gatesyn --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 
-EQCHECK_NETLIST ?= $(BUILD_DIR)/crosstrack_reader/synth.v
+# the last netlist that CI builds, placed and scan-stitched
+EQCHECK_NETLIST ?= $(BUILD_DIR)/crosstrack_reader/placed.v
 EQCHECK_STAGES ?= $(BUILD_DIR)/crosstrack_reader/stages
 EQCHECK_THREADS ?= 4
 
