@@ -20,12 +20,19 @@ module correlator
   localparam int SUM_WIDTH = PRODUCT_WIDTH + 2;
   localparam int TOTAL_WIDTH = 32;
 
+  typedef struct packed {
+    logic [SUM_WIDTH-1:0] sum;
+    logic [SUM_WIDTH-1:0] carry;
+  } redundant_t;
+
   logic signed [SAMPLE_WIDTH-1:0]  sample_in [CORRELATED_PHASES];
   logic signed [STREAM_WIDTH-1:0]  stream_in [TRACKS][CORRELATED_PHASES];
   logic signed [PRODUCT_WIDTH-1:0] cross_product [TRACKS][CORRELATED_PHASES];
   logic [SQUARE_WIDTH-1:0]         square [CORRELATED_PHASES];
-  logic signed [SUM_WIDTH-1:0]     cross_sum_next [TRACKS];
-  logic [SUM_WIDTH-1:0]            square_sum_next;
+  redundant_t                      cross_rows_next [TRACKS];
+  redundant_t                      square_rows_next;
+  redundant_t                      cross_rows [TRACKS];
+  redundant_t                      square_rows;
   logic signed [SUM_WIDTH-1:0]     cross_sum [TRACKS];
   logic [SUM_WIDTH-1:0]            square_sum;
   logic signed [TOTAL_WIDTH-1:0]   cross_accumulated [TRACKS];
@@ -35,10 +42,24 @@ module correlator
   logic end_in;
   logic start_multiplied;
   logic end_multiplied;
+  logic start_compressed;
+  logic end_compressed;
   logic start_summed;
   logic end_summed;
   logic sector_open;
   logic sector_closed;
+
+  // full adders across a word
+  function automatic redundant_t compress(
+    input logic [SUM_WIDTH-1:0] a,
+    input logic [SUM_WIDTH-1:0] b,
+    input logic [SUM_WIDTH-1:0] c
+  );
+    redundant_t result;
+    result.sum = a ^ b ^ c;
+    result.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
 
   // input register
   // samples of a cycle without stream_valid enter as zero, so that cycle adds nothing to any sum
@@ -58,6 +79,8 @@ module correlator
       end_in <= 1'b0;
       start_multiplied <= 1'b0;
       end_multiplied <= 1'b0;
+      start_compressed <= 1'b0;
+      end_compressed <= 1'b0;
       start_summed <= 1'b0;
       end_summed <= 1'b0;
     end else begin
@@ -65,8 +88,10 @@ module correlator
       end_in <= stream_valid & sector_end;
       start_multiplied <= start_in;
       end_multiplied <= end_in;
-      start_summed <= start_multiplied;
-      end_summed <= end_multiplied;
+      start_compressed <= start_multiplied;
+      end_compressed <= end_multiplied;
+      start_summed <= start_compressed;
+      end_summed <= end_compressed;
     end
   end
 
@@ -80,27 +105,33 @@ module correlator
     end
   end
 
-  // adder trees, phases summed in pairs
+  // phases to a carry-save pair of rows
   always_comb begin
-    logic signed [SUM_WIDTH-1:0] cross_pair [2];
-    logic [SUM_WIDTH-1:0]        square_pair [2];
     for (int t = 0; t < TRACKS; t++) begin
-      cross_pair = '{default: '0};
-      for (int p = 0; p < CORRELATED_PHASES; p++) begin
-        cross_pair[p/2] = cross_pair[p/2] + SUM_WIDTH'(cross_product[t][p]);
+      cross_rows_next[t].sum = SUM_WIDTH'(cross_product[t][0]);
+      cross_rows_next[t].carry = SUM_WIDTH'(cross_product[t][1]);
+      for (int p = 2; p < CORRELATED_PHASES; p++) begin
+        cross_rows_next[t] = compress(cross_rows_next[t].sum, cross_rows_next[t].carry, SUM_WIDTH'(cross_product[t][p]));
       end
-      cross_sum_next[t] = cross_pair[0] + cross_pair[1];
     end
-    square_pair = '{default: '0};
-    for (int p = 0; p < CORRELATED_PHASES; p++) begin
-      square_pair[p/2] = square_pair[p/2] + SUM_WIDTH'(square[p]);
+    square_rows_next.sum = SUM_WIDTH'(square[0]);
+    square_rows_next.carry = SUM_WIDTH'(square[1]);
+    for (int p = 2; p < CORRELATED_PHASES; p++) begin
+      square_rows_next = compress(square_rows_next.sum, square_rows_next.carry, SUM_WIDTH'(square[p]));
     end
-    square_sum_next = square_pair[0] + square_pair[1];
   end
 
   always_ff @(posedge clk) begin
-    cross_sum <= cross_sum_next;
-    square_sum <= square_sum_next;
+    cross_rows <= cross_rows_next;
+    square_rows <= square_rows_next;
+  end
+
+  // carry-propagate add, exact because every sum fits the row width
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TRACKS; t++) begin
+      cross_sum[t] <= cross_rows[t].sum + cross_rows[t].carry;
+    end
+    square_sum <= square_rows.sum + square_rows.carry;
   end
 
   // sector accumulation

@@ -36,7 +36,8 @@ module multiply_accumulate (
   logic [WIDTH-1:0] level4 [3];
   logic [WIDTH-1:0] sum_row;
   logic [WIDTH-1:0] carry_row;
-  logic             clear_reduced;
+  logic [WIDTH-1:0] total;
+  logic [WIDTH-1:0] running;
 
   function automatic logic [WIDTH-1:0] save_sum(input logic [WIDTH-1:0] a,
                                                 input logic [WIDTH-1:0] b,
@@ -124,12 +125,16 @@ module multiply_accumulate (
   always_ff @(posedge pipeline_clk) begin
     sum_row <= save_sum(level4[0], level4[1], level4[2]);
     carry_row <= save_carry(level4[0], level4[1], level4[2]);
-    clear_reduced <= clear_held;
   end
 
   // accumulation
+  // the adder feeds back from a copy that is cleared a cycle ahead, so neither
+  // the clear nor the solver's load on the accumulator sits in the carry loop
+  assign total = running + sum_row + carry_row;
+
   always_ff @(posedge pipeline_clk) begin
-    accumulator <= (clear_reduced ? '0 : accumulator) + sum_row + carry_row;
+    accumulator <= total;
+    running <= clear_held ? '0 : total;
   end
 
 endmodule
