@@ -28,7 +28,7 @@ bench-signoff:
 
 mutants:
 	for level in $(levels); do \
-		signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+		signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 			--out $(BUILD_DIR)/signoff-mutants/$$level || exit 1; \
 	done
 

@@ -159,8 +159,8 @@ The budget for the last decision of a sector to ``servo_valid`` is 400 cycles. T
      - at most 16
      - |GRAM_LAST_BEAT|
    * - Both of these to the solver start
-     - 1
-     - 1
+     - 2
+     - 2
    * - Solver start to done
      - at most 200
      - |SOLVER_CYCLES|
@@ -174,12 +174,12 @@ The budget for the last decision of a sector to ``servo_valid`` is 400 cycles. T
      - 1
      - 1
    * - Total for reader 0, the longest
-     - at most 232
+     - at most 233
      - |ESTIMATE_LATENCY|
 
-The budgets leave 168 cycles of the 400. All partitions receive the Gram terms on the same cycle, so reader r's estimate reaches the servo port 3 - r cycles after reader 3's when the solvers take equal time.
+The budgets leave 167 cycles of the 400. All partitions receive the Gram terms on the same cycle, so reader r's estimate reaches the servo port 3 - r cycles after reader 3's when the solvers take equal time.
 
-A new sector can start on the cycle after an end, and it lasts at least 256 cycles (see Sectors). The solver holds its inputs for at most 16 + 1 + 200 = 217 cycles after the aligned sector end, so it is done before the next sector's totals can arrive, with 39 cycles to spare. The six Gram beats of one sector are likewise finished long before the next sector's end.
+A new sector can start on the cycle after an end, and it lasts at least 256 cycles (see Sectors). The solver holds its inputs for at most 16 + 2 + 200 = 218 cycles after the aligned sector end, so it is done before the next sector's totals can arrive, with 38 cycles to spare. The six Gram beats of one sector are likewise finished long before the next sector's end.
 
 Coefficient and offset paths
 ----------------------------
@@ -623,9 +623,9 @@ A short four-state simulation releases both resets on the same edge and checks t
 .. |D_MIN| replace:: 48
 .. |SAMPLE_READ| replace:: 5
 .. |ADJ_QUEUE_DEPTH| replace:: 8
-.. |CORRELATOR_DRAIN| replace:: 5
-.. |GRAM_LAST_BEAT| replace:: 9
+.. |CORRELATOR_DRAIN| replace:: 6
+.. |GRAM_LAST_BEAT| replace:: 11
 .. |SOLVER_CYCLES| replace:: 88
 .. |OFFSET_LAUNCH| replace:: 1
-.. |ESTIMATE_LATENCY| replace:: 112
+.. |ESTIMATE_LATENCY| replace:: 115
 .. |COEF_FIRST_BEAT| replace:: 4
