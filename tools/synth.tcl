@@ -6,6 +6,10 @@ set_dont_use {DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_
 
 set_thread_count $::env(SYNTH_THREADS)
 
+# aim at 90% of the period, since at 100% synthesis spends every spare
+# picosecond on area and leaves layout no margin for the tree and wires
+set_layout_estimate -figures {aim 0.9}
+
 # registers keep their names and polarity for the equivalence and rtl checks
 set_register_policy keep
 set_keep_registers
