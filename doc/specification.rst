@@ -323,7 +323,7 @@ The buffer is written every cycle, valid or not. The times at which ``dec_adj_va
 Fill and hold
 -------------
 
-Both kinds of buffer are written every cycle from the end of the core reset on, and a delay change moves only the read side. A skew buffer counts as filled once ceil(D/4) cycles and a margin of less than 32 cycles have passed since the core reset ended, and the sample buffer likewise with ceil(L/4). A sector that starts fewer than ceil(D/4) or ceil(L/4) cycles after the end of the core reset is always held, and one that starts 32 or more cycles later than that is not held for this reason.
+Both kinds of buffer are written every cycle from the end of the core reset on, and a delay change moves only the read side. A skew buffer counts as filled once ceil(D/4) cycles and a margin of less than 32 cycles have passed since the core reset ended, and the sample buffer likewise with ceil(L/4). A sector that starts fewer than ceil(D/4) or ceil(L/4) cycles after the end of the core reset is always held, and one that starts 32 or more cycles later than that is not held for this reason. The read stream that follows a shadow delay also needs time to settle, so a sector is held when it applies a SKEW value written fewer than 33 cycles before its start, or a SAMPLE_DELAY value written (or a previous apply made) fewer than 16 cycles before it. A commit answered at least 64 cycles ahead of the sector start never meets this.
 
 The top hold travels with the sector end on the broadcast. It is set when either skew buffer was not filled at the sector start, when the delayed adjacent valid was low for any of the four decisions of any cycle from the sector start to its end, or when the change queue overflowed during the sector. The partition hold is set when the sample buffer was not filled at the sector start. A held estimate is flagged and keeps the set in force.
 

@@ -84,6 +84,9 @@ EXACT_MINUS = Channel(1.0, 0.0, 0.0, noise=0.0, gain=1.0)
 BEYOND_PLUS = Channel(-0.02, 0.02, 1.0, noise=1.5)
 BEYOND_MINUS = Channel(1.0, 0.02, -0.02, noise=1.5)
 
+# at this gain the sample energy stays below the largest Gram term, which then sets the scale
+FAINT = Channel(0.10, 0.80, 0.10, noise=1.0, gain=0.25)
+
 # gap is the number of idle cycles before the sector start (0 is back to back), offsets
 # count cycles from the start, noise is in sample LSBs and the floor is Q0.16
 CASES = (
@@ -138,7 +141,9 @@ CASES = (
                                             2: Channel(0.15, 0.70, 0.15, noise=45.0)}),
                   Sector(200, 400, commit={"taps": (NOMINAL_TAPS[MINUS], NOMINAL_TAPS[MAIN],
                                                     NO_TAPS)}),
-                  Sector(200, 420, commit={"taps": NOMINAL_TAPS}))),
+                  Sector(200, 420, commit={"taps": NOMINAL_TAPS}),
+                  Sector(60, 600, channels=dict.fromkeys(range(READERS), FAINT)),
+                  Sector(0, 256, channels=dict.fromkeys(range(READERS), FAINT)))),
 
     Case("skew_bits", seed=5, skew=(517, 770), sample_delay=(110, 111, 113, 108),
          channels=(Channel(0.50, 0.45, 0.05),
@@ -146,7 +151,7 @@ CASES = (
                    Channel(0.30, 0.60, 0.10),
                    Channel(0.03, 0.45, 0.52)),
          sectors=(Sector(330, 480),
-                  Sector(0, 520, adjacent_gap=(150, 6)),
+                  Sector(0, 520, adjacent_gap=(150, 7)),
                   Sector(24, 460),
                   Sector(280, 500, commit={"skew": (1023, 258)}),
                   Sector(0, 400))),
@@ -158,7 +163,9 @@ CASES = (
                    Channel(0.12, 0.58, 0.30)),
          sectors=(Sector(220, 420),
                   Sector(20, 560, writes=(Write(150, "TAP_MAIN_LO", WIDER_MAIN_LO),
-                                          Write(250, "SAMPLE_DELAY", 131, reader=1))),
+                                          Write(250, "SAMPLE_DELAY", 131, reader=1),
+                                          Write(350, "SKEW_MINUS", 212),
+                                          Write(420, "SKEW_PLUS", 365))),
                   Sector(0, 400),
                   Sector(200, 450, commit={}),
                   Sector(16, 480, writes=(Write(100, "TAP_MINUS_LO", DOUBLED_MINUS[:4]),
