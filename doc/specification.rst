@@ -607,13 +607,13 @@ The reference model (``model/crosstrack_model.py``) is bit-exact to the Arithmet
    * - taps_mid_sector
      - Shadow writes in mid-sector without and then with a commit.
    * - reset_core, reset_axi
-     - Each reset alone in mid-traffic, an access in the first cycle after it, and a sector right after it.
+     - Each reset alone in mid-traffic, an access in the first cycle after it, and a sector right after it. The core reset also lands in the middle of a solve, and FLAGS must keep the previous estimate's conditions until the next estimate.
    * - axi_phases
-     - Accesses starting on both divider phases, unmapped addresses and partial strobes.
+     - Accesses starting on both divider phases, unmapped addresses, partial strobes, SAMPLE_DELAY values outside its range, and SAMPLE_DELAY writes racing the sector start that applies a commit.
    * - coef_backpressure
      - Ready held low while newer sets are selected.
    * - bank_partial
-     - A commit of three staged words, then a load and read-back.
+     - A commit of three staged words, then a load and read-back. A BANK_CMD write is answered only after the bank operation.
 
 A short four-state simulation releases both resets on the same edge and checks that no control output is unknown afterwards.
 
