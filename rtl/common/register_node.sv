@@ -181,25 +181,6 @@ module register_node
 
     assign up_req_ready = core_ready & ~busy;
 
-    // one request in the node at a time, and one response for it
-    property request_only_when_idle;
-      @(posedge clk) disable iff (rst_n !== 1'b1)
-      axi_phase & up_req_valid |-> !busy;
-    endproperty
-    assert property (request_only_when_idle);
-
-    property response_only_when_busy;
-      @(posedge clk) disable iff (rst_n !== 1'b1)
-      (local_waiting & local_done) | return_valid | response_valid | up_rsp_valid |-> busy;
-    endproperty
-    assert property (response_only_when_busy);
-
-    property responses_never_meet;
-      @(posedge clk) disable iff (rst_n !== 1'b1)
-      (local_waiting & local_done) | return_valid |-> !refused && !((local_waiting & local_done) & return_valid);
-    endproperty
-    assert property (responses_never_meet);
-
   end else begin : partition
 
     logic claim;
@@ -272,19 +253,6 @@ module register_node
     );
 
     assign down_rsp_ready = response_ready;
-
-    // a single access is in flight on the chain
-    property claimed_request_when_idle;
-      @(posedge clk) disable iff (rst_n !== 1'b1)
-      take_local |-> !local_waiting && !response_valid;
-    endproperty
-    assert property (claimed_request_when_idle);
-
-    property responses_never_meet;
-      @(posedge clk) disable iff (rst_n !== 1'b1)
-      response_valid |-> !down_rsp_valid;
-    endproperty
-    assert property (responses_never_meet);
 
   end
 

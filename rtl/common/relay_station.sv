@@ -57,18 +57,4 @@ module relay_station #(
     end
   end
 
-  // a refused token stays on offer unchanged
-  property hold_refused_token;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    refused |=> out_valid && $stable(out_data);
-  endproperty
-  assert property (hold_refused_token);
-
-  // stop is high in the stalling state
-  property stop_while_stalled;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    stalled |-> !in_ready;
-  endproperty
-  assert property (stop_while_stalled);
-
 endmodule

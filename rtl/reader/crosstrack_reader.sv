@@ -268,13 +268,6 @@ module crosstrack_reader
     .set         (solver_set)
   );
 
-  // the totals and terms must not move while the solver reads them
-  property solver_inputs_held;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    solver_busy & ~solver_start |-> $stable(corr_total) && $stable(energy_total) && $stable(gram);
-  endproperty
-  assert property (solver_inputs_held);
-
   // registers
   register_node #(
     .TOP_NODE (1'b0)

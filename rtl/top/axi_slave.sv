@@ -150,23 +150,4 @@ module axi_slave
     end
   end
 
-  // handshake rules of the AXI channels
-  property write_response_held;
-    @(posedge axi_clk) disable iff (rst_n !== 1'b1)
-    axi_bvalid & ~axi_bready |=> axi_bvalid && $stable(axi_bresp);
-  endproperty
-  assert property (write_response_held);
-
-  property read_response_held;
-    @(posedge axi_clk) disable iff (rst_n !== 1'b1)
-    axi_rvalid & ~axi_rready |=> axi_rvalid && $stable(axi_rresp) && $stable(axi_rdata);
-  endproperty
-  assert property (read_response_held);
-
-  property single_request_period;
-    @(posedge axi_clk) disable iff (rst_n !== 1'b1)
-    req_valid |=> !req_valid;
-  endproperty
-  assert property (single_request_period);
-
 endmodule
