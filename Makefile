@@ -5,6 +5,8 @@ SIGNOFF_CORES ?= 8
 include tools/synth.mk
 include tools/flow.mk
 include tools/sim.mk
+include tools/measure.mk
+include tools/latency.mk
 
 levels = crosstrack_reader crosstrack_top
 
@@ -39,6 +41,15 @@ early: $(BUILD_DIR)/crosstrack_reader/placed.def $(BUILD_DIR)/crosstrack_top/syn
 	signoff run signoff/crosstrack_top.toml --early $(BUILD_DIR)/crosstrack_top/synth.v \
 		-j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff-early/crosstrack_top
 
+# every level from the netlists to GDS, then the whole sign-off of each, the
+# partition first, since the top's check of levels reads its run
+signoff: route-top
+	status=0; \
+	for level in $(levels); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$$level || status=1; \
+	done; \
+	exit $$status
+
 # the landing checks, each counted; the last line gives the totals
 ci_steps = model-test mutants ci-place-reader equivalence-reader early four-state
 
@@ -54,4 +65,52 @@ ci:
 		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# targets that the sign-off command does not measure, each with its verdict
+.PHONY: measure measure-vt flat-timing
+measure_steps = measure-utilization measure-channels measure-vt measure-clock flat-timing latency
+
+measure:
+	@mkdir -p $(MEASURE_DIR)
+	@passed=0; failed=0; \
+	for step in $(measure_steps); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step > $(MEASURE_DIR)/$$step.log 2>&1; then \
+			echo "$$step: pass"; passed=$$((passed + 1)); \
+		else \
+			grep -E 'FAIL|error' $(MEASURE_DIR)/$$step.log | head -n 20; echo "$$step: FAIL"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# sign-off's final netlists and parasitics once it has written them for
+# both levels, else the last layout databases
+signoff_out = $(BUILD_DIR)/signoff
+signed = $(and $(wildcard $(signoff_out)/crosstrack_reader/layout/final.v),$(wildcard $(signoff_out)/crosstrack_top/layout/final.v))
+final_netlist = $(if $(signed),$(signoff_out)/$(1)/layout/final.v,$(MEASURE_DIR)/layout/$(1).v)
+final_parasitics = $(if $(signed),$(signoff_out)/$(1)/parasitics/$(2).spef,$(MEASURE_DIR)/layout/$(1).spef)
+
+measure-vt: $(if $(signed),,measure-layout-views)
+	$(PYTHON) scripts/measure_vt.py --top $(call final_netlist,crosstrack_top) \
+		--partition $(call final_netlist,crosstrack_reader) --limit 35
+
+# flat timing across both levels, one session for each mode and corner
+FLAT_TOOL ?= sta
+flat_libraries.slow = $(call cell_libraries,SS)
+flat_libraries.fast = $(call cell_libraries,FF)
+flat_macros = $(foreach macro,fakeram7_256x32 fakeregfile_128x64 fakeram7_64x256,$(nldm_dir)/$(macro).lib)
+
+flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/crosstrack_top_$(1).sdc \
+	FLAT_LIBERTY="$(flat_libraries.$(2)) $(flat_macros)" \
+	FLAT_TOP_NETLIST=$(call final_netlist,crosstrack_top) FLAT_PARTITION_NETLIST=$(call final_netlist,crosstrack_reader) \
+	FLAT_TOP_SPEF=$(call final_parasitics,crosstrack_top,$(2)) FLAT_PARTITION_SPEF=$(call final_parasitics,crosstrack_reader,$(2)) \
+	$(FLAT_TOOL) -no_init -no_splash -exit scripts/flat_timing.tcl > $(MEASURE_DIR)/flat/$(1)_$(2).log 2>&1
+
+flat-timing: $(if $(signed),,measure-layout-views)
+	mkdir -p $(MEASURE_DIR)/flat
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner)) || failed=1; \
+		grep -E '^(hop |Found |$(mode) $(corner)|flat timing)' $(MEASURE_DIR)/flat/$(mode)_$(corner).log;)) \
 	test $$failed -eq 0
