@@ -1,0 +1,76 @@
+BUILD_DIR ?= build
+MEASURE_DIR ?= $(BUILD_DIR)/measure
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+
+# the layout databases are read by the tool that wrote them
+measure_run = $(LAYOUT_EXE) -no_init -no_splash -exit
+
+nldm_dir = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+cell_libraries = $(foreach vt,LVT RVT SLVT, \
+	$(nldm_dir)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(nldm_dir)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(nldm_dir)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(nldm_dir)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(nldm_dir)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+slow_libraries.crosstrack_reader = $(call cell_libraries,SS) \
+	$(nldm_dir)/fakeregfile_128x64.lib $(nldm_dir)/fakeram7_64x256.lib
+slow_libraries.crosstrack_top = $(call cell_libraries,SS) \
+	$(nldm_dir)/fakeram7_256x32.lib $(BUILD_DIR)/crosstrack_reader/crosstrack_reader_slow.lib
+
+flow_setting = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
+halo = $(call flow_setting,$(1),MACRO_ROWS_HALO_X) $(call flow_setting,$(1),MACRO_ROWS_HALO_Y)
+
+# the last database of a level's layout, and the extracted parasitics that
+# the flow writes beside the final one
+layout_stages = 3_place 4_cts 5_route 6_final
+latest_database = $(lastword $(wildcard $(foreach stage,$(layout_stages),$(call results_dir,$(1))/$(stage).odb)))
+final_spef = $(if $(filter %/6_final.odb,$(call latest_database,$(1))),$(wildcard $(call results_dir,$(1))/6_final.spef))
+
+.PHONY: measure-utilization measure-channels measure-clock measure-layout-views
+
+measure-utilization:
+	MEASURE_DATABASE=$(call results_dir,crosstrack_top)/2_floorplan.odb MEASURE_HALO="$(call halo,crosstrack_top)" \
+		$(measure_run) scripts/measure_utilization.tcl
+	MEASURE_DATABASE=$(call results_dir,crosstrack_top)/3_place.odb MEASURE_HALO="$(call halo,crosstrack_top)" \
+		$(measure_run) scripts/measure_utilization.tcl
+	MEASURE_DATABASE=$(call results_dir,crosstrack_reader)/3_place.odb MEASURE_HALO="$(call halo,crosstrack_reader)" \
+		$(measure_run) scripts/measure_utilization.tcl
+	MEASURE_DATABASE=$(call results_dir,crosstrack_reader)/2_floorplan.odb MEASURE_HALO="$(call halo,crosstrack_reader)" \
+		MEASURE_LIMIT=52 $(measure_run) scripts/measure_utilization.tcl
+
+measure-channels:
+	MEASURE_DATABASE=$(call latest_database,crosstrack_top) MEASURE_HALO="$(call flow_setting,crosstrack_top,MACRO_ROWS_HALO_X)" \
+		MEASURE_LIMIT=12 $(measure_run) scripts/measure_channels.tcl
+
+# the partition's own arrivals first, which the top adds to its arrival at
+# each partition's clock pin
+measure-clock:
+	mkdir -p $(MEASURE_DIR)
+	MEASURE_DATABASE=$(call latest_database,crosstrack_reader) MEASURE_SPEF=$(call final_spef,crosstrack_reader) \
+		MEASURE_LIBERTY="$(slow_libraries.crosstrack_reader)" MEASURE_SDC=constraints/crosstrack_reader_func.sdc \
+		MEASURE_PARTITION=$(MEASURE_DIR)/partition_clock.txt $(measure_run) scripts/measure_clock.tcl
+	MEASURE_DATABASE=$(call latest_database,crosstrack_top) MEASURE_SPEF=$(call final_spef,crosstrack_top) \
+		MEASURE_LIBERTY="$(slow_libraries.crosstrack_top)" MEASURE_SDC=constraints/crosstrack_top_func.sdc \
+		MEASURE_PARTITION=$(MEASURE_DIR)/partition_clock.txt MEASURE_LIMITS="clk 595 axi_clk 714" \
+		$(measure_run) scripts/measure_clock.tcl
+
+# Netlist and parasitics of each level's last database, for flat timing and
+# the Vt count until sign-off has written its own. The parasitics are the
+# flow's extraction where it has finished, else estimates from the placement.
+layout_spef = $(MEASURE_DIR)/layout/$(1).spef
+
+define layout_views
+	MEASURE_DATABASE=$(call latest_database,$(1)) MEASURE_LIBERTY="$(slow_libraries.$(1))" \
+		MEASURE_SDC=constraints/$(1)_func.sdc MEASURE_NETLIST=$(MEASURE_DIR)/layout/$(1).v \
+		$(if $(call final_spef,$(1)),,MEASURE_SPEF=$(call layout_spef,$(1))) \
+		$(measure_run) scripts/write_layout_views.tcl > $(MEASURE_DIR)/layout/$(1).log 2>&1 \
+		|| { tail -n 20 $(MEASURE_DIR)/layout/$(1).log; exit 1; }
+	$(if $(call final_spef,$(1)),cp $(call final_spef,$(1)) $(call layout_spef,$(1)))
+	echo "$(1): $(call latest_database,$(1)), parasitics $(if $(call final_spef,$(1)),extracted,estimated)" \
+		| tee $(MEASURE_DIR)/layout/$(1).source
+endef
+
+measure-layout-views:
+	mkdir -p $(MEASURE_DIR)/layout
+	$(call layout_views,crosstrack_reader)
+	$(call layout_views,crosstrack_top)
