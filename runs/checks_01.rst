@@ -1,0 +1,54 @@
+=================================
+Project checks seen to fail once
+=================================
+
+Every check that the project writes was run once on a bad input, 2026-12-21, by hand in a scratch copy of the build, and the failure was read. None of these bad inputs is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - Floorplan check (``make check-floorplan-reader``)
+     - the placed partition DEF with the coefficient bank moved 20 um north
+     - fail, the bank not on the south edge and 2,625 cells in its halo
+   * - Floorplan check
+     - the placed partition DEF with ``west_smp_data[5]`` moved to the east edge
+     - fail on that one pin
+   * - CI flow step (``make ci-place-reader``), unconstrained endpoints
+     - the partition SDC without its output delays
+     - fail, 678 unconstrained endpoints
+   * - CI flow step, constraint that matches nothing
+     - a ``get_pins`` on a register that does not exist
+     - fail, the warning found in the first stage's log
+   * - CI flow step, illegal macro
+     - the coefficient bank placed over the sample buffer
+     - fail on the overlap and on a placement row
+   * - CI flow step, unconnected supply
+     - one cell's VDD pin disconnected
+     - fail
+   * - Equivalence (``make equivalence-reader``)
+     - the placed partition netlist with one AND2 turned into an OR2
+     - not equivalent, exit 1
+   * - Port list script (``scripts/drop_output_ports.py``)
+     - a port that is missing, and one that is an input
+     - exit 1 on each
+   * - Divider clock in the SDC
+     - a netlist without the divider's clock gate
+     - the SDC stops with an error
+   * - Four-state run (``make four-state``)
+     - a start with no high ``rst_n`` before the first reset
+     - ``axi_phase`` unknown, BENCH FAIL
+   * - Testbench
+     - a flipped expected offset bit, a wrong expected set, a missing vector file, a slave that answers twice
+     - BENCH FAIL, or the assertion of one response per request
+   * - Model tests (``make model-test``)
+     - one wrong input in each of the tests
+     - each test fails
+   * - Measurement scripts (``make measure``)
+     - see ``measure_01.rst``
+     - each exits 1
+
+The testbench's directed checks added for the mutant survivors were each seen to fail on their mutant (``mutants_01.rst``).
