@@ -2,15 +2,16 @@
 create_clock -name clk -period 909 [get_ports clk]
 
 # the clock gate of instance divider opens every other core cycle, so axi_clk
-# is high for half a core period in every second cycle (edges 1, 2 and 5)
+# is high for half a core period in every second cycle (edges 1, 2 and 5);
+# the gate is found by any ICG size or Vt, since the clock tree may resize it
 set divider_gate {}
-foreach gate [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *] {
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
     if {[regexp {^divider[./]} [get_full_name $gate]]} {
         lappend divider_gate $gate
     }
 }
 if {[llength $divider_gate] != 1} {
-    error "clock divider: expected one ICGx1_ASAP7_75t_R under divider, found [llength $divider_gate]"
+    error "clock divider: expected one clock gate under divider, found [llength $divider_gate]"
 }
 create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
     [get_pins -of_objects $divider_gate -filter "direction == output"]
@@ -77,6 +78,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # times it at 5 ns. In functional operation nothing reads it, and the chains
 # of reader 0 end 340 um from the east edge, so its setup is not timed here.
 set_false_path -setup -to [get_ports scan_out*]
+
+# scan_in likewise reaches only scan inputs, which take data while the chains
+# shift at 5 ns, and the first flops of reader 0 sit 340 um from the east edge
+set_false_path -setup -from [get_ports scan_in*]
 
 # both resets are asynchronous at the pins and only feed reset_sync, so the
 # wire to its first stage is bounded by one core period and hold is not checked

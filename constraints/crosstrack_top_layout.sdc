@@ -6,6 +6,3 @@ source [file join [file dirname [info script]] crosstrack_top.sdc]
 # the 5 ns shift clock.
 set_false_path -setup -from [get_ports scan_en]
 
-# scan_in feeds only scan inputs, which shift at 5 ns, so its setup is not
-# repaired at the core period either
-set_false_path -setup -from [get_ports scan_in*]

@@ -57,3 +57,43 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - not routed
      - 359.424 x 120 um
      - `place_top_01.rst <place_top_01.rst>`_
+   * - ``make route-reader``, commit c956fcf
+     - partition
+     - GDS and views
+     - +31.35 (sign-off +34.7)
+     - 0
+     - +8.92 (sign-off +9.1)
+     - 13 gcell edges over the adjusted capacity, none over the full capacity
+     - 0 router, 0 deck
+     - 72.144 x 114.048 um, 65.2%
+     - `route_reader_01.rst <route_reader_01.rst>`_
+   * - ``make route-top``, commit c956fcf
+     - top
+     - GDS, partition merged
+     - +84.14 (sign-off +87.2)
+     - 0
+     - +12.55 (sign-off +9.0)
+     - 1 gcell edge over the adjusted capacity, none over the full capacity
+     - 0 router, 0 deck
+     - 390.96 x 120 um
+     - `route_top_01.rst <route_top_01.rst>`_
+   * - ``signoff run``, partition, commit c956fcf
+     - partition
+     - whole sign-off, PASS
+     - +34.7
+     - 0
+     - +9.1
+     - routed
+     - 0
+     - 8,228 um2 die
+     - `signoff_reader_01.rst <signoff_reader_01.rst>`_
+   * - ``signoff run``, top, commit c956fcf
+     - top
+     - whole sign-off, OPEN
+     - +87.2
+     - 0
+     - +9.0
+     - routed
+     - 0
+     - 46,915 um2 die
+     - `signoff_top_01.rst <signoff_top_01.rst>`_

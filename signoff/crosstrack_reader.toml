@@ -14,10 +14,11 @@ sdc = ["constraints/crosstrack_reader_func.sdc"]
 name = "shift"
 sdc = ["constraints/crosstrack_reader_shift.sdc"]
 
-# sample buffer
+# sample buffer; layout reads a run-time copy of its LEF whose supply
+# rails end clear of its pins
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lef = "build/views/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["models/fakeregfile_128x64.sv"]
 

@@ -1,6 +1,9 @@
 include = "signoff/crosstrack_top.limits.toml"
 design = "designs/crosstrack_top.json"
 
+# the top is read flat with its four partitions, about 110,000 cells
+patience = 3
+
 [files]
 synth = "build/crosstrack_top/synth.v"
 def = "build/crosstrack_top/final.def"
@@ -21,10 +24,10 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
 model = ["models/fakeram7_256x32.sv"]
 
-# sample buffer inside each partition
+# sample buffer inside each partition, with the run-time copy of its LEF
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lef = "build/views/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["models/fakeregfile_128x64.sv"]
 
@@ -41,6 +44,423 @@ name = "crosstrack_reader"
 lef = "build/crosstrack_reader/crosstrack_reader.lef"
 gds = "build/crosstrack_reader/final.gds"
 lib = { slow = "build/crosstrack_reader/crosstrack_reader_slow.lib", typical = "build/crosstrack_reader/crosstrack_reader_typical.lib", fast = "build/crosstrack_reader/crosstrack_reader_fast.lib" }
+
+# The SoC feeds the top through bumps, each rail's 50 um apart in rows at
+# y = 10, 60 and 110 um, supply and ground alternating every 25 um along a
+# row from at least 17 um inside the die's ends, centred on the die. Each
+# bump is a 16 um pad on the M9 straps of its rail, fed at points 2 um apart
+# along every strap that crosses the pad (scripts/bump_sources.py on the
+# routed DEF writes these lists).
+[power]
+sources.VDD = [
+  ["M9", 26.300, 2.000], ["M9", 26.300, 4.000], ["M9", 26.300, 6.000],
+  ["M9", 26.300, 8.000], ["M9", 26.300, 10.000], ["M9", 26.300, 12.000],
+  ["M9", 26.300, 14.000], ["M9", 26.300, 16.000], ["M9", 26.300, 18.000],
+  ["M9", 20.900, 2.000], ["M9", 20.900, 4.000], ["M9", 20.900, 6.000],
+  ["M9", 20.900, 8.000], ["M9", 20.900, 10.000], ["M9", 20.900, 12.000],
+  ["M9", 20.900, 14.000], ["M9", 20.900, 16.000], ["M9", 20.900, 18.000],
+  ["M9", 15.500, 2.000], ["M9", 15.500, 4.000], ["M9", 15.500, 6.000],
+  ["M9", 15.500, 8.000], ["M9", 15.500, 10.000], ["M9", 15.500, 12.000],
+  ["M9", 15.500, 14.000], ["M9", 15.500, 16.000], ["M9", 15.500, 18.000],
+  ["M9", 74.900, 2.000], ["M9", 74.900, 4.000], ["M9", 74.900, 6.000],
+  ["M9", 74.900, 8.000], ["M9", 74.900, 10.000], ["M9", 74.900, 12.000],
+  ["M9", 74.900, 14.000], ["M9", 74.900, 16.000], ["M9", 74.900, 18.000],
+  ["M9", 69.500, 2.000], ["M9", 69.500, 4.000], ["M9", 69.500, 6.000],
+  ["M9", 69.500, 8.000], ["M9", 69.500, 10.000], ["M9", 69.500, 12.000],
+  ["M9", 69.500, 14.000], ["M9", 69.500, 16.000], ["M9", 69.500, 18.000],
+  ["M9", 64.100, 2.000], ["M9", 64.100, 4.000], ["M9", 64.100, 6.000],
+  ["M9", 64.100, 8.000], ["M9", 64.100, 10.000], ["M9", 64.100, 12.000],
+  ["M9", 64.100, 14.000], ["M9", 64.100, 16.000], ["M9", 64.100, 18.000],
+  ["M9", 123.500, 2.000], ["M9", 123.500, 4.000], ["M9", 123.500, 6.000],
+  ["M9", 123.500, 8.000], ["M9", 123.500, 10.000], ["M9", 123.500, 12.000],
+  ["M9", 123.500, 14.000], ["M9", 123.500, 16.000], ["M9", 123.500, 18.000],
+  ["M9", 118.100, 2.000], ["M9", 118.100, 4.000], ["M9", 118.100, 6.000],
+  ["M9", 118.100, 8.000], ["M9", 118.100, 10.000], ["M9", 118.100, 12.000],
+  ["M9", 118.100, 14.000], ["M9", 118.100, 16.000], ["M9", 118.100, 18.000],
+  ["M9", 112.700, 2.000], ["M9", 112.700, 4.000], ["M9", 112.700, 6.000],
+  ["M9", 112.700, 8.000], ["M9", 112.700, 10.000], ["M9", 112.700, 12.000],
+  ["M9", 112.700, 14.000], ["M9", 112.700, 16.000], ["M9", 112.700, 18.000],
+  ["M9", 177.500, 2.000], ["M9", 177.500, 4.000], ["M9", 177.500, 6.000],
+  ["M9", 177.500, 8.000], ["M9", 177.500, 10.000], ["M9", 177.500, 12.000],
+  ["M9", 177.500, 14.000], ["M9", 177.500, 16.000], ["M9", 177.500, 18.000],
+  ["M9", 172.100, 2.000], ["M9", 172.100, 4.000], ["M9", 172.100, 6.000],
+  ["M9", 172.100, 8.000], ["M9", 172.100, 10.000], ["M9", 172.100, 12.000],
+  ["M9", 172.100, 14.000], ["M9", 172.100, 16.000], ["M9", 172.100, 18.000],
+  ["M9", 166.700, 2.000], ["M9", 166.700, 4.000], ["M9", 166.700, 6.000],
+  ["M9", 166.700, 8.000], ["M9", 166.700, 10.000], ["M9", 166.700, 12.000],
+  ["M9", 166.700, 14.000], ["M9", 166.700, 16.000], ["M9", 166.700, 18.000],
+  ["M9", 226.100, 2.000], ["M9", 226.100, 4.000], ["M9", 226.100, 6.000],
+  ["M9", 226.100, 8.000], ["M9", 226.100, 10.000], ["M9", 226.100, 12.000],
+  ["M9", 226.100, 14.000], ["M9", 226.100, 16.000], ["M9", 226.100, 18.000],
+  ["M9", 220.700, 2.000], ["M9", 220.700, 4.000], ["M9", 220.700, 6.000],
+  ["M9", 220.700, 8.000], ["M9", 220.700, 10.000], ["M9", 220.700, 12.000],
+  ["M9", 220.700, 14.000], ["M9", 220.700, 16.000], ["M9", 220.700, 18.000],
+  ["M9", 215.300, 2.000], ["M9", 215.300, 4.000], ["M9", 215.300, 6.000],
+  ["M9", 215.300, 8.000], ["M9", 215.300, 10.000], ["M9", 215.300, 12.000],
+  ["M9", 215.300, 14.000], ["M9", 215.300, 16.000], ["M9", 215.300, 18.000],
+  ["M9", 274.700, 2.000], ["M9", 274.700, 4.000], ["M9", 274.700, 6.000],
+  ["M9", 274.700, 8.000], ["M9", 274.700, 10.000], ["M9", 274.700, 12.000],
+  ["M9", 274.700, 14.000], ["M9", 274.700, 16.000], ["M9", 274.700, 18.000],
+  ["M9", 269.300, 2.000], ["M9", 269.300, 4.000], ["M9", 269.300, 6.000],
+  ["M9", 269.300, 8.000], ["M9", 269.300, 10.000], ["M9", 269.300, 12.000],
+  ["M9", 269.300, 14.000], ["M9", 269.300, 16.000], ["M9", 269.300, 18.000],
+  ["M9", 263.900, 2.000], ["M9", 263.900, 4.000], ["M9", 263.900, 6.000],
+  ["M9", 263.900, 8.000], ["M9", 263.900, 10.000], ["M9", 263.900, 12.000],
+  ["M9", 263.900, 14.000], ["M9", 263.900, 16.000], ["M9", 263.900, 18.000],
+  ["M9", 323.300, 2.000], ["M9", 323.300, 4.000], ["M9", 323.300, 6.000],
+  ["M9", 323.300, 8.000], ["M9", 323.300, 10.000], ["M9", 323.300, 12.000],
+  ["M9", 323.300, 14.000], ["M9", 323.300, 16.000], ["M9", 323.300, 18.000],
+  ["M9", 317.900, 2.000], ["M9", 317.900, 4.000], ["M9", 317.900, 6.000],
+  ["M9", 317.900, 8.000], ["M9", 317.900, 10.000], ["M9", 317.900, 12.000],
+  ["M9", 317.900, 14.000], ["M9", 317.900, 16.000], ["M9", 317.900, 18.000],
+  ["M9", 312.500, 2.000], ["M9", 312.500, 4.000], ["M9", 312.500, 6.000],
+  ["M9", 312.500, 8.000], ["M9", 312.500, 10.000], ["M9", 312.500, 12.000],
+  ["M9", 312.500, 14.000], ["M9", 312.500, 16.000], ["M9", 312.500, 18.000],
+  ["M9", 377.300, 2.000], ["M9", 377.300, 4.000], ["M9", 377.300, 6.000],
+  ["M9", 377.300, 8.000], ["M9", 377.300, 10.000], ["M9", 377.300, 12.000],
+  ["M9", 377.300, 14.000], ["M9", 377.300, 16.000], ["M9", 377.300, 18.000],
+  ["M9", 371.900, 2.000], ["M9", 371.900, 4.000], ["M9", 371.900, 6.000],
+  ["M9", 371.900, 8.000], ["M9", 371.900, 10.000], ["M9", 371.900, 12.000],
+  ["M9", 371.900, 14.000], ["M9", 371.900, 16.000], ["M9", 371.900, 18.000],
+  ["M9", 366.500, 2.000], ["M9", 366.500, 4.000], ["M9", 366.500, 6.000],
+  ["M9", 366.500, 8.000], ["M9", 366.500, 10.000], ["M9", 366.500, 12.000],
+  ["M9", 366.500, 14.000], ["M9", 366.500, 16.000], ["M9", 366.500, 18.000],
+  ["M9", 26.300, 52.000], ["M9", 26.300, 54.000], ["M9", 26.300, 56.000],
+  ["M9", 26.300, 58.000], ["M9", 26.300, 60.000], ["M9", 26.300, 62.000],
+  ["M9", 26.300, 64.000], ["M9", 26.300, 66.000], ["M9", 26.300, 68.000],
+  ["M9", 20.900, 52.000], ["M9", 20.900, 54.000], ["M9", 20.900, 56.000],
+  ["M9", 20.900, 58.000], ["M9", 20.900, 60.000], ["M9", 20.900, 62.000],
+  ["M9", 20.900, 64.000], ["M9", 20.900, 66.000], ["M9", 20.900, 68.000],
+  ["M9", 15.500, 52.000], ["M9", 15.500, 54.000], ["M9", 15.500, 56.000],
+  ["M9", 15.500, 58.000], ["M9", 15.500, 60.000], ["M9", 15.500, 62.000],
+  ["M9", 15.500, 64.000], ["M9", 15.500, 66.000], ["M9", 15.500, 68.000],
+  ["M9", 74.900, 52.000], ["M9", 74.900, 54.000], ["M9", 74.900, 56.000],
+  ["M9", 74.900, 58.000], ["M9", 74.900, 60.000], ["M9", 74.900, 62.000],
+  ["M9", 74.900, 64.000], ["M9", 74.900, 66.000], ["M9", 74.900, 68.000],
+  ["M9", 69.500, 52.000], ["M9", 69.500, 54.000], ["M9", 69.500, 56.000],
+  ["M9", 69.500, 58.000], ["M9", 69.500, 60.000], ["M9", 69.500, 62.000],
+  ["M9", 69.500, 64.000], ["M9", 69.500, 66.000], ["M9", 69.500, 68.000],
+  ["M9", 64.100, 52.000], ["M9", 64.100, 54.000], ["M9", 64.100, 56.000],
+  ["M9", 64.100, 58.000], ["M9", 64.100, 60.000], ["M9", 64.100, 62.000],
+  ["M9", 64.100, 64.000], ["M9", 64.100, 66.000], ["M9", 64.100, 68.000],
+  ["M9", 123.500, 52.000], ["M9", 123.500, 54.000], ["M9", 123.500, 56.000],
+  ["M9", 123.500, 58.000], ["M9", 123.500, 60.000], ["M9", 123.500, 62.000],
+  ["M9", 123.500, 64.000], ["M9", 123.500, 66.000], ["M9", 123.500, 68.000],
+  ["M9", 118.100, 52.000], ["M9", 118.100, 54.000], ["M9", 118.100, 56.000],
+  ["M9", 118.100, 58.000], ["M9", 118.100, 60.000], ["M9", 118.100, 62.000],
+  ["M9", 118.100, 64.000], ["M9", 118.100, 66.000], ["M9", 118.100, 68.000],
+  ["M9", 112.700, 52.000], ["M9", 112.700, 54.000], ["M9", 112.700, 56.000],
+  ["M9", 112.700, 58.000], ["M9", 112.700, 60.000], ["M9", 112.700, 62.000],
+  ["M9", 112.700, 64.000], ["M9", 112.700, 66.000], ["M9", 112.700, 68.000],
+  ["M9", 177.500, 52.000], ["M9", 177.500, 54.000], ["M9", 177.500, 56.000],
+  ["M9", 177.500, 58.000], ["M9", 177.500, 60.000], ["M9", 177.500, 62.000],
+  ["M9", 177.500, 64.000], ["M9", 177.500, 66.000], ["M9", 177.500, 68.000],
+  ["M9", 172.100, 52.000], ["M9", 172.100, 54.000], ["M9", 172.100, 56.000],
+  ["M9", 172.100, 58.000], ["M9", 172.100, 60.000], ["M9", 172.100, 62.000],
+  ["M9", 172.100, 64.000], ["M9", 172.100, 66.000], ["M9", 172.100, 68.000],
+  ["M9", 166.700, 52.000], ["M9", 166.700, 54.000], ["M9", 166.700, 56.000],
+  ["M9", 166.700, 58.000], ["M9", 166.700, 60.000], ["M9", 166.700, 62.000],
+  ["M9", 166.700, 64.000], ["M9", 166.700, 66.000], ["M9", 166.700, 68.000],
+  ["M9", 226.100, 52.000], ["M9", 226.100, 54.000], ["M9", 226.100, 56.000],
+  ["M9", 226.100, 58.000], ["M9", 226.100, 60.000], ["M9", 226.100, 62.000],
+  ["M9", 226.100, 64.000], ["M9", 226.100, 66.000], ["M9", 226.100, 68.000],
+  ["M9", 220.700, 52.000], ["M9", 220.700, 54.000], ["M9", 220.700, 56.000],
+  ["M9", 220.700, 58.000], ["M9", 220.700, 60.000], ["M9", 220.700, 62.000],
+  ["M9", 220.700, 64.000], ["M9", 220.700, 66.000], ["M9", 220.700, 68.000],
+  ["M9", 215.300, 52.000], ["M9", 215.300, 54.000], ["M9", 215.300, 56.000],
+  ["M9", 215.300, 58.000], ["M9", 215.300, 60.000], ["M9", 215.300, 62.000],
+  ["M9", 215.300, 64.000], ["M9", 215.300, 66.000], ["M9", 215.300, 68.000],
+  ["M9", 274.700, 52.000], ["M9", 274.700, 54.000], ["M9", 274.700, 56.000],
+  ["M9", 274.700, 58.000], ["M9", 274.700, 60.000], ["M9", 274.700, 62.000],
+  ["M9", 274.700, 64.000], ["M9", 274.700, 66.000], ["M9", 274.700, 68.000],
+  ["M9", 269.300, 52.000], ["M9", 269.300, 54.000], ["M9", 269.300, 56.000],
+  ["M9", 269.300, 58.000], ["M9", 269.300, 60.000], ["M9", 269.300, 62.000],
+  ["M9", 269.300, 64.000], ["M9", 269.300, 66.000], ["M9", 269.300, 68.000],
+  ["M9", 263.900, 52.000], ["M9", 263.900, 54.000], ["M9", 263.900, 56.000],
+  ["M9", 263.900, 58.000], ["M9", 263.900, 60.000], ["M9", 263.900, 62.000],
+  ["M9", 263.900, 64.000], ["M9", 263.900, 66.000], ["M9", 263.900, 68.000],
+  ["M9", 323.300, 52.000], ["M9", 323.300, 54.000], ["M9", 323.300, 56.000],
+  ["M9", 323.300, 58.000], ["M9", 323.300, 60.000], ["M9", 323.300, 62.000],
+  ["M9", 323.300, 64.000], ["M9", 323.300, 66.000], ["M9", 323.300, 68.000],
+  ["M9", 317.900, 52.000], ["M9", 317.900, 54.000], ["M9", 317.900, 56.000],
+  ["M9", 317.900, 58.000], ["M9", 317.900, 60.000], ["M9", 317.900, 62.000],
+  ["M9", 317.900, 64.000], ["M9", 317.900, 66.000], ["M9", 317.900, 68.000],
+  ["M9", 312.500, 52.000], ["M9", 312.500, 54.000], ["M9", 312.500, 56.000],
+  ["M9", 312.500, 58.000], ["M9", 312.500, 60.000], ["M9", 312.500, 62.000],
+  ["M9", 312.500, 64.000], ["M9", 312.500, 66.000], ["M9", 312.500, 68.000],
+  ["M9", 377.300, 52.000], ["M9", 377.300, 54.000], ["M9", 377.300, 56.000],
+  ["M9", 377.300, 58.000], ["M9", 377.300, 60.000], ["M9", 377.300, 62.000],
+  ["M9", 377.300, 64.000], ["M9", 377.300, 66.000], ["M9", 377.300, 68.000],
+  ["M9", 371.900, 52.000], ["M9", 371.900, 54.000], ["M9", 371.900, 56.000],
+  ["M9", 371.900, 58.000], ["M9", 371.900, 60.000], ["M9", 371.900, 62.000],
+  ["M9", 371.900, 64.000], ["M9", 371.900, 66.000], ["M9", 371.900, 68.000],
+  ["M9", 366.500, 52.000], ["M9", 366.500, 54.000], ["M9", 366.500, 56.000],
+  ["M9", 366.500, 58.000], ["M9", 366.500, 60.000], ["M9", 366.500, 62.000],
+  ["M9", 366.500, 64.000], ["M9", 366.500, 66.000], ["M9", 366.500, 68.000],
+  ["M9", 26.300, 102.000], ["M9", 26.300, 104.000], ["M9", 26.300, 106.000],
+  ["M9", 26.300, 108.000], ["M9", 26.300, 110.000], ["M9", 26.300, 112.000],
+  ["M9", 26.300, 114.000], ["M9", 26.300, 116.000], ["M9", 26.300, 118.000],
+  ["M9", 20.900, 102.000], ["M9", 20.900, 104.000], ["M9", 20.900, 106.000],
+  ["M9", 20.900, 108.000], ["M9", 20.900, 110.000], ["M9", 20.900, 112.000],
+  ["M9", 20.900, 114.000], ["M9", 20.900, 116.000], ["M9", 20.900, 118.000],
+  ["M9", 15.500, 102.000], ["M9", 15.500, 104.000], ["M9", 15.500, 106.000],
+  ["M9", 15.500, 108.000], ["M9", 15.500, 110.000], ["M9", 15.500, 112.000],
+  ["M9", 15.500, 114.000], ["M9", 15.500, 116.000], ["M9", 15.500, 118.000],
+  ["M9", 74.900, 102.000], ["M9", 74.900, 104.000], ["M9", 74.900, 106.000],
+  ["M9", 74.900, 108.000], ["M9", 74.900, 110.000], ["M9", 74.900, 112.000],
+  ["M9", 74.900, 114.000], ["M9", 74.900, 116.000], ["M9", 74.900, 118.000],
+  ["M9", 69.500, 102.000], ["M9", 69.500, 104.000], ["M9", 69.500, 106.000],
+  ["M9", 69.500, 108.000], ["M9", 69.500, 110.000], ["M9", 69.500, 112.000],
+  ["M9", 69.500, 114.000], ["M9", 69.500, 116.000], ["M9", 69.500, 118.000],
+  ["M9", 64.100, 102.000], ["M9", 64.100, 104.000], ["M9", 64.100, 106.000],
+  ["M9", 64.100, 108.000], ["M9", 64.100, 110.000], ["M9", 64.100, 112.000],
+  ["M9", 64.100, 114.000], ["M9", 64.100, 116.000], ["M9", 64.100, 118.000],
+  ["M9", 123.500, 102.000], ["M9", 123.500, 104.000], ["M9", 123.500, 106.000],
+  ["M9", 123.500, 108.000], ["M9", 123.500, 110.000], ["M9", 123.500, 112.000],
+  ["M9", 123.500, 114.000], ["M9", 123.500, 116.000], ["M9", 123.500, 118.000],
+  ["M9", 118.100, 102.000], ["M9", 118.100, 104.000], ["M9", 118.100, 106.000],
+  ["M9", 118.100, 108.000], ["M9", 118.100, 110.000], ["M9", 118.100, 112.000],
+  ["M9", 118.100, 114.000], ["M9", 118.100, 116.000], ["M9", 118.100, 118.000],
+  ["M9", 112.700, 102.000], ["M9", 112.700, 104.000], ["M9", 112.700, 106.000],
+  ["M9", 112.700, 108.000], ["M9", 112.700, 110.000], ["M9", 112.700, 112.000],
+  ["M9", 112.700, 114.000], ["M9", 112.700, 116.000], ["M9", 112.700, 118.000],
+  ["M9", 177.500, 102.000], ["M9", 177.500, 104.000], ["M9", 177.500, 106.000],
+  ["M9", 177.500, 108.000], ["M9", 177.500, 110.000], ["M9", 177.500, 112.000],
+  ["M9", 177.500, 114.000], ["M9", 177.500, 116.000], ["M9", 177.500, 118.000],
+  ["M9", 172.100, 102.000], ["M9", 172.100, 104.000], ["M9", 172.100, 106.000],
+  ["M9", 172.100, 108.000], ["M9", 172.100, 110.000], ["M9", 172.100, 112.000],
+  ["M9", 172.100, 114.000], ["M9", 172.100, 116.000], ["M9", 172.100, 118.000],
+  ["M9", 166.700, 102.000], ["M9", 166.700, 104.000], ["M9", 166.700, 106.000],
+  ["M9", 166.700, 108.000], ["M9", 166.700, 110.000], ["M9", 166.700, 112.000],
+  ["M9", 166.700, 114.000], ["M9", 166.700, 116.000], ["M9", 166.700, 118.000],
+  ["M9", 226.100, 102.000], ["M9", 226.100, 104.000], ["M9", 226.100, 106.000],
+  ["M9", 226.100, 108.000], ["M9", 226.100, 110.000], ["M9", 226.100, 112.000],
+  ["M9", 226.100, 114.000], ["M9", 226.100, 116.000], ["M9", 226.100, 118.000],
+  ["M9", 220.700, 102.000], ["M9", 220.700, 104.000], ["M9", 220.700, 106.000],
+  ["M9", 220.700, 108.000], ["M9", 220.700, 110.000], ["M9", 220.700, 112.000],
+  ["M9", 220.700, 114.000], ["M9", 220.700, 116.000], ["M9", 220.700, 118.000],
+  ["M9", 215.300, 102.000], ["M9", 215.300, 104.000], ["M9", 215.300, 106.000],
+  ["M9", 215.300, 108.000], ["M9", 215.300, 110.000], ["M9", 215.300, 112.000],
+  ["M9", 215.300, 114.000], ["M9", 215.300, 116.000], ["M9", 215.300, 118.000],
+  ["M9", 274.700, 102.000], ["M9", 274.700, 104.000], ["M9", 274.700, 106.000],
+  ["M9", 274.700, 108.000], ["M9", 274.700, 110.000], ["M9", 274.700, 112.000],
+  ["M9", 274.700, 114.000], ["M9", 274.700, 116.000], ["M9", 274.700, 118.000],
+  ["M9", 269.300, 102.000], ["M9", 269.300, 104.000], ["M9", 269.300, 106.000],
+  ["M9", 269.300, 108.000], ["M9", 269.300, 110.000], ["M9", 269.300, 112.000],
+  ["M9", 269.300, 114.000], ["M9", 269.300, 116.000], ["M9", 269.300, 118.000],
+  ["M9", 263.900, 102.000], ["M9", 263.900, 104.000], ["M9", 263.900, 106.000],
+  ["M9", 263.900, 108.000], ["M9", 263.900, 110.000], ["M9", 263.900, 112.000],
+  ["M9", 263.900, 114.000], ["M9", 263.900, 116.000], ["M9", 263.900, 118.000],
+  ["M9", 323.300, 102.000], ["M9", 323.300, 104.000], ["M9", 323.300, 106.000],
+  ["M9", 323.300, 108.000], ["M9", 323.300, 110.000], ["M9", 323.300, 112.000],
+  ["M9", 323.300, 114.000], ["M9", 323.300, 116.000], ["M9", 323.300, 118.000],
+  ["M9", 317.900, 102.000], ["M9", 317.900, 104.000], ["M9", 317.900, 106.000],
+  ["M9", 317.900, 108.000], ["M9", 317.900, 110.000], ["M9", 317.900, 112.000],
+  ["M9", 317.900, 114.000], ["M9", 317.900, 116.000], ["M9", 317.900, 118.000],
+  ["M9", 312.500, 102.000], ["M9", 312.500, 104.000], ["M9", 312.500, 106.000],
+  ["M9", 312.500, 108.000], ["M9", 312.500, 110.000], ["M9", 312.500, 112.000],
+  ["M9", 312.500, 114.000], ["M9", 312.500, 116.000], ["M9", 312.500, 118.000],
+  ["M9", 377.300, 102.000], ["M9", 377.300, 104.000], ["M9", 377.300, 106.000],
+  ["M9", 377.300, 108.000], ["M9", 377.300, 110.000], ["M9", 377.300, 112.000],
+  ["M9", 377.300, 114.000], ["M9", 377.300, 116.000], ["M9", 377.300, 118.000],
+  ["M9", 371.900, 102.000], ["M9", 371.900, 104.000], ["M9", 371.900, 106.000],
+  ["M9", 371.900, 108.000], ["M9", 371.900, 110.000], ["M9", 371.900, 112.000],
+  ["M9", 371.900, 114.000], ["M9", 371.900, 116.000], ["M9", 371.900, 118.000],
+  ["M9", 366.500, 102.000], ["M9", 366.500, 104.000], ["M9", 366.500, 106.000],
+  ["M9", 366.500, 108.000], ["M9", 366.500, 110.000], ["M9", 366.500, 112.000],
+  ["M9", 366.500, 114.000], ["M9", 366.500, 116.000], ["M9", 366.500, 118.000],
+]
+sources.VSS = [
+  ["M9", 50.600, 2.000], ["M9", 50.600, 4.000], ["M9", 50.600, 6.000],
+  ["M9", 50.600, 8.000], ["M9", 50.600, 10.000], ["M9", 50.600, 12.000],
+  ["M9", 50.600, 14.000], ["M9", 50.600, 16.000], ["M9", 50.600, 18.000],
+  ["M9", 45.200, 2.000], ["M9", 45.200, 4.000], ["M9", 45.200, 6.000],
+  ["M9", 45.200, 8.000], ["M9", 45.200, 10.000], ["M9", 45.200, 12.000],
+  ["M9", 45.200, 14.000], ["M9", 45.200, 16.000], ["M9", 45.200, 18.000],
+  ["M9", 39.800, 2.000], ["M9", 39.800, 4.000], ["M9", 39.800, 6.000],
+  ["M9", 39.800, 8.000], ["M9", 39.800, 10.000], ["M9", 39.800, 12.000],
+  ["M9", 39.800, 14.000], ["M9", 39.800, 16.000], ["M9", 39.800, 18.000],
+  ["M9", 99.200, 2.000], ["M9", 99.200, 4.000], ["M9", 99.200, 6.000],
+  ["M9", 99.200, 8.000], ["M9", 99.200, 10.000], ["M9", 99.200, 12.000],
+  ["M9", 99.200, 14.000], ["M9", 99.200, 16.000], ["M9", 99.200, 18.000],
+  ["M9", 93.800, 2.000], ["M9", 93.800, 4.000], ["M9", 93.800, 6.000],
+  ["M9", 93.800, 8.000], ["M9", 93.800, 10.000], ["M9", 93.800, 12.000],
+  ["M9", 93.800, 14.000], ["M9", 93.800, 16.000], ["M9", 93.800, 18.000],
+  ["M9", 88.400, 2.000], ["M9", 88.400, 4.000], ["M9", 88.400, 6.000],
+  ["M9", 88.400, 8.000], ["M9", 88.400, 10.000], ["M9", 88.400, 12.000],
+  ["M9", 88.400, 14.000], ["M9", 88.400, 16.000], ["M9", 88.400, 18.000],
+  ["M9", 153.200, 2.000], ["M9", 153.200, 4.000], ["M9", 153.200, 6.000],
+  ["M9", 153.200, 8.000], ["M9", 153.200, 10.000], ["M9", 153.200, 12.000],
+  ["M9", 153.200, 14.000], ["M9", 153.200, 16.000], ["M9", 153.200, 18.000],
+  ["M9", 147.800, 2.000], ["M9", 147.800, 4.000], ["M9", 147.800, 6.000],
+  ["M9", 147.800, 8.000], ["M9", 147.800, 10.000], ["M9", 147.800, 12.000],
+  ["M9", 147.800, 14.000], ["M9", 147.800, 16.000], ["M9", 147.800, 18.000],
+  ["M9", 142.400, 2.000], ["M9", 142.400, 4.000], ["M9", 142.400, 6.000],
+  ["M9", 142.400, 8.000], ["M9", 142.400, 10.000], ["M9", 142.400, 12.000],
+  ["M9", 142.400, 14.000], ["M9", 142.400, 16.000], ["M9", 142.400, 18.000],
+  ["M9", 201.800, 2.000], ["M9", 201.800, 4.000], ["M9", 201.800, 6.000],
+  ["M9", 201.800, 8.000], ["M9", 201.800, 10.000], ["M9", 201.800, 12.000],
+  ["M9", 201.800, 14.000], ["M9", 201.800, 16.000], ["M9", 201.800, 18.000],
+  ["M9", 196.400, 2.000], ["M9", 196.400, 4.000], ["M9", 196.400, 6.000],
+  ["M9", 196.400, 8.000], ["M9", 196.400, 10.000], ["M9", 196.400, 12.000],
+  ["M9", 196.400, 14.000], ["M9", 196.400, 16.000], ["M9", 196.400, 18.000],
+  ["M9", 191.000, 2.000], ["M9", 191.000, 4.000], ["M9", 191.000, 6.000],
+  ["M9", 191.000, 8.000], ["M9", 191.000, 10.000], ["M9", 191.000, 12.000],
+  ["M9", 191.000, 14.000], ["M9", 191.000, 16.000], ["M9", 191.000, 18.000],
+  ["M9", 250.400, 2.000], ["M9", 250.400, 4.000], ["M9", 250.400, 6.000],
+  ["M9", 250.400, 8.000], ["M9", 250.400, 10.000], ["M9", 250.400, 12.000],
+  ["M9", 250.400, 14.000], ["M9", 250.400, 16.000], ["M9", 250.400, 18.000],
+  ["M9", 245.000, 2.000], ["M9", 245.000, 4.000], ["M9", 245.000, 6.000],
+  ["M9", 245.000, 8.000], ["M9", 245.000, 10.000], ["M9", 245.000, 12.000],
+  ["M9", 245.000, 14.000], ["M9", 245.000, 16.000], ["M9", 245.000, 18.000],
+  ["M9", 239.600, 2.000], ["M9", 239.600, 4.000], ["M9", 239.600, 6.000],
+  ["M9", 239.600, 8.000], ["M9", 239.600, 10.000], ["M9", 239.600, 12.000],
+  ["M9", 239.600, 14.000], ["M9", 239.600, 16.000], ["M9", 239.600, 18.000],
+  ["M9", 299.000, 2.000], ["M9", 299.000, 4.000], ["M9", 299.000, 6.000],
+  ["M9", 299.000, 8.000], ["M9", 299.000, 10.000], ["M9", 299.000, 12.000],
+  ["M9", 299.000, 14.000], ["M9", 299.000, 16.000], ["M9", 299.000, 18.000],
+  ["M9", 293.600, 2.000], ["M9", 293.600, 4.000], ["M9", 293.600, 6.000],
+  ["M9", 293.600, 8.000], ["M9", 293.600, 10.000], ["M9", 293.600, 12.000],
+  ["M9", 293.600, 14.000], ["M9", 293.600, 16.000], ["M9", 293.600, 18.000],
+  ["M9", 288.200, 2.000], ["M9", 288.200, 4.000], ["M9", 288.200, 6.000],
+  ["M9", 288.200, 8.000], ["M9", 288.200, 10.000], ["M9", 288.200, 12.000],
+  ["M9", 288.200, 14.000], ["M9", 288.200, 16.000], ["M9", 288.200, 18.000],
+  ["M9", 353.000, 2.000], ["M9", 353.000, 4.000], ["M9", 353.000, 6.000],
+  ["M9", 353.000, 8.000], ["M9", 353.000, 10.000], ["M9", 353.000, 12.000],
+  ["M9", 353.000, 14.000], ["M9", 353.000, 16.000], ["M9", 353.000, 18.000],
+  ["M9", 347.600, 2.000], ["M9", 347.600, 4.000], ["M9", 347.600, 6.000],
+  ["M9", 347.600, 8.000], ["M9", 347.600, 10.000], ["M9", 347.600, 12.000],
+  ["M9", 347.600, 14.000], ["M9", 347.600, 16.000], ["M9", 347.600, 18.000],
+  ["M9", 342.200, 2.000], ["M9", 342.200, 4.000], ["M9", 342.200, 6.000],
+  ["M9", 342.200, 8.000], ["M9", 342.200, 10.000], ["M9", 342.200, 12.000],
+  ["M9", 342.200, 14.000], ["M9", 342.200, 16.000], ["M9", 342.200, 18.000],
+  ["M9", 50.600, 52.000], ["M9", 50.600, 54.000], ["M9", 50.600, 56.000],
+  ["M9", 50.600, 58.000], ["M9", 50.600, 60.000], ["M9", 50.600, 62.000],
+  ["M9", 50.600, 64.000], ["M9", 50.600, 66.000], ["M9", 50.600, 68.000],
+  ["M9", 45.200, 52.000], ["M9", 45.200, 54.000], ["M9", 45.200, 56.000],
+  ["M9", 45.200, 58.000], ["M9", 45.200, 60.000], ["M9", 45.200, 62.000],
+  ["M9", 45.200, 64.000], ["M9", 45.200, 66.000], ["M9", 45.200, 68.000],
+  ["M9", 39.800, 52.000], ["M9", 39.800, 54.000], ["M9", 39.800, 56.000],
+  ["M9", 39.800, 58.000], ["M9", 39.800, 60.000], ["M9", 39.800, 62.000],
+  ["M9", 39.800, 64.000], ["M9", 39.800, 66.000], ["M9", 39.800, 68.000],
+  ["M9", 99.200, 52.000], ["M9", 99.200, 54.000], ["M9", 99.200, 56.000],
+  ["M9", 99.200, 58.000], ["M9", 99.200, 60.000], ["M9", 99.200, 62.000],
+  ["M9", 99.200, 64.000], ["M9", 99.200, 66.000], ["M9", 99.200, 68.000],
+  ["M9", 93.800, 52.000], ["M9", 93.800, 54.000], ["M9", 93.800, 56.000],
+  ["M9", 93.800, 58.000], ["M9", 93.800, 60.000], ["M9", 93.800, 62.000],
+  ["M9", 93.800, 64.000], ["M9", 93.800, 66.000], ["M9", 93.800, 68.000],
+  ["M9", 88.400, 52.000], ["M9", 88.400, 54.000], ["M9", 88.400, 56.000],
+  ["M9", 88.400, 58.000], ["M9", 88.400, 60.000], ["M9", 88.400, 62.000],
+  ["M9", 88.400, 64.000], ["M9", 88.400, 66.000], ["M9", 88.400, 68.000],
+  ["M9", 153.200, 52.000], ["M9", 153.200, 54.000], ["M9", 153.200, 56.000],
+  ["M9", 153.200, 58.000], ["M9", 153.200, 60.000], ["M9", 153.200, 62.000],
+  ["M9", 153.200, 64.000], ["M9", 153.200, 66.000], ["M9", 153.200, 68.000],
+  ["M9", 147.800, 52.000], ["M9", 147.800, 54.000], ["M9", 147.800, 56.000],
+  ["M9", 147.800, 58.000], ["M9", 147.800, 60.000], ["M9", 147.800, 62.000],
+  ["M9", 147.800, 64.000], ["M9", 147.800, 66.000], ["M9", 147.800, 68.000],
+  ["M9", 142.400, 52.000], ["M9", 142.400, 54.000], ["M9", 142.400, 56.000],
+  ["M9", 142.400, 58.000], ["M9", 142.400, 60.000], ["M9", 142.400, 62.000],
+  ["M9", 142.400, 64.000], ["M9", 142.400, 66.000], ["M9", 142.400, 68.000],
+  ["M9", 201.800, 52.000], ["M9", 201.800, 54.000], ["M9", 201.800, 56.000],
+  ["M9", 201.800, 58.000], ["M9", 201.800, 60.000], ["M9", 201.800, 62.000],
+  ["M9", 201.800, 64.000], ["M9", 201.800, 66.000], ["M9", 201.800, 68.000],
+  ["M9", 196.400, 52.000], ["M9", 196.400, 54.000], ["M9", 196.400, 56.000],
+  ["M9", 196.400, 58.000], ["M9", 196.400, 60.000], ["M9", 196.400, 62.000],
+  ["M9", 196.400, 64.000], ["M9", 196.400, 66.000], ["M9", 196.400, 68.000],
+  ["M9", 191.000, 52.000], ["M9", 191.000, 54.000], ["M9", 191.000, 56.000],
+  ["M9", 191.000, 58.000], ["M9", 191.000, 60.000], ["M9", 191.000, 62.000],
+  ["M9", 191.000, 64.000], ["M9", 191.000, 66.000], ["M9", 191.000, 68.000],
+  ["M9", 250.400, 52.000], ["M9", 250.400, 54.000], ["M9", 250.400, 56.000],
+  ["M9", 250.400, 58.000], ["M9", 250.400, 60.000], ["M9", 250.400, 62.000],
+  ["M9", 250.400, 64.000], ["M9", 250.400, 66.000], ["M9", 250.400, 68.000],
+  ["M9", 245.000, 52.000], ["M9", 245.000, 54.000], ["M9", 245.000, 56.000],
+  ["M9", 245.000, 58.000], ["M9", 245.000, 60.000], ["M9", 245.000, 62.000],
+  ["M9", 245.000, 64.000], ["M9", 245.000, 66.000], ["M9", 245.000, 68.000],
+  ["M9", 239.600, 52.000], ["M9", 239.600, 54.000], ["M9", 239.600, 56.000],
+  ["M9", 239.600, 58.000], ["M9", 239.600, 60.000], ["M9", 239.600, 62.000],
+  ["M9", 239.600, 64.000], ["M9", 239.600, 66.000], ["M9", 239.600, 68.000],
+  ["M9", 299.000, 52.000], ["M9", 299.000, 54.000], ["M9", 299.000, 56.000],
+  ["M9", 299.000, 58.000], ["M9", 299.000, 60.000], ["M9", 299.000, 62.000],
+  ["M9", 299.000, 64.000], ["M9", 299.000, 66.000], ["M9", 299.000, 68.000],
+  ["M9", 293.600, 52.000], ["M9", 293.600, 54.000], ["M9", 293.600, 56.000],
+  ["M9", 293.600, 58.000], ["M9", 293.600, 60.000], ["M9", 293.600, 62.000],
+  ["M9", 293.600, 64.000], ["M9", 293.600, 66.000], ["M9", 293.600, 68.000],
+  ["M9", 288.200, 52.000], ["M9", 288.200, 54.000], ["M9", 288.200, 56.000],
+  ["M9", 288.200, 58.000], ["M9", 288.200, 60.000], ["M9", 288.200, 62.000],
+  ["M9", 288.200, 64.000], ["M9", 288.200, 66.000], ["M9", 288.200, 68.000],
+  ["M9", 353.000, 52.000], ["M9", 353.000, 54.000], ["M9", 353.000, 56.000],
+  ["M9", 353.000, 58.000], ["M9", 353.000, 60.000], ["M9", 353.000, 62.000],
+  ["M9", 353.000, 64.000], ["M9", 353.000, 66.000], ["M9", 353.000, 68.000],
+  ["M9", 347.600, 52.000], ["M9", 347.600, 54.000], ["M9", 347.600, 56.000],
+  ["M9", 347.600, 58.000], ["M9", 347.600, 60.000], ["M9", 347.600, 62.000],
+  ["M9", 347.600, 64.000], ["M9", 347.600, 66.000], ["M9", 347.600, 68.000],
+  ["M9", 342.200, 52.000], ["M9", 342.200, 54.000], ["M9", 342.200, 56.000],
+  ["M9", 342.200, 58.000], ["M9", 342.200, 60.000], ["M9", 342.200, 62.000],
+  ["M9", 342.200, 64.000], ["M9", 342.200, 66.000], ["M9", 342.200, 68.000],
+  ["M9", 50.600, 102.000], ["M9", 50.600, 104.000], ["M9", 50.600, 106.000],
+  ["M9", 50.600, 108.000], ["M9", 50.600, 110.000], ["M9", 50.600, 112.000],
+  ["M9", 50.600, 114.000], ["M9", 50.600, 116.000], ["M9", 50.600, 118.000],
+  ["M9", 45.200, 102.000], ["M9", 45.200, 104.000], ["M9", 45.200, 106.000],
+  ["M9", 45.200, 108.000], ["M9", 45.200, 110.000], ["M9", 45.200, 112.000],
+  ["M9", 45.200, 114.000], ["M9", 45.200, 116.000], ["M9", 45.200, 118.000],
+  ["M9", 39.800, 102.000], ["M9", 39.800, 104.000], ["M9", 39.800, 106.000],
+  ["M9", 39.800, 108.000], ["M9", 39.800, 110.000], ["M9", 39.800, 112.000],
+  ["M9", 39.800, 114.000], ["M9", 39.800, 116.000], ["M9", 39.800, 118.000],
+  ["M9", 99.200, 102.000], ["M9", 99.200, 104.000], ["M9", 99.200, 106.000],
+  ["M9", 99.200, 108.000], ["M9", 99.200, 110.000], ["M9", 99.200, 112.000],
+  ["M9", 99.200, 114.000], ["M9", 99.200, 116.000], ["M9", 99.200, 118.000],
+  ["M9", 93.800, 102.000], ["M9", 93.800, 104.000], ["M9", 93.800, 106.000],
+  ["M9", 93.800, 108.000], ["M9", 93.800, 110.000], ["M9", 93.800, 112.000],
+  ["M9", 93.800, 114.000], ["M9", 93.800, 116.000], ["M9", 93.800, 118.000],
+  ["M9", 88.400, 102.000], ["M9", 88.400, 104.000], ["M9", 88.400, 106.000],
+  ["M9", 88.400, 108.000], ["M9", 88.400, 110.000], ["M9", 88.400, 112.000],
+  ["M9", 88.400, 114.000], ["M9", 88.400, 116.000], ["M9", 88.400, 118.000],
+  ["M9", 153.200, 102.000], ["M9", 153.200, 104.000], ["M9", 153.200, 106.000],
+  ["M9", 153.200, 108.000], ["M9", 153.200, 110.000], ["M9", 153.200, 112.000],
+  ["M9", 153.200, 114.000], ["M9", 153.200, 116.000], ["M9", 153.200, 118.000],
+  ["M9", 147.800, 102.000], ["M9", 147.800, 104.000], ["M9", 147.800, 106.000],
+  ["M9", 147.800, 108.000], ["M9", 147.800, 110.000], ["M9", 147.800, 112.000],
+  ["M9", 147.800, 114.000], ["M9", 147.800, 116.000], ["M9", 147.800, 118.000],
+  ["M9", 142.400, 102.000], ["M9", 142.400, 104.000], ["M9", 142.400, 106.000],
+  ["M9", 142.400, 108.000], ["M9", 142.400, 110.000], ["M9", 142.400, 112.000],
+  ["M9", 142.400, 114.000], ["M9", 142.400, 116.000], ["M9", 142.400, 118.000],
+  ["M9", 201.800, 102.000], ["M9", 201.800, 104.000], ["M9", 201.800, 106.000],
+  ["M9", 201.800, 108.000], ["M9", 201.800, 110.000], ["M9", 201.800, 112.000],
+  ["M9", 201.800, 114.000], ["M9", 201.800, 116.000], ["M9", 201.800, 118.000],
+  ["M9", 196.400, 102.000], ["M9", 196.400, 104.000], ["M9", 196.400, 106.000],
+  ["M9", 196.400, 108.000], ["M9", 196.400, 110.000], ["M9", 196.400, 112.000],
+  ["M9", 196.400, 114.000], ["M9", 196.400, 116.000], ["M9", 196.400, 118.000],
+  ["M9", 191.000, 102.000], ["M9", 191.000, 104.000], ["M9", 191.000, 106.000],
+  ["M9", 191.000, 108.000], ["M9", 191.000, 110.000], ["M9", 191.000, 112.000],
+  ["M9", 191.000, 114.000], ["M9", 191.000, 116.000], ["M9", 191.000, 118.000],
+  ["M9", 250.400, 102.000], ["M9", 250.400, 104.000], ["M9", 250.400, 106.000],
+  ["M9", 250.400, 108.000], ["M9", 250.400, 110.000], ["M9", 250.400, 112.000],
+  ["M9", 250.400, 114.000], ["M9", 250.400, 116.000], ["M9", 250.400, 118.000],
+  ["M9", 245.000, 102.000], ["M9", 245.000, 104.000], ["M9", 245.000, 106.000],
+  ["M9", 245.000, 108.000], ["M9", 245.000, 110.000], ["M9", 245.000, 112.000],
+  ["M9", 245.000, 114.000], ["M9", 245.000, 116.000], ["M9", 245.000, 118.000],
+  ["M9", 239.600, 102.000], ["M9", 239.600, 104.000], ["M9", 239.600, 106.000],
+  ["M9", 239.600, 108.000], ["M9", 239.600, 110.000], ["M9", 239.600, 112.000],
+  ["M9", 239.600, 114.000], ["M9", 239.600, 116.000], ["M9", 239.600, 118.000],
+  ["M9", 299.000, 102.000], ["M9", 299.000, 104.000], ["M9", 299.000, 106.000],
+  ["M9", 299.000, 108.000], ["M9", 299.000, 110.000], ["M9", 299.000, 112.000],
+  ["M9", 299.000, 114.000], ["M9", 299.000, 116.000], ["M9", 299.000, 118.000],
+  ["M9", 293.600, 102.000], ["M9", 293.600, 104.000], ["M9", 293.600, 106.000],
+  ["M9", 293.600, 108.000], ["M9", 293.600, 110.000], ["M9", 293.600, 112.000],
+  ["M9", 293.600, 114.000], ["M9", 293.600, 116.000], ["M9", 293.600, 118.000],
+  ["M9", 288.200, 102.000], ["M9", 288.200, 104.000], ["M9", 288.200, 106.000],
+  ["M9", 288.200, 108.000], ["M9", 288.200, 110.000], ["M9", 288.200, 112.000],
+  ["M9", 288.200, 114.000], ["M9", 288.200, 116.000], ["M9", 288.200, 118.000],
+  ["M9", 353.000, 102.000], ["M9", 353.000, 104.000], ["M9", 353.000, 106.000],
+  ["M9", 353.000, 108.000], ["M9", 353.000, 110.000], ["M9", 353.000, 112.000],
+  ["M9", 353.000, 114.000], ["M9", 353.000, 116.000], ["M9", 353.000, 118.000],
+  ["M9", 347.600, 102.000], ["M9", 347.600, 104.000], ["M9", 347.600, 106.000],
+  ["M9", 347.600, 108.000], ["M9", 347.600, 110.000], ["M9", 347.600, 112.000],
+  ["M9", 347.600, 114.000], ["M9", 347.600, 116.000], ["M9", 347.600, 118.000],
+  ["M9", 342.200, 102.000], ["M9", 342.200, 104.000], ["M9", 342.200, 106.000],
+  ["M9", 342.200, 108.000], ["M9", 342.200, 110.000], ["M9", 342.200, 112.000],
+  ["M9", 342.200, 114.000], ["M9", 342.200, 116.000], ["M9", 342.200, 118.000],
+]
 
 # the flag that tells the SoC which core cycle ends on an axi_clk edge
 [[timing.port]]
@@ -97,6 +517,12 @@ reason = "both resets are asynchronous at the ports and pass a two-flop reset_sy
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "rst_axi_n"]
-modes = ["shift"]
-reason = "resets are held inactive by the tester during shift, so no reset edge meets a shifting chain"
+from = ["scan_in"]
+to = ["u_reader*.scan_in"]
+modes = ["func"]
+reason = "scan inputs feed only scan flop SI pins, which scan_en held at 0 closes in functional mode"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses and every access is a whole word, so the byte offset within a word is not read, as the interface's Registers section states"

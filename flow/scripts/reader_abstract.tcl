@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place_views.sdc
-estimate_parasitics -placement
+load_design 6_final.odb 6_final_views.sdc
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
 
 # the top adds its own clock latency, which the model would otherwise count twice
 set_clock_latency -source 0 [all_clocks]

@@ -45,7 +45,7 @@ foreach inst $skew_buffers side {west east} {
     set left [expr {$column_right - $halo - $width}]
     set orient R0
   }
-  set left [expr {$site * round($left / $site)}]
+  set left [expr {$site * floor($left / $site)}]
   set bottom [expr {0.048 * floor(($die_top - $margin - $height) / 0.048)}]
   place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $orient -exact
   puts [format "macros: %s at %.3f %.3f %s" [$inst getName] $left $bottom $orient]

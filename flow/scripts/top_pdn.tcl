@@ -11,18 +11,23 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.488
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# a strap pair every 5.4 um, so that each 16 um bump pad crosses about
+# three straps of its rail
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# via stacks from M5 to M8 keep their V6 cuts 48 nm apart and their M6
+# pads under the 640 nm that M6 allows across its direction; the defaults
+# broke both where a 1.6 um M8 strap crosses
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_rows 8
 
 # pdngen's default cuts between M8 and M9 break the wire checks
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # each partition's M5 straps join the mesh by via stacks
 define_pdn_grid -name partitions -macro -cells crosstrack_reader -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M5 M8}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.08 -max_rows 8
 
 # the skew buffers' supply rails run on M4 across each macro
 define_pdn_grid -name memories -macro -cells fakeram7_256x32 -voltage_domains CORE \

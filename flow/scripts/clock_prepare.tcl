@@ -1,0 +1,22 @@
+# clock wires are estimated on M5, which has a third of the resistance that
+# the platform's default gives them
+set_wire_rc -clock -layer M5
+
+# the tree builder would give the SRAMs a macro tree of their own, clocked
+# well apart from the registers, so their clock pins leave the clock net
+# here and join the register tree once it is built
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fake* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+      lappend ::sram_clock_pins [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+puts "clock: [llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
