@@ -427,6 +427,8 @@ The die is a 3:1 rectangle of about 360 by 120 um, long side east-west. From wes
      - 359 by 120 um
      - 2.5 + 4 x 64 + 4 x 12 + 50 + 2.5 um wide, 114 + 2 x 3 um high
 
+The partition outline is set from the first synthesis at 52%, each flop counted at the size of the scan flop that replaces it. The design as built has partitions of 72.144 by 114.048 um and a die of 390.960 by 120 um (run ``make route-top``). That is 3.26:1, wider than the 3:1 rectangle of the requirements, because the synthesized cell area with scan flops needs more width at 52% than the first size allowed. A taller outline of about 128 um would restore 3:1 and is open.
+
 Inside a partition the sample buffer (8.36 by 33.6 um) and the coefficient bank (33.25 by 46.8 um) sit side by side along the south edge, clear of the west and east edges, with the sample buffer as the western one near the sample lanes. Their LEFs block M1 to M4, and the chain pins need the full height of both edges. Their pins face the logic. The correlator sits above the sample buffer, between the sample path and the broadcast entering at the east edge, with the solver beside it. Top ports are placed as follows: samples and coefficients on the west edge on M4, decisions and ``clk`` on the north edge, and servo, AXI, resets and scan on the east edge.
 
 Partition outline

@@ -1,6 +1,6 @@
-==========================
+===============================
 Mutants and coverage on the RTL
-==========================
+===============================
 
 Run ``make mutants`` (sign-off checks lock, design, bench, coverage and mutants at both levels), commit 5242eef, 2026-12-21. Each level draws 30 mutants over all modules and 20 more in control logic. The partition is tested where it stands, as the four instances of the top's testbench.
 

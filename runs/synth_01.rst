@@ -1,6 +1,6 @@
-=======================================
+=========================================
 First synthesis and the correlated phases
-=======================================
+=========================================
 
 Run ``make synth`` (both levels, slow corner, LVT, RVT and SLVT cells, registers kept), on the RTL of commit bebb268, 2026-12-21. The partition was synthesized alone and the top with the partition as a black box. Counts are standard cells plus the SRAM macros. A second synthesis that kept the module boundaries gave the split by unit, and its totals equal the flat netlists.
 
