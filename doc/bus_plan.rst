@@ -61,7 +61,7 @@ The latencies of the samples and of the decisions were shown in a netlist simula
 Slack of the hops
 =================
 
-The figures come from flat timing across both levels (``make flat-timing``, ``scripts/flat_timing.tcl``), run on the first routed databases of both levels with the parasitics that the layout flow extracted, recorded in ``runs/measure_01.rst``. Setup is taken at the slow corner and hold at the fast one, in the functional mode. The SRAMs have a typical view only, so paths through them are estimates. Every hop carries all the buses that cross it, and the figure is the worst of them.
+The figures come from flat timing across both levels (``make flat-timing``, ``scripts/flat_timing.tcl``) on the routed databases that passed the partition's sign-off and the top's whole run of 2026-12-21, each level's netlist linked and its parasitics read per instance, recorded in ``runs/measure_02.rst``. Setup is taken at the slow corner and hold at the fast one, in the functional mode. The SRAMs have a typical view only, so paths through them are estimates. Every hop carries all the buses that cross it, and the figure is the worst of them.
 
 .. list-table::
    :header-rows: 1
@@ -72,46 +72,46 @@ The figures come from flat timing across both levels (``make flat-timing``, ``sc
      - Hold, fast (ps)
    * - ports and reader 0
      - into reader 0
-     - 148.1
-     - 13.9
+     - 150.7
+     - 14.7
    * - ports and reader 0
      - out of reader 0
-     - 141.9
-     - 80.1
+     - 158.9
+     - 71.7
    * - reader 0 and reader 1
      - east
-     - 338.0
-     - 84.1
+     - 322.6
+     - 71.9
    * - reader 0 and reader 1
      - west
-     - 284.2
-     - 84.5
+     - 288.5
+     - 75.3
    * - reader 1 and reader 2
      - east
-     - 333.8
-     - 81.0
+     - 320.9
+     - 66.2
    * - reader 1 and reader 2
      - west
-     - 278.8
-     - 82.0
+     - 280.4
+     - 75.0
    * - reader 2 and reader 3
      - east
-     - 354.1
-     - 83.8
+     - 342.1
+     - 71.8
    * - reader 2 and reader 3
      - west
-     - 282.8
-     - 84.9
+     - 288.0
+     - 75.5
    * - reader 3 and top
      - into reader 3
-     - 359.3
-     - 71.9
+     - 382.9
+     - 58.9
    * - reader 3 and top
      - out of reader 3
-     - 229.4
-     - 43.3
+     - 203.1
+     - 58.2
 
 Partition budgets
 =================
 
-The first cut gives every partition input and output 60% of the period outside the partition (545 ps), which leaves 364 ps inside for the station's flop and its pin wiring. The hops above leave 229 to 359 ps of setup slack between neighbouring partitions, so the stations need far less than the 60% outside that the first cut reserves. The rebudget that follows from these figures gives the channel hop 30% of the period outside (273 ps) for the chain ports between partitions. It has not been applied yet, so the partition's configuration still carries the first cut.
+The first cut gives every partition input and output 60% of the period outside the partition (545 ps), which leaves 364 ps inside for the station's flop and its pin wiring. The hops above leave 280 to 383 ps of setup slack between neighbouring partitions and 203 ps from reader 3 to the top, so the stations need far less than the 60% outside that the first cut reserves. The rebudget that follows from these figures gives the channel hop 30% of the period outside (273 ps) for the chain ports between partitions. It has not been applied yet, so the partition's configuration still carries the first cut.

@@ -34,13 +34,16 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 puts [format "%s %s: %d cells, %.1f um2 over %.1f um2, utilization %.1f%%" \
   $level [file tail $::env(MEASURE_DATABASE)] $cell_count [expr {$cell_area / 1e6}] [expr {$free_area / 1e6}] $utilization]
 
-# the target binds the partition's starting outline only
-if {![info exists ::env(MEASURE_LIMIT)]} {
+# the target binds the partition's starting outline only; the outline is a
+# whole number of 0.432 um steps, each worth about 0.4 points, so the
+# starting figure passes within one point of the target
+if {![info exists ::env(MEASURE_TARGET)]} {
   puts "utilization of $level: no target, figure only"
   exit 0
 }
-if {$utilization > $::env(MEASURE_LIMIT)} {
-  puts [format "utilization of %s: FAIL, %.1f%% over %s%%" $level $utilization $::env(MEASURE_LIMIT)]
+set target $::env(MEASURE_TARGET)
+if {abs($utilization - $target) > 1.0} {
+  puts [format "utilization of %s: FAIL, %.1f%% against a target of %s%%" $level $utilization $target]
   exit 1
 }
-puts [format "utilization of %s: pass, %.1f%% within %s%%" $level $utilization $::env(MEASURE_LIMIT)]
+puts [format "utilization of %s: pass, %.1f%% against a target of %s%%" $level $utilization $target]
