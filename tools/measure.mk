@@ -36,7 +36,7 @@ measure-utilization:
 	MEASURE_DATABASE=$(call results_dir,crosstrack_reader)/3_place.odb MEASURE_HALO="$(call halo,crosstrack_reader)" \
 		$(measure_run) scripts/measure_utilization.tcl
 	MEASURE_DATABASE=$(call results_dir,crosstrack_reader)/2_floorplan.odb MEASURE_HALO="$(call halo,crosstrack_reader)" \
-		MEASURE_LIMIT=52 $(measure_run) scripts/measure_utilization.tcl
+		MEASURE_TARGET=52 $(measure_run) scripts/measure_utilization.tcl
 
 measure-channels:
 	MEASURE_DATABASE=$(call latest_database,crosstrack_top) MEASURE_HALO="$(call flow_setting,crosstrack_top,MACRO_ROWS_HALO_X)" \
