@@ -119,3 +119,16 @@ Still open
 ==========
 
 - ``structure``: ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are read by nothing, since the register port takes word addresses. Whether the RTL should answer an unaligned address or the configuration should allow these inputs is not decided. The row stands in ``signoff/pending``.
+
+Fourth run
+==========
+
+The four unread address bits were then listed under ``[[allow]]`` in the top's configuration, with their reason (the registers are whole 32-bit words, so the byte offset within a word is not read), and the pending list was emptied. The whole run was repeated on the same layout, after the partition's run had passed on the same GDS and RTL::
+
+   PASS  structure    7 of 7 items passed, 28 s
+   PASS  slack        36 of 36 items passed, 75 s
+   PASS  ir           2 of 2 items passed, 377 s
+   PASS  drc          3 of 3 items passed, 1076 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS crosstrack_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

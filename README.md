@@ -1,0 +1,55 @@
+# Volta-PES cross-track position estimator
+
+Volta-PES estimates, once per sector, how far each of the four readers of a TDMR head sits off the main track. Each reader's samples are fitted by least squares to the ideal readback of the main track and of both adjacent tracks, and the adjacent-track weights give a fractional offset. The offset goes to servo and selects one of 64 equalizer coefficient sets, which is streamed to the read channel. The design has two levels on ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C): the top `crosstrack_top`, which holds the shared decision path, skew buffers, Gram accumulation and the AXI4-Lite register port, and four instances of the hardened partition `crosstrack_reader`, one per reader, in a row.
+
+![Routed top level](runs/img/crosstrack_top_routed.png)
+
+The routed top (run `make route-top`, record [runs/route_top_01.rst](runs/route_top_01.rst)): readers 0 to 3 from the west, 12 um channels, and the top column with its two skew buffers at the east end, shown as cell density.
+
+The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the design review with the test or run for each finding is [doc/design_review.rst](doc/design_review.rst), the long buses are in [doc/bus_plan.rst](doc/bus_plan.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
+
+## Status
+
+Both levels are signed off: the whole `signoff run` gives SIGNOFF PASS for the partition `crosstrack_reader` and then for the top `crosstrack_top`, in both modes, and the project's own scripts for the targets that sign-off does not measure all pass. What is open:
+
+- The die is 390.96 by 120 um, 3.26:1 against the 3:1 rectangle of the requirements, because the partition outline at 52% with scan flops came out 72.1 um wide. A taller outline would restore 3:1.
+- The partition's port budgets still carry the first cut (60% of the period outside). The flat-timing slack of every hop is in the bus plan, but the rebudget that follows from it has not been applied.
+- `make signoff` has not yet been run as one command from a clean checkout. Each of its stages has been run on its own.
+- Three mutants of the partition survive, each with its reason in [runs/mutants_01.rst](runs/mutants_01.rst).
+- RTL freeze has not been declared.
+
+Figures below come from commit d8bad12 (layout and sign-off) and 5242eef (testbench, coverage and mutants) unless a row names another run.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `signoff run signoff/crosstrack_top.toml` ([runs/signoff_top_01.rst](runs/signoff_top_01.rst)) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/crosstrack_reader.toml` ([runs/signoff_reader_01.rst](runs/signoff_reader_01.rst)) |
+| Core clock at SS, partition | 909 ps | setup +34.7 ps, hold +9.1 ps (FF) | partition sign-off |
+| Core clock at SS, top | 909 ps | setup +87.2 ps, hold +8.6 ps (FF) | top sign-off |
+| Flat timing across both levels | no negative slack | func setup +34.5 ps, hold +6.4 ps; shift setup +853 ps, hold +10.2 ps | `make flat-timing` ([runs/measure_02.rst](runs/measure_02.rst)) |
+| Estimate latency | at most 400 cycles | 115 cycles | testbench run `test=workload` |
+| Decision port to every correlator | at most 10 cycles beyond the set delay, equal in all partitions | 10 cycles in all four | `make latency`, netlist simulation |
+| Sample port to the reader's buffer | at most 5 cycles | 5 cycles in all four | `make latency`, netlist simulation |
+| Insertion delay | 595 ps on `clk`, 714 ps on `axi_clk` | 300.4 ps and 284.6 ps | `make measure-clock` |
+| Partition utilization | 52% starting | 52.1% starting, 65.2% routed | `make measure-utilization`, partition sign-off |
+| Channels | at most 12 um | 12.0 um between partitions, 11.97 um to the top column | `make measure-channels` |
+| SLVT share | at most 35% of cells | 3.3% partition, 8.7% top, 4.5% overall | `make measure-vt` |
+| Static IR drop | 0.5% partition, 2.0% top | 0.45% partition; 1.69% VDD and 1.79% VSS at the top, fed at 16 um bumps | both sign-offs |
+| Layers | partitions M1 to M5, top to M7, power M8 and M9 | as specified, checked by sign-off's routing check | both sign-offs |
+| Cells | 22,000 per partition, 19,000 at the top (estimates) | 17,510 and 15,311 logic cells at `CORRELATED_PHASES` = 4, 85,351 over all levels; 110,815 placed with scan, buffers and repair | `make synth` ([runs/synth_01.rst](runs/synth_01.rst)), sign-off |
+| Coverage | 90% of lines and branches | top 98.9% and 97.2%, partition 97.9% and 97.5% | `make mutants` |
+| Mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; partition 28 of 30 and 19 of 20 | `make mutants` ([runs/mutants_01.rst](runs/mutants_01.rst)) |
+
+All runs are listed in [runs/README.rst](runs/README.rst).
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the model's tests, the sign-off function checks with coverage and mutants at both levels, the partition's flow through detailed placement with its floorplan and scan checks, the equivalence check of that placed netlist against the RTL, `signoff run --early` at both levels and the four-state simulation. Its last line counts the steps that passed and failed.
+
+Other targets: `make bench` (the eleven testbench runs in a few seconds), `make cases` (regenerate the vectors with the reference model), `make synth`, `make place-reader route-reader views-reader route-top` (layout), `make signoff` (every level from the netlists to GDS, then the whole sign-off of both, the partition first), `make measure` (the project's own scripts), `make handoff` (GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels) and `make all`, which rebuilds every result from the committed files. `build/` holds every output and is never committed.
+
+The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Python 3 with pytest, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also gives their versions and which tool runs each step.
