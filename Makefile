@@ -7,12 +7,13 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/measure.mk
 include tools/latency.mk
+include tools/scan.mk
 
 levels = crosstrack_reader crosstrack_top
 
-.PHONY: all cases model-test bench-signoff mutants early ci ci-summary signoff
+.PHONY: all cases model-test bench-signoff mutants early ci ci-summary signoff handoff scan-shift
 
-all: place-top
+all: signoff handoff measure picture-reader picture-top
 
 # reference model and generated vectors
 cases:
@@ -49,6 +50,20 @@ signoff: route-top
 		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$$level || status=1; \
 	done; \
 	exit $$status
+
+# views for chip integration: GDS, LEF, Liberty by corner, netlist, SPEF and
+# the SDC written by layout, for both levels
+handoff_dir = $(BUILD_DIR)/handoff
+
+handoff: route-top views-reader views-top
+	mkdir -p $(handoff_dir)
+	for level in $(levels); do \
+		for file in gds v spef sdc; do \
+			cp $(BUILD_DIR)/$$level/final.$$file $(handoff_dir)/$$level.$$file || exit 1; \
+		done; \
+		cp $(BUILD_DIR)/$$level/$$level.lef $(BUILD_DIR)/$$level/$${level}_*.lib $(handoff_dir)/ || exit 1; \
+	done
+	ls -l $(handoff_dir)
 
 # the landing checks, each counted; the last line gives the totals
 ci_steps = model-test mutants ci-place-reader equivalence-reader early four-state
