@@ -86,7 +86,7 @@ reader_lefs = $(cell_lefs) $(sample_buffer_lef) $(platform_dir)/lef/fakeram7_64x
 top_lefs = $(cell_lefs) $(platform_dir)/lef/fakeram7_256x32.lef $(BUILD_DIR)/crosstrack_reader/crosstrack_reader.lef
 
 .PHONY: place-reader place-top abstract-reader timing-reader timing-top \
-	route-reader views-reader route-top \
+	route-reader views-reader route-top views-top \
 	check-floorplan-reader check-floorplan-top picture-reader picture-top ci-place-reader
 
 # partition through detailed placement
@@ -115,21 +115,27 @@ $(BUILD_DIR)/crosstrack_reader/final.def: $(BUILD_DIR)/crosstrack_reader/placed.
 # the layout one, whose exception on scan_en would drop that pin's setup arc,
 # and without set_driving_cell, which write_timing_model would count into
 # every arc.
-reader_views = $(BUILD_DIR)/crosstrack_reader/crosstrack_reader.lef \
-	$(foreach corner,slow typical fast,$(BUILD_DIR)/crosstrack_reader/crosstrack_reader_$(corner).lib)
+level_views = $(BUILD_DIR)/$(1)/$(1).lef \
+	$(foreach corner,slow typical fast,$(BUILD_DIR)/$(1)/$(1)_$(corner).lib)
+
+define write_views
+	grep -v set_driving_cell $(CONSTRAINTS_DIR)/$(1).sdc > $(call results_dir,$(1))/6_final_views.sdc
+	for corner in slow typical fast; do \
+		$(call orfs,$(1)) run CORNERS=$$corner \
+			RUN_SCRIPT=$(CURDIR)/flow/scripts/reader_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+	cp $(call results_dir,$(1))/$(1).lef $(BUILD_DIR)/$(1)/
+	for corner in slow typical fast; do \
+		cp $(call results_dir,$(1))/$(1)_$$corner.lib $(BUILD_DIR)/$(1)/ || exit 1; \
+	done
+endef
+
+reader_views = $(call level_views,crosstrack_reader)
 
 views-reader abstract-reader: $(reader_views)
 
 $(reader_views) &: $(BUILD_DIR)/crosstrack_reader/final.def flow/scripts/reader_abstract.tcl $(CONSTRAINTS_DIR)/crosstrack_reader.sdc
-	grep -v set_driving_cell $(CONSTRAINTS_DIR)/crosstrack_reader.sdc > $(call results_dir,crosstrack_reader)/6_final_views.sdc
-	for corner in slow typical fast; do \
-		$(call orfs,crosstrack_reader) run CORNERS=$$corner \
-			RUN_SCRIPT=$(CURDIR)/flow/scripts/reader_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
-	done
-	cp $(call results_dir,crosstrack_reader)/crosstrack_reader.lef $(BUILD_DIR)/crosstrack_reader/
-	for corner in slow typical fast; do \
-		cp $(call results_dir,crosstrack_reader)/crosstrack_reader_$$corner.lib $(BUILD_DIR)/crosstrack_reader/ || exit 1; \
-	done
+	$(call write_views,crosstrack_reader)
 
 # top through detailed placement, with the partition as a macro
 place-top: $(BUILD_DIR)/crosstrack_top/placed.def
@@ -158,6 +164,14 @@ check-floorplan-reader: $(BUILD_DIR)/crosstrack_reader/placed.def
 check-floorplan-top: $(BUILD_DIR)/crosstrack_top/placed.def
 	CHECK_DEF=$< CHECK_CONFIG=flow/crosstrack_top/config.mk CHECK_LEFS="$(top_lefs)" \
 		$(DEF_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# the top's own views for chip integration, written the same way
+top_views = $(call level_views,crosstrack_top)
+
+views-top: $(top_views)
+
+$(top_views) &: $(BUILD_DIR)/crosstrack_top/final.def flow/scripts/reader_abstract.tcl $(CONSTRAINTS_DIR)/crosstrack_top.sdc
+	$(call write_views,crosstrack_top)
 
 # pictures of a stage's DEF (PICTURE_STAGE=final after routing)
 PICTURE_STAGE ?= placed
