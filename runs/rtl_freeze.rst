@@ -1,0 +1,32 @@
+==========
+RTL freeze
+==========
+
+The RTL is frozen at commit c956fcf, 2026-12-21. From that commit on, both levels went through the whole sign-off with SIGNOFF PASS, and a later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit message.
+
+State at the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Top
+     - Partition
+   * - Testbench runs
+     - 11 of 11 pass
+     - tested where it stands, 11 of 11
+   * - Line and branch coverage
+     - 98.9% and 97.2%
+     - 97.9% and 97.5%
+   * - Mutants, all and control
+     - 30 of 30, 20 of 20
+     - 28 of 30, 19 of 20
+   * - Whole sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+Coverage and mutants run in CI (``make ci``, step ``mutants``), with coverage from this freeze on. The last RTL changes before the freeze, and what called for them:
+
+- the skew buffer's packing register written through a decoded slot enable (the mutant check's translation of the RTL lost seven of every eight adjacent cycles, ``mutants_01.rst``);
+- carry-save phase sums in the correlator and the Gram accumulator and a cleared feedback copy in the solver's multiply-accumulate (placed slack of +2.7 ps on the partition and -71 ps at the top, ``place_reader_01.rst`` and ``place_top_01.rst``);
+- the internal protocol assertions removed (they fired in the netlist simulations from random starts before any reset, ``signoff_reader_01.rst``).

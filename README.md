@@ -16,7 +16,6 @@ Both levels are signed off: the whole `signoff run` gives SIGNOFF PASS for the p
 - The partition's port budgets still carry the first cut (60% of the period outside). The flat-timing slack of every hop is in the bus plan, but the rebudget that follows from it has not been applied.
 - `make signoff` has not yet been run as one command from a clean checkout. Each of its stages has been run on its own.
 - Three mutants of the partition survive, each with its reason in [runs/mutants_01.rst](runs/mutants_01.rst).
-- RTL freeze has not been declared.
 
 Figures below come from commit d8bad12 (layout and sign-off) and 5242eef (testbench, coverage and mutants) unless a row names another run.
 
@@ -40,7 +39,7 @@ Figures below come from commit d8bad12 (layout and sign-off) and 5242eef (testbe
 | Coverage | 90% of lines and branches | top 98.9% and 97.2%, partition 97.9% and 97.5% | `make mutants` |
 | Mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; partition 28 of 30 and 19 of 20 | `make mutants` ([runs/mutants_01.rst](runs/mutants_01.rst)) |
 
-All runs are listed in [runs/README.rst](runs/README.rst).
+The RTL is frozen at commit c956fcf ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)): a later RTL change needs a reason from a report, a review or a failing test. All runs are listed in [runs/README.rst](runs/README.rst).
 
 ## Building and testing
 
