@@ -7,11 +7,10 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/measure.mk
 include tools/latency.mk
-include tools/scan.mk
 
 levels = crosstrack_reader crosstrack_top
 
-.PHONY: all cases model-test bench-signoff mutants early ci ci-summary signoff handoff scan-shift
+.PHONY: all cases model-test bench-signoff mutants early ci ci-summary signoff handoff
 
 all: signoff handoff measure picture-reader picture-top
 
