@@ -7,12 +7,13 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/measure.mk
 include tools/latency.mk
+include tools/scan.mk
 
 levels = crosstrack_reader crosstrack_top
 
-.PHONY: all cases model-test bench-signoff mutants early ci ci-summary signoff handoff
+.PHONY: all cases model-test bench-signoff mutants early ci ci-summary signoff handoff scan-shift
 
-all: signoff handoff measure picture-reader picture-top
+all: signoff handoff measure scan-shift picture-reader picture-top
 
 # reference model and generated vectors
 cases:

@@ -97,3 +97,14 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0
      - 46,915 um2 die
      - `signoff_top_01.rst <signoff_top_01.rst>`_
+
+Other records
+=============
+
+- ``synth_01.rst``: cell counts by unit and the choice of ``CORRELATED_PHASES``.
+- ``mutants_01.rst``: coverage and mutants at both levels, with the survivors and their reasons.
+- ``checks_01.rst``: every check of the project's own, seen to fail once on a bad input.
+- ``measure_01.rst`` and ``measure_02.rst``: utilization, channels, SLVT share, insertion delay, flat timing and the latency simulation, on the first routed layouts and on the signed-off ones.
+- ``scan_01.rst``: the scan shift simulation through every chain of both final netlists.
+- ``rtl_freeze.rst``: the RTL freeze and the state at that commit.
+
