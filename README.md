@@ -36,6 +36,7 @@ Figures below come from commit d8bad12 (layout and sign-off) and 5242eef (testbe
 | Static IR drop | 0.5% partition, 2.0% top | 0.45% partition; 1.69% VDD and 1.79% VSS at the top, fed at 16 um bumps | both sign-offs |
 | Layers | partitions M1 to M5, top to M7, power M8 and M9 | as specified, checked by sign-off's routing check | both sign-offs |
 | Cells | 22,000 per partition, 19,000 at the top (estimates) | 17,510 and 15,311 logic cells at `CORRELATED_PHASES` = 4, 85,351 over all levels; 110,815 placed with scan, buffers and repair | `make synth` ([runs/synth_01.rst](runs/synth_01.rst)), sign-off |
+| Scan | full scan, four chains per partition and four at the top, AXI flops on their own | 24 chains shift their stitched length on both final netlists, chain 19 holds the 94 AXI-domain flops | `make scan-shift` ([runs/scan_01.rst](runs/scan_01.rst)) |
 | Coverage | 90% of lines and branches | top 98.9% and 97.2%, partition 97.9% and 97.5% | `make mutants` |
 | Mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; partition 28 of 30 and 19 of 20 | `make mutants` ([runs/mutants_01.rst](runs/mutants_01.rst)) |
 
@@ -49,6 +50,6 @@ The test command, which CI runs, is
 
 It runs the model's tests, the sign-off function checks with coverage and mutants at both levels, the partition's flow through detailed placement with its floorplan and scan checks, the equivalence check of that placed netlist against the RTL, `signoff run --early` at both levels and the four-state simulation. Its last line counts the steps that passed and failed.
 
-Other targets: `make bench` (the eleven testbench runs in a few seconds), `make cases` (regenerate the vectors with the reference model), `make synth`, `make place-reader route-reader views-reader route-top` (layout), `make signoff` (every level from the netlists to GDS, then the whole sign-off of both, the partition first), `make measure` (the project's own scripts), `make handoff` (GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels) and `make all`, which rebuilds every result from the committed files. `build/` holds every output and is never committed.
+Other targets: `make bench` (the eleven testbench runs in a few seconds), `make cases` (regenerate the vectors with the reference model), `make synth`, `make place-reader route-reader views-reader route-top` (layout), `make signoff` (every level from the netlists to GDS, then the whole sign-off of both, the partition first), `make measure` (the project's own scripts), `make scan-shift` (the scan shift simulation), `make handoff` (GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels) and `make all`, which rebuilds every result from the committed files. `build/` holds every output and is never committed.
 
 The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Python 3 with pytest, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also gives their versions and which tool runs each step.
