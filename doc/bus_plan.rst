@@ -114,4 +114,4 @@ The figures come from flat timing across both levels (``make flat-timing``, ``sc
 Partition budgets
 =================
 
-The first cut gives every partition input and output 60% of the period outside the partition (545 ps), which leaves 364 ps inside for the station's flop and its pin wiring. The hops above leave 280 to 383 ps of setup slack between neighbouring partitions and 203 ps from reader 3 to the top, so the stations need far less than the 60% outside that the first cut reserves. The rebudget that follows from these figures gives the channel hop 30% of the period outside (273 ps) for the chain ports between partitions. It has not been applied yet, so the partition's configuration still carries the first cut.
+The first cut gives every partition input and output 60% of the period outside the partition (545 ps), which leaves 364 ps inside, less the uncertainty, for the station's flop and its pin wiring. Under these budgets the partition's worst setup path in its own sign-off is an input port path (``east_reg_req_addr``) at +34.7 ps, while flat timing gives the hops between partitions 280 to 383 ps and the hop from the top into reader 3 383 ps. The outside share of the first cut is therefore much larger than the hops use. A rebudget that hands part of that difference to the inside of the partition, checked against the west ports of reader 0 (151 ps in flat timing), has not been applied yet, so the partition's configuration still carries the first cut.
