@@ -107,4 +107,5 @@ Other records
 - ``measure_01.rst`` and ``measure_02.rst``: utilization, channels, SLVT share, insertion delay, flat timing and the latency simulation, on the first routed layouts and on the signed-off ones.
 - ``scan_01.rst``: the scan shift simulation through every chain of both final netlists.
 - ``rtl_freeze.rst``: the RTL freeze and the state at that commit.
+- ``signoff_clean_01.rst``: ``make signoff`` from a clean checkout, both levels SIGNOFF PASS.
 

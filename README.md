@@ -14,15 +14,14 @@ Both levels are signed off: the whole `signoff run` gives SIGNOFF PASS for the p
 
 - The die is 390.96 by 120 um, 3.26:1 against the 3:1 rectangle of the requirements, because the partition outline at 52% with scan flops came out 72.1 um wide. A taller outline would restore 3:1.
 - The partition's port budgets still carry the first cut (60% of the period outside). The flat-timing slack of every hop is in the bus plan, but the rebudget that follows from it has not been applied.
-- `make signoff` has not yet been run as one command from a clean checkout. Each of its stages has been run on its own.
 - Three mutants of the partition survive, each with its reason in [runs/mutants_01.rst](runs/mutants_01.rst).
 
-Figures below come from commit d8bad12 (layout and sign-off) and 5242eef (testbench, coverage and mutants) unless a row names another run.
+Figures below come from the layouts of commit d8bad12, signed off with the configuration of commit 95d3bae and again from a clean checkout of commit 37bc633 with the same figures, and from commit 5242eef for the testbench, coverage and mutants, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `signoff run signoff/crosstrack_top.toml` ([runs/signoff_top_01.rst](runs/signoff_top_01.rst)) |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/crosstrack_reader.toml` ([runs/signoff_reader_01.rst](runs/signoff_reader_01.rst)) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; again from a clean checkout by `make signoff` ([runs/signoff_clean_01.rst](runs/signoff_clean_01.rst)) | `signoff run signoff/crosstrack_top.toml` ([runs/signoff_top_01.rst](runs/signoff_top_01.rst)) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; again from a clean checkout, 28 | `signoff run signoff/crosstrack_reader.toml` ([runs/signoff_reader_01.rst](runs/signoff_reader_01.rst)) |
 | Core clock at SS, partition | 909 ps | setup +34.7 ps, hold +9.1 ps (FF) | partition sign-off |
 | Core clock at SS, top | 909 ps | setup +87.2 ps, hold +8.6 ps (FF) | top sign-off |
 | Flat timing across both levels | no negative slack | func setup +34.5 ps, hold +6.4 ps; shift setup +853 ps, hold +10.2 ps | `make flat-timing` ([runs/measure_02.rst](runs/measure_02.rst)) |
