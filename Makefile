@@ -105,7 +105,9 @@ measure:
 signoff_out = $(BUILD_DIR)/signoff
 signed = $(and $(wildcard $(signoff_out)/crosstrack_reader/layout/final.v),$(wildcard $(signoff_out)/crosstrack_top/layout/final.v))
 final_netlist = $(if $(signed),$(signoff_out)/$(1)/layout/final.v,$(MEASURE_DIR)/layout/$(1).v)
-final_parasitics = $(if $(signed),$(signoff_out)/$(1)/parasitics/$(2).spef,$(MEASURE_DIR)/layout/$(1).spef)
+signoff_corner.slow = SS
+signoff_corner.fast = FF
+final_parasitics = $(if $(signed),$(signoff_out)/$(1)/parasitics/$(signoff_corner.$(2)).spef,$(MEASURE_DIR)/layout/$(1).spef)
 
 measure-vt: $(if $(signed),,measure-layout-views)
 	$(PYTHON) scripts/measure_vt.py --top $(call final_netlist,crosstrack_top) \
@@ -118,6 +120,7 @@ flat_libraries.fast = $(call cell_libraries,FF)
 flat_macros = $(foreach macro,fakeram7_256x32 fakeregfile_128x64 fakeram7_64x256,$(nldm_dir)/$(macro).lib)
 
 flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/crosstrack_top_$(1).sdc \
+	FLAT_PARTITION_SDC=constraints/crosstrack_reader.sdc \
 	FLAT_LIBERTY="$(flat_libraries.$(2)) $(flat_macros)" \
 	FLAT_TOP_NETLIST=$(call final_netlist,crosstrack_top) FLAT_PARTITION_NETLIST=$(call final_netlist,crosstrack_reader) \
 	FLAT_TOP_SPEF=$(call final_parasitics,crosstrack_top,$(2)) FLAT_PARTITION_SPEF=$(call final_parasitics,crosstrack_reader,$(2)) \

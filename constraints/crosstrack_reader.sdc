@@ -23,11 +23,30 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# first-cut budgets leave 60% of the period on every input and output to the
-# neighbour's flop and the channel hop, until flat timing rebudgets them
+# Budgets by edge from flat timing, each midway between the largest outside
+# delay that flat timing found at that edge and the budget at which the
+# inside of some partition would run out of slack (bus plan, partition
+# budgets). The west edge of reader 0 meets the die's ports and the east edge
+# of reader 3 the top column, so those edges need more outside.
+set west_input_budget [expr {0.58 * $period}]
+set west_output_budget [expr {0.62 * $period}]
+set east_input_budget [expr {0.52 * $period}]
+set east_output_budget [expr {0.62 * $period}]
+
+foreach side {west east} {
+  set inputs [get_ports -filter "direction == input" ${side}_*]
+  set outputs [get_ports -filter "direction == output" ${side}_*]
+  set_input_delay {*}$outside -max [set ${side}_input_budget] $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max [set ${side}_output_budget] $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+}
+
+# the strap and the scan ports come straight from the top and keep the first
+# cut's 60%
 set budget [expr {0.6 * $period}]
-set inputs [get_ports -filter "direction == input" {west_* east_* reader_index* scan_en scan_in*}]
-set outputs [get_ports -filter "direction == output" {west_* east_* scan_out*}]
+set inputs [get_ports {reader_index* scan_en scan_in*}]
+set outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget $outputs

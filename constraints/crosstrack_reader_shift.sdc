@@ -26,10 +26,19 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# the same 60% share as in functional mode, of the shift period
+# the same shares as in functional mode, of the shift period
+foreach {side input_share output_share} {west 0.58 0.62 east 0.52 0.62} {
+  set inputs [get_ports -filter "direction == input" ${side}_*]
+  set outputs [get_ports -filter "direction == output" ${side}_*]
+  set_input_delay {*}$outside -max [expr {$input_share * $period}] $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max [expr {$output_share * $period}] $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+}
+
 set budget [expr {0.6 * $period}]
-set inputs [get_ports -filter "direction == input" {west_* east_* reader_index* scan_in*}]
-set outputs [get_ports -filter "direction == output" {west_* east_* scan_out*}]
+set inputs [get_ports {reader_index* scan_in*}]
+set outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget $outputs

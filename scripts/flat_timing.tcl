@@ -79,6 +79,125 @@ foreach {name pattern} $hops {
   }
 }
 
+# Outside delay at every partition edge, counted as the partition's own
+# budgets count it: from the mean clock arrival at its registers to the
+# arrival at the port buffer (inputs), or from the required time at the port
+# buffer back to that mean (outputs). A budget must cover the largest outside
+# delay of its edge, and at the least outside delay plus slack of any port
+# the inside of the partition would have no slack left. The balanced budget
+# lies midway between the two.
+proc partition_mean_arrival {instance} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match $instance/* [get_full_name $pin]]} continue
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    incr count
+  }
+  if {!$count} {
+    error "no register clock pin in $instance"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc port_buffers {instance port direction} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [list $instance/$port]]] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq $direction} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc read_budgets {sdc period} {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set budgets {}
+  foreach side {west east} {
+    foreach direction {input output} {
+      if {![regexp "set ${side}_${direction}_budget \\\[expr \\{(\[0-9.\]+) \\* \\\$period\\}\\\]" $text -> share]} {
+        error "no ${side}_${direction}_budget in $sdc"
+      }
+      dict set budgets $side $direction [expr {$share * $period}]
+    }
+  }
+  if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $text -> uncertainty]} {
+    error "no setup uncertainty in $sdc"
+  }
+  dict set budgets uncertainty $uncertainty
+  return $budgets
+}
+
+if {$mode eq "func" && $corner eq "slow"} {
+  set period [get_property [lindex [get_clocks clk] 0] period]
+  set budgets [read_budgets $::env(FLAT_PARTITION_SDC) $period]
+  set uncertainty [dict get $budgets uncertainty]
+  set edges {}
+  foreach instance $partitions {
+    set mean [partition_mean_arrival $instance]
+    puts [format "mean clock arrival %s %.1f ps" $instance $mean]
+    foreach hier_pin [get_pins "$instance/west_* $instance/east_*"] {
+      set port [lindex [split [get_full_name $hier_pin] /] end]
+      set side [lindex [split $port _] 0]
+      set direction [get_property $hier_pin direction]
+      set buffers [port_buffers $instance $port [expr {$direction eq "input" ? "input" : "output"}]]
+      if {![llength $buffers]} {
+        puts "budget: FAIL, no port buffer on $instance/$port"
+        incr failures
+        continue
+      }
+      foreach pin $buffers {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack > 1e20} continue
+        if {$direction eq "input"} {
+          set outside [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) - $mean}]
+        } else {
+          set required [expr {min([get_property $pin slack_max_rise] + [get_property $pin arrival_max_rise], \
+            [get_property $pin slack_max_fall] + [get_property $pin arrival_max_fall])}]
+          set outside [expr {$period - $uncertainty + $mean - $required}]
+        }
+        set key "$side $direction"
+        if {![dict exists $edges $key]} {
+          dict set edges $key [list -1e9 {} 1e9 {}]
+        }
+        lassign [dict get $edges $key] worst_outside worst_pin room room_pin
+        if {$outside > $worst_outside} {
+          set worst_outside $outside
+          set worst_pin "$instance/$port"
+        }
+        if {$outside + $slack < $room} {
+          set room [expr {$outside + $slack}]
+          set room_pin "$instance/$port"
+        }
+        dict set edges $key [list $worst_outside $worst_pin $room $room_pin]
+      }
+    }
+  }
+  foreach side {west east} {
+    foreach direction {input output} {
+      set key "$side $direction"
+      if {![dict exists $edges $key]} {
+        puts "budget $side $direction: FAIL, no timed port"
+        incr failures
+        continue
+      }
+      lassign [dict get $edges $key] outside pin room room_pin
+      set balanced [expr {($outside + $room) / 2.0}]
+      set budget [dict get $budgets $side $direction]
+      set verdict [expr {$outside <= $budget && $budget <= $room ? "ok" : "FAIL"}]
+      puts [format "budget %-4s %-6s outside %5.1f%% (%s), room %5.1f%% (%s), balanced %5.1f%%, budget %5.1f%%, %s" \
+        $side $direction [expr {100 * $outside / $period}] $pin [expr {100 * $room / $period}] $room_pin \
+        [expr {100 * $balanced / $period}] [expr {100 * $budget / $period}] $verdict]
+      if {$verdict ne "ok"} {
+        incr failures
+      }
+    }
+  }
+}
+
 if {$failures} {
   puts "flat timing $mode $corner: FAIL"
   exit 1

@@ -34,16 +34,22 @@ model = ["models/fakeram7_64x256.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
-# first-cut budgets leave 60% of the period outside every bus input and
-# output, for the neighbour's flop and the channel hop
+# budgets by edge from flat timing, as in the SDC
 [[timing.port]]
-name = ["west_*", "east_*"]
-input_pct = [0, 60]
-output_pct = [0, 60]
+name = "west_*"
+input_pct = [0, 58]
+output_pct = [0, 62]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# the strap and the scan ports come straight from the top, same share
+[[timing.port]]
+name = "east_*"
+input_pct = [0, 52]
+output_pct = [0, 62]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# the strap and the scan ports come straight from the top, first cut
 [[timing.port]]
 name = ["reader_index*", "scan_in*", "scan_out*"]
 input_pct = [0, 60]
