@@ -7,7 +7,8 @@ parser.add_argument("def_file")
 parser.add_argument("--pad", type=float, default=16.0, help="pad side, um")
 parser.add_argument("--pitch", type=float, default=25.0, help="supply to ground along a row, um")
 parser.add_argument("--edge", type=float, default=17.0, help="least distance from the die edge to a pad centre, um")
-parser.add_argument("--rows", default="10,60,110", help="row heights, um")
+parser.add_argument("--rows", type=int, default=3, help="rows of pads, centred on the die")
+parser.add_argument("--row-pitch", type=float, default=50.0, help="distance between rows, um")
 parser.add_argument("--step", type=float, default=2.0, help="feed points along a strap, um")
 args = parser.parse_args()
 
@@ -35,10 +36,12 @@ count = int((die[2] - die[0] - 2 * args.edge) // args.pitch) + 1
 span = (count - 1) * args.pitch
 centres = [middle - span / 2 + k * args.pitch for k in range(count)]
 half = args.pad / 2
+centre_y = (die[1] + die[3]) / 2
+rows = [centre_y + (k - (args.rows - 1) / 2) * args.row_pitch for k in range(args.rows)]
 for rail, first in (("VDD", 0), ("VSS", 1)):
     points = []
     pads = 0
-    for row in (float(v) for v in args.rows.split(",")):
+    for row in rows:
         for x in centres[first::2]:
             pads += 1
             for strap_x, width in straps[rail]:

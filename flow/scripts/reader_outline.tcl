@@ -1,4 +1,4 @@
-set die_height 114.048
+set die_height 119.232
 
 # pitch shared by sites and M5 tracks
 set width_step 0.432
