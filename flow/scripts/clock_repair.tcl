@@ -15,6 +15,19 @@ proc driver {net} {
   error "clock: [$net getName] has no driver"
 }
 
+# A leaf buffer can sit behind a clock gate, so a leaf counts as ungated
+# only if buffers alone lead from it back to the clock port.
+proc ungated {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set source [[driver $net] getInst]
+    if {![string match BUF* [[$source getMaster] getName]]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 1
+}
+
 # registers on ungated leaves, since a buffer beside a clock gate would
 # clock the SRAM only when the gate opens
 set block [ord::get_db_block]
@@ -22,8 +35,7 @@ set register_clocks {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     set clock_pin [$inst findITerm CLK]
-    set leaf [[driver [$clock_pin getNet]] getInst]
-    if {[string match BUF* [[$leaf getMaster] getName]]} {
+    if {[ungated [$clock_pin getNet]]} {
       lappend register_clocks $clock_pin
     }
   }
