@@ -98,8 +98,15 @@ set lower_pitch [expr {$lower_tracks * $track}]
 set first [expr {$macro_top - $lower_count * $lower_pitch}]
 set first [expr {$origin + $track * round(($first - $origin) / $track)}]
 
-set y $first
+# slots are counted rather than heights compared, since the grid rounding of
+# the first slot can leave the last lower slot a hair under the macros' top
+set index 0
 foreach slot $slots {
+  if {$index < $lower_count} {
+    set y [expr {$first + $index * $lower_pitch}]
+  } else {
+    set y [expr {$first + $lower_count * $lower_pitch + ($index - $lower_count) * $upper_pitch}]
+  }
   lassign $slot west_bit east_bit
   if {$west_bit ne ""} {
     place_pin -pin_name $west_bit -layer M4 -location [list 0 $y] -force_to_die_boundary
@@ -107,11 +114,14 @@ foreach slot $slots {
   if {$east_bit ne ""} {
     place_pin -pin_name $east_bit -layer M4 -location [list $die_width $y] -force_to_die_boundary
   }
-  set y [expr {$y + ($y < $macro_top ? $lower_pitch : $upper_pitch)}]
+  incr index
+}
+if {$y > $die_height - $corner_clearance} {
+  error "pins: the last slot at $y um is too close to the north edge"
 }
 
 # clock from the top's spine, at the middle of the north edge
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
 
-puts [format "pins: %d slots from %.3f um, %d at %.3f um pitch beside the SRAMs" \
-  [llength $slots] $first $lower_count $lower_pitch]
+puts [format "pins: %d slots from %.3f to %.3f um, %d at %.3f um pitch beside the SRAMs" \
+  [llength $slots] $first $y $lower_count $lower_pitch]
