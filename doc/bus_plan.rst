@@ -56,12 +56,12 @@ Buses
      - one flop per partition crossed, then the servo port register
      - reader r's offset reaches the ``servo_`` port 4 - r cycles after its partition's solver finishes
 
-The latencies of the samples and of the decisions were shown in a netlist simulation of both synthesized levels (``make latency``, recorded in ``runs/measure_01.rst``): the sample reached the buffer write port at cycle 5 in all four readers, the main decision reached every correlator input register at cycle 10, and the adjacent decisions at cycle 26 with a set delay of 16 cycles.
+The latencies of the samples and of the decisions were shown in a netlist simulation of both synthesized levels (``make latency``, recorded in ``runs/measure_01.rst`` and again on the netlists of commit eec3379 in ``runs/measure_03.rst``): the sample reached the buffer write port at cycle 5 in all four readers, the main decision reached every correlator input register at cycle 10, and the adjacent decisions at cycle 26 with a set delay of 16 cycles.
 
 Slack of the hops
 =================
 
-The figures come from flat timing across both levels (``make flat-timing``, ``scripts/flat_timing.tcl``) on the routed databases that passed the partition's sign-off and the top's whole run of 2026-12-21, each level's netlist linked and its parasitics read per instance, recorded in ``runs/measure_02.rst``. Setup is taken at the slow corner and hold at the fast one, in the functional mode. The SRAMs have a typical view only, so paths through them are estimates. Every hop carries all the buses that cross it, and the figure is the worst of them.
+The figures come from flat timing across both levels (``make flat-timing``, ``scripts/flat_timing.tcl``) on the layouts of commit eec3379, which passed both levels' sign-off with the partition budgets below, each level's netlist linked and its parasitics read per instance, recorded in ``runs/measure_03.rst``. Setup is taken at the slow corner and hold at the fast one, in the functional mode. The SRAMs have a typical view only, so paths through them are estimates. Every hop carries all the buses that cross it, and the figure is the worst of them.
 
 .. list-table::
    :header-rows: 1
@@ -72,46 +72,98 @@ The figures come from flat timing across both levels (``make flat-timing``, ``sc
      - Hold, fast (ps)
    * - ports and reader 0
      - into reader 0
-     - 150.7
-     - 14.7
+     - 144.8
+     - 10.5
    * - ports and reader 0
      - out of reader 0
-     - 158.9
-     - 71.7
+     - 183.8
+     - 82.1
    * - reader 0 and reader 1
      - east
-     - 322.6
-     - 71.9
+     - 354.3
+     - 74.0
    * - reader 0 and reader 1
      - west
-     - 288.5
-     - 75.3
+     - 287.1
+     - 82.3
    * - reader 1 and reader 2
      - east
-     - 320.9
-     - 66.2
+     - 351.5
+     - 70.0
    * - reader 1 and reader 2
      - west
-     - 280.4
-     - 75.0
+     - 281.2
+     - 80.1
    * - reader 2 and reader 3
      - east
-     - 342.1
-     - 71.8
+     - 353.9
+     - 73.9
    * - reader 2 and reader 3
      - west
-     - 288.0
-     - 75.5
+     - 287.1
+     - 82.0
    * - reader 3 and top
      - into reader 3
-     - 382.9
-     - 58.9
+     - 352.8
+     - 59.5
    * - reader 3 and top
      - out of reader 3
-     - 203.1
-     - 58.2
+     - 219.2
+     - 50.1
 
 Partition budgets
 =================
 
-The first cut gives every partition input and output 60% of the period outside the partition (545 ps), which leaves 364 ps inside, less the uncertainty, for the station's flop and its pin wiring. Under these budgets the partition's worst setup path in its own sign-off is an input port path (``east_reg_req_addr``) at +34.7 ps, while flat timing gives the hops between partitions 280 to 383 ps and the hop from the top into reader 3 383 ps. The outside share of the first cut is therefore much larger than the hops use. A rebudget that hands part of that difference to the inside of the partition, checked against the west ports of reader 0 (151 ps in flat timing), has not been applied yet, so the partition's configuration still carries the first cut.
+The four partitions are identical, so each edge has one budget for all of them, counted from the mean clock arrival at the partition's registers. Flat timing measures the outside delay of every partition port on the same basis: for an input, the arrival at its port buffer, and for an output, the period less the setup uncertainty less the required time at its port buffer. An edge's budget must cover the largest outside delay of its ports, or some neighbour can't meet it. Its room is the least sum of outside delay and slack over its ports, the budget at which some partition's inside would have no slack left. Each budget lies midway between the two, rounded to a whole percent, from flat timing on the layouts of the first cut (60% everywhere), recorded in ``runs/budget_01.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Largest outside delay
+     - Room
+     - Budget
+   * - west inputs
+     - 51.4%
+     - 65.5%
+     - 58% (527 ps)
+   * - west outputs
+     - 54.9%
+     - 70.1%
+     - 62% (564 ps)
+   * - east inputs
+     - 38.3%
+     - 65.2%
+     - 52% (473 ps)
+   * - east outputs
+     - 53.7%
+     - 70.0%
+     - 62% (564 ps)
+
+The west edge of reader 0 meets the die's sample and coefficient ports, and the east edge of reader 3 meets the top column. Those two set the largest outside delays of three edges, while the hops between partitions use far less. The strap and the scan ports keep the first cut's 60%. Flat timing reads the budgets from the partition's SDC and fails an edge whose budget lies outside its outside delay and room. On the layouts built with these budgets it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Largest outside delay
+     - Room
+     - Budget
+   * - west inputs
+     - 51.1% (reader 0, ``west_smp_data``)
+     - 64.5%
+     - 58%
+   * - west outputs
+     - 56.4% (reader 0, ``west_coef_data``)
+     - 71.7%
+     - 62%
+   * - east inputs
+     - 35.6% (reader 1, ``east_coef_data``)
+     - 57.1% (reader 3, ``east_reg_req_addr``)
+     - 52%
+   * - east outputs
+     - 51.3% (reader 3, ``east_reg_rsp_valid``)
+     - 73.2%
+     - 62%
+
+Every budget lies between its bounds. The room of the east inputs fell from 65.2% to 57.1%, because timing repair inside the partition stops once a path meets its budget, so the request station's address paths took up most of the 8% that the east inputs gained. The budgets are not iterated further on that account.

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``crosstrack_top`` is placed as one hard block of 390.960 by 120 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan).
+``crosstrack_top`` is placed as one hard block of 376.704 by 125.184 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan).
 
 Clocking
 ========
@@ -68,7 +68,7 @@ Every top port has the same external driver and load, a ``BUFx4_ASAP7_75t_L`` an
 
 The samples are captured directly by reader 0's station and the coefficients leave from reader 0's relay stations, so the west-edge ports have no flops of the top column on their paths. The decisions, the servo offsets and the AXI channels have port registers in the top column.
 
-The partitions' first-cut budgets give 60% of the period, 545 ps, outside every ``west_`` and ``east_`` input and output, and leave 364 ps inside. The margin that this leaves for the channel hop is derived in the specification (Boundary margins). The budgets are redone from flat timing with extracted parasitics across both levels (planned), and the bus plan then records each hop's latency and slack.
+The partitions' budgets are set by edge from flat timing with extracted parasitics across both levels. Outside the partition they give 58% of the period to the west inputs, 62% to the west outputs, 52% to the east inputs and 62% to the east outputs, counted from the mean clock arrival at the partition's registers, and 60% to the strap and the scan ports. The specification gives them in a table (Boundary margins), and the bus plan derives them and records each hop's latency and slack.
 
 Scan
 ====
@@ -80,7 +80,7 @@ Power feed
 
 The block has one supply rail and one ground rail. The partitions use M1 to M5 with power pins as M5 straps, and the top column adds signals to M7 and a mesh on M8 and M9, joined to the partitions' straps by via stacks. The static IR drop limit of 2.5% is shared as 0.5% inside a partition, fed at its pins, and 2.0% at the top.
 
-The SoC feeds the top through bumps. Each rail's bumps are taken as 50 um apart in both directions. Along a row, supply and ground pads alternate every 25 um, and the rows are 50 um apart. On the 390.960 by 120 um die three rows at y = 10, 60 and 110 um, with 15 pads a row from at least 17 um inside the die's ends, give 24 pads on VDD and 21 on VSS, centred on the die. Each bump is represented in the IR check by a square pad of 16 um on the M9 straps of its rail, with feed points along every strap of that rail that crosses the pad. Feeding every strap end to end is not used, because it shows a drop far below what the bumps give.
+The SoC feeds the top through bumps. Each rail's bumps are taken as 50 um apart in both directions. Along a row, supply and ground pads alternate every 25 um, and the rows are 50 um apart. On the 376.704 by 125.184 um die three rows at y = 12.592, 62.592 and 112.592 um, with 14 pads a row from at least 17 um inside the die's ends, give 21 pads on VDD and 21 on VSS, centred on the die. Each bump is represented in the IR check by a square pad of 16 um on the M9 straps of its rail, with feed points along every strap of that rail that crosses the pad. Feeding every strap end to end is not used, because it shows a drop far below what the bumps give.
 
 The pad size follows from the spread of current in the M8 and M9 mesh around one bump. Each bump feeds a cell of 50 by 50 um, taken as a disc of the same area, with radius R = 28.2 um. For a disc fed over a central area of radius a, the spreading drop is proportional to R^2 ln(R/a) - (R^2 - a^2)/2.
 

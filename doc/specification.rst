@@ -400,7 +400,25 @@ The top column's own flops at the chain hops are balanced to the partitions' reg
 Boundary margins
 ----------------
 
-Every partition input is captured by a flop and every output comes from a flop, so a hop between neighbours is one flop to flop path across a 12 um channel. The first-cut budget gives 60% of the period outside on every partition input and output. Each side then keeps 364 ps for its own part of the hop, and the remaining 20% of the period, 182 ps, must hold the channel wire, the skew between the neighbours' clock pins and OCV. With 5% OCV on the two non-common partition trees of 330 ps each, the clock pessimism of a hop is about 33 ps at the slow corner. Setup at a hop therefore has about 182 - 33 - 30 = 119 ps for the wire and the nominal skew, and hold needs the data to arrive at least 33 + 10 = 43 ps plus the nominal skew after the capturing edge. The budgets are redone from flat timing with extracted parasitics across both levels.
+Every partition input is captured by a flop and every output comes from a flop, so a hop between neighbours is one flop to flop path across a 12 um channel. The first cut gave 60% of the period outside on every partition input and output. Each side then kept 364 ps for its own part of the hop, and the remaining 20% of the period, 182 ps, had to hold the channel wire, the skew between the neighbours' clock pins and OCV. With 5% OCV on the two non-common partition trees of 330 ps each, the clock pessimism of a hop is about 33 ps at the slow corner. Setup at a hop therefore had about 182 - 33 - 30 = 119 ps for the wire and the nominal skew, and hold needs the data to arrive at least 33 + 10 = 43 ps plus the nominal skew after the capturing edge.
+
+The budgets were then set by edge from flat timing with extracted parasitics across both levels, as given below and derived in the bus plan (Partition budgets). They count from the mean clock arrival at the partition's registers. Across a hop the two budgets that meet sum to 114% or 120% of the period, which leaves at least 157 ps beyond the period less the setup uncertainty for the wire, the skew and OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the partition, inputs
+     - Outside the partition, outputs
+   * - ``west_*``
+     - 58% (527 ps)
+     - 62% (564 ps)
+   * - ``east_*``
+     - 52% (473 ps)
+     - 62% (564 ps)
+   * - ``reader_index``, ``scan_*``
+     - 60% (545 ps)
+     - 60% (545 ps)
 
 Floorplan
 =========
@@ -427,7 +445,7 @@ The die is a 3:1 rectangle of about 360 by 120 um, long side east-west. From wes
      - 359 by 120 um
      - 2.5 + 4 x 64 + 4 x 12 + 50 + 2.5 um wide, 114 + 2 x 3 um high
 
-The partition outline is set from the first synthesis at 52%, each flop counted at the size of the scan flop that replaces it. The design as built has partitions of 72.144 by 114.048 um and a die of 390.960 by 120 um (run ``make route-top``). That is 3.26:1, wider than the 3:1 rectangle of the requirements, because the synthesized cell area with scan flops needs more width at 52% than the first size allowed. A taller outline of about 128 um would restore 3:1 and is open.
+The partition outline is set from the first synthesis at 52%, each flop counted at the size of the scan flop that replaces it. The synthesized cell area with scan flops needs more area at 52% than the first size allowed, and at the first height of 114.048 um the partitions came out 72.144 um wide and the die 390.960 by 120 um, 3.26:1. The partition height is therefore 119.232 um, the step of 0.432 um at which the die comes closest to 3:1. The design as built has partitions of 69.120 by 119.232 um and a die of 376.704 by 125.184 um, 3.01:1 (run ``make route-top``).
 
 Inside a partition the sample buffer (8.36 by 33.6 um) and the coefficient bank (33.25 by 46.8 um) sit side by side along the south edge, clear of the west and east edges, with the sample buffer as the western one near the sample lanes. Their LEFs block M1 to M4, and the chain pins need the full height of both edges. Their pins face the logic. The correlator sits above the sample buffer, between the sample path and the broadcast entering at the east edge, with the solver beside it. Top ports are placed as follows: samples and coefficients on the west edge on M4, decisions and ``clk`` on the north edge, and servo, AXI, resets and scan on the east edge.
 
@@ -476,12 +494,12 @@ The partitions carry about 1,370 transport flops each, counted below for identic
    * - Sum
      - 1,370
 
-As scan flops of 0.365 um2 they take about 500 um2. If they were missing from the estimate, the first outline would reach about 62%. The outline is therefore set from the first synthesis. The height stays at 114 um, and the width becomes (cell area / 0.52 + macro and halo area) / 114 um. The top column follows the same rule, and at 0.117 um2 a cell its first size gives about 49%.
+As scan flops of 0.365 um2 they take about 500 um2. If they were missing from the estimate, the first outline would reach about 62%. The outline is therefore set from the first synthesis. The width becomes (cell area / 0.52 + macro and halo area) / height, with the height chosen so that the die is 3:1. The top column follows the same rule, and at 0.117 um2 a cell its first size gives about 49%.
 
 Pins per partition edge
 -----------------------
 
-The bus pins are on M4, which runs east-west at a pitch of 48 nm, so a 114 um edge has 2,375 tracks. Pins go on every second track to keep them accessible, which leaves 1,187 pin sites per edge.
+The bus pins are on M4, which runs east-west at a pitch of 48 nm, so a 119.232 um edge has 2,484 tracks. Pins go on every second track to keep them accessible, which leaves 1,242 pin sites per edge.
 
 .. list-table::
    :header-rows: 1
@@ -508,9 +526,9 @@ The bus pins are on M4, which runs east-west at a pitch of 48 nm, so a 114 um ed
    * - Sum
      - 683
      - 607
-   * - Share of the 1,187 pin sites
-     - 58%
-     - 51%
+   * - Share of the 1,242 pin sites
+     - 55%
+     - 49%
 
 The clock, the strap and the scan pins (12 in all) are on the north edge. Each east pin sits at the same height as the west pin of the same lane number, which is the pin it feeds in the identical neighbour, so each hop crosses its channel straight. Placed beside the macros on the west edge, the same 683 pins would have had only 33.6 um, or 700 tracks, to use.
 

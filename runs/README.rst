@@ -97,6 +97,46 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0
      - 46,915 um2 die
      - `signoff_top_01.rst <signoff_top_01.rst>`_
+   * - ``make route-top``, commit eec3379
+     - partition
+     - GDS and views, 3:1 outline, new budgets
+     - +19.48 (sign-off +26.2)
+     - 0
+     - 0 violations (sign-off +7.1)
+     - 3 tracks over on 3 gcell edges, none short
+     - 0 router, 0 deck
+     - 69.120 x 119.232 um, 65.4%
+     - `route_02.rst <route_02.rst>`_
+   * - ``make route-top``, commit eec3379
+     - top
+     - GDS, partition merged
+     - +88.18 (sign-off +95.3)
+     - 0
+     - 0 violations (sign-off +12.6)
+     - 7 tracks over on 7 gcell edges, none short
+     - 0 router, 0 deck
+     - 376.704 x 125.184 um
+     - `route_02.rst <route_02.rst>`_
+   * - ``signoff run``, partition, commit d2778d8
+     - partition
+     - whole sign-off, PASS
+     - +26.2
+     - 0
+     - +7.1
+     - routed
+     - 0
+     - 8,241 um2 die
+     - `signoff_02.rst <signoff_02.rst>`_
+   * - ``signoff run``, top, commit d2778d8
+     - top
+     - whole sign-off, PASS
+     - +95.3
+     - 0
+     - +12.6
+     - routed
+     - 0
+     - 47,157 um2 die
+     - `signoff_02.rst <signoff_02.rst>`_
 
 Other records
 =============
@@ -107,5 +147,8 @@ Other records
 - ``measure_01.rst`` and ``measure_02.rst``: utilization, channels, SLVT share, insertion delay, flat timing and the latency simulation, on the first routed layouts and on the signed-off ones.
 - ``scan_01.rst``: the scan shift simulation through every chain of both final netlists.
 - ``rtl_freeze.rst``: the RTL freeze and the state at that commit.
-- ``signoff_clean_01.rst``: ``make signoff`` from a clean checkout, both levels SIGNOFF PASS.
+- ``signoff_clean_01.rst``: ``make signoff`` from a clean checkout, both levels SIGNOFF PASS, at the first outline.
+- ``budget_01.rst``: the partition's port budgets set by edge from flat timing, and the budget check seen to fail.
+- ``route_02.rst`` and ``signoff_02.rst``: both levels at the 3:1 outline with the new budgets, the two hook defects found on the way, and the sign-off of both.
+- ``measure_03.rst``: the project's own scripts, flat timing with the budget check and the scan shift on those layouts.
 

@@ -2,9 +2,9 @@
 
 Volta-PES estimates, once per sector, how far each of the four readers of a TDMR head sits off the main track. Each reader's samples are fitted by least squares to the ideal readback of the main track and of both adjacent tracks, and the adjacent-track weights give a fractional offset. The offset goes to servo and selects one of 64 equalizer coefficient sets, which is streamed to the read channel. The design has two levels on ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C): the top `crosstrack_top`, which holds the shared decision path, skew buffers, Gram accumulation and the AXI4-Lite register port, and four instances of the hardened partition `crosstrack_reader`, one per reader, in a row.
 
-![Routed top level](runs/img/crosstrack_top_routed.png)
+![Routed top level](runs/img/crosstrack_top_routed_02.png)
 
-The routed top (run `make route-top`, record [runs/route_top_01.rst](runs/route_top_01.rst)): readers 0 to 3 from the west, 12 um channels, and the top column with its two skew buffers at the east end, shown as cell density.
+The routed top, 376.704 by 125.184 um (run `make route-top`, record [runs/route_02.rst](runs/route_02.rst)): readers 0 to 3 from the west, 12 um channels, and the top column with its two skew buffers at the east end, shown as cell density.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the design review with the test or run for each finding is [doc/design_review.rst](doc/design_review.rst), the long buses are in [doc/bus_plan.rst](doc/bus_plan.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
 
@@ -12,30 +12,34 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 Both levels are signed off: the whole `signoff run` gives SIGNOFF PASS for the partition `crosstrack_reader` and then for the top `crosstrack_top`, in both modes, and the project's own scripts for the targets that sign-off does not measure all pass. What is open:
 
-- The die is 390.96 by 120 um, 3.26:1 against the 3:1 rectangle of the requirements, because the partition outline at 52% with scan flops came out 72.1 um wide. A taller outline would restore 3:1.
-- The partition's port budgets still carry the first cut (60% of the period outside). The flat-timing slack of every hop is in the bus plan, but the rebudget that follows from it has not been applied.
 - Three mutants of the partition survive, each with its reason in [runs/mutants_01.rst](runs/mutants_01.rst).
+- The top's static drop on VSS is 1.93% against its 2.0% share, so it has little room left for a change in the bumps or the power.
+- 53 buffers in the top drive no load. Repair left them on partition outputs that the top does not read, and they stay in place.
 
-Figures below come from the layouts of commit d8bad12, signed off with the configuration of commit 95d3bae and again from a clean checkout of commit 37bc633 with the same figures, and from commit 5242eef for the testbench, coverage and mutants, unless a row names another run.
+The die is 3.01:1 with partitions 119.232 um tall, and the partition's port budgets are set by edge from flat timing and checked there again ([runs/budget_01.rst](runs/budget_01.rst), bus plan).
+
+Figures below come from the layouts of commit eec3379, signed off with the configuration of commit d2778d8, and from commit 5242eef for the testbench, coverage and mutants, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; again from a clean checkout by `make signoff` ([runs/signoff_clean_01.rst](runs/signoff_clean_01.rst)) | `signoff run signoff/crosstrack_top.toml` ([runs/signoff_top_01.rst](runs/signoff_top_01.rst)) |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; again from a clean checkout, 28 | `signoff run signoff/crosstrack_reader.toml` ([runs/signoff_reader_01.rst](runs/signoff_reader_01.rst)) |
-| Core clock at SS, partition | 909 ps | setup +34.7 ps, hold +9.1 ps (FF) | partition sign-off |
-| Core clock at SS, top | 909 ps | setup +87.2 ps, hold +8.6 ps (FF) | top sign-off |
-| Flat timing across both levels | no negative slack | func setup +34.5 ps, hold +6.4 ps; shift setup +853 ps, hold +10.2 ps | `make flat-timing` ([runs/measure_02.rst](runs/measure_02.rst)) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (the record check not applicable with `--record`) | `signoff run signoff/crosstrack_top.toml` ([runs/signoff_02.rst](runs/signoff_02.rst)) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (the record check not applicable with `--record`) | `signoff run signoff/crosstrack_reader.toml` ([runs/signoff_02.rst](runs/signoff_02.rst)) |
+| Core clock at SS, partition | 909 ps | setup +26.2 ps, hold +7.1 ps (FF) | partition sign-off |
+| Core clock at SS, top | 909 ps | setup +95.3 ps, hold +12.6 ps (FF) | top sign-off |
+| Flat timing across both levels | no negative slack | func setup +26.2 ps, hold +8.2 ps; shift setup +853.5 ps, hold +9.8 ps | `make flat-timing` ([runs/measure_03.rst](runs/measure_03.rst)) |
+| Partition port budgets | rebudgeted from flat timing | west 58% in, 62% out; east 52% in, 62% out; each between its outside delay and room in flat timing | `make flat-timing` ([runs/budget_01.rst](runs/budget_01.rst)) |
+| Die | 3:1, long side east-west | 376.704 by 125.184 um, 3.01:1 | `make route-top` ([runs/route_02.rst](runs/route_02.rst)) |
 | Estimate latency | at most 400 cycles | 115 cycles | testbench run `test=workload` |
 | Decision port to every correlator | at most 10 cycles beyond the set delay, equal in all partitions | 10 cycles in all four | `make latency`, netlist simulation |
 | Sample port to the reader's buffer | at most 5 cycles | 5 cycles in all four | `make latency`, netlist simulation |
-| Insertion delay | 595 ps on `clk`, 714 ps on `axi_clk` | 300.4 ps and 284.6 ps | `make measure-clock` |
-| Partition utilization | 52% starting | 52.1% starting, 65.2% routed | `make measure-utilization`, partition sign-off |
+| Insertion delay | 595 ps on `clk`, 714 ps on `axi_clk` | 301.9 ps and 290.1 ps | `make measure-clock` |
+| Partition utilization | 52% starting | 51.9% starting, 65.4% routed | `make measure-utilization`, partition sign-off |
 | Channels | at most 12 um | 12.0 um between partitions, 11.97 um to the top column | `make measure-channels` |
-| SLVT share | at most 35% of cells | 3.3% partition, 8.7% top, 4.5% overall | `make measure-vt` |
-| Static IR drop | 0.5% partition, 2.0% top | 0.45% partition; 1.69% VDD and 1.79% VSS at the top, fed at 16 um bumps | both sign-offs |
+| SLVT share | at most 35% of cells | 3.2% partition, 9.5% top, 4.6% overall | `make measure-vt` |
+| Static IR drop | 0.5% partition, 2.0% top | 0.29% partition; 1.75% VDD and 1.93% VSS at the top, fed at 16 um bumps | both sign-offs |
 | Layers | partitions M1 to M5, top to M7, power M8 and M9 | as specified, checked by sign-off's routing check | both sign-offs |
-| Cells | 22,000 per partition, 19,000 at the top (estimates) | 17,510 and 15,311 logic cells at `CORRELATED_PHASES` = 4, 85,351 over all levels; 110,815 placed with scan, buffers and repair | `make synth` ([runs/synth_01.rst](runs/synth_01.rst)), sign-off |
-| Scan | full scan, four chains per partition and four at the top, AXI flops on their own | 24 chains shift their stitched length on both final netlists, chain 19 holds the 94 AXI-domain flops | `make scan-shift` ([runs/scan_01.rst](runs/scan_01.rst)) |
+| Cells | 22,000 per partition, 19,000 at the top (estimates) | 17,467 and 15,311 logic cells at `CORRELATED_PHASES` = 4, 85,179 over all levels; 111,915 placed with scan, buffers and repair | both sign-offs ([runs/signoff_02.rst](runs/signoff_02.rst)), `make measure-vt`; choice of phases in [runs/synth_01.rst](runs/synth_01.rst) |
+| Scan | full scan, four chains per partition and four at the top, AXI flops on their own | 24 chains shift their stitched length on both final netlists, chain 19 holds the 94 AXI-domain flops | `make scan-shift` ([runs/scan_01.rst](runs/scan_01.rst), [runs/measure_03.rst](runs/measure_03.rst)) |
 | Coverage | 90% of lines and branches | top 98.9% and 97.2%, partition 97.9% and 97.5% | `make mutants` |
 | Mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; partition 28 of 30 and 19 of 20 | `make mutants` ([runs/mutants_01.rst](runs/mutants_01.rst)) |
 
