@@ -18,7 +18,7 @@ Both levels are signed off: the whole `signoff run` gives SIGNOFF PASS for the p
 
 The die is 3.01:1 with partitions 119.232 um tall, and the partition's port budgets are set by edge from flat timing and checked there again ([runs/budget_01.rst](runs/budget_01.rst), bus plan).
 
-Figures below come from the layouts of commit eec3379, signed off with the configuration of commit d2778d8, and from commit 5242eef for the testbench, coverage and mutants, unless a row names another run.
+Figures below come from the layouts of commit eec3379, signed off with the configuration of commit d2778d8 and again from a clean checkout of that commit with the same figures ([runs/signoff_clean_02.rst](runs/signoff_clean_02.rst)), and from commit 5242eef for the testbench, coverage and mutants, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
