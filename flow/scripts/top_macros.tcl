@@ -29,6 +29,21 @@ foreach inst $readers {
   set x [expr {$x + $width + $channel}]
 }
 
+# Partition outputs that the top leaves unread are kept out of repair, which
+# would otherwise hang a buffer with no load on each at global route.
+set unread 0
+foreach inst $readers {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      $net setDoNotTouch 1
+      incr unread
+    }
+  }
+}
+puts "macros: $unread unread partition outputs kept out of repair"
+
 # skew buffers near the north edge of the column, where the decisions
 # enter, with their pins turned in towards the column
 set column_left $x
