@@ -209,7 +209,7 @@ A set reaches the equalizer as four beats on its reader's lane, numbered 0 to 3 
 Servo
 -----
 
-``servo_valid`` pulses once per reader and sector, and ``servo_offset``, ``servo_flag`` and ``servo_set`` of that reader are meaningful only in that cycle. A sector that a start drops, or that a core reset cuts, gives no pulse.
+``servo_valid`` pulses once per reader and sector, and ``servo_offset``, ``servo_flag`` and ``servo_set`` of that reader are meaningful only in that cycle. Reader r's pulse comes exactly 115 - r cycles after the cycle in which the sector's end is on the ``dec_`` ports (115 for reader 0 down to 112 for reader 3), whatever the settings and the data, as the specification derives (Estimate path). A sector that a start drops, or that a core reset cuts, gives no pulse.
 
 AXI4-Lite
 ---------

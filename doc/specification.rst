@@ -140,46 +140,108 @@ Reader r's samples cross one station in each partition from reader 0 to reader r
 Estimate path
 -------------
 
-The budget for the last decision of a sector to ``servo_valid`` is 400 cycles. The path and the design's values are:
+The estimate of reader r reaches ``servo_valid`` exactly 115 - r cycles after the cycle in which the sector's end is on the ``dec_`` ports. The path is counted in the same stages as the decision path, from the sector end on the port. The totals and the Gram terms travel side by side, and the solver waits for the later of the two, the sixth Gram beat.
 
 .. list-table::
    :header-rows: 1
-   :widths: 58 18 24
+   :widths: 14 43 43
 
-   * - Step
-     - Budget
-     - Design
-   * - ``dec_sector_end`` on the port to the aligned sector end
-     - 9
-     - 9
-   * - Aligned sector end to the correlator totals
-     - at most 16
-     - |CORRELATOR_DRAIN|
-   * - Aligned sector end to the sixth Gram beat
-     - at most 16
-     - |GRAM_LAST_BEAT|
-   * - Both of these to the solver start
-     - 2
-     - 2
-   * - Solver start to done
-     - at most 200
-     - |SOLVER_CYCLES|
-   * - Solver done to the offset lane leaving the partition
-     - at most 2
-     - |OFFSET_LAUNCH|
-   * - Offset stations in the partitions east of reader r
-     - 3 - r
-     - 3 - r
-   * - Servo port register
-     - 1
-     - 1
-   * - Total for reader 0, the longest
-     - at most 233
-     - |ESTIMATE_LATENCY|
+   * - Stage
+     - Sector end and totals
+     - Gram terms
+   * - 1
+     - Port register of ``dec_sector_end``, which ends the open sector
+     - The same
+   * - 2 to 4
+     - Marker registers beside the bit-shift register and the two FIR stages
+     - The same
+   * - 5
+     - Broadcast launch
+     - Gram accumulator input register
+   * - 6 to 8
+     - Stations of readers 3 to 1
+     - Products, carry-save rows and sums
+   * - 9
+     - Station of reader 0. With r cycles of alignment delay in reader r, every partition has the aligned sector end at stage 9
+     - Holding copy of the six terms, and the transfer starts
+   * - 10 to 13
+     - Correlator input register, products, carry-save rows and carry-propagate sum, which brings the last cycle's products to the accumulators
+     - Beats 0 to 3 leave the accumulator, beat k at stage 10 + k
+   * - 14, 15
+     - Totals copied to the holding registers, then ``total_valid``
+     - Beats 4 and 5 leave the accumulator, and beat 0 reaches every partition at stage 15 through the launch, the stations and the alignment delay
+   * - 16 to 20
+     - Totals waiting in the estimate sequencer
+     - Beats 1 to 5 reach every partition, beat k at stage 15 + k
+   * - 21
+     - The sequencer has loaded the sixth term, sees all six terms and the totals and launches the solver
+     -
+   * - 22
+     - Solver start register
+     -
+   * - 23 to 109
+     - Solver steps 0 to 86, one per cycle
+     -
+   * - 110
+     - Solver results and ``done``
+     -
+   * - 111
+     - Reader r's own offset lane register
+     -
+   * - 112 to 114 - r
+     - Offset stations in readers r + 1 to 3, one cycle each
+     -
+   * - 115 - r
+     - Servo port register, ``servo_valid``
+     -
 
-The budgets leave 167 cycles of the 400. All partitions receive the Gram terms on the same cycle, so reader r's estimate reaches the servo port 3 - r cycles after reader 3's when the solvers take equal time.
+The solver runs a fixed schedule of 87 steps on its shared multiplier and divider.
 
-A new sector can start on the cycle after an end, and it lasts at least 256 cycles (see Sectors). The solver holds its inputs for at most 16 + 2 + 200 = 218 cycles after the aligned sector end, so it is done before the next sector's totals can arrive, with 38 cycles to spare. The six Gram beats of one sector are likewise finished long before the next sector's end.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Steps
+     - Work
+   * - 0
+     - Scale from the largest of G00, G11, G22 and E
+   * - 1 to 10
+     - The ten normalised terms G', c' and E', one per step
+   * - 11 to 22
+     - The six minors, two products each
+   * - 23 to 25
+     - Determinant
+   * - 26 to 34
+     - n0, n1 and n2
+   * - 35 to 45
+     - den, the sign of num and \|num\|, each summed through the multiplier
+   * - 49 to 64
+     - Offset division, a compare step and 15 quotient bits
+   * - 62 to 65
+     - Q and P on the multiplier, taken by the divider once the offset division has finished with it
+   * - 69 to 85
+     - Fraction division, a compare step and 16 quotient bits
+   * - 86
+     - Offset, fraction and conditions registered, with ``done``
+
+The restoring divider makes one quotient bit per step whatever its operands, so every solve takes 88 cycles from the solver start register to ``done``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Reader 0
+     - Reader 1
+     - Reader 2
+     - Reader 3
+   * - 115 cycles
+     - 114 cycles
+     - 113 cycles
+     - 112 cycles
+
+All partitions receive the Gram terms on the same cycle and solve in the same time, so only the offset stations differ between the readers. The count is the same for every setting and every input. The correlator and the Gram accumulator keep all their registers at 2 and 3 correlated phases. The sector end travels with the main track, which has no skew buffer, so the set delays do not move it, and the sample delays only choose which samples meet it at stage 9. The solver's schedule does not depend on the taps, on FLOOR, on the data or on the outcome, the offset lanes have no stop, and register accesses and bank commands do not touch this path. A sector that a start drops, or that a core reset cuts, gives no estimate. At reader 0 the count leaves 285 of the 400 cycles that the targets allow.
+
+A new sector can start on the cycle after an end, and it lasts at least 256 cycles (see Sectors). Its end reaches the partitions at stage 265 at the earliest, and its totals and Gram beats later still, while the solver has finished at stage 110. No input of a solve therefore changes while it runs.
 
 Coefficient and offset paths
 ----------------------------
@@ -591,7 +653,7 @@ Targets
    * - Sample port to the buffer write
      - At most 5 cycles, equal in all readers
    * - Sector end to ``servo_valid``
-     - At most 400 cycles, one estimate per reader and sector
+     - At most 400 cycles, one estimate per reader and sector. The design gives exactly 115 - r cycles for reader r (Estimate path).
    * - Utilization
      - 52% in a partition at the start, channels at most 12 um
    * - Layers
@@ -608,7 +670,7 @@ Port delays at the top and the partition budgets are given in the integration no
 Verification
 ============
 
-The reference model (``model/crosstrack_model.py``) is bit-exact to the Arithmetic and Buffers sections and writes the expected estimates for the testbench's vector cases. The self-checking testbench drives the top and checks every servo output and every streamed beat. Its runs are listed below.
+The reference model (``model/crosstrack_model.py``) is bit-exact to the Arithmetic and Buffers sections and writes the expected estimates for the testbench's vector cases, each with its latency from the Estimate path. The self-checking testbench drives the top and checks every servo output and every streamed beat. In every run it checks that each estimate arrives exactly 115 - r cycles after its sector end on the ports, neither earlier nor later, and in the vector cases also that this is the model's count. Its runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -617,7 +679,7 @@ The reference model (``model/crosstrack_model.py``) is bit-exact to the Arithmet
    * - Run
      - Checks
    * - workload
-     - Several sectors with back-to-back pairs on all readers. It measures the estimate latency against 400 cycles and gives the activity for power.
+     - Several sectors with back-to-back pairs on all readers. It reports the estimate latency of each reader and gives the activity for power.
    * - latency_max, latency_min
      - Detector latency of 1,024 samples and of L_MIN in every reader.
    * - offset_ends
@@ -643,9 +705,4 @@ A short four-state simulation releases both resets on the same edge and checks t
 .. |D_MIN| replace:: 48
 .. |SAMPLE_READ| replace:: 5
 .. |ADJ_QUEUE_DEPTH| replace:: 8
-.. |CORRELATOR_DRAIN| replace:: 6
-.. |GRAM_LAST_BEAT| replace:: 11
-.. |SOLVER_CYCLES| replace:: 88
-.. |OFFSET_LAUNCH| replace:: 1
-.. |ESTIMATE_LATENCY| replace:: 115
 .. |COEF_FIRST_BEAT| replace:: 4
