@@ -21,6 +21,14 @@ FRACTION_MAX = 65535
 
 GRAM_TERMS = ((0, 0), (0, 1), (0, 2), (1, 1), (1, 2), (2, 2))
 
+# cycles from a sector end on the ports to servo_valid
+ALIGNED_SECTOR_END = 9
+GRAM_LAST_BEAT = 11
+SOLVER_LAUNCH = 2
+SOLVER_CYCLES = 88
+OFFSET_LAUNCH = 1
+SERVO_PORT = 1
+
 TOP_REGISTERS = {
     "TAP_MINUS_LO": 0x000,
     "TAP_MINUS_HI": 0x004,
@@ -130,6 +138,11 @@ class RegisterWrite:
         return cls(word >> 48, (word >> 32) & 0xFFFF, word & 0xFFFFFFFF)
 
 
+def estimate_latency(reader):
+    return (ALIGNED_SECTOR_END + GRAM_LAST_BEAT + SOLVER_LAUNCH + SOLVER_CYCLES
+            + OFFSET_LAUNCH + (READERS - 1 - reader) + SERVO_PORT)
+
+
 def rebuild(taps, decisions):
     return saturate(sum(tap * decision for tap, decision in zip(taps, decisions)), 7)
 
@@ -218,6 +231,10 @@ class Estimate:
     energy: int = 0
 
     @property
+    def latency(self):
+        return estimate_latency(self.reader)
+
+    @property
     def keep(self):
         solution = self.solution
         return (solution.singular or solution.nonpositive or solution.below
@@ -241,7 +258,8 @@ class Estimate:
                 | self.current_set << 19
                 | self.solution.fraction << 25
                 | self.flags << 41
-                | int(not self.keep) << 47)
+                | int(not self.keep) << 47
+                | self.latency << 48)
 
 
 @dataclass(frozen=True)
@@ -564,13 +582,13 @@ def main():
     stimulus, writes, expected = read_case(arguments.case.parent, arguments.case.name)
     estimator = run(stimulus, writes, arguments.phases, skew_reset=0,
                     sample_delay_reset=arguments.sample_delay_reset)
-    print("reader  end  offset  fraction  flags  set  stream  energy  correlation  gram")
+    print("reader  end  servo  offset  fraction  flags  set  stream  energy  correlation  gram")
     for index, estimate in enumerate(estimator.estimates):
         mark = "" if index < len(expected) and expected[index] == estimate.word() else "  differs"
-        print(f"{estimate.reader:>6} {estimate.cycle:>5} {estimate.solution.offset:>7} "
-              f"{estimate.solution.fraction:>9} {estimate.flags:>6x} {estimate.current_set:>4} "
-              f"{int(not estimate.keep):>7} {estimate.energy:>7} {estimate.correlation} "
-              f"{estimate.gram}{mark}")
+        print(f"{estimate.reader:>6} {estimate.cycle:>5} {estimate.cycle + estimate.latency:>6} "
+              f"{estimate.solution.offset:>7} {estimate.solution.fraction:>9} {estimate.flags:>6x} "
+              f"{estimate.current_set:>4} {int(not estimate.keep):>7} {estimate.energy:>7} "
+              f"{estimate.correlation} {estimate.gram}{mark}")
     if len(expected) != len(estimator.estimates):
         print(f"{len(expected)} expected, {len(estimator.estimates)} estimated")
 

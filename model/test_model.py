@@ -45,7 +45,17 @@ def test_saturated_estimate_is_flagged_and_streamed():
     estimate = model.Estimate(reader=3, cycle=0, solution=solution, top_hold=False,
                               sample_hold=False, current_set=63)
     assert estimate.flag and not estimate.keep
-    assert estimate.word() == 3 | 0x7FFF << 2 | 1 << 18 | 63 << 19 | 65535 << 25 | 1 << 41 | 1 << 47
+    assert estimate.word() == (3 | 0x7FFF << 2 | 1 << 18 | 63 << 19 | 65535 << 25 | 1 << 41 | 1 << 47
+                               | 112 << 48)
+
+
+def test_estimate_latency_by_reader():
+    assert [model.estimate_latency(reader) for reader in range(4)] == [115, 114, 113, 112]
+    solution = model.solve(GRAM, (6, 11, 4), 56, 0)
+    for reader in range(4):
+        estimate = model.Estimate(reader=reader, cycle=300, solution=solution, top_hold=False,
+                                  sample_hold=False, current_set=21)
+        assert estimate.word() >> 48 == 115 - reader
 
 
 def test_offset_between_tracks():
