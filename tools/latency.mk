@@ -3,12 +3,18 @@ SIM_THREADS ?= 4
 SIM_PERIOD_NS ?= 0.909
 
 latency_dir = $(BUILD_DIR)/measure/latency
-LATENCY_NETLISTS ?= $(BUILD_DIR)/crosstrack_reader/synth.v $(BUILD_DIR)/crosstrack_top/synth.v
 latency_models = models/fakeram7_256x32.sv models/fakeram7_64x256.sv models/fakeregfile_128x64.sv
 latency_bench = tb/crosstrack_bench_pkg.sv tb/axi_master.sv tb/latency_tb.sv
 cell_models = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 
-.PHONY: latency
+# netlist sets by stage: synth is the synthesized pair, final the routed and
+# scan-stitched pair; each runs at the shortest and the longest set delay
+LATENCY_STAGES ?= synth final
+LATENCY_SET_DELAYS ?= 48 8163
+LATENCY_PLUSARGS ?=
+latency_netlists = $(BUILD_DIR)/crosstrack_reader/$(1).v $(BUILD_DIR)/crosstrack_top/$(1).v
+
+.PHONY: latency $(addprefix latency-,$(LATENCY_STAGES))
 
 # The kit models only its RVT cells, and repeats its primitives in every
 # file, so the run takes one copy of each primitive and the RVT modules again
@@ -22,9 +28,19 @@ $(latency_dir)/cells.v: $(cell_models)
 			{ gsub(/_ASAP7_75t_R/, "_ASAP7_75t_" flavour); print }' $(cell_models); \
 	done > $@
 
-latency: $(latency_dir)/cells.v $(LATENCY_NETLISTS) $(latency_models) $(latency_bench)
-	printf '%s\n' $(latency_dir)/cells.v $(latency_models) $(LATENCY_NETLISTS) $(latency_bench) > $(latency_dir)/files.f
-	poppy sim -f $(latency_dir)/files.f --top latency_tb -nospecify --build-threads $(SIM_THREADS) \
-		+period_ns=$(SIM_PERIOD_NS) > $(latency_dir)/run.log 2>&1 || { tail -n 30 $(latency_dir)/run.log; exit 1; }
-	@sed -n '/^cycles from the port/,$$p' $(latency_dir)/run.log
-	@test "$$(tail -n 1 $(latency_dir)/run.log)" = "BENCH PASS"
+latency: $(addprefix latency-,$(LATENCY_STAGES))
+
+# scan_en and scan_in are held at 0 by the bench, so the scan-stitched
+# netlists run in the functional mode
+$(addprefix latency-,$(LATENCY_STAGES)): latency-%: $(latency_dir)/cells.v $(call latency_netlists,%) $(latency_models) $(latency_bench)
+	mkdir -p $(latency_dir)/$*
+	printf '%s\n' $(latency_dir)/cells.v $(latency_models) $(call latency_netlists,$*) $(latency_bench) > $(latency_dir)/$*/files.f
+	@for delay in $(LATENCY_SET_DELAYS); do \
+		log=$(latency_dir)/$*/set_delay_$$delay.log; \
+		echo "poppy sim -f $(latency_dir)/$*/files.f --top latency_tb -nospecify +set_delay=$$delay $(LATENCY_PLUSARGS)"; \
+		poppy sim -f $(latency_dir)/$*/files.f --top latency_tb -nospecify --build-threads $(SIM_THREADS) \
+			+period_ns=$(SIM_PERIOD_NS) +set_delay=$$delay $(LATENCY_PLUSARGS) > $$log 2>&1 \
+			|| { tail -n 30 $$log; exit 1; }; \
+		if grep -q '^cycles from the port' $$log; then sed -n '/^cycles from the port/,$$p' $$log; else tail -n 30 $$log; fi; \
+		test "$$(tail -n 1 $$log)" = "BENCH PASS" || exit 1; \
+	done
