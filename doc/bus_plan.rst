@@ -54,9 +54,9 @@ Buses
      - west to east
      - feedthrough
      - one flop per partition crossed, then the servo port register
-     - reader r's offset reaches the ``servo_`` port 4 - r cycles after its partition's solver finishes
+     - reader r's offset reaches the ``servo_`` port 5 - r cycles after its partition's solver raises ``done``, 115 - r cycles after the sector end (specification, Estimate path)
 
-The latencies of the samples and of the decisions were shown in a netlist simulation of both synthesized levels (``make latency``, recorded in ``runs/measure_01.rst`` and again on the netlists of commit eec3379 in ``runs/measure_03.rst``): the sample reached the buffer write port at cycle 5 in all four readers, the main decision reached every correlator input register at cycle 10, and the adjacent decisions at cycle 26 with a set delay of 16 cycles.
+The latencies of the samples and of the decisions were shown in a netlist simulation of both synthesized levels (``make latency``, recorded in ``runs/measure_01.rst`` and again on the netlists of commit eec3379 in ``runs/measure_03.rst``), and then on the routed, scan-stitched netlists of both levels in the functional mode at the shortest and the longest set delay, 48 and 8,163 bits (``make latency-final``, ``runs/latency_01.rst``). In every run the sample reached the buffer write port at cycle 5 in all four readers, and the main and adjacent decisions reached every correlator input register 10 cycles after the port, beyond the set delay for the adjacent tracks.
 
 Slack of the hops
 =================
