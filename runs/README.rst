@@ -152,4 +152,6 @@ Other records
 - ``route_02.rst`` and ``signoff_02.rst``: both levels at the 3:1 outline with the new budgets, the two hook defects found on the way, and the sign-off of both.
 - ``measure_03.rst``: the project's own scripts, flat timing with the budget check and the scan shift on those layouts.
 - ``signoff_clean_02.rst``: ``make signoff`` and ``make handoff`` from a clean checkout at the 3:1 outline, both levels SIGNOFF PASS with the same figures.
+- ``mutants_02.rst``: the estimate latency fixed at 115 - r cycles and checked on every estimate, which catches mutant 14; coverage and mutants at both levels.
+- ``latency_01.rst``: the decision and sample latencies on the routed, scan-stitched netlists at the shortest and the longest set delay, and the latency check seen to fail.
 

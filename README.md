@@ -12,13 +12,13 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 Both levels are signed off: the whole `signoff run` gives SIGNOFF PASS for the partition `crosstrack_reader` and then for the top `crosstrack_top`, in both modes, and the project's own scripts for the targets that sign-off does not measure all pass. What is open:
 
-- Three mutants of the partition survive, each with its reason in [runs/mutants_01.rst](runs/mutants_01.rst).
+- Two mutants of the partition survive, each with its reason in [runs/mutants_02.rst](runs/mutants_02.rst).
 - The top's static drop on VSS is 1.93% against its 2.0% share, so it has little room left for a change in the bumps or the power.
 - 53 buffers in the top drive no load. Repair left them on partition outputs that the top does not read, and they stay in place.
 
 The die is 3.01:1 with partitions 119.232 um tall, and the partition's port budgets are set by edge from flat timing and checked there again ([runs/budget_01.rst](runs/budget_01.rst), bus plan).
 
-Figures below come from the layouts of commit eec3379, signed off with the configuration of commit d2778d8 and again from a clean checkout of that commit with the same figures ([runs/signoff_clean_02.rst](runs/signoff_clean_02.rst)), and from commit 5242eef for the testbench, coverage and mutants, unless a row names another run.
+Figures below come from the layouts of commit eec3379, signed off with the configuration of commit d2778d8 and again from a clean checkout of that commit with the same figures ([runs/signoff_clean_02.rst](runs/signoff_clean_02.rst)), and from commit 8b357c9 for the testbench, coverage and mutants, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,9 +29,9 @@ Figures below come from the layouts of commit eec3379, signed off with the confi
 | Flat timing across both levels | no negative slack | func setup +26.2 ps, hold +8.2 ps; shift setup +853.5 ps, hold +9.8 ps | `make flat-timing` ([runs/measure_03.rst](runs/measure_03.rst)) |
 | Partition port budgets | rebudgeted from flat timing | west 58% in, 62% out; east 52% in, 62% out; each between its outside delay and room in flat timing | `make flat-timing` ([runs/budget_01.rst](runs/budget_01.rst)) |
 | Die | 3:1, long side east-west | 376.704 by 125.184 um, 3.01:1 | `make route-top` ([runs/route_02.rst](runs/route_02.rst)) |
-| Estimate latency | at most 400 cycles | 115 cycles | testbench run `test=workload` |
-| Decision port to every correlator | at most 10 cycles beyond the set delay, equal in all partitions | 10 cycles in all four | `make latency`, netlist simulation |
-| Sample port to the reader's buffer | at most 5 cycles | 5 cycles in all four | `make latency`, netlist simulation |
+| Estimate latency | at most 400 cycles | exactly 115 - r cycles for reader r, 115 at reader 0, on every estimate | testbench, every run ([runs/mutants_02.rst](runs/mutants_02.rst)) |
+| Decision port to every correlator | at most 10 cycles beyond the set delay, equal in all partitions | 10 cycles in all four, synthesized and routed netlists, set delays of 48 and 8,163 bits | `make latency` ([runs/latency_01.rst](runs/latency_01.rst)) |
+| Sample port to the reader's buffer | at most 5 cycles | 5 cycles in all four, synthesized and routed netlists | `make latency` ([runs/latency_01.rst](runs/latency_01.rst)) |
 | Insertion delay | 595 ps on `clk`, 714 ps on `axi_clk` | 301.9 ps and 290.1 ps | `make measure-clock` |
 | Partition utilization | 52% starting | 51.9% starting, 65.4% routed | `make measure-utilization`, partition sign-off |
 | Channels | at most 12 um | 12.0 um between partitions, 11.97 um to the top column | `make measure-channels` |
@@ -40,8 +40,8 @@ Figures below come from the layouts of commit eec3379, signed off with the confi
 | Layers | partitions M1 to M5, top to M7, power M8 and M9 | as specified, checked by sign-off's routing check | both sign-offs |
 | Cells | 22,000 per partition, 19,000 at the top (estimates) | 17,467 and 15,311 logic cells at `CORRELATED_PHASES` = 4, 85,179 over all levels; 111,915 placed with scan, buffers and repair | both sign-offs ([runs/signoff_02.rst](runs/signoff_02.rst)), `make measure-vt`; choice of phases in [runs/synth_01.rst](runs/synth_01.rst) |
 | Scan | full scan, four chains per partition and four at the top, AXI flops on their own | 24 chains shift their stitched length on both final netlists, chain 19 holds the 94 AXI-domain flops | `make scan-shift` ([runs/scan_01.rst](runs/scan_01.rst), [runs/measure_03.rst](runs/measure_03.rst)) |
-| Coverage | 90% of lines and branches | top 98.9% and 97.2%, partition 97.9% and 97.5% | `make mutants` |
-| Mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; partition 28 of 30 and 19 of 20 | `make mutants` ([runs/mutants_01.rst](runs/mutants_01.rst)) |
+| Coverage | 90% of lines and branches | top 98.9% and 97.2%, partition 99.4% and 97.5% | `make mutants` |
+| Mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; partition 29 of 30 and 19 of 20 | `make mutants` ([runs/mutants_02.rst](runs/mutants_02.rst)) |
 
 The RTL is frozen at commit c956fcf ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)): a later RTL change needs a reason from a report, a review or a failing test. All runs are listed in [runs/README.rst](runs/README.rst).
 
