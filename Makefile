@@ -2,6 +2,33 @@ BUILD_DIR ?= build
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
+# Stage stamps. A stage's output depends on its stamp, which holds the hashes
+# of the files that the stage reads, its settings and the stamps of the stages
+# before it. The stamp is rewritten only when that content changes, so a stage
+# is redone for a change of content, never for the new dates of a checkout.
+stamp_dir = $(BUILD_DIR)/stamps
+stamp = $(addprefix $(stamp_dir)/,$(1))
+
+# $(1) stamp, $(2) files, $(3) earlier stamps, $(4) name of the variable that
+# holds the settings. The check also runs under make -n, which then lists
+# only the stages that are due.
+define stamp_rule
+$(call stamp,$(1)): private export STAMP_FILES = $(2)
+$(call stamp,$(1)): private export STAMP_AFTER = $(call stamp,$(3))
+$(call stamp,$(1)): private export STAMP_SETTINGS = $$($(4))
+$(call stamp,$(1)): $(2) $(call stamp,$(3)) FORCE
+	+@scripts/stamp.sh $$@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# the sign-off helper that every level's SDC sources
+sdc_helper = /opt/signoff/sdc.tcl
+
+# a recipe that fails leaves no output that looks finished
+.DELETE_ON_ERROR:
+
 include tools/synth.mk
 include tools/flow.mk
 include tools/sim.mk
