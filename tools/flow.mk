@@ -35,38 +35,11 @@ define take_netlist
 	$(call orfs,$(1)) do-1_synth
 endef
 
-# every stage leaves its database in the result folder, but the flow's make
-# tracks only some of the hooks, so a layout is redone from the stage named
-# here (FROM=place starts again from the saved floorplan)
-FROM ?= floorplan
-stages_from_floorplan = do-floorplan do-place
-stages_from_place = do-place
-stages = $(or $(stages_from_$(FROM)),$(error FROM is floorplan or place))
-
-# clock tree, routing, fill, final report and GDS from the placed database;
-# ROUTE_FROM=grt or finish redoes less
-ROUTE_FROM ?= cts
-route_stages_from_cts = do-cts do-route do-finish do-gds
-route_stages_from_grt = do-route do-finish do-gds
-route_stages_from_finish = do-finish do-gds
-route_stages = $(or $(route_stages_from_$(ROUTE_FROM)),$(error ROUTE_FROM is cts, grt or finish))
-
 # a DEF beside a stage's database, for tools that can't read it; the flow's
 # rule for it has no prerequisite, so an old one is removed first
 define stage_def
 	rm -f $(call results_dir,$(1))/$(2).odb.def
 	$(call orfs,$(1)) $(2).odb.def
-endef
-
-# the routed level under the names that sign-off reads
-define take_final
-	$(call orfs,$(1)) $(route_stages)
-	$(call stage_def,$(1),4_cts)
-	$(call stage_def,$(1),5_1_grt)
-	$(call stage_def,$(1),5_route)
-	for file in def gds v spef sdc; do \
-		cp $(call results_dir,$(1))/6_final.$$file $(BUILD_DIR)/$(1)/final.$$file || exit 1; \
-	done
 endef
 
 # The sample buffer's LEF starts its M4 supply rails 24 nm beside two of its
@@ -89,25 +62,91 @@ top_lefs = $(cell_lefs) $(platform_dir)/lef/fakeram7_256x32.lef $(BUILD_DIR)/cro
 	route-reader views-reader route-top views-top \
 	check-floorplan-reader check-floorplan-top picture-reader picture-top ci-place-reader
 
-# partition through detailed placement
-place-reader: $(BUILD_DIR)/crosstrack_reader/placed.def
+# Stamps of the layout stages. A hook counts for the stage whose variable
+# names it in config.mk, together with the scripts that it sources, and a
+# hook under any other variable counts for the floorplan. Both SDCs are read
+# where the netlist is taken in, ahead of the floorplan.
+hook_variables.place = PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL \
+	PRE_IO_PLACEMENT_TCL POST_IO_PLACEMENT_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL \
+	PRE_RESIZE_TCL POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
+hook_variables.cts = PRE_CTS_TCL POST_CTS_TCL
+hook_variables.route = FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
+	PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL POST_FILLCELL_TCL
+hook_variables.finish = PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
+later_hook_variables = $(foreach stage,place cts route finish,$(hook_variables.$(stage)))
 
-$(BUILD_DIR)/crosstrack_reader/placed.def: $(BUILD_DIR)/crosstrack_reader/synth.v $(sample_buffer_lef) flow/crosstrack_reader/config.mk $(wildcard flow/scripts/*.tcl) $(CONSTRAINTS_DIR)/crosstrack_reader.sdc $(call layout_sdc,crosstrack_reader)
-	$(call take_netlist,crosstrack_reader)
-	$(call orfs,crosstrack_reader) $(stages)
-	$(call stage_def,crosstrack_reader,3_place)
-	cp $(call results_dir,crosstrack_reader)/3_place.odb.def $@
+config_hooks = $(shell sed -n 's|^\(override \)\{0,1\}export \([A-Z_]*\) *= *\$$(DESIGN_DIR)/\.\./scripts/\([a-z_]*\.tcl\) *$$|\2:flow/scripts/\3|p' flow/$(1)/config.mk)
+config_hooks.crosstrack_reader := $(call config_hooks,crosstrack_reader)
+config_hooks.crosstrack_top := $(call config_hooks,crosstrack_top)
+
+hook_variable = $(firstword $(subst :, ,$(1)))
+hook_file = $(lastword $(subst :, ,$(1)))
+stage_hook_variables = $(if $(filter floorplan,$(2)), \
+	$(filter-out $(later_hook_variables),$(foreach hook,$(config_hooks.$(1)),$(call hook_variable,$(hook)))), \
+	$(hook_variables.$(2)))
+stage_hooks = $(foreach hook,$(config_hooks.$(1)),$(if $(filter $(call stage_hook_variables,$(1),$(2)),$(call hook_variable,$(hook))),$(call hook_file,$(hook))))
+
+sourced_scripts = $(if $(1),$(shell sed -n 's|.*source \[file join \[file dirname \[info script\]\] \([a-z_]*\.tcl\)\].*|flow/scripts/\1|p' $(1)))
+with_sourced = $(sort $(1) $(call sourced_scripts,$(1)))
+hook_files = $(call with_sourced,$(call with_sourced,$(call stage_hooks,$(1),$(2))))
+
+layout_constraints = $(call layout_sdc,$(1)) $(CONSTRAINTS_DIR)/$(1).sdc $(sdc_helper)
+layout_settings = $(LAYOUT_EXE) $(shell $(LAYOUT_EXE) -version) $(FLOW_HOME)
+
+# $(1) level, $(2) stamps of other levels that its floorplan reads
+define layout_stamps
+$(call stamp_rule,$(1).floorplan,flow/$(1)/config.mk $(call layout_constraints,$(1)) $(call hook_files,$(1),floorplan),$(1).synth $(2),layout_settings)
+$(call stamp_rule,$(1).place,$(call hook_files,$(1),place),$(1).floorplan,layout_settings)
+$(call stamp_rule,$(1).cts,$(call hook_files,$(1),cts),$(1).place,layout_settings)
+$(call stamp_rule,$(1).route,$(call hook_files,$(1),route),$(1).cts,layout_settings)
+$(call stamp_rule,$(1).finish,$(call hook_files,$(1),finish),$(1).route,layout_settings)
+$(call stamp_rule,$(1).views,flow/scripts/reader_abstract.tcl $(CONSTRAINTS_DIR)/$(1).sdc $(sdc_helper),$(1).finish,layout_settings)
+endef
+
+$(eval $(call layout_stamps,crosstrack_reader))
+$(eval $(call layout_stamps,crosstrack_top,crosstrack_reader.views))
+
+# Layout stages of one level. Each runs the flow's stages unconditionally
+# from the database that the stage before saved, so make alone decides what
+# is redone. $(1) level, $(2) outputs of other stages that its floorplan
+# reads, $(3) those that its GDS reads.
+define layout_stages
+$(call results_dir,$(1))/2_floorplan.odb: $(BUILD_DIR)/$(1)/synth.v $(2) $(call stamp,$(1).floorplan)
+	$$(call take_netlist,$(1))
+	$$(call orfs,$(1)) do-floorplan
+
+$(BUILD_DIR)/$(1)/placed.def: $(call results_dir,$(1))/2_floorplan.odb $(call stamp,$(1).place)
+	$$(call orfs,$(1)) do-place
+	$$(call stage_def,$(1),3_place)
+	cp $(call results_dir,$(1))/3_place.odb.def $$@
+
+$(call results_dir,$(1))/4_cts.odb: $(BUILD_DIR)/$(1)/placed.def $(call stamp,$(1).cts)
+	$$(call orfs,$(1)) do-cts
+	$$(call stage_def,$(1),4_cts)
+
+$(call results_dir,$(1))/5_route.odb: $(call results_dir,$(1))/4_cts.odb $(call stamp,$(1).route)
+	$$(call orfs,$(1)) do-route
+	$$(call stage_def,$(1),5_1_grt)
+	$$(call stage_def,$(1),5_route)
+
+# the routed level under the names that sign-off reads
+$(BUILD_DIR)/$(1)/final.def: $(call results_dir,$(1))/5_route.odb $(3) $(call stamp,$(1).finish)
+	$$(call orfs,$(1)) do-finish do-gds
+	for file in gds v spef sdc def; do \
+		cp $(call results_dir,$(1))/6_final.$$$$file $(BUILD_DIR)/$(1)/final.$$$$file || exit 1; \
+	done
+endef
+
+$(eval $(call layout_stages,crosstrack_reader,$(sample_buffer_lef)))
+
+# partition through detailed placement, then to GDS
+place-reader: $(BUILD_DIR)/crosstrack_reader/placed.def
+route-reader: $(BUILD_DIR)/crosstrack_reader/final.def
 
 # the placed and stitched partition, for the equivalence check
 $(BUILD_DIR)/crosstrack_reader/placed.v: $(BUILD_DIR)/crosstrack_reader/placed.def
 	$(call orfs,crosstrack_reader) 3_place.odb.v
 	cp $(call results_dir,crosstrack_reader)/3_place.odb.v $@
-
-# partition from the placed database to GDS
-route-reader: $(BUILD_DIR)/crosstrack_reader/final.def
-
-$(BUILD_DIR)/crosstrack_reader/final.def: $(BUILD_DIR)/crosstrack_reader/placed.def
-	$(call take_final,crosstrack_reader)
 
 # Each Liberty view of the routed partition is written in a session of its
 # own, since a session with several corners gives every view the slow
@@ -134,23 +173,14 @@ reader_views = $(call level_views,crosstrack_reader)
 
 views-reader abstract-reader: $(reader_views)
 
-$(reader_views) &: $(BUILD_DIR)/crosstrack_reader/final.def flow/scripts/reader_abstract.tcl $(CONSTRAINTS_DIR)/crosstrack_reader.sdc
+$(reader_views) &: $(BUILD_DIR)/crosstrack_reader/final.def $(call stamp,crosstrack_reader.views)
 	$(call write_views,crosstrack_reader)
 
-# top through detailed placement, with the partition as a macro
+# top with the partition as a macro, its routed GDS merged at the end
+$(eval $(call layout_stages,crosstrack_top,$(reader_views),$(BUILD_DIR)/crosstrack_reader/final.def))
+
 place-top: $(BUILD_DIR)/crosstrack_top/placed.def
-
-$(BUILD_DIR)/crosstrack_top/placed.def: $(BUILD_DIR)/crosstrack_top/synth.v $(reader_views) flow/crosstrack_top/config.mk $(wildcard flow/scripts/*.tcl) $(CONSTRAINTS_DIR)/crosstrack_top.sdc $(call layout_sdc,crosstrack_top)
-	$(call take_netlist,crosstrack_top)
-	$(call orfs,crosstrack_top) $(stages)
-	$(call stage_def,crosstrack_top,3_place)
-	cp $(call results_dir,crosstrack_top)/3_place.odb.def $@
-
-# top from the placed database to GDS, with the routed partition merged
 route-top: $(BUILD_DIR)/crosstrack_top/final.def
-
-$(BUILD_DIR)/crosstrack_top/final.def: $(BUILD_DIR)/crosstrack_top/placed.def $(BUILD_DIR)/crosstrack_reader/final.def
-	$(call take_final,crosstrack_top)
 
 # placed timing at the slow corner
 timing-reader timing-top: timing-%:
@@ -170,7 +200,7 @@ top_views = $(call level_views,crosstrack_top)
 
 views-top: $(top_views)
 
-$(top_views) &: $(BUILD_DIR)/crosstrack_top/final.def flow/scripts/reader_abstract.tcl $(CONSTRAINTS_DIR)/crosstrack_top.sdc
+$(top_views) &: $(BUILD_DIR)/crosstrack_top/final.def $(call stamp,crosstrack_top.views)
 	$(call write_views,crosstrack_top)
 
 # pictures of a stage's DEF (PICTURE_STAGE=final after routing)

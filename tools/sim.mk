@@ -20,7 +20,12 @@ sim_binary = $(sim_dir)/verilator/$(sim_bench_top)
 
 bench-build: $(sim_binary)
 
-$(sim_binary): $(sim_rtl) $(sim_models) $(sim_bench) $(sim_design)
+# of the design file only the lists of sources and the bench's top count
+sim_settings = verilator $(shell verilator --version) top $(sim_bench_top)
+
+$(eval $(call stamp_rule,bench.build,$(sim_cells) $(sim_rtl) $(sim_models) $(sim_bench),,sim_settings))
+
+$(sim_binary): $(call stamp,bench.build)
 	mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
 		--top-module $(sim_bench_top) --Mdir $(@D) -o $(sim_bench_top) \

@@ -12,13 +12,24 @@ synth: synth-reader synth-top
 synth-reader: $(BUILD_DIR)/crosstrack_reader/synth.v
 synth-top: $(BUILD_DIR)/crosstrack_top/synth.v
 
+# what each level reads besides its RTL; of its design file only the lists
+# of sources and macros count
+reader_macros := $(call design_key,crosstrack_reader,macros)
+top_macros := $(filter-out crosstrack_reader,$(call design_key,crosstrack_top,macros))
+synth_inputs = constraints/$(1).sdc $(sdc_helper) tools/synth.tcl tools/libraries.tcl
+reader_synth_settings = $(shell gatesyn --version) macros $(reader_macros)
+top_synth_settings = $(shell gatesyn --version) macros $(top_macros) black box crosstrack_reader
+
+$(eval $(call stamp_rule,crosstrack_reader.synth,$(reader_files) $(call synth_inputs,crosstrack_reader),,reader_synth_settings))
+$(eval $(call stamp_rule,crosstrack_top.synth,$(top_files) $(call synth_inputs,crosstrack_top),,top_synth_settings))
+
 # partition, as its own netlist
-$(BUILD_DIR)/crosstrack_reader/synth.v: $(reader_files) constraints/crosstrack_reader.sdc tools/synth.tcl designs/crosstrack_reader.json
+$(BUILD_DIR)/crosstrack_reader/synth.v: $(call stamp,crosstrack_reader.synth)
 	mkdir -p $(@D)
 	SYNTH_TOP=crosstrack_reader \
 	SYNTH_OUT=$(@D) \
 	SYNTH_FILES="$(reader_files)" \
-	SYNTH_MACROS="$(call design_key,crosstrack_reader,macros)" \
+	SYNTH_MACROS="$(reader_macros)" \
 	SYNTH_BLACKBOX="" \
 	SYNTH_SDC=constraints/crosstrack_reader.sdc \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
@@ -26,12 +37,12 @@ $(BUILD_DIR)/crosstrack_reader/synth.v: $(reader_files) constraints/crosstrack_r
 	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 
 # top, with the partition left as a black box
-$(BUILD_DIR)/crosstrack_top/synth.v: $(top_files) constraints/crosstrack_top.sdc tools/synth.tcl designs/crosstrack_top.json
+$(BUILD_DIR)/crosstrack_top/synth.v: $(call stamp,crosstrack_top.synth)
 	mkdir -p $(@D)
 	SYNTH_TOP=crosstrack_top \
 	SYNTH_OUT=$(@D) \
 	SYNTH_FILES="$(top_files)" \
-	SYNTH_MACROS="$(filter-out crosstrack_reader,$(call design_key,crosstrack_top,macros))" \
+	SYNTH_MACROS="$(top_macros)" \
 	SYNTH_BLACKBOX=crosstrack_reader \
 	SYNTH_SDC=constraints/crosstrack_top.sdc \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
@@ -54,7 +65,7 @@ equivalence-reader: $(EQCHECK_NETLIST)
 	mkdir -p $(equivalence_dir)/in
 	SYNTH_TOP=crosstrack_reader \
 	SYNTH_FILES="$(reader_files)" \
-	SYNTH_MACROS="$(call design_key,crosstrack_reader,macros)" \
+	SYNTH_MACROS="$(reader_macros)" \
 	REFERENCE_REMOVED_PORTS=scan_out \
 	REFERENCE_OUT=$(equivalence_dir) \
 	SYNTH_THREADS=$(EQCHECK_THREADS) \
