@@ -75,7 +75,7 @@ hook_variables.route = FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL 
 hook_variables.finish = PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 later_hook_variables = $(foreach stage,place cts route finish,$(hook_variables.$(stage)))
 
-config_hooks = $(shell sed -n 's|^\(override \)\{0,1\}export \([A-Z_]*\) *= *\$$(DESIGN_DIR)/\.\./scripts/\([a-z_]*\.tcl\) *$$|\2:flow/scripts/\3|p' flow/$(1)/config.mk)
+config_hooks = $(shell sed -n 's|^\(override \)\{0,1\}export \([A-Z0-9_]*\) *[?:]\{0,1\}= *\$$(DESIGN_DIR)/\.\./scripts/\([A-Za-z0-9_.-]*\.tcl\) *$$|\2:flow/scripts/\3|p' flow/$(1)/config.mk)
 config_hooks.crosstrack_reader := $(call config_hooks,crosstrack_reader)
 config_hooks.crosstrack_top := $(call config_hooks,crosstrack_top)
 
@@ -86,9 +86,15 @@ stage_hook_variables = $(if $(filter floorplan,$(2)), \
 	$(hook_variables.$(2)))
 stage_hooks = $(foreach hook,$(config_hooks.$(1)),$(if $(filter $(call stage_hook_variables,$(1),$(2)),$(call hook_variable,$(hook))),$(call hook_file,$(hook))))
 
-sourced_scripts = $(if $(1),$(shell sed -n 's|.*source \[file join \[file dirname \[info script\]\] \([a-z_]*\.tcl\)\].*|flow/scripts/\1|p' $(1)))
+sourced_scripts = $(if $(1),$(shell sed -n 's|.*source \[file join \[file dirname \[info script\]\] \([A-Za-z0-9_.-]*\.tcl\)\].*|flow/scripts/\1|p' $(1)))
 with_sourced = $(sort $(1) $(call sourced_scripts,$(1)))
 hook_files = $(call with_sourced,$(call with_sourced,$(call stage_hooks,$(1),$(2))))
+
+# a script that no stage hashes would change nothing, so it stops make
+stage_scripts = $(foreach level,crosstrack_reader crosstrack_top,$(foreach stage,floorplan place cts route finish,$(call hook_files,$(level),$(stage))))
+check_scripts = flow/scripts/reader_abstract.tcl flow/scripts/placed_checks.tcl flow/scripts/placed_timing.tcl
+unstamped_scripts := $(filter-out $(stage_scripts) $(check_scripts),$(wildcard flow/scripts/*.tcl))
+$(if $(unstamped_scripts),$(error no stage stamp covers $(unstamped_scripts): name it in a config.mk or among the check scripts))
 
 layout_constraints = $(call layout_sdc,$(1)) $(CONSTRAINTS_DIR)/$(1).sdc $(sdc_helper)
 layout_settings = $(LAYOUT_EXE) $(shell $(LAYOUT_EXE) -version) $(FLOW_HOME)
