@@ -55,4 +55,6 @@ It runs the model's tests, the sign-off function checks with coverage and mutant
 
 Other targets: `make bench` (the eleven testbench runs in a few seconds), `make cases` (regenerate the vectors with the reference model), `make synth`, `make place-reader route-reader views-reader route-top` (layout), `make signoff` (every level from the netlists to GDS, then the whole sign-off of both, the partition first), `make measure` (the project's own scripts), `make scan-shift` (the scan shift simulation), `make handoff` (GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels) and `make all`, which rebuilds every result from the committed files. `build/` holds every output and is never committed.
 
+Each stage (synthesis of each level, then floorplan, placement, clock tree, routing, finish and views) keeps a stamp in `build/stamps/` with the hashes of the files it reads and of the stages before it. Make redoes a stage when that content changes, together with the stages after it, and not for the dates that a checkout gives its files, so a kept `build/` serves a fresh clone. Deleting a stage's stamp redoes that stage ([runs/reuse_01.rst](runs/reuse_01.rst)).
+
 The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Python 3 with pytest, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also gives their versions and which tool runs each step.
