@@ -209,6 +209,29 @@ views-top: $(top_views)
 $(top_views) &: $(BUILD_DIR)/crosstrack_top/final.def $(call stamp,crosstrack_top.views)
 	$(call write_views,crosstrack_top)
 
+# Each mode's constraints as written by a session that has read them on the
+# routed level at the slow corner, so that the port budgets name the register
+# clock pin nearest the tree's mean arrival and need no helper to be read.
+modes = func shift
+
+define write_mode_sdc
+	MODE_LIBERTY="$(slow_libraries.$(1))" MODE_DATABASE=$(call results_dir,$(1))/6_final.odb \
+		MODE_SPEF=$(call results_dir,$(1))/6_final.spef MODE_SDC=$(CONSTRAINTS_DIR)/$(1)_$(2).sdc \
+		MODE_SDC_OUT=$(BUILD_DIR)/$(1)/$(1)_$(2).sdc \
+		$(LAYOUT_EXE) -no_init -no_splash -exit scripts/write_mode_sdc.tcl > $(BUILD_DIR)/$(1)/$(1)_$(2)_sdc.log 2>&1 \
+		|| { tail -n 20 $(BUILD_DIR)/$(1)/$(1)_$(2)_sdc.log; exit 1; }
+	test -s $(BUILD_DIR)/$(1)/$(1)_$(2).sdc
+
+endef
+
+.PHONY: mode-sdc-reader mode-sdc-top
+
+mode-sdc-reader: $(BUILD_DIR)/crosstrack_reader/final.def
+	$(foreach mode,$(modes),$(call write_mode_sdc,crosstrack_reader,$(mode)))
+
+mode-sdc-top: $(BUILD_DIR)/crosstrack_top/final.def $(reader_views)
+	$(foreach mode,$(modes),$(call write_mode_sdc,crosstrack_top,$(mode)))
+
 # pictures of a stage's DEF (PICTURE_STAGE=final after routing)
 PICTURE_STAGE ?= placed
 
