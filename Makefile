@@ -40,7 +40,7 @@ levels = crosstrack_reader crosstrack_top
 
 .PHONY: all cases model-test bench-signoff mutants early ci ci-summary signoff handoff scan-shift
 
-all: signoff handoff measure scan-shift picture-reader picture-top
+all: signoff handoff measure scan-shift picture-reader picture-top picture-routed
 
 # reference model and generated vectors
 cases:
@@ -71,26 +71,46 @@ early: $(BUILD_DIR)/crosstrack_reader/placed.def $(BUILD_DIR)/crosstrack_top/syn
 
 # every level from the netlists to GDS, then the whole sign-off of each, the
 # partition first, since the top's check of levels reads its run
+# (SIGNOFF_ARGS=--record or --release passes on to both runs)
+SIGNOFF_ARGS ?=
+
 signoff: route-top
 	status=0; \
 	for level in $(levels); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$$level || status=1; \
+		signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$$level || status=1; \
 	done; \
 	exit $$status
 
-# views for chip integration: GDS, LEF, Liberty by corner, netlist, SPEF and
-# the SDC written by layout, for both levels
+# views for chip integration, for both levels: GDS, LEF, Liberty by corner,
+# netlist, SPEF by corner and SDC by mode. The platform's extraction rules
+# have a single RC corner, so each corner's SPEF is the same extraction.
 handoff_dir = $(BUILD_DIR)/handoff
 
-handoff: route-top views-reader views-top
+handoff: route-top views-reader views-top mode-sdc-reader mode-sdc-top
+	rm -rf $(handoff_dir)
 	mkdir -p $(handoff_dir)
 	for level in $(levels); do \
-		for file in gds v spef sdc; do \
-			cp $(BUILD_DIR)/$$level/final.$$file $(handoff_dir)/$$level.$$file || exit 1; \
+		cp $(BUILD_DIR)/$$level/final.gds $(handoff_dir)/$$level.gds || exit 1; \
+		cp $(BUILD_DIR)/$$level/final.v $(handoff_dir)/$$level.v || exit 1; \
+		cp $(BUILD_DIR)/$$level/$$level.lef $(handoff_dir)/ || exit 1; \
+		for corner in slow typical fast; do \
+			cp $(BUILD_DIR)/$$level/$${level}_$$corner.lib $(handoff_dir)/ || exit 1; \
+			cp $(BUILD_DIR)/$$level/final.spef $(handoff_dir)/$${level}_$$corner.spef || exit 1; \
 		done; \
-		cp $(BUILD_DIR)/$$level/$$level.lef $(BUILD_DIR)/$$level/$${level}_*.lib $(handoff_dir)/ || exit 1; \
+		for mode in $(modes); do \
+			cp $(BUILD_DIR)/$$level/$${level}_$$mode.sdc $(handoff_dir)/ || exit 1; \
+		done; \
 	done
 	ls -l $(handoff_dir)
+	test $$(ls $(handoff_dir) | wc -l) -eq 22
+
+# the routed top from its GDS, with the partitions merged
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: picture-routed
+
+picture-routed: $(BUILD_DIR)/crosstrack_top/final.def
+	$(KLAYOUT_PYTHON) scripts/gds_picture.py $(BUILD_DIR)/crosstrack_top/final.gds $(BUILD_DIR)/crosstrack_top/routed.png
 
 # the landing checks, each counted; the last line gives the totals
 ci_steps = model-test mutants ci-place-reader equivalence-reader early four-state
