@@ -119,6 +119,7 @@ dict for {name values} $groups {
   set clock [lindex [split $name ,] 0]
   dict set worst $clock [tcl::mathfunc::max {*}$values [expr {[dict exists $worst $clock] ? [dict get $worst $clock] : 0}]]
 }
+report_group "clk, partition clock pins" [dict values $partition_pin]
 foreach {clock limit} $::env(MEASURE_LIMITS) {
   if {![dict exists $worst $clock]} {
     puts "insertion of $clock: FAIL, no register on it"
