@@ -8,6 +8,7 @@ include tools/sim.mk
 include tools/measure.mk
 include tools/latency.mk
 include tools/scan.mk
+include tools/assertions.mk
 
 levels = crosstrack_reader crosstrack_top
 
