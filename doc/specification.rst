@@ -637,6 +637,52 @@ The reference model (``model/crosstrack_model.py``) is bit-exact to the Arithmet
 
 A short four-state simulation releases both resets on the same edge and checks that no control output is unknown afterwards.
 
+The rules that hold inside the design are checked by protocol checkers that the testbench binds to their modules, so the RTL carries no assertion of its own. They are listed below. A checker is disabled while its module's reset is low, and until the first reset of its domain that lasts at least the shortest reset allowed (8 core cycles, or 3 ``axi_clk`` edges). The reset chains into the partitions have no reset of their own, so from a random start they can show a shorter low pulse before the real reset arrives, and such a pulse never arms a checker. ``make assertions-bench`` runs the testbench's runs on the RTL with every checker bound, and ``make assertions-forced`` breaks each rule once in a small harness around the module alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Module
+     - Property
+     - Rule
+   * - ``relay_station``
+     - ``hold_refused_token``
+     - A token that is refused stays on offer, unchanged, in the next cycle.
+   * - ``relay_station``
+     - ``stop_while_stalled``
+     - ``in_ready`` is low while the station holds a second token.
+   * - ``register_node``, top
+     - ``request_only_when_idle``
+     - A request is offered in an ``axi_phase`` cycle only while no access is in the node.
+   * - ``register_node``, top
+     - ``response_only_when_busy``
+     - A response from the local unit or the chain, or one held or offered, comes only while an access is in the node.
+   * - ``register_node``, top
+     - ``responses_never_meet``
+     - The local unit and the chain never answer in the same cycle, and neither answers in a cycle in which the node refuses a request.
+   * - ``register_node``, partition
+     - ``claimed_request_when_idle``
+     - A request for this window is taken only while the local unit and the response register are idle.
+   * - ``register_node``, partition
+     - ``responses_never_meet``
+     - The node's own response and one from the west are never offered to the response station in the same cycle.
+   * - ``fit_solver``
+     - ``solver_inputs_held``
+     - The Gram terms, correlation totals and energy keep their values while the solver is busy, except in a cycle with ``start`` high.
+   * - ``fit_solver``
+     - ``scaled_term_within_clamp``
+     - Every scaled term lies within -65,536 to 65,535 before the clamp, so the clamp never acts.
+   * - ``axi_slave``
+     - ``write_response_held``
+     - A write response that is not taken stays valid with the same BRESP.
+   * - ``axi_slave``
+     - ``read_response_held``
+     - A read response that is not taken stays valid with the same RRESP and RDATA.
+   * - ``axi_slave``
+     - ``single_request_period``
+     - A request to the core is high for one ``axi_clk`` period.
+
 .. values set by the RTL
 
 .. |L_MIN| replace:: 13

@@ -152,4 +152,5 @@ Other records
 - ``route_02.rst`` and ``signoff_02.rst``: both levels at the 3:1 outline with the new budgets, the two hook defects found on the way, and the sign-off of both.
 - ``measure_03.rst``: the project's own scripts, flat timing with the budget check and the scan shift on those layouts.
 - ``signoff_clean_02.rst``: ``make signoff`` and ``make handoff`` from a clean checkout at the 3:1 outline, both levels SIGNOFF PASS with the same figures.
+- ``assertions_01.rst``: the RTL's internal protocol assertions restored as checkers bound from the testbench, each seen to fire once, and why sign-off's bench lists leave them out.
 

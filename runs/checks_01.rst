@@ -53,5 +53,8 @@ Every check that the project writes was run once on a bad input, 2026-12-21, by 
    * - Port budgets in flat timing (``make flat-timing``)
      - a copy of the partition SDC with the west input budget at 40%
      - fail on that edge, exit 1 (``budget_01.rst``)
+   * - Protocol checkers (``make assertions-forced``, ``make assertions-bench``)
+     - a checker that always fires, one that never fires, a narrowed clamp range
+     - the cases concerned fail, exit 2 (``assertions_01.rst``)
 
 The testbench's directed checks added for the mutant survivors were each seen to fail on their mutant (``mutants_01.rst``).
