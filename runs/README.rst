@@ -155,4 +155,5 @@ Other records
 - ``mutants_02.rst``: the estimate latency fixed at 115 - r cycles and checked on every estimate, which catches mutant 14; coverage and mutants at both levels.
 - ``latency_01.rst``: the decision and sample latencies on the routed, scan-stitched netlists at the shortest and the longest set delay, and the latency check seen to fail.
 - ``reuse_01.rst``: build stages reused by the content of their inputs, so that a fresh checkout with a kept build folder redoes nothing, and a changed SDC or hook redoes its own stage and those after it.
+- ``assertions_01.rst``: the RTL's internal protocol assertions restored as checkers bound from the testbench, each seen to fire once, and why sign-off's bench lists leave them out.
 
