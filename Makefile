@@ -114,7 +114,7 @@ picture-routed: $(BUILD_DIR)/crosstrack_top/final.def
 	$(KLAYOUT_PYTHON) scripts/gds_picture.py $(BUILD_DIR)/crosstrack_top/final.gds $(BUILD_DIR)/crosstrack_top/routed.png
 
 # the landing checks, each counted; the last line gives the totals
-ci_steps = model-test mutants ci-place-reader equivalence-reader early four-state
+ci_steps = model-test mutants assertions-forced assertions-bench ci-place-reader equivalence-reader early four-state
 
 ci:
 	@mkdir -p $(BUILD_DIR)/ci
