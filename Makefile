@@ -178,5 +178,5 @@ flat-timing: $(if $(signed),,measure-layout-views)
 	mkdir -p $(MEASURE_DIR)/flat
 	@failed=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner)) || failed=1; \
-		grep -E '^(hop |budget |Found |$(mode) $(corner)|flat timing)' $(MEASURE_DIR)/flat/$(mode)_$(corner).log;)) \
+		grep -E '^(hop |bus |budget |Found |$(mode) $(corner)|flat timing)' $(MEASURE_DIR)/flat/$(mode)_$(corner).log;)) \
 	test $$failed -eq 0

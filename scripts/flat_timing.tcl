@@ -79,6 +79,32 @@ foreach {name pattern} $hops {
   }
 }
 
+# each long bus is the set of its pins on every partition, both edges
+set buses [list samples smp coefficients coef broadcast bcast \
+  "register requests" reg_req "register responses" reg_rsp offsets offset]
+foreach {name key} $buses {
+  set patterns {}
+  foreach instance $partitions {
+    lappend patterns $instance/west_${key}_* $instance/east_${key}_*
+  }
+  set pins [get_pins -quiet $patterns]
+  if {![llength $pins]} {
+    puts "bus $name: FAIL, no partition pin matches *_${key}_*"
+    incr failures
+    continue
+  }
+  set line [format "bus %-19s %5d pins" $name [llength $pins]]
+  foreach {check delay} {setup max hold min} {
+    set result [worst $delay -through $pins]
+    if {$result eq ""} {
+      append line [format " %s %8s" $check none]
+    } else {
+      append line [format " %s %8.1f" $check [lindex $result 0]]
+    }
+  }
+  puts $line
+}
+
 # Outside delay at every partition edge, counted as the partition's own
 # budgets count it: from the mean clock arrival at its registers to the
 # arrival at the port buffer (inputs), or from the required time at the port
