@@ -55,6 +55,19 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
+proc slack_columns {pins} {
+  set columns ""
+  foreach {check delay} {setup max hold min} {
+    set result [worst $delay -through $pins]
+    if {$result eq ""} {
+      append columns [format " %s %8s" $check none]
+    } else {
+      append columns [format " %s %8.1f" $check [lindex $result 0]]
+    }
+  }
+  return $columns
+}
+
 # each hop is the set of pins on one side of a channel, both directions
 set hops [list \
   "ports and u_reader0" {u_reader0/west_*} \
@@ -66,16 +79,7 @@ foreach {name pattern} $hops {
   foreach {direction way} {input into output "out of"} {
     set pins [get_pins -filter "direction == $direction" $pattern]
     set pin_owner [lindex [split [lindex $pattern 0] /] 0]
-    set line [format "hop %-24s %-6s %-9s" $name $way $pin_owner]
-    foreach {check delay} {setup max hold min} {
-      set result [worst $delay -through $pins]
-      if {$result eq ""} {
-        append line [format " %s %8s" $check none]
-      } else {
-        append line [format " %s %8.1f" $check [lindex $result 0]]
-      }
-    }
-    puts $line
+    puts "[format "hop %-24s %-6s %-9s" $name $way $pin_owner][slack_columns $pins]"
   }
 }
 
@@ -93,16 +97,7 @@ foreach {name key} $buses {
     incr failures
     continue
   }
-  set line [format "bus %-19s %5d pins" $name [llength $pins]]
-  foreach {check delay} {setup max hold min} {
-    set result [worst $delay -through $pins]
-    if {$result eq ""} {
-      append line [format " %s %8s" $check none]
-    } else {
-      append line [format " %s %8.1f" $check [lindex $result 0]]
-    }
-  }
-  puts $line
+  puts "[format "bus %-19s %5d pins" $name [llength $pins]][slack_columns $pins]"
 }
 
 # Outside delay at every partition edge, counted as the partition's own
