@@ -56,12 +56,60 @@ Buses
      - one flop per partition crossed, then the servo port register
      - reader r's offset reaches the ``servo_`` port 5 - r cycles after its partition's solver raises ``done``, 115 - r cycles after the sector end (specification, Estimate path)
 
-The latencies of the samples and of the decisions were shown in a netlist simulation of both synthesized levels (``make latency``, recorded in ``runs/measure_01.rst`` and again on the netlists of commit eec3379 in ``runs/measure_03.rst``), and then on the routed, scan-stitched netlists of both levels in the functional mode at the shortest and the longest set delay, 48 and 8,163 bits (``make latency-final``, ``runs/latency_01.rst``). In every run the sample reached the buffer write port at cycle 5 in all four readers, and the main and adjacent decisions reached every correlator input register 10 cycles after the port, beyond the set delay for the adjacent tracks.
+The latencies of the samples and of the decisions were shown in a netlist simulation of both synthesized levels (``make latency``, recorded in ``runs/measure_01.rst`` and again on the netlists of commit eec3379 in ``runs/measure_03.rst``), and then on the routed, scan-stitched netlists of both levels in the functional mode at the shortest and the longest set delay, 48 and 8,163 bits (``make latency-final``, ``runs/latency_01.rst``, and on the release layouts in ``runs/measure_04.rst``). In every run the sample reached the buffer write port at cycle 5 in all four readers, and the main and adjacent decisions reached every correlator input register 10 cycles after the port, beyond the set delay for the adjacent tracks.
 
-Slack of the hops
-=================
+Routes and slack
+================
 
-The figures come from flat timing across both levels (``make flat-timing``, ``scripts/flat_timing.tcl``) on the layouts of commit eec3379, which passed both levels' sign-off with the partition budgets below, each level's netlist linked and its parasitics read per instance, recorded in ``runs/measure_03.rst``. Setup is taken at the slow corner and hold at the fast one, in the functional mode. The SRAMs have a typical view only, so paths through them are estimates. Every hop carries all the buses that cross it, and the figure is the worst of them.
+Every bus runs as a feedthrough, and none takes a channel route of its own. Its pins sit on M4 at both edges of every partition, so each hop between neighbours crosses its 12 um channel on M4. Between the die's west edge and reader 0, and between reader 3 and the top column, the top's router takes M2 to M7. The slacks come from flat timing across both levels (``make flat-timing``, ``scripts/flat_timing.tcl``) on the release layouts, with each level's final netlist linked and sign-off's extracted parasitics read for each instance (``runs/measure_04.rst``). Setup is taken at the slow corner and hold at the fast one, in the functional mode, and each figure is the worst path through any pin of the bus on any partition. The SRAMs have a typical view only, so paths through them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Partition pins
+     - Layer across a channel
+     - Route
+     - Setup, slow (ps)
+     - Hold, fast (ps)
+   * - Samples
+     - 896
+     - M4
+     - feedthrough
+     - +249.4
+     - +10.5
+   * - Coefficients
+     - 1,904
+     - M4
+     - feedthrough
+     - +144.8
+     - +17.2
+   * - Broadcast
+     - 1,016
+     - M4
+     - feedthrough
+     - +392.7
+     - +60.4
+   * - Register requests
+     - 392
+     - M4
+     - feedthrough
+     - +242.4
+     - +68.0
+   * - Register responses
+     - 280
+     - M4
+     - feedthrough
+     - +220.8
+     - +49.4
+   * - Offsets
+     - 672
+     - M4
+     - feedthrough
+     - +247.1
+     - +79.0
+
+The same run gives each hop's worst path over all the buses that cross it.
 
 .. list-table::
    :header-rows: 1
@@ -72,44 +120,46 @@ The figures come from flat timing across both levels (``make flat-timing``, ``sc
      - Hold, fast (ps)
    * - ports and reader 0
      - into reader 0
-     - 144.8
-     - 10.5
+     - +144.8
+     - +10.5
    * - ports and reader 0
      - out of reader 0
-     - 183.8
-     - 82.1
+     - +183.8
+     - +82.1
    * - reader 0 and reader 1
      - east
-     - 354.3
-     - 74.0
+     - +354.3
+     - +74.0
    * - reader 0 and reader 1
      - west
-     - 287.1
-     - 82.3
+     - +287.1
+     - +82.3
    * - reader 1 and reader 2
      - east
-     - 351.5
-     - 70.0
+     - +351.3
+     - +70.0
    * - reader 1 and reader 2
      - west
-     - 281.2
-     - 80.1
+     - +281.6
+     - +80.1
    * - reader 2 and reader 3
      - east
-     - 353.9
-     - 73.9
+     - +353.6
+     - +74.2
    * - reader 2 and reader 3
      - west
-     - 287.1
-     - 82.0
+     - +287.5
+     - +81.7
    * - reader 3 and top
      - into reader 3
-     - 352.8
-     - 59.5
+     - +351.7
+     - +60.4
    * - reader 3 and top
      - out of reader 3
-     - 219.2
-     - 50.1
+     - +220.8
+     - +49.4
+
+The hops between partitions keep at least 281 ps of setup and 70 ps of hold. The two ends of the row bind: the sample and coefficient paths between the die's west ports and reader 0, whose port budgets leave the least, and the register response path from reader 3 into the top column.
 
 Partition budgets
 =================
@@ -140,7 +190,7 @@ The four partitions are identical, so each edge has one budget for all of them, 
      - 70.0%
      - 62% (564 ps)
 
-The west edge of reader 0 meets the die's sample and coefficient ports, and the east edge of reader 3 meets the top column. Those two set the largest outside delays of three edges, while the hops between partitions use far less. The strap and the scan ports keep the first cut's 60%. Flat timing reads the budgets from the partition's SDC and fails an edge whose budget lies outside its outside delay and room. On the layouts built with these budgets it gave:
+The west edge of reader 0 meets the die's sample and coefficient ports, and the east edge of reader 3 meets the top column. Those two set the largest outside delays of three edges, while the hops between partitions use far less. The strap and the scan ports keep the first cut's 60%. Flat timing reads the budgets from the partition's SDC and fails an edge whose budget lies outside its outside delay and room. On the layouts built with these budgets, and again on the release layouts, it gave:
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +212,8 @@ The west edge of reader 0 meets the die's sample and coefficient ports, and the 
      - 57.1% (reader 3, ``east_reg_req_addr``)
      - 52%
    * - east outputs
-     - 51.3% (reader 3, ``east_reg_rsp_valid``)
+     - 51.1% (reader 3, ``east_reg_rsp_valid``)
      - 73.2%
      - 62%
 
-Every budget lies between its bounds. The room of the east inputs fell from 65.2% to 57.1%, because timing repair inside the partition stops once a path meets its budget, so the request station's address paths took up most of the 8% that the east inputs gained. The budgets are not iterated further on that account.
+The release layouts give the same bounds (``runs/measure_04.rst``), and every budget lies between them. The room of the east inputs fell from 65.2% to 57.1% with the new budgets, because timing repair inside the partition stops once a path meets its budget, so the request station's address paths took up most of the 8% that the east inputs gained. The budgets are not iterated further on that account.

@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. Each finding below gives that case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Runs marked (planned) need a routed layout and come later.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. Each finding below gives that case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Figures of layout runs come from the release run (``runs/release_1_0.rst``).
 
 First review
 ============
@@ -50,12 +50,12 @@ First review
      - The bank (46.8 um) and the buffer (33.6 um) along the 114 um west edge block M1 to M4 over 80 um. About 640 pins on the remaining 33.6 um would fill 91% of the M4 tracks.
      - high
      - Both macros sit along the south edge, clear of the west and east edges, and the pins use M4 over the full height of both edges. The pin count per edge is derived in the specification.
-     - Floorplan check (pin sides, macro orientation). Global route of the partition with no overflow (planned).
+     - Floorplan check (pin sides, macro orientation), in CI. Global route of the partition: one track over the adjusted capacity on one gcell edge and none over the full capacity, then a detailed route with no violation (``make route-reader``).
    * - DR-8
      - The memories alone draw 42 mW over 360 by 120 um, about 1 W/mm2. Point feeds 50 um apart give 1.6% from the memories alone, above a top share of 1.5%, while a partition fed at its pins drops about 0.2%.
      - medium
      - The shares are 0.5% in a partition and 2.0% at the top, and the top is fed over 16 um pads at a 50 um pitch on the M9 straps.
-     - Sign-off IR check at both levels with those sources (planned).
+     - Sign-off IR check at both levels with those sources: 0.28% on VDD and 0.29% on VSS in the partition, 1.75% and 1.93% at the top, against 0.5% and 2.0%.
    * - DR-9
      - The solver and the Gram transfer run after the next sector has started, so the accumulators need holding copies.
      - low
@@ -85,7 +85,7 @@ First review
      - The AXI branch may spend its 714 ps cap while the core tree sits near 560 ps, which skews every timed path between the domains and every chain that mixes them.
      - low
      - The AXI branch is balanced to the core tree, and the AXI flops have a scan chain of their own.
-     - The insertion and skew script (planned). Flat timing of the paths between the domains in both modes (planned).
+     - The insertion and skew script (``make measure-clock``): the AXI flops at 287.4 to 289.8 ps and the core flops at 270.2 to 301.6 ps from the ``clk`` port, and the partition hops between -70.7 and +12.1 ps of capture less launch. Flat timing across both levels in both modes (``make flat-timing``), in which the paths between the domains are timed with the rest: setup +26.2 ps and hold +7.8 ps in the functional mode, +853.6 ps and +9.8 ps in the shift mode.
    * - DR-15
      - About 1,300 transport flops per partition may be missing from the 22,000-cell estimate, which would raise the first outline to about 61%.
      - low

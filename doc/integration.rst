@@ -2,23 +2,191 @@
 Integration notes
 =================
 
-``crosstrack_top`` is placed as one hard block of 376.704 by 125.184 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan).
+``crosstrack_top`` is placed as one hard block of 376.704 by 125.184 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan). Figures below come from the release run (``runs/release_1_0.rst``) unless a row names another run.
+
+Views
+=====
+
+``make handoff`` writes every view of both levels into ``build/handoff`` from a clean checkout. The partition's views are needed only to read the top's netlist and GDS below the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - View
+     - Files
+     - Made by, and what it rests on
+   * - GDS
+     - ``crosstrack_top.gds``, ``crosstrack_reader.gds``
+     - Routing and GDS merge of each level. The top's GDS holds the four partitions merged. Both passed the kit's DRC deck and LVS in sign-off.
+   * - LEF
+     - ``crosstrack_top.lef``, ``crosstrack_reader.lef``
+     - Abstract of each routed level, with its pins and supply straps and every routing layer it uses marked as blocked.
+   * - Liberty
+     - ``crosstrack_top_slow.lib``, ``_typical.lib``, ``_fast.lib``, and the same for ``crosstrack_reader``
+     - Timing model of each routed level with its extracted parasitics, written in a session of its own for each corner, from the level's SDC without the driving cell on the ports. Every arc through an SRAM rests on the SRAMs' typical-only Liberty and is an estimate.
+   * - Netlist
+     - ``crosstrack_top.v``, ``crosstrack_reader.v``
+     - Verilog of each level after routing, with the scan chains stitched. The top instantiates ``crosstrack_reader`` four times.
+   * - SPEF
+     - ``crosstrack_top_slow.spef``, ``_typical.spef``, ``_fast.spef``, and the same for ``crosstrack_reader``
+     - Extraction of each routed level. The platform's extraction rules have a single RC corner, so the three files of a level are the same extraction under each corner's name. Flat timing reads the partition's file once for each instance.
+   * - SDC
+     - ``crosstrack_top_func.sdc``, ``crosstrack_top_shift.sdc``, and the same for ``crosstrack_reader``
+     - Each mode's constraints as read on the routed level at the slow corner, so that every port delay names the register clock pin nearest the tree's mean arrival. They need no other file.
 
 Clocking
 ========
 
-The SoC drives ``clk`` at 909 ps into the port at the middle of the north edge. Inside the block the clock reaches every flop and SRAM clock pin within 595 ps of the port at the slow corner, and the divided clock within 714 ps. The plan spends about 560 ps on both, so the AXI flops are clocked together with the core flops. The read channel, the detector, the formatter and servo balance their own flops at this boundary to that insertion delay. Port delays count from the mean clock arrival at the block's port registers, not from the ``clk`` port.
+The SoC drives ``clk`` at 909 ps into the port at the middle of the north edge. A spine along the north margin carries it to the four partitions' clock pins and to the top column's tree. ``axi_clk`` is the core clock divided by 2 inside the block and never leaves it. The insertion delays at the slow corner are these (``make measure-clock``).
 
-``axi_clk`` is the core clock divided by 2 inside the block and never leaves it. The SoC follows its phase on ``axi_phase``, a core-clock output straight from the divider's phase flop. ``axi_phase`` is high in the core cycle that ends on a rising edge of ``axi_clk``. The AXI master runs on ``clk`` with ``axi_phase`` as its enable. It changes its AXI outputs only on a ``clk`` edge that ends a cycle with ``axi_phase`` high, and it samples the block's AXI outputs on those edges only. The phase flop is cleared in the first cycle of every core reset, so the phase after a reset depends on the reset's length. The master must therefore follow ``axi_phase`` and never count cycles from a reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 22 24
+
+   * - From the ``clk`` port to
+     - Pins
+     - Insertion (ps)
+     - Limit (ps)
+   * - The four partitions' clock pins
+     - 4
+     - 80.6 to 80.8
+     -
+   * - Flops and SRAM clock pins inside each partition, ``clk``
+     - 4,897 each
+     - 270.2 to 301.6
+     - 595
+   * - The top column's flops, ``clk``
+     - 3,719
+     - 277.4 to 289.8
+     - 595
+   * - The top column's SRAM clock pins, ``clk``
+     - 2
+     - 282.6 to 291.7
+     - 595
+   * - The AXI flops, ``axi_clk``
+     - 94
+     - 287.4 to 289.8
+     - 714
+
+The read channel, the detector, the formatter and servo balance their own flops at the boundary to these arrivals. Port delays in the SDC count from the mean clock arrival at the block's port registers, not from the ``clk`` port.
+
+The SoC follows the phase of ``axi_clk`` on ``axi_phase``, a core-clock output straight from the divider's phase flop. ``axi_phase`` is high in the core cycle that ends on a rising edge of ``axi_clk``. The AXI master runs on ``clk`` with ``axi_phase`` as its enable. It changes its AXI outputs only on a ``clk`` edge that ends a cycle with ``axi_phase`` high, and it samples the block's AXI outputs on those edges only. The phase flop is cleared in the first cycle of every core reset, so the phase after a reset depends on the reset's length. The master must therefore follow ``axi_phase`` and never count cycles from a reset.
 
 In shift mode ``scan_en`` holds every clock gate open, and ``axi_clk`` follows ``clk`` at 5 ns.
 
 Resets
 ======
 
-``rst_n`` resets the core domain and ``rst_axi_n`` the AXI domain. Both are active low and asynchronous at the port, and each is synchronized inside the block in its own domain. Each must be held low for at least 8 core cycles. They can be asserted and released in any order, and together. What each reset does alone, and how accesses meet it, is given in the specification (Resets) and in *Interface* (Where requests meet).
+``rst_n`` resets the core domain and ``rst_axi_n`` the AXI domain. Both are active low and asynchronous at the port, and each is synchronized inside the block by two flops of its own domain. Each must be held low for at least 8 core cycles, with ``clk`` running. They can be asserted and released in any order, and together.
 
-In four-state simulation the divider's phase flop becomes known at the first core reset that follows a known high ``rst_n``. A testbench should therefore drive ``rst_n`` high for at least 4 cycles before the first reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Reset
+     - Sequence
+     - Ports meanwhile
+   * - ``rst_n``
+     - Synchronized at the top, then carried to the partitions with the broadcast, so that all four leave reset on the same cycle, 4 cycles after the broadcast launch flop. The top keeps a copy delayed to match. ``axi_clk`` runs throughout.
+     - ``coef_valid`` and ``servo_valid`` low, a beat on offer withdrawn. No AXI ready rises until the partitions have left reset, and an access in flight is answered with SLVERR. ``axi_phase`` keeps toggling after the first reset cycle. Decisions and samples are ignored.
+   * - ``rst_axi_n``
+     - Resets the AXI slave alone. Registers keep their values and estimation runs on.
+     - AXI ready and valid outputs low. After the reset no ready rises until an access cut by it has left the register chain, and its response is discarded.
+
+In four-state simulation the divider's phase flop becomes known at the first core reset that follows a known high ``rst_n``. A testbench should therefore drive ``rst_n`` high for at least 4 cycles before the first reset. Interface (Where requests meet) lists how accesses meet each reset.
+
+Scan
+====
+
+The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. ``scan_in[4r+3:4r]`` and ``scan_out[4r+3:4r]`` are reader r's four chains, and chains 16 to 19 are the top column's. Chain 19 holds only the 94 AXI-domain flops, so that no chain mixes the two clock branches. Every flop is an ``SDFHx1`` scan flop, which has only an inverted output, so a chain of odd length returns its pattern inverted. The lengths come from the stitch reports of the release layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Length
+     - Returned
+   * - 4r, reader r
+     - partition, core clock
+     - 1,223
+     - inverted
+   * - 4r + 1 to 4r + 3, reader r
+     - partition, core clock
+     - 1,224
+     - true
+   * - 16
+     - top column, core clock
+     - 1,239
+     - inverted
+   * - 17, 18
+     - top column, core clock
+     - 1,240
+     - true
+   * - 19
+     - top column, AXI clock
+     - 94
+     - true
+
+``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode, which runs ``clk`` at 5 ns with 2 ns of the shift period outside on the scan ports. The capture cycle runs in the functional mode. The scan shift simulation passed every chain on both levels' routed netlists (``make scan-shift``).
+
+Power feed
+==========
+
+The block has one supply rail and one ground rail at 0.7 V. The partitions use M1 to M5 with power pins as M5 straps. The top column adds signals to M7 and a mesh of 1.6 um straps at a 5.4 um pitch for each rail on M8 and M9, joined to the partitions' straps by via stacks. The static IR drop limit of 2.5% is shared as 0.5% inside a partition, fed at its pins, and 2.0% at the top.
+
+The SoC feeds the top through bumps. Each rail's bumps are taken as 50 um apart in both directions. Along a row, supply and ground pads alternate every 25 um, and the rows are 50 um apart. On the die three rows at y = 12.592, 62.592 and 112.592 um, with 14 pads a row from at least 17 um inside the die's ends, give 21 pads on VDD and 21 on VSS, centred on the die. Each bump is represented in the IR check by a square pad of 16 um on the M9 straps of its rail, with feed points along every strap of that rail that crosses the pad. Feeding every strap end to end is not used, because it shows a drop far below what the bumps give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - VDD drop
+     - VSS drop
+     - Share
+   * - ``crosstrack_reader``, fed at its pins
+     - 27.2
+     - 0.28%
+     - 0.29%
+     - 0.5%
+   * - ``crosstrack_top``, fed at the bumps, with the four partitions
+     - 130.3
+     - 1.75%
+     - 1.93%
+     - 2.0%
+   * - Sum
+     -
+     - 2.03%
+     - 2.22%
+     - 2.5%
+
+The drops of the two levels add, so the worst rail reaches 2.22% on VSS against the limit of 2.5%. The worst node of the top is a partition's supply pins on the rail that has the fewer pad columns near it, and a bump map with another phase against the partitions moves drop from one rail to the other (``runs/ir_01.rst``). Power and drop rest on the workload run's activity without glitches, and on the SRAMs' power from the requirements, and are estimates.
+
+The pad size follows from the spread of current in the M8 and M9 mesh around one bump. Each bump feeds a cell of 50 by 50 um, taken as a disc of the same area, with radius R = 28.2 um. For a disc fed over a central area of radius a, the spreading drop is proportional to R^2 ln(R/a) - (R^2 - a^2)/2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Feed
+     - a
+     - Spreading drop, relative to R^2
+   * - One point on a 1.6 um strap
+     - 0.8 um
+     - 3.06
+   * - Pad of 8 um
+     - 4.5 um
+     - 1.35
+   * - Pad of 16 um
+     - 9.0 um
+     - 0.69
+   * - Pad of 24 um
+     - 13.5 um
+     - 0.35
+
+The 16 um pad cuts the spreading drop of a single point to less than a quarter, and it leaves 9 um between neighbouring supply and ground pads. A 24 um pad would halve the drop again but leave only 1 um between them.
 
 Port budgets
 ============
@@ -68,66 +236,4 @@ Every top port has the same external driver and load, a ``BUFx4_ASAP7_75t_L`` an
 
 The samples are captured directly by reader 0's station and the coefficients leave from reader 0's relay stations, so the west-edge ports have no flops of the top column on their paths. The decisions, the servo offsets and the AXI channels have port registers in the top column.
 
-The partitions' budgets are set by edge from flat timing with extracted parasitics across both levels. Outside the partition they give 58% of the period to the west inputs, 62% to the west outputs, 52% to the east inputs and 62% to the east outputs, counted from the mean clock arrival at the partition's registers, and 60% to the strap and the scan ports. The specification gives them in a table (Boundary margins), and the bus plan derives them and records each hop's latency and slack.
-
-Scan
-====
-
-The block has 20 scan chains on ``scan_in`` and ``scan_out``, four per reader and four in the top column. Chain 19 holds only the AXI-domain flops. The scan ports exist in the RTL with the outputs tied low, and the chains are stitched after placement.
-
-Power feed
-==========
-
-The block has one supply rail and one ground rail. The partitions use M1 to M5 with power pins as M5 straps, and the top column adds signals to M7 and a mesh on M8 and M9, joined to the partitions' straps by via stacks. The static IR drop limit of 2.5% is shared as 0.5% inside a partition, fed at its pins, and 2.0% at the top.
-
-The SoC feeds the top through bumps. Each rail's bumps are taken as 50 um apart in both directions. Along a row, supply and ground pads alternate every 25 um, and the rows are 50 um apart. On the 376.704 by 125.184 um die three rows at y = 12.592, 62.592 and 112.592 um, with 14 pads a row from at least 17 um inside the die's ends, give 21 pads on VDD and 21 on VSS, centred on the die. Each bump is represented in the IR check by a square pad of 16 um on the M9 straps of its rail, with feed points along every strap of that rail that crosses the pad. Feeding every strap end to end is not used, because it shows a drop far below what the bumps give.
-
-The pad size follows from the spread of current in the M8 and M9 mesh around one bump. Each bump feeds a cell of 50 by 50 um, taken as a disc of the same area, with radius R = 28.2 um. For a disc fed over a central area of radius a, the spreading drop is proportional to R^2 ln(R/a) - (R^2 - a^2)/2.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Feed
-     - a
-     - Spreading drop, relative to R^2
-   * - One point on a 1.6 um strap
-     - 0.8 um
-     - 3.06
-   * - Pad of 8 um
-     - 4.5 um
-     - 1.35
-   * - Pad of 16 um
-     - 9.0 um
-     - 0.69
-   * - Pad of 24 um
-     - 13.5 um
-     - 0.35
-
-The 16 um pad cuts the spreading drop of a single point to less than a quarter, and it leaves 9 um between neighbouring supply and ground pads. A 24 um pad would halve the drop again but leave only 1 um between them. Taking the whole 1.6% that point feeds give for the memories alone as spreading drop, 16 um pads bring the memories' part to about 0.36%. The top's 2.0% share then leaves room for logic of up to about four times the memories' power density. This is an estimate, and the sign-off IR check with these sources at both levels will measure it (planned).
-
-Hand-off views
-==============
-
-The Makefile builds the following views of both levels from a clean checkout.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - View
-     - Contents
-   * - GDS
-     - The partition, and the top with the four partitions merged.
-   * - LEF
-     - Abstracts of the partition, which the top uses, and of the top.
-   * - Liberty
-     - Slow, typical and fast views of the partition and the top. Each view is written in a session with one corner loaded, from constraints without a driving cell on the clock port, so that the views carry neither the slow corner's clock-to-output nor the port driver's delay.
-   * - Netlist
-     - Verilog of both levels after routing, with the scan chains stitched.
-   * - SPEF
-     - Extracted parasitics of each level for each corner. Flat timing reads the partitions' files once for each instance.
-   * - SDC
-     - Constraints of both levels for the functional and shift modes.
-
-The memories have a single typical Liberty view, so timing through them carries a 10% derate and every figure that depends on them is an estimate.
+The partitions' own budgets are set by edge. Flat timing across both levels, with each level's netlist and extracted parasitics, measured the outside delay at every partition port and the room left at each edge on the layouts of the first cut (60% everywhere), and each edge's budget was set midway between its largest outside delay and its room (``runs/budget_01.rst``). Outside the partition they give 58% of the period to the west inputs, 62% to the west outputs, 52% to the east inputs and 62% to the east outputs, counted from the mean clock arrival at the partition's registers, and 60% to the strap and the scan ports. Flat timing checks on every layout that each budget still lies between its bounds. The bus plan gives the figures of the release layouts.

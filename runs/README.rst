@@ -137,6 +137,26 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0
      - 47,157 um2 die
      - `signoff_02.rst <signoff_02.rst>`_
+   * - ``make signoff SIGNOFF_ARGS=--record``, clean checkout, commit c1f9a2b
+     - partition
+     - GDS, whole sign-off, PASS
+     - +26.2
+     - 0
+     - +7.1
+     - 1 track over on 1 gcell edge, none short
+     - 0 router, 0 deck
+     - 8,241 um2 die, 65.4%
+     - `signoff_03.rst <signoff_03.rst>`_
+   * - ``make signoff SIGNOFF_ARGS=--record``, clean checkout, commit c1f9a2b
+     - top
+     - GDS, whole sign-off, PASS, no unloaded buffers
+     - +95.8
+     - 0
+     - +13.2
+     - 7 tracks over on 7 gcell edges, none short
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `signoff_03.rst <signoff_03.rst>`_
 
 Other records
 =============
@@ -156,4 +176,6 @@ Other records
 - ``latency_01.rst``: the decision and sample latencies on the routed, scan-stitched netlists at the shortest and the longest set delay, and the latency check seen to fail.
 - ``reuse_01.rst``: build stages reused by the content of their inputs, so that a fresh checkout with a kept build folder redoes nothing, and a changed SDC or hook redoes its own stage and those after it.
 - ``assertions_01.rst``: the RTL's internal protocol assertions restored as checkers bound from the testbench, each seen to fire once, and why sign-off's bench lists leave them out.
-
+- ``ir_01.rst``: the top's static drop by rail, read from the drop maps, its cause in the bump positions against the partitions, and a checkerboard bump map tried.
+- ``signoff_03.rst``: the whole sign-off of both levels from a clean checkout with the outline goals, and the buffers without a load removed at their cause.
+- ``measure_04.rst``: the project's own scripts, flat timing with the bus slacks, the latency on the final netlists, the scan shift and the hand-off views on those layouts.
