@@ -53,6 +53,9 @@ Every check that the project writes was run once on a bad input, 2026-12-21, by 
    * - Port budgets in flat timing (``make flat-timing``)
      - a copy of the partition SDC with the west input budget at 40%
      - fail on that edge, exit 1 (``budget_01.rst``)
+   * - Bus slacks in flat timing (``make flat-timing``)
+     - a copy of the script with a bus whose pins match nothing
+     - ``bus nothing: FAIL, no partition pin matches *_nothing_*``, and the run fails (``measure_04.rst``)
    * - Protocol checkers (``make assertions-forced``, ``make assertions-bench``)
      - a checker that always fires, one that never fires, a narrowed clamp range
      - the cases concerned fail, exit 2 (``assertions_01.rst``)
