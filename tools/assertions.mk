@@ -106,20 +106,4 @@ $(assertions_bench_binary): $(sim_rtl) $(sim_models) $(sim_bench) $(assertions_c
 		> $(@D)/build.log 2>&1 || { grep -A3 '%Error' $(@D)/build.log | head -40; exit 1; }
 
 assertions-bench: $(assertions_bench_binary)
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-		$(sim_design) > $(assertions_dir)/bench/plusargs.txt
-	@failed=0; \
-	while read -r plusargs; do \
-		name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
-		log=$(assertions_dir)/bench/$$name.log; \
-		$(assertions_bench_binary) $$plusargs +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 < /dev/null; \
-		verdict=$$(grep -v '^- ' $$log | tail -n 1); \
-		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then \
-			result=pass; \
-		else \
-			result=FAIL; \
-			failed=1; \
-		fi; \
-		printf '%-22s %s\n' $$name $$result; \
-	done < $(assertions_dir)/bench/plusargs.txt; \
-	exit $$failed
+	$(call bench_runs,$(assertions_bench_binary),$(assertions_dir)/bench)

@@ -32,19 +32,20 @@ $(sim_binary): $(call stamp,bench.build)
 		$(sim_cells) $(sim_rtl) $(sim_models) $(sim_bench) > $(@D)/build.log 2>&1 \
 		|| { grep -A3 '%Error' $(@D)/build.log | head -40; exit 1; }
 
-# every run ends with lines of Verilator's own that start with "- ", so the
-# verdict is the last line before them
-bench: $(sim_binary)
-	mkdir -p $(sim_dir)/runs
+# Every run of the bench with binary $(1), its logs in $(2). Each run ends
+# with lines of Verilator's own that start with "- ", so the verdict is the
+# last line before them.
+define bench_runs
+	mkdir -p $(2)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-		$(sim_design) > $(sim_dir)/runs/plusargs.txt
+		$(sim_design) > $(2)/plusargs.txt
 	@failed=0; \
 	while read -r plusargs; do \
 		name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
 		case "$$name" in *$(SIM_ONLY)*) ;; *) continue ;; esac; \
-		log=$(sim_dir)/runs/$$name.log; \
+		log=$(2)/$$name.log; \
 		start=$$(date +%s.%N); \
-		$(sim_binary) $$plusargs +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+		$(1) $$plusargs +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 < /dev/null; \
 		end=$$(date +%s.%N); \
 		verdict=$$(grep -v '^- ' $$log | tail -n 1); \
 		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then \
@@ -55,8 +56,12 @@ bench: $(sim_binary)
 		fi; \
 		awk -v name="$$name" -v result="$$result" -v start="$$start" -v end="$$end" \
 			'BEGIN { printf "%-22s %-4s %6.2f s\n", name, result, end - start }'; \
-	done < $(sim_dir)/runs/plusargs.txt; \
+	done < $(2)/plusargs.txt; \
 	exit $$failed
+endef
+
+bench: $(sim_binary)
+	$(call bench_runs,$(sim_binary),$(sim_dir)/runs)
 
 four-state:
 	mkdir -p $(sim_dir)/four_state
