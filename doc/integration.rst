@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``crosstrack_top`` is placed as one hard block of 376.704 by 125.184 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan). Figures below come from the release run (``runs/release_1_0.rst``) unless a row names another run.
+``crosstrack_top`` is placed as one hard block of 376.704 by 125.184 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan). Figures below come from the released layouts, signed off in ``runs/release_1_0.rst`` and measured by the project's scripts in ``runs/measure_04.rst``.
 
 Views
 =====

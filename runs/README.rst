@@ -157,6 +157,26 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router, 0 deck
      - 47,157 um2 die
      - `signoff_03.rst <signoff_03.rst>`_
+   * - ``signoff run --release``, clean checkout, commit abe4667
+     - partition
+     - whole sign-off, release bars, PASS
+     - +26.2
+     - 0
+     - +7.1
+     - 1 track over on 1 gcell edge, none short
+     - 0 router, 0 deck
+     - 8,241 um2 die, 65.4%
+     - `release_1_0.rst <release_1_0.rst>`_
+   * - ``signoff run --release``, clean checkout, commit abe4667
+     - top
+     - whole sign-off, release bars, PASS
+     - +95.8
+     - 0
+     - +13.2
+     - 7 tracks over on 7 gcell edges, none short
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `release_1_0.rst <release_1_0.rst>`_
 
 Other records
 =============
@@ -179,3 +199,4 @@ Other records
 - ``ir_01.rst``: the top's static drop by rail, read from the drop maps, its cause in the bump positions against the partitions, and a checkerboard bump map tried.
 - ``signoff_03.rst``: the whole sign-off of both levels from a clean checkout with the outline goals, and the buffers without a load removed at their cause.
 - ``measure_04.rst``: the project's own scripts, flat timing with the bus slacks, the latency on the final netlists, the scan shift and the hand-off views on those layouts.
+- ``release_1_0.rst``: the release run from a clean checkout, ``make signoff``, ``signoff run --release`` at both levels and ``make handoff``, with its figures against the README.

@@ -10,7 +10,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Both levels are signed off: from a clean checkout, the whole `signoff run` gives SIGNOFF PASS for the partition `crosstrack_reader` and then for the top `crosstrack_top`, in both modes, with the outline goals of the locked limits, and the project's own scripts for the targets that sign-off does not measure all pass.
+Release 1.0 is the commit tagged `v1.0`. Its release run, from a clean checkout of commit abe4667, gave SIGNOFF PASS under `signoff run --release` at both levels with the figures below, and `make handoff` wrote every view ([runs/release_1_0.rst](runs/release_1_0.rst)). Later commits up to the tag change only a bench recipe, the tools README and the release records. Both levels are signed off: from a clean checkout, the whole `signoff run` gives SIGNOFF PASS for the partition `crosstrack_reader` and then for the top `crosstrack_top`, in both modes, with the outline goals of the locked limits, and the project's own scripts for the targets that sign-off does not measure all pass.
 
 What is open:
 
