@@ -4,7 +4,7 @@ Volta-PES estimates, once per sector, how far each of the four readers of a TDMR
 
 ![Routed top level](runs/img/crosstrack_top_routed_03.png)
 
-The routed top from its merged GDS, 376.704 by 125.184 um (`make picture-routed`, run of [runs/measure_04.rst](runs/measure_04.rst)): readers 0 to 3 from the west in yellow outline, each with its coefficient bank and sample buffer in the south-west corner, the top column with its two skew buffers at the east end, M4 to M7 wiring in colour and the M9 supply mesh in grey outline.
+The routed top from its merged GDS, 376.704 by 125.184 um (`make picture-routed`, run of [runs/measure_04.rst](runs/measure_04.rst)): readers 0 to 3 from the west in yellow outline, each with its coefficient bank and sample buffer along the south edge, the top column with its two skew buffers at the east end, M4 to M7 wiring in colour and the M9 supply mesh in grey outline.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the design review with the test or run for each finding is [doc/design_review.rst](doc/design_review.rst), the long buses are in [doc/bus_plan.rst](doc/bus_plan.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes with the hand-off views.
 
