@@ -35,6 +35,7 @@ module control_registers
   logic                  skew_in_range;
   logic                  shadow_write;
   logic                  refused;
+  logic                  status_clear;
   logic                  overflow_seen;
   logic [REG_DATA_WIDTH-1:0] read_value;
 
@@ -44,12 +45,16 @@ module control_registers
   assign skew_in_range = local_wdata[SKEW_WIDTH-1:0] >= SKEW_WIDTH'(D_MIN);
   assign shadow_write = local_valid & local_write & ~commit_pending & (tap_word | (skew_word & skew_in_range));
 
-  // shadows are refused while a commit is pending, and skews below D_MIN always
+  // STATUS bit 1 is write-1-to-clear; an overflow in the same cycle wins
+  assign status_clear = local_valid & local_write & (local_addr == STATUS) & local_wdata[1];
+
+  // shadows are refused while a commit is pending, and skews below D_MIN
+  // always; a STATUS write is taken (its other bits ignore writes)
   always_comb begin
     if (local_write) begin
       refused = ((tap_word | skew_word) & commit_pending)
               | (skew_word & ~skew_in_range)
-              | ~(tap_word | skew_word | (local_addr == COMMIT));
+              | ~(tap_word | skew_word | (local_addr == COMMIT) | (local_addr == STATUS));
     end else begin
       refused = ~(tap_word | skew_word | (local_addr == COMMIT) | (local_addr == STATUS));
     end
@@ -112,7 +117,7 @@ module control_registers
       end else if (apply_now) begin
         commit_pending <= 1'b0;
       end
-      overflow_seen <= overflow_seen | skew_overflow;
+      overflow_seen <= skew_overflow | (overflow_seen & ~status_clear);
     end
   end
 
