@@ -75,7 +75,7 @@ early: $(BUILD_DIR)/crosstrack_reader/placed.def $(BUILD_DIR)/crosstrack_top/syn
 # (SIGNOFF_ARGS=--record or --release passes on to both runs)
 SIGNOFF_ARGS ?=
 
-signoff: route-top
+signoff: route-top synth-top
 	status=0; \
 	for level in $(levels); do \
 		signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$$level || status=1; \

@@ -17,6 +17,12 @@ sdc = ["constraints/crosstrack_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/crosstrack_top_shift.sdc"]
 
+# Release 1.1 is an ECO on the routed release-1.0 top (eco/changes). Its new
+# cells take sites that fill cells held, which the ECO removes.
+[frozen]
+start = "build/crosstrack_top/release_1_0/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
 # skew buffers
 [[macro]]
 name = "fakeram7_256x32"
