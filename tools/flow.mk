@@ -12,6 +12,21 @@ work_dir = $(build_root)/$(1)/layout
 results_dir = $(call work_dir,$(1))/results/asap7/$(1)/base
 logs_dir = $(call work_dir,$(1))/logs/asap7/$(1)/base
 
+# The top's layout is the signed-off release 1.0, and its ECO variant takes
+# it on to the current RTL. Each level's netlist, synthesis stamp, routed
+# copies and final database follow from these.
+layout_netlist.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader/synth.v
+layout_netlist.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_0/synth.v
+layout_synth.crosstrack_reader = crosstrack_reader.synth
+layout_synth.crosstrack_top = crosstrack_top.release.synth
+routed_dir.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader
+routed_dir.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_0
+final_variant.crosstrack_reader = base
+final_variant.crosstrack_top = eco
+final_stamp.crosstrack_reader = crosstrack_reader.finish
+final_stamp.crosstrack_top = crosstrack_top.eco_finish
+final_results_dir = $(call work_dir,$(1))/results/asap7/$(1)/$(final_variant.$(1))
+
 # the netlist comes from synthesis, so the flow's own synthesis is skipped,
 # its two outputs put in place, and -o keeps make from rebuilding them
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -30,7 +45,7 @@ layout_sdc = $(CONSTRAINTS_DIR)/$(1)_layout.sdc
 
 define take_netlist
 	mkdir -p $(call results_dir,$(1))
-	cp -p $(BUILD_DIR)/$(1)/synth.v $(call results_dir,$(1))/1_2_yosys.v
+	cp -p $(layout_netlist.$(1)) $(call results_dir,$(1))/1_2_yosys.v
 	echo "source $(abspath $(call layout_sdc,$(1)))" > $(call results_dir,$(1))/1_2_yosys.sdc
 	$(call orfs,$(1)) do-1_synth
 endef
@@ -58,7 +73,7 @@ cell_lefs = $(platform_dir)/lef/asap7_tech_1x_201209.lef \
 reader_lefs = $(cell_lefs) $(sample_buffer_lef) $(platform_dir)/lef/fakeram7_64x256.lef
 top_lefs = $(cell_lefs) $(platform_dir)/lef/fakeram7_256x32.lef $(BUILD_DIR)/crosstrack_reader/crosstrack_reader.lef
 
-.PHONY: place-reader place-top abstract-reader timing-reader timing-top \
+.PHONY: place-reader place-top release-1.0 abstract-reader timing-reader timing-top \
 	route-reader views-reader route-top views-top \
 	check-floorplan-reader check-floorplan-top picture-reader picture-top ci-place-reader
 
@@ -93,7 +108,8 @@ hook_files = $(call with_sourced,$(call with_sourced,$(call stage_hooks,$(1),$(2
 # a script that no stage hashes would change nothing, so it stops make
 stage_scripts = $(foreach level,crosstrack_reader crosstrack_top,$(foreach stage,floorplan place cts route finish,$(call hook_files,$(level),$(stage))))
 check_scripts = flow/scripts/reader_abstract.tcl flow/scripts/placed_checks.tcl flow/scripts/placed_timing.tcl
-unstamped_scripts := $(filter-out $(stage_scripts) $(check_scripts),$(wildcard flow/scripts/*.tcl))
+eco_scripts = flow/scripts/eco.tcl
+unstamped_scripts := $(filter-out $(stage_scripts) $(check_scripts) $(eco_scripts),$(wildcard flow/scripts/*.tcl))
 $(if $(unstamped_scripts),$(error no stage stamp covers $(unstamped_scripts): name it in a config.mk or among the check scripts))
 
 layout_constraints = $(call layout_sdc,$(1)) $(CONSTRAINTS_DIR)/$(1).sdc $(sdc_helper)
@@ -101,12 +117,12 @@ layout_settings = $(LAYOUT_EXE) $(shell $(LAYOUT_EXE) -version) $(FLOW_HOME)
 
 # $(1) level, $(2) stamps of other levels that its floorplan reads
 define layout_stamps
-$(call stamp_rule,$(1).floorplan,flow/$(1)/config.mk $(call layout_constraints,$(1)) $(call hook_files,$(1),floorplan),$(1).synth $(2),layout_settings)
+$(call stamp_rule,$(1).floorplan,flow/$(1)/config.mk $(call layout_constraints,$(1)) $(call hook_files,$(1),floorplan),$(layout_synth.$(1)) $(2),layout_settings)
 $(call stamp_rule,$(1).place,$(call hook_files,$(1),place),$(1).floorplan,layout_settings)
 $(call stamp_rule,$(1).cts,$(call hook_files,$(1),cts),$(1).place,layout_settings)
 $(call stamp_rule,$(1).route,$(call hook_files,$(1),route),$(1).cts,layout_settings)
 $(call stamp_rule,$(1).finish,$(call hook_files,$(1),finish),$(1).route,layout_settings)
-$(call stamp_rule,$(1).views,flow/scripts/reader_abstract.tcl $(CONSTRAINTS_DIR)/$(1).sdc $(sdc_helper),$(1).finish,layout_settings)
+$(call stamp_rule,$(1).views,flow/scripts/reader_abstract.tcl $(CONSTRAINTS_DIR)/$(1).sdc $(sdc_helper),$(final_stamp.$(1)),layout_settings)
 endef
 
 $(eval $(call layout_stamps,crosstrack_reader))
@@ -117,7 +133,7 @@ $(eval $(call layout_stamps,crosstrack_top,crosstrack_reader.views))
 # is redone. $(1) level, $(2) outputs of other stages that its floorplan
 # reads, $(3) those that its GDS reads.
 define layout_stages
-$(call results_dir,$(1))/2_floorplan.odb: $(BUILD_DIR)/$(1)/synth.v $(2) $(call stamp,$(1).floorplan)
+$(call results_dir,$(1))/2_floorplan.odb: $(layout_netlist.$(1)) $(2) $(call stamp,$(1).floorplan)
 	$$(call take_netlist,$(1))
 	$$(call orfs,$(1)) do-floorplan
 
@@ -135,11 +151,12 @@ $(call results_dir,$(1))/5_route.odb: $(call results_dir,$(1))/4_cts.odb $(call 
 	$$(call stage_def,$(1),5_1_grt)
 	$$(call stage_def,$(1),5_route)
 
-# the routed level under the names that sign-off reads
-$(BUILD_DIR)/$(1)/final.def: $(call results_dir,$(1))/5_route.odb $(3) $(call stamp,$(1).finish)
+# the routed level, with its database
+$(routed_dir.$(1))/final.def: $(call results_dir,$(1))/5_route.odb $(3) $(call stamp,$(1).finish)
 	$$(call orfs,$(1)) do-finish do-gds
-	for file in gds v spef sdc def; do \
-		cp $(call results_dir,$(1))/6_final.$$$$file $(BUILD_DIR)/$(1)/final.$$$$file || exit 1; \
+	mkdir -p $(routed_dir.$(1))
+	for file in gds v spef sdc odb def; do \
+		cp $(call results_dir,$(1))/6_final.$$$$file $(routed_dir.$(1))/final.$$$$file || exit 1; \
 	done
 endef
 
@@ -164,14 +181,14 @@ level_views = $(BUILD_DIR)/$(1)/$(1).lef \
 	$(foreach corner,slow typical fast,$(BUILD_DIR)/$(1)/$(1)_$(corner).lib)
 
 define write_views
-	grep -v set_driving_cell $(CONSTRAINTS_DIR)/$(1).sdc > $(call results_dir,$(1))/6_final_views.sdc
+	grep -v set_driving_cell $(CONSTRAINTS_DIR)/$(1).sdc > $(call final_results_dir,$(1))/6_final_views.sdc
 	for corner in slow typical fast; do \
-		$(call orfs,$(1)) run CORNERS=$$corner \
+		$(call orfs,$(1)) run CORNERS=$$corner FLOW_VARIANT=$(final_variant.$(1)) \
 			RUN_SCRIPT=$(CURDIR)/flow/scripts/reader_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
-	cp $(call results_dir,$(1))/$(1).lef $(BUILD_DIR)/$(1)/
+	cp $(call final_results_dir,$(1))/$(1).lef $(BUILD_DIR)/$(1)/
 	for corner in slow typical fast; do \
-		cp $(call results_dir,$(1))/$(1)_$$corner.lib $(BUILD_DIR)/$(1)/ || exit 1; \
+		cp $(call final_results_dir,$(1))/$(1)_$$corner.lib $(BUILD_DIR)/$(1)/ || exit 1; \
 	done
 endef
 
@@ -186,6 +203,32 @@ $(reader_views) &: $(BUILD_DIR)/crosstrack_reader/final.def $(call stamp,crosstr
 $(eval $(call layout_stages,crosstrack_top,$(reader_views),$(BUILD_DIR)/crosstrack_reader/final.def))
 
 place-top: $(BUILD_DIR)/crosstrack_top/placed.def
+release-1.0: $(BUILD_DIR)/crosstrack_top/release_1_0/final.def
+
+# The ECO sources every change file in eco/changes, in name order, on the
+# routed release-1.0 database, then routes what changed. The flow's own
+# final stages extract it and merge the partitions' GDS.
+eco_changes = $(sort $(wildcard eco/changes/*.tcl))
+eco_results = $(call final_results_dir,crosstrack_top)
+
+$(eval $(call stamp_rule,crosstrack_top.eco,$(eco_scripts) $(eco_changes) $(call layout_constraints,crosstrack_top),crosstrack_top.finish,layout_settings))
+$(eval $(call stamp_rule,crosstrack_top.eco_finish,$(call hook_files,crosstrack_top,finish),crosstrack_top.eco,layout_settings))
+
+$(eco_results)/5_route.odb: $(BUILD_DIR)/crosstrack_top/release_1_0/final.def $(call stamp,crosstrack_top.eco)
+	mkdir -p $(eco_results)
+	cp $(BUILD_DIR)/crosstrack_top/release_1_0/final.odb $(eco_results)/5_0_start.odb
+	cp $(BUILD_DIR)/crosstrack_top/release_1_0/final.sdc $(eco_results)/5_route.sdc
+	rm -f $@
+	ECO_CHANGES="$(abspath $(eco_changes))" $(call orfs,crosstrack_top) run FLOW_VARIANT=eco \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	test -s $@
+
+$(BUILD_DIR)/crosstrack_top/final.def: $(eco_results)/5_route.odb $(BUILD_DIR)/crosstrack_reader/final.def $(call stamp,crosstrack_top.eco_finish)
+	$(call orfs,crosstrack_top) FLOW_VARIANT=eco do-finish do-gds
+	for file in gds v spef sdc odb def; do \
+		cp $(eco_results)/6_final.$$file $(BUILD_DIR)/crosstrack_top/final.$$file || exit 1; \
+	done
+
 route-top: $(BUILD_DIR)/crosstrack_top/final.def
 
 # placed timing at the slow corner
@@ -215,8 +258,8 @@ $(top_views) &: $(BUILD_DIR)/crosstrack_top/final.def $(call stamp,crosstrack_to
 modes = func shift
 
 define write_mode_sdc
-	MODE_LIBERTY="$(slow_libraries.$(1))" MODE_DATABASE=$(call results_dir,$(1))/6_final.odb \
-		MODE_SPEF=$(call results_dir,$(1))/6_final.spef MODE_SDC=$(CONSTRAINTS_DIR)/$(1)_$(2).sdc \
+	MODE_LIBERTY="$(slow_libraries.$(1))" MODE_DATABASE=$(call final_results_dir,$(1))/6_final.odb \
+		MODE_SPEF=$(call final_results_dir,$(1))/6_final.spef MODE_SDC=$(CONSTRAINTS_DIR)/$(1)_$(2).sdc \
 		MODE_SDC_OUT=$(BUILD_DIR)/$(1)/$(1)_$(2).sdc \
 		$(LAYOUT_EXE) -no_init -no_splash -exit scripts/write_mode_sdc.tcl > $(BUILD_DIR)/$(1)/$(1)_$(2)_sdc.log 2>&1 \
 		|| { tail -n 20 $(BUILD_DIR)/$(1)/$(1)_$(2)_sdc.log; exit 1; }

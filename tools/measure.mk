@@ -23,8 +23,8 @@ halo = $(call flow_setting,$(1),MACRO_ROWS_HALO_X) $(call flow_setting,$(1),MACR
 # the last database of a level's layout, and the extracted parasitics that
 # the flow writes beside the final one
 layout_stages = 3_place 4_cts 5_route 6_final
-latest_database = $(lastword $(wildcard $(foreach stage,$(layout_stages),$(call results_dir,$(1))/$(stage).odb)))
-final_spef = $(if $(filter %/6_final.odb,$(call latest_database,$(1))),$(wildcard $(call results_dir,$(1))/6_final.spef))
+latest_database = $(lastword $(wildcard $(foreach stage,$(layout_stages),$(call results_dir,$(1))/$(stage).odb) $(call final_results_dir,$(1))/6_final.odb))
+final_spef = $(if $(filter %/6_final.odb,$(call latest_database,$(1))),$(wildcard $(dir $(call latest_database,$(1)))6_final.spef))
 
 .PHONY: measure-utilization measure-channels measure-clock measure-layout-views
 

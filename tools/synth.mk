@@ -6,6 +6,11 @@ design_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 reader_files := $(call design_key,crosstrack_reader,files)
 top_files := $(call design_key,crosstrack_top,files)
 
+# the released top is built from its own RTL, and its ECO takes it on to the
+# current one
+release_changes = eco/release_1_0/control_registers.sv
+top_files_release := $(foreach file,$(top_files),$(or $(filter %/$(notdir $(file)),$(release_changes)),$(file)))
+
 .PHONY: synth synth-reader synth-top
 
 synth: synth-reader synth-top
@@ -22,6 +27,7 @@ top_synth_settings = $(shell gatesyn --version) macros $(top_macros) black box c
 
 $(eval $(call stamp_rule,crosstrack_reader.synth,$(reader_files) $(call synth_inputs,crosstrack_reader),,reader_synth_settings))
 $(eval $(call stamp_rule,crosstrack_top.synth,$(top_files) $(call synth_inputs,crosstrack_top),,top_synth_settings))
+$(eval $(call stamp_rule,crosstrack_top.release.synth,$(top_files_release) $(call synth_inputs,crosstrack_top),,top_synth_settings))
 
 # partition, as its own netlist
 $(BUILD_DIR)/crosstrack_reader/synth.v: $(call stamp,crosstrack_reader.synth)
@@ -36,18 +42,25 @@ $(BUILD_DIR)/crosstrack_reader/synth.v: $(call stamp,crosstrack_reader.synth)
 	gatesyn --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 
-# top, with the partition left as a black box
-$(BUILD_DIR)/crosstrack_top/synth.v: $(call stamp,crosstrack_top.synth)
+# top, with the partition left as a black box; $(1) netlist, $(2) sources
+define synth_top
 	mkdir -p $(@D)
 	SYNTH_TOP=crosstrack_top \
 	SYNTH_OUT=$(@D) \
-	SYNTH_FILES="$(top_files)" \
+	SYNTH_FILES="$(2)" \
 	SYNTH_MACROS="$(top_macros)" \
 	SYNTH_BLACKBOX=crosstrack_reader \
 	SYNTH_SDC=constraints/crosstrack_top.sdc \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	gatesyn --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+endef
+
+$(BUILD_DIR)/crosstrack_top/synth.v: $(call stamp,crosstrack_top.synth)
+	$(call synth_top,$@,$(top_files))
+
+$(BUILD_DIR)/crosstrack_top/release_1_0/synth.v: $(call stamp,crosstrack_top.release.synth)
+	$(call synth_top,$@,$(top_files_release))
 
 # the last netlist that CI builds, placed and scan-stitched
 EQCHECK_NETLIST ?= $(BUILD_DIR)/crosstrack_reader/placed.v
