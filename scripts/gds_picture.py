@@ -9,6 +9,7 @@ view.max_hier()
 view.set_config("background-color", "#000000")
 view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 
 # Cell-level layers are left out, since at this scale they only tint the
 # picture. M4 to M7 are filled, the M9 mesh is drawn in outline over them,

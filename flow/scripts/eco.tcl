@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_start.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set fill_masters $::env(FILL_CELLS)
@@ -102,6 +103,9 @@ proc report_paths_through {cells} {
   }
 }
 
+# fill goes back once the new cells are placed
+remove_fillers
+
 # edits
 global_route -start_incremental
 set new_cells {}
@@ -110,8 +114,8 @@ foreach change $::env(ECO_CHANGES) {
   source $change
 }
 
-# New cells start at the mean place of the cells that they connect, the
-# fill around that place gives way, and detailed placement moves only them.
+# New cells start at the mean place of the cells that they connect, and
+# detailed placement moves only them, into the nearest free sites.
 proc place_new_cells {cells} {
   foreach round {1 2} {
     foreach inst $cells {
@@ -141,27 +145,9 @@ proc place_new_cells {cells} {
     }
   }
 
-  set margin_x 1000
-  set margin_y 300
   foreach inst $cells {
     if {![$inst isPlaced]} {
       error "eco: [$inst getName] connects no placed cell"
-    }
-    set box [$inst getBBox]
-    set x_min [expr {[$box xMin] - $margin_x}]
-    set x_max [expr {[$box xMax] + $margin_x}]
-    set y_min [expr {[$box yMin] - $margin_y}]
-    set y_max [expr {[$box yMax] + $margin_y}]
-    foreach other [$::block getInsts] {
-      if {[[$other getMaster] getName] ni $::fill_masters} {
-        continue
-      }
-      set other_box [$other getBBox]
-      if {[$other_box xMax] > $x_min && [$other_box xMin] < $x_max
-          && [$other_box yMax] > $y_min && [$other_box yMin] < $y_max} {
-        lappend ::removed_fill [$other getName]
-        odb::dbInst_destroy $other
-      }
     }
   }
 
@@ -178,9 +164,34 @@ proc place_new_cells {cells} {
   set ::locked {}
 }
 
-set removed_fill {}
+proc report_new_cells {cells} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set farthest 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_box [[$other getInst] getBBox]
+        set distance [expr {abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x)
+          + abs(([$other_box yMin] + [$other_box yMax]) / 2 - $y)}]
+        set farthest [expr {max($farthest, $distance)}]
+      }
+    }
+    puts [format "eco: placed %s %s at (%.3f, %.3f), farthest connected cell %.2f um" \
+      [$inst getName] [[$inst getMaster] getName] [expr {double($x) / $dbu}] \
+      [expr {double($y) / $dbu}] [expr {double($farthest) / $dbu}]]
+  }
+}
+
 set locked {}
 place_new_cells $new_cells
+report_new_cells $new_cells
 global_connect
 global_route -end_incremental
 
@@ -236,6 +247,7 @@ foreach inst [$block getInsts] {
 puts "eco: repair added [llength $repaired] cells"
 if {[llength $repaired] > 0} {
   place_new_cells $repaired
+  report_new_cells $repaired
   global_connect
 }
 global_route -end_incremental
@@ -259,9 +271,8 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "eco: [llength $new_cells] new cells, [llength $removed_fill] fill cells removed, [llength $rerouted] nets to route"
+puts "eco: [llength $new_cells] new cells, [llength $rerouted] nets to route"
 puts "eco: nets to route: [join $rerouted { }]"
-puts "eco: fill removed: [join $removed_fill { }]"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
