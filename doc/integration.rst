@@ -35,6 +35,31 @@ Views
      - ``crosstrack_top_func.sdc``, ``crosstrack_top_shift.sdc``, and the same for ``crosstrack_reader``
      - Each mode's constraints as read on the routed level at the slow corner, so that every port delay names the register clock pin nearest the tree's mean arrival. They need no other file.
 
+Changes in release 1.1
+======================
+
+Release 1.1 changes one register of the top window. STATUS bit 1 (adjacent change queue overflowed) is write-1-to-clear, so firmware can re-arm it without a core reset. A write to STATUS is answered with OKAY, where release 1.0 answered SLVERR. Writing 1 to bit 1 clears it unless an overflow comes in the same cycle, writing 0 leaves it, and the other bits ignore writes. Reads, the other registers, the ports and the resets are unchanged.
+
+The top of release 1.1 is an ECO on the routed release-1.0 top, with its placement, clock tree, pins and outline kept (``doc/eco.rst``). The partition is unchanged. Against release 1.0, by SHA-256 of the files that ``make handoff`` writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Against release 1.0
+   * - All eleven of ``crosstrack_reader``
+     - equal
+   * - ``crosstrack_top.lef``
+     - equal
+   * - ``crosstrack_top.gds``, ``crosstrack_top.v``
+     - changed: 8 cells added and 25 nets routed again
+   * - ``crosstrack_top`` Liberty at each corner
+     - changed: 0.77 um2 more area, and table entries (ps and fF) that differ by at most 0.07 at the slow corner, 0.04 at the fast and 0.05 at the typical, from the parasitics near the new wires
+   * - ``crosstrack_top`` SPEF at each corner
+     - changed: the new and rerouted nets
+   * - ``crosstrack_top_func.sdc``, ``crosstrack_top_shift.sdc``
+     - changed: the port delays name another register clock pin near the tree's mean arrival, with the same values
+
 Clocking
 ========
 
