@@ -7,7 +7,7 @@ A change after release is made on the routed top of the last release, not by a n
 Builds
 ======
 
-``make release-1.0`` builds the released top from the committed files alone. Its synthesis reads the RTL of release 1.0: the current RTL, with each file that a release changed replaced by its release-1.0 form in ``eco/release_1_0``. Every layout stage of that build is the one that made release 1.0, and its routed database is ``build/crosstrack_top/release_1_0/final.odb``, with the DEF, netlist, parasitics and GDS beside it.
+``make release-1.0`` builds the released top from the committed files alone. Its synthesis reads the RTL of release 1.0: the current RTL, with each file that changed since replaced by a copy in ``build/rtl_1_0`` to which the reverse patch ``eco/release_1_0.patch`` is applied. A patch that does not apply exactly stops the build. Every layout stage of that build is the one that made release 1.0, and its routed database is ``build/crosstrack_top/release_1_0/final.odb``, with the DEF, netlist, parasitics and GDS beside it.
 
 ``make route-top`` then runs the ECO in the flow variant ``eco``. The change files in ``eco/changes`` are sourced in name order on a copy of that database, the new cells are placed and the touched nets routed, and the flow's own final stages extract the parasitics and merge the partitions' GDS. The result is ``build/crosstrack_top/final.*``, which sign-off, the hand-off and the project's scripts read. The current RTL is synthesized separately (``build/crosstrack_top/synth.v``) for the equivalence check. Each stage has a content stamp, so a new change file redoes the ECO from the release-1.0 database, and a change to the release-1.0 RTL or layout scripts redoes that build first.
 

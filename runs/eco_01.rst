@@ -7,7 +7,7 @@ Release 1.1 makes STATUS bit 1 write-1-to-clear (commit 04c173d). The change was
 Release-1.0 base
 ================
 
-``make release-1.0`` synthesized the top from the release-1.0 RTL (``eco/release_1_0``) and ran every layout stage of the top again, because the synthesis stamp now names that file. The netlist equalled the release run's byte for byte, and so did the routed DEF (MD5 42ae273b of both). The GDS differs only in its header's date.
+``make release-1.0`` synthesized the top from the release-1.0 RTL and ran every layout stage of the top again, because the synthesis stamp now names the release's copy of ``control_registers``. That copy was first a file in ``eco/`` with a header, then the current file with the reverse patch ``eco/release_1_0.patch`` applied in ``build/``, which repeats no RTL in the repository. Both times the netlist equalled the release run's byte for byte, and so did the routed DEF (MD5 42ae273b of both). The GDS differs only in its header's date. A patch with one context line changed was refused (``1 out of 3 hunks FAILED``), and make stopped.
 
 Runs of the stage
 =================

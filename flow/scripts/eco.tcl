@@ -114,34 +114,43 @@ foreach change $::env(ECO_CHANGES) {
   source $change
 }
 
+# placed cells on the signal nets of a cell, and their centres
+proc connected_centres {inst} {
+  set centres {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst == $inst || ![$other_inst isPlaced]} {
+        continue
+      }
+      set box [$other_inst getBBox]
+      lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $centres
+}
+
 # New cells start at the mean place of the cells that they connect, and
 # detailed placement moves only them, into the nearest free sites.
 proc place_new_cells {cells} {
   foreach round {1 2} {
     foreach inst $cells {
+      set centres [connected_centres $inst]
+      if {[llength $centres] == 0} {
+        continue
+      }
       set sum_x 0
       set sum_y 0
-      set count 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          set other_inst [$other getInst]
-          if {$other_inst == $inst || ![$other_inst isPlaced]} {
-            continue
-          }
-          set box [$other_inst getBBox]
-          incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-          incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-          incr count
-        }
+      foreach centre $centres {
+        incr sum_x [lindex $centre 0]
+        incr sum_y [lindex $centre 1]
       }
-      if {$count > 0} {
-        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-        $inst setPlacementStatus PLACED
-      }
+      $inst setLocation [expr {$sum_x / [llength $centres]}] [expr {$sum_y / [llength $centres]}]
+      $inst setPlacementStatus PLACED
     }
   }
 
@@ -151,17 +160,17 @@ proc place_new_cells {cells} {
     }
   }
 
+  set locked {}
   foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $cells} {
       $inst setPlacementStatus LOCKED
-      lappend ::locked $inst
+      lappend locked $inst
     }
   }
   detailed_placement
-  foreach inst $::locked {
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set ::locked {}
 }
 
 proc report_new_cells {cells} {
@@ -171,17 +180,9 @@ proc report_new_cells {cells} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set farthest 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_box [[$other getInst] getBBox]
-        set distance [expr {abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x)
-          + abs(([$other_box yMin] + [$other_box yMax]) / 2 - $y)}]
-        set farthest [expr {max($farthest, $distance)}]
-      }
+    foreach centre [connected_centres $inst] {
+      set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+      set farthest [expr {max($farthest, $distance)}]
     }
     puts [format "eco: placed %s %s at (%.3f, %.3f), farthest connected cell %.2f um" \
       [$inst getName] [[$inst getMaster] getName] [expr {double($x) / $dbu}] \
@@ -189,7 +190,6 @@ proc report_new_cells {cells} {
   }
 }
 
-set locked {}
 place_new_cells $new_cells
 report_new_cells $new_cells
 global_connect
