@@ -6,10 +6,21 @@ design_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 reader_files := $(call design_key,crosstrack_reader,files)
 top_files := $(call design_key,crosstrack_top,files)
 
-# the released top is built from its own RTL, and its ECO takes it on to the
-# current one
-release_changes = eco/release_1_0/control_registers.sv
-top_files_release := $(foreach file,$(top_files),$(or $(filter %/$(notdir $(file)),$(release_changes)),$(file)))
+# The released top is built from its own RTL, and its ECO takes it on to the
+# current one. The release's form of each file that changed since is made by
+# the reverse patch in eco/, applied to copies.
+release_patch = eco/release_1_0.patch
+release_rtl_dir = $(BUILD_DIR)/rtl_1_0
+release_changed := $(shell sed -n 's|^+++ b/||p' $(release_patch))
+release_copies = $(addprefix $(release_rtl_dir)/,$(release_changed))
+top_files_release := $(foreach file,$(top_files),$(if $(filter $(file),$(release_changed)),$(release_rtl_dir)/$(file),$(file)))
+
+$(release_copies) &: $(release_changed) $(release_patch)
+	rm -rf $(release_rtl_dir)
+	for file in $(release_changed); do \
+		mkdir -p $(release_rtl_dir)/$$(dirname $$file) && cp $$file $(release_rtl_dir)/$$file || exit 1; \
+	done
+	patch -s -F 0 -d $(release_rtl_dir) -p1 --no-backup-if-mismatch < $(release_patch)
 
 .PHONY: synth synth-reader synth-top
 
