@@ -389,7 +389,7 @@ Connections at the top
 Registers
 =========
 
-Registers are 32 bits wide at word-aligned byte addresses. Bits [15:12] of the address select a window: 0 for the top, 1 to 4 for readers 0 to 3. Windows 5 to 15 are answered with SLVERR by the top's node. Inside a window, an offset that holds no register is answered with SLVERR, and so is a write to a read-only register, which changes nothing. Bits outside the fields read as 0, and writes to them are ignored. A refused write changes nothing. All register values are cleared by the core reset alone.
+Registers are 32 bits wide at word-aligned byte addresses. Bits [15:12] of the address select a window: 0 for the top, 1 to 4 for readers 0 to 3. Windows 5 to 15 are answered with SLVERR by the top's node. Inside a window, an offset that holds no register is answered with SLVERR, and so is a write to a read-only register, which changes nothing. Bits outside the fields read as 0, and writes to them are ignored. A refused write changes nothing. Of the two resets, only the core reset clears register values.
 
 Top window
 ----------
@@ -450,9 +450,9 @@ Top window
      - Write [0] = 1 to make a commit pending. A write of 0 has no effect. Read [0] is the pending state.
    * - 0x024
      - STATUS
-     - RO
+     - RO, [1] W1C
      - 0
-     - [0] skew buffers filled. [1] adjacent change queue overflowed, held until the core reset.
+     - [0] skew buffers filled. [1] adjacent change queue overflowed, held until a write of 1 to it or the core reset. A write is answered OKAY, a 0 in bit 1 leaves the bit as it is, and bit 0 ignores writes.
 
 Reader window
 -------------
@@ -543,6 +543,8 @@ Where requests meet
      - Answered OKAY, and the commit stays pending.
    * - COMMIT written in the cycle that a sector start applies the pending commit
      - The commit stays pending and applies at the next sector start.
+   * - STATUS write of 1 to bit 1 in the cycle of an adjacent change queue overflow
+     - The bit stays set, so no overflow is lost. A write acts in the core cycle in which a STATUS read taken on the same ``axi_clk`` edge samples the bit, so it clears exactly the overflows that such a read returns, and a later one sets the bit again. The specification gives the queue's rules (Skew buffers).
    * - COMMIT answered fewer than 64 cycles before a sector start
      - It applies at that start or at the next one, and the order is free.
    * - Tap, skew or sample-delay write during a sector, without a commit

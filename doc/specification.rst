@@ -380,7 +380,9 @@ A skew buffer packs 8 cycles of 4 decisions into one 32-bit word, so its 256 wor
 
 Each skew buffer keeps two read lanes, one for the set delay in force and one that follows the shadow SKEW register, so that a committed delay takes effect exactly at a sector start. A lane that takes a new delay needs 32 cycles to settle, so a sector that applies a set delay written fewer than 32 cycles before its start can be held.
 
-The buffer is written every cycle, valid or not. The times at which ``dec_adj_valid`` changes are kept in a queue of |ADJ_QUEUE_DEPTH| entries and replayed D bits later, so each adjacent decision keeps the valid of its own port cycle. A change that finds the queue full sets STATUS bit 1, which stays until the core reset, and holds every sector that it can affect.
+The buffer is written every cycle, valid or not. The times at which ``dec_adj_valid`` changes are kept in a queue of |ADJ_QUEUE_DEPTH| entries and replayed D bits later, so each adjacent decision keeps the valid of its own port cycle. A change stays in the queue for |CHANGE_RETENTION| cycles, the time that the buffer holds, because a read lane that takes a new set delay must find the valid of every decision that it can still read. A change that finds |ADJ_QUEUE_DEPTH| changes of the last |CHANGE_RETENTION| cycles in the queue is refused. The queue keeps the last value that it took, so every later cycle in which ``dec_adj_valid`` differs from that value is refused too, and a single cycle of the other value gives one refused change.
+
+A refused change sets STATUS bit 1 and holds every sector that is open at some time in the |DAMAGE_CYCLES| cycles after it, because the delayed adjacent valid can be wrong for that long. The bit stays set until firmware writes 1 to it or the core reset clears it. An overflow in the cycle in which the write clears the bit sets it again, so no overflow is lost. A write of 0 to bit 1 leaves it as it is, and the other bits of STATUS ignore writes.
 
 Fill and hold
 -------------
@@ -751,4 +753,6 @@ The rules that hold inside the design are checked by protocol checkers that the 
 .. |D_MIN| replace:: 48
 .. |SAMPLE_READ| replace:: 5
 .. |ADJ_QUEUE_DEPTH| replace:: 8
+.. |CHANGE_RETENTION| replace:: 2,048
+.. |DAMAGE_CYCLES| replace:: 4,096
 .. |COEF_FIRST_BEAT| replace:: 4

@@ -14,6 +14,9 @@ SKEW_MAX = 8163
 FILL_MARGIN_MAX = 32
 RESET_LEAD_MIN = 16
 CHANGE_QUEUE_DEPTH = 8
+CHANGE_RETENTION = 2048
+DAMAGE_CYCLES = 4096
+DAMAGE_MARGIN = 16
 
 OFFSET_MAX = 32767
 OFFSET_MIN = -32768
@@ -310,7 +313,11 @@ class Estimator:
         self.cycle = 0
         self.adjacent_bits = ([], [])
         self.adjacent_valid = []
-        self.valid_changes = []
+        self.queued_changes = []
+        self.queued_valid = 0
+        self.overflows = []
+        self.overflowed = False
+        self.last_sector_end = None
         self.decisions = ([], [], [])
         self.rebuilt = ([], [], [])
         self.samples = [[] for _ in range(READERS)]
@@ -353,6 +360,12 @@ class Estimator:
         if offset == TOP_REGISTERS["COMMIT"]:
             if data & 1:
                 self.commit_pending = True
+            return True
+        if offset == TOP_REGISTERS["STATUS"]:
+            # the writes of a cycle come before its step, so an overflow in the same
+            # cycle sets bit 1 again
+            if data & 2:
+                self.overflowed = False
             return True
         return False
 
@@ -412,13 +425,29 @@ class Estimator:
             return 0, False
         return (1 if self.adjacent_bits[track][index] else -1), True
 
-    def _check_change_queue(self):
-        for track in range(2):
-            window = ceil_div(self.skew[track], 4) + 2
-            in_flight = sum(1 for change in self.valid_changes if self.cycle - change < window)
-            if in_flight > CHANGE_QUEUE_DEPTH:
-                raise ValueError(f"{in_flight} adjacent valid changes in flight at cycle "
-                                 f"{self.cycle}, beyond the queue depth")
+    def _queue_change(self, valid):
+        u = self.cycle
+        if valid == self.queued_valid:
+            return
+
+        # a change leaves the queue CHANGE_RETENTION cycles after it entered, or a cycle
+        # later when a read lane retargets then, so only a sure answer is given
+        self.queued_changes = [t for t in self.queued_changes if u - t <= CHANGE_RETENTION + 1]
+        held = sum(1 for t in self.queued_changes if u - t <= CHANGE_RETENTION)
+        if held < CHANGE_QUEUE_DEPTH <= len(self.queued_changes):
+            raise ValueError(f"adjacent valid change at cycle {u} meets a change that may "
+                             "still be queued")
+        if held < CHANGE_QUEUE_DEPTH:
+            self.queued_changes.append(u)
+            self.queued_valid = valid
+            return
+
+        # refused, so the queued value stays and the next cycle that differs is refused too
+        if self.last_sector_end is not None and u - self.last_sector_end <= DAMAGE_MARGIN:
+            raise ValueError(f"adjacent change queue overflow at cycle {u} is too close to "
+                             f"the sector end at cycle {self.last_sector_end}")
+        self.overflows.append(u)
+        self.overflowed = True
 
     def step(self, stimulus):
         u = self.cycle
@@ -431,11 +460,8 @@ class Estimator:
             self.adjacent_bits[1].append((stimulus.dec_adj_plus >> phase) & 1)
             for reader in range(READERS):
                 self.samples[reader].append(stimulus.sample(reader, phase))
-        previous_valid = self.adjacent_valid[-1] if self.adjacent_valid else 0
-        if stimulus.dec_adj_valid != previous_valid:
-            self.valid_changes.append(u)
+        self._queue_change(stimulus.dec_adj_valid)
         self.adjacent_valid.append(stimulus.dec_adj_valid)
-        self._check_change_queue()
 
         if start and self.commit_pending:
             self._apply_shadows()
@@ -506,6 +532,13 @@ class Estimator:
         if sector.fill_unknown:
             raise ValueError(f"sector starting at cycle {sector.start} may start before "
                              "the buffers have filled")
+
+        # a refused change leaves the delayed adjacent valid wrong, which the model
+        # does not follow
+        if any(p + DAMAGE_CYCLES + DAMAGE_MARGIN >= sector.start for p in self.overflows):
+            raise ValueError(f"sector starting at cycle {sector.start} is within reach of an "
+                             "adjacent change queue overflow")
+        self.last_sector_end = u
         for reader in range(READERS):
             solution = solve(sector.gram, sector.correlation[reader],
                              sector.energy[reader], self.floor[reader])

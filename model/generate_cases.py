@@ -447,6 +447,8 @@ def build(case, phases):
     refused = [response for response in final.responses if not response[3]]
     if refused:
         raise ValueError(f"{case.name}: refused writes {refused}")
+    if final.overflows:
+        raise ValueError(f"{case.name}: adjacent change queue overflows at {final.overflows}")
     if any(None in selection.beats for selection in final.selections):
         raise ValueError(f"{case.name}: a selected set was never loaded")
     other = model.run(stimulus, writes, phases, skew_reset=0, sample_delay_reset=0)

@@ -214,18 +214,81 @@ def test_buffer_fill_at_sector_start():
     assert estimator.estimates[1].flags & 0b100000
 
 
-def test_adjacent_change_queue_depth():
-    writes = [RegisterWrite(0, model.register_address("SKEW_PLUS"), 64),
-              RegisterWrite(0, model.register_address("COMMIT"), 1)]
-    stimulus = idle(60, dec_valid=1)
-    mark(stimulus, 0, dec_sector_start=1)
-    for cycle in range(0, 60, 10):
+def pulsed(cycles, pulses):
+    stimulus = idle(cycles)
+    for cycle in pulses:
         mark(stimulus, cycle, dec_adj_valid=1)
-    model.run(stimulus, writes, skew_reset=0, sample_delay_reset=0)
-    for cycle in range(0, 60, 2):
+    return stimulus
+
+
+STATUS = model.register_address("STATUS")
+
+# four one-cycle pulses make the eight changes that fill the queue
+FILL = (0, 2, 4, 6)
+
+
+def test_change_queue_holds_eight_changes():
+    estimator = run_small(pulsed(40, FILL))
+    assert estimator.queued_changes == list(range(8))
+    assert not estimator.overflowed
+    estimator = run_small(pulsed(40, FILL + (20,)))
+    assert estimator.overflows == [20]
+    assert estimator.overflowed
+    assert estimator.queued_valid == 0
+
+
+def test_refused_change_is_refused_until_the_port_returns():
+    stimulus = pulsed(40, FILL)
+    for cycle in range(20, 23):
         mark(stimulus, cycle, dec_adj_valid=1)
-    with pytest.raises(ValueError, match="beyond the queue depth"):
-        model.run(stimulus, writes, skew_reset=0, sample_delay_reset=0)
+    assert run_small(stimulus).overflows == [20, 21, 22]
+
+
+def test_change_leaves_the_queue_after_its_retention():
+    assert run_small(pulsed(2100, FILL + (2048,))).overflows == [2048]
+    with pytest.raises(ValueError, match="may still be queued"):
+        run_small(pulsed(2100, FILL + (2049,)))
+    estimator = run_small(pulsed(2100, FILL + (2050,)))
+    assert estimator.overflows == []
+    assert estimator.queued_changes[-2:] == [2050, 2051]
+
+
+def test_status_write_clears_overflow():
+    writes = [RegisterWrite(30, STATUS, 0x2)]
+    estimator = run_small(pulsed(40, FILL + (20,)), writes)
+    assert not estimator.overflowed
+    assert estimator.responses[0][3]
+
+
+def test_status_write_without_overflow():
+    writes = [RegisterWrite(5, STATUS, 0xFFFFFFFF), RegisterWrite(30, STATUS, 0x2)]
+    estimator = run_small(pulsed(40, ()), writes)
+    assert not estimator.overflowed
+    assert [okay for *_, okay in estimator.responses] == [True, True]
+
+
+def test_status_write_of_zero_keeps_overflow():
+    for data in (0x0, 0x1, 0xFFFFFFFD):
+        estimator = run_small(pulsed(40, FILL + (20,)), [RegisterWrite(30, STATUS, data)])
+        assert estimator.overflowed
+        assert estimator.responses[0][3]
+
+
+def test_overflow_in_the_clearing_cycle_keeps_the_bit():
+    stimulus = pulsed(40, FILL + (20,))
+    assert run_small(stimulus, [RegisterWrite(20, STATUS, 0x2)]).overflowed
+    assert not run_small(stimulus, [RegisterWrite(21, STATUS, 0x2)]).overflowed
+    assert run_small(stimulus, [RegisterWrite(19, STATUS, 0x2)]).overflowed
+
+
+def test_overflow_puts_nearby_sectors_out_of_reach():
+    stimulus = pulsed(5000, FILL + (20,))
+    for cycle in range(4000, 5000):
+        mark(stimulus, cycle, dec_valid=1)
+    mark(stimulus, 4000, dec_sector_start=1)
+    mark(stimulus, 4300, dec_sector_end=1)
+    with pytest.raises(ValueError, match="within reach of an adjacent change queue overflow"):
+        run_small(stimulus)
 
 
 @pytest.mark.parametrize("case", [case.name for case in generate_cases.CASES])

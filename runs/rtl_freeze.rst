@@ -30,3 +30,17 @@ Coverage and mutants run in CI (``make ci``, step ``mutants``), with coverage fr
 - the skew buffer's packing register written through a decoded slot enable (the mutant check's translation of the RTL lost seven of every eight adjacent cycles, ``mutants_01.rst``);
 - carry-save phase sums in the correlator and the Gram accumulator and a cleared feedback copy in the solver's multiply-accumulate (placed slack of +2.7 ps on the partition and -71 ps at the top, ``place_reader_01.rst`` and ``place_top_01.rst``);
 - the internal protocol assertions removed (they fired in the netlist simulations from random starts before any reset, ``signoff_reader_01.rst``).
+
+Changes after the freeze
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Commit
+     - Change
+     - Reason
+   * - 04c173d
+     - ``control_registers``: STATUS bit 1 is write-1-to-clear, an overflow in the clearing cycle keeps it set, and a STATUS write is answered OKAY instead of SLVERR.
+     - A change of the register map in release 1.1. Firmware could re-arm the adjacent change queue overflow flag only by a core reset, which drops the sector in progress in every reader. The new cases and their results are in ``status_w1c_01.rst``, the mutants in ``mutants_03.rst``.
