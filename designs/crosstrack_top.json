@@ -78,7 +78,8 @@
       "+test=reset_axi",
       "+test=axi_phases",
       "+test=coef_backpressure",
-      "+test=bank_partial"
+      "+test=bank_partial",
+      "+test=status_clear"
     ]
   },
   "spec": "doc/specification.rst",

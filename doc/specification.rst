@@ -698,10 +698,12 @@ The reference model (``model/crosstrack_model.py``) is bit-exact to the Arithmet
      - Ready held low while newer sets are selected.
    * - bank_partial
      - A commit of three staged words, then a load and read-back. A BANK_CMD write is answered only after the bank operation.
+   * - status_clear
+     - STATUS writes in the middle of a vector case, then, on generated traffic whose ``dec_adj_valid`` pulses fill the adjacent change queue: a clear with no overflow, writes of 0 and of the other bits, a clear after an overflow, and an overflow in the clearing cycle, found from the cycle in which a STATUS read samples the bit. STATUS writes are presented while each reset alone is asserted and in the first cycle after each ends. The AXI master holds BREADY and RREADY low for random spans in this run, and every response is still checked.
 
 A short four-state simulation releases both resets on the same edge and checks that no control output is unknown afterwards.
 
-The rules that hold inside the design are checked by protocol checkers that the testbench binds to their modules, so the RTL carries no assertion of its own. They are listed below. A checker is disabled while its module's reset is low, and until the first reset of its domain that lasts at least the shortest reset allowed (8 core cycles, or 3 ``axi_clk`` edges). The reset chains into the partitions have no reset of their own, so from a random start they can show a shorter low pulse before the real reset arrives, and such a pulse never arms a checker. ``make assertions-bench`` runs the testbench's runs on the RTL with every checker bound, and ``make assertions-forced`` breaks each rule once in a small harness around the module alone.
+The rules that hold inside the design are checked by protocol checkers that the testbench binds to their modules, so the RTL carries no assertion of its own. They are listed below. A checker is disabled while its module's reset is low, and until the first reset of its domain that lasts at least the shortest reset allowed (8 core cycles, or 3 ``axi_clk`` edges). The reset chains into the partitions have no reset of their own, so from a random start they can show a shorter low pulse before the real reset arrives, and such a pulse never arms a checker. ``make assertions-bench`` runs the testbench's runs on the RTL with every checker bound, and ``make assertions-forced`` breaks each rule once in a small harness around the module alone. The run status_clear holds the AXI responses back, so the two response checkers also meet stalled responses in the testbench.
 
 .. list-table::
    :header-rows: 1
