@@ -90,7 +90,7 @@ assertions-forced: $(foreach harness,$(assertions_harnesses),$(call assertions_b
 	echo "$$failed cases failed"; \
 	test $$failed -eq 0
 
-# The testbench's eleven runs on the RTL with every checker bound, the same
+# Every run of the testbench on the RTL with every checker bound, the same
 # build as the bench target's with the checkers added. Sign-off's own bench
 # lists leave the checkers out, because its design check counts a bind as
 # reaching inside the design.
