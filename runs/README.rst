@@ -177,6 +177,26 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router, 0 deck
      - 47,157 um2 die
      - `release_1_0.rst <release_1_0.rst>`_
+   * - ``signoff run --only lock,design,bench,coverage,mutants``, commit 2b3851c
+     - top
+     - RTL function checks, PASS: 12 bench runs, lines 99.3%, branches 98.0%, mutants 30 of 30 and 20 of 20
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - `status_w1c_01.rst <status_w1c_01.rst>`_, `mutants_03.rst <mutants_03.rst>`_
+   * - ``make mutants``, commit 2b3851c
+     - partition
+     - RTL function checks, PASS: lines 99.4%, branches 97.5%, mutants 29 of 30 and 19 of 20
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - `mutants_03.rst <mutants_03.rst>`_
 
 Other records
 =============
@@ -200,3 +220,5 @@ Other records
 - ``signoff_03.rst``: the whole sign-off of both levels from a clean checkout with the outline goals, and the buffers without a load removed at their cause.
 - ``measure_04.rst``: the project's own scripts, flat timing with the bus slacks, the latency on the final netlists, the scan shift and the hand-off views on those layouts.
 - ``release_1_0.rst``: the release run from a clean checkout, ``make signoff``, ``signoff run --release`` at both levels and ``make handoff``, with its figures against the README.
+- ``status_w1c_01.rst``: the testbench cases of STATUS write-1-to-clear in release 1.1, the overflow in the clearing cycle located from the ports, and the AXI master's stalled responses seen by the response checkers.
+- ``mutants_03.rst``: coverage and mutants at both levels with write-1-to-clear, and each change of the new logic made by hand and caught.

@@ -10,12 +10,12 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. Its release run, from a clean checkout of commit abe4667, gave SIGNOFF PASS under `signoff run --release` at both levels with the figures below, and `make handoff` wrote every view ([runs/release_1_0.rst](runs/release_1_0.rst)). Later commits up to the tag change only a bench recipe, the tools README and the release records. Both levels are signed off: from a clean checkout, the whole `signoff run` gives SIGNOFF PASS for the partition `crosstrack_reader` and then for the top `crosstrack_top`, in both modes, with the outline goals of the locked limits, and the project's own scripts for the targets that sign-off does not measure all pass.
+Release 1.0 is the commit tagged `v1.0`. Its release run, from a clean checkout of commit abe4667, gave SIGNOFF PASS under `signoff run --release` at both levels with the figures below, and `make handoff` wrote every view ([runs/release_1_0.rst](runs/release_1_0.rst)). Later commits up to the tag change only a bench recipe, the tools README and the release records. After the tag, release 1.1 makes STATUS bit 1 write-1-to-clear ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Its RTL passes the testbench, coverage and mutants at both levels ([runs/status_w1c_01.rst](runs/status_w1c_01.rst), [runs/mutants_03.rst](runs/mutants_03.rst)), and its layout and sign-off have not been run. Both levels are signed off: from a clean checkout, the whole `signoff run` gives SIGNOFF PASS for the partition `crosstrack_reader` and then for the top `crosstrack_top`, in both modes, with the outline goals of the locked limits, and the project's own scripts for the targets that sign-off does not measure all pass.
 
 What is open:
 
 - Two mutants of the partition survive, each with its reason in [runs/mutants_02.rst](runs/mutants_02.rst). Mutant 26 is the clamp of the solver, which the clamp checker shows never acts in the testbench runs (4,320 scaled terms, all inside the range), and mutant 103 is equivalent in every reachable state.
-- The protocol checkers are bound into the testbench in the project's own RTL runs (`make assertions-bench`), not in sign-off's bench, whose design check refuses a testbench that reaches inside the design ([runs/assertions_01.rst](runs/assertions_01.rst)). The two AXI response checkers never see a stalled response in the testbench, whose master takes every response at once, so only their forced cases exercise them.
+- The protocol checkers are bound into the testbench in the project's own RTL runs (`make assertions-bench`), not in sign-off's bench, whose design check refuses a testbench that reaches inside the design ([runs/assertions_01.rst](runs/assertions_01.rst)). The two AXI response checkers meet stalled responses in the testbench run `test=status_clear`, whose AXI master holds its ready outputs low for random spans ([runs/status_w1c_01.rst](runs/status_w1c_01.rst)), as well as in their forced cases.
 - The top's static drop on VSS is 1.93% against its 2.0% share. Its cause is the position of the bumps against reader 0, and a checkerboard bump map moved the worst node to VDD at 1.99% ([runs/ir_01.rst](runs/ir_01.rst)). The figure rests on the assumed bump map.
 - The east inputs' room in flat timing is 57.1% against a budget of 52%. The budgets were not iterated after the first rebudget (bus plan).
 - Paths through the SRAMs, power and drop rest on the SRAMs' typical-only Liberty and on their power from the requirements, and are estimates.
@@ -57,7 +57,7 @@ The test command, which CI runs, is
 
 It runs the model's tests, the sign-off function checks with coverage and mutants at both levels, the protocol checkers on their forced cases and bound into the testbench, the partition's flow through detailed placement with its floorplan and scan checks, the equivalence check of that placed netlist against the RTL, `signoff run --early` at both levels and the four-state simulation. Its last line counts the steps that passed and failed.
 
-Other targets: `make bench` (the eleven testbench runs in a few seconds), `make cases` (regenerate the vectors with the reference model), `make synth`, `make place-reader route-reader views-reader route-top` (layout), `make signoff` (every level from the netlists to GDS, then the whole sign-off of both, the partition first), `make measure` (the project's own scripts), `make scan-shift` (the scan shift simulation), `make assertions-bench` and `make assertions-forced` (the testbench runs with the protocol checkers bound, and each checker seen to fire once), `make handoff` (GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode of both levels), `make picture-routed` (the picture above) and `make all`, which rebuilds every result from the committed files. `build/` holds every output and is never committed.
+Other targets: `make bench` (the twelve testbench runs in a few seconds), `make cases` (regenerate the vectors with the reference model), `make synth`, `make place-reader route-reader views-reader route-top` (layout), `make signoff` (every level from the netlists to GDS, then the whole sign-off of both, the partition first), `make measure` (the project's own scripts), `make scan-shift` (the scan shift simulation), `make assertions-bench` and `make assertions-forced` (the testbench runs with the protocol checkers bound, and each checker seen to fire once), `make handoff` (GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode of both levels), `make picture-routed` (the picture above) and `make all`, which rebuilds every result from the committed files. `build/` holds every output and is never committed.
 
 Each stage (synthesis of each level, then floorplan, placement, clock tree, routing, finish and views) keeps a stamp in `build/stamps/` with the hashes of the files it reads and of the stages before it. Make redoes a stage when that content changes, together with the stages after it, and not for the dates that a checkout gives its files, so a kept `build/` serves a fresh clone. Deleting a stage's stamp redoes that stage ([runs/reuse_01.rst](runs/reuse_01.rst)).
 
