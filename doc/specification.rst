@@ -672,7 +672,7 @@ Port delays at the top and the partition budgets are given in the integration no
 Verification
 ============
 
-The reference model (``model/crosstrack_model.py``) is bit-exact to the Arithmetic and Buffers sections and writes the expected estimates for the testbench's vector cases, each with its latency from the Estimate path. The self-checking testbench drives the top and checks every servo output and every streamed beat. In every run it checks that each estimate arrives exactly 115 - r cycles after its sector end on the ports, neither earlier nor later, and in the vector cases also that this is the model's count. Its runs are listed below.
+The reference model (``model/crosstrack_model.py``) is bit-exact to the Arithmetic and Buffers sections and writes the expected estimates for the testbench's vector cases, each with its latency from the Estimate path. It keeps the adjacent change queue and STATUS bit 1, but not the wrong delayed valid that a refused change leaves, so it declines to estimate a sector within reach of an overflow, and the vector cases never overflow the queue. The self-checking testbench drives the top and checks every servo output and every streamed beat. In every run it checks that each estimate arrives exactly 115 - r cycles after its sector end on the ports, neither earlier nor later, and in the vector cases also that this is the model's count. Its runs are listed below.
 
 .. list-table::
    :header-rows: 1
