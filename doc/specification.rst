@@ -380,7 +380,9 @@ A skew buffer packs 8 cycles of 4 decisions into one 32-bit word, so its 256 wor
 
 Each skew buffer keeps two read lanes, one for the set delay in force and one that follows the shadow SKEW register, so that a committed delay takes effect exactly at a sector start. A lane that takes a new delay needs 32 cycles to settle, so a sector that applies a set delay written fewer than 32 cycles before its start can be held.
 
-The buffer is written every cycle, valid or not. The times at which ``dec_adj_valid`` changes are kept in a queue of |ADJ_QUEUE_DEPTH| entries and replayed D bits later, so each adjacent decision keeps the valid of its own port cycle. A change that finds the queue full sets STATUS bit 1, which stays until the core reset, and holds every sector that it can affect.
+The buffer is written every cycle, valid or not. The times at which ``dec_adj_valid`` changes are kept in a queue of |ADJ_QUEUE_DEPTH| entries and replayed D bits later, so each adjacent decision keeps the valid of its own port cycle. A change stays in the queue for |CHANGE_RETENTION| cycles, the time that the buffer holds, because a read lane that takes a new set delay must find the valid of every decision that it can still read. A change that finds |ADJ_QUEUE_DEPTH| changes of the last |CHANGE_RETENTION| cycles in the queue is refused. The queue keeps the last value that it took, so every later cycle in which ``dec_adj_valid`` differs from that value is refused too, and a single cycle of the other value gives one refused change.
+
+A refused change sets STATUS bit 1 and holds every sector that is open at some time in the |DAMAGE_CYCLES| cycles after it, because the delayed adjacent valid can be wrong for that long. The bit stays set until firmware writes 1 to it or the core reset clears it. An overflow in the cycle in which the write clears the bit sets it again, so no overflow is lost. A write of 0 to bit 1 leaves it as it is, and the other bits of STATUS ignore writes.
 
 Fill and hold
 -------------
@@ -670,7 +672,7 @@ Port delays at the top and the partition budgets are given in the integration no
 Verification
 ============
 
-The reference model (``model/crosstrack_model.py``) is bit-exact to the Arithmetic and Buffers sections and writes the expected estimates for the testbench's vector cases, each with its latency from the Estimate path. The self-checking testbench drives the top and checks every servo output and every streamed beat. In every run it checks that each estimate arrives exactly 115 - r cycles after its sector end on the ports, neither earlier nor later, and in the vector cases also that this is the model's count. Its runs are listed below.
+The reference model (``model/crosstrack_model.py``) is bit-exact to the Arithmetic and Buffers sections and writes the expected estimates for the testbench's vector cases, each with its latency from the Estimate path. It keeps the adjacent change queue and STATUS bit 1, but not the wrong delayed valid that a refused change leaves, so it declines to estimate a sector within reach of an overflow, and the vector cases never overflow the queue. The self-checking testbench drives the top and checks every servo output and every streamed beat. In every run it checks that each estimate arrives exactly 115 - r cycles after its sector end on the ports, neither earlier nor later, and in the vector cases also that this is the model's count. Its runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -696,10 +698,12 @@ The reference model (``model/crosstrack_model.py``) is bit-exact to the Arithmet
      - Ready held low while newer sets are selected.
    * - bank_partial
      - A commit of three staged words, then a load and read-back. A BANK_CMD write is answered only after the bank operation.
+   * - status_clear
+     - STATUS writes in the middle of a vector case, then, on generated traffic whose ``dec_adj_valid`` pulses fill the adjacent change queue: a clear with no overflow, writes of 0 and of the other bits, a clear after an overflow, and an overflow in the clearing cycle, found from the cycle in which a STATUS read samples the bit. STATUS writes are presented while each reset alone is asserted and in the first cycle after each ends. The AXI master holds BREADY and RREADY low for random spans in this run, and every response is still checked.
 
 A short four-state simulation releases both resets on the same edge and checks that no control output is unknown afterwards.
 
-The rules that hold inside the design are checked by protocol checkers that the testbench binds to their modules, so the RTL carries no assertion of its own. They are listed below. A checker is disabled while its module's reset is low, and until the first reset of its domain that lasts at least the shortest reset allowed (8 core cycles, or 3 ``axi_clk`` edges). The reset chains into the partitions have no reset of their own, so from a random start they can show a shorter low pulse before the real reset arrives, and such a pulse never arms a checker. ``make assertions-bench`` runs the testbench's runs on the RTL with every checker bound, and ``make assertions-forced`` breaks each rule once in a small harness around the module alone.
+The rules that hold inside the design are checked by protocol checkers that the testbench binds to their modules, so the RTL carries no assertion of its own. They are listed below. A checker is disabled while its module's reset is low, and until the first reset of its domain that lasts at least the shortest reset allowed (8 core cycles, or 3 ``axi_clk`` edges). The reset chains into the partitions have no reset of their own, so from a random start they can show a shorter low pulse before the real reset arrives, and such a pulse never arms a checker. ``make assertions-bench`` runs the testbench's runs on the RTL with every checker bound, and ``make assertions-forced`` breaks each rule once in a small harness around the module alone. The run status_clear holds the AXI responses back, so the two response checkers also meet stalled responses in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -751,4 +755,6 @@ The rules that hold inside the design are checked by protocol checkers that the 
 .. |D_MIN| replace:: 48
 .. |SAMPLE_READ| replace:: 5
 .. |ADJ_QUEUE_DEPTH| replace:: 8
+.. |CHANGE_RETENTION| replace:: 2,048
+.. |DAMAGE_CYCLES| replace:: 4,096
 .. |COEF_FIRST_BEAT| replace:: 4
