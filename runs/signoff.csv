@@ -15,7 +15,7 @@ crosstrack_reader,timed_endpoints,21776
 crosstrack_reader,wire_length_um,148362
 crosstrack_top,bench_cycles,8717
 crosstrack_top,bench_estimate_latency_cycles,115
-crosstrack_top,cell_area_um2,3550.99
+crosstrack_top,cell_area_um2,3551.76
 crosstrack_top,core_area_um2,47091.8
 crosstrack_top,die_area_um2,47157.3
 crosstrack_top,excepted_endpoints,48
@@ -23,8 +23,8 @@ crosstrack_top,exceptions,8
 crosstrack_top,hold_slack_ns,0.01322
 crosstrack_top,max_delays_ns,0.909
 crosstrack_top,period_ns,0.909
-crosstrack_top,power_mw,130.329
+crosstrack_top,power_mw,130.33
 crosstrack_top,setup_slack_ns,0.095787
-crosstrack_top,synth_cells,15317
+crosstrack_top,synth_cells,15289
 crosstrack_top,timed_endpoints,20278
-crosstrack_top,wire_length_um,133704
+crosstrack_top,wire_length_um,133843
