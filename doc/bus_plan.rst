@@ -61,7 +61,7 @@ The latencies of the samples and of the decisions were shown in a netlist simula
 Routes and slack
 ================
 
-Every bus runs as a feedthrough, and none takes a channel route of its own. Its pins sit on M4 at both edges of every partition, so each hop between neighbours crosses its 12 um channel on M4. Between the die's west edge and reader 0, and between reader 3 and the top column, the top's router takes M2 to M7. The slacks come from flat timing across both levels (``make flat-timing``, ``scripts/flat_timing.tcl``) on the release layouts, with each level's final netlist linked and sign-off's extracted parasitics read for each instance (``runs/measure_04.rst``). Setup is taken at the slow corner and hold at the fast one, in the functional mode, and each figure is the worst path through any pin of the bus on any partition. The SRAMs have a typical view only, so paths through them are estimates.
+Every bus runs as a feedthrough, and none takes a channel route of its own. Its pins sit on M4 at both edges of every partition, so each hop between neighbours crosses its 12 um channel on M4. Between the die's west edge and reader 0, and between reader 3 and the top column, the top's router takes M2 to M7. The slacks come from flat timing across both levels (``make flat-timing``, ``scripts/flat_timing.tcl``) on the release-1.1 layouts, with each level's final netlist linked and sign-off's extracted parasitics read for each instance (``runs/release_1_1.rst``). Release 1.0 gave the same figures but +242.4 ps for the register requests' setup slack (``runs/measure_04.rst``). Setup is taken at the slow corner and hold at the fast one, in the functional mode, and each figure is the worst path through any pin of the bus on any partition. The SRAMs have a typical view only, so paths through them are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +94,7 @@ Every bus runs as a feedthrough, and none takes a channel route of its own. Its 
      - 392
      - M4
      - feedthrough
-     - +242.4
+     - +242.5
      - +68.0
    * - Register responses
      - 280

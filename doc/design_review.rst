@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. Each finding below gives that case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Figures of layout runs come from the released layouts, signed off in ``runs/signoff_03.rst`` and ``runs/release_1_0.rst`` and measured in ``runs/measure_04.rst``.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. Each finding below gives that case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Figures of layout runs come from the released layouts, signed off in ``runs/signoff_03.rst`` and ``runs/release_1_0.rst`` and measured in ``runs/measure_04.rst``, and for release 1.1 signed off and measured in ``runs/release_1_1.rst``.
 
 First review
 ============

@@ -53,7 +53,7 @@ The top's sign-off configuration has a ``[frozen]`` table that holds ports, pins
 Release 1.1
 ===========
 
-Release 1.1 makes STATUS bit 1 write-1-to-clear (interface, Registers). Synthesis keeps the request register that the local unit and the register chain share (``node.top.forward_data``), so the change reads the write flag, the offset and the data from it. Two registers get a gate in front of their D input, and six gates decode the write:
+Release 1.1 makes STATUS bit 1 write-1-to-clear (Interface, Registers and Where requests meet). Synthesis keeps the request register that the local unit and the register chain share (``node.top.forward_data``), so the change reads the write flag, the offset and the data from it. Two registers get a gate in front of their D input, and six gates decode the write:
 
 .. list-table::
    :header-rows: 1

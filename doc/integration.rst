@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``crosstrack_top`` is placed as one hard block of 376.704 by 125.184 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan). Figures below come from the released layouts, signed off in ``runs/release_1_0.rst`` and measured by the project's scripts in ``runs/measure_04.rst``.
+``crosstrack_top`` is placed as one hard block of 376.704 by 125.184 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan). Figures below come from the layouts of release 1.1, signed off and measured by the project's scripts in ``runs/release_1_1.rst``. Release 1.0 gave the same figures (``runs/release_1_0.rst``, ``runs/measure_04.rst``).
 
 Views
 =====
@@ -40,7 +40,7 @@ Changes in release 1.1
 
 Release 1.1 changes one register of the top window. STATUS bit 1 (adjacent change queue overflowed) is write-1-to-clear, so firmware can re-arm it without a core reset. A write to STATUS is answered with OKAY, where release 1.0 answered SLVERR. Writing 1 to bit 1 clears it unless an overflow comes in the same cycle, writing 0 leaves it, and the other bits ignore writes. Reads, the other registers, the ports and the resets are unchanged.
 
-The top of release 1.1 is an ECO on the routed release-1.0 top, with its placement, clock tree, pins and outline kept (``doc/eco.rst``). The partition is unchanged. Against release 1.0, by SHA-256 of the files that ``make handoff`` writes:
+The top of release 1.1 is an ECO on the routed release-1.0 top, with its placement, clock tree, pins and outline kept (``doc/eco.rst``). The partition is unchanged. Against release 1.0, by SHA-256 of the files that ``make handoff`` writes, with the dates of writing zeroed in the GDS files (``scripts/gds_digest.py``):
 
 .. list-table::
    :header-rows: 1

@@ -197,6 +197,76 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - not routed
      - not built
      - `mutants_03.rst <mutants_03.rst>`_
+   * - ``make route-top`` (ECO on the routed release-1.0 top), commit 61ef298
+     - top
+     - GDS: 8 cells added, 25 nets rerouted, release cells in place
+     - +84.0 (global route estimate)
+     - 0
+     - +15.0 (global route estimate)
+     - not reported
+     - 0 router
+     - 47,157 um2 die
+     - `eco_01.rst <eco_01.rst>`_
+   * - ``make signoff SIGNOFF_ARGS=--record``, commit 5f72d17
+     - partition
+     - whole sign-off, PASS, layout unchanged
+     - +26.2
+     - 0
+     - +7.1
+     - as in ``signoff_03.rst``
+     - 0 router, 0 deck
+     - 8,241 um2 die, 65.4%
+     - `signoff_04.rst <signoff_04.rst>`_
+   * - ``make signoff SIGNOFF_ARGS=--record``, commit 5f72d17
+     - top
+     - whole sign-off with the frozen table, PASS
+     - +95.8
+     - 0
+     - +13.2
+     - not reported
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `signoff_04.rst <signoff_04.rst>`_
+   * - ``make signoff``, clean checkout, commit 6b7d193
+     - partition
+     - GDS, whole sign-off with the record check, PASS
+     - +26.2
+     - 0
+     - +7.1
+     - as in ``signoff_03.rst``
+     - 0 router, 0 deck
+     - 8,241 um2 die, 65.4%
+     - `release_1_1.rst <release_1_1.rst>`_
+   * - ``make signoff``, clean checkout, commit 6b7d193
+     - top
+     - release-1.0 GDS, ECO, whole sign-off with the frozen table and the record check, PASS
+     - +95.8
+     - 0
+     - +13.2
+     - not reported
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `release_1_1.rst <release_1_1.rst>`_
+   * - ``signoff run --release``, clean checkout, commit 6b7d193
+     - partition
+     - whole sign-off, release bars, PASS
+     - +26.2
+     - 0
+     - +7.1
+     - as above
+     - 0 router, 0 deck
+     - 8,241 um2 die
+     - `release_1_1.rst <release_1_1.rst>`_
+   * - ``signoff run --release``, clean checkout, commit 6b7d193
+     - top
+     - whole sign-off, release bars, PASS
+     - +95.8
+     - 0
+     - +13.2
+     - as above
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `release_1_1.rst <release_1_1.rst>`_
 
 Other records
 =============
@@ -222,3 +292,6 @@ Other records
 - ``release_1_0.rst``: the release run from a clean checkout, ``make signoff``, ``signoff run --release`` at both levels and ``make handoff``, with its figures against the README.
 - ``status_w1c_01.rst``: the testbench cases of STATUS write-1-to-clear in release 1.1, the overflow in the clearing cycle located from the ports, and the AXI master's stalled responses seen by the response checkers.
 - ``mutants_03.rst``: coverage and mutants at both levels with write-1-to-clear, and each change of the new logic made by hand and caught.
+- ``eco_01.rst``: the ECO stage of release 1.1 on the routed release-1.0 top, the faults met while it was built, the places of the new cells, the frozen figures and a last-repair trial.
+- ``signoff_04.rst``: the whole sign-off of release 1.1, the top with its frozen table and the equivalence check against the release-1.1 RTL.
+- ``release_1_1.rst``: the release run of release 1.1 from a clean checkout, ``make signoff``, ``signoff run --release`` at both levels and the project's own scripts in that checkout, with its figures against the README and each view against release 1.0.

@@ -59,5 +59,14 @@ Every check that the project writes was run once on a bad input, 2026-12-21, by 
    * - Protocol checkers (``make assertions-forced``, ``make assertions-bench``)
      - a checker that always fires, one that never fires, a narrowed clamp range
      - the cases concerned fail, exit 2 (``assertions_01.rst``)
+   * - ECO stage (``make route-top``)
+     - a change file that names a register the database lacks
+     - ``eco: no register node.top.forward_data[46]``, and make stops (``eco_01.rst``)
+   * - Release-1.0 RTL from its reverse patch
+     - the patch with one context line changed
+     - ``1 out of 3 hunks FAILED``, and make stops (``eco_01.rst``)
+   * - GDS digest without dates (``scripts/gds_digest.py``)
+     - a GDS cut after 1,000 bytes
+     - ``bad record length 44 at byte 962``, exit 1 (``release_1_1.rst``)
 
 The testbench's directed checks added for the mutant survivors were each seen to fail on their mutant (``mutants_01.rst``).
