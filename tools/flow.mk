@@ -7,41 +7,85 @@ DEF_TOOL ?= openroad
 build_root = $(abspath $(BUILD_DIR))
 platform_dir = $(FLOW_HOME)/platforms/asap7
 
-# work, result and log folders of one level
-work_dir = $(build_root)/$(1)/layout
-results_dir = $(call work_dir,$(1))/results/asap7/$(1)/base
-logs_dir = $(call work_dir,$(1))/logs/asap7/$(1)/base
+# Each layout build is a level in a flow variant with a configuration of its
+# own: crosstrack_reader and crosstrack_top are release 1.0 (the partition
+# also serves release 1.1), and the _1_2 builds are release 1.2, laid out
+# again with spare cells. The top's release 1.1 is its ECO on release 1.0.
+layout_builds = crosstrack_reader crosstrack_top crosstrack_reader_1_2 crosstrack_top_1_2
+level.crosstrack_reader = crosstrack_reader
+level.crosstrack_top = crosstrack_top
+level.crosstrack_reader_1_2 = crosstrack_reader
+level.crosstrack_top_1_2 = crosstrack_top
+variant.crosstrack_reader = base
+variant.crosstrack_top = base
+variant.crosstrack_reader_1_2 = release_1_2
+variant.crosstrack_top_1_2 = release_1_2
+config.crosstrack_reader = flow/crosstrack_reader/config.mk
+config.crosstrack_top = flow/crosstrack_top/config.mk
+config.crosstrack_reader_1_2 = flow/crosstrack_reader/release_1_2.mk
+config.crosstrack_top_1_2 = flow/crosstrack_top/release_1_2.mk
 
-# The top's layout is the signed-off release 1.0, and its ECO variant takes
-# it on to the current RTL. Each level's netlist, synthesis stamp, routed
-# copies and final database follow from these.
+# the build that every later target reads, per level
+current.crosstrack_reader = crosstrack_reader_1_2
+current.crosstrack_top = crosstrack_top_1_2
+
+# work, result and log folders of one build
+work_dir = $(build_root)/$(level.$(1))/layout
+results_dir = $(call work_dir,$(1))/results/asap7/$(level.$(1))/$(variant.$(1))
+logs_dir = $(call work_dir,$(1))/logs/asap7/$(level.$(1))/$(variant.$(1))
+reports_dir = $(call work_dir,$(1))/reports/asap7/$(level.$(1))/$(variant.$(1))
+
+# each build's netlist and synthesis stamp, the folder of its routed copies
+# and views, and where its final database lies
 layout_netlist.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader/synth.v
 layout_netlist.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_0/synth.v
+layout_netlist.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/synth.v
+layout_netlist.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/synth.v
 layout_synth.crosstrack_reader = crosstrack_reader.synth
 layout_synth.crosstrack_top = crosstrack_top.release.synth
+layout_synth.crosstrack_reader_1_2 = crosstrack_reader.synth
+layout_synth.crosstrack_top_1_2 = crosstrack_top.synth
 routed_dir.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader
 routed_dir.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_0
+routed_dir.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/release_1_2
+routed_dir.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2
 final_variant.crosstrack_reader = base
 final_variant.crosstrack_top = eco
+final_variant.crosstrack_reader_1_2 = release_1_2
+final_variant.crosstrack_top_1_2 = release_1_2
 final_stamp.crosstrack_reader = crosstrack_reader.finish
 final_stamp.crosstrack_top = crosstrack_top.eco_finish
-final_results_dir = $(call work_dir,$(1))/results/asap7/$(1)/$(final_variant.$(1))
+final_stamp.crosstrack_reader_1_2 = crosstrack_reader_1_2.finish
+final_stamp.crosstrack_top_1_2 = crosstrack_top_1_2.finish
+final_results_dir = $(call work_dir,$(1))/results/asap7/$(level.$(1))/$(final_variant.$(1))
+
+# the folder of each build's finished copies: the top's release 1.1 is the
+# ECO's, release 1.0's routed top stays in its own folder
+final_dir.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader
+final_dir.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_1
+final_dir.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/release_1_2
+final_dir.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2
+
+# the partition build whose views and GDS a top build reads
+partition.crosstrack_top = crosstrack_reader
+partition.crosstrack_top_1_2 = crosstrack_reader_1_2
 
 # the netlist comes from synthesis, so the flow's own synthesis is skipped,
 # its two outputs put in place, and -o keeps make from rebuilding them
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(config.$(1)) \
+	FLOW_VARIANT=$(variant.$(1)) \
 	WORK_HOME=$(call work_dir,$(1)) \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
 	NUM_CORES=$(FLOW_THREADS) \
-	SYNTH_NETLIST_FILES=$(build_root)/$(1)/synth.v \
+	SYNTH_NETLIST_FILES=$(build_root)/$(level.$(1))/synth.v \
 	-o $(call results_dir,$(1))/1_2_yosys.v \
 	-o $(call results_dir,$(1))/1_2_yosys.sdc
 
 # The layout SDC sources the level's SDC beside it, so the flow's copy only
 # points at it. The database is read in again every time, because -o also
 # hides a new netlist or SDC from the rule that would redo it.
-layout_sdc = $(CONSTRAINTS_DIR)/$(1)_layout.sdc
+layout_sdc = $(CONSTRAINTS_DIR)/$(level.$(1))_layout.sdc
 
 define take_netlist
 	mkdir -p $(call results_dir,$(1))
@@ -71,16 +115,23 @@ $(sample_buffer_lef): $(platform_dir)/lef/fakeregfile_128x64.lef
 cell_lefs = $(platform_dir)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(platform_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 reader_lefs = $(cell_lefs) $(sample_buffer_lef) $(platform_dir)/lef/fakeram7_64x256.lef
-top_lefs = $(cell_lefs) $(platform_dir)/lef/fakeram7_256x32.lef $(BUILD_DIR)/crosstrack_reader/crosstrack_reader.lef
+top_lefs = $(cell_lefs) $(platform_dir)/lef/fakeram7_256x32.lef $(final_dir.$(current.crosstrack_reader))/crosstrack_reader.lef
 
-.PHONY: place-reader place-top release-1.0 abstract-reader timing-reader timing-top \
+# the folder of each build's placed DEF and netlist
+folder.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader
+folder.crosstrack_top = $(BUILD_DIR)/crosstrack_top
+folder.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/release_1_2
+folder.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2
+
+.PHONY: place-reader place-top release-1.0 release-1.1 abstract-reader timing-reader timing-top \
 	route-reader views-reader route-top views-top \
 	check-floorplan-reader check-floorplan-top picture-reader picture-top ci-place-reader
 
 # Stamps of the layout stages. A hook counts for the stage whose variable
-# names it in config.mk, together with the scripts that it sources, and a
-# hook under any other variable counts for the floorplan. Both SDCs are read
-# where the netlist is taken in, ahead of the floorplan.
+# names it in the build's configuration, together with the scripts that it
+# sources, and a hook under any other variable counts for the floorplan. A
+# configuration file may include another, whose settings it overrides. Both
+# SDCs are read where the netlist is taken in, ahead of the floorplan.
 hook_variables.place = PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL \
 	PRE_IO_PLACEMENT_TCL POST_IO_PLACEMENT_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL \
 	PRE_RESIZE_TCL POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
@@ -90,9 +141,10 @@ hook_variables.route = FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL 
 hook_variables.finish = PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 later_hook_variables = $(foreach stage,place cts route finish,$(hook_variables.$(stage)))
 
-config_hooks = $(shell sed -n 's|^\(override \)\{0,1\}export \([A-Z0-9_]*\) *[?:]\{0,1\}= *\$$(DESIGN_DIR)/\.\./scripts/\([A-Za-z0-9_.-]*\.tcl\) *$$|\2:flow/scripts/\3|p' flow/$(1)/config.mk)
-config_hooks.crosstrack_reader := $(call config_hooks,crosstrack_reader)
-config_hooks.crosstrack_top := $(call config_hooks,crosstrack_top)
+config_files = $(sort $(shell sed -n 's|^include \$$(dir \$$(DESIGN_CONFIG))\([A-Za-z0-9_.-]*\.mk\) *$$|$(dir $(1))\1|p' $(1))) $(1)
+config_hooks = $(shell sed -n 's|^\(override \)\{0,1\}export \([A-Z0-9_]*\) *[?:]\{0,1\}= *\$$(DESIGN_DIR)/\.\./scripts/\([A-Za-z0-9_.-]*\.tcl\) *$$|\2:flow/scripts/\3|p' \
+	$(call config_files,$(config.$(1))) | awk -F: '{ hook[$$1] = $$0 } END { for (name in hook) print hook[name] }' | sort)
+$(foreach build,$(layout_builds),$(eval config_hooks.$(build) := $(call config_hooks,$(build))))
 
 hook_variable = $(firstword $(subst :, ,$(1)))
 hook_file = $(lastword $(subst :, ,$(1)))
@@ -106,43 +158,46 @@ with_sourced = $(sort $(1) $(call sourced_scripts,$(1)))
 hook_files = $(call with_sourced,$(call with_sourced,$(call stage_hooks,$(1),$(2))))
 
 # a script that no stage hashes would change nothing, so it stops make
-stage_scripts = $(foreach level,crosstrack_reader crosstrack_top,$(foreach stage,floorplan place cts route finish,$(call hook_files,$(level),$(stage))))
+stage_scripts = $(foreach build,$(layout_builds),$(foreach stage,floorplan place cts route finish,$(call hook_files,$(build),$(stage))))
 check_scripts = flow/scripts/reader_abstract.tcl flow/scripts/placed_checks.tcl flow/scripts/placed_timing.tcl
 eco_scripts = flow/scripts/eco.tcl
 unstamped_scripts := $(filter-out $(stage_scripts) $(check_scripts) $(eco_scripts),$(wildcard flow/scripts/*.tcl))
-$(if $(unstamped_scripts),$(error no stage stamp covers $(unstamped_scripts): name it in a config.mk or among the check scripts))
+$(if $(unstamped_scripts),$(error no stage stamp covers $(unstamped_scripts): name it in a configuration or among the check scripts))
 
-layout_constraints = $(call layout_sdc,$(1)) $(CONSTRAINTS_DIR)/$(1).sdc $(sdc_helper)
+layout_constraints = $(call layout_sdc,$(1)) $(CONSTRAINTS_DIR)/$(level.$(1)).sdc $(sdc_helper)
 layout_settings = $(LAYOUT_EXE) $(shell $(LAYOUT_EXE) -version) $(FLOW_HOME)
 
-# $(1) level, $(2) stamps of other levels that its floorplan reads
+# $(1) build, $(2) stamps of other builds that its floorplan reads
 define layout_stamps
-$(call stamp_rule,$(1).floorplan,flow/$(1)/config.mk $(call layout_constraints,$(1)) $(call hook_files,$(1),floorplan),$(layout_synth.$(1)) $(2),layout_settings)
+$(call stamp_rule,$(1).floorplan,$(call config_files,$(config.$(1))) $(call layout_constraints,$(1)) $(call hook_files,$(1),floorplan),$(layout_synth.$(1)) $(2),layout_settings)
 $(call stamp_rule,$(1).place,$(call hook_files,$(1),place),$(1).floorplan,layout_settings)
 $(call stamp_rule,$(1).cts,$(call hook_files,$(1),cts),$(1).place,layout_settings)
 $(call stamp_rule,$(1).route,$(call hook_files,$(1),route),$(1).cts,layout_settings)
 $(call stamp_rule,$(1).finish,$(call hook_files,$(1),finish),$(1).route,layout_settings)
-$(call stamp_rule,$(1).views,flow/scripts/reader_abstract.tcl $(CONSTRAINTS_DIR)/$(1).sdc $(sdc_helper),$(final_stamp.$(1)),layout_settings)
+$(call stamp_rule,$(1).views,flow/scripts/reader_abstract.tcl $(CONSTRAINTS_DIR)/$(level.$(1)).sdc $(sdc_helper),$(final_stamp.$(1)),layout_settings)
 endef
 
 $(eval $(call layout_stamps,crosstrack_reader))
 $(eval $(call layout_stamps,crosstrack_top,crosstrack_reader.views))
+$(eval $(call layout_stamps,crosstrack_reader_1_2))
+$(eval $(call layout_stamps,crosstrack_top_1_2,crosstrack_reader_1_2.views))
 
-# Layout stages of one level. Each runs the flow's stages unconditionally
+# Layout stages of one build. Each runs the flow's stages unconditionally
 # from the database that the stage before saved, so make alone decides what
-# is redone. $(1) level, $(2) outputs of other stages that its floorplan
+# is redone. $(1) build, $(2) outputs of other stages that its floorplan
 # reads, $(3) those that its GDS reads.
 define layout_stages
 $(call results_dir,$(1))/2_floorplan.odb: $(layout_netlist.$(1)) $(2) $(call stamp,$(1).floorplan)
 	$$(call take_netlist,$(1))
 	$$(call orfs,$(1)) do-floorplan
 
-$(BUILD_DIR)/$(1)/placed.def: $(call results_dir,$(1))/2_floorplan.odb $(call stamp,$(1).place)
+$(folder.$(1))/placed.def: $(call results_dir,$(1))/2_floorplan.odb $(call stamp,$(1).place)
 	$$(call orfs,$(1)) do-place
 	$$(call stage_def,$(1),3_place)
+	mkdir -p $$(@D)
 	cp $(call results_dir,$(1))/3_place.odb.def $$@
 
-$(call results_dir,$(1))/4_cts.odb: $(BUILD_DIR)/$(1)/placed.def $(call stamp,$(1).cts)
+$(call results_dir,$(1))/4_cts.odb: $(folder.$(1))/placed.def $(call stamp,$(1).cts)
 	$$(call orfs,$(1)) do-cts
 	$$(call stage_def,$(1),4_cts)
 
@@ -158,56 +213,53 @@ $(routed_dir.$(1))/final.def: $(call results_dir,$(1))/5_route.odb $(3) $(call s
 	for file in gds v spef sdc odb def; do \
 		cp $(call results_dir,$(1))/6_final.$$$$file $(routed_dir.$(1))/final.$$$$file || exit 1; \
 	done
+
+# the placed and stitched netlist, for the equivalence check
+$(folder.$(1))/placed.v: $(folder.$(1))/placed.def
+	$$(call orfs,$(1)) 3_place.odb.v
+	cp $(call results_dir,$(1))/3_place.odb.v $$@
 endef
 
-$(eval $(call layout_stages,crosstrack_reader,$(sample_buffer_lef)))
-
-# partition through detailed placement, then to GDS
-place-reader: $(BUILD_DIR)/crosstrack_reader/placed.def
-route-reader: $(BUILD_DIR)/crosstrack_reader/final.def
-
-# the placed and stitched partition, for the equivalence check
-$(BUILD_DIR)/crosstrack_reader/placed.v: $(BUILD_DIR)/crosstrack_reader/placed.def
-	$(call orfs,crosstrack_reader) 3_place.odb.v
-	cp $(call results_dir,crosstrack_reader)/3_place.odb.v $@
-
-# Each Liberty view of the routed partition is written in a session of its
-# own, since a session with several corners gives every view the slow
+# Each Liberty view of a routed level is written in a session of its own,
+# since a session with several corners gives every view the slow
 # clock-to-output. The views are written against the level's own SDC, not
 # the layout one, whose exception on scan_en would drop that pin's setup arc,
 # and without set_driving_cell, which write_timing_model would count into
 # every arc.
-level_views = $(BUILD_DIR)/$(1)/$(1).lef \
-	$(foreach corner,slow typical fast,$(BUILD_DIR)/$(1)/$(1)_$(corner).lib)
+level_views = $(final_dir.$(1))/$(level.$(1)).lef \
+	$(foreach corner,slow typical fast,$(final_dir.$(1))/$(level.$(1))_$(corner).lib)
 
 define write_views
-	grep -v set_driving_cell $(CONSTRAINTS_DIR)/$(1).sdc > $(call final_results_dir,$(1))/6_final_views.sdc
+	grep -v set_driving_cell $(CONSTRAINTS_DIR)/$(level.$(1)).sdc > $(call final_results_dir,$(1))/6_final_views.sdc
 	for corner in slow typical fast; do \
 		$(call orfs,$(1)) run CORNERS=$$corner FLOW_VARIANT=$(final_variant.$(1)) \
 			RUN_SCRIPT=$(CURDIR)/flow/scripts/reader_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
-	cp $(call final_results_dir,$(1))/$(1).lef $(BUILD_DIR)/$(1)/
+	mkdir -p $(final_dir.$(1))
+	cp $(call final_results_dir,$(1))/$(level.$(1)).lef $(final_dir.$(1))/
 	for corner in slow typical fast; do \
-		cp $(call final_results_dir,$(1))/$(1)_$$corner.lib $(BUILD_DIR)/$(1)/ || exit 1; \
+		cp $(call final_results_dir,$(1))/$(level.$(1))_$$corner.lib $(final_dir.$(1))/ || exit 1; \
 	done
 endef
 
-reader_views = $(call level_views,crosstrack_reader)
+define views_rule
+$(call level_views,$(1)) &: $(final_dir.$(1))/final.def $(call stamp,$(1).views)
+	$$(call write_views,$(1))
+endef
 
-views-reader abstract-reader: $(reader_views)
+# partitions, then the tops with the partition of their release as a macro,
+# its routed GDS merged at the end
+$(eval $(call layout_stages,crosstrack_reader,$(sample_buffer_lef)))
+$(eval $(call layout_stages,crosstrack_reader_1_2,$(sample_buffer_lef)))
+$(foreach build,crosstrack_reader crosstrack_reader_1_2,$(eval $(call views_rule,$(build))))
+$(foreach build,crosstrack_top crosstrack_top_1_2, \
+	$(eval $(call layout_stages,$(build),$(call level_views,$(partition.$(build))),$(final_dir.$(partition.$(build)))/final.def)))
+$(foreach build,crosstrack_top crosstrack_top_1_2,$(eval $(call views_rule,$(build))))
 
-$(reader_views) &: $(BUILD_DIR)/crosstrack_reader/final.def $(call stamp,crosstrack_reader.views)
-	$(call write_views,crosstrack_reader)
-
-# top with the partition as a macro, its routed GDS merged at the end
-$(eval $(call layout_stages,crosstrack_top,$(reader_views),$(BUILD_DIR)/crosstrack_reader/final.def))
-
-place-top: $(BUILD_DIR)/crosstrack_top/placed.def
-release-1.0: $(BUILD_DIR)/crosstrack_top/release_1_0/final.def
-
-# The ECO sources every change file in eco/changes, in name order, on the
-# routed release-1.0 database, then routes what changed. The flow's own
-# final stages extract it and merge the partitions' GDS.
+# The top's release 1.1 is an ECO that sources every change file in
+# eco/changes, in name order, on the routed release-1.0 database, then
+# routes what changed. The flow's own final stages extract it and merge the
+# partitions' GDS.
 eco_changes = $(sort $(wildcard eco/changes/*.tcl))
 eco_results = $(call final_results_dir,crosstrack_top)
 
@@ -223,34 +275,38 @@ $(eco_results)/5_route.odb: $(BUILD_DIR)/crosstrack_top/release_1_0/final.def $(
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	test -s $@
 
-$(BUILD_DIR)/crosstrack_top/final.def: $(eco_results)/5_route.odb $(BUILD_DIR)/crosstrack_reader/final.def $(call stamp,crosstrack_top.eco_finish)
+$(final_dir.crosstrack_top)/final.def: $(eco_results)/5_route.odb $(BUILD_DIR)/crosstrack_reader/final.def $(call stamp,crosstrack_top.eco_finish)
 	$(call orfs,crosstrack_top) FLOW_VARIANT=eco do-finish do-gds
+	mkdir -p $(@D)
 	for file in gds v spef sdc odb def; do \
-		cp $(eco_results)/6_final.$$file $(BUILD_DIR)/crosstrack_top/final.$$file || exit 1; \
+		cp $(eco_results)/6_final.$$file $(@D)/final.$$file || exit 1; \
 	done
 
-route-top: $(BUILD_DIR)/crosstrack_top/final.def
+# releases by number, and the current one by level
+release-1.0: $(BUILD_DIR)/crosstrack_top/release_1_0/final.def
+release-1.1: $(final_dir.crosstrack_top)/final.def
+place-reader: $(folder.$(current.crosstrack_reader))/placed.def
+place-top: $(folder.$(current.crosstrack_top))/placed.def
+route-reader: $(final_dir.$(current.crosstrack_reader))/final.def
+route-top: $(final_dir.$(current.crosstrack_top))/final.def
+views-reader abstract-reader: $(call level_views,$(current.crosstrack_reader))
+views-top: $(call level_views,$(current.crosstrack_top))
 
 # placed timing at the slow corner
 timing-reader timing-top: timing-%:
-	$(call orfs,crosstrack_$*) run CORNERS=slow \
+	$(call orfs,$(current.crosstrack_$*)) run CORNERS=slow \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
 
-check-floorplan-reader: $(BUILD_DIR)/crosstrack_reader/placed.def
-	CHECK_DEF=$< CHECK_CONFIG=flow/crosstrack_reader/config.mk CHECK_LEFS="$(reader_lefs)" \
+define check_floorplan
+	CHECK_DEF=$< CHECK_CONFIG="$(call config_files,$(config.$(1)))" CHECK_LEFS="$(2)" \
 		$(DEF_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl
+endef
 
-check-floorplan-top: $(BUILD_DIR)/crosstrack_top/placed.def
-	CHECK_DEF=$< CHECK_CONFIG=flow/crosstrack_top/config.mk CHECK_LEFS="$(top_lefs)" \
-		$(DEF_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl
+check-floorplan-reader: $(folder.$(current.crosstrack_reader))/placed.def
+	$(call check_floorplan,$(current.crosstrack_reader),$(reader_lefs))
 
-# the top's own views for chip integration, written the same way
-top_views = $(call level_views,crosstrack_top)
-
-views-top: $(top_views)
-
-$(top_views) &: $(BUILD_DIR)/crosstrack_top/final.def $(call stamp,crosstrack_top.views)
-	$(call write_views,crosstrack_top)
+check-floorplan-top: $(folder.$(current.crosstrack_top))/placed.def
+	$(call check_floorplan,$(current.crosstrack_top),$(top_lefs))
 
 # Each mode's constraints as written by a session that has read them on the
 # routed level at the slow corner, so that the port budgets name the register
@@ -258,32 +314,33 @@ $(top_views) &: $(BUILD_DIR)/crosstrack_top/final.def $(call stamp,crosstrack_to
 modes = func shift
 
 define write_mode_sdc
-	MODE_LIBERTY="$(slow_libraries.$(1))" MODE_DATABASE=$(call final_results_dir,$(1))/6_final.odb \
-		MODE_SPEF=$(call final_results_dir,$(1))/6_final.spef MODE_SDC=$(CONSTRAINTS_DIR)/$(1)_$(2).sdc \
-		MODE_SDC_OUT=$(BUILD_DIR)/$(1)/$(1)_$(2).sdc \
-		$(LAYOUT_EXE) -no_init -no_splash -exit scripts/write_mode_sdc.tcl > $(BUILD_DIR)/$(1)/$(1)_$(2)_sdc.log 2>&1 \
-		|| { tail -n 20 $(BUILD_DIR)/$(1)/$(1)_$(2)_sdc.log; exit 1; }
-	test -s $(BUILD_DIR)/$(1)/$(1)_$(2).sdc
+	MODE_LIBERTY="$(slow_libraries.$(level.$(1)))" MODE_DATABASE=$(call final_results_dir,$(1))/6_final.odb \
+		MODE_SPEF=$(call final_results_dir,$(1))/6_final.spef MODE_SDC=$(CONSTRAINTS_DIR)/$(level.$(1))_$(2).sdc \
+		MODE_SDC_OUT=$(final_dir.$(1))/$(level.$(1))_$(2).sdc \
+		$(LAYOUT_EXE) -no_init -no_splash -exit scripts/write_mode_sdc.tcl > $(final_dir.$(1))/$(level.$(1))_$(2)_sdc.log 2>&1 \
+		|| { tail -n 20 $(final_dir.$(1))/$(level.$(1))_$(2)_sdc.log; exit 1; }
+	test -s $(final_dir.$(1))/$(level.$(1))_$(2).sdc
 
 endef
 
 .PHONY: mode-sdc-reader mode-sdc-top
 
-mode-sdc-reader: $(BUILD_DIR)/crosstrack_reader/final.def
-	$(foreach mode,$(modes),$(call write_mode_sdc,crosstrack_reader,$(mode)))
+mode-sdc-reader: route-reader
+	$(foreach mode,$(modes),$(call write_mode_sdc,$(current.crosstrack_reader),$(mode)))
 
-mode-sdc-top: $(BUILD_DIR)/crosstrack_top/final.def $(reader_views)
-	$(foreach mode,$(modes),$(call write_mode_sdc,crosstrack_top,$(mode)))
+mode-sdc-top: route-top views-reader
+	$(foreach mode,$(modes),$(call write_mode_sdc,$(current.crosstrack_top),$(mode)))
 
 # pictures of a stage's DEF (PICTURE_STAGE=final after routing)
 PICTURE_STAGE ?= placed
+picture_dir = $(if $(filter final,$(PICTURE_STAGE)),$(final_dir.$(1)),$(folder.$(1)))
 
-picture-reader: $(BUILD_DIR)/crosstrack_reader/$(PICTURE_STAGE).def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(reader_lefs)" PICTURE_PNG=$(BUILD_DIR)/crosstrack_reader/$(PICTURE_STAGE).png \
+picture-reader: $(call picture_dir,$(current.crosstrack_reader))/$(PICTURE_STAGE).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(reader_lefs)" PICTURE_PNG=$(<D)/$(PICTURE_STAGE).png \
 		$(DEF_TOOL) -no_init -no_splash -exit scripts/layout_picture.tcl
 
-picture-top: $(BUILD_DIR)/crosstrack_top/$(PICTURE_STAGE).def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(top_lefs)" PICTURE_PNG=$(BUILD_DIR)/crosstrack_top/$(PICTURE_STAGE).png \
+picture-top: $(call picture_dir,$(current.crosstrack_top))/$(PICTURE_STAGE).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(top_lefs)" PICTURE_PNG=$(<D)/$(PICTURE_STAGE).png \
 		$(DEF_TOOL) -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # CI places the partition, holds it to its floorplan and scan targets, and
@@ -293,8 +350,8 @@ picture-top: $(BUILD_DIR)/crosstrack_top/$(PICTURE_STAGE).def
 unmatched_constraint = \[WARNING STA-[0-9]+\] .*( not found\.| does nothing)
 
 ci-place-reader: check-floorplan-reader
-	test -s $(call logs_dir,crosstrack_reader)/1_synth.log
-	@if grep -E '$(unmatched_constraint)' $(call logs_dir,crosstrack_reader)/[1-3]_*.log; then \
+	test -s $(call logs_dir,$(current.crosstrack_reader))/1_synth.log
+	@if grep -E '$(unmatched_constraint)' $(call logs_dir,$(current.crosstrack_reader))/[1-3]_*.log; then \
 		echo "ci: constraints that match nothing"; exit 1; \
 	fi
-	$(call orfs,crosstrack_reader) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_checks.tcl RUN_LOG_NAME_STEM=placed_checks
+	$(call orfs,$(current.crosstrack_reader)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_checks.tcl RUN_LOG_NAME_STEM=placed_checks

@@ -12,7 +12,9 @@ cell_models = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5
 LATENCY_STAGES ?= synth final
 LATENCY_SET_DELAYS ?= 48 8163
 LATENCY_PLUSARGS ?=
-latency_netlists = $(BUILD_DIR)/crosstrack_reader/$(1).v $(BUILD_DIR)/crosstrack_top/$(1).v
+latency_netlist.synth = $(BUILD_DIR)/$(1)/synth.v
+latency_netlist.final = $(final_dir.$(current.$(1)))/final.v
+latency_netlists = $(call latency_netlist.$(1),crosstrack_reader) $(call latency_netlist.$(1),crosstrack_top)
 
 .PHONY: latency $(addprefix latency-,$(LATENCY_STAGES))
 
@@ -32,15 +34,19 @@ latency: $(addprefix latency-,$(LATENCY_STAGES))
 
 # scan_en and scan_in are held at 0 by the bench, so the scan-stitched
 # netlists run in the functional mode
-$(addprefix latency-,$(LATENCY_STAGES)): latency-%: $(latency_dir)/cells.v $(call latency_netlists,%) $(latency_models) $(latency_bench)
-	mkdir -p $(latency_dir)/$*
-	printf '%s\n' $(latency_dir)/cells.v $(latency_models) $(call latency_netlists,$*) $(latency_bench) > $(latency_dir)/$*/files.f
+define latency_rule
+latency-$(1): $(latency_dir)/cells.v $(call latency_netlists,$(1)) $(latency_models) $(latency_bench)
+	mkdir -p $(latency_dir)/$(1)
+	printf '%s\n' $(latency_dir)/cells.v $(latency_models) $(call latency_netlists,$(1)) $(latency_bench) > $(latency_dir)/$(1)/files.f
 	@for delay in $(LATENCY_SET_DELAYS); do \
-		log=$(latency_dir)/$*/set_delay_$$delay.log; \
-		echo "poppy sim -f $(latency_dir)/$*/files.f --top latency_tb -nospecify +set_delay=$$delay $(LATENCY_PLUSARGS)"; \
-		poppy sim -f $(latency_dir)/$*/files.f --top latency_tb -nospecify --build-threads $(SIM_THREADS) \
-			+period_ns=$(SIM_PERIOD_NS) +set_delay=$$delay $(LATENCY_PLUSARGS) > $$log 2>&1 \
-			|| { tail -n 30 $$log; exit 1; }; \
-		if grep -q '^cycles from the port' $$log; then sed -n '/^cycles from the port/,$$p' $$log; else tail -n 30 $$log; fi; \
-		test "$$(tail -n 1 $$log)" = "BENCH PASS" || exit 1; \
+		log=$(latency_dir)/$(1)/set_delay_$$$$delay.log; \
+		echo "poppy sim -f $(latency_dir)/$(1)/files.f --top latency_tb -nospecify +set_delay=$$$$delay $(LATENCY_PLUSARGS)"; \
+		poppy sim -f $(latency_dir)/$(1)/files.f --top latency_tb -nospecify --build-threads $(SIM_THREADS) \
+			+period_ns=$(SIM_PERIOD_NS) +set_delay=$$$$delay $(LATENCY_PLUSARGS) > $$$$log 2>&1 \
+			|| { tail -n 30 $$$$log; exit 1; }; \
+		if grep -q '^cycles from the port' $$$$log; then sed -n '/^cycles from the port/,$$$$p' $$$$log; else tail -n 30 $$$$log; fi; \
+		test "$$$$(tail -n 1 $$$$log)" = "BENCH PASS" || exit 1; \
 	done
+endef
+
+$(foreach stage,$(LATENCY_STAGES),$(eval $(call latency_rule,$(stage))))

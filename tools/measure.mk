@@ -15,28 +15,40 @@ cell_libraries = $(foreach vt,LVT RVT SLVT, \
 slow_libraries.crosstrack_reader = $(call cell_libraries,SS) \
 	$(nldm_dir)/fakeregfile_128x64.lib $(nldm_dir)/fakeram7_64x256.lib
 slow_libraries.crosstrack_top = $(call cell_libraries,SS) \
-	$(nldm_dir)/fakeram7_256x32.lib $(BUILD_DIR)/crosstrack_reader/crosstrack_reader_slow.lib
+	$(nldm_dir)/fakeram7_256x32.lib $(final_dir.$(current.crosstrack_reader))/crosstrack_reader_slow.lib
 
-flow_setting = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
+flow_setting = $(shell sed -n 's/^export $(2) *= *//p' $(call config_files,$(config.$(current.$(1)))) | tail -n 1)
 halo = $(call flow_setting,$(1),MACRO_ROWS_HALO_X) $(call flow_setting,$(1),MACRO_ROWS_HALO_Y)
 
-# the last database of a level's layout, and the extracted parasitics that
-# the flow writes beside the final one
+# the last database of a level's current layout, and the extracted
+# parasitics that the flow writes beside the final one
 layout_stages = 3_place 4_cts 5_route 6_final
-latest_database = $(lastword $(wildcard $(foreach stage,$(layout_stages),$(call results_dir,$(1))/$(stage).odb) $(call final_results_dir,$(1))/6_final.odb))
+latest_database = $(lastword $(wildcard $(foreach stage,$(layout_stages),$(call results_dir,$(current.$(1)))/$(stage).odb) $(call final_results_dir,$(current.$(1)))/6_final.odb))
 final_spef = $(if $(filter %/6_final.odb,$(call latest_database,$(1))),$(wildcard $(dir $(call latest_database,$(1)))6_final.spef))
 
-.PHONY: measure-utilization measure-channels measure-clock measure-layout-views
+.PHONY: measure-utilization measure-channels measure-clock measure-layout-views measure-spares
 
 measure-utilization:
-	MEASURE_DATABASE=$(call results_dir,crosstrack_top)/2_floorplan.odb MEASURE_HALO="$(call halo,crosstrack_top)" \
+	MEASURE_DATABASE=$(call results_dir,$(current.crosstrack_top))/2_floorplan.odb MEASURE_HALO="$(call halo,crosstrack_top)" \
 		$(measure_run) scripts/measure_utilization.tcl
-	MEASURE_DATABASE=$(call results_dir,crosstrack_top)/3_place.odb MEASURE_HALO="$(call halo,crosstrack_top)" \
+	MEASURE_DATABASE=$(call results_dir,$(current.crosstrack_top))/3_place.odb MEASURE_HALO="$(call halo,crosstrack_top)" \
 		$(measure_run) scripts/measure_utilization.tcl
-	MEASURE_DATABASE=$(call results_dir,crosstrack_reader)/3_place.odb MEASURE_HALO="$(call halo,crosstrack_reader)" \
+	MEASURE_DATABASE=$(call results_dir,$(current.crosstrack_reader))/3_place.odb MEASURE_HALO="$(call halo,crosstrack_reader)" \
 		$(measure_run) scripts/measure_utilization.tcl
-	MEASURE_DATABASE=$(call results_dir,crosstrack_reader)/2_floorplan.odb MEASURE_HALO="$(call halo,crosstrack_reader)" \
+	MEASURE_DATABASE=$(call results_dir,$(current.crosstrack_reader))/2_floorplan.odb MEASURE_HALO="$(call halo,crosstrack_reader)" \
+		MEASURE_SPARES_DATABASE=$(call results_dir,$(current.crosstrack_reader))/3_place.odb \
 		MEASURE_TARGET=52 $(measure_run) scripts/measure_utilization.tcl
+
+# distance from the logic to the nearest spare of each kind; the reach is
+# set from the platform's wire figures and the slow corner's cell tables
+spare_reach = MEASURE_DATABASE=$(call latest_database,$(1)) MEASURE_LIBERTY="$(call cell_libraries,SS)" \
+	MEASURE_RC=$(platform_dir)/setRC.tcl MEASURE_PERIOD=909 MEASURE_EDGE=$(call flow_setting,$(1),SPARE_EDGE) \
+	MEASURE_CLEARANCE=$(call flow_setting,$(1),SPARE_CLEARANCE) $(measure_run) scripts/measure_spares.tcl
+
+measure-spares:
+	@status=0; \
+	$(foreach level,crosstrack_reader crosstrack_top,echo "$(call spare_reach,$(level))"; $(call spare_reach,$(level)) || status=1;) \
+	exit $$status
 
 measure-channels:
 	MEASURE_DATABASE=$(call latest_database,crosstrack_top) MEASURE_HALO="$(call flow_setting,crosstrack_top,MACRO_ROWS_HALO_X)" \

@@ -1,10 +1,10 @@
 SCAN_DIR ?= $(BUILD_DIR)/scan
-SCAN_READER_NETLIST ?= $(BUILD_DIR)/crosstrack_reader/final.v
-SCAN_TOP_NETLIST ?= $(BUILD_DIR)/crosstrack_top/final.v
+SCAN_READER_NETLIST ?= $(final_dir.$(current.crosstrack_reader))/final.v
+SCAN_TOP_NETLIST ?= $(final_dir.$(current.crosstrack_top))/final.v
 SCAN_SEED ?= 1
 SCAN_PLUSARGS ?=
 
-scan_chains = $(BUILD_DIR)/$(1)/layout/reports/asap7/$(1)/base/scan_chains.txt
+scan_chains = $(call reports_dir,$(current.$(1)))/scan_chains.txt
 SCAN_READER_CHAINS ?= $(call scan_chains,crosstrack_reader)
 SCAN_TOP_CHAINS ?= $(call scan_chains,crosstrack_top)
 scan_models = models/fakeram7_256x32.sv models/fakeram7_64x256.sv models/fakeregfile_128x64.sv

@@ -74,7 +74,7 @@ $(BUILD_DIR)/crosstrack_top/release_1_0/synth.v: $(call stamp,crosstrack_top.rel
 	$(call synth_top,$@,$(top_files_release))
 
 # the last netlist that CI builds, placed and scan-stitched
-EQCHECK_NETLIST ?= $(BUILD_DIR)/crosstrack_reader/placed.v
+EQCHECK_NETLIST ?= $(folder.$(current.crosstrack_reader))/placed.v
 EQCHECK_STAGES ?= $(BUILD_DIR)/crosstrack_reader/stages
 EQCHECK_THREADS ?= 4
 
