@@ -41,7 +41,7 @@ levels = crosstrack_reader crosstrack_top
 
 .PHONY: all cases model-test bench-signoff mutants early ci ci-summary signoff handoff scan-shift
 
-all: signoff handoff measure scan-shift picture-reader picture-top picture-routed
+all: signoff handoff measure scan-shift picture-reader picture-top picture-routed picture-spares
 
 # reference model and generated vectors
 cases:
@@ -64,18 +64,19 @@ mutants:
 	done
 
 # constraints and taps before routing: the placed partition, the synthesized top
-early: $(BUILD_DIR)/crosstrack_reader/placed.def $(BUILD_DIR)/crosstrack_top/synth.v
-	signoff run signoff/crosstrack_reader.toml --early $(BUILD_DIR)/crosstrack_reader/placed.def \
+early: place-reader $(BUILD_DIR)/crosstrack_top/synth.v
+	signoff run signoff/crosstrack_reader.toml --early $(folder.$(current.crosstrack_reader))/placed.def \
 		-j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff-early/crosstrack_reader
 	signoff run signoff/crosstrack_top.toml --early $(BUILD_DIR)/crosstrack_top/synth.v \
 		-j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff-early/crosstrack_top
 
 # every level from the netlists to GDS, then the whole sign-off of each, the
-# partition first, since the top's check of levels reads its run
+# partition first, since the top's check of levels reads its run; release
+# 1.1 is built too, since both levels' frozen tables start from it
 # (SIGNOFF_ARGS=--record or --release passes on to both runs)
 SIGNOFF_ARGS ?=
 
-signoff: route-top synth-top
+signoff: route-top release-1.1 synth-top
 	status=0; \
 	for level in $(levels); do \
 		signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$$level || status=1; \
@@ -87,31 +88,40 @@ signoff: route-top synth-top
 # have a single RC corner, so each corner's SPEF is the same extraction.
 handoff_dir = $(BUILD_DIR)/handoff
 
+define handoff_level
+	cp $(2)/final.gds $(handoff_dir)/$(1).gds
+	cp $(2)/final.v $(handoff_dir)/$(1).v
+	cp $(2)/$(1).lef $(handoff_dir)/
+	for corner in slow typical fast; do \
+		cp $(2)/$(1)_$$corner.lib $(handoff_dir)/ || exit 1; \
+		cp $(2)/final.spef $(handoff_dir)/$(1)_$$corner.spef || exit 1; \
+	done
+	for mode in $(modes); do \
+		cp $(2)/$(1)_$$mode.sdc $(handoff_dir)/ || exit 1; \
+	done
+
+endef
+
 handoff: route-top views-reader views-top mode-sdc-reader mode-sdc-top
 	rm -rf $(handoff_dir)
 	mkdir -p $(handoff_dir)
-	for level in $(levels); do \
-		cp $(BUILD_DIR)/$$level/final.gds $(handoff_dir)/$$level.gds || exit 1; \
-		cp $(BUILD_DIR)/$$level/final.v $(handoff_dir)/$$level.v || exit 1; \
-		cp $(BUILD_DIR)/$$level/$$level.lef $(handoff_dir)/ || exit 1; \
-		for corner in slow typical fast; do \
-			cp $(BUILD_DIR)/$$level/$${level}_$$corner.lib $(handoff_dir)/ || exit 1; \
-			cp $(BUILD_DIR)/$$level/final.spef $(handoff_dir)/$${level}_$$corner.spef || exit 1; \
-		done; \
-		for mode in $(modes); do \
-			cp $(BUILD_DIR)/$$level/$${level}_$$mode.sdc $(handoff_dir)/ || exit 1; \
-		done; \
-	done
+	$(foreach level,$(levels),$(call handoff_level,$(level),$(final_dir.$(current.$(level)))))
 	ls -l $(handoff_dir)
 	test $$(ls $(handoff_dir) | wc -l) -eq 22
 
 # the routed top from its GDS, with the partitions merged
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: picture-routed
+.PHONY: picture-routed picture-spares
 
-picture-routed: $(BUILD_DIR)/crosstrack_top/final.def
-	$(KLAYOUT_PYTHON) scripts/gds_picture.py $(BUILD_DIR)/crosstrack_top/final.gds $(BUILD_DIR)/crosstrack_top/routed.png
+picture-routed: route-top
+	$(KLAYOUT_PYTHON) scripts/gds_picture.py $(final_dir.$(current.crosstrack_top))/final.gds $(final_dir.$(current.crosstrack_top))/routed.png
+
+# the spare groups of both levels, the partition's drawn in every instance
+picture-spares: route-top
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py $(final_dir.$(current.crosstrack_top))/final.def \
+		$(final_dir.$(current.crosstrack_reader))/final.def $(final_dir.$(current.crosstrack_top))/spares.png \
+		$(addprefix --lef ,$(sample_buffer_lef) $(filter %fakeram7_64x256.lef %fakeram7_256x32.lef %crosstrack_reader.lef,$(reader_lefs) $(top_lefs)))
 
 # the landing checks, each counted; the last line gives the totals
 ci_steps = model-test mutants assertions-forced assertions-bench ci-place-reader equivalence-reader early four-state
@@ -132,7 +142,7 @@ ci:
 
 # targets that the sign-off command does not measure, each with its verdict
 .PHONY: measure measure-vt flat-timing
-measure_steps = measure-utilization measure-channels measure-vt measure-clock flat-timing latency
+measure_steps = measure-utilization measure-spares measure-channels measure-vt measure-clock flat-timing latency
 
 measure:
 	@mkdir -p $(MEASURE_DIR)

@@ -596,6 +596,116 @@ The bus pins are on M4, which runs east-west at a pitch of 48 nm, so a 119.232 u
 
 The clock, the strap and the scan pins (12 in all) are on the north edge. Each east pin sits at the same height as the west pin of the same lane number, which is the pin it feeds in the identical neighbour, so each hop crosses its channel straight. Placed beside the macros on the west edge, the same 683 pins would have had only 33.6 um, or 700 tracks, to use.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells in their base layers, so that a later change of function can be made in the metal and via layers alone. The spares come in groups of 13 cells. Each group has one tie cell that holds every spare input and the flop's D low, so a spare draws only leakage and its output can be taken over by cutting the tie in metal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 56
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - inv
+     - ``INVx1``, RVT
+     - 2
+     - Polarity of a term, and the inverted select of a multiplexer
+   * - buf
+     - ``BUFx2``, RVT
+     - 1
+     - A repeater, or delay on a hold fix
+   * - nand2
+     - ``NAND2x1``, RVT
+     - 3
+     - Decodes, and AND and OR terms with an inverter
+   * - nor2
+     - ``NOR2x1``, RVT
+     - 2
+     - OR and AND terms
+   * - aoi21
+     - ``AOI21x1``, RVT
+     - 1
+     - A clear or load gated into a next state
+   * - oai21
+     - ``OAI21x1``, RVT
+     - 1
+     - A hold gated into a next state
+   * - aoi22
+     - ``AOI22x1``, RVT
+     - 1
+     - Two-input multiplexer with an inverter, since the library has no multiplexer cell
+   * - flop
+     - ``SDFHx1``, LVT
+     - 1
+     - A new state bit
+   * - tie
+     - ``TIELOx1``, RVT
+     - 1
+     - Holds the group's inputs low
+
+The combinational spares are RVT, the flavour with the least leakage. The spare flop starts in LVT, the flavour of the design's flops, and timing repair may change its flavour as it does any other flop's. A group takes 1.385 um2.
+
+The combinational spares and the tie cells are kept from repair, resizing and removal. The spare flops are left free, since the clock tree builder stops on a sink that may not be touched. Each spare flop is clocked from the root net of its region's clock, ``axi_clk`` in the group at the AXI slave and ``clk`` elsewhere, so it joins that clock's tree like any other sink. The spares are made after global placement and before the scan chains are stitched, so every spare flop lies on a chain of its own domain. A spare flop on no chain could not hold a state bit later, because full scan cannot be restored in metal. Spares are counted apart from the logic cells in every cell figure, and they are no part of the cell estimates under Targets.
+
+A group stands at the free point nearest to the centre of each window of a grid over the core. A point is free if it lies at least 4 um inside the core, which keeps the partition's edge pins clear, and outside every macro or partition grown by a clearance. The clearance is 3 um in the partition, beyond the macros' 2 um halos, and 7 um at the top, which also covers the 12 um channels and their spine buffers. A window with no free point gets no group. Further groups are anchored at the centre of the placed cells of the units where changes are likeliest, each on the clock of most of that unit's flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Partition
+     - Top
+   * - Grid windows
+     - 23 by 30 um
+     - 15 by 15 um
+   * - Grid groups
+     - 11
+     - 28
+   * - Anchored groups
+     - ``registers``, ``sequencer``, ``solver``, ``streamer``
+     - ``registers`` (2), ``slave``, ``decisions``, ``launch``, ``skew_minus``, ``skew_plus``
+   * - Groups, cells, area
+     - 15, 195, 20.8 um2
+     - 35, 455, 48.5 um2
+
+The anchors follow the likely fixes. The register block holds the register map, the shadows and the commit, and release 1.1 changed it. The AXI slave answers every access on ``axi_clk``. ``decisions`` applies the commit and the top hold, ``launch`` copies the partitions' reset, and the skew buffers hold the adjacent tracks' fill and delay control. In the partition, ``registers`` holds the shadow copies and their commit, ``sequencer`` and ``solver`` the solver's control, and ``streamer`` the coefficient stream's handshake.
+
+A fix through a spare adds a detour of about twice the distance from its logic to the spare, on wire driven by an x1 cell. The reach R is the distance at which that detour costs 5% of the period, 45.5 ps. The weakest x1 spare at the slow corner is ``AOI21x1`` (RVT), whose delay grows by 7.35 ps per fF at its largest loads, and the flow's wire figures for M2, the worse of M2 and M3, are 0.0462 kohm/um and 0.1845 fF/um. The detour then costs 2R x 0.1845 x 7.35 ps from the drive plus 2 x 0.0462 x 0.1845 x R^2 ps from the wire, which reaches 45.5 ps at R = 15.3 um. Every register of each level's register block must have a spare of every kind within R, and ``make measure-spares`` fails otherwise. At the top the grid pitch equals R, so every cell outside the channels has spares of each kind within about R. The partition cannot afford that pitch, since its starting utilization must stay below 52.5% (Partition outline). There, its 15 groups take it from 51.93% to 52.28%, and a grid at R would need about 30 groups and 52.6%, so the partition's grid is coarser and its anchors cover the units named above.
+
+The release 1.1 change was checked against the mix on paper. Its eight gates (two OR4, an AND5, an AND3, two NAND2, an OA21 and an AND2) map to 20 spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Gate
+     - Spares
+     - Levels
+   * - OR4, twice
+     - NAND2 of two NOR2, each
+     - 2
+   * - AND5
+     - NOR2 of a NAND2 and of a NAND2 whose input is an inverted NAND2
+     - 4
+   * - AND3
+     - NOR2 of a NAND2 and an inverter
+     - 2
+   * - NAND2, twice
+     - NAND2
+     - 1
+   * - OA21
+     - OAI21 and an inverter
+     - 2
+   * - AND2
+     - NAND2 and an inverter
+     - 2
+
+That is 9 NAND2, 6 NOR2, 4 inverters and one OAI21, which three groups hold. The path to ``registers.local_error`` grows from 3 gates to 7 levels and the path to ``registers.overflow_seen`` from 4 gates to 9 levels.
+
 Power
 =====
 

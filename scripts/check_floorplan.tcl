@@ -15,14 +15,17 @@ proc um {dbu} {
   ord::dbu_to_microns $dbu
 }
 
-# settings of the level's flow configuration, continuation lines joined
+# settings of the level's flow configuration, continuation lines joined; a
+# later file overrides an earlier one that it includes
 set settings [dict create]
-set config [open $::env(CHECK_CONFIG)]
-set text [string map [list "\\\n" " "] [read $config]]
-close $config
-foreach line [split $text \n] {
-  if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name [regsub -all {\s+} $value " "]
+foreach file $::env(CHECK_CONFIG) {
+  set config [open $file]
+  set text [string map [list "\\\n" " "] [read $config]]
+  close $config
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name [regsub -all {\s+} $value " "]
+    }
   }
 }
 

@@ -3,8 +3,14 @@ design = "designs/crosstrack_reader.json"
 
 [files]
 synth = "build/crosstrack_reader/synth.v"
-def = "build/crosstrack_reader/final.def"
-gds = "build/crosstrack_reader/final.gds"
+def = "build/crosstrack_reader/release_1_2/final.def"
+gds = "build/crosstrack_reader/release_1_2/final.gds"
+
+# Release 1.2 lays the partition out again with spare cells; its ports,
+# pins, pin order and outline stay those of release 1.1
+[frozen]
+start = "build/crosstrack_reader/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"

@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/crosstrack_top/synth.v"
-def = "build/crosstrack_top/final.def"
-gds = "build/crosstrack_top/final.gds"
+def = "build/crosstrack_top/release_1_2/final.def"
+gds = "build/crosstrack_top/release_1_2/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,11 +17,12 @@ sdc = ["constraints/crosstrack_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/crosstrack_top_shift.sdc"]
 
-# Release 1.1 is an ECO on the routed release-1.0 top (eco/changes). Its new
-# cells take sites that fill cells held, which the ECO removes.
+# Release 1.2 lays the top out again with spare cells, on the partition of
+# release 1.2; its ports, pins, pin order and outline stay those of release
+# 1.1, the ECO on release 1.0
 [frozen]
-start = "build/crosstrack_top/release_1_0/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start = "build/crosstrack_top/release_1_1/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # skew buffers
 [[macro]]
@@ -47,9 +48,9 @@ model = ["models/fakeram7_64x256.sv"]
 # hardened reader partition, views written by its own layout run
 [[macro]]
 name = "crosstrack_reader"
-lef = "build/crosstrack_reader/crosstrack_reader.lef"
-gds = "build/crosstrack_reader/final.gds"
-lib = { slow = "build/crosstrack_reader/crosstrack_reader_slow.lib", typical = "build/crosstrack_reader/crosstrack_reader_typical.lib", fast = "build/crosstrack_reader/crosstrack_reader_fast.lib" }
+lef = "build/crosstrack_reader/release_1_2/crosstrack_reader.lef"
+gds = "build/crosstrack_reader/release_1_2/final.gds"
+lib = { slow = "build/crosstrack_reader/release_1_2/crosstrack_reader_slow.lib", typical = "build/crosstrack_reader/release_1_2/crosstrack_reader_typical.lib", fast = "build/crosstrack_reader/release_1_2/crosstrack_reader_fast.lib" }
 
 # The SoC feeds the top through bumps, each rail's 50 um apart in three rows
 # centred on the die, supply and ground alternating every 25 um along a row
