@@ -29,8 +29,8 @@ sdc_helper = /opt/signoff/sdc.tcl
 # a recipe that fails leaves no output that looks finished
 .DELETE_ON_ERROR:
 
-include tools/synth.mk
 include tools/flow.mk
+include tools/synth.mk
 include tools/sim.mk
 include tools/measure.mk
 include tools/latency.mk

@@ -127,3 +127,37 @@ A second review of the revised plan found five more cases. The plan now handles 
      - A sector flagged for unfilled buffers still changed the coefficient set.
      - Unfilled skew or sample buffers hold the set. The top's fill status travels with the sector markers as the hold bit.
      - Testbench reset_core, with a sector right after the reset.
+
+Release 1.2 plan
+================
+
+The plan for release 1.2, spare cells in the base layers of both levels laid out again from the release-1.1 RTL, was read for faults between its parts before the work began. The five findings and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 30 30
+
+   * - Id
+     - Failing case
+     - What the plan does now
+     - Covered by
+   * - DR-16
+     - With one work folder and one chain of stamps per level, a spare stage in a level's configuration also changes release 1.0's floorplan stamp, and the top's release-1.0 rebuild reads the partition's new views, so its DEF no longer matches and the release-1.1 ECO on it no longer matches either.
+     - Release 1.2 is a flow variant of its own at both levels, with its own configuration file that includes the level's first one, its own stamps and its own output folder. The configurations of releases 1.0 and 1.1 are unchanged.
+     - ``make release-1.0`` and ``make release-1.1`` in the release checkout, with the top's DEF checksums of both releases (``runs/release_1_2.rst``).
+   * - DR-17
+     - With releases 1.1 and 1.2 built side by side, sign-off's files, the partition's views and the measure, scan, latency and hand-off targets point at fixed paths, so the frozen table may compare 1.2 with itself, or the figures may come from 1.1.
+     - Each release has its own folder (``build/LEVEL/release_1_2``, the top's ``release_1_0`` and ``release_1_1``). Sign-off's ``[frozen]`` starts at release 1.1's DEF of each level, and every other file, view and target reads release 1.2.
+     - Sign-off of both levels, whose frozen tables count the spares among the added cells against the release-1.1 DEFs (``runs/signoff_05.rst``).
+   * - DR-18
+     - Spares made after global placement come after the scan stitching in the same hook, so a spare scan flop is on no chain, and a spare near the AXI slave stitched on the wrong clock breaks the AXI chain.
+     - Spare flops are scan flops made before the stitching, each on its region's clock, and are stitched into their domain's chains.
+     - The scan shift through all 20 chains, the floorplan check's chain balance and AXI chain, and that check seen to fail on a chain cut at a spare flop (``runs/spares_01.rst``).
+   * - DR-19
+     - ``dont_touch`` on a spare flop stops the clock tree builder, and a spare flop with its clock tied is an unclocked endpoint.
+     - ``dont_touch`` is set on the combinational spares and their tie cells only. Spare flops are clocked from their region's root clock net, with D tied, and left free.
+     - The clock tree stage with the spares in, and sign-off's clock, constraint and structure checks (``runs/signoff_05.rst``).
+   * - DR-20
+     - The starting-utilization script reads the floorplan database, which holds no spares, so it reports 51.9% whatever their count, and its bar of one point would pass 52.9%. Counting spares in the outline script would widen the die and fail the frozen outline.
+     - The starting figure adds the spares' area from the placed database to the floorplan's cell area over the same free area, with a bar below 52.5%. The outline script does not see the spares.
+     - ``make measure-utilization`` on the release-1.2 partition, 52.28%, and seen to fail at 52.62% on a placed database with every spare doubled (``runs/spares_01.rst``).

@@ -9,7 +9,9 @@ Builds
 
 ``make release-1.0`` builds the released top from the committed files alone. Its synthesis reads the RTL of release 1.0: the current RTL, with each file that changed since replaced by a copy in ``build/rtl_1_0`` to which the reverse patch ``eco/release_1_0.patch`` is applied. A patch that does not apply exactly stops the build. Every layout stage of that build is the one that made release 1.0, and its routed database is ``build/crosstrack_top/release_1_0/final.odb``, with the DEF, netlist, parasitics and GDS beside it.
 
-``make route-top`` then runs the ECO in the flow variant ``eco``. The change files in ``eco/changes`` are sourced in name order on a copy of that database, the new cells are placed and the touched nets routed, and the flow's own final stages extract the parasitics and merge the partitions' GDS. The result is ``build/crosstrack_top/final.*``, which sign-off, the hand-off and the project's scripts read. The current RTL is synthesized separately (``build/crosstrack_top/synth.v``) for the equivalence check. Each stage has a content stamp, so a new change file redoes the ECO from the release-1.0 database, and a change to the release-1.0 RTL or layout scripts redoes that build first.
+``make release-1.1`` then runs the ECO in the flow variant ``eco``. The change files in ``eco/changes`` are sourced in name order on a copy of that database, the new cells are placed and the touched nets routed, and the flow's own final stages extract the parasitics and merge the partitions' GDS. The result is ``build/crosstrack_top/release_1_1/final.*``. Release 1.1 was signed off on it, with the synthesis of the current RTL (``build/crosstrack_top/synth.v``) for the equivalence check. Each stage has a content stamp, so a new change file redoes the ECO from the release-1.0 database, and a change to the release-1.0 RTL or layout scripts redoes that build first.
+
+Release 1.2 lays both levels out again from the release-1.1 RTL, with spare cells (Specification, Spare cells), in builds of their own. Sign-off, the hand-off and the project's scripts read release 1.2, and ``make signoff`` builds release 1.1 beside it, since both levels' ``[frozen]`` tables start from release 1.1.
 
 Change files
 ============
@@ -48,7 +50,7 @@ With no change file and ``ECO_REPAIR=all``, the same stage repairs every path of
 Sign-off
 ========
 
-The top's sign-off configuration has a ``[frozen]`` table that holds ports, pins, pin order, outline, placement and clock tree to the release-1.0 DEF. The equivalence check compares the final netlist with the synthesis of the current RTL. Fill cells are not counted as cells, so the fill that gives way to new cells needs no entry under ``except``.
+For release 1.1 the top's sign-off configuration had a ``[frozen]`` table that held ports, pins, pin order, outline, placement and clock tree to the release-1.0 DEF. The equivalence check compares the final netlist with the synthesis of the current RTL. Fill cells are not counted as cells, so the fill that gives way to new cells needs no entry under ``except``.
 
 Release 1.1
 ===========
@@ -69,3 +71,8 @@ Release 1.1 makes STATUS bit 1 write-1-to-clear (Interface, Registers and Where 
      - D and not (``status_write`` and ``wdata[1]`` and not ``skew_overflow``)
 
 Here ``status_write`` is a valid write to offset 9, and ``skew_overflow`` is either skew buffer's overflow register. D is 0 during the core reset, so the reset still clears the bit, and an overflow in the clearing cycle keeps it set.
+
+Spare cells
+===========
+
+From release 1.2 each level holds groups of spare gates and a spare scan flop in its base layers (Specification, Spare cells). A later change can then be made in the metal and via layers alone: the ties of the spares it uses are cut, their pins are joined to the logic, and a spare flop's D and Q take the place of a new register while it stays on its scan chain. The ``[frozen]`` table of such a release keeps ``base_layers`` as well. The change-file procedures above add new cells, so a metal-only change needs procedures that take spares instead, and those are not written yet.
