@@ -361,6 +361,17 @@ The widths follow the rule that a signed product of a and b bits takes a + b bit
 
 Every product is at most 54 by 17 bits, which sets the size of the shared multiplier. The divider is a restoring divider shared by the two divisions.
 
+Range of the normalised terms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clamp sat17 of step 1 never acts on the sums of a sector. Every Gram term, every c_t and E are sums over the same accumulating decisions m of the same streams y_t[m], and c_t and E of a partition pair them with the same samples x. The Cauchy-Schwarz inequality therefore gives::
+
+   |G_tu| <= sqrt(G_tt G_uu) <= M        |c_t| <= sqrt(G_tt E) <= M
+
+with M = max(G00, G11, G22, E) as in step 1. M is below 2^b, so with s = 0 every term lies between -65,535 and 65,535. With s = b - 16 a term of magnitude at most 2^b - 1 shifts to no less than floor(-(2^b - 1) / 2^s) = -65,536 and no more than floor((2^b - 1) / 2^s) = 65,535. The argument needs exact sums, which the formats of Sums and their widths hold for every sector of at most 32,767 cycles.
+
+The range is met at both ends. A main stream of 63 for 8,454 cycles at N = 4 gives G11 = 134,215,704 and s = 11, so G11 scales to 65,535, and samples of -63 give c1 = -G11, which scales to -65,536.
+
 Buffers
 =======
 
@@ -672,7 +683,7 @@ Port delays at the top and the partition budgets are given in the integration no
 Verification
 ============
 
-The reference model (``model/crosstrack_model.py``) is bit-exact to the Arithmetic and Buffers sections and writes the expected estimates for the testbench's vector cases, each with its latency from the Estimate path. It keeps the adjacent change queue and STATUS bit 1, but not the wrong delayed valid that a refused change leaves, so it declines to estimate a sector within reach of an overflow, and the vector cases never overflow the queue. The self-checking testbench drives the top and checks every servo output and every streamed beat. In every run it checks that each estimate arrives exactly 115 - r cycles after its sector end on the ports, neither earlier nor later, and in the vector cases also that this is the model's count. Its runs are listed below.
+The reference model (``model/crosstrack_model.py``) is bit-exact to the Arithmetic and Buffers sections and writes the expected estimates for the testbench's vector cases, each with its latency from the Estimate path. It keeps the adjacent change queue and STATUS bit 1, but not the wrong delayed valid that a refused change leaves, so it declines to estimate a sector within reach of an overflow, and the vector cases never overflow the queue. The model's tests check the bound of Range of the normalised terms on sectors drawn over the full ranges of taps, decisions, valid gaps, samples, delays, sector lengths and N, and on the sector that meets the range at both ends. The self-checking testbench drives the top and checks every servo output and every streamed beat. In every run it checks that each estimate arrives exactly 115 - r cycles after its sector end on the ports, neither earlier nor later, and in the vector cases also that this is the model's count. Its runs are listed below.
 
 .. list-table::
    :header-rows: 1

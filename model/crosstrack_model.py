@@ -18,6 +18,7 @@ CHANGE_RETENTION = 2048
 DAMAGE_CYCLES = 4096
 DAMAGE_MARGIN = 16
 
+SCALED_BITS = 17
 OFFSET_MAX = 32767
 OFFSET_MIN = -32768
 FRACTION_MAX = 65535
@@ -164,14 +165,16 @@ class Solution:
         return ((self.offset & 0xFFFF) >> 10) ^ 0x20
 
 
-def solve(gram, correlation, energy, floor):
-    g00, g01, g02, g11, g12, g22 = gram
+def normalising_shift(gram, energy):
+    largest = max(gram[0], gram[3], gram[5], energy)
+    return max(0, largest.bit_length() - 16)
 
+
+def solve(gram, correlation, energy, floor):
     # normalise to 17 bits
-    largest = max(g00, g11, g22, energy)
-    shift = max(0, largest.bit_length() - 16)
-    g00, g01, g02, g11, g12, g22 = (saturate(term >> shift, 17) for term in gram)
-    c0, c1, c2 = (saturate(term >> shift, 17) for term in correlation)
+    shift = normalising_shift(gram, energy)
+    g00, g01, g02, g11, g12, g22 = (saturate(term >> shift, SCALED_BITS) for term in gram)
+    c0, c1, c2 = (saturate(term >> shift, SCALED_BITS) for term in correlation)
     energy >>= shift
 
     # adjugate and determinant
