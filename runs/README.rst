@@ -267,6 +267,26 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router, 0 deck
      - 47,157 um2 die
      - `release_1_1.rst <release_1_1.rst>`_
+   * - ``make mutants``, commit 9e37b42
+     - partition
+     - RTL function checks, PASS: lines 99.4%, branches 97.5%, mutants 29 of 30 and 19 of 20, survivor 26 shown out of reach
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - `mutants_04.rst <mutants_04.rst>`_
+   * - ``make mutants``, commit 9e37b42
+     - top
+     - RTL function checks, PASS: 12 bench runs, lines 99.3%, branches 98.0%, mutants 30 of 30 and 20 of 20
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - `mutants_04.rst <mutants_04.rst>`_
 
 Other records
 =============
@@ -295,3 +315,4 @@ Other records
 - ``eco_01.rst``: the ECO stage of release 1.1 on the routed release-1.0 top, the faults met while it was built, the places of the new cells, the frozen figures and a last-repair trial.
 - ``signoff_04.rst``: the whole sign-off of release 1.1, the top with its frozen table and the equivalence check against the release-1.1 RTL.
 - ``release_1_1.rst``: the release run of release 1.1 from a clean checkout, ``make signoff``, ``signoff run --release`` at both levels and the project's own scripts in that checkout, with its figures against the README and each view against release 1.0.
+- ``mutants_04.rst``: the RTL read for the solver's clamp, the proof that no specified input reaches it with its check in the model, and coverage and mutants at both levels.
