@@ -14,6 +14,7 @@ flavours = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 def read_netlist(path):
     modules = []
     counts = collections.Counter()
+    spares = collections.Counter()
     others = collections.Counter()
     with open(path) as netlist:
         for line in netlist:
@@ -27,7 +28,9 @@ def read_netlist(path):
             master = found.group(1)
             flavour = cell_pattern.search(master)
             if flavour:
-                if not physical_pattern.match(master):
+                if found.group(2).startswith("spare_"):
+                    spares[flavours[flavour.group(1)]] += 1
+                elif not physical_pattern.match(master):
                     counts[flavours[flavour.group(1)]] += 1
             else:
                 others[master] += 1
@@ -35,17 +38,19 @@ def read_netlist(path):
         raise ValueError(f"{path}: expected one module, found {len(modules)}")
     if not counts:
         raise ValueError(f"{path}: no standard cells")
-    return modules[0], counts, others
+    return modules[0], counts, spares, others
 
 
 def share(counts):
     return 100.0 * counts["SLVT"] / sum(counts.values())
 
 
-def show(name, counts):
+def show(name, counts, spares):
     total = sum(counts.values())
     parts = ", ".join(f"{flavour} {counts[flavour]}" for flavour in ("LVT", "RVT", "SLVT"))
-    print(f"{name}: {total} cells ({parts}), SLVT {share(counts):.1f}%")
+    spare_parts = ", ".join(f"{flavour} {spares[flavour]}" for flavour in ("LVT", "RVT", "SLVT"))
+    print(f"{name}: {total} cells ({parts}), SLVT {share(counts):.1f}%, "
+          f"and {sum(spares.values())} spare cells apart ({spare_parts})")
 
 
 parser = argparse.ArgumentParser()
@@ -55,8 +60,8 @@ parser.add_argument("--limit", type=float, default=35.0)
 arguments = parser.parse_args()
 
 try:
-    partition_name, partition_counts, partition_others = read_netlist(arguments.partition)
-    top_name, top_counts, top_others = read_netlist(arguments.top)
+    partition_name, partition_counts, partition_spares, partition_others = read_netlist(arguments.partition)
+    top_name, top_counts, top_spares, top_others = read_netlist(arguments.top)
 except (OSError, ValueError) as error:
     print(f"vt: FAIL, {error}")
     sys.exit(1)
@@ -70,10 +75,13 @@ if copies == 0:
 design_counts = collections.Counter(top_counts)
 for flavour, count in partition_counts.items():
     design_counts[flavour] += copies * count
+design_spares = collections.Counter(top_spares)
+for flavour, count in partition_spares.items():
+    design_spares[flavour] += copies * count
 
-show(partition_name, partition_counts)
-show(f"{top_name} own cells", top_counts)
-show(f"design ({copies} x {partition_name})", design_counts)
+show(partition_name, partition_counts, partition_spares)
+show(f"{top_name} own cells", top_counts, top_spares)
+show(f"design ({copies} x {partition_name})", design_counts, design_spares)
 for name, others in ((partition_name, partition_others), (top_name, top_others)):
     if others:
         print(f"{name}: not counted: " + ", ".join(f"{count} {master}" for master, count in sorted(others.items())))

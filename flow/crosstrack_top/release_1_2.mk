@@ -14,3 +14,9 @@ export SPARE_PITCH = 15 15
 export SPARE_CLEARANCE = 7
 export SPARE_EDGE = 4
 export SPARE_ANCHORS = registers registers slave decisions launch skew_minus skew_plus
+
+# Repair after the tree and after global routing works to a setup margin.
+# Laid out from the release-1.1 synthesis, with or without spares, the
+# Gram adders came out of global routing with 10 to 13 ps where release 1.0
+# had 85, and repair stops at zero; the margin keeps release 1.1's slack.
+export SETUP_SLACK_MARGIN = 90
