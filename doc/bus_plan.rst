@@ -61,7 +61,7 @@ The latencies of the samples and of the decisions were shown in a netlist simula
 Routes and slack
 ================
 
-Every bus runs as a feedthrough, and none takes a channel route of its own. Its pins sit on M4 at both edges of every partition, so each hop between neighbours crosses its 12 um channel on M4. Between the die's west edge and reader 0, and between reader 3 and the top column, the top's router takes M2 to M7. The slacks come from flat timing across both levels (``make flat-timing``, ``scripts/flat_timing.tcl``) on the release-1.1 layouts, with each level's final netlist linked and sign-off's extracted parasitics read for each instance (``runs/release_1_1.rst``). Release 1.0 gave the same figures but +242.4 ps for the register requests' setup slack (``runs/measure_04.rst``). Setup is taken at the slow corner and hold at the fast one, in the functional mode, and each figure is the worst path through any pin of the bus on any partition. The SRAMs have a typical view only, so paths through them are estimates.
+Every bus runs as a feedthrough, and none takes a channel route of its own. Its pins sit on M4 at both edges of every partition, so each hop between neighbours crosses its 12 um channel on M4. Between the die's west edge and reader 0, and between reader 3 and the top column, the top's router takes M2 to M7. The slacks come from flat timing across both levels (``make flat-timing``, ``scripts/flat_timing.tcl``) on the release-1.2 layouts, with each level's final netlist linked and sign-off's extracted parasitics read for each instance (``runs/release_1_2.rst``). Releases 1.0 and 1.1 had other layouts and other figures (``runs/measure_04.rst``, ``runs/release_1_1.rst``). Setup is taken at the slow corner and hold at the fast one, in the functional mode, and each figure is the worst path through any pin of the bus on any partition. The SRAMs have a typical view only, so paths through them are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -76,38 +76,38 @@ Every bus runs as a feedthrough, and none takes a channel route of its own. Its 
      - 896
      - M4
      - feedthrough
-     - +249.4
-     - +10.5
+     - +234.7
+     - +16.3
    * - Coefficients
      - 1,904
      - M4
      - feedthrough
-     - +144.8
-     - +17.2
+     - +142.6
+     - +23.8
    * - Broadcast
      - 1,016
      - M4
      - feedthrough
-     - +392.7
-     - +60.4
+     - +333.8
+     - +65.3
    * - Register requests
      - 392
      - M4
      - feedthrough
-     - +242.5
-     - +68.0
+     - +265.9
+     - +61.7
    * - Register responses
      - 280
      - M4
      - feedthrough
-     - +220.8
-     - +49.4
+     - +318.1
+     - +48.3
    * - Offsets
      - 672
      - M4
      - feedthrough
-     - +247.1
-     - +79.0
+     - +211.6
+     - +78.7
 
 The same run gives each hop's worst path over all the buses that cross it.
 
@@ -120,44 +120,44 @@ The same run gives each hop's worst path over all the buses that cross it.
      - Hold, fast (ps)
    * - ports and reader 0
      - into reader 0
-     - +144.8
-     - +10.5
+     - +142.6
+     - +16.3
    * - ports and reader 0
      - out of reader 0
-     - +183.8
-     - +82.1
-   * - reader 0 and reader 1
-     - east
-     - +354.3
-     - +74.0
-   * - reader 0 and reader 1
-     - west
-     - +287.1
+     - +201.6
      - +82.3
+   * - reader 0 and reader 1
+     - east
+     - +353.8
+     - +76.0
+   * - reader 0 and reader 1
+     - west
+     - +287.9
+     - +78.8
    * - reader 1 and reader 2
      - east
-     - +351.3
-     - +70.0
+     - +350.6
+     - +72.3
    * - reader 1 and reader 2
      - west
-     - +281.6
-     - +80.1
+     - +281.9
+     - +77.0
    * - reader 2 and reader 3
      - east
-     - +353.6
-     - +74.2
+     - +355.3
+     - +75.9
    * - reader 2 and reader 3
      - west
-     - +287.5
-     - +81.7
+     - +288.5
+     - +78.8
    * - reader 3 and top
      - into reader 3
-     - +351.7
-     - +60.4
+     - +333.8
+     - +65.3
    * - reader 3 and top
      - out of reader 3
-     - +220.8
-     - +49.4
+     - +211.6
+     - +48.3
 
 The hops between partitions keep at least 281 ps of setup and 70 ps of hold. The two ends of the row bind: the sample and coefficient paths between the die's west ports and reader 0, whose port budgets leave the least, and the register response path from reader 3 into the top column.
 
@@ -190,7 +190,7 @@ The four partitions are identical, so each edge has one budget for all of them, 
      - 70.0%
      - 62% (564 ps)
 
-The west edge of reader 0 meets the die's sample and coefficient ports, and the east edge of reader 3 meets the top column. Those two set the largest outside delays of three edges, while the hops between partitions use far less. The strap and the scan ports keep the first cut's 60%. Flat timing reads the budgets from the partition's SDC and fails an edge whose budget lies outside its outside delay and room. On the layouts built with these budgets, and again on the release layouts, it gave:
+The west edge of reader 0 meets the die's sample and coefficient ports, and the east edge of reader 3 meets the top column. Those two set the largest outside delays of three edges, while the hops between partitions use far less. The strap and the scan ports keep the first cut's 60%. Flat timing reads the budgets from the partition's SDC and fails an edge whose budget lies outside its outside delay and room. On the release-1.2 layouts it gave:
 
 .. list-table::
    :header-rows: 1
@@ -200,20 +200,20 @@ The west edge of reader 0 meets the die's sample and coefficient ports, and the 
      - Room
      - Budget
    * - west inputs
-     - 51.1% (reader 0, ``west_smp_data``)
-     - 64.5%
+     - 50.7% (reader 0, ``west_smp_data``)
+     - 63.8%
      - 58%
    * - west outputs
-     - 56.4% (reader 0, ``west_coef_data``)
-     - 71.7%
+     - 55.9% (reader 0, ``west_coef_data``)
+     - 72.4%
      - 62%
    * - east inputs
-     - 35.6% (reader 1, ``east_coef_data``)
-     - 57.1% (reader 3, ``east_reg_req_addr``)
+     - 36.5% (reader 3, ``east_bcast_stream``)
+     - 57.0% (reader 3, ``east_reg_req_addr``)
      - 52%
    * - east outputs
-     - 51.1% (reader 3, ``east_reg_rsp_valid``)
-     - 73.2%
+     - 53.3% (reader 3, ``east_offset_value``)
+     - 74.1%
      - 62%
 
-The release layouts give the same bounds (``runs/measure_04.rst``), and every budget lies between them. The room of the east inputs fell from 65.2% to 57.1% with the new budgets, because timing repair inside the partition stops once a path meets its budget, so the request station's address paths took up most of the 8% that the east inputs gained. The budgets are not iterated further on that account.
+The layouts of releases 1.0 and 1.1 gave bounds within a point of these (``runs/measure_04.rst``), and every budget lies between them in every release. The room of the east inputs fell from 65.2% to 57.1% with the new budgets, because timing repair inside the partition stops once a path meets its budget, so the request station's address paths took up most of the 8% that the east inputs gained. The budgets are not iterated further on that account.

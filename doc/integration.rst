@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``crosstrack_top`` is placed as one hard block of 376.704 by 125.184 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan). Figures below come from the layouts of release 1.1, signed off and measured by the project's scripts in ``runs/release_1_1.rst``. Release 1.0 gave the same figures (``runs/release_1_0.rst``, ``runs/measure_04.rst``).
+``crosstrack_top`` is placed as one hard block of 376.704 by 125.184 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan). Figures below come from the layouts of release 1.2, signed off and measured by the project's scripts in ``runs/release_1_2.rst``. Releases 1.0 and 1.1 are described in ``runs/release_1_0.rst`` and ``runs/release_1_1.rst``.
 
 Views
 =====
@@ -34,6 +34,27 @@ Views
    * - SDC
      - ``crosstrack_top_func.sdc``, ``crosstrack_top_shift.sdc``, and the same for ``crosstrack_reader``
      - Each mode's constraints as read on the routed level at the slow corner, so that every port delay names the register clock pin nearest the tree's mean arrival. They need no other file.
+
+Changes in release 1.2
+======================
+
+Release 1.2 changes no function, port, pin or outline. Both levels are laid out again from the release-1.1 RTL with spare cells in their base layers, so that the next change of function can be made in the metal and via layers alone (Specification, Spare cells). Each partition holds 15 spare groups of 13 cells and the top 35, 1,235 spare cells in the block. Every spare flop is a scan flop on a chain of its own clock domain, so the chains are longer (Scan).
+
+Against release 1.1, by SHA-256 of the files that ``make handoff`` writes, with the dates of writing zeroed in the GDS files (``scripts/gds_digest.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Against release 1.1
+   * - ``crosstrack_top.lef``, ``crosstrack_reader.lef``
+     - equal
+   * - GDS, netlist and SPEF of both levels
+     - changed: both levels placed, clocked and routed again, with the spares
+   * - Liberty of both levels at each corner
+     - changed: timing from the new layouts, and a cell area of 5,309.2 um2 for the partition (5,295.1 in release 1.1) and 25,463.8 um2 for the top (25,420.1)
+   * - SDC of both levels in each mode
+     - changed: the port delays name register clock pins of the new clock trees
 
 Changes in release 1.1
 ======================
@@ -75,23 +96,23 @@ The SoC drives ``clk`` at 909 ps into the port at the middle of the north edge. 
      - Limit (ps)
    * - The four partitions' clock pins
      - 4
-     - 80.6 to 80.8
+     - 85.1 to 85.9
      -
    * - Flops and SRAM clock pins inside each partition, ``clk``
-     - 4,897 each
-     - 270.2 to 301.6
+     - 4,912 each
+     - 260.7 to 285.3
      - 595
    * - The top column's flops, ``clk``
-     - 3,719
-     - 277.4 to 289.8
+     - 3,753
+     - 273.3 to 283.4
      - 595
    * - The top column's SRAM clock pins, ``clk``
      - 2
-     - 282.6 to 291.7
+     - 284.8 to 286.5
      - 595
    * - The AXI flops, ``axi_clk``
-     - 94
-     - 287.4 to 289.8
+     - 95
+     - 282.8 to 284.6
      - 714
 
 The read channel, the detector, the formatter and servo balance their own flops at the boundary to these arrivals. Port delays in the SDC count from the mean clock arrival at the block's port registers, not from the ``clk`` port.
@@ -124,7 +145,7 @@ In four-state simulation the divider's phase flop becomes known at the first cor
 Scan
 ====
 
-The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. ``scan_in[4r+3:4r]`` and ``scan_out[4r+3:4r]`` are reader r's four chains, and chains 16 to 19 are the top column's. Chain 19 holds only the 94 AXI-domain flops, so that no chain mixes the two clock branches. Every flop is an ``SDFHx1`` scan flop, which has only an inverted output, so a chain of odd length returns its pattern inverted. The lengths come from the stitch reports of the release layouts.
+The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. ``scan_in[4r+3:4r]`` and ``scan_out[4r+3:4r]`` are reader r's four chains, and chains 16 to 19 are the top column's. Chain 19 holds only the 95 AXI-domain flops, one of them a spare, so that no chain mixes the two clock branches. Every flop is an ``SDFHx1`` scan flop, which has only an inverted output, so a chain of odd length returns its pattern inverted. The lengths come from the stitch reports of the release layouts, and include the spare flops.
 
 .. list-table::
    :header-rows: 1
@@ -133,26 +154,22 @@ The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. ``scan
      - Flops
      - Length
      - Returned
-   * - 4r, reader r
+   * - 4r and 4r + 2, reader r
      - partition, core clock
-     - 1,223
+     - 1,227
      - inverted
-   * - 4r + 1 to 4r + 3, reader r
+   * - 4r + 1 and 4r + 3, reader r
      - partition, core clock
-     - 1,224
+     - 1,228
      - true
-   * - 16
+   * - 16 to 18
      - top column, core clock
-     - 1,239
+     - 1,251
      - inverted
-   * - 17, 18
-     - top column, core clock
-     - 1,240
-     - true
    * - 19
      - top column, AXI clock
-     - 94
-     - true
+     - 95
+     - inverted
 
 ``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode, which runs ``clk`` at 5 ns with 2 ns of the shift period outside on the scan ports. The capture cycle runs in the functional mode. The scan shift simulation passed every chain on both levels' routed netlists (``make scan-shift``).
 
@@ -172,22 +189,22 @@ The SoC feeds the top through bumps. Each rail's bumps are taken as 50 um apart 
      - VSS drop
      - Share
    * - ``crosstrack_reader``, fed at its pins
-     - 27.2
+     - 27.4
      - 0.28%
      - 0.29%
      - 0.5%
    * - ``crosstrack_top``, fed at the bumps, with the four partitions
-     - 130.3
-     - 1.75%
-     - 1.93%
+     - 131.1
+     - 1.76%
+     - 1.95%
      - 2.0%
    * - Sum
      -
-     - 2.03%
-     - 2.22%
+     - 2.04%
+     - 2.24%
      - 2.5%
 
-The drops of the two levels add, so the worst rail reaches 2.22% on VSS against the limit of 2.5%. The worst node of the top is a partition's supply pins on the rail that has the fewer pad columns near it, and a bump map with another phase against the partitions moves drop from one rail to the other (``runs/ir_01.rst``). Power and drop rest on the workload run's activity without glitches, and on the SRAMs' power from the requirements, and are estimates.
+The drops of the two levels add, so the worst rail reaches 2.24% on VSS against the limit of 2.5%. The worst node of the top is a partition's supply pins on the rail that has the fewer pad columns near it, and a bump map with another phase against the partitions moves drop from one rail to the other (``runs/ir_01.rst``). Power and drop rest on the workload run's activity without glitches, and on the SRAMs' power from the requirements, and are estimates.
 
 The pad size follows from the spread of current in the M8 and M9 mesh around one bump. Each bump feeds a cell of 50 by 50 um, taken as a disc of the same area, with radius R = 28.2 um. For a disc fed over a central area of radius a, the spreading drop is proportional to R^2 ln(R/a) - (R^2 - a^2)/2.
 

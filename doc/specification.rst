@@ -657,7 +657,7 @@ From release 1.2 both levels carry spare cells in their base layers, so that a l
      - 1
      - Holds the group's inputs low
 
-The combinational spares are RVT, the flavour with the least leakage. The spare flop starts in LVT, the flavour of the design's flops, and timing repair may change its flavour as it does any other flop's. A group takes 1.385 um2.
+The combinational spares are RVT, the flavour with the least leakage. The spare flop starts in LVT, the flavour of the design's flops, and timing repair may change its flavour as it does any other flop's. In the release-1.2 layouts 9 of the partition's 15 spare flops and 2 of the top's 35 stayed LVT, and the rest went to RVT. A group takes 1.385 um2.
 
 The combinational spares and the tie cells are kept from repair, resizing and removal. The spare flops are left free, since the clock tree builder stops on a sink that may not be touched. Each spare flop is clocked from the root net of its region's clock, ``axi_clk`` in the group at the AXI slave and ``clk`` elsewhere, so it joins that clock's tree like any other sink. The spares are made after global placement and before the scan chains are stitched, so every spare flop lies on a chain of its own domain. A spare flop on no chain could not hold a state bit later, because full scan cannot be restored in metal. Spares are counted apart from the logic cells in every cell figure, and they are no part of the cell estimates under Targets.
 

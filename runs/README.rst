@@ -287,6 +287,56 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - not routed
      - not built
      - `mutants_04.rst <mutants_04.rst>`_
+   * - ``make route-reader route-top``, release 1.2 builds with spares, commit 71185de to 561cd49
+     - partition
+     - GDS and views, 15 spare groups
+     - +31.65 (flow's final report)
+     - 0
+     - flow's hold repair to 10 ps
+     - 4 tracks over on 4 gcell edges, none short
+     - 0 router
+     - 69.120 x 119.232 um, 65.6%
+     - `spares_01.rst <spares_01.rst>`_
+   * - first ``signoff run`` of the release-1.2 top, repair to zero slack
+     - top
+     - whole sign-off, FAIL on the record alone
+     - +18.6
+     - 0
+     - +11.1
+     - not reported
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `spares_01.rst <spares_01.rst>`_
+   * - ``make route-top`` with a setup margin of 90 ps, commit 561cd49
+     - top
+     - GDS and views, 35 spare groups
+     - +110.91 (flow's final report)
+     - 0
+     - flow's hold repair to 15 ps
+     - 6 tracks over on 6 gcell edges, none short
+     - 0 router
+     - 376.704 x 125.184 um
+     - `spares_01.rst <spares_01.rst>`_
+   * - ``make signoff SIGNOFF_ARGS=--record``, commit 561cd49 with the merged testbench
+     - partition
+     - whole sign-off with the frozen table against release 1.1, PASS
+     - +39.2
+     - 0
+     - +9.0
+     - as above
+     - 0 router, 0 deck
+     - 8,241 um2 die
+     - `signoff_05.rst <signoff_05.rst>`_
+   * - ``make signoff SIGNOFF_ARGS=--record``, commit 561cd49 with the merged testbench
+     - top
+     - whole sign-off with the frozen table against release 1.1, PASS
+     - +113.1
+     - 0
+     - +11.3
+     - as above
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `signoff_05.rst <signoff_05.rst>`_
 
 Other records
 =============
@@ -316,3 +366,5 @@ Other records
 - ``signoff_04.rst``: the whole sign-off of release 1.1, the top with its frozen table and the equivalence check against the release-1.1 RTL.
 - ``release_1_1.rst``: the release run of release 1.1 from a clean checkout, ``make signoff``, ``signoff run --release`` at both levels and the project's own scripts in that checkout, with its figures against the README and each view against release 1.0.
 - ``mutants_04.rst``: the RTL read for the solver's clamp, the proof that no specified input reaches it with its check in the model, and coverage and mutants at both levels.
+- ``spares_01.rst``: the spare stage of release 1.2 at both levels, its groups and chains, the faults met on the way, the top's setup margin and its cause, and the new checks seen to fail.
+- ``signoff_05.rst``: the whole sign-off of release 1.2 with the frozen tables against release 1.1, and its figures against release 1.1.

@@ -1,30 +1,30 @@
 name,figure,value
 crosstrack_reader,bench_cycles,8717
 crosstrack_reader,bench_estimate_latency_cycles,115
-crosstrack_reader,cell_area_um2,3502.48
+crosstrack_reader,cell_area_um2,3516.56
 crosstrack_reader,core_area_um2,8230.12
 crosstrack_reader,die_area_um2,8241.32
 crosstrack_reader,excepted_endpoints,0
 crosstrack_reader,exceptions,2
-crosstrack_reader,hold_slack_ns,0.007078
+crosstrack_reader,hold_slack_ns,0.008991
 crosstrack_reader,period_ns,0.909
-crosstrack_reader,power_mw,27.1893
-crosstrack_reader,setup_slack_ns,0.026176
+crosstrack_reader,power_mw,27.3768
+crosstrack_reader,setup_slack_ns,0.039236
 crosstrack_reader,synth_cells,17473
-crosstrack_reader,timed_endpoints,21776
-crosstrack_reader,wire_length_um,148362
+crosstrack_reader,timed_endpoints,21806
+crosstrack_reader,wire_length_um,149010
 crosstrack_top,bench_cycles,8717
 crosstrack_top,bench_estimate_latency_cycles,115
-crosstrack_top,cell_area_um2,3551.76
+crosstrack_top,cell_area_um2,3539.06
 crosstrack_top,core_area_um2,47091.8
 crosstrack_top,die_area_um2,47157.3
 crosstrack_top,excepted_endpoints,48
 crosstrack_top,exceptions,8
-crosstrack_top,hold_slack_ns,0.01322
+crosstrack_top,hold_slack_ns,0.011289
 crosstrack_top,max_delays_ns,0.909
 crosstrack_top,period_ns,0.909
-crosstrack_top,power_mw,130.33
-crosstrack_top,setup_slack_ns,0.095787
+crosstrack_top,power_mw,131.083
+crosstrack_top,setup_slack_ns,0.113129
 crosstrack_top,synth_cells,15289
-crosstrack_top,timed_endpoints,20278
-crosstrack_top,wire_length_um,133843
+crosstrack_top,timed_endpoints,20348
+crosstrack_top,wire_length_um,134142
