@@ -337,6 +337,46 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router, 0 deck
      - 47,157 um2 die
      - `signoff_05.rst <signoff_05.rst>`_
+   * - ``make signoff``, clean checkout, commit 00e7f70
+     - partition
+     - releases 1.0, 1.1 and 1.2 built to GDS, whole sign-off of release 1.2 with the frozen table and the record check, PASS
+     - +39.2
+     - 0
+     - +9.0
+     - 4 tracks over on 4 gcell edges, none short
+     - 0 router, 0 deck
+     - 8,241 um2 die, 65.6%
+     - `release_1_2.rst <release_1_2.rst>`_
+   * - ``make signoff``, clean checkout, commit 00e7f70
+     - top
+     - whole sign-off of release 1.2 with the frozen table and the record check, PASS
+     - +113.1
+     - 0
+     - +11.3
+     - 6 tracks over on 6 gcell edges, none short
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `release_1_2.rst <release_1_2.rst>`_
+   * - ``signoff run --release``, clean checkout, commit 00e7f70
+     - partition
+     - whole sign-off, release bars, PASS
+     - +39.2
+     - 0
+     - +9.0
+     - as above
+     - 0 router, 0 deck
+     - 8,241 um2 die
+     - `release_1_2.rst <release_1_2.rst>`_
+   * - ``signoff run --release``, clean checkout, commit 00e7f70
+     - top
+     - whole sign-off, release bars, PASS
+     - +113.1
+     - 0
+     - +11.3
+     - as above
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `release_1_2.rst <release_1_2.rst>`_
 
 Other records
 =============
@@ -368,3 +408,4 @@ Other records
 - ``mutants_04.rst``: the RTL read for the solver's clamp, the proof that no specified input reaches it with its check in the model, and coverage and mutants at both levels.
 - ``spares_01.rst``: the spare stage of release 1.2 at both levels, its groups and chains, the faults met on the way, the top's setup margin and its cause, and the new checks seen to fail.
 - ``signoff_05.rst``: the whole sign-off of release 1.2 with the frozen tables against release 1.1, and its figures against release 1.1.
+- ``release_1_2.rst``: the release run of release 1.2 from a clean checkout, ``make signoff``, ``signoff run --release`` at both levels and the project's own scripts in that checkout, the DEFs of releases 1.0 and 1.1 built beside it, and its figures against the README and release 1.1.

@@ -2,7 +2,7 @@
 Project checks seen to fail once
 =================================
 
-Every check that the project writes was run once on a bad input, 2026-12-21, by hand in a scratch copy of the build, and the failure was read. None of these bad inputs is committed.
+Every check that the project writes was run once on a bad input, 2026-12-21 and for release 1.2 on 2026-12-22, by hand in a scratch copy of the build, and the failure was read. None of these bad inputs is committed.
 
 .. list-table::
    :header-rows: 1
@@ -68,5 +68,17 @@ Every check that the project writes was run once on a bad input, 2026-12-21, by 
    * - GDS digest without dates (``scripts/gds_digest.py``)
      - a GDS cut after 1,000 bytes
      - ``bad record length 44 at byte 962``, exit 1 (``release_1_1.rst``)
+   * - Spare reach (``make measure-spares``)
+     - the routed release-1.2 partition with the register block's anchored group and its two grid neighbours removed
+     - ``spare reach of crosstrack_reader: FAIL``, every kind farther than R from a register of the register block (``spares_01.rst``)
+   * - Starting utilization with the spares (``make measure-utilization``)
+     - a placed partition with every spare made twice
+     - ``FAIL, 52.62% against a target of 52%`` (``spares_01.rst``)
+   * - Floorplan check, chains with the spares
+     - the placed release-1.2 partition with one spare flop's SI taken off its net
+     - ``scan flop spare_registers1_flop_0 is on no chain``, with the flops behind the cut (``spares_01.rst``)
+   * - Solver's range bound in the model's tests (``make model-test``)
+     - the clamp limit halved
+     - 6 of the 7 tests fail (``mutants_04.rst``)
 
 The testbench's directed checks added for the mutant survivors were each seen to fail on their mutant (``mutants_01.rst``).
