@@ -11,19 +11,22 @@ platform_dir = $(FLOW_HOME)/platforms/asap7
 # own: crosstrack_reader and crosstrack_top are release 1.0 (the partition
 # also serves release 1.1), and the _1_2 builds are release 1.2, laid out
 # again with spare cells. The top's release 1.1 is its ECO on release 1.0.
-layout_builds = crosstrack_reader crosstrack_top crosstrack_reader_1_2 crosstrack_top_1_2
+layout_builds = crosstrack_reader crosstrack_top crosstrack_reader_1_2 crosstrack_top_1_2 crosstrack_top_1_3
 level.crosstrack_reader = crosstrack_reader
 level.crosstrack_top = crosstrack_top
 level.crosstrack_reader_1_2 = crosstrack_reader
 level.crosstrack_top_1_2 = crosstrack_top
+level.crosstrack_top_1_3 = crosstrack_top
 variant.crosstrack_reader = base
 variant.crosstrack_top = base
 variant.crosstrack_reader_1_2 = release_1_2
 variant.crosstrack_top_1_2 = release_1_2
+variant.crosstrack_top_1_3 = release_1_3
 config.crosstrack_reader = flow/crosstrack_reader/config.mk
 config.crosstrack_top = flow/crosstrack_top/config.mk
 config.crosstrack_reader_1_2 = flow/crosstrack_reader/release_1_2.mk
 config.crosstrack_top_1_2 = flow/crosstrack_top/release_1_2.mk
+config.crosstrack_top_1_3 = flow/crosstrack_top/release_1_2.mk
 
 # the build that every later target reads, per level
 current.crosstrack_reader = crosstrack_reader_1_2
@@ -49,14 +52,17 @@ routed_dir.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader
 routed_dir.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_0
 routed_dir.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/release_1_2
 routed_dir.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2
+routed_dir.crosstrack_top_1_3 = $(BUILD_DIR)/crosstrack_top/release_1_3
 final_variant.crosstrack_reader = base
 final_variant.crosstrack_top = eco
 final_variant.crosstrack_reader_1_2 = release_1_2
 final_variant.crosstrack_top_1_2 = release_1_2
+final_variant.crosstrack_top_1_3 = release_1_3
 final_stamp.crosstrack_reader = crosstrack_reader.finish
 final_stamp.crosstrack_top = crosstrack_top.eco_finish
 final_stamp.crosstrack_reader_1_2 = crosstrack_reader_1_2.finish
 final_stamp.crosstrack_top_1_2 = crosstrack_top_1_2.finish
+final_stamp.crosstrack_top_1_3 = crosstrack_top_1_3.finish
 final_results_dir = $(call work_dir,$(1))/results/asap7/$(level.$(1))/$(final_variant.$(1))
 
 # the folder of each build's finished copies: the top's release 1.1 is the
@@ -65,10 +71,12 @@ final_dir.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader
 final_dir.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_1
 final_dir.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/release_1_2
 final_dir.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2
+final_dir.crosstrack_top_1_3 = $(BUILD_DIR)/crosstrack_top/release_1_3
 
 # the partition build whose views and GDS a top build reads
 partition.crosstrack_top = crosstrack_reader
 partition.crosstrack_top_1_2 = crosstrack_reader_1_2
+partition.crosstrack_top_1_3 = crosstrack_reader_1_2
 
 # the netlist comes from synthesis, so the flow's own synthesis is skipped,
 # its two outputs put in place, and -o keeps make from rebuilding them
@@ -122,6 +130,7 @@ folder.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader
 folder.crosstrack_top = $(BUILD_DIR)/crosstrack_top
 folder.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/release_1_2
 folder.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2
+folder.crosstrack_top_1_3 = $(BUILD_DIR)/crosstrack_top/release_1_2
 
 .PHONY: place-reader place-top release-1.0 release-1.1 abstract-reader timing-reader timing-top \
 	route-reader views-reader route-top views-top \
@@ -161,7 +170,9 @@ hook_files = $(call with_sourced,$(call with_sourced,$(call stage_hooks,$(1),$(2
 stage_scripts = $(foreach build,$(layout_builds),$(foreach stage,floorplan place cts route finish,$(call hook_files,$(build),$(stage))))
 check_scripts = flow/scripts/reader_abstract.tcl flow/scripts/placed_checks.tcl flow/scripts/placed_timing.tcl
 eco_scripts = flow/scripts/eco.tcl
-unstamped_scripts := $(filter-out $(stage_scripts) $(check_scripts) $(eco_scripts),$(wildcard flow/scripts/*.tcl))
+metal_scripts = flow/scripts/metal_eco.tcl flow/scripts/spare_eco.tcl flow/scripts/metal_route.tcl \
+	flow/scripts/metal_load.tcl scripts/splice_routes.py
+unstamped_scripts := $(filter-out $(stage_scripts) $(check_scripts) $(eco_scripts) $(metal_scripts),$(wildcard flow/scripts/*.tcl))
 $(if $(unstamped_scripts),$(error no stage stamp covers $(unstamped_scripts): name it in a configuration or among the check scripts))
 
 layout_constraints = $(call layout_sdc,$(1)) $(CONSTRAINTS_DIR)/$(level.$(1)).sdc $(sdc_helper)
@@ -282,9 +293,51 @@ $(final_dir.crosstrack_top)/final.def: $(eco_results)/5_route.odb $(BUILD_DIR)/c
 		cp $(eco_results)/6_final.$$file $(@D)/final.$$file || exit 1; \
 	done
 
+# Release 1.3 is a metal-only change of the routed release-1.2 top. The
+# change files in eco/metal take spare cells, the changed nets are routed
+# in a session of their own with every other net held, and the wire is
+# spliced into the patched layout. The flow's final report and GDS merge
+# follow. The reach is the one that make measure-spares derives for the top.
+metal_changes = $(sort $(wildcard eco/metal/*.tcl))
+metal_results = $(call final_results_dir,crosstrack_top_1_3)
+SPARE_REACH ?= 15.28
+ECO_ROUTE_MARGIN ?= 10
+metal_settings = $(layout_settings) reach $(SPARE_REACH) margin $(ECO_ROUTE_MARGIN)
+
+$(eval $(call stamp_rule,crosstrack_top_1_3.patch,$(metal_scripts) $(metal_changes),crosstrack_top_1_2.finish,metal_settings))
+$(eval $(call stamp_rule,crosstrack_top_1_3.finish,$(call hook_files,crosstrack_top_1_3,finish),crosstrack_top_1_3.patch,layout_settings))
+$(eval $(call stamp_rule,crosstrack_top_1_3.views,flow/scripts/reader_abstract.tcl $(CONSTRAINTS_DIR)/crosstrack_top.sdc $(sdc_helper),crosstrack_top_1_3.finish,layout_settings))
+
+metal_run = $(call orfs,crosstrack_top_1_3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+
+$(metal_results)/6_1_fill.odb: $(routed_dir.crosstrack_top_1_2)/final.def $(call stamp,crosstrack_top_1_3.patch)
+	mkdir -p $(metal_results)
+	cp $(routed_dir.crosstrack_top_1_2)/final.odb $(metal_results)/6_0_start.odb
+	cp $(routed_dir.crosstrack_top_1_2)/final.sdc $(metal_results)/6_0_start.sdc
+	rm -f $@
+	ECO_CHANGES="$(abspath $(metal_changes))" SPARE_REACH=$(SPARE_REACH) $(call metal_run,metal_eco,6_0_patch)
+	ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) $(call metal_run,metal_route,6_0_route)
+	python3 scripts/splice_routes.py $(metal_results)/6_0_patched.def $(metal_results)/6_0_routes.def \
+		$(metal_results)/6_0_route_plan.txt $(metal_results)/6_0_branches.txt $(metal_results)/6_0_spliced.def
+	$(call metal_run,metal_load,6_0_load)
+	cp $(metal_results)/6_0_start.sdc $(metal_results)/6_1_fill.sdc
+	test -s $@
+
+$(routed_dir.crosstrack_top_1_3)/final.def: $(metal_results)/6_1_fill.odb $(final_dir.crosstrack_reader_1_2)/final.def \
+		$(call stamp,crosstrack_top_1_3.finish)
+	$(call orfs,crosstrack_top_1_3) do-6_report do-gds
+	cp $(metal_results)/6_1_fill.sdc $(metal_results)/6_final.sdc
+	mkdir -p $(@D)
+	for file in gds v spef sdc odb def; do \
+		cp $(metal_results)/6_final.$$file $(@D)/final.$$file || exit 1; \
+	done
+
+$(eval $(call views_rule,crosstrack_top_1_3))
+
 # releases by number, and the current one by level
 release-1.0: $(BUILD_DIR)/crosstrack_top/release_1_0/final.def
 release-1.1: $(final_dir.crosstrack_top)/final.def
+release-1.3: $(final_dir.crosstrack_top_1_3)/final.def
 place-reader: $(folder.$(current.crosstrack_reader))/placed.def
 place-top: $(folder.$(current.crosstrack_top))/placed.def
 route-reader: $(final_dir.$(current.crosstrack_reader))/final.def
