@@ -1,8 +1,9 @@
-Release 1.0 form of the RTL, as a reverse patch on the current files. Make
-applies it to a copy in build/ to synthesize the signed-off release-1.0 top
-(make release-1.0), so that its build never reads the current RTL of a
-changed file. Release 1.1 changed control_registers only: STATUS bit 1 is
-write-1-to-clear and a STATUS write is answered with OKAY.
+Release 1.0 form of the RTL, as a reverse patch on the release-1.2 form
+that eco/release_1_2.patch makes. Make applies the two in turn to copies in
+build/ to synthesize the signed-off release-1.0 top (make release-1.0), so
+that its build never reads the current RTL of a changed file. Release 1.1
+changed control_registers only: STATUS bit 1 is write-1-to-clear and a
+STATUS write is answered with OKAY.
 
 --- a/rtl/top/control_registers.sv
 +++ b/rtl/top/control_registers.sv
