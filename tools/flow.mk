@@ -11,6 +11,7 @@ platform_dir = $(FLOW_HOME)/platforms/asap7
 # own: crosstrack_reader and crosstrack_top are release 1.0 (the partition
 # also serves release 1.1), and the _1_2 builds are release 1.2, laid out
 # again with spare cells. The top's release 1.1 is its ECO on release 1.0.
+# Each top build lays out the synthesis of its own release's RTL.
 layout_builds = crosstrack_reader crosstrack_top crosstrack_reader_1_2 crosstrack_top_1_2
 level.crosstrack_reader = crosstrack_reader
 level.crosstrack_top = crosstrack_top
@@ -40,11 +41,11 @@ reports_dir = $(call work_dir,$(1))/reports/asap7/$(level.$(1))/$(variant.$(1))
 layout_netlist.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader/synth.v
 layout_netlist.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_0/synth.v
 layout_netlist.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/synth.v
-layout_netlist.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/synth.v
+layout_netlist.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2/synth.v
 layout_synth.crosstrack_reader = crosstrack_reader.synth
 layout_synth.crosstrack_top = crosstrack_top.release.synth
 layout_synth.crosstrack_reader_1_2 = crosstrack_reader.synth
-layout_synth.crosstrack_top_1_2 = crosstrack_top.synth
+layout_synth.crosstrack_top_1_2 = crosstrack_top.release_1_2.synth
 routed_dir.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader
 routed_dir.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_0
 routed_dir.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/release_1_2
@@ -78,7 +79,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(call work_dir,$(1)) \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
 	NUM_CORES=$(FLOW_THREADS) \
-	SYNTH_NETLIST_FILES=$(build_root)/$(level.$(1))/synth.v \
+	SYNTH_NETLIST_FILES=$(abspath $(layout_netlist.$(1))) \
 	-o $(call results_dir,$(1))/1_2_yosys.v \
 	-o $(call results_dir,$(1))/1_2_yosys.sdc
 
@@ -123,7 +124,7 @@ folder.crosstrack_top = $(BUILD_DIR)/crosstrack_top
 folder.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/release_1_2
 folder.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2
 
-.PHONY: place-reader place-top release-1.0 release-1.1 abstract-reader timing-reader timing-top \
+.PHONY: place-reader place-top release-1.0 release-1.1 release-1.2 abstract-reader timing-reader timing-top \
 	route-reader views-reader route-top views-top \
 	check-floorplan-reader check-floorplan-top picture-reader picture-top ci-place-reader
 
@@ -285,6 +286,7 @@ $(final_dir.crosstrack_top)/final.def: $(eco_results)/5_route.odb $(BUILD_DIR)/c
 # releases by number, and the current one by level
 release-1.0: $(BUILD_DIR)/crosstrack_top/release_1_0/final.def
 release-1.1: $(final_dir.crosstrack_top)/final.def
+release-1.2: $(final_dir.crosstrack_reader_1_2)/final.def $(final_dir.crosstrack_top_1_2)/final.def
 place-reader: $(folder.$(current.crosstrack_reader))/placed.def
 place-top: $(folder.$(current.crosstrack_top))/placed.def
 route-reader: $(final_dir.$(current.crosstrack_reader))/final.def

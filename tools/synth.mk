@@ -6,21 +6,35 @@ design_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 reader_files := $(call design_key,crosstrack_reader,files)
 top_files := $(call design_key,crosstrack_top,files)
 
-# The released top is built from its own RTL, and its ECO takes it on to the
-# current one. The release's form of each file that changed since is made by
-# the reverse patch in eco/, applied to copies.
-release_patch = eco/release_1_0.patch
-release_rtl_dir = $(BUILD_DIR)/rtl_1_0
-release_changed := $(shell sed -n 's|^+++ b/||p' $(release_patch))
-release_copies = $(addprefix $(release_rtl_dir)/,$(release_changed))
-top_files_release := $(foreach file,$(top_files),$(if $(filter $(file),$(release_changed)),$(release_rtl_dir)/$(file),$(file)))
+# Each older release's top is built from its own RTL. Release 1.2's form of
+# each file that changed since is made by a reverse patch on the current
+# files, and release 1.0's by a reverse patch on release 1.2's form, each in
+# a folder of copies. Release 1.1 is an ECO on release 1.0 and reads no RTL.
+releases = 1_2 1_0
+release_patch.1_2 = eco/release_1_2.patch
+release_patch.1_0 = eco/release_1_0.patch
+release_base.1_0 = 1_2
 
-$(release_copies) &: $(release_changed) $(release_patch)
-	rm -rf $(release_rtl_dir)
-	for file in $(release_changed); do \
-		mkdir -p $(release_rtl_dir)/$$(dirname $$file) && cp $$file $(release_rtl_dir)/$$file || exit 1; \
+release_rtl_dir = $(BUILD_DIR)/rtl_$(1)
+$(foreach release,$(releases),$(eval release_changed.$(release) := $(shell sed -n 's|^+++ b/||p' $(release_patch.$(release)))))
+$(foreach release,$(releases),$(eval release_files.$(release) := $(sort $(release_changed.$(release)) $(release_files.$(release_base.$(release))))))
+release_copies = $(addprefix $(call release_rtl_dir,$(1))/,$(release_files.$(1)))
+top_files_release = $(foreach file,$(top_files),$(if $(filter $(file),$(release_files.$(1))),$(call release_rtl_dir,$(1))/$(file),$(file)))
+
+# copies of the earlier form first, then the current form of the other files
+# that the patch touches
+define release_rtl
+$(call release_copies,$(1)) &: $(release_changed.$(1)) $(release_patch.$(1)) $(call release_copies,$(release_base.$(1)))
+	rm -rf $(call release_rtl_dir,$(1))
+	mkdir -p $(call release_rtl_dir,$(1))
+	$(if $(release_base.$(1)),cp -R $(call release_rtl_dir,$(release_base.$(1)))/. $(call release_rtl_dir,$(1)))
+	for file in $(release_changed.$(1)); do \
+		test -f $(call release_rtl_dir,$(1))/$$$$file || { mkdir -p $(call release_rtl_dir,$(1))/$$$$(dirname $$$$file) && cp $$$$file $(call release_rtl_dir,$(1))/$$$$file; } || exit 1; \
 	done
-	patch -s -F 0 -d $(release_rtl_dir) -p1 --no-backup-if-mismatch < $(release_patch)
+	patch -s -F 0 -d $(call release_rtl_dir,$(1)) -p1 --no-backup-if-mismatch < $(release_patch.$(1))
+endef
+
+$(foreach release,$(releases),$(eval $(call release_rtl,$(release))))
 
 .PHONY: synth synth-reader synth-top
 
@@ -38,7 +52,8 @@ top_synth_settings = $(shell gatesyn --version) macros $(top_macros) black box c
 
 $(eval $(call stamp_rule,crosstrack_reader.synth,$(reader_files) $(call synth_inputs,crosstrack_reader),,reader_synth_settings))
 $(eval $(call stamp_rule,crosstrack_top.synth,$(top_files) $(call synth_inputs,crosstrack_top),,top_synth_settings))
-$(eval $(call stamp_rule,crosstrack_top.release.synth,$(top_files_release) $(call synth_inputs,crosstrack_top),,top_synth_settings))
+$(eval $(call stamp_rule,crosstrack_top.release.synth,$(call top_files_release,1_0) $(call synth_inputs,crosstrack_top),,top_synth_settings))
+$(eval $(call stamp_rule,crosstrack_top.release_1_2.synth,$(call top_files_release,1_2) $(call synth_inputs,crosstrack_top),,top_synth_settings))
 
 # partition, as its own netlist
 $(BUILD_DIR)/crosstrack_reader/synth.v: $(call stamp,crosstrack_reader.synth)
@@ -70,8 +85,13 @@ endef
 $(BUILD_DIR)/crosstrack_top/synth.v: $(call stamp,crosstrack_top.synth)
 	$(call synth_top,$@,$(top_files))
 
+# the older releases' tops, for their own layouts; the current synthesis
+# above is the equivalence reference
 $(BUILD_DIR)/crosstrack_top/release_1_0/synth.v: $(call stamp,crosstrack_top.release.synth)
-	$(call synth_top,$@,$(top_files_release))
+	$(call synth_top,$@,$(call top_files_release,1_0))
+
+$(BUILD_DIR)/crosstrack_top/release_1_2/synth.v: $(call stamp,crosstrack_top.release_1_2.synth)
+	$(call synth_top,$@,$(call top_files_release,1_2))
 
 # the last netlist that CI builds, placed and scan-stitched
 EQCHECK_NETLIST ?= $(folder.$(current.crosstrack_reader))/placed.v
