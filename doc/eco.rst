@@ -7,11 +7,15 @@ A change after release is made on the routed top of the last release, not by a n
 Builds
 ======
 
-``make release-1.0`` builds the released top from the committed files alone. Its synthesis reads the RTL of release 1.0: the current RTL, with each file that changed since replaced by a copy in ``build/rtl_1_0`` to which the reverse patch ``eco/release_1_0.patch`` is applied. A patch that does not apply exactly stops the build. Every layout stage of that build is the one that made release 1.0, and its routed database is ``build/crosstrack_top/release_1_0/final.odb``, with the DEF, netlist, parasitics and GDS beside it.
+Each older release is built from its own RTL, which make recreates from the committed files. ``eco/release_1_2.patch`` is a reverse patch on the current RTL that gives the RTL of release 1.2, which release 1.1 shares, and make applies it to copies of the files that it touches in ``build/rtl_1_2``. ``eco/release_1_0.patch`` is a reverse patch on that form, and make applies it to a copy of ``build/rtl_1_2`` in ``build/rtl_1_0``, with any other file that it touches copied from the current RTL. Both patches are applied with no fuzz, so a patch that does not apply exactly stops the build. A later release that changes the RTL adds a reverse patch from its files to those of the release before, and the older patches apply to that form in turn.
 
-``make release-1.1`` then runs the ECO in the flow variant ``eco``. The change files in ``eco/changes`` are sourced in name order on a copy of that database, the new cells are placed and the touched nets routed, and the flow's own final stages extract the parasitics and merge the partitions' GDS. The result is ``build/crosstrack_top/release_1_1/final.*``. Release 1.1 was signed off on it, with the synthesis of the current RTL (``build/crosstrack_top/synth.v``) for the equivalence check. Each stage has a content stamp, so a new change file redoes the ECO from the release-1.0 database, and a change to the release-1.0 RTL or layout scripts redoes that build first.
+The top of each older release is synthesized from those copies, into ``build/crosstrack_top/release_1_0/synth.v`` and ``build/crosstrack_top/release_1_2/synth.v``, each with a stamp of its own. ``build/crosstrack_top/synth.v`` is the synthesis of the current RTL. It is the equivalence reference of the current release and the netlist from which its change is found, and no layout of an older release reads it. The partition's RTL is the same in every release, so its one synthesis serves every release.
 
-Release 1.2 lays both levels out again from the release-1.1 RTL, with spare cells (Specification, Spare cells), in builds of their own. Sign-off, the hand-off and the project's scripts read release 1.2, and ``make signoff`` builds release 1.1 beside it, since both levels' ``[frozen]`` tables start from release 1.1.
+``make release-1.0`` builds the released top from its synthesis. Every layout stage of that build is the one that made release 1.0, and its routed database is ``build/crosstrack_top/release_1_0/final.odb``, with the DEF, netlist, parasitics and GDS beside it.
+
+``make release-1.1`` then runs the ECO in the flow variant ``eco``. The change files in ``eco/changes`` are sourced in name order on a copy of that database, the new cells are placed and the touched nets routed, and the flow's own final stages extract the parasitics and merge the partitions' GDS. The result is ``build/crosstrack_top/release_1_1/final.*``. Release 1.1 was signed off on it, with the synthesis of the RTL of that time for the equivalence check. Each stage has a content stamp, so a new change file redoes the ECO from the release-1.0 database, and a change to the release-1.0 RTL or layout scripts redoes that build first.
+
+``make release-1.2`` lays both levels out again with spare cells (Specification, Spare cells), in builds of their own, the top from the release-1.2 synthesis. The routed DEFs are ``build/crosstrack_reader/release_1_2/final.def`` and ``build/crosstrack_top/release_1_2/final.def``. Sign-off, the hand-off and the project's scripts read release 1.2, and ``make signoff`` builds release 1.1 beside it, since both levels' ``[frozen]`` tables start from release 1.1.
 
 Change files
 ============

@@ -377,6 +377,16 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router, 0 deck
      - 47,157 um2 die
      - `release_1_2.rst <release_1_2.rst>`_
+   * - ``make release-1.0 release-1.1 release-1.2``, empty build folder, commit ec4cc79
+     - both
+     - routed DEFs of releases 1.0, 1.1 and 1.2, each equal to its recorded MD5
+     - +110.91 top, +31.65 partition, release 1.2 (flow's final report)
+     - 0
+     - as in ``release_1_2.rst``
+     - as in ``release_1_2.rst``
+     - 0 router
+     - unchanged
+     - `releases_01.rst <releases_01.rst>`_
 
 Other records
 =============
@@ -409,3 +419,4 @@ Other records
 - ``spares_01.rst``: the spare stage of release 1.2 at both levels, its groups and chains, the faults met on the way, the top's setup margin and its cause, and the new checks seen to fail.
 - ``signoff_05.rst``: the whole sign-off of release 1.2 with the frozen tables against release 1.1, and its figures against release 1.1.
 - ``release_1_2.rst``: the release run of release 1.2 from a clean checkout, ``make signoff``, ``signoff run --release`` at both levels and the project's own scripts in that checkout, the DEFs of releases 1.0 and 1.1 built beside it, and its figures against the README and release 1.1.
+- ``releases_01.rst``: releases 1.0, 1.1 and 1.2 each built from its own RTL, recreated by a chain of reverse patches, with each routed DEF equal to its record.
