@@ -30,9 +30,12 @@ config.crosstrack_reader_1_2 = flow/crosstrack_reader/release_1_2.mk
 config.crosstrack_top_1_2 = flow/crosstrack_top/release_1_2.mk
 config.crosstrack_top_1_3 = flow/crosstrack_top/release_1_2.mk
 
-# the build that every later target reads, per level
+# the build that every later target reads, per level, and the build whose
+# placement and scan chains it has
 current.crosstrack_reader = crosstrack_reader_1_2
-current.crosstrack_top = crosstrack_top_1_2
+current.crosstrack_top = crosstrack_top_1_3
+placed_build.crosstrack_reader = crosstrack_reader_1_2
+placed_build.crosstrack_top = crosstrack_top_1_2
 
 # work, result and log folders of one build
 work_dir = $(build_root)/$(level.$(1))/layout
@@ -318,6 +321,8 @@ $(metal_results)/6_1_fill.odb: $(routed_dir.crosstrack_top_1_2)/final.def $(call
 	cp $(routed_dir.crosstrack_top_1_2)/final.sdc $(metal_results)/6_0_start.sdc
 	rm -f $@
 	ECO_CHANGES="$(abspath $(metal_changes))" SPARE_REACH=$(SPARE_REACH) $(call metal_run,metal_eco,6_0_patch)
+	$(call spare_reach_of,crosstrack_top,$(metal_results)/6_0_patched.odb) > $(metal_results)/6_0_spare_reach.txt \
+		|| { cat $(metal_results)/6_0_spare_reach.txt; exit 1; }
 	ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) $(call metal_run,metal_route,6_0_route)
 	python3 scripts/splice_routes.py $(metal_results)/6_0_patched.def $(metal_results)/6_0_routes.def \
 		$(metal_results)/6_0_route_plan.txt $(metal_results)/6_0_branches.txt $(metal_results)/6_0_spliced.def
@@ -350,7 +355,7 @@ views-top: $(call level_views,$(current.crosstrack_top))
 
 # placed timing at the slow corner
 timing-reader timing-top: timing-%:
-	$(call orfs,$(current.crosstrack_$*)) run CORNERS=slow \
+	$(call orfs,$(placed_build.crosstrack_$*)) run CORNERS=slow \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
 
 define check_floorplan

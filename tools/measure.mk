@@ -29,19 +29,20 @@ final_spef = $(if $(filter %/6_final.odb,$(call latest_database,$(1))),$(wildcar
 .PHONY: measure-utilization measure-channels measure-clock measure-layout-views measure-spares
 
 measure-utilization:
-	MEASURE_DATABASE=$(call results_dir,$(current.crosstrack_top))/2_floorplan.odb MEASURE_HALO="$(call halo,crosstrack_top)" \
+	MEASURE_DATABASE=$(call results_dir,$(placed_build.crosstrack_top))/2_floorplan.odb MEASURE_HALO="$(call halo,crosstrack_top)" \
 		$(measure_run) scripts/measure_utilization.tcl
-	MEASURE_DATABASE=$(call results_dir,$(current.crosstrack_top))/3_place.odb MEASURE_HALO="$(call halo,crosstrack_top)" \
+	MEASURE_DATABASE=$(call results_dir,$(placed_build.crosstrack_top))/3_place.odb MEASURE_HALO="$(call halo,crosstrack_top)" \
 		$(measure_run) scripts/measure_utilization.tcl
-	MEASURE_DATABASE=$(call results_dir,$(current.crosstrack_reader))/3_place.odb MEASURE_HALO="$(call halo,crosstrack_reader)" \
+	MEASURE_DATABASE=$(call results_dir,$(placed_build.crosstrack_reader))/3_place.odb MEASURE_HALO="$(call halo,crosstrack_reader)" \
 		$(measure_run) scripts/measure_utilization.tcl
-	MEASURE_DATABASE=$(call results_dir,$(current.crosstrack_reader))/2_floorplan.odb MEASURE_HALO="$(call halo,crosstrack_reader)" \
-		MEASURE_SPARES_DATABASE=$(call results_dir,$(current.crosstrack_reader))/3_place.odb \
+	MEASURE_DATABASE=$(call results_dir,$(placed_build.crosstrack_reader))/2_floorplan.odb MEASURE_HALO="$(call halo,crosstrack_reader)" \
+		MEASURE_SPARES_DATABASE=$(call results_dir,$(placed_build.crosstrack_reader))/3_place.odb \
 		MEASURE_TARGET=52 $(measure_run) scripts/measure_utilization.tcl
 
 # distance from the logic to the nearest spare of each kind; the reach is
 # set from the platform's wire figures and the slow corner's cell tables
-spare_reach = MEASURE_DATABASE=$(call latest_database,$(1)) MEASURE_LIBERTY="$(call cell_libraries,SS)" \
+spare_reach = $(call spare_reach_of,$(1),$(call latest_database,$(1)))
+spare_reach_of = MEASURE_DATABASE=$(2) MEASURE_LIBERTY="$(call cell_libraries,SS)" \
 	MEASURE_RC=$(platform_dir)/setRC.tcl MEASURE_PERIOD=909 MEASURE_EDGE=$(call flow_setting,$(1),SPARE_EDGE) \
 	MEASURE_CLEARANCE=$(call flow_setting,$(1),SPARE_CLEARANCE) $(measure_run) scripts/measure_spares.tcl
 

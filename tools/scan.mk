@@ -4,7 +4,7 @@ SCAN_TOP_NETLIST ?= $(final_dir.$(current.crosstrack_top))/final.v
 SCAN_SEED ?= 1
 SCAN_PLUSARGS ?=
 
-scan_chains = $(call reports_dir,$(current.$(1)))/scan_chains.txt
+scan_chains = $(call reports_dir,$(placed_build.$(1)))/scan_chains.txt
 SCAN_READER_CHAINS ?= $(call scan_chains,crosstrack_reader)
 SCAN_TOP_CHAINS ?= $(call scan_chains,crosstrack_top)
 scan_models = models/fakeram7_256x32.sv models/fakeram7_64x256.sv models/fakeregfile_128x64.sv
