@@ -41,7 +41,7 @@ levels = crosstrack_reader crosstrack_top
 
 .PHONY: all cases model-test bench-signoff mutants early ci ci-summary signoff handoff scan-shift
 
-all: signoff handoff measure scan-shift picture-reader picture-top picture-routed picture-spares
+all: signoff handoff measure scan-shift mask-list picture-reader picture-top picture-routed picture-spares picture-eco
 
 # reference model and generated vectors
 cases:
@@ -71,17 +71,36 @@ early: place-reader $(BUILD_DIR)/crosstrack_top/synth.v
 		-j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff-early/crosstrack_top
 
 # every level from the netlists to GDS, then the whole sign-off of each, the
-# partition first, since the top's check of levels reads its run; release
-# 1.1 is built too, since both levels' frozen tables start from it
-# (SIGNOFF_ARGS=--record or --release passes on to both runs)
+# partition first, since the top's check of levels reads its run; the
+# partition's frozen table starts from release 1.1, the top's from release
+# 1.2 (SIGNOFF_ARGS=--record or --release passes on to both runs)
 SIGNOFF_ARGS ?=
 
-signoff: route-top release-1.1 synth-top
+signoff: route-top release-1.1 release-1.2 synth-top
 	status=0; \
 	for level in $(levels); do \
 		signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$$level || status=1; \
 	done; \
 	exit $$status
+
+# The masks that release 1.3 changed: the top's frozen check, in a run of
+# its own, with every routing and cut layer of the technology LEF held. Its
+# configuration is the top's own with only the list of held layers replaced.
+tech_lef = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+mask_dir = $(BUILD_DIR)/masks
+
+.PHONY: mask-list
+
+mask-list: route-top release-1.2
+	mkdir -p $(mask_dir)
+	layers=$$(awk '$$1 == "LAYER" { name = $$2 } $$1 == "TYPE" && ($$2 == "ROUTING" || $$2 == "CUT") && !seen[name]++ { printf "%s\"%s\"", sep, name; sep = ", " }' $(tech_lef)); \
+	sed "s/^layers = \[.*\]$$/layers = [$$layers]/" signoff/crosstrack_top.toml > $(mask_dir)/crosstrack_top.toml
+	grep -q '^layers = \["V0", "M1",' $(mask_dir)/crosstrack_top.toml
+	signoff run $(mask_dir)/crosstrack_top.toml --only frozen -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff-masks/crosstrack_top || true
+	$(PYTHON) -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["frozen"]["items"]; \
+		rows = [(item["name"][6:], item["text"].split(":")[0]) for item in items if item["name"].startswith("layer/")]; \
+		print("\n".join(f"{layer:4} {text}" for layer, text in rows)); sys.exit(0 if rows else 1)' \
+		$(BUILD_DIR)/signoff-masks/crosstrack_top/report.json | tee $(mask_dir)/masks.txt
 
 # views for chip integration, for both levels: GDS, LEF, Liberty by corner,
 # netlist, SPEF by corner and SDC by mode. The platform's extraction rules
@@ -112,7 +131,7 @@ handoff: route-top views-reader views-top mode-sdc-reader mode-sdc-top
 # the routed top from its GDS, with the partitions merged
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: picture-routed picture-spares
+.PHONY: picture-routed picture-spares picture-eco
 
 picture-routed: route-top
 	$(KLAYOUT_PYTHON) scripts/gds_picture.py $(final_dir.$(current.crosstrack_top))/final.gds $(final_dir.$(current.crosstrack_top))/routed.png
@@ -122,6 +141,12 @@ picture-spares: route-top
 	$(KLAYOUT_PYTHON) scripts/spare_picture.py $(final_dir.$(current.crosstrack_top))/final.def \
 		$(final_dir.$(current.crosstrack_reader))/final.def $(final_dir.$(current.crosstrack_top))/spares.png \
 		$(addprefix --lef ,$(sample_buffer_lef) $(filter %fakeram7_64x256.lef %fakeram7_256x32.lef %crosstrack_reader.lef,$(reader_lefs) $(top_lefs)))
+
+# the spares that release 1.3 uses, and the wire of the nets that it changed
+picture-eco: route-top
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(final_dir.$(current.crosstrack_top))/final.def \
+		$(metal_results)/6_0_route_plan.txt $(final_dir.$(current.crosstrack_top))/eco.png \
+		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(cell_lefs)))
 
 # the landing checks, each counted; the last line gives the totals
 ci_steps = model-test mutants assertions-forced assertions-bench ci-place-reader equivalence-reader early four-state

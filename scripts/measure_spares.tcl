@@ -47,17 +47,33 @@ foreach kind $kinds {
   set spares($kind) {}
 }
 set spare_masters {}
+set group_used [dict create]
+set group_left [dict create]
 set logic_cells {}
 set area_cells {}
 set registers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
+  unset -nocomplain kind
   set box [$inst getBBox]
   set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {[regexp {^spare_.+_([a-z0-9]+)_[0-9]+$} $name -> kind] && [info exists spares($kind)]} {
+  # a spare whose output drives a net is logic of a change
+  set used 0
+  if {[regexp {^spare_(.+)_([a-z0-9]+)_[0-9]+$} $name -> group kind] && [info exists spares($kind)]} {
+    set output [$inst findITerm Y]
+    set used [expr {$output != "NULL" && [$output getNet] != "NULL"}]
+    dict incr group_used $group $used
+    dict incr group_left $group [expr {!$used}]
+  }
+  if {[info exists kind] && [info exists spares($kind)] && [string match spare_* $name] && !$used} {
     lappend spares($kind) {*}$point
     lappend spare_masters [$master getName]
+  } elseif {$used} {
+    lappend logic_cells $point
+    if {[in_spare_area {*}$point]} {
+      lappend area_cells $point
+    }
   } elseif {[string match spare_* $name] || [$master isBlock] ||
       [regexp {^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)} [$master getName]]} {
     continue
@@ -185,6 +201,17 @@ proc nearest {points spare_points} {
 proc percentile {sorted fraction} {
   lindex $sorted [expr {max(0, int(ceil($fraction * [llength $sorted])) - 1)}]
 }
+
+# spares that changes have used, by group
+set used_total 0
+foreach group [lsort [dict keys $group_used]] {
+  set used [dict get $group_used $group]
+  incr used_total $used
+  if {$used > 0} {
+    puts [format "%s group %s: %d used, %d left" $level $group $used [dict get $group_left $group]]
+  }
+}
+puts "spares of $level: $used_total used by changes, counted as logic"
 
 # reach per kind
 puts "spares of $level: [llength $logic_cells] logic cells, [llength $area_cells] of them in the spare area, [llength $registers] registers of the register block"

@@ -6,34 +6,37 @@ import sys
 
 cell_pattern = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 physical_pattern = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-instance_pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+instance_pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 keywords = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
 flavours = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 
 
 def read_netlist(path):
+    """Cell counts by flavour; a spare counts apart until a change uses it,
+    which its driven output shows."""
     modules = []
     counts = collections.Counter()
     spares = collections.Counter()
     others = collections.Counter()
     with open(path) as netlist:
-        for line in netlist:
-            found = re.match(r"^\s*module\s+([A-Za-z_][\w$]*)", line)
-            if found:
-                modules.append(found.group(1))
-                continue
-            found = instance_pattern.match(line)
-            if not found or found.group(1) in keywords:
-                continue
-            master = found.group(1)
-            flavour = cell_pattern.search(master)
-            if flavour:
-                if found.group(2).startswith("spare_"):
-                    spares[flavours[flavour.group(1)]] += 1
-                elif not physical_pattern.match(master):
-                    counts[flavours[flavour.group(1)]] += 1
-            else:
-                others[master] += 1
+        text = netlist.read()
+    for line in text.splitlines():
+        found = re.match(r"^\s*module\s+([A-Za-z_][\w$]*)", line)
+        if found:
+            modules.append(found.group(1))
+    for found in instance_pattern.finditer(text):
+        master = found.group(1)
+        if master in keywords:
+            continue
+        flavour = cell_pattern.search(master)
+        if flavour:
+            used = re.search(r"\.Y\(", found.group(3))
+            if found.group(2).startswith("spare_") and not used:
+                spares[flavours[flavour.group(1)]] += 1
+            elif not physical_pattern.match(master):
+                counts[flavours[flavour.group(1)]] += 1
+        else:
+            others[master] += 1
     if len(modules) != 1:
         raise ValueError(f"{path}: expected one module, found {len(modules)}")
     if not counts:

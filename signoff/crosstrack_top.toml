@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/crosstrack_top/synth.v"
-def = "build/crosstrack_top/release_1_2/final.def"
-gds = "build/crosstrack_top/release_1_2/final.gds"
+def = "build/crosstrack_top/release_1_3/final.def"
+gds = "build/crosstrack_top/release_1_3/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,12 +17,13 @@ sdc = ["constraints/crosstrack_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/crosstrack_top_shift.sdc"]
 
-# Release 1.2 lays the top out again with spare cells, on the partition of
-# release 1.2; its ports, pins, pin order and outline stay those of release
-# 1.1, the ECO on release 1.0
+# Release 1.3 is a metal-only change of the routed release-1.2 top: the
+# same cells in the same places, the same clock tree, and every via and
+# metal from V3 up as it was
 [frozen]
-start = "build/crosstrack_top/release_1_1/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/crosstrack_top/release_1_2/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # skew buffers
 [[macro]]
