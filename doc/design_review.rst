@@ -161,3 +161,37 @@ The plan for release 1.2, spare cells in the base layers of both levels laid out
      - The starting-utilization script reads the floorplan database, which holds no spares, so it reports 51.9% whatever their count, and its bar of one point would pass 52.9%. Counting spares in the outline script would widen the die and fail the frozen outline.
      - The starting figure adds the spares' area from the placed database to the floorplan's cell area over the same free area, with a bar below 52.5%. The outline script does not see the spares.
      - ``make measure-utilization`` on the release-1.2 partition, 52.28%, and seen to fail at 52.62% on a placed database with every spare doubled (``runs/spares_01.rst``).
+
+Release 1.3 plan
+================
+
+The plan for release 1.3, the SKEW bound made in metal alone on the spares of the routed release-1.2 top, was read for faults between its parts before the work began. The five findings and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 30 30
+
+   * - Id
+     - Failing case
+     - What the plan does now
+     - Covered by
+   * - DR-21
+     - The bound changes a line of ``control_registers.sv`` that the release-1.0 reverse patch uses as context, so release 1.0 no longer builds. The release-1.2 top was laid out from the current synthesis, so the change would lay release 1.2 out again with the bound in it, and the ECO's start would need no change.
+     - Each older release builds from its own RTL, recreated from committed files by a chain of reverse patches (``eco/release_1_2.patch``, then ``eco/release_1_0.patch``), with its own synthesis feeding its own layout. The 1.3 synthesis is only the equivalence reference and the source of the patch.
+     - ``make release-1.0 release-1.1 release-1.2`` from an empty build folder, with all five DEF checksums equal to those recorded (``runs/releases_01.rst``), and again in the release checkout (``runs/release_1_3.rst``).
+   * - DR-22
+     - ``[frozen] layers`` names layers that must stay unchanged. Listing the changed layers fails on every patched net and leaves the upper layers uncompared.
+     - The top's table holds every via and metal from V3 up, by the technology LEF's names, with base layers and clock tree. ``make mask-list`` holds every layer in a run of its own and gives the mask list.
+     - The top's frozen table against release 1.2, and the mask list of V1, M1, M2, V2 and M3 (``runs/metal_eco_01.rst``).
+   * - DR-23
+     - Taking the nearest spare of each kind empties the groups at the register block first, so the reach measure, which then counts them as logic, fails.
+     - The patch is mapped on paper first, with joined-input stand-ins. The change takes spares by script and passes over one whose loss would leave a register-block flop without a free spare of its kind within R. The reach measure runs on the patched database before routing and counts used spares as logic.
+     - ``make measure-spares`` on release 1.3, and the same measure in the change's stage (``runs/metal_eco_01.rst``).
+   * - DR-24
+     - A patch found from the D-pin cones alone touches only the SLVERR register, so a refused write would still be taken. One gated in front of the clock gate's enable without the reset term would hold the old value in the first cycle of a core reset.
+     - The two end points are named: the SLVERR register's refused term and the shadow clock gate's write term, whose other input, the core reset, is left as it was.
+     - Equivalence of the 1.3 top with the 1.3 synthesis in sign-off, and the netlist runs of the testbench's skew_range case, with a SKEW write of 8,170 in the first cycle of a core reset (``runs/skew_range_01.rst``, ``runs/signoff_06.rst``).
+   * - DR-25
+     - A 1.3 change file in ``eco/changes``, or a metal-only mode in release 1.1's ECO stage, would change release 1.1 and ``make signoff`` with it.
+     - The 1.3 change and the spare procedures are files of their own in ``eco/metal`` and ``flow/scripts``, under a stamp of their own. Release 1.1's change file and ECO stage are unchanged.
+     - ``make release-1.1`` to DEF 62f2d78a (``runs/releases_01.rst``, ``runs/release_1_3.rst``).
