@@ -35,6 +35,33 @@ Views
      - ``crosstrack_top_func.sdc``, ``crosstrack_top_shift.sdc``, and the same for ``crosstrack_reader``
      - Each mode's constraints as read on the routed level at the slow corner, so that every port delay names the register clock pin nearest the tree's mean arrival. They need no other file.
 
+Changes in release 1.3
+======================
+
+Release 1.3 changes one rule of the top window. A write to SKEW_MINUS or SKEW_PLUS whose field [12:0] lies above D_MAX = 8,163 is answered with SLVERR and changes nothing, as a write below D_MIN always was (Interface, Where requests meet). Release 1.2 took a value of 8,164 to 8,191 with OKAY and gave an alignment that the interface leaves unspecified. Bits [31:13] are still ignored, so a write of 8,240 sets 48. Firmware that writes only set delays from 48 to 8,163 sees no change. Reads, the other registers, the ports and the resets are unchanged.
+
+The top of release 1.3 is a metal-only change of the routed release-1.2 top (``doc/eco.rst``, Metal-only changes). Its cells, their places and the clock tree are those of release 1.2, and 15 spare cells beside the register block carry the change. The partition is release 1.2's. The masks that changed are M1, V1, M2, V2 and M3 of the top; every other layer, the base layers included, is the same as release 1.2's, by sign-off's frozen table (``runs/metal_eco_01.rst``).
+
+Against release 1.2, by SHA-256 of the files that ``make handoff`` writes, with the dates of writing zeroed in the GDS files (``scripts/gds_digest.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Against release 1.2
+   * - All eleven of ``crosstrack_reader``
+     - equal
+   * - ``crosstrack_top.lef``
+     - the same pins, shapes and obstructions, with the two supply pins listed first, since the final database was read back from DEF
+   * - ``crosstrack_top.gds``, ``crosstrack_top.v``
+     - changed: 15 spares joined and 33 nets routed again, on M1 to M3
+   * - ``crosstrack_top`` Liberty at each corner
+     - changed: the same area, and table entries (ps and fF) that differ by at most 0.04 at the slow corner, 0.02 at the fast and 0.03 at the typical
+   * - ``crosstrack_top`` SPEF at each corner
+     - changed: the rerouted nets and their neighbours
+   * - ``crosstrack_top_func.sdc``, ``crosstrack_top_shift.sdc``
+     - changed: the port delays name another register clock pin near the tree's mean arrival, with the same values
+
 Changes in release 1.2
 ======================
 

@@ -387,6 +387,16 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router
      - unchanged
      - `releases_01.rst <releases_01.rst>`_
+   * - ``make signoff``, commit dd419ea
+     - top
+     - release 1.3, the change in metal alone on release 1.2, whole sign-off with the frozen table against release 1.2 and equiv against the 1.3 RTL, PASS
+     - +113.5
+     - 0
+     - +11.2
+     - as in ``release_1_2.rst``
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `metal_eco_01.rst <metal_eco_01.rst>`_
 
 Other records
 =============
@@ -420,3 +430,4 @@ Other records
 - ``signoff_05.rst``: the whole sign-off of release 1.2 with the frozen tables against release 1.1, and its figures against release 1.1.
 - ``release_1_2.rst``: the release run of release 1.2 from a clean checkout, ``make signoff``, ``signoff run --release`` at both levels and the project's own scripts in that checkout, the DEFs of releases 1.0 and 1.1 built beside it, and its figures against the README and release 1.1.
 - ``releases_01.rst``: releases 1.0, 1.1 and 1.2 each built from its own RTL, recreated by a chain of reverse patches, with each routed DEF equal to its record.
+- ``metal_eco_01.rst``: the change of release 1.3 made in metal alone on the spares of the routed release-1.2 top, its runs, the spares taken, the frozen table and the mask list, the spare reach after it, and its new checks seen to fail.

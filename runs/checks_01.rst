@@ -80,5 +80,17 @@ Every check that the project writes was run once on a bad input, 2026-12-21 and 
    * - Solver's range bound in the model's tests (``make model-test``)
      - the clamp limit halved
      - 6 of the 7 tests fail (``mutants_04.rst``)
+   * - Patch timing of a metal-only change (``make route-top``)
+     - the start SDC with a 500 ps clock
+     - ``worst setup -182.7 ps``, and the stage stops (``metal_eco_01.rst``)
+   * - Routing session of a metal-only change, wire within its window
+     - a window 4 um smaller than the pins of the change
+     - ``0 violations and 632 faults in the new wire``, and the stage stops (``metal_eco_01.rst``)
+   * - Wiring and rule check of the spliced layout
+     - a route plan without the branch of one tapped net
+     - ``1 wiring faults and 1 violations``, and the stage stops (``metal_eco_01.rst``)
+   * - Spare reach with used spares counted as logic (``make measure-spares``)
+     - the release-1.3 top with every spare of the five groups at its register block marked used
+     - ``spare reach of crosstrack_top: FAIL``, every kind farther than R (``metal_eco_01.rst``)
 
 The testbench's directed checks added for the mutant survivors were each seen to fail on their mutant (``mutants_01.rst``).

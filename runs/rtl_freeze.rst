@@ -44,3 +44,6 @@ Changes after the freeze
    * - 04c173d
      - ``control_registers``: STATUS bit 1 is write-1-to-clear, an overflow in the clearing cycle keeps it set, and a STATUS write is answered OKAY instead of SLVERR.
      - A change of the register map in release 1.1. Firmware could re-arm the adjacent change queue overflow flag only by a core reset, which drops the sector in progress in every reader. The new cases and their results are in ``status_w1c_01.rst``, the mutants in ``mutants_03.rst``.
+   * - 51ea872
+     - ``control_registers``: a SKEW_MINUS or SKEW_PLUS write whose field lies above D_MAX = 8,163 is refused with SLVERR and changes nothing.
+     - A change of the register map in release 1.3. Release 1.2 took 8,164 to 8,191 with OKAY and gave an unspecified alignment, so firmware that wrote such a value got wrong fits with no error. The cases and mutants are in ``skew_range_01.rst``, the change in metal alone in ``metal_eco_01.rst``.

@@ -84,13 +84,15 @@ for name, (master, box) in components.items():
     if not box.overlaps(window):
         continue
     if name in used:
-        cell.shapes(used_layer).insert(box)
+        continue
     elif name.startswith("spare_") and not master.startswith("TIE"):
         cell.shapes(free_layer).insert(box)
     elif not re.match(r"(FILLER|TAPCELL|DECAP)", master):
         cell.shapes(cells_layer).insert(box)
 for box in wires:
     cell.shapes(wire_layer).insert(box)
+for name in used:
+    cell.shapes(used_layer).insert(components[name][1].enlarged(int(0.3 * units), int(0.3 * units)))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#000000")
