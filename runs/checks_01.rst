@@ -85,7 +85,7 @@ Every check that the project writes was run once on a bad input, 2026-12-21 and 
      - ``worst setup -182.7 ps``, and the stage stops (``metal_eco_01.rst``)
    * - Routing session of a metal-only change, wire within its window
      - a window 4 um smaller than the pins of the change
-     - ``0 violations and 632 faults in the new wire``, and the stage stops (``metal_eco_01.rst``)
+     - ``0 violations and 33 faults in the new wire``, every planned net leaving the window, and the stage stops (``metal_eco_01.rst``)
    * - Wiring and rule check of the spliced layout
      - a route plan without the branch of one tapped net
      - ``1 wiring faults and 1 violations``, and the stage stops (``metal_eco_01.rst``)

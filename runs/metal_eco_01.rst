@@ -159,7 +159,7 @@ Each new check was run once on a bad input, in a scratch variant of the layout f
      - ``worst setup -182.7 ps``, stage stopped
    * - Routing session, wire within the window
      - a window 4 um smaller than the pins of the change
-     - ``0 violations and 632 faults in the new wire``, stage stopped
+     - ``0 violations and 33 faults in the new wire``, every planned net leaving the window, stage stopped
    * - Wiring and rule check of the spliced layout
      - a route plan without the branch of bit 12
      - ``1 wiring faults and 1 violations``, stage stopped

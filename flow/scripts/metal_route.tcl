@@ -10,6 +10,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/6_0_patched.def
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] spare_eco.tcl]
 
 proc route_fail {message} {
   error "metal route: $message"
@@ -217,23 +218,15 @@ foreach net $routed {
     incr faults
     continue
   }
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  set shape [odb::dbShape]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set level [[[$shape getTechVia] getTopLayer] getRoutingLevel]
-    } else {
-      set level [[$shape getTechLayer] getRoutingLevel]
-    }
-    if {$level > 3} {
-      puts "metal route: [$net getName] has wire on routing level $level"
-      incr faults
-    }
-    if {[$shape xMin] < $x0 || [$shape xMax] > $x1 || [$shape yMin] < $y0 || [$shape yMax] > $y1} {
-      puts "metal route: [$net getName] leaves the window"
-      incr faults
-    }
+  set level [wire_top_level $net]
+  if {$level > 3} {
+    puts "metal route: [$net getName] has wire on routing level $level"
+    incr faults
+  }
+  set box [$wire getBBox]
+  if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+    puts "metal route: [$net getName] leaves the window"
+    incr faults
   }
 }
 foreach net $routed {
