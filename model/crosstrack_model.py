@@ -357,7 +357,7 @@ class Estimator:
                 return False
             skew = data & 0x1FFF
             if not self.skew_reset <= skew <= SKEW_MAX:
-                raise ValueError(f"skew {skew} is outside {self.skew_reset} to {SKEW_MAX}")
+                return False
             self.shadow_skew[offset == TOP_REGISTERS["SKEW_PLUS"]] = skew
             return True
         if offset == TOP_REGISTERS["COMMIT"]:

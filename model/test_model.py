@@ -177,6 +177,68 @@ def test_shadow_registers_wait_for_commit_and_start():
     assert estimator.delays[2] == [0] * 40
 
 
+D_MIN = 48
+SKEW_MINUS = model.register_address("SKEW_MINUS")
+SKEW_PLUS = model.register_address("SKEW_PLUS")
+COMMIT = model.register_address("COMMIT")
+
+
+def top_estimator():
+    estimator = model.Estimator(skew_reset=D_MIN, sample_delay_reset=generate_cases.L_MIN)
+    assert estimator.write(model.register_address("TAP_MAIN_LO"), 0x0102_0304)
+    assert estimator.write(SKEW_MINUS, 1000)
+    assert estimator.write(SKEW_PLUS, 2000)
+    return estimator
+
+
+def top_registers(estimator):
+    return (repr(estimator.shadow_taps), tuple(estimator.shadow_skew), tuple(estimator.skew),
+            estimator.commit_pending)
+
+
+def test_skew_write_of_d_max_is_taken():
+    estimator = top_estimator()
+    assert estimator.write(SKEW_MINUS, 8163)
+    assert estimator.write(SKEW_PLUS, 8163)
+    assert estimator.shadow_skew == [8163, 8163]
+
+
+@pytest.mark.parametrize("data", [8164, 8191, D_MIN - 1, 0, 0xFFFF_FFFF])
+def test_skew_write_outside_the_range_changes_nothing(data):
+    estimator = top_estimator()
+    before = top_registers(estimator)
+    assert not estimator.write(SKEW_MINUS, data)
+    assert not estimator.write(SKEW_PLUS, data)
+    assert top_registers(estimator) == before
+
+
+def test_skew_write_ignores_bits_above_the_field():
+    estimator = top_estimator()
+    assert estimator.write(SKEW_MINUS, 8192 + D_MIN)
+    assert estimator.write(SKEW_PLUS, 0xFFFF_E000 | 8163)
+    assert estimator.shadow_skew == [D_MIN, 8163]
+    assert not estimator.write(SKEW_PLUS, 8192 + 8164)
+    assert estimator.shadow_skew == [D_MIN, 8163]
+
+
+def test_skew_write_while_a_commit_is_pending_stays_refused():
+    stimulus = idle(40, dec_valid=1, dec_main=0xF)
+    mark(stimulus, 20, dec_sector_start=1)
+    writes = [RegisterWrite(0, SKEW_MINUS, 1000),
+              RegisterWrite(1, COMMIT, 1),
+              RegisterWrite(5, SKEW_MINUS, 8164),
+              RegisterWrite(6, SKEW_PLUS, 8191),
+              RegisterWrite(7, SKEW_MINUS, 8163),
+              RegisterWrite(8, SKEW_PLUS, 8192 + D_MIN),
+              RegisterWrite(30, SKEW_PLUS, 8164)]
+    estimator = model.run(stimulus, writes, skew_reset=D_MIN,
+                          sample_delay_reset=generate_cases.L_MIN, fill_margin=0)
+    assert [okay for *_, okay in estimator.responses] == [True, True, False, False, False, False, False]
+    assert estimator.skew == [1000, D_MIN]
+    assert estimator.shadow_skew == [1000, D_MIN]
+    assert not estimator.commit_pending
+
+
 def test_sector_rules():
     stimulus = idle(700, dec_valid=1, dec_adj_valid=1, smp_data=(1 << 128) // 255)
     mark(stimulus, 10, dec_sector_start=1)
