@@ -199,7 +199,7 @@ The block has no AXI protection signals.
 Samples and decisions
 ---------------------
 
-Samples and decisions are taken in every cycle and have no handshake. What arrives while the core is in reset is dropped, and the buffers start to fill when the reset ends. The decision index, the sector rules and the pairing of samples with decisions are given in the specification (Arithmetic). The formatter sends each adjacent track D bits ahead of the main decisions it belongs to, with D from D_MIN to 8,163 (specification, Skew buffers).
+Samples and decisions are taken in every cycle and have no handshake. What arrives while the core is in reset is dropped, and the buffers start to fill when the reset ends. The decision index, the sector rules and the pairing of samples with decisions are given in the specification (Arithmetic). The formatter sends each adjacent track D bits ahead of the main decisions it belongs to, with D from D_MIN to D_MAX (specification, Skew buffers).
 
 Coefficients
 ------------
@@ -437,7 +437,7 @@ Top window
      - SKEW_MINUS
      - RW shadow
      - D_MIN
-     - [12:0] set delay D in decisions, D_MIN to 8,163. A write below D_MIN is refused with SLVERR.
+     - [12:0] set delay D in decisions, D_MIN to D_MAX.
    * - 0x01C
      - SKEW_PLUS
      - RW shadow
@@ -502,7 +502,7 @@ Reader window
      - 0
      - Write [5:0] set and [8] operation, 0 for commit and 1 for load. Read [5:0] last set commanded and [23:16] the valid bits of the staging words.
 
-D_MIN and L_MIN are the shortest set delay and detector latency, given in the specification (Buffers). A SKEW value above 8,163 gives an alignment that is not specified. A SAMPLE_DELAY write whose field [10:0] lies outside L_MIN to 1,024 is answered with SLVERR and changes nothing, and bits [31:11] are ignored. Reads of shadow registers return the shadow value. A FLOOR write takes effect at the next solver start.
+D_MIN and L_MIN are the shortest set delay and detector latency, and D_MAX is the longest set delay, 8,163 bits, all given in the specification (Buffers). A SKEW write whose field [12:0] lies outside D_MIN to D_MAX is answered with SLVERR and changes nothing, so a read returns the value from before the write. Bits [31:13] are ignored, so a write of 8,240 (8,192 + 48) is taken and sets 48. A SAMPLE_DELAY write whose field [10:0] lies outside L_MIN to 1,024 is answered with SLVERR and changes nothing, and bits [31:11] are ignored. Reads of shadow registers return the shadow value. A FLOOR write takes effect at the next solver start.
 
 Shadow registers and commit
 ---------------------------
@@ -539,6 +539,10 @@ Where requests meet
      - Both domains reset. ``axi_clk`` runs throughout, and either reset may end first.
    * - Shadow write while a commit is pending
      - Refused with SLVERR, and the shadow keeps its value. This holds at the top and in every partition, because the pending state reaches the partitions before any later request can.
+   * - SKEW write outside D_MIN to D_MAX while a commit is pending
+     - Refused with SLVERR, and the shadow keeps its value. The sector start that applies the commit applies the value from before the write, and the same write after that start is refused again.
+   * - SKEW write in the first cycle of a core reset
+     - The reset wins. The shadow takes D_MIN whatever the write's value, and the write is answered with SLVERR.
    * - COMMIT written while a commit is pending
      - Answered OKAY, and the commit stays pending.
    * - COMMIT written in the cycle that a sector start applies the pending commit

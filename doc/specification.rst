@@ -387,7 +387,7 @@ Every reader covers L from |L_MIN| to 1,024 samples in steps of one sample. A wr
 Skew buffers
 ------------
 
-A skew buffer packs 8 cycles of 4 decisions into one 32-bit word, so its 256 words hold 2,048 cycles. The single port makes one write and two reads in every 8 cycles. A word is written once its eighth cycle has arrived and must be read before its location is written again, which costs one word of 8 cycles. The coarse delay therefore reaches 2,040 cycles (8,160 bits), and the bit shift of 0 to 3 bits after the buffer takes the set delay to 8,163 bits. The shortest set delay, D_MIN, is the time through packing, the memory read and the bit shift, |D_MIN| bits.
+A skew buffer packs 8 cycles of 4 decisions into one 32-bit word, so its 256 words hold 2,048 cycles. The single port makes one write and two reads in every 8 cycles. A word is written once its eighth cycle has arrived and must be read before its location is written again, which costs one word of 8 cycles. The coarse delay therefore reaches 2,040 cycles (8,160 bits), and the bit shift of 0 to 3 bits after the buffer adds up to 3 bits more, so the longest set delay, D_MAX, is 8,163 bits. The shortest set delay, D_MIN, is the time through packing, the memory read and the bit shift, |D_MIN| bits.
 
 Each skew buffer keeps two read lanes, one for the set delay in force and one that follows the shadow SKEW register, so that a committed delay takes effect exactly at a sector start. A lane that takes a new delay needs 32 cycles to settle, so a sector that applies a set delay written fewer than 32 cycles before its start can be held.
 
@@ -405,7 +405,7 @@ The top hold travels with the sector end on the broadcast. It is set when either
 Shadow registers
 ----------------
 
-The taps, both set delays and the four sample delays are written into shadow registers. A write of 1 to COMMIT makes a commit pending. At the first sector start after that, the top copies its shadows into the registers in force, clears the pending state and sends ``bcast_apply`` with the sector start. Every partition copies its SAMPLE_DELAY on it. From the first decision of that sector on, every stream value is computed with the new taps, the adjacent tracks are aligned with the new set delays and the samples are paired with the new detector latencies. While a commit is pending, every write to a shadow register at either level is refused with SLVERR.
+The taps, both set delays and the four sample delays are written into shadow registers. A write of 1 to COMMIT makes a commit pending. At the first sector start after that, the top copies its shadows into the registers in force, clears the pending state and sends ``bcast_apply`` with the sector start. Every partition copies its SAMPLE_DELAY on it. From the first decision of that sector on, every stream value is computed with the new taps, the adjacent tracks are aligned with the new set delays and the samples are paired with the new detector latencies. While a commit is pending, every write to a shadow register at either level is refused with SLVERR. A SKEW write whose 13-bit field lies outside D_MIN to D_MAX is refused in the same way at any time, and bits above the field are ignored. A refused write leaves every register as it was.
 
 Note that ``bcast_apply`` reaches reader 0 at stage 9, after the buffer reads for the first cycles of that sector have been issued. The sample read side must therefore follow the shadow delay as well, in the read cycles that the 64-bit reads leave free, to switch on exactly the first cycle. The skew buffers do the same with their second read lane.
 
