@@ -72,7 +72,7 @@
       "+test=latency_max",
       "+test=latency_min",
       "+test=offset_ends",
-      "+test=skew_bits",
+      "+test=skew_range",
       "+test=taps_mid_sector",
       "+test=reset_core",
       "+test=reset_axi",
