@@ -810,7 +810,7 @@ The reference model (``model/crosstrack_model.py``) is bit-exact to the Arithmet
    * - skew_bits
      - Set delays that are not multiples of 4 bits, and a gap in ``dec_adj_valid`` inside a sector. At the top these vectors are played by skew_range.
    * - skew_range
-     - The vectors of skew_bits with SKEW writes of 8,163, 8,164, 8,191 and 8,240 to both SKEW registers in mid-traffic, each followed by a read of every top register. The same writes while a commit is pending, and in the first cycle after each reset alone ends. Then writes of 8,170 with a core reset 0 to 11 cycles after each, one of which is in the control registers in the first cycle of the reset, and the shadow must read D_MIN after every one of these resets.
+     - The vectors of skew_bits with SKEW writes of 8,163, 8,164, 8,191 and 8,240 to both SKEW registers in mid-traffic, each followed by a read of every top register. Tap words written with a field above D_MAX, which they take. The same SKEW writes while a commit is pending, and in the first cycle after each reset alone ends. Then writes of 8,170 with a core reset 0 to 11 cycles after each, one of which is in the control registers in the first cycle of the reset, and the shadow must read D_MIN after every one of these resets.
    * - taps_mid_sector
      - Shadow writes in mid-sector without and then with a commit.
    * - reset_core, reset_axi
