@@ -377,6 +377,16 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router, 0 deck
      - 47,157 um2 die
      - `release_1_2.rst <release_1_2.rst>`_
+   * - ``signoff run --only lock,design,bench,coverage,mutants``, commit 08beba5
+     - top
+     - RTL function checks, PASS: 12 bench runs with skew_range, lines 99.3%, branches 98.0%, mutants 30 of 30 and 20 of 20
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - `skew_range_01.rst <skew_range_01.rst>`_
 
 Other records
 =============
@@ -409,3 +419,4 @@ Other records
 - ``spares_01.rst``: the spare stage of release 1.2 at both levels, its groups and chains, the faults met on the way, the top's setup margin and its cause, and the new checks seen to fail.
 - ``signoff_05.rst``: the whole sign-off of release 1.2 with the frozen tables against release 1.1, and its figures against release 1.1.
 - ``release_1_2.rst``: the release run of release 1.2 from a clean checkout, ``make signoff``, ``signoff run --release`` at both levels and the project's own scripts in that checkout, the DEFs of releases 1.0 and 1.1 built beside it, and its figures against the README and release 1.1.
+- ``skew_range_01.rst``: the testbench run of the release-1.3 SKEW range, which takes the place of skew_bits in the top's list of twelve, its failure on the release-1.2 control registers, the write swept across a core reset, and each change of the new logic made by hand.
