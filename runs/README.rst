@@ -397,6 +397,16 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router, 0 deck
      - 47,157 um2 die
      - `metal_eco_01.rst <metal_eco_01.rst>`_
+   * - ``signoff run --only lock,design,bench,coverage,mutants``, commit 08beba5
+     - top
+     - RTL function checks, PASS: 12 bench runs with skew_range, lines 99.3%, branches 98.0%, mutants 30 of 30 and 20 of 20
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - `skew_range_01.rst <skew_range_01.rst>`_
 
 Other records
 =============
@@ -431,3 +441,4 @@ Other records
 - ``release_1_2.rst``: the release run of release 1.2 from a clean checkout, ``make signoff``, ``signoff run --release`` at both levels and the project's own scripts in that checkout, the DEFs of releases 1.0 and 1.1 built beside it, and its figures against the README and release 1.1.
 - ``releases_01.rst``: releases 1.0, 1.1 and 1.2 each built from its own RTL, recreated by a chain of reverse patches, with each routed DEF equal to its record.
 - ``metal_eco_01.rst``: the change of release 1.3 made in metal alone on the spares of the routed release-1.2 top, its runs, the spares taken, the frozen table and the mask list, the spare reach after it, and its new checks seen to fail.
+- ``skew_range_01.rst``: the testbench run of the release-1.3 SKEW range, which takes the place of skew_bits in the top's list of twelve, its failure on the release-1.2 control registers, the write swept across a core reset, and each change of the new logic made by hand.
