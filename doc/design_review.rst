@@ -118,11 +118,11 @@ A second review of the revised plan found five more cases. The plan now handles 
    * - R2-3
      - ``dec_adj_valid`` was lost in the skew buffer.
      - The buffer is written every cycle, and the times at which ``dec_adj_valid`` changes are queued and replayed after the set delay. Invalid adjacent decisions enter the FIR as 0, and a sector with any invalid adjacent decision holds, flagged and with the set unchanged.
-     - Testbench skew_bits, with a gap in ``dec_adj_valid`` inside a sector. Model tests.
+     - Testbench skew_bits (at the top, within skew_range), with a gap in ``dec_adj_valid`` inside a sector. Model tests.
    * - R2-4
      - Adjacent tracks could be aligned only to four bits.
      - Each set delay is given in bits. A shift of 0 to 3 bits follows each skew buffer, and its register stage counts in the set delay.
-     - Testbench skew_bits. Model test of a set delay that is not a multiple of 4.
+     - Testbench skew_bits (at the top, within skew_range). Model test of a set delay that is not a multiple of 4.
    * - R2-5
      - A sector flagged for unfilled buffers still changed the coefficient set.
      - Unfilled skew or sample buffers hold the set. The top's fill status travels with the sector markers as the hold bit.
