@@ -43,6 +43,8 @@ What is open:
 - The top's hold slack is +11.2 ps, 2.0 ps less than release 1.1's +13.2 ps, on a scan hop between two flops on different leaves of the clock tree of release 1.2. The flow repairs hold to 15 ps at its own estimate.
 - The partition's spare grid is coarser than the spare reach of 15.3 um, because its starting utilization must stay below 52.5%. Its register block has every kind of spare within reach, but logic cells elsewhere lie up to 24.4 um from the nearest spare of a kind, and the 95th percentile is 18.2 um at most. The top's grid is at the reach.
 - Release 1.3 took the NAND2, NOR2, AOI21 and OAI21 spares of one of the two groups at the top's register block. Its farthest flops now have one free spare of each of those kinds within reach, where release 1.2 had two to six, so a next change of that size in the register block would miss the reach there ([runs/metal_eco_01.rst](runs/metal_eco_01.rst)). The library has no multiplexer cell, so a spare AOI22 with an inverter stands in for one.
+- Sign-off's design check takes at most twelve testbench runs a level, so the top's new run skew_range plays the vectors of skew_bits as its traffic and takes its place in the top's list. The partition's list keeps skew_bits ([runs/skew_range_01.rst](runs/skew_range_01.rst)).
+- One hand change of the new logic is not caught by the testbench: a clock-gate enable without the reset term holds the old shadow for the first cycle of a core reset only, and every later cycle of the reset loads D_MIN, so no port shows it. Sign-off's equivalence check of the release-1.3 top with its RTL covers that term.
 - The top's final database of release 1.3 is read back from DEF after the change's wire is spliced in. Its LEF view therefore lists the two supply pins first; the pins, shapes and obstructions are those of release 1.2. Its mode SDCs name another register clock pin for the port delays, with the same values.
 - Release 1.1's sign-off configuration, with its frozen table against release 1.0, is not kept as a file of its own, since a configuration must include the locked limits file of its own name. Its last runs stay recorded in [runs/signoff_04.rst](runs/signoff_04.rst) and [runs/release_1_1.rst](runs/release_1_1.rst).
 - The east inputs' room in flat timing is 57.0% against a budget of 52%. The budgets were not iterated after the first rebudget (bus plan).
