@@ -407,6 +407,16 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - not routed
      - not built
      - `skew_range_01.rst <skew_range_01.rst>`_
+   * - ``make signoff SIGNOFF_ARGS=--record``, commit 444788f
+     - both
+     - release 1.3 with skew_range in the top's list, netlist runs of it on the routed top, record taken, PASS
+     - +113.5 top, +39.2 partition
+     - 0
+     - +11.2 top, +9.0 partition
+     - as in ``release_1_2.rst``
+     - 0 router, 0 deck
+     - unchanged
+     - `signoff_06.rst <signoff_06.rst>`_
 
 Other records
 =============
@@ -442,3 +452,4 @@ Other records
 - ``releases_01.rst``: releases 1.0, 1.1 and 1.2 each built from its own RTL, recreated by a chain of reverse patches, with each routed DEF equal to its record.
 - ``metal_eco_01.rst``: the change of release 1.3 made in metal alone on the spares of the routed release-1.2 top, its runs, the spares taken, the frozen table and the mask list, the spare reach after it, and its new checks seen to fail.
 - ``skew_range_01.rst``: the testbench run of the release-1.3 SKEW range, which takes the place of skew_bits in the top's list of twelve, its failure on the release-1.2 control registers, the write swept across a core reset, and each change of the new logic made by hand.
+- ``signoff_06.rst``: the sign-off of release 1.3 with skew_range in the top's list and its netlist runs on the routed top, and the record taken.

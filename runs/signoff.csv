@@ -20,11 +20,11 @@ crosstrack_top,core_area_um2,47091.8
 crosstrack_top,die_area_um2,47157.3
 crosstrack_top,excepted_endpoints,48
 crosstrack_top,exceptions,8
-crosstrack_top,hold_slack_ns,0.011289
+crosstrack_top,hold_slack_ns,0.011233
 crosstrack_top,max_delays_ns,0.909
 crosstrack_top,period_ns,0.909
 crosstrack_top,power_mw,131.083
-crosstrack_top,setup_slack_ns,0.113129
-crosstrack_top,synth_cells,15289
+crosstrack_top,setup_slack_ns,0.113479
+crosstrack_top,synth_cells,15304
 crosstrack_top,timed_endpoints,20348
-crosstrack_top,wire_length_um,134142
+crosstrack_top,wire_length_um,134382
