@@ -417,6 +417,46 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router, 0 deck
      - unchanged
      - `signoff_06.rst <signoff_06.rst>`_
+   * - ``make signoff``, clean checkout, commit ad9d7b1
+     - partition
+     - releases 1.0 to 1.3 built to GDS, whole sign-off with the lock check compared, the frozen table and the record check, PASS
+     - +39.2
+     - 0
+     - +9.0
+     - as in ``release_1_2.rst``
+     - 0 router, 0 deck
+     - 8,241 um2 die, 65.6%
+     - `release_1_3.rst <release_1_3.rst>`_
+   * - ``make signoff``, clean checkout, commit ad9d7b1
+     - top
+     - whole sign-off of release 1.3 with the lock check compared, the frozen table against release 1.2 and the record check, PASS
+     - +113.5
+     - 0
+     - +11.2
+     - as in ``release_1_2.rst``
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `release_1_3.rst <release_1_3.rst>`_
+   * - ``signoff run --release``, clean checkout, commit ad9d7b1
+     - partition
+     - whole sign-off, release bars, PASS
+     - +39.2
+     - 0
+     - +9.0
+     - as in ``release_1_2.rst``
+     - 0 router, 0 deck
+     - 8,241 um2 die
+     - `release_1_3.rst <release_1_3.rst>`_
+   * - ``signoff run --release``, clean checkout, commit ad9d7b1
+     - top
+     - whole sign-off, release bars, PASS
+     - +113.5
+     - 0
+     - +11.2
+     - as in ``release_1_2.rst``
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `release_1_3.rst <release_1_3.rst>`_
 
 Other records
 =============
@@ -453,3 +493,4 @@ Other records
 - ``metal_eco_01.rst``: the change of release 1.3 made in metal alone on the spares of the routed release-1.2 top, its runs, the spares taken, the frozen table and the mask list, the spare reach after it, and its new checks seen to fail.
 - ``skew_range_01.rst``: the testbench run of the release-1.3 SKEW range, which takes the place of skew_bits in the top's list of twelve, its failure on the release-1.2 control registers, the write swept across a core reset, and each change of the new logic made by hand.
 - ``signoff_06.rst``: the sign-off of release 1.3 with skew_range in the top's list and its netlist runs on the routed top, and the record taken.
+- ``release_1_3.rst``: the release run of release 1.3 from a clean checkout with the locked limits beside it, ``make signoff``, ``signoff run --release`` at both levels, the mask list and the project's own scripts in that checkout, the DEFs of releases 1.0 to 1.2 built beside it, and its figures against the README.

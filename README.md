@@ -23,7 +23,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 | 1.0 | fbf5358 | first release | from a clean checkout of abe4667, whose later commits change only a bench recipe, the tools README and the release records ([runs/release_1_0.rst](runs/release_1_0.rst)) |
 | 1.1 | 6b7d193 | STATUS bit 1 is write-1-to-clear, and a STATUS write is answered with OKAY in place of SLVERR | from a clean checkout of 6b7d193; later commits change only documents, run records and a script that compares GDS files without their dates ([runs/release_1_1.rst](runs/release_1_1.rst)) |
 | 1.2 | 00e7f70 | no change of function, port, pin or outline; both levels laid out again with spare cells in their base layers, for a later change in metal alone | from a clean checkout of 00e7f70; later commits change only the README and the run records ([runs/release_1_2.rst](runs/release_1_2.rst)) |
-| 1.3 | RELEASE_COMMIT | a SKEW write above 8,163 is answered with SLVERR and changes nothing; made in M1, V1, M2, V2 and M3 of the top alone, on 15 spare cells of release 1.2 | from a clean checkout of RELEASE_COMMIT; later commits change only the README and the run records ([runs/release_1_3.rst](runs/release_1_3.rst)) |
+| 1.3 | ad9d7b1 | a SKEW write above 8,163 is answered with SLVERR and changes nothing; made in M1, V1, M2, V2 and M3 of the top alone, on 15 spare cells of release 1.2 | from a clean checkout of ad9d7b1; later commits change only the README and the run records ([runs/release_1_3.rst](runs/release_1_3.rst)) |
 
 Release 1.1 is an engineering change on the routed release-1.0 top. The partition is unchanged. The top keeps the placement, clock tree, pins and outline of release 1.0, and 8 new cells beside the registers they change, with 25 nets routed again, carry the change ([runs/eco_01.rst](runs/eco_01.rst)). The interface and the model carry the new rule, and a twelfth testbench run checks it ([runs/status_w1c_01.rst](runs/status_w1c_01.rst)).
 
@@ -50,7 +50,7 @@ What is open:
 - The east inputs' room in flat timing is 57.0% against a budget of 52%. The budgets were not iterated after the first rebudget (bus plan).
 - Paths through the SRAMs, power and drop rest on the SRAMs' typical-only Liberty and on their power from the requirements, and are estimates.
 
-Figures below come from the release-1.3 run from a clean checkout of commit RELEASE_COMMIT ([runs/release_1_3.rst](runs/release_1_3.rst)), sign-off and the project's scripts alike, unless a row names another run.
+Figures below come from the release-1.3 run from a clean checkout of commit ad9d7b1 ([runs/release_1_3.rst](runs/release_1_3.rst)), sign-off and the project's scripts alike, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
