@@ -46,7 +46,7 @@ What is open:
 - Sign-off's design check takes at most twelve testbench runs a level, so the top's new run skew_range plays the vectors of skew_bits as its traffic and takes its place in the top's list. The partition's list keeps skew_bits ([runs/skew_range_01.rst](runs/skew_range_01.rst)).
 - One hand change of the new logic is not caught by the testbench: a clock-gate enable without the reset term holds the old shadow for the first cycle of a core reset only, and every later cycle of the reset loads D_MIN, so no port shows it. Sign-off's equivalence check of the release-1.3 top with its RTL covers that term.
 - The top's final database of release 1.3 is read back from DEF after the change's wire is spliced in. Its LEF view therefore lists the two supply pins first; the pins, shapes and obstructions are those of release 1.2. Its mode SDCs name another register clock pin for the port delays, with the same values.
-- Release 1.1's sign-off configuration, with its frozen table against release 1.0, is not kept as a file of its own, since a configuration must include the locked limits file of its own name. Its last runs stay recorded in [runs/signoff_04.rst](runs/signoff_04.rst) and [runs/release_1_1.rst](runs/release_1_1.rst).
+- The sign-off configurations of releases 1.1 and 1.2, with the top's frozen tables against releases 1.0 and 1.1, are not kept as files of their own, since a configuration must include the locked limits file of its own name. Their last runs stay recorded in [runs/release_1_1.rst](runs/release_1_1.rst) and [runs/release_1_2.rst](runs/release_1_2.rst).
 - The east inputs' room in flat timing is 57.0% against a budget of 52%. The budgets were not iterated after the first rebudget (bus plan).
 - Paths through the SRAMs, power and drop rest on the SRAMs' typical-only Liberty and on their power from the requirements, and are estimates.
 
