@@ -139,6 +139,9 @@ set grid_groups [llength $groups]
 # window's quarter beside the first
 set anchor_count {}
 foreach unit $::env(SPARE_ANCHORS) {
+  if {[string match */* $unit]} {
+    continue
+  }
   set sum_x 0
   set sum_y 0
   set count 0
@@ -171,6 +174,67 @@ foreach unit $::env(SPARE_ANCHORS) {
     error "spares: unit $unit has no flops"
   }
   lappend groups [list "${unit}${index}" {*}$point $clock]
+}
+
+# A unit named as UNIT/N is cut into N slices of equal cell count along its
+# longer side, with a group at the centre of each, for a unit that placement
+# spreads further than the reach.
+foreach anchor $::env(SPARE_ANCHORS) {
+  if {![string match */* $anchor]} {
+    continue
+  }
+  lassign [split $anchor /] unit slices
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[string match "${unit}.*" [$inst getName]]} {
+      lappend cells [list {*}[$inst getLocation] $inst]
+    }
+  }
+  if {[llength $cells] < $slices} {
+    error "spares: unit $unit has fewer placed cells than slices"
+  }
+  set xs [lsort -integer [lmap cell $cells { lindex $cell 0 }]]
+  set ys [lsort -integer [lmap cell $cells { lindex $cell 1 }]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set cells [lsort -integer -index $axis $cells]
+  for {set slice 0} {$slice < $slices} {incr slice} {
+    set first [expr {$slice * [llength $cells] / $slices}]
+    set last [expr {($slice + 1) * [llength $cells] / $slices - 1}]
+    set sum_x 0
+    set sum_y 0
+    set votes {}
+    foreach cell [lrange $cells $first $last] {
+      lassign $cell x y inst
+      incr sum_x $x
+      incr sum_y $y
+      if {[dict exists $::spare_flop_clock $inst]} {
+        dict incr votes [dict get $::spare_flop_clock $inst]
+      }
+    }
+    set count [expr {$last - $first + 1}]
+    set target_x [expr {$sum_x / $count}]
+    set target_y [expr {$sum_y / $count}]
+    set point [nearest_free $target_x $target_y [expr {$target_x - $pitch_x}] [expr {$target_y - $pitch_y}] \
+      [expr {$target_x + $pitch_x}] [expr {$target_y + $pitch_y}]]
+    if {$point eq ""} {
+      error "spares: no free site near slice $slice of unit $unit"
+    }
+    # a slice of logic alone takes the clock of the unit's flops
+    if {![dict size $votes]} {
+      foreach cell $cells {
+        set inst [lindex $cell 2]
+        if {[dict exists $::spare_flop_clock $inst]} {
+          dict incr votes [dict get $::spare_flop_clock $inst]
+        }
+      }
+    }
+    set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    if {$clock eq ""} {
+      error "spares: unit $unit has no flops"
+    }
+    dict incr anchor_count $unit
+    lappend groups [list "${unit}[dict get $anchor_count $unit]" {*}$point $clock]
+  }
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]

@@ -1,0 +1,9 @@
+include $(dir $(DESIGN_CONFIG))release_1_2.mk
+
+# the 1.25 GHz grade: the synthesis, outline, pins and spare groups of the
+# 1.1 GHz partition, laid out against the 800 ps clock
+export SDC_FILE = $(DESIGN_DIR)/../../constraints/crosstrack_reader_1250_layout.sdc
+
+# The reach at 800 ps is 13.6 um, and the register block spreads over about
+# 35 um of height, so its group is cut into four along that side.
+export SPARE_ANCHORS = registers/4 sequencer solver streamer

@@ -1,0 +1,14 @@
+include $(dir $(DESIGN_CONFIG))release_1_2.mk
+
+# the 1.25 GHz grade: the release-1.3 synthesis in the 1.1 GHz outline and
+# pins, laid out against the 800 ps clock with the partition of its own grade
+export SDC_FILE = $(DESIGN_DIR)/../../constraints/crosstrack_top_1250_layout.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(WORK_HOME)/../../crosstrack_reader/grade_1250/crosstrack_reader.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(WORK_HOME)/../../crosstrack_reader/grade_1250/crosstrack_reader_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(WORK_HOME)/../../crosstrack_reader/grade_1250/crosstrack_reader_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(WORK_HOME)/../../crosstrack_reader/grade_1250/crosstrack_reader_typical.lib
+export ADDITIONAL_GDS = $(WORK_HOME)/../../crosstrack_reader/grade_1250/final.gds
+
+# the register block's two groups become three slices of it, for the reach
+# of 13.6 um at 800 ps
+export SPARE_ANCHORS = registers/3 slave decisions launch skew_minus skew_plus
