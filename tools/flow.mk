@@ -12,30 +12,51 @@ platform_dir = $(FLOW_HOME)/platforms/asap7
 # also serves release 1.1), and the _1_2 builds are release 1.2, laid out
 # again with spare cells. The top's release 1.1 is its ECO on release 1.0.
 # Each top build lays out the synthesis of its own release's RTL, and
-# release 1.3 is a metal-only change of the routed release-1.2 top.
-layout_builds = crosstrack_reader crosstrack_top crosstrack_reader_1_2 crosstrack_top_1_2 crosstrack_top_1_3
+# release 1.3 is a metal-only change of the routed release-1.2 top. The
+# _1250 builds are the 1.25 GHz grade, laid out from release 1.3's synthesis
+# against constraints of their own.
+layout_builds = crosstrack_reader crosstrack_top crosstrack_reader_1_2 crosstrack_top_1_2 crosstrack_top_1_3 \
+	crosstrack_reader_1250 crosstrack_top_1250
 level.crosstrack_reader = crosstrack_reader
 level.crosstrack_top = crosstrack_top
 level.crosstrack_reader_1_2 = crosstrack_reader
 level.crosstrack_top_1_2 = crosstrack_top
 level.crosstrack_top_1_3 = crosstrack_top
+level.crosstrack_reader_1250 = crosstrack_reader
+level.crosstrack_top_1250 = crosstrack_top
 variant.crosstrack_reader = base
 variant.crosstrack_top = base
 variant.crosstrack_reader_1_2 = release_1_2
 variant.crosstrack_top_1_2 = release_1_2
 variant.crosstrack_top_1_3 = release_1_3
+variant.crosstrack_reader_1250 = grade_1250
+variant.crosstrack_top_1250 = grade_1250
 config.crosstrack_reader = flow/crosstrack_reader/config.mk
 config.crosstrack_top = flow/crosstrack_top/config.mk
 config.crosstrack_reader_1_2 = flow/crosstrack_reader/release_1_2.mk
 config.crosstrack_top_1_2 = flow/crosstrack_top/release_1_2.mk
 config.crosstrack_top_1_3 = flow/crosstrack_top/release_1_2.mk
+config.crosstrack_reader_1250 = flow/crosstrack_reader/grade_1250.mk
+config.crosstrack_top_1250 = flow/crosstrack_top/grade_1250.mk
 
-# the build that every later target reads, per level, and the build whose
-# placement and scan chains it has
-current.crosstrack_reader = crosstrack_reader_1_2
-current.crosstrack_top = crosstrack_top_1_3
-placed_build.crosstrack_reader = crosstrack_reader_1_2
-placed_build.crosstrack_top = crosstrack_top_1_2
+# the constraints of each build, by the name of the level's SDC, and the
+# core clock period that they set, in ps
+constraint_set = $(or $(constraint_set.$(1)),$(level.$(1)))
+constraint_set.crosstrack_reader_1250 = crosstrack_reader_1250
+constraint_set.crosstrack_top_1250 = crosstrack_top_1250
+core_period = $(shell sed -n -e 's/^set period \([0-9.]*\)$$/\1/p' \
+	-e 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' $(CONSTRAINTS_DIR)/$(call constraint_set,$(1)).sdc)
+
+# The build that every later target reads, per level, and the build whose
+# placement and scan chains it has, in the speed grade that GRADE names:
+# 1100 is release 1.3, 1250 the 1.25 GHz grade.
+GRADE ?= 1100
+$(if $(filter-out 1100 1250,$(GRADE)),$(error GRADE is 1100 or 1250, not $(GRADE)))
+grade_suffix = $(if $(filter 1250,$(GRADE)),_1250)
+current.crosstrack_reader = $(if $(grade_suffix),crosstrack_reader_1250,crosstrack_reader_1_2)
+current.crosstrack_top = $(if $(grade_suffix),crosstrack_top_1250,crosstrack_top_1_3)
+placed_build.crosstrack_reader = $(if $(grade_suffix),crosstrack_reader_1250,crosstrack_reader_1_2)
+placed_build.crosstrack_top = $(if $(grade_suffix),crosstrack_top_1250,crosstrack_top_1_2)
 
 # work, result and log folders of one build
 work_dir = $(build_root)/$(level.$(1))/layout
@@ -49,25 +70,35 @@ layout_netlist.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader/synth.v
 layout_netlist.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_0/synth.v
 layout_netlist.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/synth.v
 layout_netlist.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2/synth.v
+layout_netlist.crosstrack_reader_1250 = $(BUILD_DIR)/crosstrack_reader/synth.v
+layout_netlist.crosstrack_top_1250 = $(BUILD_DIR)/crosstrack_top/synth.v
 layout_synth.crosstrack_reader = crosstrack_reader.synth
 layout_synth.crosstrack_top = crosstrack_top.release.synth
 layout_synth.crosstrack_reader_1_2 = crosstrack_reader.synth
 layout_synth.crosstrack_top_1_2 = crosstrack_top.release_1_2.synth
+layout_synth.crosstrack_reader_1250 = crosstrack_reader.synth
+layout_synth.crosstrack_top_1250 = crosstrack_top.synth
 routed_dir.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader
 routed_dir.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_0
 routed_dir.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/release_1_2
 routed_dir.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2
 routed_dir.crosstrack_top_1_3 = $(BUILD_DIR)/crosstrack_top/release_1_3
+routed_dir.crosstrack_reader_1250 = $(BUILD_DIR)/crosstrack_reader/grade_1250
+routed_dir.crosstrack_top_1250 = $(BUILD_DIR)/crosstrack_top/grade_1250
 final_variant.crosstrack_reader = base
 final_variant.crosstrack_top = eco
 final_variant.crosstrack_reader_1_2 = release_1_2
 final_variant.crosstrack_top_1_2 = release_1_2
 final_variant.crosstrack_top_1_3 = release_1_3
+final_variant.crosstrack_reader_1250 = grade_1250
+final_variant.crosstrack_top_1250 = grade_1250
 final_stamp.crosstrack_reader = crosstrack_reader.finish
 final_stamp.crosstrack_top = crosstrack_top.eco_finish
 final_stamp.crosstrack_reader_1_2 = crosstrack_reader_1_2.finish
 final_stamp.crosstrack_top_1_2 = crosstrack_top_1_2.finish
 final_stamp.crosstrack_top_1_3 = crosstrack_top_1_3.finish
+final_stamp.crosstrack_reader_1250 = crosstrack_reader_1250.finish
+final_stamp.crosstrack_top_1250 = crosstrack_top_1250.finish
 final_results_dir = $(call work_dir,$(1))/results/asap7/$(level.$(1))/$(final_variant.$(1))
 
 # the folder of each build's finished copies: the top's release 1.1 is the
@@ -77,11 +108,14 @@ final_dir.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_1
 final_dir.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/release_1_2
 final_dir.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2
 final_dir.crosstrack_top_1_3 = $(BUILD_DIR)/crosstrack_top/release_1_3
+final_dir.crosstrack_reader_1250 = $(BUILD_DIR)/crosstrack_reader/grade_1250
+final_dir.crosstrack_top_1250 = $(BUILD_DIR)/crosstrack_top/grade_1250
 
 # the partition build whose views and GDS a top build reads
 partition.crosstrack_top = crosstrack_reader
 partition.crosstrack_top_1_2 = crosstrack_reader_1_2
 partition.crosstrack_top_1_3 = crosstrack_reader_1_2
+partition.crosstrack_top_1250 = crosstrack_reader_1250
 
 # the netlist comes from synthesis, so the flow's own synthesis is skipped,
 # its two outputs put in place, and -o keeps make from rebuilding them
@@ -98,7 +132,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The layout SDC sources the level's SDC beside it, so the flow's copy only
 # points at it. The database is read in again every time, because -o also
 # hides a new netlist or SDC from the rule that would redo it.
-layout_sdc = $(CONSTRAINTS_DIR)/$(level.$(1))_layout.sdc
+layout_sdc = $(CONSTRAINTS_DIR)/$(call constraint_set,$(1))_layout.sdc
 
 define take_netlist
 	mkdir -p $(call results_dir,$(1))
@@ -136,8 +170,10 @@ folder.crosstrack_top = $(BUILD_DIR)/crosstrack_top
 folder.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/release_1_2
 folder.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2
 folder.crosstrack_top_1_3 = $(BUILD_DIR)/crosstrack_top/release_1_2
+folder.crosstrack_reader_1250 = $(BUILD_DIR)/crosstrack_reader/grade_1250
+folder.crosstrack_top_1250 = $(BUILD_DIR)/crosstrack_top/grade_1250
 
-.PHONY: place-reader place-top release-1.0 release-1.1 release-1.2 abstract-reader timing-reader timing-top \
+.PHONY: place-reader place-top release-1.0 release-1.1 release-1.2 grade-1250 place-reader-1250 route-reader-1250 abstract-reader timing-reader timing-top \
 	route-reader views-reader route-top views-top \
 	check-floorplan-reader check-floorplan-top picture-reader picture-top ci-place-reader
 
@@ -155,7 +191,8 @@ hook_variables.route = FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL 
 hook_variables.finish = PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 later_hook_variables = $(foreach stage,place cts route finish,$(hook_variables.$(stage)))
 
-config_files = $(sort $(shell sed -n 's|^include \$$(dir \$$(DESIGN_CONFIG))\([A-Za-z0-9_.-]*\.mk\) *$$|$(dir $(1))\1|p' $(1))) $(1)
+config_includes = $(shell sed -n 's|^include \$$(dir \$$(DESIGN_CONFIG))\([A-Za-z0-9_.-]*\.mk\) *$$|$(dir $(1))\1|p' $(1))
+config_files = $(sort $(foreach file,$(call config_includes,$(1)),$(call config_files,$(file)))) $(1)
 config_hooks = $(shell sed -n 's|^\(override \)\{0,1\}export \([A-Z0-9_]*\) *[?:]\{0,1\}= *\$$(DESIGN_DIR)/\.\./scripts/\([A-Za-z0-9_.-]*\.tcl\) *$$|\2:flow/scripts/\3|p' \
 	$(call config_files,$(config.$(1))) | awk -F: '{ hook[$$1] = $$0 } END { for (name in hook) print hook[name] }' | sort)
 $(foreach build,$(layout_builds),$(eval config_hooks.$(build) := $(call config_hooks,$(build))))
@@ -180,7 +217,7 @@ metal_scripts = flow/scripts/metal_eco.tcl flow/scripts/spare_eco.tcl flow/scrip
 unstamped_scripts := $(filter-out $(stage_scripts) $(check_scripts) $(eco_scripts) $(metal_scripts),$(wildcard flow/scripts/*.tcl))
 $(if $(unstamped_scripts),$(error no stage stamp covers $(unstamped_scripts): name it in a configuration or among the check scripts))
 
-layout_constraints = $(call layout_sdc,$(1)) $(CONSTRAINTS_DIR)/$(level.$(1)).sdc $(sdc_helper)
+layout_constraints = $(call layout_sdc,$(1)) $(CONSTRAINTS_DIR)/$(call constraint_set,$(1)).sdc $(sdc_helper)
 layout_settings = $(LAYOUT_EXE) $(shell $(LAYOUT_EXE) -version) $(FLOW_HOME)
 
 # $(1) build, $(2) stamps of other builds that its floorplan reads
@@ -190,13 +227,15 @@ $(call stamp_rule,$(1).place,$(call hook_files,$(1),place),$(1).floorplan,layout
 $(call stamp_rule,$(1).cts,$(call hook_files,$(1),cts),$(1).place,layout_settings)
 $(call stamp_rule,$(1).route,$(call hook_files,$(1),route),$(1).cts,layout_settings)
 $(call stamp_rule,$(1).finish,$(call hook_files,$(1),finish),$(1).route,layout_settings)
-$(call stamp_rule,$(1).views,flow/scripts/reader_abstract.tcl $(CONSTRAINTS_DIR)/$(level.$(1)).sdc $(sdc_helper),$(final_stamp.$(1)),layout_settings)
+$(call stamp_rule,$(1).views,flow/scripts/reader_abstract.tcl $(CONSTRAINTS_DIR)/$(call constraint_set,$(1)).sdc $(sdc_helper),$(final_stamp.$(1)),layout_settings)
 endef
 
 $(eval $(call layout_stamps,crosstrack_reader))
 $(eval $(call layout_stamps,crosstrack_top,crosstrack_reader.views))
 $(eval $(call layout_stamps,crosstrack_reader_1_2))
 $(eval $(call layout_stamps,crosstrack_top_1_2,crosstrack_reader_1_2.views))
+$(eval $(call layout_stamps,crosstrack_reader_1250))
+$(eval $(call layout_stamps,crosstrack_top_1250,crosstrack_reader_1250.views))
 
 # Layout stages of one build. Each runs the flow's stages unconditionally
 # from the database that the stage before saved, so make alone decides what
@@ -246,7 +285,7 @@ level_views = $(final_dir.$(1))/$(level.$(1)).lef \
 	$(foreach corner,slow typical fast,$(final_dir.$(1))/$(level.$(1))_$(corner).lib)
 
 define write_views
-	grep -v set_driving_cell $(CONSTRAINTS_DIR)/$(level.$(1)).sdc > $(call final_results_dir,$(1))/6_final_views.sdc
+	grep -v set_driving_cell $(CONSTRAINTS_DIR)/$(call constraint_set,$(1)).sdc > $(call final_results_dir,$(1))/6_final_views.sdc
 	for corner in slow typical fast; do \
 		$(call orfs,$(1)) run CORNERS=$$corner FLOW_VARIANT=$(final_variant.$(1)) \
 			RUN_SCRIPT=$(CURDIR)/flow/scripts/reader_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
@@ -267,10 +306,11 @@ endef
 # its routed GDS merged at the end
 $(eval $(call layout_stages,crosstrack_reader,$(sample_buffer_lef)))
 $(eval $(call layout_stages,crosstrack_reader_1_2,$(sample_buffer_lef)))
-$(foreach build,crosstrack_reader crosstrack_reader_1_2,$(eval $(call views_rule,$(build))))
-$(foreach build,crosstrack_top crosstrack_top_1_2, \
+$(eval $(call layout_stages,crosstrack_reader_1250,$(sample_buffer_lef)))
+$(foreach build,crosstrack_reader crosstrack_reader_1_2 crosstrack_reader_1250,$(eval $(call views_rule,$(build))))
+$(foreach build,crosstrack_top crosstrack_top_1_2 crosstrack_top_1250, \
 	$(eval $(call layout_stages,$(build),$(call level_views,$(partition.$(build))),$(final_dir.$(partition.$(build)))/final.def)))
-$(foreach build,crosstrack_top crosstrack_top_1_2,$(eval $(call views_rule,$(build))))
+$(foreach build,crosstrack_top crosstrack_top_1_2 crosstrack_top_1250,$(eval $(call views_rule,$(build))))
 
 # The top's release 1.1 is an ECO that sources every change file in
 # eco/changes, in name order, on the routed release-1.0 database, then
@@ -321,7 +361,7 @@ $(metal_results)/6_1_fill.odb: $(routed_dir.crosstrack_top_1_2)/final.def $(call
 	cp $(routed_dir.crosstrack_top_1_2)/final.sdc $(metal_results)/6_0_start.sdc
 	rm -f $@
 	ECO_CHANGES="$(abspath $(metal_changes))" SPARE_REACH=$(SPARE_REACH) $(call metal_run,metal_eco,6_0_patch)
-	$(call spare_reach_of,crosstrack_top,$(metal_results)/6_0_patched.odb) > $(metal_results)/6_0_spare_reach.txt \
+	$(call spare_reach_of,crosstrack_top,$(metal_results)/6_0_patched.odb,crosstrack_top_1_3) > $(metal_results)/6_0_spare_reach.txt \
 		|| { cat $(metal_results)/6_0_spare_reach.txt; exit 1; }
 	ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) $(call metal_run,metal_route,6_0_route)
 	python3 scripts/splice_routes.py $(metal_results)/6_0_patched.def $(metal_results)/6_0_routes.def \
@@ -346,6 +386,9 @@ release-1.0: $(BUILD_DIR)/crosstrack_top/release_1_0/final.def
 release-1.1: $(final_dir.crosstrack_top)/final.def
 release-1.2: $(final_dir.crosstrack_reader_1_2)/final.def $(final_dir.crosstrack_top_1_2)/final.def
 release-1.3: $(final_dir.crosstrack_top_1_3)/final.def
+grade-1250: $(final_dir.crosstrack_reader_1250)/final.def $(final_dir.crosstrack_top_1250)/final.def
+place-reader-1250: $(folder.crosstrack_reader_1250)/placed.def
+route-reader-1250: $(final_dir.crosstrack_reader_1250)/final.def
 place-reader: $(folder.$(current.crosstrack_reader))/placed.def
 place-top: $(folder.$(current.crosstrack_top))/placed.def
 route-reader: $(final_dir.$(current.crosstrack_reader))/final.def
@@ -376,7 +419,7 @@ modes = func shift
 
 define write_mode_sdc
 	MODE_LIBERTY="$(slow_libraries.$(level.$(1)))" MODE_DATABASE=$(call final_results_dir,$(1))/6_final.odb \
-		MODE_SPEF=$(call final_results_dir,$(1))/6_final.spef MODE_SDC=$(CONSTRAINTS_DIR)/$(level.$(1))_$(2).sdc \
+		MODE_SPEF=$(call final_results_dir,$(1))/6_final.spef MODE_SDC=$(CONSTRAINTS_DIR)/$(call constraint_set,$(1))_$(2).sdc \
 		MODE_SDC_OUT=$(final_dir.$(1))/$(level.$(1))_$(2).sdc \
 		$(LAYOUT_EXE) -no_init -no_splash -exit scripts/write_mode_sdc.tcl > $(final_dir.$(1))/$(level.$(1))_$(2)_sdc.log 2>&1 \
 		|| { tail -n 20 $(final_dir.$(1))/$(level.$(1))_$(2)_sdc.log; exit 1; }

@@ -1,8 +1,8 @@
 BUILD_DIR ?= build
 SIM_THREADS ?= 4
-SIM_PERIOD_NS ?= 0.909
+LATENCY_PERIOD_NS ?= $(shell echo $(call core_period,$(current.crosstrack_top)) | awk '{ print $$1 / 1000 }')
 
-latency_dir = $(BUILD_DIR)/measure/latency
+latency_dir = $(BUILD_DIR)/measure$(grade_suffix)/latency
 latency_models = models/fakeram7_256x32.sv models/fakeram7_64x256.sv models/fakeregfile_128x64.sv
 latency_bench = tb/crosstrack_bench_pkg.sv tb/axi_master.sv tb/latency_tb.sv
 cell_models = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
@@ -42,7 +42,7 @@ latency-$(1): $(latency_dir)/cells.v $(call latency_netlists,$(1)) $(latency_mod
 		log=$(latency_dir)/$(1)/set_delay_$$$$delay.log; \
 		echo "poppy sim -f $(latency_dir)/$(1)/files.f --top latency_tb -nospecify +set_delay=$$$$delay $(LATENCY_PLUSARGS)"; \
 		poppy sim -f $(latency_dir)/$(1)/files.f --top latency_tb -nospecify --build-threads $(SIM_THREADS) \
-			+period_ns=$(SIM_PERIOD_NS) +set_delay=$$$$delay $(LATENCY_PLUSARGS) > $$$$log 2>&1 \
+			+period_ns=$(LATENCY_PERIOD_NS) +set_delay=$$$$delay $(LATENCY_PLUSARGS) > $$$$log 2>&1 \
 			|| { tail -n 30 $$$$log; exit 1; }; \
 		if grep -q '^cycles from the port' $$$$log; then sed -n '/^cycles from the port/,$$$$p' $$$$log; else tail -n 30 $$$$log; fi; \
 		test "$$$$(tail -n 1 $$$$log)" = "BENCH PASS" || exit 1; \

@@ -1,5 +1,5 @@
 BUILD_DIR ?= build
-MEASURE_DIR ?= $(BUILD_DIR)/measure
+MEASURE_DIR ?= $(BUILD_DIR)/measure$(grade_suffix)
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 
 # the layout databases are read by the tool that wrote them
@@ -17,6 +17,7 @@ slow_libraries.crosstrack_reader = $(call cell_libraries,SS) \
 slow_libraries.crosstrack_top = $(call cell_libraries,SS) \
 	$(nldm_dir)/fakeram7_256x32.lib $(final_dir.$(current.crosstrack_reader))/crosstrack_reader_slow.lib
 
+mode_sdc = $(CONSTRAINTS_DIR)/$(call constraint_set,$(current.$(1)))_$(2).sdc
 flow_setting = $(shell sed -n 's/^export $(2) *= *//p' $(call config_files,$(config.$(current.$(1)))) | tail -n 1)
 halo = $(call flow_setting,$(1),MACRO_ROWS_HALO_X) $(call flow_setting,$(1),MACRO_ROWS_HALO_Y)
 
@@ -41,9 +42,9 @@ measure-utilization:
 
 # distance from the logic to the nearest spare of each kind; the reach is
 # set from the platform's wire figures and the slow corner's cell tables
-spare_reach = $(call spare_reach_of,$(1),$(call latest_database,$(1)))
+spare_reach = $(call spare_reach_of,$(1),$(call latest_database,$(1)),$(current.$(1)))
 spare_reach_of = MEASURE_DATABASE=$(2) MEASURE_LIBERTY="$(call cell_libraries,SS)" \
-	MEASURE_RC=$(platform_dir)/setRC.tcl MEASURE_PERIOD=909 MEASURE_EDGE=$(call flow_setting,$(1),SPARE_EDGE) \
+	MEASURE_RC=$(platform_dir)/setRC.tcl MEASURE_PERIOD=$(call core_period,$(3)) MEASURE_EDGE=$(call flow_setting,$(1),SPARE_EDGE) \
 	MEASURE_CLEARANCE=$(call flow_setting,$(1),SPARE_CLEARANCE) $(measure_run) scripts/measure_spares.tcl
 
 measure-spares:
@@ -60,10 +61,10 @@ measure-channels:
 measure-clock:
 	mkdir -p $(MEASURE_DIR)
 	MEASURE_DATABASE=$(call latest_database,crosstrack_reader) MEASURE_SPEF=$(call final_spef,crosstrack_reader) \
-		MEASURE_LIBERTY="$(slow_libraries.crosstrack_reader)" MEASURE_SDC=constraints/crosstrack_reader_func.sdc \
+		MEASURE_LIBERTY="$(slow_libraries.crosstrack_reader)" MEASURE_SDC=$(call mode_sdc,crosstrack_reader,func) \
 		MEASURE_PARTITION=$(MEASURE_DIR)/partition_clock.txt $(measure_run) scripts/measure_clock.tcl
 	MEASURE_DATABASE=$(call latest_database,crosstrack_top) MEASURE_SPEF=$(call final_spef,crosstrack_top) \
-		MEASURE_LIBERTY="$(slow_libraries.crosstrack_top)" MEASURE_SDC=constraints/crosstrack_top_func.sdc \
+		MEASURE_LIBERTY="$(slow_libraries.crosstrack_top)" MEASURE_SDC=$(call mode_sdc,crosstrack_top,func) \
 		MEASURE_PARTITION=$(MEASURE_DIR)/partition_clock.txt MEASURE_LIMITS="clk 595 axi_clk 714" \
 		$(measure_run) scripts/measure_clock.tcl
 
@@ -74,7 +75,7 @@ layout_spef = $(MEASURE_DIR)/layout/$(1).spef
 
 define layout_views
 	MEASURE_DATABASE=$(call latest_database,$(1)) MEASURE_LIBERTY="$(slow_libraries.$(1))" \
-		MEASURE_SDC=constraints/$(1)_func.sdc MEASURE_NETLIST=$(MEASURE_DIR)/layout/$(1).v \
+		MEASURE_SDC=$(call mode_sdc,$(1),func) MEASURE_NETLIST=$(MEASURE_DIR)/layout/$(1).v \
 		$(if $(call final_spef,$(1)),,MEASURE_SPEF=$(call layout_spef,$(1))) \
 		$(measure_run) scripts/write_layout_views.tcl > $(MEASURE_DIR)/layout/$(1).log 2>&1 \
 		|| { tail -n 20 $(MEASURE_DIR)/layout/$(1).log; exit 1; }

@@ -1,4 +1,4 @@
-SCAN_DIR ?= $(BUILD_DIR)/scan
+SCAN_DIR ?= $(BUILD_DIR)/scan$(grade_suffix)
 SCAN_READER_NETLIST ?= $(final_dir.$(current.crosstrack_reader))/final.v
 SCAN_TOP_NETLIST ?= $(final_dir.$(current.crosstrack_top))/final.v
 SCAN_SEED ?= 1
