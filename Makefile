@@ -39,9 +39,17 @@ include tools/assertions.mk
 
 levels = crosstrack_reader crosstrack_top
 
+# sign-off configurations of the levels in the speed grade that GRADE names
+graded = $(addsuffix $(grade_suffix),$(1))
+
 .PHONY: all cases model-test bench-signoff mutants early ci ci-summary signoff handoff scan-shift
 
-all: signoff handoff measure scan-shift mask-list picture-reader picture-top picture-routed picture-spares picture-eco
+all: signoff handoff measure scan-shift mask-list picture-reader picture-top picture-routed picture-spares picture-eco all-1250
+
+# the measures and pictures of the 1.25 GHz grade
+.PHONY: all-1250
+all-1250:
+	$(MAKE) GRADE=1250 measure scan-shift picture-routed
 
 # reference model and generated vectors
 cases:
@@ -52,7 +60,7 @@ model-test:
 
 # sign-off function checks on the RTL, partition first
 bench-signoff:
-	for level in $(levels); do \
+	for level in $(call graded,$(levels)); do \
 		signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 			--out $(BUILD_DIR)/signoff-bench/$$level || exit 1; \
 	done
@@ -65,20 +73,28 @@ mutants:
 
 # constraints and taps before routing: the placed partition, the synthesized top
 early: place-reader $(BUILD_DIR)/crosstrack_top/synth.v
-	signoff run signoff/crosstrack_reader.toml --early $(folder.$(current.crosstrack_reader))/placed.def \
-		-j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff-early/crosstrack_reader
-	signoff run signoff/crosstrack_top.toml --early $(BUILD_DIR)/crosstrack_top/synth.v \
-		-j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff-early/crosstrack_top
+	signoff run signoff/$(call graded,crosstrack_reader).toml --early $(folder.$(current.crosstrack_reader))/placed.def \
+		-j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff-early/$(call graded,crosstrack_reader)
+	signoff run signoff/$(call graded,crosstrack_top).toml --early $(BUILD_DIR)/crosstrack_top/synth.v \
+		-j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff-early/$(call graded,crosstrack_top)
 
-# every level from the netlists to GDS, then the whole sign-off of each, the
-# partition first, since the top's check of levels reads its run; the
-# partition's frozen table starts from release 1.1, the top's from release
-# 1.2 (SIGNOFF_ARGS=--record or --release passes on to both runs)
+# the function checks and early checks of the 1.25 GHz grade, for CI
+.PHONY: bench-1250 early-1250
+bench-1250 early-1250: %-1250:
+	$(MAKE) --no-print-directory GRADE=1250 $(if $(filter bench,$*),bench-signoff,$*)
+
+# every level of both grades from the netlists to GDS, then the whole
+# sign-off of each, the partitions first, since a top's check of levels
+# reads its partition's run. In release 1.3 the partition's frozen table
+# starts from release 1.1 and the top's from release 1.2, and the 1.25 GHz
+# grade's from release 1.3 (SIGNOFF_ARGS=--record or --release passes on to
+# every run).
 SIGNOFF_ARGS ?=
+signoff_levels = crosstrack_reader crosstrack_reader_1250 crosstrack_top crosstrack_top_1250
 
-signoff: route-top release-1.1 release-1.2 synth-top
+signoff: release-1.3 release-1.1 release-1.2 grade-1250 synth-top
 	status=0; \
-	for level in $(levels); do \
+	for level in $(signoff_levels); do \
 		signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$$level || status=1; \
 	done; \
 	exit $$status
@@ -105,7 +121,7 @@ mask-list: route-top release-1.2
 # views for chip integration, for both levels: GDS, LEF, Liberty by corner,
 # netlist, SPEF by corner and SDC by mode. The platform's extraction rules
 # have a single RC corner, so each corner's SPEF is the same extraction.
-handoff_dir = $(BUILD_DIR)/handoff
+handoff_dir = $(BUILD_DIR)/handoff$(grade_suffix)
 
 define handoff_level
 	cp $(2)/final.gds $(handoff_dir)/$(1).gds
@@ -121,7 +137,13 @@ define handoff_level
 
 endef
 
-handoff: route-top views-reader views-top mode-sdc-reader mode-sdc-top
+# both grades, each in a folder of its own
+handoff:
+	$(MAKE) --no-print-directory handoff-grade GRADE=1100
+	$(MAKE) --no-print-directory handoff-grade GRADE=1250
+
+.PHONY: handoff-grade
+handoff-grade: route-top views-reader views-top mode-sdc-reader mode-sdc-top
 	rm -rf $(handoff_dir)
 	mkdir -p $(handoff_dir)
 	$(foreach level,$(levels),$(call handoff_level,$(level),$(final_dir.$(current.$(level)))))
@@ -149,7 +171,7 @@ picture-eco: route-top
 		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(cell_lefs)))
 
 # the landing checks, each counted; the last line gives the totals
-ci_steps = model-test mutants assertions-forced assertions-bench ci-place-reader equivalence-reader early four-state
+ci_steps = model-test mutants bench-1250 assertions-forced assertions-bench ci-place-reader equivalence-reader early early-1250 four-state
 
 ci:
 	@mkdir -p $(BUILD_DIR)/ci
@@ -186,11 +208,11 @@ measure:
 # sign-off's final netlists and parasitics once it has written them for
 # both levels, else the last layout databases
 signoff_out = $(BUILD_DIR)/signoff
-signed = $(and $(wildcard $(signoff_out)/crosstrack_reader/layout/final.v),$(wildcard $(signoff_out)/crosstrack_top/layout/final.v))
-final_netlist = $(if $(signed),$(signoff_out)/$(1)/layout/final.v,$(MEASURE_DIR)/layout/$(1).v)
+signed = $(and $(wildcard $(signoff_out)/$(call graded,crosstrack_reader)/layout/final.v),$(wildcard $(signoff_out)/$(call graded,crosstrack_top)/layout/final.v))
+final_netlist = $(if $(signed),$(signoff_out)/$(call graded,$(1))/layout/final.v,$(MEASURE_DIR)/layout/$(1).v)
 signoff_corner.slow = SS
 signoff_corner.fast = FF
-final_parasitics = $(if $(signed),$(signoff_out)/$(1)/parasitics/$(signoff_corner.$(2)).spef,$(MEASURE_DIR)/layout/$(1).spef)
+final_parasitics = $(if $(signed),$(signoff_out)/$(call graded,$(1))/parasitics/$(signoff_corner.$(2)).spef,$(MEASURE_DIR)/layout/$(1).spef)
 
 measure-vt: $(if $(signed),,measure-layout-views)
 	$(PYTHON) scripts/measure_vt.py --top $(call final_netlist,crosstrack_top) \
@@ -202,8 +224,8 @@ flat_libraries.slow = $(call cell_libraries,SS)
 flat_libraries.fast = $(call cell_libraries,FF)
 flat_macros = $(foreach macro,fakeram7_256x32 fakeregfile_128x64 fakeram7_64x256,$(nldm_dir)/$(macro).lib)
 
-flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/crosstrack_top_$(1).sdc \
-	FLAT_PARTITION_SDC=constraints/crosstrack_reader.sdc \
+flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(call mode_sdc,crosstrack_top,$(1)) \
+	FLAT_PARTITION_SDC=$(CONSTRAINTS_DIR)/$(call constraint_set,$(current.crosstrack_reader)).sdc \
 	FLAT_LIBERTY="$(flat_libraries.$(2)) $(flat_macros)" \
 	FLAT_TOP_NETLIST=$(call final_netlist,crosstrack_top) FLAT_PARTITION_NETLIST=$(call final_netlist,crosstrack_reader) \
 	FLAT_TOP_SPEF=$(call final_parasitics,crosstrack_top,$(2)) FLAT_PARTITION_SPEF=$(call final_parasitics,crosstrack_reader,$(2)) \
