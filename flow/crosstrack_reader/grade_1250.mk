@@ -5,5 +5,5 @@ include $(dir $(DESIGN_CONFIG))release_1_2.mk
 export SDC_FILE = $(DESIGN_DIR)/../../constraints/crosstrack_reader_1250_layout.sdc
 
 # The reach at 800 ps is 13.6 um, and the register block spreads over about
-# 35 um of height, so its group is cut into four along that side.
+# 35 um of height, so it gets four groups spread over it in place of one.
 export SPARE_ANCHORS = registers/4 sequencer solver streamer

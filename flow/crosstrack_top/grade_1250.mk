@@ -9,6 +9,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(WORK_HOME)/../
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(WORK_HOME)/../../crosstrack_reader/grade_1250/crosstrack_reader_typical.lib
 export ADDITIONAL_GDS = $(WORK_HOME)/../../crosstrack_reader/grade_1250/final.gds
 
-# the register block's two groups become three slices of it, for the reach
-# of 13.6 um at 800 ps
-export SPARE_ANCHORS = registers/3 slave decisions launch skew_minus skew_plus
+# The register block spreads over about 30 by 47 um, so it gets six groups
+# spread over it in place of two, for the reach of 13.6 um at 800 ps.
+export SPARE_ANCHORS = registers/6 slave decisions launch skew_minus skew_plus

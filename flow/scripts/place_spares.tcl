@@ -176,61 +176,68 @@ foreach unit $::env(SPARE_ANCHORS) {
   lappend groups [list "${unit}${index}" {*}$point $clock]
 }
 
-# A unit named as UNIT/N is cut into N slices of equal cell count along its
-# longer side, with a group at the centre of each, for a unit that placement
-# spreads further than the reach.
+# A unit named as UNIT/N, which placement spreads further than the reach,
+# gets N groups at cells of its own far apart: the cell nearest its centre
+# first, then each time the cell farthest from those already chosen, by the
+# wire's distance, as the reach counts it.
 foreach anchor $::env(SPARE_ANCHORS) {
   if {![string match */* $anchor]} {
     continue
   }
-  lassign [split $anchor /] unit slices
+  lassign [split $anchor /] unit centres
   set cells {}
+  set sum_x 0
+  set sum_y 0
+  set votes {}
   foreach inst [$block getInsts] {
     if {[string match "${unit}.*" [$inst getName]]} {
-      lappend cells [list {*}[$inst getLocation] $inst]
-    }
-  }
-  if {[llength $cells] < $slices} {
-    error "spares: unit $unit has fewer placed cells than slices"
-  }
-  set xs [lsort -integer [lmap cell $cells { lindex $cell 0 }]]
-  set ys [lsort -integer [lmap cell $cells { lindex $cell 1 }]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set cells [lsort -integer -index $axis $cells]
-  for {set slice 0} {$slice < $slices} {incr slice} {
-    set first [expr {$slice * [llength $cells] / $slices}]
-    set last [expr {($slice + 1) * [llength $cells] / $slices - 1}]
-    set sum_x 0
-    set sum_y 0
-    set votes {}
-    foreach cell [lrange $cells $first $last] {
-      lassign $cell x y inst
+      lassign [$inst getLocation] x y
+      lappend cells [list $x $y]
       incr sum_x $x
       incr sum_y $y
       if {[dict exists $::spare_flop_clock $inst]} {
         dict incr votes [dict get $::spare_flop_clock $inst]
       }
     }
-    set count [expr {$last - $first + 1}]
-    set target_x [expr {$sum_x / $count}]
-    set target_y [expr {$sum_y / $count}]
+  }
+  if {[llength $cells] < $centres} {
+    error "spares: unit $unit has fewer placed cells than groups"
+  }
+  set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  if {$clock eq ""} {
+    error "spares: unit $unit has no flops"
+  }
+
+  set centre_x [expr {$sum_x / [llength $cells]}]
+  set centre_y [expr {$sum_y / [llength $cells]}]
+  set nearest {}
+  foreach cell $cells {
+    lassign $cell x y
+    lappend nearest [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  }
+  set chosen {}
+  while {[llength $chosen] < $centres} {
+    set order [expr {[llength $chosen] ? "-decreasing" : "-increasing"}]
+    set pick [lindex [lsort -integer $order -indices $nearest] 0]
+    lassign [lindex $cells $pick] pick_x pick_y
+    lappend chosen [list $pick_x $pick_y]
+    set index 0
+    foreach cell $cells {
+      lassign $cell x y
+      set distance [expr {abs($x - $pick_x) + abs($y - $pick_y)}]
+      if {[llength $chosen] == 1 || $distance < [lindex $nearest $index]} {
+        lset nearest $index $distance
+      }
+      incr index
+    }
+  }
+
+  foreach centre $chosen {
+    lassign $centre target_x target_y
     set point [nearest_free $target_x $target_y [expr {$target_x - $pitch_x}] [expr {$target_y - $pitch_y}] \
       [expr {$target_x + $pitch_x}] [expr {$target_y + $pitch_y}]]
     if {$point eq ""} {
-      error "spares: no free site near slice $slice of unit $unit"
-    }
-    # a slice of logic alone takes the clock of the unit's flops
-    if {![dict size $votes]} {
-      foreach cell $cells {
-        set inst [lindex $cell 2]
-        if {[dict exists $::spare_flop_clock $inst]} {
-          dict incr votes [dict get $::spare_flop_clock $inst]
-        }
-      }
-    }
-    set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-    if {$clock eq ""} {
-      error "spares: unit $unit has no flops"
+      error "spares: no free site near unit $unit"
     }
     dict incr anchor_count $unit
     lappend groups [list "${unit}[dict get $anchor_count $unit]" {*}$point $clock]
