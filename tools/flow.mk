@@ -44,8 +44,9 @@ config.crosstrack_top_1250 = flow/crosstrack_top/grade_1250.mk
 constraint_set = $(or $(constraint_set.$(1)),$(level.$(1)))
 constraint_set.crosstrack_reader_1250 = crosstrack_reader_1250
 constraint_set.crosstrack_top_1250 = crosstrack_top_1250
-core_period = $(shell sed -n -e 's/^set period \([0-9.]*\)$$/\1/p' \
-	-e 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' $(CONSTRAINTS_DIR)/$(call constraint_set,$(1)).sdc)
+core_period = $(or $(shell sed -n -e 's/^set period \([0-9.]*\)$$/\1/p' \
+	-e 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' $(CONSTRAINTS_DIR)/$(call constraint_set,$(1)).sdc), \
+	$(error no core clock period in $(CONSTRAINTS_DIR)/$(call constraint_set,$(1)).sdc))
 
 # The build that every later target reads, per level, and the build whose
 # placement and scan chains it has, in the speed grade that GRADE names:
