@@ -7,3 +7,9 @@ export SDC_FILE = $(DESIGN_DIR)/../../constraints/crosstrack_reader_1250_layout.
 # The reach at 800 ps is 13.6 um, and the register block spreads over about
 # 35 um of height, so it gets four groups spread over it in place of one.
 export SPARE_ANCHORS = registers/4 sequencer solver streamer
+
+# The rows west of the sample buffer run 5.24 um from the core's edge, and
+# the wmask drivers of the buffer stand at their east ends. Straps at 1.0 um
+# in place of 0.744 leave no row end more than 1.2 um from a strap of either
+# net, which took the VSS drop there from 0.435% to 0.367%.
+export PDN_STRAP_OFFSET = 1.0

@@ -12,3 +12,9 @@ export ADDITIONAL_GDS = $(WORK_HOME)/../../crosstrack_reader/grade_1250/final.gd
 # The register block spreads over about 30 by 47 um, so it gets six groups
 # spread over it in place of two, for the reach of 13.6 um at 800 ps.
 export SPARE_ANCHORS = registers/6 slave decisions launch skew_minus skew_plus
+
+# M8 pairs at half the M9 pitch double the via stacks down to the
+# partitions' M5 straps; under 1 um of width the rules ask only 0.5 um of
+# spacing. The offset keeps each partition's centre row between a VDD and a
+# VSS strap.
+export PDN_M8_STRAPS = 0.85 0.5 2.7 1.105

@@ -9,9 +9,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# the straps of both nets must reach the rows beside the sample buffer,
-# which end 2 um short of it, or those rows are fed from one side alone
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 0.744
+# The straps of both nets must reach the rows beside the sample buffer,
+# which end 2 um short of it, or those rows are fed from one side alone. A
+# grade may move them (PDN_STRAP_OFFSET) to shorten the rows' ends.
+set strap_offset [expr {[info exists ::env(PDN_STRAP_OFFSET)] ? $::env(PDN_STRAP_OFFSET) : 0.744}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

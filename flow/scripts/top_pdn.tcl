@@ -13,7 +13,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.488
 # a strap pair every 5.4 um, so that each 16 um bump pad crosses about
 # three straps of its rail
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+# A grade may set its own M8 straps (PDN_M8_STRAPS: width, spacing, pitch
+# and offset).
+set m8_straps [expr {[info exists ::env(PDN_M8_STRAPS)] ? $::env(PDN_M8_STRAPS) : {1.6 1.1 5.4 2.0}}]
+lassign $m8_straps m8_width m8_spacing m8_pitch m8_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
