@@ -13,6 +13,20 @@ crosstrack_reader,setup_slack_ns,0.039236
 crosstrack_reader,synth_cells,17473
 crosstrack_reader,timed_endpoints,21806
 crosstrack_reader,wire_length_um,149010
+crosstrack_reader_1250,bench_cycles,8717
+crosstrack_reader_1250,bench_estimate_latency_cycles,115
+crosstrack_reader_1250,cell_area_um2,3544.09
+crosstrack_reader_1250,core_area_um2,8230.12
+crosstrack_reader_1250,die_area_um2,8241.32
+crosstrack_reader_1250,excepted_endpoints,0
+crosstrack_reader_1250,exceptions,2
+crosstrack_reader_1250,hold_slack_ns,0.00754
+crosstrack_reader_1250,period_ns,0.8
+crosstrack_reader_1250,power_mw,31.1547
+crosstrack_reader_1250,setup_slack_ns,0.017424
+crosstrack_reader_1250,synth_cells,17473
+crosstrack_reader_1250,timed_endpoints,21812
+crosstrack_reader_1250,wire_length_um,150975
 crosstrack_top,bench_cycles,8717
 crosstrack_top,bench_estimate_latency_cycles,115
 crosstrack_top,cell_area_um2,3539.06
@@ -28,3 +42,18 @@ crosstrack_top,setup_slack_ns,0.113479
 crosstrack_top,synth_cells,15304
 crosstrack_top,timed_endpoints,20348
 crosstrack_top,wire_length_um,134382
+crosstrack_top_1250,bench_cycles,8717
+crosstrack_top_1250,bench_estimate_latency_cycles,115
+crosstrack_top_1250,cell_area_um2,3507.03
+crosstrack_top_1250,core_area_um2,47091.8
+crosstrack_top_1250,die_area_um2,47157.3
+crosstrack_top_1250,excepted_endpoints,48
+crosstrack_top_1250,exceptions,8
+crosstrack_top_1250,hold_slack_ns,0.010729
+crosstrack_top_1250,max_delays_ns,0.8
+crosstrack_top_1250,period_ns,0.8
+crosstrack_top_1250,power_mw,149.206
+crosstrack_top_1250,setup_slack_ns,0.044938
+crosstrack_top_1250,synth_cells,15304
+crosstrack_top_1250,timed_endpoints,20356
+crosstrack_top_1250,wire_length_um,135388
