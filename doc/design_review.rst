@@ -195,3 +195,37 @@ The plan for release 1.3, the SKEW bound made in metal alone on the spares of th
      - A 1.3 change file in ``eco/changes``, or a metal-only mode in release 1.1's ECO stage, would change release 1.1 and ``make signoff`` with it.
      - The 1.3 change and the spare procedures are files of their own in ``eco/metal`` and ``flow/scripts``, under a stamp of their own. Release 1.1's change file and ECO stage are unchanged.
      - ``make release-1.1`` to DEF 62f2d78a (``runs/releases_01.rst``, ``runs/release_1_3.rst``).
+
+Release 1.4 plan
+================
+
+The plan for release 1.4, the 1.25 GHz grade of both levels, was read for faults before the work began. The five findings and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 30 30
+
+   * - Id
+     - Failing case
+     - What the plan does now
+     - Covered by
+   * - DR-26
+     - Synthesis aimed at 90% of 800 ps grows the correlator beyond the 13.3 um2 left under the partition's utilization bar, and the outline may not grow.
+     - The grade lays out the release-1.3 synthesis unchanged; the speed comes after placement from Vt swaps and sizing, which keep the footprints.
+     - ``make measure-utilization GRADE=1250``: 52.43% with the spares, target 52%, bar below 52.5% (``runs/signoff_07.rst``).
+   * - DR-27
+     - Paths with less than 109 ps of slack at 909 ps fail at 800 ps, the divider's remainder loop among them, which may not take a pipeline register.
+     - The release-1.3 netlists were timed at 800 ps first and the failing end points grouped by unit with a fix for each. Every group closed in the layout, with no RTL change.
+     - The survey (``runs/survey_1250_01.rst``); sign-off of both 1.25 GHz levels with the locked testbench on their final netlists, and ``make latency GRADE=1250`` on the synthesized and routed netlists (``runs/signoff_07.rst``).
+   * - DR-28
+     - The top's VSS drop scales to about 2.22% at 1.25 GHz against 2.1%.
+     - The top's power and drop check ran on the release-1.3 database with the partition's power scaled, and with a trial M8 grid; the trial was adopted for the grade and the partition's power ceiling set from it.
+     - The trial (``runs/ir_trial_1250_01.rst``); both drop checks at sign-off, 0.367% VSS in the partition and 1.637% VDD at the top (``runs/signoff_07.rst``).
+   * - DR-29
+     - The spare measure read a fixed 909 ps, so it passed a partition whose farthest register was 14.39 um from a spare against a reach of 13.6 um at 800 ps.
+     - The measure reads the period from the level's SDC and stops when the SDC gives none; the register blocks get several spare groups.
+     - ``make measure-spares GRADE=1250``: R = 13.58 um, worst 12.23 um; seen to fail on the first 1.25 GHz layout at 22.36 um, and on an SDC without a period (``runs/signoff_07.rst``, ``runs/checks_01.rst``).
+   * - DR-30
+     - Freezing the top's pins while the partition's move fails the frozen table or makes about 400 wires jog west of reader 0.
+     - Both levels keep the outline, ports, pins and pin order of release 1.3, by frozen tables against release 1.3's DEFs.
+     - The frozen tables of both 1.25 GHz sign-offs, 0 changes in each item (``runs/signoff_07.rst``).

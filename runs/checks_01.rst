@@ -94,3 +94,20 @@ Every check that the project writes was run once on a bad input, 2026-12-21 and 
      - ``spare reach of crosstrack_top: FAIL``, every kind farther than R (``metal_eco_01.rst``)
 
 The testbench's directed checks added for the mutant survivors were each seen to fail on their mutant (``mutants_01.rst``).
+
+Checks of the 1.25 GHz grade
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - Period of a measure (``make measure-spares GRADE=1250``, and every measure that reads the core period)
+     - a copy of the constraints folder whose partition SDC has no ``set period`` line (``CONSTRAINTS_DIR`` set to it)
+     - stop, no core clock period in the SDC
+   * - Spare reach at the variant's period (``make measure-spares GRADE=1250``)
+     - the first 1.25 GHz layout, with one spare group at each register block
+     - fail, 22.36 um in the partition and 15.5 um at the top against R = 13.58 um

@@ -302,3 +302,8 @@ Checks seen to fail
      - ``FAIL, no timed path``, exit 1
 
 Not checked: the SS and FF parasitics of each level are one extraction (the same file), so the FF runs use the slow corner's RC. The top alone was timed with the partition's release-1.2 views, made at 909 ps. The trials ignore leakage and IR drop, which finding DR-28 bounds, and hold after the swaps was not timed. The cone counts cover 20 paths per end point, so closing may take more cells. No RTL was changed and the locked testbench was not run. Finding DR-27's flat figure for ``solver.step[2]`` to ``solver.divider.remainder[61]`` (+34.5 ps at 909 ps) was not reproduced. On these netlists that path has +73.2 ps, and the divider's worst end point is ``remainder[69]`` at +42.5 ps.
+
+Outcome
+=======
+
+Every group closed in the layout with the RTL of release 1.3 unchanged, so the restructured divider planned above was not made. The signed-off 1.25 GHz partition has its worst register-to-register path in the correlator's products at +20.9 ps in flat timing, and its worst end point in its own sign-off is a port path at +17.4 ps, with SLVT on 8.3% of its cells (record "Sign-off of the 1.25 GHz grade").
