@@ -1,6 +1,6 @@
 # Volta-PES cross-track position estimator
 
-Volta-PES estimates, once per sector, how far each of the four readers of a TDMR head sits off the main track. Each reader's samples are fitted by least squares to the ideal readback of the main track and of both adjacent tracks, and the adjacent-track weights give a fractional offset. The offset goes to servo and selects one of 64 equalizer coefficient sets, which is streamed to the read channel. The design has two levels on ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C): the top `crosstrack_top`, which holds the shared decision path, skew buffers, Gram accumulation and the AXI4-Lite register port, and four instances of the hardened partition `crosstrack_reader`, one per reader, in a row.
+Volta-PES estimates, once per sector, how far each of the four readers of a TDMR head sits off the main track. Each reader's samples are fitted by least squares to the ideal readback of the main track and of both adjacent tracks, and the adjacent-track weights give a fractional offset. The offset goes to servo and selects one of 64 equalizer coefficient sets, which is streamed to the read channel. The design has two levels on ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C): the top `crosstrack_top`, which holds the shared decision path, skew buffers, Gram accumulation and the AXI4-Lite register port, and four instances of the hardened partition `crosstrack_reader`, one per reader, in a row. Release 1.4 adds a 1.25 GHz grade (800 ps at SS) of both levels, `crosstrack_reader_1250` and `crosstrack_top_1250`: the same RTL, ports, pins and outline, a drop-in part beside the 1.1 GHz design, which stays as it was.
 
 ![Routed top level](runs/img/crosstrack_top_routed_06.png)
 
@@ -24,6 +24,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 | 1.1 | 6b7d193 | STATUS bit 1 is write-1-to-clear, and a STATUS write is answered with OKAY in place of SLVERR | from a clean checkout of 6b7d193; later commits change only documents, run records and a script that compares GDS files without their dates ([runs/release_1_1.rst](runs/release_1_1.rst)) |
 | 1.2 | 00e7f70 | no change of function, port, pin or outline; both levels laid out again with spare cells in their base layers, for a later change in metal alone | from a clean checkout of 00e7f70; later commits change only the README and the run records ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 | 1.3 | ad9d7b1 | a SKEW write above 8,163 is answered with SLVERR and changes nothing; made in M1, V1, M2, V2 and M3 of the top alone, on 15 spare cells of release 1.2 | from a clean checkout of ad9d7b1; later commits change only the README and the run records ([runs/release_1_3.rst](runs/release_1_3.rst)) |
+| 1.4 | 877e247 | a 1.25 GHz grade of both levels beside release 1.3: the same RTL, ports, pins, pin order and outline, laid out at 800 ps with its own constraints, spare groups and grids | not run from a clean checkout; both 1.25 GHz levels signed off, also under `--release`, in the working build at 877e247 ([runs/signoff_07.rst](runs/signoff_07.rst)) |
 
 Release 1.1 is an engineering change on the routed release-1.0 top. The partition is unchanged. The top keeps the placement, clock tree, pins and outline of release 1.0, and 8 new cells beside the registers they change, with 25 nets routed again, carry the change ([runs/eco_01.rst](runs/eco_01.rst)). The interface and the model carry the new rule, and a twelfth testbench run checks it ([runs/status_w1c_01.rst](runs/status_w1c_01.rst)).
 
@@ -35,8 +36,12 @@ Release 1.3 is a change in metal alone on the routed release-1.2 top. The partit
 
 Both levels of release 1.3 are signed off. From a clean checkout with the locked limits beside it, `make signoff` gives SIGNOFF PASS for the partition `crosstrack_reader` and then for the top `crosstrack_top`, in both modes, with the outline goals of the locked limits. The partition's frozen table holds ports, pins, pin order and outline to release 1.1, and the top's holds base layers, clock tree, ports, pins, pin order, outline and every via and metal from V3 up to release 1.2. `signoff run --release` then gives SIGNOFF PASS at both levels, and the project's own scripts for the targets that sign-off does not measure all pass in that same checkout.
 
+Both levels of the 1.25 GHz grade (release 1.4) give SIGNOFF PASS at 800 ps, also under `signoff run --release`, with frozen tables that hold ports, pins, pin order and outline to release 1.3's DEFs, in the working build at commit 877e247; the project's own measures at 800 ps all pass there, and the six DEFs of releases 1.0 to 1.3 built in the same folder equal their records ([runs/signoff_07.rst](runs/signoff_07.rst)). The release-1.3 RTL is laid out unchanged: the end points that failed at 800 ps in the survey ([runs/survey_1250_01.rst](runs/survey_1250_01.rst)) closed with the layout's Vt swaps and sizing, and the grade has its own spare groups and power grids ([runs/ir_trial_1250_01.rst](runs/ir_trial_1250_01.rst)).
+
 What is open:
 
+- The release run of release 1.4 from a clean checkout (`make signoff` over all four configurations, `--release` on all four, both grades' measures, scan shift, hand-off, pictures and the older releases' checksums) has not been run. The 1.25 GHz figures come from the working build, and the 1.1 GHz levels were not signed off again on the machine that built it.
+- The 1.25 GHz grade's smallest margin is the flat hold slack at FF, +1.9 ps on `dec_valid` to the top's decision port register.
 - Two mutants of the partition survive, each with its reason in [runs/mutants_04.rst](runs/mutants_04.rst). Mutant 26 changes the value of the solver's clamp, which no input allowed by the specification reaches (specification, Range of the normalised terms). The model's tests check that bound on drawn sectors and meet both ends of the range. Mutant 103 is equivalent in every reachable state.
 - The protocol checkers are bound into the testbench in the project's own RTL runs (`make assertions-bench`), not in sign-off's bench, whose design check refuses a testbench that reaches inside the design ([runs/assertions_01.rst](runs/assertions_01.rst)).
 - The top's static drop on VSS is 1.95% against its 2.0% share, 0.02 points more than in release 1.1, since each partition of release 1.2 draws 0.19 mW more. Its cause is the position of the bumps against reader 0 ([runs/ir_01.rst](runs/ir_01.rst)), and the figure rests on the assumed bump map.
@@ -52,34 +57,34 @@ What is open:
 
 Figures below come from the release-1.3 run from a clean checkout of commit ad9d7b1 ([runs/release_1_3.rst](runs/release_1_3.rst)), sign-off and the project's scripts alike, unless a row names another run.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and under `--release` | `make signoff`, `signoff run --release` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, and under `--release` | `make signoff`, `signoff run --release` |
-| Release 1.3 against release 1.2 | a SKEW write above 8,163 refused; a change in metal alone | top: 0 cells added, removed, resized or moved, 33 nets routed again; base layers, clock tree, ports, pins, pin order, outline and V3 to Pad unchanged; equivalence with the release-1.3 RTL passes; partition the same build as release 1.2 | top sign-off, frozen and equiv |
-| Masks changed | metal and vias alone | M1, V1, M2, V2 and M3 of the top; V0 and V3 to Pad unchanged | `make mask-list` |
-| Spares | groups near the likeliest changes, every spare flop on a chain | 15 groups (195 cells) per partition, 35 (455) at the top, 15 of the top's used by release 1.3; every register of both register blocks still within 15.3 um of a free spare of each kind; every spare flop, 15 per partition and 35 at the top, on a chain of its own clock | `make measure-spares`, `make scan-shift` |
-| Core clock at SS, partition | 909 ps | setup +39.2 ps, hold +9.0 ps (FF) | partition sign-off |
-| Core clock at SS, top | 909 ps | setup +113.5 ps, hold +11.2 ps (FF); release 1.2: +113.1 and +11.3 | top sign-off |
-| Flat timing across both levels | no negative slack | func setup +39.5 ps, hold +7.7 ps; shift setup +839.6 ps, hold +8.8 ps | `make flat-timing` |
-| Partition port budgets | rebudgeted from flat timing | west 58% in, 62% out; east 52% in, 62% out; each between its outside delay and room in flat timing | `make flat-timing` ([runs/budget_01.rst](runs/budget_01.rst)) |
-| Die | 3:1, long side east-west; locked goals 8,250 and 47,200 um2 | 376.704 by 125.184 um, 3.01:1, 47,157 um2; partition 69.120 by 119.232 um, 8,241 um2 | sign-off goals |
-| Estimate latency | at most 400 cycles | exactly 115 - r cycles for reader r, checked on every estimate | testbench, every run ([runs/mutants_02.rst](runs/mutants_02.rst)) |
-| Decision port to every correlator | at most 10 cycles beyond the set delay, equal in all partitions | 10 cycles in all four, synthesized and routed netlists, set delays of 48 and 8,163 bits | `make latency` |
-| Sample port to the reader's buffer | at most 5 cycles | 5 cycles in all four, synthesized and routed netlists | `make latency` |
-| Insertion delay | 595 ps on `clk`, 714 ps on `axi_clk` | 286.5 ps and 284.6 ps | `make measure-clock` |
-| Partition utilization | 52% starting | 52.28% starting with the spares (51.93% without), 65.6% routed | `make measure-utilization`, the flow's final report |
-| Channels | at most 12 um | 12.0 um between partitions, 11.97 um to the top column | `make measure-channels` |
-| SLVT share | at most 35% of cells | 3.4% partition, 4.7% top, 3.7% overall, free spares apart and used ones counted | `make measure-vt` |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% together | 0.28% VDD and 0.29% VSS in the partition; 1.76% VDD and 1.95% VSS at the top, fed at 16 um bumps; 2.04% and 2.24% together | both sign-offs |
-| Power | estimate only | 27.38 mW a partition, 131.08 mW in all (release 1.2: the same) | both sign-offs |
-| Layers | partitions M1 to M5, top to M7, power M8 and M9 | as specified, checked by sign-off's routing check | both sign-offs |
-| Cells | 22,000 per partition, 19,000 at the top (estimates) | 17,467 logic cells per partition and 15,298 at the top; 111,318 placed with scan, buffers, repair and the 15 used spares; 1,220 free spare cells apart | both sign-offs, `make measure-vt`; choice of phases in [runs/synth_01.rst](runs/synth_01.rst) |
-| Scan | full scan, four chains per partition and four at the top, AXI flops on their own | 20 chains shift their stitched length on both final netlists, chain 19 holds the 95 AXI-domain flops with their spare | `make scan-shift` |
-| Coverage | 90% of lines and branches | top 99.3% and 98.0%, partition 99.4% and 97.5% | both sign-offs |
-| Mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; partition 29 of 30 and 19 of 20, one survivor out of reach of any specified input and one equivalent | both sign-offs ([runs/mutants_04.rst](runs/mutants_04.rst)) |
-| Protocol assertions | restored, each seen to fire | 12 checkers pass in all 12 testbench runs, each fires on its forced case (13 cases), and 5 clean cases pass | `make assertions-bench assertions-forced` ([runs/assertions_01.rst](runs/assertions_01.rst)) |
-| Hand-off views | GDS, LEF, Liberty and SPEF by corner, netlist, SDC by mode | all 22 files of both levels; against release 1.2 the partition's eleven are equal, and the top's LEF has the same pins and shapes | `make handoff` ([doc/integration.rst](doc/integration.rst)) |
+| Target | Specification | Measured | Run | Measured, 1.25 GHz ([runs/signoff_07.rst](runs/signoff_07.rst)) |
+|---|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and under `--release` | `make signoff`, `signoff run --release` | SIGNOFF PASS at 800 ps, 29 checks, and 30 under `--release`; frozen against release 1.3 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, and under `--release` | `make signoff`, `signoff run --release` | SIGNOFF PASS at 800 ps, 30 checks, and 31 under `--release`; frozen against release 1.3 |
+| Release 1.3 against release 1.2 | a SKEW write above 8,163 refused; a change in metal alone | top: 0 cells added, removed, resized or moved, 33 nets routed again; base layers, clock tree, ports, pins, pin order, outline and V3 to Pad unchanged; equivalence with the release-1.3 RTL passes; partition the same build as release 1.2 | top sign-off, frozen and equiv | not applicable |
+| Masks changed | metal and vias alone | M1, V1, M2, V2 and M3 of the top; V0 and V3 to Pad unchanged | `make mask-list` | not applicable: a new layout of both levels |
+| Spares | groups near the likeliest changes, every spare flop on a chain | 15 groups (195 cells) per partition, 35 (455) at the top, 15 of the top's used by release 1.3; every register of both register blocks still within 15.3 um of a free spare of each kind; every spare flop, 15 per partition and 35 at the top, on a chain of its own clock | `make measure-spares`, `make scan-shift` | R = 13.58 um at 800 ps; worst register-block distance 12.23 um in the partition, 12.07 um at the top; 234 spare cells per partition |
+| Core clock at SS, partition | 909 ps | setup +39.2 ps, hold +9.0 ps (FF) | partition sign-off | 800 ps: setup +17.4 ps, hold +7.5 ps (FF) |
+| Core clock at SS, top | 909 ps | setup +113.5 ps, hold +11.2 ps (FF); release 1.2: +113.1 and +11.3 | top sign-off | 800 ps: setup +44.9 ps, hold +10.9 ps (FF) |
+| Flat timing across both levels | no negative slack | func setup +39.5 ps, hold +7.7 ps; shift setup +839.6 ps, hold +8.8 ps | `make flat-timing` | func setup +20.9 ps, hold +1.9 ps (FF); shift setup +723.6 ps, hold +2.4 ps (FF) |
+| Partition port budgets | rebudgeted from flat timing | west 58% in, 62% out; east 52% in, 62% out; each between its outside delay and room in flat timing | `make flat-timing` ([runs/budget_01.rst](runs/budget_01.rst)) | west 59% in, 65% out; east 48% in, 64% out; each between outside delay and room |
+| Die | 3:1, long side east-west; locked goals 8,250 and 47,200 um2 | 376.704 by 125.184 um, 3.01:1, 47,157 um2; partition 69.120 by 119.232 um, 8,241 um2 | sign-off goals | the same outline, 47,157 and 8,241.3 um2 |
+| Estimate latency | at most 400 cycles | exactly 115 - r cycles for reader r, checked on every estimate | testbench, every run ([runs/mutants_02.rst](runs/mutants_02.rst)) | 115 - r cycles, the locked testbench on the final netlists in sign-off |
+| Decision port to every correlator | at most 10 cycles beyond the set delay, equal in all partitions | 10 cycles in all four, synthesized and routed netlists, set delays of 48 and 8,163 bits | `make latency` | 10 cycles in all four, synthesized and routed netlists, 48 and 8,163 bits |
+| Sample port to the reader's buffer | at most 5 cycles | 5 cycles in all four, synthesized and routed netlists | `make latency` | 5 cycles in all four |
+| Insertion delay | 595 ps on `clk`, 714 ps on `axi_clk` | 286.5 ps and 284.6 ps | `make measure-clock` | 324.0 ps and 315.5 ps |
+| Partition utilization | 52% starting | 52.28% starting with the spares (51.93% without), 65.6% routed | `make measure-utilization`, the flow's final report | 52.43% starting with the spares |
+| Channels | at most 12 um | 12.0 um between partitions, 11.97 um to the top column | `make measure-channels` | 12.0 um and 11.97 um |
+| SLVT share | at most 35% of cells | 3.4% partition, 4.7% top, 3.7% overall, free spares apart and used ones counted | `make measure-vt` | 8.3% partition, 16.3% top, 10.0% overall |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% together | 0.28% VDD and 0.29% VSS in the partition; 1.76% VDD and 1.95% VSS at the top, fed at 16 um bumps; 2.04% and 2.24% together | both sign-offs | 1.25 GHz split 0.4%, 2.1%, 2.5%: partition 0.320% VDD, 0.367% VSS; top 1.637% and 1.589%; 1.957% and 1.956% together |
+| Power | estimate only | 27.38 mW a partition, 131.08 mW in all (release 1.2: the same) | both sign-offs | 31.16 mW a partition, 149.21 mW in all |
+| Layers | partitions M1 to M5, top to M7, power M8 and M9 | as specified, checked by sign-off's routing check | both sign-offs | as specified, sign-off's routing check |
+| Cells | 22,000 per partition, 19,000 at the top (estimates) | 17,467 logic cells per partition and 15,298 at the top; 111,318 placed with scan, buffers, repair and the 15 used spares; 1,220 free spare cells apart | both sign-offs, `make measure-vt`; choice of phases in [runs/synth_01.rst](runs/synth_01.rst) | 17,467 logic cells per partition, 15,298 at the top (sign-off) |
+| Scan | full scan, four chains per partition and four at the top, AXI flops on their own | 20 chains shift their stitched length on both final netlists, chain 19 holds the 95 AXI-domain flops with their spare | `make scan-shift` | 20 chains shift their stitched length |
+| Coverage | 90% of lines and branches | top 99.3% and 98.0%, partition 99.4% and 97.5% | both sign-offs | top 99.25% and 97.97%, partition 99.35% and 97.49% |
+| Mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; partition 29 of 30 and 19 of 20, one survivor out of reach of any specified input and one equivalent | both sign-offs ([runs/mutants_04.rst](runs/mutants_04.rst)) | top 30 of 30 and 20 of 20; partition 29 of 30 and 19 of 20 |
+| Protocol assertions | restored, each seen to fire | 12 checkers pass in all 12 testbench runs, each fires on its forced case (13 cases), and 5 clean cases pass | `make assertions-bench assertions-forced` ([runs/assertions_01.rst](runs/assertions_01.rst)) | not run at 800 ps |
+| Hand-off views | GDS, LEF, Liberty and SPEF by corner, netlist, SDC by mode | all 22 files of both levels; against release 1.2 the partition's eleven are equal, and the top's LEF has the same pins and shapes | `make handoff` ([doc/integration.rst](doc/integration.rst)) | all 22 files in `build/handoff_1250` |
 
 The RTL was frozen at commit c956fcf ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)): a later RTL change needs a reason from a report, a review or a failing test, and the changes since are the register-map changes of releases 1.1 and 1.3. All runs are listed in [runs/README.rst](runs/README.rst).
 
@@ -91,7 +96,7 @@ The test command, which CI runs, is
 
 It runs the model's tests, the sign-off function checks with coverage and mutants at both levels, the protocol checkers on their forced cases and bound into the testbench, the partition's flow through detailed placement with its floorplan and scan checks, the equivalence check of that placed netlist against the RTL, `signoff run --early` at both levels and the four-state simulation. Its last line counts the steps that passed and failed.
 
-Other targets: `make bench` (the twelve testbench runs in a few seconds), `make cases` (regenerate the vectors with the reference model), `make synth`, `make place-reader route-reader views-reader` (the partition's layout of release 1.2, which release 1.3 keeps), `make route-top` (the top of release 1.3, the change in metal alone on the top of release 1.2), `make release-1.0` (the routed release-1.0 top), `make release-1.1` (the ECO of release 1.1 on it), `make release-1.2` (both levels of release 1.2), `make signoff` (every level from the netlists to GDS, releases 1.1 and 1.2 included, then the whole sign-off of both, the partition first), `make mask-list` (the masks that release 1.3 changed), `make measure` (the project's own scripts, the spare reach among them), `make scan-shift` (the scan shift simulation), `make assertions-bench` and `make assertions-forced` (the testbench runs with the protocol checkers bound, and each checker seen to fire once), `make handoff` (GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode of both levels), `make picture-routed`, `make picture-spares` and `make picture-eco` (the pictures above) and `make all`, which rebuilds every result from the committed files. `build/` holds every output and is never committed.
+Other targets: `make bench` (the twelve testbench runs in a few seconds), `make cases` (regenerate the vectors with the reference model), `make synth`, `make place-reader route-reader views-reader` (the partition's layout of release 1.2, which release 1.3 keeps), `make route-top` (the top of release 1.3, the change in metal alone on the top of release 1.2), `make release-1.0` (the routed release-1.0 top), `make release-1.1` (the ECO of release 1.1 on it), `make release-1.2` (both levels of release 1.2), `make signoff` (every level from the netlists to GDS, releases 1.1 and 1.2 included, then the whole sign-off of both, the partition first), `make mask-list` (the masks that release 1.3 changed), `make measure` (the project's own scripts, the spare reach among them), `make scan-shift` (the scan shift simulation), `make assertions-bench` and `make assertions-forced` (the testbench runs with the protocol checkers bound, and each checker seen to fire once), `make handoff` (GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode of both levels), `make picture-routed`, `make picture-spares` and `make picture-eco` (the pictures above) `make grade-1250` (both levels of the 1.25 GHz grade), `make bench-1250` and `make early-1250` (its function checks and early sign-off, in CI), `GRADE=1250` on `make measure`, `make scan-shift` and `make picture-routed` (the same at 800 ps, `make all-1250` runs all three) and `make all`, which rebuilds every result from the committed files. `build/` holds every output and is never committed.
 
 Each stage (synthesis of each level and of each older release's top, then for each release's build of each level floorplan, placement, clock tree, routing, finish and views, the top's ECO of release 1.1 and its change of release 1.3, each with its finish) keeps a stamp in `build/stamps/` with the hashes of the files it reads and of the stages before it. Make redoes a stage when that content changes, together with the stages after it, and not for the dates that a checkout gives its files, so a kept `build/` serves a fresh clone. Deleting a stage's stamp redoes that stage ([runs/reuse_01.rst](runs/reuse_01.rst)).
 
