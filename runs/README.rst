@@ -494,3 +494,6 @@ Other records
 - ``skew_range_01.rst``: the testbench run of the release-1.3 SKEW range, which takes the place of skew_bits in the top's list of twelve, its failure on the release-1.2 control registers, the write swept across a core reset, and each change of the new logic made by hand.
 - ``signoff_06.rst``: the sign-off of release 1.3 with skew_range in the top's list and its netlist runs on the routed top, and the record taken.
 - ``release_1_3.rst``: the release run of release 1.3 from a clean checkout with the locked limits beside it, ``make signoff``, ``signoff run --release`` at both levels, the mask list and the project's own scripts in that checkout, the DEFs of releases 1.0 to 1.2 built beside it, and its figures against the README.
+- ``survey_1250_01.rst``: the routed release-1.3 netlists timed at 800 ps before any change, the failing end points grouped by unit with the fix planned for each, and the outcome.
+- ``ir_trial_1250_01.rst``: the top's drop at 1.25 GHz on the release-1.3 grid, where it lies, the M8 trial adopted for the grade and the partition's power ceiling.
+- ``signoff_07.rst``: both levels of the 1.25 GHz grade laid out and signed off at 800 ps, also under ``--release``, in the working build; the measures, worst paths before and after, the layout runs that decided, the older releases' DEFs, and what is open.
