@@ -35,6 +35,61 @@ Views
      - ``crosstrack_top_func.sdc``, ``crosstrack_top_shift.sdc``, and the same for ``crosstrack_reader``
      - Each mode's constraints as read on the routed level at the slow corner, so that every port delay names the register clock pin nearest the tree's mean arrival. They need no other file.
 
+Speed grade 1.25 GHz
+====================
+
+The 1.25 GHz grade is a drop-in part for release 1.3. It takes ``clk`` at 800 ps and has the function, the register map, the cycle counts, the ports, the pins and their order and the outline of release 1.3 at both levels (Specification, Speed grade 1.25 GHz). Its cells keep the names ``crosstrack_top`` and ``crosstrack_reader``, so the SoC's netlist instantiates either grade unchanged. Only one grade's views can be read at a time.
+
+``make handoff`` writes both grades, the 1.1 GHz design of release 1.3 into ``build/handoff`` and the 1.25 GHz grade into ``build/handoff_1250``. Each folder holds the same 22 file names, eleven for each level, as listed under Views. The DEF files are not handed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Views
+     - Against release 1.3
+   * - LEF of both levels
+     - The same outline and signal pins. The supply straps differ, the partition's M5 straps at an offset of 1.0 um in place of 0.744 um, and the top's M8 straps 0.85 um wide at a 2.7 um pitch in place of 1.6 um at 5.4 um.
+   * - Liberty of both levels at each corner
+     - Changed. Timing from the grade's layouts at 800 ps, and the area of the grade's Vt, sizing, hold buffers and spare cells.
+   * - SDC of both levels in each mode
+     - Changed. ``clk`` at 800 ps and ``axi_clk`` at 1,600 ps, with the top's port delays in ps as in release 1.3. The partition's budgets are 59% in and 65% out on the west edge and 48% in and 64% out on the east edge.
+   * - Netlist, GDS and SPEF of both levels
+     - Changed. Both levels are placed, clocked and routed again from the same synthesized netlists, with more spare groups at each register block.
+
+The grade's figures for the boundary are given below. The measured ones come from the grade's own layouts and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - 1.25 GHz grade
+   * - ``clk`` at the port
+     - 800 ps in the functional mode, 5 ns in shift
+   * - ``axi_clk``, inside the block
+     - 1,600 ps, ``clk`` divided by 2, with its phase on ``axi_phase`` as in release 1.3
+   * - Port delays, functional mode
+     - As in release 1.3 in ps (Port budgets), which leaves the block 109 ps less inside on the core-clock ports and 218 ps less on the AXI channels
+   * - Scan ports
+     - 2,000 ps in and out at the 5 ns shift clock, and 320 ps in the functional mode
+   * - Insertion delay limit
+     - 595 ps on ``clk``, 714 ps on ``axi_clk``
+   * - Insertion delay measured
+     - largest insertion 324.0 ps on ``clk`` and 315.5 ps on ``axi_clk`` at the slow corner (``make measure-clock GRADE=1250``, record "Sign-off of the 1.25 GHz grade")
+   * - Static IR drop limit per rail
+     - 0.4% in a partition, 2.1% at the top, 2.5% together, with the bump map of release 1.3
+   * - Power and drop measured
+     - 31.16 mW a partition and 149.21 mW in all; drop 0.320% VDD and 0.367% VSS in the partition, 1.637% and 1.589% at the top, 1.957% and 1.956% together (record "Sign-off of the 1.25 GHz grade")
+   * - Partition power ceiling
+     - 37.4 mW, set by the partition's 0.4% share (Specification, Speed grade 1.25 GHz)
+   * - SRAM power assumed
+     - 3.41 mW for each 256x32 or 128x64, 6.82 mW for each 64x256
+
+The read channel, the detector, the formatter and servo balance their own boundary flops to the grade's measured insertion delays, as they do for release 1.3. Port delays in the SDC count from the mean clock arrival at the block's port registers.
+
+The grade has 18 spare groups in each partition and 39 at the top, where release 1.3 has 15 and 35, and each group holds one spare scan flop. The 20 chains keep their ports and their split by reader and clock, and chain 19 still holds only the AXI-domain flops. The partitions' chains and chains 16 to 18 are longer, and their lengths come from the grade's stitch reports: 1,228, 1,228, 1,228 and 1,229 stages in each partition, and 1,252, 1,252, 1,253 and 95 in chains 16 to 19 (``make scan-shift GRADE=1250``, record "Sign-off of the 1.25 GHz grade"). A test program made for release 1.3 must take these lengths.
+
 Changes in release 1.3
 ======================
 

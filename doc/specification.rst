@@ -2,7 +2,7 @@
 Cross-track position estimator specification
 =============================================
 
-The cross-track position estimator measures, once per sector, how far each of the four readers of a TDMR head sits from the centre of the main track. Each reader's samples are fitted by least squares to the ideal readback of the main track and of both adjacent tracks. The weights of the adjacent tracks give a fractional offset, which goes to servo and selects one of 64 equalizer coefficient sets for that reader. The set is streamed to the read channel's equalizer. The design runs at 1.1 GHz (909 ps) at the SS corner of ASAP7 (0.63 V, 100 C).
+The cross-track position estimator measures, once per sector, how far each of the four readers of a TDMR head sits from the centre of the main track. Each reader's samples are fitted by least squares to the ideal readback of the main track and of both adjacent tracks. The weights of the adjacent tracks give a fractional offset, which goes to servo and selects one of 64 equalizer coefficient sets for that reader. The set is streamed to the read channel's equalizer. The design runs at 1.1 GHz (909 ps) at the SS corner of ASAP7 (0.63 V, 100 C), and a second speed grade runs at 1.25 GHz (Speed grade 1.25 GHz).
 
 The design has two levels. The top, ``crosstrack_top``, holds the logic that the readers share: the decision ports, the skew buffers of the adjacent tracks, the rebuilt readback streams and their Gram matrix, the register port and the servo port. Four instances of the hardened partition ``crosstrack_reader`` hold one reader each, ``u_reader0`` at the west end to ``u_reader3`` next to the top column. The partitions are identical, and each learns its place from the strap input ``reader_index``, which the top ties to its number.
 
@@ -789,6 +789,187 @@ Targets
      - 22,000 a partition, 19,000 at the top, 107,000 in all (estimates)
 
 Port delays at the top and the partition budgets are given in the integration notes.
+
+Speed grade 1.25 GHz
+====================
+
+A second speed grade runs ``clk`` at 800 ps (1.25 GHz) at the same SS corner, for a read channel of 4 x 1.25 = 5.0 GS/s. It is a drop-in part for release 1.3 and is built and signed off beside the 1.1 GHz design, which is not changed. Its levels are ``crosstrack_reader_1250`` and ``crosstrack_top_1250``, which lay out the modules ``crosstrack_reader`` and ``crosstrack_top``, the top with four partitions of the same grade.
+
+The grade lays out the RTL and the synthesized netlists of release 1.3 again. The register map, the reset behaviour, the ports, the pins and their order, and the outlines (partition 69.120 by 119.232 um, die 376.704 by 125.184 um) are those of release 1.3 at both levels, and sign-off's frozen table of each level holds ports, pins, pin order and outline to that level's DEF of release 1.3. Every cycle count of Pipeline and latency holds, so the estimate of reader r still arrives 115 - r cycles after its sector end, which is 92.0 ns at reader 0 in place of 104.5 ns. Both levels of the grade take the testbench of release 1.3 unchanged. Uncertainty, OCV, the layers, the Vt rule, the cell estimates and the bump map are those of the 1.1 GHz design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.1 GHz
+     - 1.25 GHz
+   * - ``clk``, ``axi_clk``, shift
+     - 909 ps, 1,818 ps, 5 ns
+     - 800 ps, 1,600 ps, 5 ns
+   * - Partition budgets outside, west inputs and outputs
+     - 58% and 62%
+     - 59% and 65%
+   * - Partition budgets outside, east inputs and outputs
+     - 52% and 62%
+     - 48% and 64%
+   * - Top scan ports in the functional mode, 40% of the period
+     - 364 ps
+     - 320 ps
+   * - Static IR drop, partition and top
+     - 0.5% and 2.0%
+     - 0.4% and 2.1%
+   * - SRAM power, 256x32 or 128x64, and 64x256
+     - 3 mW and 6 mW
+     - 3.41 mW and 6.82 mW
+   * - Partition M5 straps, offset (``PDN_STRAP_OFFSET``)
+     - 0.744 um
+     - 1.0 um
+   * - Top M8 straps, width, spacing, pitch and offset (``PDN_M8_STRAPS``)
+     - 1.6, 1.1, 5.4 and 2.0 um
+     - 0.85, 0.5, 2.7 and 1.105 um
+   * - Spare reach R
+     - 15.3 um
+     - 13.58 um
+   * - Spare groups at the register block, partition and top (``SPARE_ANCHORS``)
+     - 1 and 2
+     - 4 and 6
+
+Every view of both levels is made again from the grade's own layout (Integration notes, Speed grade 1.25 GHz).
+
+Timing closure
+--------------
+
+Because the netlists are those of release 1.3, the starting utilization stays in the release-1.3 outline. The speed comes after placement from Vt and sizing, since the SLVT, LVT and RVT cells of a function share one footprint. The record "Timing survey of release 1.3 at 1.25 GHz" timed the routed release-1.3 netlists at 800 ps. Every internal path loses 909 - 800 = 109 ps. The partition fails at 277 end points in the functional mode at SS, the worst at -69.5 ps in the correlator, and the top alone closes with +2.7 ps. The same record swapped the cells on the failing paths to SLVT, which left 25 end points failing and 2,626 SLVT cells of 21,605 (12.2%). The cap of 35% allows 7,561 SLVT cells.
+
+Port room
+---------
+
+The neighbours of the block keep their port delays in ps, so every top port path loses the full 109 ps. An input or output with delay d outside leaves the period less the setup uncertainty less d inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Top ports
+     - Delay
+     - Clock
+     - Inside at 1.1 GHz
+     - Inside at 1.25 GHz
+   * - ``smp_data``, in
+     - 410 ps
+     - ``clk``
+     - 909 - 30 - 410 = 469 ps
+     - 800 - 30 - 410 = 360 ps
+   * - ``dec_*``, in
+     - 455 ps
+     - ``clk``
+     - 424 ps
+     - 315 ps
+   * - ``coef_data``, ``coef_valid``, ``coef_beat``, out, and ``coef_ready``, in
+     - 400 ps
+     - ``clk``
+     - 479 ps
+     - 370 ps
+   * - ``servo_*`` and ``axi_phase``, out
+     - 500 ps
+     - ``clk``
+     - 379 ps
+     - 270 ps
+   * - AXI channels, in and out
+     - 910 ps
+     - ``axi_clk``
+     - 1,818 - 30 - 910 = 878 ps
+     - 1,600 - 30 - 910 = 660 ps
+
+The samples are captured and the coefficients launched by reader 0's stations, which are the port registers of these ports, so the top's share of their room is only the wire between the die's west edge and reader 0. Reader 0's west input budget of 0.59 x 800 = 472 ps leaves the top 472 - 410 = 62 ps for the sample wires (117 ps at 1.1 GHz) and 472 - 400 = 72 ps for ``coef_ready``. Its west output budget of 0.65 x 800 = 520 ps leaves 520 - 400 = 120 ps for the coefficient wires (164 ps at 1.1 GHz). The decisions, the servo offsets and the AXI channels have port registers in the top column.
+
+The partition budgets are shares of the period, set by edge in the grade's constraints. They count from the mean clock arrival at the partition's registers, and flat timing at 800 ps fails an edge whose share lies outside its largest outside delay and its room (bus plan, Partition budgets at 1.25 GHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Partition ports
+     - Share
+     - Outside
+     - Inside, 800 - 30 - outside
+   * - ``west_*`` inputs
+     - 59%
+     - 472 ps
+     - 298 ps
+   * - ``west_*`` outputs
+     - 65%
+     - 520 ps
+     - 250 ps
+   * - ``east_*`` inputs
+     - 48%
+     - 384 ps
+     - 386 ps
+   * - ``east_*`` outputs
+     - 64%
+     - 512 ps
+     - 258 ps
+   * - ``reader_index``, ``scan_*``
+     - 60%
+     - 480 ps
+     - 290 ps
+
+The west outputs take 3 points more than at 1.1 GHz, because the fixed 400 ps of the coefficient ports and their wire are a larger share of a shorter period. The east inputs give 4 points back to the inside, where the register node's address paths need them.
+
+Across a hop, each partition's own check has already taken the setup uncertainty from its inside path, so the hop keeps the sum of the two budgets that meet less the period, plus 30 ps, for the channel wire, the clock offset between the neighbours and OCV. An eastward hop meets an east output and a west input, 64% + 59% = 123%, and keeps 0.23 x 800 + 30 = 214 ps. A westward hop meets a west output and an east input, 65% + 48% = 113%, and keeps 0.13 x 800 + 30 = 134 ps. At 1.1 GHz the same sums of 120% and 114% kept 212 and 157 ps. Less the OCV pessimism of 33 ps (Boundary margins), a westward hop has 101 ps for its wire and the nominal skew.
+
+Insertion delay
+---------------
+
+The limits stay 595 ps on ``clk`` and 714 ps on ``axi_clk``, because the read channel balances its own flops at the boundary to these arrivals. They are now 74.4% of the core period (65.5% at 1.1 GHz) and 44.6% of the AXI period. The split of Insertion delay, 230 ps in the spine and 330 ps in a partition with 35 ps to the cap, is kept.
+
+Port delays count from the mean clock arrival at the port registers, so the insertion delay itself is not charged to a port path. The OCV on the clock paths that the two sides do not share is charged, however. With both sides at the cap, 5% of 2 x 595 ps is 59.5 ps, 7.4% of the period. At the 286.5 ps that release 1.3 measured (record "Release 1.3") it is 28.7 ps. The grade measures 324.0 ps on ``clk`` and 315.5 ps on ``axi_clk`` (record "Sign-off of the 1.25 GHz grade"), 32.4 ps of OCV at the boundary by the same rule.
+
+Hold across the partition boundaries
+------------------------------------
+
+Hold does not depend on the period. With 5% OCV on two partition trees of 330 ps, the data must still arrive at least 33 + 10 = 43 ps plus the nominal skew after the capturing edge, as at 1.1 GHz. Each level checks hold with an outside delay of 0, and flat timing checks every hop across both levels. On the release-1.3 netlists, flat timing at 800 ps gives the same worst hold as at 909 ps, +7.7 ps at FF (records "Timing survey of release 1.3 at 1.25 GHz" and "Release 1.3"). A hold buffer on a westward hop spends the 101 ps above, so hold repair at the boundary is paid for in setup. The grade's figures per bus are in the bus plan (Slack at 1.25 GHz).
+
+Power and static IR drop
+------------------------
+
+Switching and internal power scale with the clock by 909/800, and leakage does not. The SRAMs become 3 x 909/800 = 3.41 mW and 6 x 909/800 = 6.82 mW, 47.7 mW for the ten. The record "Top drop at 1.25 GHz and M8 trial" scales the release-1.3 partition, 15.17 mW internal and 2.93 mW switching, to (15.17 + 2.93) x 909/800 + 0.28 mW leakage + 3.41 + 6.82 = 31.07 mW, against 27.38 mW at 1.1 GHz.
+
+The limit of 2.5% per rail is shared by the same rule as at 1.1 GHz. The release-1.3 partition dropped 0.293% on VSS at 27.38 mW (record "Release 1.3"), which scales to 0.293 x 31.07 / 27.38 = 0.33% at 1.25 GHz, so a partition gets 0.4%. With the grid of the 1.1 GHz design, the top drops 2.21% on VSS at the scaled power (record "Top drop at 1.25 GHz and M8 trial"), and the top gets the remaining 2.1%.
+
+At reader 0's VSS pins, 7 mV of the top's 15.5 mV lies in the M5-to-M8 stacks and in the M5 run from the pin row to them, and the cuts from M8 to M9 take under 0.35 mV (same record). The grade therefore adds stacks through M8 and keeps M9 and its cuts. Its M8 straps are 0.85 um wide at a 2.7 um pitch, half that of M9, so every partition strap gets twice the stacks. Below 1 um of width they need only 0.5 um of spacing, so each rail pair still keeps 2 x 0.85 / 2.7 = 63% of the layer as metal (2 x 1.6 / 5.4 = 59% before). The offset of 1.105 um puts the partitions' centre row between a VDD and a VSS strap. In that record's trial, this grid took the top from 2.21% to 1.59% on VSS and from 2.00% to 1.62% on VDD. The partition's M5 straps move from 0.744 to 1.0 um, which brings the straps of both nets closer to the ends of the rows west of the sample buffer.
+
+The worst node of the top is reader 0's supply pin on VSS, and its voltage is linear in the partitions' power. On the adopted grid it reads 9.81 mV at 27.38 mW and 11.13 mV at 31.07 mW per partition, (11.13 - 9.81) / (31.07 - 27.38) = 0.358 mV per mW. The top's limit of 2.1% of 0.7 V, 14.7 mV, is then reached at 27.38 + (14.7 - 9.81) / 0.358 = 41.0 mW per partition, with all four at that power. The partition's own share binds first, at 27.38 x 0.4 / 0.293 = 37.4 mW, a scaled figure that was not run. A partition may therefore draw at most 37.4 mW, 6.3 mW above the scaled release-1.3 partition. Both figures rest on the release-1.3 partition grid, and the grade's partition grid has its own drop per mW, so both IR checks of the grade decide. The grade measures 31.16 mW a partition and 149.21 mW in all, with drops of 0.320% VDD and 0.367% VSS in the partition and 1.637% and 1.589% at the top, 1.957% and 1.956% together (record "Sign-off of the 1.25 GHz grade"). Power and drop rest on the SRAMs' assumed power and are estimates.
+
+Spare cells
+-----------
+
+The reach follows from the grade's own period by the rule of Spare cells. The detour may cost 5% of 800 ps, 40 ps, and 2R x 0.1845 x 7.35 + 2 x 0.0462 x 0.1845 x R^2 reaches 40 ps at R = 13.58 um (36.83 + 3.14 ps). ``make measure-spares`` reads the period from the level's SDC, so it holds each grade to its own reach.
+
+The register block of each level spreads further than R, so it gets several groups at its own cells. For a unit named ``UNIT/N`` in ``SPARE_ANCHORS``, the first group stands at the unit's cell nearest the centre of its cells, and each next one at the unit's cell farthest, by Manhattan distance, from the groups already chosen. The partition's register block gets four groups and the top's six. The other anchors and the grids are those of the 1.1 GHz design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Partition
+     - Top
+   * - Grid groups
+     - 11
+     - 28
+   * - Anchored groups
+     - ``registers`` (4), ``sequencer``, ``solver``, ``streamer``
+     - ``registers`` (6), ``slave``, ``decisions``, ``launch``, ``skew_minus``, ``skew_plus``
+   * - Groups, cells, area
+     - 18, 234, 24.9 um2
+     - 39, 507, 54.0 um2
+   * - Spare flops
+     - 18 on ``clk``
+     - 38 on ``clk``, 1 on ``axi_clk``
+
+With the partition netlist's 3,100.7 um2 of cells over 5,971.1 um2 at floorplan (record "Spare cells of release 1.2"), the partition starts at (3,100.7 + 24.9) / 5,971.1 = 52.35%, below the bar of 52.5%. The grade measures 52.43% starting utilization, from 3,105.8 um2 of cells at floorplan and 24.9 um2 of spares, and a farthest register-block register of 12.23 um from a spare of its kind in the partition and 12.07 um at the top, against R = 13.58 um (record "Sign-off of the 1.25 GHz grade"). The top's 15 um windows no longer equal the reach, since a cell where four windows meet lies about 7.5 + 7.5 = 15 um from each of their groups. At both levels, therefore, only the register block is held to R.
 
 Verification
 ============

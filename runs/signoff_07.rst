@@ -109,7 +109,7 @@ The project's own measures at 800 ps (``make measure GRADE=1250``, logs in ``bui
 Worst paths before and after
 ============================
 
-Before any change, the release-1.3 partition netlist timed at 800 ps failed in func at SS on 277 end points (record "Timing survey of release 1.3 at 800 ps"): the correlator's products at -69.5 ps, the solver's multiplier at -67.7 ps, its divider at -66.5 ps, the solver's other paths at -37.1 ps, port paths at -5.6 ps and the sequencer at -3.6 ps. The top alone closed with +2.7 ps.
+Before any change, the release-1.3 partition netlist timed at 800 ps failed in func at SS on 277 end points (record "Timing survey of release 1.3 at 1.25 GHz"): the correlator's products at -69.5 ps, the solver's multiplier at -67.7 ps, its divider at -66.5 ps, the solver's other paths at -37.1 ps, port paths at -5.6 ps and the sequencer at -3.6 ps. The top alone closed with +2.7 ps.
 
 After, with the same RTL, the partition's worst register-to-register path in flat timing is the correlator's product at +20.9 ps, and its worst end point in its own sign-off is a port path at +17.4 ps. The divider and the multiplier no longer lead the list. The gain came from the layout: the 800 ps constraints, the flow's repair with Vt swaps and sizing (SLVT 8.3% of the partition's cells against 3.4% at release 1.3), and the partition ports rebudgeted from flat timing. No RTL change was made, so the restructured divider that the survey held in reserve was not needed.
 
