@@ -56,12 +56,12 @@ Buses
      - one flop per partition crossed, then the servo port register
      - reader r's offset reaches the ``servo_`` port 5 - r cycles after its partition's solver raises ``done``, 115 - r cycles after the sector end (specification, Estimate path)
 
-The latencies of the samples and of the decisions were shown in a netlist simulation of both synthesized levels (``make latency``, recorded in ``runs/measure_01.rst`` and again on the netlists of commit eec3379 in ``runs/measure_03.rst``), and then on the routed, scan-stitched netlists of both levels in the functional mode at the shortest and the longest set delay, 48 and 8,163 bits (``make latency-final``, ``runs/latency_01.rst``, and on the release layouts in ``runs/measure_04.rst``). In every run the sample reached the buffer write port at cycle 5 in all four readers, and the main and adjacent decisions reached every correlator input register 10 cycles after the port, beyond the set delay for the adjacent tracks.
+The latencies of the samples and of the decisions were shown in a netlist simulation of both synthesized levels (``make latency``, recorded in `Targets outside sign-off on the first routed levels <../runs/measure_01.rst>`__ and again on the netlists of commit eec3379 in `Targets outside sign-off at the 3:1 outline <../runs/measure_03.rst>`__), and then on the routed, scan-stitched netlists of both levels in the functional mode at the shortest and the longest set delay, 48 and 8,163 bits (``make latency-final``, `Fixed latencies on the routed netlists <../runs/latency_01.rst>`__, and on the release layouts in `Targets outside sign-off on the final layouts <../runs/measure_04.rst>`__). In every run the sample reached the buffer write port at cycle 5 in all four readers, and the main and adjacent decisions reached every correlator input register 10 cycles after the port, beyond the set delay for the adjacent tracks.
 
 Routes and slack
 ================
 
-Every bus runs as a feedthrough, and none takes a channel route of its own. Its pins sit on M4 at both edges of every partition, so each hop between neighbours crosses its 12 um channel on M4. Between the die's west edge and reader 0, and between reader 3 and the top column, the top's router takes M2 to M7. The slacks come from flat timing across both levels (``make flat-timing``, ``scripts/flat_timing.tcl``) on the release-1.2 layouts, with each level's final netlist linked and sign-off's extracted parasitics read for each instance (``runs/release_1_2.rst``). Releases 1.0 and 1.1 had other layouts and other figures (``runs/measure_04.rst``, ``runs/release_1_1.rst``). Setup is taken at the slow corner and hold at the fast one, in the functional mode, and each figure is the worst path through any pin of the bus on any partition. The SRAMs have a typical view only, so paths through them are estimates.
+Every bus runs as a feedthrough, and none takes a channel route of its own. Its pins sit on M4 at both edges of every partition, so each hop between neighbours crosses its 12 um channel on M4. Between the die's west edge and reader 0, and between reader 3 and the top column, the top's router takes M2 to M7. The slacks come from flat timing across both levels (``make flat-timing``, ``scripts/flat_timing.tcl``) on the release-1.2 layouts, with each level's final netlist linked and sign-off's extracted parasitics read for each instance (`Release 1.2 <../runs/release_1_2.rst>`__). Releases 1.0 and 1.1 had other layouts and other figures (`Targets outside sign-off on the final layouts <../runs/measure_04.rst>`__, `Release 1.1 <../runs/release_1_1.rst>`__). Setup is taken at the slow corner and hold at the fast one, in the functional mode, and each figure is the worst path through any pin of the bus on any partition. The SRAMs have a typical view only, so paths through them are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +164,7 @@ The hops between partitions keep at least 281 ps of setup and 70 ps of hold. The
 Partition budgets
 =================
 
-The four partitions are identical, so each edge has one budget for all of them, counted from the mean clock arrival at the partition's registers. Flat timing measures the outside delay of every partition port on the same basis: for an input, the arrival at its port buffer, and for an output, the period less the setup uncertainty less the required time at its port buffer. An edge's budget must cover the largest outside delay of its ports, or some neighbour can't meet it. Its room is the least sum of outside delay and slack over its ports, the budget at which some partition's inside would have no slack left. Each budget lies midway between the two, rounded to a whole percent, from flat timing on the layouts of the first cut (60% everywhere), recorded in ``runs/budget_01.rst``.
+The four partitions are identical, so each edge has one budget for all of them, counted from the mean clock arrival at the partition's registers. Flat timing measures the outside delay of every partition port on the same basis: for an input, the arrival at its port buffer, and for an output, the period less the setup uncertainty less the required time at its port buffer. An edge's budget must cover the largest outside delay of its ports, or some neighbour can't meet it. Its room is the least sum of outside delay and slack over its ports, the budget at which some partition's inside would have no slack left. Each budget lies midway between the two, rounded to a whole percent, from flat timing on the layouts of the first cut (60% everywhere), recorded in `Partition port budgets from flat timing <../runs/budget_01.rst>`__.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ The west edge of reader 0 meets the die's sample and coefficient ports, and the 
      - 74.1%
      - 62%
 
-The layouts of releases 1.0 and 1.1 gave bounds within a point of these (``runs/measure_04.rst``), and every budget lies between them in every release. The room of the east inputs fell from 65.2% to 57.1% with the new budgets, because timing repair inside the partition stops once a path meets its budget, so the request station's address paths took up most of the 8% that the east inputs gained. The budgets are not iterated further on that account.
+The layouts of releases 1.0 and 1.1 gave bounds within a point of these (`Targets outside sign-off on the final layouts <../runs/measure_04.rst>`__), and every budget lies between them in every release. The room of the east inputs fell from 65.2% to 57.1% with the new budgets, because timing repair inside the partition stops once a path meets its budget, so the request station's address paths took up most of the 8% that the east inputs gained. The budgets are not iterated further on that account.
 
 Slack at 1.25 GHz
 =================

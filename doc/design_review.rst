@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. Each finding below gives that case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Figures of layout runs come from the released layouts, signed off in ``runs/signoff_03.rst`` and ``runs/release_1_0.rst`` and measured in ``runs/measure_04.rst``, and for release 1.1 signed off and measured in ``runs/release_1_1.rst``.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. Each finding below gives that case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Figures of layout runs come from the released layouts, signed off in `Sign-off with the outline goals and no idle buffers <../runs/signoff_03.rst>`__ and `Release 1.0 <../runs/release_1_0.rst>`__ and measured in `Targets outside sign-off on the final layouts <../runs/measure_04.rst>`__, and for release 1.1 signed off and measured in `Release 1.1 <../runs/release_1_1.rst>`__.
 
 First review
 ============
@@ -144,23 +144,23 @@ The plan for release 1.2, spare cells in the base layers of both levels laid out
    * - DR-16
      - With one work folder and one chain of stamps per level, a spare stage in a level's configuration also changes release 1.0's floorplan stamp, and the top's release-1.0 rebuild reads the partition's new views, so its DEF no longer matches and the release-1.1 ECO on it no longer matches either.
      - Release 1.2 is a flow variant of its own at both levels, with its own configuration file that includes the level's first one, its own stamps and its own output folder. The configurations of releases 1.0 and 1.1 are unchanged.
-     - ``make release-1.0`` and ``make release-1.1`` in the release checkout, with the top's DEF checksums of both releases (``runs/release_1_2.rst``).
+     - ``make release-1.0`` and ``make release-1.1`` in the release checkout, with the top's DEF checksums of both releases (`Release 1.2 <../runs/release_1_2.rst>`__).
    * - DR-17
      - With releases 1.1 and 1.2 built side by side, sign-off's files, the partition's views and the measure, scan, latency and hand-off targets point at fixed paths, so the frozen table may compare 1.2 with itself, or the figures may come from 1.1.
      - Each release has its own folder (``build/LEVEL/release_1_2``, the top's ``release_1_0`` and ``release_1_1``). Sign-off's ``[frozen]`` starts at release 1.1's DEF of each level, and every other file, view and target reads release 1.2.
-     - Sign-off of both levels, whose frozen tables count the spares among the added cells against the release-1.1 DEFs (``runs/signoff_05.rst``).
+     - Sign-off of both levels, whose frozen tables count the spares among the added cells against the release-1.1 DEFs (`Sign-off of release 1.2 <../runs/signoff_05.rst>`__).
    * - DR-18
      - Spares made after global placement come after the scan stitching in the same hook, so a spare scan flop is on no chain, and a spare near the AXI slave stitched on the wrong clock breaks the AXI chain.
      - Spare flops are scan flops made before the stitching, each on its region's clock, and are stitched into their domain's chains.
-     - The scan shift through all 20 chains, the floorplan check's chain balance and AXI chain, and that check seen to fail on a chain cut at a spare flop (``runs/spares_01.rst``).
+     - The scan shift through all 20 chains, the floorplan check's chain balance and AXI chain, and that check seen to fail on a chain cut at a spare flop (`Spare cells of release 1.2 <../runs/spares_01.rst>`__).
    * - DR-19
      - ``dont_touch`` on a spare flop stops the clock tree builder, and a spare flop with its clock tied is an unclocked endpoint.
      - ``dont_touch`` is set on the combinational spares and their tie cells only. Spare flops are clocked from their region's root clock net, with D tied, and left free.
-     - The clock tree stage with the spares in, and sign-off's clock, constraint and structure checks (``runs/signoff_05.rst``).
+     - The clock tree stage with the spares in, and sign-off's clock, constraint and structure checks (`Sign-off of release 1.2 <../runs/signoff_05.rst>`__).
    * - DR-20
      - The starting-utilization script reads the floorplan database, which holds no spares, so it reports 51.9% whatever their count, and its bar of one point would pass 52.9%. Counting spares in the outline script would widen the die and fail the frozen outline.
      - The starting figure adds the spares' area from the placed database to the floorplan's cell area over the same free area, with a bar below 52.5%. The outline script does not see the spares.
-     - ``make measure-utilization`` on the release-1.2 partition, 52.28%, and seen to fail at 52.62% on a placed database with every spare doubled (``runs/spares_01.rst``).
+     - ``make measure-utilization`` on the release-1.2 partition, 52.28%, and seen to fail at 52.62% on a placed database with every spare doubled (`Spare cells of release 1.2 <../runs/spares_01.rst>`__).
 
 Release 1.3 plan
 ================
@@ -178,23 +178,23 @@ The plan for release 1.3, the SKEW bound made in metal alone on the spares of th
    * - DR-21
      - The bound changes a line of ``control_registers.sv`` that the release-1.0 reverse patch uses as context, so release 1.0 no longer builds. The release-1.2 top was laid out from the current synthesis, so the change would lay release 1.2 out again with the bound in it, and the ECO's start would need no change.
      - Each older release builds from its own RTL, recreated from committed files by a chain of reverse patches (``eco/release_1_2.patch``, then ``eco/release_1_0.patch``), with its own synthesis feeding its own layout. The 1.3 synthesis is only the equivalence reference and the source of the patch.
-     - ``make release-1.0 release-1.1 release-1.2`` from an empty build folder, with all five DEF checksums equal to those recorded (``runs/releases_01.rst``), and again in the release checkout (``runs/release_1_3.rst``).
+     - ``make release-1.0 release-1.1 release-1.2`` from an empty build folder, with all five DEF checksums equal to those recorded (`Older releases built from their own RTL <../runs/releases_01.rst>`__), and again in the release checkout (`Release 1.3 <../runs/release_1_3.rst>`__).
    * - DR-22
      - ``[frozen] layers`` names layers that must stay unchanged. Listing the changed layers fails on every patched net and leaves the upper layers uncompared.
      - The top's table holds every via and metal from V3 up, by the technology LEF's names, with base layers and clock tree. ``make mask-list`` holds every layer in a run of its own and gives the mask list.
-     - The top's frozen table against release 1.2, and the mask list of V1, M1, M2, V2 and M3 (``runs/metal_eco_01.rst``).
+     - The top's frozen table against release 1.2, and the mask list of V1, M1, M2, V2 and M3 (`Metal-only change for release 1.3 <../runs/metal_eco_01.rst>`__).
    * - DR-23
      - Taking the nearest spare of each kind empties the groups at the register block first, so the reach measure, which then counts them as logic, fails.
      - The patch is mapped on paper first, with joined-input stand-ins. The change takes spares by script and passes over one whose loss would leave a register-block flop without a free spare of its kind within R. The reach measure runs on the patched database before routing and counts used spares as logic.
-     - ``make measure-spares`` on release 1.3, and the same measure in the change's stage (``runs/metal_eco_01.rst``).
+     - ``make measure-spares`` on release 1.3, and the same measure in the change's stage (`Metal-only change for release 1.3 <../runs/metal_eco_01.rst>`__).
    * - DR-24
      - A patch found from the D-pin cones alone touches only the SLVERR register, so a refused write would still be taken. One gated in front of the clock gate's enable without the reset term would hold the old value in the first cycle of a core reset.
      - The two end points are named: the SLVERR register's refused term and the shadow clock gate's write term, whose other input, the core reset, is left as it was.
-     - Equivalence of the 1.3 top with the 1.3 synthesis in sign-off, and the netlist runs of the testbench's skew_range case, with a SKEW write of 8,170 in the first cycle of a core reset (``runs/skew_range_01.rst``, ``runs/signoff_06.rst``).
+     - Equivalence of the 1.3 top with the 1.3 synthesis in sign-off, and the netlist runs of the testbench's skew_range case, with a SKEW write of 8,170 in the first cycle of a core reset (`SKEW range of release 1.3 in the bench <../runs/skew_range_01.rst>`__, `Sign-off of release 1.3 <../runs/signoff_06.rst>`__).
    * - DR-25
      - A 1.3 change file in ``eco/changes``, or a metal-only mode in release 1.1's ECO stage, would change release 1.1 and ``make signoff`` with it.
      - The 1.3 change and the spare procedures are files of their own in ``eco/metal`` and ``flow/scripts``, under a stamp of their own. Release 1.1's change file and ECO stage are unchanged.
-     - ``make release-1.1`` to DEF 62f2d78a (``runs/releases_01.rst``, ``runs/release_1_3.rst``).
+     - ``make release-1.1`` to DEF 62f2d78a (`Older releases built from their own RTL <../runs/releases_01.rst>`__, `Release 1.3 <../runs/release_1_3.rst>`__).
 
 Release 1.4 plan
 ================
@@ -212,20 +212,20 @@ The plan for release 1.4, the 1.25 GHz grade of both levels, was read for faults
    * - DR-26
      - Synthesis aimed at 90% of 800 ps grows the correlator beyond the 13.3 um2 left under the partition's utilization bar, and the outline may not grow.
      - The grade lays out the release-1.3 synthesis unchanged; the speed comes after placement from Vt swaps and sizing, which keep the footprints.
-     - ``make measure-utilization GRADE=1250``: 52.43% with the spares, target 52%, bar below 52.5% (``runs/signoff_07.rst``).
+     - ``make measure-utilization GRADE=1250``: 52.43% with the spares, target 52%, bar below 52.5% (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__).
    * - DR-27
      - Paths with less than 109 ps of slack at 909 ps fail at 800 ps, the divider's remainder loop among them, which may not take a pipeline register.
      - The release-1.3 netlists were timed at 800 ps first and the failing end points grouped by unit with a fix for each. Every group closed in the layout, with no RTL change.
-     - The survey (``runs/survey_1250_01.rst``); sign-off of both 1.25 GHz levels with the locked testbench on their final netlists, and ``make latency GRADE=1250`` on the synthesized and routed netlists (``runs/signoff_07.rst``).
+     - The survey (`Timing survey of release 1.3 at 1.25 GHz <../runs/survey_1250_01.rst>`__); sign-off of both 1.25 GHz levels with the locked testbench on their final netlists, and ``make latency GRADE=1250`` on the synthesized and routed netlists (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__).
    * - DR-28
      - The top's VSS drop scales to about 2.22% at 1.25 GHz against 2.1%.
      - The top's power and drop check ran on the release-1.3 database with the partition's power scaled, and with a trial M8 grid; the trial was adopted for the grade and the partition's power ceiling set from it.
-     - The trial (``runs/ir_trial_1250_01.rst``); both drop checks at sign-off, 0.367% VSS in the partition and 1.637% VDD at the top (``runs/signoff_07.rst``).
+     - The trial (`Top drop at 1.25 GHz and M8 trial <../runs/ir_trial_1250_01.rst>`__); both drop checks at sign-off, 0.367% VSS in the partition and 1.637% VDD at the top (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__).
    * - DR-29
      - The spare measure read a fixed 909 ps, so it passed a partition whose farthest register was 14.39 um from a spare against a reach of 13.6 um at 800 ps.
      - The measure reads the period from the level's SDC and stops when the SDC gives none; the register blocks get several spare groups.
-     - ``make measure-spares GRADE=1250``: R = 13.58 um, worst 12.23 um; seen to fail on the first 1.25 GHz layout at 22.36 um, and on an SDC without a period (``runs/signoff_07.rst``, ``runs/checks_01.rst``).
+     - ``make measure-spares GRADE=1250``: R = 13.58 um, worst 12.23 um; seen to fail on the first 1.25 GHz layout at 22.36 um, and on an SDC without a period (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__, `Project checks seen to fail once <../runs/checks_01.rst>`__).
    * - DR-30
      - Freezing the top's pins while the partition's move fails the frozen table or makes about 400 wires jog west of reader 0.
      - Both levels keep the outline, ports, pins and pin order of release 1.3, by frozen tables against release 1.3's DEFs.
-     - The frozen tables of both 1.25 GHz sign-offs, 0 changes in each item (``runs/signoff_07.rst``).
+     - The frozen tables of both 1.25 GHz sign-offs, 0 changes in each item (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__).

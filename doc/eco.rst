@@ -197,4 +197,4 @@ The patch, mapped onto spare kinds:
      - ``write_held``
      - new shadow write term
 
-That is 15 spares: six NAND2, five NOR2, one AOI21 as a NOR2, one OAI21 and two inverters. No gate of release 1.2 is replaced: the old refused term now drives the spare inverter alone, and the old shadow-write net drives the spare NAND2 in place of the enable gate, beside its other loads. The spares taken, by group, are in ``spares_taken.txt`` of the variant's reports, and runs/metal_eco_01.rst gives the run.
+That is 15 spares: six NAND2, five NOR2, one AOI21 as a NOR2, one OAI21 and two inverters. No gate of release 1.2 is replaced: the old refused term now drives the spare inverter alone, and the old shadow-write net drives the spare NAND2 in place of the enable gate, beside its other loads. The spares taken, by group, are in ``spares_taken.txt`` of the variant's reports, and `Metal-only change for release 1.3 <../runs/metal_eco_01.rst>`__ gives the run.

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``crosstrack_top`` is placed as one hard block of 376.704 by 125.184 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan). Figures below come from the layouts of release 1.2, signed off and measured by the project's scripts in ``runs/release_1_2.rst``. Releases 1.0 and 1.1 are described in ``runs/release_1_0.rst`` and ``runs/release_1_1.rst``.
+``crosstrack_top`` is placed as one hard block of 376.704 by 125.184 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan). Figures below come from the layouts of release 1.2, signed off and measured by the project's scripts in `Release 1.2 <../runs/release_1_2.rst>`__. Releases 1.0 and 1.1 are described in `Release 1.0 <../runs/release_1_0.rst>`__ and `Release 1.1 <../runs/release_1_1.rst>`__.
 
 Views
 =====
@@ -95,7 +95,7 @@ Changes in release 1.3
 
 Release 1.3 changes one rule of the top window. A write to SKEW_MINUS or SKEW_PLUS whose field [12:0] lies above D_MAX = 8,163 is answered with SLVERR and changes nothing, as a write below D_MIN always was (Interface, Where requests meet). Release 1.2 took a value of 8,164 to 8,191 with OKAY and gave an alignment that the interface leaves unspecified. Bits [31:13] are still ignored, so a write of 8,240 sets 48. Firmware that writes only set delays from 48 to 8,163 sees no change. Reads, the other registers, the ports and the resets are unchanged.
 
-The top of release 1.3 is a metal-only change of the routed release-1.2 top (``doc/eco.rst``, Metal-only changes). Its cells, their places and the clock tree are those of release 1.2, and 15 spare cells beside the register block carry the change. The partition is release 1.2's. The masks that changed are M1, V1, M2, V2 and M3 of the top; every other layer, the base layers included, is the same as release 1.2's, by sign-off's frozen table (``runs/metal_eco_01.rst``).
+The top of release 1.3 is a metal-only change of the routed release-1.2 top (`Engineering changes <eco.rst>`__, Metal-only changes). Its cells, their places and the clock tree are those of release 1.2, and 15 spare cells beside the register block carry the change. The partition is release 1.2's. The masks that changed are M1, V1, M2, V2 and M3 of the top; every other layer, the base layers included, is the same as release 1.2's, by sign-off's frozen table (`Metal-only change for release 1.3 <../runs/metal_eco_01.rst>`__).
 
 Against release 1.2, by SHA-256 of the files that ``make handoff`` writes, with the dates of writing zeroed in the GDS files (``scripts/gds_digest.py``):
 
@@ -143,7 +143,7 @@ Changes in release 1.1
 
 Release 1.1 changes one register of the top window. STATUS bit 1 (adjacent change queue overflowed) is write-1-to-clear, so firmware can re-arm it without a core reset. A write to STATUS is answered with OKAY, where release 1.0 answered SLVERR. Writing 1 to bit 1 clears it unless an overflow comes in the same cycle, writing 0 leaves it, and the other bits ignore writes. Reads, the other registers, the ports and the resets are unchanged.
 
-The top of release 1.1 is an ECO on the routed release-1.0 top, with its placement, clock tree, pins and outline kept (``doc/eco.rst``). The partition is unchanged. Against release 1.0, by SHA-256 of the files that ``make handoff`` writes, with the dates of writing zeroed in the GDS files (``scripts/gds_digest.py``):
+The top of release 1.1 is an ECO on the routed release-1.0 top, with its placement, clock tree, pins and outline kept (`Engineering changes <eco.rst>`__). The partition is unchanged. Against release 1.0, by SHA-256 of the files that ``make handoff`` writes, with the dates of writing zeroed in the GDS files (``scripts/gds_digest.py``):
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ The SoC feeds the top through bumps. Each rail's bumps are taken as 50 um apart 
      - 2.24%
      - 2.5%
 
-The drops of the two levels add, so the worst rail reaches 2.24% on VSS against the limit of 2.5%. The worst node of the top is a partition's supply pins on the rail that has the fewer pad columns near it, and a bump map with another phase against the partitions moves drop from one rail to the other (``runs/ir_01.rst``). Power and drop rest on the workload run's activity without glitches, and on the SRAMs' power from the requirements, and are estimates.
+The drops of the two levels add, so the worst rail reaches 2.24% on VSS against the limit of 2.5%. The worst node of the top is a partition's supply pins on the rail that has the fewer pad columns near it, and a bump map with another phase against the partitions moves drop from one rail to the other (`Static drop at the top by rail and bump <../runs/ir_01.rst>`__). Power and drop rest on the workload run's activity without glitches, and on the SRAMs' power from the requirements, and are estimates.
 
 The pad size follows from the spread of current in the M8 and M9 mesh around one bump. Each bump feeds a cell of 50 by 50 um, taken as a disc of the same area, with radius R = 28.2 um. For a disc fed over a central area of radius a, the spreading drop is proportional to R^2 ln(R/a) - (R^2 - a^2)/2.
 
@@ -360,4 +360,4 @@ Every top port has the same external driver and load, a ``BUFx4_ASAP7_75t_L`` an
 
 The samples are captured directly by reader 0's station and the coefficients leave from reader 0's relay stations, so the west-edge ports have no flops of the top column on their paths. The decisions, the servo offsets and the AXI channels have port registers in the top column.
 
-The partitions' own budgets are set by edge. Flat timing across both levels, with each level's netlist and extracted parasitics, measured the outside delay at every partition port and the room left at each edge on the layouts of the first cut (60% everywhere), and each edge's budget was set midway between its largest outside delay and its room (``runs/budget_01.rst``). Outside the partition they give 58% of the period to the west inputs, 62% to the west outputs, 52% to the east inputs and 62% to the east outputs, counted from the mean clock arrival at the partition's registers, and 60% to the strap and the scan ports. Flat timing checks on every layout that each budget still lies between its bounds. The bus plan gives the figures of the release layouts.
+The partitions' own budgets are set by edge. Flat timing across both levels, with each level's netlist and extracted parasitics, measured the outside delay at every partition port and the room left at each edge on the layouts of the first cut (60% everywhere), and each edge's budget was set midway between its largest outside delay and its room (`Partition port budgets from flat timing <../runs/budget_01.rst>`__). Outside the partition they give 58% of the period to the west inputs, 62% to the west outputs, 52% to the east inputs and 62% to the east outputs, counted from the mean clock arrival at the partition's registers, and 60% to the strap and the scan ports. Flat timing checks on every layout that each budget still lies between its bounds. The bus plan gives the figures of the release layouts.

@@ -2,7 +2,7 @@
 Protocol checkers bound from the bench
 ======================================
 
-Commit c956fcf took the internal protocol assertions out of the RTL, because from the random and all-ones starts of the netlist simulations they fired in the first cycles, before any reset had acted (``signoff_reader_01.rst``, ``signoff_top_01.rst``). They are back, with their meaning unchanged, as checker modules in ``tb/checkers`` that are attached to their RTL modules with ``bind``, and ``rtl/`` stays as frozen. A twelfth assertion in ``fit_solver`` states the claim behind mutant 26 (``mutants_01.rst``). Runs of 2026-12-21 on commits c87aa8b to 990a28a.
+Commit c956fcf took the internal protocol assertions out of the RTL, because from the random and all-ones starts of the netlist simulations they fired in the first cycles, before any reset had acted (`Partition sign-off <signoff_reader_01.rst>`__, `Top sign-off <signoff_top_01.rst>`__). They are back, with their meaning unchanged, as checker modules in ``tb/checkers`` that are attached to their RTL modules with ``bind``, and ``rtl/`` stays as frozen. A twelfth assertion in ``fit_solver`` states the claim behind mutant 26 (`Mutants and coverage on the RTL <mutants_01.rst>`__). Runs of 2026-12-21 on commits c87aa8b to 990a28a.
 
 Checkers
 ========
@@ -179,7 +179,7 @@ The gate-level simulations were run with the trial lists, so that the checkers w
      - as above
      - PASS, 22 of 22
 
-The partition's coverage and mutants were run once with the trial lists as well (``signoff run signoff/crosstrack_reader.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-mutants-trial/crosstrack_reader``). Both passed, with 99.3% of lines and 97.5% of branches covered, 28 of 30 and 19 of 20 mutants caught, and the survivors 14, 26 and 103 of ``mutants_01.rst``. Only the top's checkers act in those mutant runs, because the mutated partition is simulated as one flat module. The top's coverage and mutants were not run with the trial lists.
+The partition's coverage and mutants were run once with the trial lists as well (``signoff run signoff/crosstrack_reader.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-mutants-trial/crosstrack_reader``). Both passed, with 99.3% of lines and 97.5% of branches covered, 28 of 30 and 19 of 20 mutants caught, and the survivors 14, 26 and 103 of `Mutants and coverage on the RTL <mutants_01.rst>`__. Only the top's checkers act in those mutant runs, because the mutated partition is simulated as one flat module. The top's coverage and mutants were not run with the trial lists.
 
 Before and after
 ================

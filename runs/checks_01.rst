@@ -48,52 +48,52 @@ Every check that the project writes was run once on a bad input, 2026-12-21 and 
      - one wrong input in each of the tests
      - each test fails
    * - Measurement scripts (``make measure``)
-     - see ``measure_01.rst``
+     - see `Targets outside sign-off on the first routed levels <measure_01.rst>`__
      - each exits 1
    * - Port budgets in flat timing (``make flat-timing``)
      - a copy of the partition SDC with the west input budget at 40%
-     - fail on that edge, exit 1 (``budget_01.rst``)
+     - fail on that edge, exit 1 (`Partition port budgets from flat timing <budget_01.rst>`__)
    * - Bus slacks in flat timing (``make flat-timing``)
      - a copy of the script with a bus whose pins match nothing
-     - ``bus nothing: FAIL, no partition pin matches *_nothing_*``, and the run fails (``measure_04.rst``)
+     - ``bus nothing: FAIL, no partition pin matches *_nothing_*``, and the run fails (`Targets outside sign-off on the final layouts <measure_04.rst>`__)
    * - Protocol checkers (``make assertions-forced``, ``make assertions-bench``)
      - a checker that always fires, one that never fires, a narrowed clamp range
-     - the cases concerned fail, exit 2 (``assertions_01.rst``)
+     - the cases concerned fail, exit 2 (`Protocol checkers bound from the bench <assertions_01.rst>`__)
    * - ECO stage (``make route-top``)
      - a change file that names a register the database lacks
-     - ``eco: no register node.top.forward_data[46]``, and make stops (``eco_01.rst``)
+     - ``eco: no register node.top.forward_data[46]``, and make stops (`ECO stage for release 1.1 <eco_01.rst>`__)
    * - Release-1.0 RTL from its reverse patch
      - the patch with one context line changed
-     - ``1 out of 3 hunks FAILED``, and make stops (``eco_01.rst``)
+     - ``1 out of 3 hunks FAILED``, and make stops (`ECO stage for release 1.1 <eco_01.rst>`__)
    * - GDS digest without dates (``scripts/gds_digest.py``)
      - a GDS cut after 1,000 bytes
-     - ``bad record length 44 at byte 962``, exit 1 (``release_1_1.rst``)
+     - ``bad record length 44 at byte 962``, exit 1 (`Release 1.1 <release_1_1.rst>`__)
    * - Spare reach (``make measure-spares``)
      - the routed release-1.2 partition with the register block's anchored group and its two grid neighbours removed
-     - ``spare reach of crosstrack_reader: FAIL``, every kind farther than R from a register of the register block (``spares_01.rst``)
+     - ``spare reach of crosstrack_reader: FAIL``, every kind farther than R from a register of the register block (`Spare cells of release 1.2 <spares_01.rst>`__)
    * - Starting utilization with the spares (``make measure-utilization``)
      - a placed partition with every spare made twice
-     - ``FAIL, 52.62% against a target of 52%`` (``spares_01.rst``)
+     - ``FAIL, 52.62% against a target of 52%`` (`Spare cells of release 1.2 <spares_01.rst>`__)
    * - Floorplan check, chains with the spares
      - the placed release-1.2 partition with one spare flop's SI taken off its net
-     - ``scan flop spare_registers1_flop_0 is on no chain``, with the flops behind the cut (``spares_01.rst``)
+     - ``scan flop spare_registers1_flop_0 is on no chain``, with the flops behind the cut (`Spare cells of release 1.2 <spares_01.rst>`__)
    * - Solver's range bound in the model's tests (``make model-test``)
      - the clamp limit halved
-     - 6 of the 7 tests fail (``mutants_04.rst``)
+     - 6 of the 7 tests fail (`Mutant 26 and the range of the normalised terms <mutants_04.rst>`__)
    * - Patch timing of a metal-only change (``make route-top``)
      - the start SDC with a 500 ps clock
-     - ``worst setup -182.7 ps``, and the stage stops (``metal_eco_01.rst``)
+     - ``worst setup -182.7 ps``, and the stage stops (`Metal-only change for release 1.3 <metal_eco_01.rst>`__)
    * - Routing session of a metal-only change, wire within its window
      - a window 4 um smaller than the pins of the change
-     - ``0 violations and 33 faults in the new wire``, every planned net leaving the window, and the stage stops (``metal_eco_01.rst``)
+     - ``0 violations and 33 faults in the new wire``, every planned net leaving the window, and the stage stops (`Metal-only change for release 1.3 <metal_eco_01.rst>`__)
    * - Wiring and rule check of the spliced layout
      - a route plan without the branch of one tapped net
-     - ``1 wiring faults and 1 violations``, and the stage stops (``metal_eco_01.rst``)
+     - ``1 wiring faults and 1 violations``, and the stage stops (`Metal-only change for release 1.3 <metal_eco_01.rst>`__)
    * - Spare reach with used spares counted as logic (``make measure-spares``)
      - the release-1.3 top with every spare of the five groups at its register block marked used
-     - ``spare reach of crosstrack_top: FAIL``, every kind farther than R (``metal_eco_01.rst``)
+     - ``spare reach of crosstrack_top: FAIL``, every kind farther than R (`Metal-only change for release 1.3 <metal_eco_01.rst>`__)
 
-The testbench's directed checks added for the mutant survivors were each seen to fail on their mutant (``mutants_01.rst``).
+The testbench's directed checks added for the mutant survivors were each seen to fail on their mutant (`Mutants and coverage on the RTL <mutants_01.rst>`__).
 
 Checks of the 1.25 GHz grade
 ============================

@@ -2,7 +2,7 @@
 ECO stage for release 1.1
 ================================
 
-Release 1.1 makes STATUS bit 1 write-1-to-clear (commit 04c173d). The change was made on the routed release-1.0 top by ``flow/scripts/eco.tcl`` with the change file ``eco/changes/01_status_w1c.tcl``, as ``doc/eco.rst`` describes. These runs built the stage, at commits 670d987 to 83dd2d0, in a build folder that already held the release-1.0 partition.
+Release 1.1 makes STATUS bit 1 write-1-to-clear (commit 04c173d). The change was made on the routed release-1.0 top by ``flow/scripts/eco.tcl`` with the change file ``eco/changes/01_status_w1c.tcl``, as `Engineering changes <../doc/eco.rst>`__ describes. These runs built the stage, at commits 670d987 to 83dd2d0, in a build folder that already held the release-1.0 partition.
 
 Release-1.0 base
 ================

@@ -26,7 +26,7 @@ Run ``make latency SIM_THREADS=1``, commit 6c5d757, 2026-12-21, on these netlist
      - ``build/crosstrack_reader/synth.v``
      - ``build/crosstrack_top/synth.v``
 
-Both pairs come from the build of the layouts of commit eec3379 that passed both sign-offs (``signoff_02.rst``). The simulator ran them four-state from X with the cell models and no timing, about 2 s a run.
+Both pairs come from the build of the layouts of commit eec3379 that passed both sign-offs (`Sign-off at the 3:1 outline and new budgets <signoff_02.rst>`__). The simulator ran them four-state from X with the cell models and no timing, about 2 s a run.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,7 @@ The run of the routed netlists at the longest set delay::
    :header-rows: 1
 
    * - Figure
-     - Before (``measure_03.rst``)
+     - Before (`Targets outside sign-off at the 3:1 outline <measure_03.rst>`__)
      - After
    * - Netlists
      - synthesized

@@ -2,7 +2,7 @@
 Targets outside sign-off on the signed-off layouts
 ======================================================
 
-Run ``make measure``, 2026-12-21, on the layouts of commit d8bad12: the partition that gave SIGNOFF PASS and the top of the whole run recorded in ``signoff_top_01.rst``. Flat timing read the final netlists and the parasitics that sign-off extracted for both levels. Utilization was measured again after its check was changed to judge the starting figure within one point of the target, since the outline is a whole number of 0.432 um steps. Each script was seen to fail once on a bad input (``measure_01.rst``).
+Run ``make measure``, 2026-12-21, on the layouts of commit d8bad12: the partition that gave SIGNOFF PASS and the top of the whole run recorded in `Top sign-off <signoff_top_01.rst>`__. Flat timing read the final netlists and the parasitics that sign-off extracted for both levels. Utilization was measured again after its check was changed to judge the starting figure within one point of the target, since the outline is a whole number of 0.432 um steps. Each script was seen to fail once on a bad input (`Targets outside sign-off on the first routed levels <measure_01.rst>`__).
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@
 Targets outside sign-off at the 3:1 outline
 =====================================================
 
-Run ``make measure`` and ``make scan-shift``, 2026-12-21, on the layouts of commit eec3379 that passed both sign-offs in ``signoff_02.rst``. Flat timing read the final netlists and the parasitics that sign-off extracted for both levels, the partition's once for each instance, and checked the partition's new port budgets (``budget_01.rst``).
+Run ``make measure`` and ``make scan-shift``, 2026-12-21, on the layouts of commit eec3379 that passed both sign-offs in `Sign-off at the 3:1 outline and new budgets <signoff_02.rst>`__. Flat timing read the final netlists and the parasitics that sign-off extracted for both levels, the partition's once for each instance, and checked the partition's new port budgets (`Partition port budgets from flat timing <budget_01.rst>`__).
 
 .. list-table::
    :header-rows: 1

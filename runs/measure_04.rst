@@ -2,7 +2,7 @@
 Targets outside sign-off on the final layouts
 =============================================
 
-Run ``make measure``, ``make scan-shift``, ``make handoff`` and ``make picture-routed``, 2026-12-21, in the checkout of ``signoff_03.rst`` after it passed, at commit 9f432e5, whose only changes since c1f9a2b are the bus lines of flat timing. The content stamps found every layout stage unchanged, so only the top's views were written anew. Flat timing read both levels' final netlists and the parasitics that sign-off extracted, the partition's once for each instance, in both modes at both corners. The latency bench ran on the synthesized and the routed, scan-stitched netlists, in the functional mode, at the shortest and the longest set delay (48 and 8,163 bits).
+Run ``make measure``, ``make scan-shift``, ``make handoff`` and ``make picture-routed``, 2026-12-21, in the checkout of `Sign-off with the outline goals and no idle buffers <signoff_03.rst>`__ after it passed, at commit 9f432e5, whose only changes since c1f9a2b are the bus lines of flat timing. The content stamps found every layout stage unchanged, so only the top's views were written anew. Flat timing read both levels' final netlists and the parasitics that sign-off extracted, the partition's once for each instance, in both modes at both corners. The latency bench ran on the synthesized and the routed, scan-stitched netlists, in the functional mode, at the shortest and the longest set delay (48 and 8,163 bits).
 
 .. list-table::
    :header-rows: 1
@@ -73,4 +73,4 @@ Lines from the reports::
    main decision at the correlator                10   10   10   10
    20 chains, 3352 shift cycles of 5.0 ns
 
-The hop and bus slacks and the budget check of each edge are in the bus plan. The 29 drivers without parasitics in flat timing are the 4 unread AXI byte-offset inputs and 25 unused carry outputs of adder cells, and the top holds no buffer without a load (``signoff_03.rst``). The insertion script reads the layout's own extraction, not sign-off's. The typical corner was not run in flat timing, and paths through the SRAMs rest on their typical-only Liberty. The bus lines of flat timing report slack only. Their check for a bus with no pins was seen to fail once, with a copy of the script that names a bus whose pins match nothing (``bus nothing: FAIL, no partition pin matches *_nothing_*``, then ``flat timing func slow: FAIL``). After the bus and hop columns were moved into one procedure at commit 550d955, flat timing gave the same lines again on these layouts.
+The hop and bus slacks and the budget check of each edge are in the bus plan. The 29 drivers without parasitics in flat timing are the 4 unread AXI byte-offset inputs and 25 unused carry outputs of adder cells, and the top holds no buffer without a load (`Sign-off with the outline goals and no idle buffers <signoff_03.rst>`__). The insertion script reads the layout's own extraction, not sign-off's. The typical corner was not run in flat timing, and paths through the SRAMs rest on their typical-only Liberty. The bus lines of flat timing report slack only. Their check for a bus with no pins was seen to fail once, with a copy of the script that names a bus whose pins match nothing (``bus nothing: FAIL, no partition pin matches *_nothing_*``, then ``flat timing func slow: FAIL``). After the bus and hop columns were moved into one procedure at commit 550d955, flat timing gave the same lines again on these layouts.

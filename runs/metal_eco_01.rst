@@ -2,7 +2,7 @@
 Metal-only change for release 1.3
 =====================================
 
-Release 1.3 refuses a SKEW write above D_MAX = 8,163 with SLVERR (commit 51ea872). The change was made on the routed release-1.2 top by the stage that ``doc/eco.rst`` (Metal-only changes) describes, with the change file ``eco/metal/01_skew_range.tcl``, at commits 7380e08 to dd419ea. The start was the release-1.2 top built from its own RTL, DEF MD5 f329eeea, the same as the release run's.
+Release 1.3 refuses a SKEW write above D_MAX = 8,163 with SLVERR (commit 51ea872). The change was made on the routed release-1.2 top by the stage that `Engineering changes <../doc/eco.rst>`__ (Metal-only changes) describes, with the change file ``eco/metal/01_skew_range.tcl``, at commits 7380e08 to dd419ea. The start was the release-1.2 top built from its own RTL, DEF MD5 f329eeea, the same as the release run's.
 
 Runs of the stage
 =================

@@ -2,7 +2,7 @@
 Mutants with the estimate latency fixed
 =======================================
 
-Run ``signoff run signoff/crosstrack_reader.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-mutants/crosstrack_reader``, then the same for ``crosstrack_top``, commit 8b357c9, 2026-12-21. The draw is the default one of ``mutants_01.rst``: 30 mutants over all modules and 20 in control logic at each level, with the same numbers and changes.
+Run ``signoff run signoff/crosstrack_reader.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-mutants/crosstrack_reader``, then the same for ``crosstrack_top``, commit 8b357c9, 2026-12-21. The draw is the default one of `Mutants and coverage on the RTL <mutants_01.rst>`__: 30 mutants over all modules and 20 in control logic at each level, with the same numbers and changes.
 
 Mutant 14 survived the first run. It holds bit 0 of the Gram index at 1 in the load of term 5 in ``estimate_sequencer``, so term 5 also takes beat 4 and every term is in one cycle early. The solver starts one cycle earlier and reads the right value of term 5, which its own beat writes before step 0. Every estimate came out one cycle early, 114 cycles after its sector end in reader 0 instead of 115, with the right values. The specification only bounded the latency by 400 cycles, and the testbench checked no more than that.
 
@@ -19,7 +19,7 @@ The specification now derives the latency stage by stage (Estimate path) and fix
      - Mutants, control (bar 70%)
      - Survivors
    * - partition
-     - ``mutants_01.rst``
+     - `Mutants and coverage on the RTL <mutants_01.rst>`__
      - 97.9%
      - 97.5%
      - 28 of 30
@@ -33,7 +33,7 @@ The specification now derives the latency stage by stage (Estimate path) and fix
      - 19 of 20, 2 proved equivalent
      - 26, 103
    * - top
-     - ``mutants_01.rst``
+     - `Mutants and coverage on the RTL <mutants_01.rst>`__
      - 98.9%
      - 97.2%
      - 30 of 30
@@ -47,7 +47,7 @@ The specification now derives the latency stage by stage (Estimate path) and fix
      - 20 of 20, 1 proved equivalent
      - none
 
-The partition's line figure moved with no change in what is covered. The check counted 611 of 615 lines this time and 611 of 624 in the run of ``mutants_01.rst``, and the new checks add no stimulus.
+The partition's line figure moved with no change in what is covered. The check counted 611 of 615 lines this time and 611 of 624 in the run of `Mutants and coverage on the RTL <mutants_01.rst>`__, and the new checks add no stimulus.
 
 Lines from the partition's report::
 

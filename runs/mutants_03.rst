@@ -2,7 +2,7 @@
 Mutants with STATUS write-1-to-clear
 =====================================
 
-Run ``signoff run signoff/crosstrack_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-mutants/crosstrack_top`` on commit 2b3851c, 2026-12-21, then ``make mutants SIGNOFF_CORES=4`` for both levels on the same commit. The draw is the default one, 30 mutants over all modules and 20 in control logic at each level. The RTL differs from ``mutants_02.rst`` only in ``control_registers`` (commit 04c173d), and the testbench has the new run ``test=status_clear`` (``status_w1c_01.rst``).
+Run ``signoff run signoff/crosstrack_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-mutants/crosstrack_top`` on commit 2b3851c, 2026-12-21, then ``make mutants SIGNOFF_CORES=4`` for both levels on the same commit. The draw is the default one, 30 mutants over all modules and 20 in control logic at each level. The RTL differs from `Mutants with the estimate latency fixed <mutants_02.rst>`__ only in ``control_registers`` (commit 04c173d), and the testbench has the new run ``test=status_clear`` (`STATUS write-1-to-clear in the bench <status_w1c_01.rst>`__).
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ Run ``signoff run signoff/crosstrack_top.toml --only lock,design,bench,coverage,
      - Mutants, control (bar 70%)
      - Survivors
    * - top
-     - ``mutants_02.rst``
+     - `Mutants with the estimate latency fixed <mutants_02.rst>`__
      - 98.9%
      - 97.2%
      - 30 of 30, 3 proved equivalent
@@ -29,7 +29,7 @@ Run ``signoff run signoff/crosstrack_top.toml --only lock,design,bench,coverage,
      - 20 of 20, 1 proved equivalent
      - none
    * - partition
-     - ``mutants_02.rst``
+     - `Mutants with the estimate latency fixed <mutants_02.rst>`__
      - 99.4%
      - 97.5%
      - 29 of 30
@@ -43,7 +43,7 @@ Run ``signoff run signoff/crosstrack_top.toml --only lock,design,bench,coverage,
      - 19 of 20, 2 proved equivalent
      - 26, 103
 
-The partition's survivors are those of ``mutants_02.rst``, with the same reasons. Lines from the top's report::
+The partition's survivors are those of `Mutants with the estimate latency fixed <mutants_02.rst>`__, with the same reasons. Lines from the top's report::
 
    PASS  bench        15 of 15 items passed, 59 s
    PASS  coverage     3 of 3 items passed, 61 s
@@ -122,6 +122,6 @@ Change 16 survived the first version of the run, whose STATUS write presented du
 Survivors left
 ==============
 
-None at the top. At the partition, mutants 26 and 103 stay, as ``mutants_02.rst`` explains.
+None at the top. At the partition, mutants 26 and 103 stay, as `Mutants with the estimate latency fixed <mutants_02.rst>`__ explains.
 
 Not run here: the netlist simulations (gatesim) and the rest of sign-off, which ``--only`` leaves out.

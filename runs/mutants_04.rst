@@ -2,7 +2,7 @@
 Mutant 26 and the range of the normalised terms
 =================================================
 
-Mutant 26 of the partition inverts a bit of the value that the solver's sat17 clamp gives to an out-of-range term (Solver, step 1). It survived every earlier run, and the checker ``scaled_term_within_clamp`` showed that the clamp never acted in the testbench (4,320 scaled terms, ``assertions_01.rst``). Either a case that follows the specification drives a normalised term out of range, or no such case exists. The RTL was read to decide which, and no case exists: the proof is now part of the specification (Solver, Range of the normalised terms), and the reference model's tests check it.
+Mutant 26 of the partition inverts a bit of the value that the solver's sat17 clamp gives to an out-of-range term (Solver, step 1). It survived every earlier run, and the checker ``scaled_term_within_clamp`` showed that the clamp never acted in the testbench (4,320 scaled terms, `Protocol checkers bound from the bench <assertions_01.rst>`__). Either a case that follows the specification drives a normalised term out of range, or no such case exists. The RTL was read to decide which, and no case exists: the proof is now part of the specification (Solver, Range of the normalised terms), and the reference model's tests check it.
 
 Reading of the RTL
 ==================
@@ -64,7 +64,7 @@ The longest sector passed under the halved clamp, because its terms scale to 16,
 Mutants
 =======
 
-Run ``make mutants SIGNOFF_CORES=4`` on commit 9e37b42, 2026-12-22, which runs ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-mutants/NAME`` for the partition and then the top. The draw is the default one. The RTL is that of ``mutants_03.rst``. The testbench differs only in the task ``check_reset_write`` (commit 4d8fa9c), which checks the answer to a STATUS write around a reset in the three places that repeated it. All twelve runs printed the same lines as before, apart from the simulator's own closing lines, and ``signoff run signoff/crosstrack_top.toml --only lock,design,bench -j 4 --out build/signoff-bench/top`` passed (15 of 15 items). With that task's earliest accept cycle raised by 1,000 in a scratch build, ``status_clear`` failed with ``STATUS write presented during a core reset answered OKAY, taken 10 cycles after the reset ended``.
+Run ``make mutants SIGNOFF_CORES=4`` on commit 9e37b42, 2026-12-22, which runs ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-mutants/NAME`` for the partition and then the top. The draw is the default one. The RTL is that of `Mutants with STATUS write-1-to-clear <mutants_03.rst>`__. The testbench differs only in the task ``check_reset_write`` (commit 4d8fa9c), which checks the answer to a STATUS write around a reset in the three places that repeated it. All twelve runs printed the same lines as before, apart from the simulator's own closing lines, and ``signoff run signoff/crosstrack_top.toml --only lock,design,bench -j 4 --out build/signoff-bench/top`` passed (15 of 15 items). With that task's earliest accept cycle raised by 1,000 in a scratch build, ``status_clear`` failed with ``STATUS write presented during a core reset answered OKAY, taken 10 cycles after the reset ended``.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +77,7 @@ Run ``make mutants SIGNOFF_CORES=4`` on commit 9e37b42, 2026-12-22, which runs `
      - Mutants, control (bar 70%)
      - Survivors
    * - partition
-     - ``mutants_03.rst``
+     - `Mutants with STATUS write-1-to-clear <mutants_03.rst>`__
      - 99.4% (611 of 615)
      - 97.5% (233 of 239)
      - 29 of 30
@@ -91,7 +91,7 @@ Run ``make mutants SIGNOFF_CORES=4`` on commit 9e37b42, 2026-12-22, which runs `
      - 19 of 20, 2 proved equivalent
      - 26, 103
    * - top
-     - ``mutants_03.rst``
+     - `Mutants with STATUS write-1-to-clear <mutants_03.rst>`__
      - 99.3% (1,065 of 1,073)
      - 98.0% (386 of 394)
      - 30 of 30, 3 proved equivalent
@@ -134,7 +134,7 @@ Survivors left
      - No input that the specification allows reaches the clamp (Solver, Range of the normalised terms). The RTL sums every term over the same cycles of the same operands, as read above, and the model's tests check the bound and meet both ends of the range.
    * - 103
      - ``register_node.sv``: ``~local_done`` stuck at 1
-     - Equivalent in every reachable state, as ``mutants_02.rst`` explains.
+     - Equivalent in every reachable state, as `Mutants with the estimate latency fixed <mutants_02.rst>`__ explains.
 
 The four lines of the partition that no run reaches (``fit_solver.sv`` lines 216 to 219) are the clamp's own arms, and the uncovered else of line 177 skips a negative diagonal Gram term. Both are out of reach for the same reason. They still count against coverage, because an exclusion would be a change of the sign-off configuration, which was not made here.
 

@@ -64,6 +64,6 @@ Figures against the README
      - 115 cycles at reader 0
      - 115 cycles (workload run)
 
-Every figure equals the README's. The netlists, LEF, SPEF, SDC and Liberty of the hand-off have the same checksums as those of the run in ``signoff_03.rst`` and ``measure_04.rst``, so the project's own scripts of that run hold for the release layouts. The own scripts were not run again in the release checkout.
+Every figure equals the README's. The netlists, LEF, SPEF, SDC and Liberty of the hand-off have the same checksums as those of the run in `Sign-off with the outline goals and no idle buffers <signoff_03.rst>`__ and `Targets outside sign-off on the final layouts <measure_04.rst>`__, so the project's own scripts of that run hold for the release layouts. The own scripts were not run again in the release checkout.
 
 The commits after abe4667 change only the bench recipe that two make targets share, the tools README and the release records, none of which any layout stage or sign-off reads. CI passed on commit 1ab3cab from a clean clone in 14.2 minutes, with 8 of 8 steps.

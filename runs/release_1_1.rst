@@ -45,7 +45,7 @@ Both reports carry ``"release": true`` and nothing left unrun. The record check 
 The ECO
 =======
 
-The checkout built the release-1.0 top from its reverse patch, and its routed DEF equals the release-1.0 run's (MD5 42ae273b). The ECO then added the same 8 cells in the same places as in ``eco_01.rst``, and the routed DEF of release 1.1 equals that of the build in ``signoff_04.rst`` (MD5 62f2d78a)::
+The checkout built the release-1.0 top from its reverse patch, and its routed DEF equals the release-1.0 run's (MD5 42ae273b). The ECO then added the same 8 cells in the same places as in `ECO stage for release 1.1 <eco_01.rst>`__, and the routed DEF of release 1.1 equals that of the build in `Sign-off of release 1.1 after its ECO <signoff_04.rst>`__ (MD5 62f2d78a)::
 
    eco: 8 new cells, 25 nets to route
 
@@ -108,7 +108,7 @@ Figures against the README
 Own scripts
 ===========
 
-Every own script passed in the release checkout, on sign-off's final netlists and extracted parasitics. Its lines equal those of the same scripts on the build of ``signoff_04.rst``, and the flat-timing lines equal release 1.0's (``measure_04.rst``) but for one bus slack.
+Every own script passed in the release checkout, on sign-off's final netlists and extracted parasitics. Its lines equal those of the same scripts on the build of `Sign-off of release 1.1 after its ECO <signoff_04.rst>`__, and the flat-timing lines equal release 1.0's (`Targets outside sign-off on the final layouts <measure_04.rst>`__) but for one bus slack.
 
 .. list-table::
    :header-rows: 1
@@ -171,4 +171,4 @@ Views against release 1.0
    * - The top's GDS, netlist, Liberty, SPEF and mode SDCs
      - changed, as the integration notes list
 
-Every view of the top equals the one of the build of ``signoff_04.rst``, the GDS with its dates zeroed.
+Every view of the top equals the one of the build of `Sign-off of release 1.1 after its ECO <signoff_04.rst>`__, the GDS with its dates zeroed.

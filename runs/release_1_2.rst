@@ -47,7 +47,7 @@ The checkout had no copy of the locked limits beside it while ``make signoff`` r
 Releases 1.0 and 1.1
 ====================
 
-``make signoff`` built releases 1.0 and 1.1 beside release 1.2, since both frozen tables start from release 1.1. Their DEFs equal the recorded ones, and release 1.2 equals the build of ``signoff_05.rst``:
+``make signoff`` built releases 1.0 and 1.1 beside release 1.2, since both frozen tables start from release 1.1. Their DEFs equal the recorded ones, and release 1.2 equals the build of `Sign-off of release 1.2 <signoff_05.rst>`__:
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +55,9 @@ Releases 1.0 and 1.1
    * - DEF
      - MD5
    * - Top, release 1.0 (``build/crosstrack_top/release_1_0``)
-     - 42ae273b, as in ``release_1_0.rst``
+     - 42ae273b, as in `Release 1.0 <release_1_0.rst>`__
    * - Top, release 1.1 (``build/crosstrack_top/release_1_1``)
-     - 62f2d78a, as in ``release_1_1.rst``
+     - 62f2d78a, as in `Release 1.1 <release_1_1.rst>`__
    * - Partition, releases 1.0 and 1.1 (``build/crosstrack_reader``)
      - 3e083353
    * - Partition, release 1.2 (``build/crosstrack_reader/release_1_2``)
@@ -132,7 +132,7 @@ Figures against the README
 Own scripts
 ===========
 
-Every own script passed in the release checkout, on sign-off's final netlists and extracted parasitics, and printed the same lines as on the build of ``signoff_05.rst``.
+Every own script passed in the release checkout, on sign-off's final netlists and extracted parasitics, and printed the same lines as on the build of `Sign-off of release 1.2 <signoff_05.rst>`__.
 
 .. list-table::
    :header-rows: 1
@@ -179,4 +179,4 @@ Flat timing's worst setup path lies inside a partition in both releases, now in 
 Views against release 1.1
 =========================
 
-``make handoff`` wrote 22 files, equal by SHA-256 (the GDS files with their dates zeroed, ``scripts/gds_digest.py``) to those of the build of ``signoff_05.rst``. Against release 1.1's release run, both LEFs are equal and every other view changed, as the integration notes list. The pictures equal the committed ones.
+``make handoff`` wrote 22 files, equal by SHA-256 (the GDS files with their dates zeroed, ``scripts/gds_digest.py``) to those of the build of `Sign-off of release 1.2 <signoff_05.rst>`__. Against release 1.1's release run, both LEFs are equal and every other view changed, as the integration notes list. The pictures equal the committed ones.

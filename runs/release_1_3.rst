@@ -59,19 +59,19 @@ Older releases
    * - DEF
      - MD5
    * - Top, release 1.0 (``build/crosstrack_top/release_1_0``)
-     - 42ae273b, as in ``release_1_0.rst``
+     - 42ae273b, as in `Release 1.0 <release_1_0.rst>`__
    * - Top, release 1.1 (``build/crosstrack_top/release_1_1``)
-     - 62f2d78a, as in ``release_1_1.rst``
+     - 62f2d78a, as in `Release 1.1 <release_1_1.rst>`__
    * - Partition, releases 1.0 and 1.1 (``build/crosstrack_reader``)
-     - 3e083353, as in ``release_1_2.rst``
+     - 3e083353, as in `Release 1.2 <release_1_2.rst>`__
    * - Partition, releases 1.2 and 1.3 (``build/crosstrack_reader/release_1_2``)
-     - 7f7141f5, as in ``release_1_2.rst``
+     - 7f7141f5, as in `Release 1.2 <release_1_2.rst>`__
    * - Top, release 1.2 (``build/crosstrack_top/release_1_2``)
-     - f329eeea, as in ``release_1_2.rst``
+     - f329eeea, as in `Release 1.2 <release_1_2.rst>`__
    * - Top, release 1.3 (``build/crosstrack_top/release_1_3``)
-     - 1750d5f4, as in ``metal_eco_01.rst``
+     - 1750d5f4, as in `Metal-only change for release 1.3 <metal_eco_01.rst>`__
 
-The top's frozen table, against the release-1.2 DEF, held ports, pins, pin order, outline, base layers, clock tree and the 14 layers from V3 to Pad with 0 changes each: 0 cells added, removed, resized or moved, and 33 nets routed again. The partition's table against release 1.1 gave the figures of ``release_1_2.rst``. Equivalence of the top with the synthesis of the 1.3 RTL passed, and sign-off's netlist runs of the top's twelve runs, skew_range among them, passed on the routed release-1.3 netlist.
+The top's frozen table, against the release-1.2 DEF, held ports, pins, pin order, outline, base layers, clock tree and the 14 layers from V3 to Pad with 0 changes each: 0 cells added, removed, resized or moved, and 33 nets routed again. The partition's table against release 1.1 gave the figures of `Release 1.2 <release_1_2.rst>`__. Equivalence of the top with the synthesis of the 1.3 RTL passed, and sign-off's netlist runs of the top's twelve runs, skew_range among them, passed on the routed release-1.3 netlist.
 
 ``make mask-list`` gave the mask list of release 1.3: M1 and V1 with 32 nets changed, M2 with 33, V2 and M3 with 31, and V0 and V3 to Pad with none.
 
@@ -121,6 +121,6 @@ Figures against the README
      - 15
      - 8 of ``registers2``, 6 of ``c24r4``, 1 of ``slave1``; every kind within R of every register-block flop
 
-Every figure of ``make measure`` and every line of the spare reach equal those of the work build (``metal_eco_01.rst``), and the 22 hand-off views equal the work build's byte for byte but the two GDS files, which equal it with the dates of writing zeroed (``scripts/gds_digest.py``). Against release 1.2 the partition's eleven views are equal, and the top's changes are those in the integration notes.
+Every figure of ``make measure`` and every line of the spare reach equal those of the work build (`Metal-only change for release 1.3 <metal_eco_01.rst>`__), and the 22 hand-off views equal the work build's byte for byte but the two GDS files, which equal it with the dates of writing zeroed (``scripts/gds_digest.py``). Against release 1.2 the partition's eleven views are equal, and the top's changes are those in the integration notes.
 
-Not run in this checkout: CI's own steps, which passed 8 of 8 on a clean clone of commit 28f6bf9, whose later commits to ad9d7b1 change only documents, run records and signoff.csv, and the checks seen to fail of ``metal_eco_01.rst``, which ran in a scratch variant of the work build.
+Not run in this checkout: CI's own steps, which passed 8 of 8 on a clean clone of commit 28f6bf9, whose later commits to ad9d7b1 change only documents, run records and signoff.csv, and the checks seen to fail of `Metal-only change for release 1.3 <metal_eco_01.rst>`__, which ran in a scratch variant of the work build.

@@ -2,7 +2,7 @@
 Both levels to GDS at the 3:1 outline and new budgets
 =====================================================
 
-Run ``make route-top FLOW_THREADS=4``, 2026-12-21, three times, each from the netlists to the merged GDS of both levels. Two changes went into the first run. The partition's port budgets were set by edge from flat timing (``budget_01.rst``), and the partition outline was made 119.232 um tall in place of 114.048 um, so that the die comes out near 3:1. At the first height the partition's width at 52% was 72.144 um and the die 390.960 by 120 um, 3.26:1. The bump rows of the top's IR check are now centred on the die, which gives the same rows as before on the old die. Synthesis ran again, since it reads the partition's constraints, and gave 3,096.3 um2 of partition cells in place of 3,104.1.
+Run ``make route-top FLOW_THREADS=4``, 2026-12-21, three times, each from the netlists to the merged GDS of both levels. Two changes went into the first run. The partition's port budgets were set by edge from flat timing (`Partition port budgets from flat timing <budget_01.rst>`__), and the partition outline was made 119.232 um tall in place of 114.048 um, so that the die comes out near 3:1. At the first height the partition's width at 52% was 72.144 um and the die 390.960 by 120 um, 3.26:1. The bump rows of the top's IR check are now centred on the die, which gives the same rows as before on the old die. Synthesis ran again, since it reads the partition's constraints, and gave 3,096.3 um2 of partition cells in place of 3,104.1.
 
 The first run's top failed sign-off, and the floorplan check of the CI flow step failed on its partition. Two defects in the layout hooks caused them, and the third run carries both fixes.
 

@@ -83,7 +83,7 @@ The first pass of the day routed with two router markers and failed three sign-o
 Sign-off
 ========
 
-The whole sign-off of this layout is recorded in `signoff_reader_01.rst <signoff_reader_01.rst>`_.
+The whole sign-off of this layout is recorded in `Partition sign-off <signoff_reader_01.rst>`__.
 
 Not checked
 ===========

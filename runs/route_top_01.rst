@@ -2,7 +2,7 @@
 Top to GDS: clock spine and routing
 ====================================
 
-Run ``make route-top`` on 8 threads, 2026-12-21, after the partition's record of the same day (`route_reader_01.rst <route_reader_01.rst>`_). The top's netlist (15,323 cells, 3,813 registers, RTL as of commit c956fcf) was placed with the four partitions as macros, described by the LEF and the three Liberty views written from the routed partition, and taken through the clock tree, timing repair, routing on M2 to M7, filler cells, the final report and GDS, with the partition's GDS merged in. Timing in the flow is at the slow corner with extracted parasitics, 5% OCV and 30 ps of setup uncertainty. Paths into and out of the partitions rest on their views, and paths through the skew buffers on their typical-only Liberty, so those figures are estimates.
+Run ``make route-top`` on 8 threads, 2026-12-21, after the partition's record of the same day (`Partition to GDS: clock tree, routing, views <route_reader_01.rst>`__). The top's netlist (15,323 cells, 3,813 registers, RTL as of commit c956fcf) was placed with the four partitions as macros, described by the LEF and the three Liberty views written from the routed partition, and taken through the clock tree, timing repair, routing on M2 to M7, filler cells, the final report and GDS, with the partition's GDS merged in. Timing in the flow is at the slow corner with extracted parasitics, 5% OCV and 30 ps of setup uncertainty. Paths into and out of the partitions rest on their views, and paths through the skew buffers on their typical-only Liberty, so those figures are estimates.
 
 Results
 =======
@@ -62,7 +62,7 @@ Causes and fixes
 
 The first tree of the day stopped while the constraints were read again after it. The top SDC found the divider's clock gate by its cell name, ICGx1_ASAP7_75t_R, and the tree builder had resized that gate. The SDC now matches any ICG cell under ``divider``, with the reason written above it. The constraints are shared with sign-off, which reads the same routed gate.
 
-The first whole sign-off of the top (see `signoff_top_01.rst <signoff_top_01.rst>`_) failed its drop and DRC checks on the power grid:
+The first whole sign-off of the top (see `Top sign-off <signoff_top_01.rst>`__) failed its drop and DRC checks on the power grid:
 
 - The M5 to M8 via stacks, over the partitions and in the top column, had V6 cuts 34 nm apart where the deck asks for 45, and M6 pads as tall as the 1.6 um M8 strap where M6 allows 640 nm across its direction. ``add_pdn_connect`` now gets a cut pitch of 0.08 um and at most 8 rows, which leaves 48 nm between cuts and M6 pads of 614 nm.
 - With M8 and M9 straps every 10.8 um, a 16 um bump pad crossed one or two straps of its rail, and the drop at the partitions' pins reached 3.6% on VSS. The strap pairs now repeat every 5.4 um. That brought the drop to 2.1%. The rest sat between the partitions' M5 pins and the mesh, since the top's own cells in the channels dropped under 1.5 mV while the partitions' pins dropped 13 to 15 mV. Eight rows of cuts in each stack instead of four brought the partitions' pins from 14.9 to 12.5 mV on VSS. The sign-off's own drop script, run again by hand on the regridded database, gave 1.69% on VDD and 1.79% on VSS, and the final whole run gave the same.
@@ -92,7 +92,7 @@ The die also grew from 368.064 um to 390.960 um in this pass, because the partit
 Sign-off
 ========
 
-The whole sign-off of this layout is recorded in `signoff_top_01.rst <signoff_top_01.rst>`_.
+The whole sign-off of this layout is recorded in `Top sign-off <signoff_top_01.rst>`__.
 
 Not checked
 ===========

@@ -2,7 +2,7 @@
 Sign-off at the 3:1 outline and new budgets
 ===========================================
 
-Run ``signoff run signoff/LEVEL.toml -j 8 --record --out build/signoff/LEVEL``, whole, in both modes, for the partition and then the top, 2026-12-21, on the layouts of ``route_02.rst``. The last pair is on the third layout run, commit eec3379, and wrote both levels' rows of ``runs/signoff.csv`` with commit d2778d8. Each partition run took about 10 minutes and each top run about 19.
+Run ``signoff run signoff/LEVEL.toml -j 8 --record --out build/signoff/LEVEL``, whole, in both modes, for the partition and then the top, 2026-12-21, on the layouts of `Both levels to GDS at the 3:1 outline and new budgets <route_02.rst>`__. The last pair is on the third layout run, commit eec3379, and wrote both levels' rows of ``runs/signoff.csv`` with commit d2778d8. Each partition run took about 10 minutes and each top run about 19.
 
 Verdicts
 ========
@@ -15,7 +15,7 @@ Verdicts
      - Partition
      - Top
    * - 1
-     - first run of ``route_02.rst``
+     - first run of `Both levels to GDS at the 3:1 outline and new budgets <route_02.rst>`__
      - PASS
      - FAIL: equiv, rtl, gatesim, power, ir
    * - 2
@@ -23,7 +23,7 @@ Verdicts
      - PASS
      - PASS
 
-In the first top run equivalence found the minus skew buffer's clock input changed (``1 of 2582 macro inputs differ from the synthesised netlist: skew_minus.memory.macro/clk``), and every gate-level test on the final netlist failed at reader 3's first estimate. Power and IR drop failed after them, since their activity comes from the workload on the final netlist. The cause was the clock hook, which had hung that SRAM on a leaf behind the Gram holding clock gate (``route_02.rst``). A second top run on the layout with only that fix was stopped, since the pin fix meant another layout run anyway.
+In the first top run equivalence found the minus skew buffer's clock input changed (``1 of 2582 macro inputs differ from the synthesised netlist: skew_minus.memory.macro/clk``), and every gate-level test on the final netlist failed at reader 3's first estimate. Power and IR drop failed after them, since their activity comes from the workload on the final netlist. The cause was the clock hook, which had hung that SRAM on a leaf behind the Gram holding clock gate (`Both levels to GDS at the 3:1 outline and new budgets <route_02.rst>`__). A second top run on the layout with only that fix was stopped, since the pin fix meant another layout run anyway.
 
 The verdict lines of the last pair::
 
@@ -80,7 +80,7 @@ Lines from the last pair::
    crosstrack_top slack setup/func/SS 0.09526 ns (at least 0), gram.stream_in[2][3][6]$_SDFF_PP0_/QN to gram.product[2][3][12]$_DFF_P_/D
    crosstrack_top ir drop/VSS 1.9349 % (at most 2), 13.5 mV at u_reader0 (37.508, 62.379)
 
-Against the first sign-off (``signoff_reader_01.rst``, ``signoff_top_01.rst``), the partition's worst setup path has left the ports. Under the first cut it was ``east_reg_req_addr`` into the request station at +34.7 ps; now the east inputs have 52% outside, and the worst path is a correlator product at +26.2 ps, the path that the requirements name as critical. Timing repair stops once paths meet, so the slack itself did not grow. The partition's drop fell from 0.45% to 0.29%, while the top's rose from 1.79% to 1.93%, because the narrower die holds 21 bumps on VDD where it held 24.
+Against the first sign-off (`Partition sign-off <signoff_reader_01.rst>`__, `Top sign-off <signoff_top_01.rst>`__), the partition's worst setup path has left the ports. Under the first cut it was ``east_reg_req_addr`` into the request station at +34.7 ps; now the east inputs have 52% outside, and the worst path is a correlator product at +26.2 ps, the path that the requirements name as critical. Timing repair stops once paths meet, so the slack itself did not grow. The partition's drop fell from 0.45% to 0.29%, while the top's rose from 1.79% to 1.93%, because the narrower die holds 21 bumps on VDD where it held 24.
 
 Not checked
 ===========

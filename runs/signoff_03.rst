@@ -4,7 +4,7 @@ Sign-off with the outline goals and no idle buffers
 
 Run ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit c1f9a2b with an empty ``build/``, 2026-12-21. It built both levels from the RTL to the merged GDS and then ran the whole sign-off of the partition and of the top, in both modes, with ``-j 8``. The run took 34.1 minutes, 2.7 of them for synthesis and layout of both levels, and wrote ``runs/signoff.csv``.
 
-Two things changed since ``signoff_02.rst``. The locked limits now hold the outline as goals on ``die_area_um2``, at most 8,250 um2 for the partition and 47,200 um2 for the top. And the top's layout no longer hangs a buffer on the partition outputs that it leaves unread.
+Two things changed since `Sign-off at the 3:1 outline and new budgets <signoff_02.rst>`__. The locked limits now hold the outline as goals on ``die_area_um2``, at most 8,250 um2 for the partition and 47,200 um2 for the top. And the top's layout no longer hangs a buffer on the partition outputs that it leaves unread.
 
 Buffers with no load
 ====================
@@ -33,7 +33,7 @@ The record check is not applicable under ``--record``. The goals check passed at
 Figures
 =======
 
-The partition's layout is the same as in ``signoff_02.rst``, and all its figures are equal.
+The partition's layout is the same as in `Sign-off at the 3:1 outline and new budgets <signoff_02.rst>`__, and all its figures are equal.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@
 Sign-off of release 1.1 after its ECO
 =====================================
 
-Run ``make signoff SIGNOFF_ARGS=--record`` at commit 5f72d17, 2026-12-21, in a build folder that held the release-1.0 partition and the ECO'd top of ``eco_01.rst`` (every stage stamp current, so no layout stage ran). It ran the whole sign-off of the partition and then of the top, in both modes, with ``-j 8``, and wrote ``runs/signoff.csv``.
+Run ``make signoff SIGNOFF_ARGS=--record`` at commit 5f72d17, 2026-12-21, in a build folder that held the release-1.0 partition and the ECO'd top of `ECO stage for release 1.1 <eco_01.rst>`__ (every stage stamp current, so no layout stage ran). It ran the whole sign-off of the partition and then of the top, in both modes, with ``-j 8``, and wrote ``runs/signoff.csv``.
 
 The partition had to run again although its layout is unchanged, because its testbench drives the top's RTL and ``control_registers`` changed. The top's configuration now has a ``[frozen]`` table against the release-1.0 DEF, and its equivalence check compares the ECO'd netlist with the synthesis of the current RTL.
 
@@ -29,7 +29,7 @@ The partition's record is unchanged, figure for figure. The top's changes:
    :header-rows: 1
 
    * - Figure
-     - Release 1.0 (``signoff_03.rst``)
+     - Release 1.0 (`Sign-off with the outline goals and no idle buffers <signoff_03.rst>`__)
      - This run
    * - cells_added, cells_removed
      - not frozen

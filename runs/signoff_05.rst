@@ -2,7 +2,7 @@
 Sign-off of release 1.2
 ================================
 
-Run ``make signoff SIGNOFF_ARGS=--record`` at commit 561cd49 with the testbench of ``mutants_04.rst`` merged, 2026-12-22, in the build folder of ``spares_01.rst``, where every layout stage of releases 1.1 and 1.2 was current, so no layout stage ran. It ran the whole sign-off of the partition and then of the top, in both modes, with ``-j 8``, and wrote ``runs/signoff.csv``.
+Run ``make signoff SIGNOFF_ARGS=--record`` at commit 561cd49 with the testbench of `Mutant 26 and the range of the normalised terms <mutants_04.rst>`__ merged, 2026-12-22, in the build folder of `Spare cells of release 1.2 <spares_01.rst>`__, where every layout stage of releases 1.1 and 1.2 was current, so no layout stage ran. It ran the whole sign-off of the partition and then of the top, in both modes, with ``-j 8``, and wrote ``runs/signoff.csv``.
 
 Both levels read release 1.2: the partition's DEF and GDS in ``build/crosstrack_reader/release_1_2``, the top's in ``build/crosstrack_top/release_1_2``, and the top reads the partition's release-1.2 views. Each level's ``[frozen]`` table starts from its release-1.1 DEF, ``build/crosstrack_reader/final.def`` and ``build/crosstrack_top/release_1_1/final.def``, and keeps ports, pins, pin order and outline.
 
@@ -47,7 +47,7 @@ The frozen figures count every cell that is not where release 1.1 had it, since 
 Figures
 =======
 
-Against release 1.1 (``signoff_04.rst``, ``release_1_1.rst``):
+Against release 1.1 (`Sign-off of release 1.1 after its ECO <signoff_04.rst>`__, `Release 1.1 <release_1_1.rst>`__):
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,7 @@ Against release 1.1 (``signoff_04.rst``, ``release_1_1.rst``):
    * - Top setup slack, func, SS
      - +95.8 ps
      - +113.1 ps
-     - repair to a setup margin of 90 ps (``spares_01.rst``)
+     - repair to a setup margin of 90 ps (`Spare cells of release 1.2 <spares_01.rst>`__)
    * - Top hold slack, FF
      - +13.2 ps
      - +11.3 ps
@@ -109,8 +109,8 @@ Against release 1.1 (``signoff_04.rst``, ``release_1_1.rst``):
      - 99.4% and 97.5%, 99.3% and 98.0%
      -
    * - Mutants
-     - as ``mutants_03.rst``
-     - as ``mutants_04.rst``
+     - as `Mutants with STATUS write-1-to-clear <mutants_03.rst>`__
+     - as `Mutant 26 and the range of the normalised terms <mutants_04.rst>`__
      -
 
 The frozen figures are not among those that ``--record`` writes to ``runs/signoff.csv``, so they are kept here.
@@ -122,4 +122,4 @@ The spares' outputs are open and their inputs tied, and every spare flop is cloc
 
    [WARNING RSZ-9918] 35 constant output(s), such as spare_c21r0_tie/L, hold too many pins or too much wire and were left so.
 
-Not run here: ``--release``, which the release run adds (``release_1_2.rst``).
+Not run here: ``--release``, which the release run adds (`Release 1.2 <release_1_2.rst>`__).

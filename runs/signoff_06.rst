@@ -33,4 +33,4 @@ Equivalence of the release-1.3 top with the synthesis of the 1.3 RTL proved 3,84
      - 131.083
      - 131.083
 
-The synthesized cell count is that of the 1.3 RTL, the equivalence reference; the layout keeps release 1.2's cells. The partition's figures are unchanged. The frozen table, the mask list and the spare reach are in ``metal_eco_01.rst``.
+The synthesized cell count is that of the 1.3 RTL, the equivalence reference; the layout keeps release 1.2's cells. The partition's figures are unchanged. The frozen table, the mask list and the spare reach are in `Metal-only change for release 1.3 <metal_eco_01.rst>`__.

@@ -31,4 +31,4 @@ The last lines of the two runs::
    SIGNOFF PASS crosstrack_reader: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS crosstrack_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Every figure equals the runs in the work tree to the picosecond, since the flow runs at a fixed thread count. The run did not include ``make measure`` or ``make scan-shift``, which were run in the work tree on the same layouts (``measure_02.rst``, ``scan_01.rst``).
+Every figure equals the runs in the work tree to the picosecond, since the flow runs at a fixed thread count. The run did not include ``make measure`` or ``make scan-shift``, which were run in the work tree on the same layouts (`Targets outside sign-off on the signed-off layouts <measure_02.rst>`__, `Scan shift through the chains <scan_01.rst>`__).

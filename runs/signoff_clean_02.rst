@@ -31,4 +31,4 @@ The last lines of the two runs::
    SIGNOFF PASS crosstrack_reader: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS crosstrack_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Every figure in ``runs/signoff.csv`` came out equal to the work tree's runs of ``signoff_02.rst``, since the flow runs at a fixed thread count, and the record check passed at both levels. The run did not include ``make measure`` or ``make scan-shift``, which were run in the work tree on the same layouts (``measure_03.rst``).
+Every figure in ``runs/signoff.csv`` came out equal to the work tree's runs of `Sign-off at the 3:1 outline and new budgets <signoff_02.rst>`__, since the flow runs at a fixed thread count, and the record check passed at both levels. The run did not include ``make measure`` or ``make scan-shift``, which were run in the work tree on the same layouts (`Targets outside sign-off at the 3:1 outline <measure_03.rst>`__).

@@ -2,7 +2,7 @@
 Partition sign-off
 =====================
 
-Run ``signoff run signoff/crosstrack_reader.toml -j 8 --out build/signoff/crosstrack_reader``, whole, in both modes, four times on 2026-12-21, each on the layout of that moment (see `route_reader_01.rst <route_reader_01.rst>`_). The last run added ``--record`` and wrote the partition's rows of ``runs/signoff.csv``. Each run took 8 to 10.5 minutes.
+Run ``signoff run signoff/crosstrack_reader.toml -j 8 --out build/signoff/crosstrack_reader``, whole, in both modes, four times on 2026-12-21, each on the layout of that moment (see `Partition to GDS: clock tree, routing, views <route_reader_01.rst>`__). The last run added ``--record`` and wrote the partition's rows of ``runs/signoff.csv``. Each run took 8 to 10.5 minutes.
 
 Verdicts
 ========

@@ -2,7 +2,7 @@
 Top sign-off
 ============
 
-Run ``signoff run signoff/crosstrack_top.toml -j 8 --out build/signoff/crosstrack_top``, whole, in both modes, three times on 2026-12-21, each on the layout of that moment (see `route_top_01.rst <route_top_01.rst>`_), after the partition's whole run (`signoff_reader_01.rst <signoff_reader_01.rst>`_). ``patience = 3`` is set for the top. The second and third runs added ``--record``. A run took 16 to 21 minutes, most of it in DRC (97 to 104 of the die's windows).
+Run ``signoff run signoff/crosstrack_top.toml -j 8 --out build/signoff/crosstrack_top``, whole, in both modes, three times on 2026-12-21, each on the layout of that moment (see `Top to GDS: clock spine and routing <route_top_01.rst>`__), after the partition's whole run (`Partition sign-off <signoff_reader_01.rst>`__). ``patience = 3`` is set for the top. The second and third runs added ``--record``. A run took 16 to 21 minutes, most of it in DRC (97 to 104 of the die's windows).
 
 Verdicts
 ========

@@ -167,10 +167,10 @@ Every line and branch of ``control_registers`` is covered. The continuous assign
      - no such run
      - fails, 33 errors
    * - Top lines and branches
-     - 99.3% and 98.0% (``mutants_04.rst``)
+     - 99.3% and 98.0% (`Mutant 26 and the range of the normalised terms <mutants_04.rst>`__)
      - 99.3% (1,065 of 1,073) and 98.0% (386 of 394)
    * - Top mutants
-     - 30 of 30, 20 of 20 (``mutants_04.rst``)
+     - 30 of 30, 20 of 20 (`Mutant 26 and the range of the normalised terms <mutants_04.rst>`__)
      - 30 of 30, 20 of 20
    * - Hand changes of the new logic caught
      - none made

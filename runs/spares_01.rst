@@ -123,6 +123,6 @@ Figures
    crosstrack_reader 2_floorplan.odb with spares: 3121.5 um2 over 5971.1 um2, utilization 52.28%
    utilization of crosstrack_reader: pass, 52.28% against a target of 52%, within 51.0% to under 52.5%
 
-The spare reach figures of the routed layouts are in ``release_1_2.rst``.
+The spare reach figures of the routed layouts are in `Release 1.2 <release_1_2.rst>`__.
 
-Not run here: a functional change through the spares. The procedures that would take spares in a change file are not written yet (``doc/eco.rst``).
+Not run here: a functional change through the spares. The procedures that would take spares in a change file are not written yet (`Engineering changes <../doc/eco.rst>`__).

@@ -2,7 +2,7 @@
 STATUS write-1-to-clear in the bench
 =====================================
 
-Release 1.1 makes bit 1 of the top's STATUS register (adjacent change queue overflowed) write-1-to-clear, and a STATUS write is answered OKAY (commit 04c173d, reason in ``rtl_freeze.rst``). The testbench run ``test=axi_phases`` expected the release-1.0 SLVERR and failed with one error on the new RTL. Its expectation now follows the interface, and a twelfth run, ``test=status_clear``, holds the new cases. Runs of 2026-12-21 on commits 25640c4 and 2b3851c.
+Release 1.1 makes bit 1 of the top's STATUS register (adjacent change queue overflowed) write-1-to-clear, and a STATUS write is answered OKAY (commit 04c173d, reason in `RTL freeze <rtl_freeze.rst>`__). The testbench run ``test=axi_phases`` expected the release-1.0 SLVERR and failed with one error on the new RTL. Its expectation now follows the interface, and a twelfth run, ``test=status_clear``, holds the new cases. Runs of 2026-12-21 on commits 25640c4 and 2b3851c.
 
 Making an overflow
 ==================
@@ -99,7 +99,7 @@ Each bad input ran in its own copy of the tree, built with the same bench recipe
      - ``reset_axi``, ``status_clear``
      - the AXI port is ready while the logic behind it is in reset, then the STATUS write on offer during the AXI reset was taken 13 cycles before the reset ended
 
-The withdrawn response passes the other eleven runs, whose master is always ready, so only the stall mode exposes it in the testbench. The 16 changes of the new logic in ``mutants_03.rst`` were also all caught.
+The withdrawn response passes the other eleven runs, whose master is always ready, so only the stall mode exposes it in the testbench. The 16 changes of the new logic in `Mutants with STATUS write-1-to-clear <mutants_03.rst>`__ were also all caught.
 
 Sign-off function checks
 ========================
@@ -131,7 +131,7 @@ Every line and branch of ``control_registers`` is covered. The partition's bench
      - not run
      - 12 of 12 pass with the checkers bound
    * - Top lines and branches
-     - 98.9% and 97.2% (``mutants_02.rst``, release 1.0)
+     - 98.9% and 97.2% (`Mutants with the estimate latency fixed <mutants_02.rst>`__, release 1.0)
      - 99.3% and 98.0%
    * - Top mutants
      - 30 of 30, 20 of 20

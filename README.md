@@ -4,7 +4,7 @@ Volta-PES estimates, once per sector, how far each of the four readers of a TDMR
 
 ![Routed top level](runs/img/crosstrack_top_routed_06.png)
 
-The routed top of release 1.3 from its merged GDS, 376.704 by 125.184 um (`make picture-routed`, release run in [runs/release_1_3.rst](runs/release_1_3.rst)). Readers 0 to 3 stand from the west, each outlined in yellow (the cell boundary layer, which also outlines the die), with its coefficient bank and sample buffer as the dark blocks along its south edge. The top column with its two skew buffers is at the east end. Wiring is dark blue on M4, green on M5, light blue on M6 and magenta on M7, and the M9 supply mesh is drawn in grey outline.
+The routed top of release 1.3 from its merged GDS, 376.704 by 125.184 um (`make picture-routed`, release run in [Release 1.3](runs/release_1_3.rst)). Readers 0 to 3 stand from the west, each outlined in yellow (the cell boundary layer, which also outlines the die), with its coefficient bank and sample buffer as the dark blocks along its south edge. The top column with its two skew buffers is at the east end. Wiring is dark blue on M4, green on M5, light blue on M6 and magenta on M7, and the M9 supply mesh is drawn in grey outline.
 
 ![Spare groups](runs/img/spares_01.png)
 
@@ -14,50 +14,50 @@ The spare groups on the same die (`make picture-spares`, same run): each partiti
 
 The change of release 1.3 at the top's register block, about 30 by 25 um (`make picture-eco`, same run): the 15 spares that it uses in red, the free spares nearby in yellow, the wire of the 33 nets that it routed again in light blue, on M2 and M3, and the other cells in grey.
 
-The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the design review with the test or run for each finding is [doc/design_review.rst](doc/design_review.rst), the long buses are in [doc/bus_plan.rst](doc/bus_plan.rst), [doc/integration.rst](doc/integration.rst) has the integration notes with the hand-off views and the changes of each release, and [doc/eco.rst](doc/eco.rst) describes how a released top is changed.
+The specification is [Cross-track position estimator specification](doc/specification.rst), the ports and registers are in [Interface](doc/interface.rst), the design review with the test or run for each finding is [Design review](doc/design_review.rst), the long buses are in [Bus plan](doc/bus_plan.rst), [Integration notes](doc/integration.rst) has the integration notes with the hand-off views and the changes of each release, and [Engineering changes](doc/eco.rst) describes how a released top is changed.
 
 ## Releases
 
 | Release | Commit | What changed | Release run |
 |---|---|---|---|
-| 1.0 | fbf5358 | first release | from a clean checkout of abe4667, whose later commits change only a bench recipe, the tools README and the release records ([runs/release_1_0.rst](runs/release_1_0.rst)) |
-| 1.1 | 6b7d193 | STATUS bit 1 is write-1-to-clear, and a STATUS write is answered with OKAY in place of SLVERR | from a clean checkout of 6b7d193; later commits change only documents, run records and a script that compares GDS files without their dates ([runs/release_1_1.rst](runs/release_1_1.rst)) |
-| 1.2 | 00e7f70 | no change of function, port, pin or outline; both levels laid out again with spare cells in their base layers, for a later change in metal alone | from a clean checkout of 00e7f70; later commits change only the README and the run records ([runs/release_1_2.rst](runs/release_1_2.rst)) |
-| 1.3 | ad9d7b1 | a SKEW write above 8,163 is answered with SLVERR and changes nothing; made in M1, V1, M2, V2 and M3 of the top alone, on 15 spare cells of release 1.2 | from a clean checkout of ad9d7b1; later commits change only the README and the run records ([runs/release_1_3.rst](runs/release_1_3.rst)) |
-| 1.4 | 877e247 | a 1.25 GHz grade of both levels beside release 1.3: the same RTL, ports, pins, pin order and outline, laid out at 800 ps with its own constraints, spare groups and grids | not run from a clean checkout; both 1.25 GHz levels signed off, also under `--release`, in the working build at 877e247 ([runs/signoff_07.rst](runs/signoff_07.rst)) |
+| 1.0 | fbf5358 | first release | from a clean checkout of abe4667, whose later commits change only a bench recipe, the tools README and the release records ([Release 1.0](runs/release_1_0.rst)) |
+| 1.1 | 6b7d193 | STATUS bit 1 is write-1-to-clear, and a STATUS write is answered with OKAY in place of SLVERR | from a clean checkout of 6b7d193; later commits change only documents, run records and a script that compares GDS files without their dates ([Release 1.1](runs/release_1_1.rst)) |
+| 1.2 | 00e7f70 | no change of function, port, pin or outline; both levels laid out again with spare cells in their base layers, for a later change in metal alone | from a clean checkout of 00e7f70; later commits change only the README and the run records ([Release 1.2](runs/release_1_2.rst)) |
+| 1.3 | ad9d7b1 | a SKEW write above 8,163 is answered with SLVERR and changes nothing; made in M1, V1, M2, V2 and M3 of the top alone, on 15 spare cells of release 1.2 | from a clean checkout of ad9d7b1; later commits change only the README and the run records ([Release 1.3](runs/release_1_3.rst)) |
+| 1.4 | 877e247 | a 1.25 GHz grade of both levels beside release 1.3: the same RTL, ports, pins, pin order and outline, laid out at 800 ps with its own constraints, spare groups and grids | not run from a clean checkout; both 1.25 GHz levels signed off, also under `--release`, in the working build at 877e247 ([Sign-off of the 1.25 GHz grade](runs/signoff_07.rst)) |
 
-Release 1.1 is an engineering change on the routed release-1.0 top. The partition is unchanged. The top keeps the placement, clock tree, pins and outline of release 1.0, and 8 new cells beside the registers they change, with 25 nets routed again, carry the change ([runs/eco_01.rst](runs/eco_01.rst)). The interface and the model carry the new rule, and a twelfth testbench run checks it ([runs/status_w1c_01.rst](runs/status_w1c_01.rst)).
+Release 1.1 is an engineering change on the routed release-1.0 top. The partition is unchanged. The top keeps the placement, clock tree, pins and outline of release 1.0, and 8 new cells beside the registers they change, with 25 nets routed again, carry the change ([ECO stage for release 1.1](runs/eco_01.rst)). The interface and the model carry the new rule, and a twelfth testbench run checks it ([STATUS write-1-to-clear in the bench](runs/status_w1c_01.rst)).
 
-Release 1.2 lays the release-1.1 RTL out again at both levels, each in a flow variant and build folder of its own, with groups of spare gates and a spare scan flop placed after global placement and before the scan chains are stitched (specification, Spare cells; [runs/spares_01.rst](runs/spares_01.rst)). Its outline, ports, pins and pin order equal release 1.1's at both levels, by sign-off's frozen table and by the LEF checksums.
+Release 1.2 lays the release-1.1 RTL out again at both levels, each in a flow variant and build folder of its own, with groups of spare gates and a spare scan flop placed after global placement and before the scan chains are stitched (specification, Spare cells; [Spare cells of release 1.2](runs/spares_01.rst)). Its outline, ports, pins and pin order equal release 1.1's at both levels, by sign-off's frozen table and by the LEF checksums.
 
-Release 1.3 is a change in metal alone on the routed release-1.2 top. The partition is release 1.2's. Fifteen spare cells beside the register block, chosen by script, gate the SLVERR register's refused term and the shadow clock gate's write term, and 33 nets are routed again on M2 and M3 in a session that holds every other wire ([runs/metal_eco_01.rst](runs/metal_eco_01.rst)). No cell is added, moved or resized, and the base layers, the clock tree and every via and metal from V3 up equal release 1.2's by sign-off's frozen table. The interface, the model and the testbench carry the new rule ([runs/skew_range_01.rst](runs/skew_range_01.rst)). Every older release builds from its own RTL, recreated from committed files by a chain of reverse patches, and `make release-1.0 release-1.1 release-1.2` give the recorded DEFs ([runs/releases_01.rst](runs/releases_01.rst)).
+Release 1.3 is a change in metal alone on the routed release-1.2 top. The partition is release 1.2's. Fifteen spare cells beside the register block, chosen by script, gate the SLVERR register's refused term and the shadow clock gate's write term, and 33 nets are routed again on M2 and M3 in a session that holds every other wire ([Metal-only change for release 1.3](runs/metal_eco_01.rst)). No cell is added, moved or resized, and the base layers, the clock tree and every via and metal from V3 up equal release 1.2's by sign-off's frozen table. The interface, the model and the testbench carry the new rule ([SKEW range of release 1.3 in the bench](runs/skew_range_01.rst)). Every older release builds from its own RTL, recreated from committed files by a chain of reverse patches, and `make release-1.0 release-1.1 release-1.2` give the recorded DEFs ([Older releases built from their own RTL](runs/releases_01.rst)).
 
 ## Status
 
 Both levels of release 1.3 are signed off. From a clean checkout with the locked limits beside it, `make signoff` gives SIGNOFF PASS for the partition `crosstrack_reader` and then for the top `crosstrack_top`, in both modes, with the outline goals of the locked limits. The partition's frozen table holds ports, pins, pin order and outline to release 1.1, and the top's holds base layers, clock tree, ports, pins, pin order, outline and every via and metal from V3 up to release 1.2. `signoff run --release` then gives SIGNOFF PASS at both levels, and the project's own scripts for the targets that sign-off does not measure all pass in that same checkout.
 
-Both levels of the 1.25 GHz grade (release 1.4) give SIGNOFF PASS at 800 ps, also under `signoff run --release`, with frozen tables that hold ports, pins, pin order and outline to release 1.3's DEFs, in the working build at commit 877e247; the project's own measures at 800 ps all pass there, and the six DEFs of releases 1.0 to 1.3 built in the same folder equal their records ([runs/signoff_07.rst](runs/signoff_07.rst)). The release-1.3 RTL is laid out unchanged: the end points that failed at 800 ps in the survey ([runs/survey_1250_01.rst](runs/survey_1250_01.rst)) closed with the layout's Vt swaps and sizing, and the grade has its own spare groups and power grids ([runs/ir_trial_1250_01.rst](runs/ir_trial_1250_01.rst)).
+Both levels of the 1.25 GHz grade (release 1.4) give SIGNOFF PASS at 800 ps, also under `signoff run --release`, with frozen tables that hold ports, pins, pin order and outline to release 1.3's DEFs, in the working build at commit 877e247; the project's own measures at 800 ps all pass there, and the six DEFs of releases 1.0 to 1.3 built in the same folder equal their records ([Sign-off of the 1.25 GHz grade](runs/signoff_07.rst)). The release-1.3 RTL is laid out unchanged: the end points that failed at 800 ps in the survey ([Timing survey of release 1.3 at 1.25 GHz](runs/survey_1250_01.rst)) closed with the layout's Vt swaps and sizing, and the grade has its own spare groups and power grids ([Top drop at 1.25 GHz and M8 trial](runs/ir_trial_1250_01.rst)).
 
 What is open:
 
 - The release run of release 1.4 from a clean checkout (`make signoff` over all four configurations, `--release` on all four, both grades' measures, scan shift, hand-off, pictures and the older releases' checksums) has not been run. The 1.25 GHz figures come from the working build, and the 1.1 GHz levels were not signed off again on the machine that built it.
 - The 1.25 GHz grade's smallest margin is the flat hold slack at FF, +1.9 ps on `dec_valid` to the top's decision port register.
-- Two mutants of the partition survive, each with its reason in [runs/mutants_04.rst](runs/mutants_04.rst). Mutant 26 changes the value of the solver's clamp, which no input allowed by the specification reaches (specification, Range of the normalised terms). The model's tests check that bound on drawn sectors and meet both ends of the range. Mutant 103 is equivalent in every reachable state.
-- The protocol checkers are bound into the testbench in the project's own RTL runs (`make assertions-bench`), not in sign-off's bench, whose design check refuses a testbench that reaches inside the design ([runs/assertions_01.rst](runs/assertions_01.rst)).
-- The top's static drop on VSS is 1.95% against its 2.0% share, 0.02 points more than in release 1.1, since each partition of release 1.2 draws 0.19 mW more. Its cause is the position of the bumps against reader 0 ([runs/ir_01.rst](runs/ir_01.rst)), and the figure rests on the assumed bump map.
+- Two mutants of the partition survive, each with its reason in [Mutant 26 and the range of the normalised terms](runs/mutants_04.rst). Mutant 26 changes the value of the solver's clamp, which no input allowed by the specification reaches (specification, Range of the normalised terms). The model's tests check that bound on drawn sectors and meet both ends of the range. Mutant 103 is equivalent in every reachable state.
+- The protocol checkers are bound into the testbench in the project's own RTL runs (`make assertions-bench`), not in sign-off's bench, whose design check refuses a testbench that reaches inside the design ([Protocol checkers bound from the bench](runs/assertions_01.rst)).
+- The top's static drop on VSS is 1.95% against its 2.0% share, 0.02 points more than in release 1.1, since each partition of release 1.2 draws 0.19 mW more. Its cause is the position of the bumps against reader 0 ([Static drop at the top by rail and bump](runs/ir_01.rst)), and the figure rests on the assumed bump map.
 - The top's hold slack is +11.2 ps, 2.0 ps less than release 1.1's +13.2 ps, on a scan hop between two flops on different leaves of the clock tree of release 1.2. The flow repairs hold to 15 ps at its own estimate.
 - The partition's spare grid is coarser than the spare reach of 15.3 um, because its starting utilization must stay below 52.5%. Its register block has every kind of spare within reach, but logic cells elsewhere lie up to 24.4 um from the nearest spare of a kind, and the 95th percentile is 18.2 um at most. The top's grid is at the reach.
-- Release 1.3 took the NAND2, NOR2, AOI21 and OAI21 spares of one of the two groups at the top's register block. Its farthest flops now have one free spare of each of those kinds within reach, where release 1.2 had two to six, so a next change of that size in the register block would miss the reach there ([runs/metal_eco_01.rst](runs/metal_eco_01.rst)). The library has no multiplexer cell, so a spare AOI22 with an inverter stands in for one.
-- Sign-off's design check takes at most twelve testbench runs a level, so the top's new run skew_range plays the vectors of skew_bits as its traffic and takes its place in the top's list. The partition's list keeps skew_bits ([runs/skew_range_01.rst](runs/skew_range_01.rst)).
+- Release 1.3 took the NAND2, NOR2, AOI21 and OAI21 spares of one of the two groups at the top's register block. Its farthest flops now have one free spare of each of those kinds within reach, where release 1.2 had two to six, so a next change of that size in the register block would miss the reach there ([Metal-only change for release 1.3](runs/metal_eco_01.rst)). The library has no multiplexer cell, so a spare AOI22 with an inverter stands in for one.
+- Sign-off's design check takes at most twelve testbench runs a level, so the top's new run skew_range plays the vectors of skew_bits as its traffic and takes its place in the top's list. The partition's list keeps skew_bits ([SKEW range of release 1.3 in the bench](runs/skew_range_01.rst)).
 - One hand change of the new logic is not caught by the testbench: a clock-gate enable without the reset term holds the old shadow for the first cycle of a core reset only, and every later cycle of the reset loads D_MIN, so no port shows it. Sign-off's equivalence check of the release-1.3 top with its RTL covers that term.
 - The top's final database of release 1.3 is read back from DEF after the change's wire is spliced in. Its LEF view therefore lists the two supply pins first; the pins, shapes and obstructions are those of release 1.2. Its mode SDCs name another register clock pin for the port delays, with the same values.
-- The sign-off configurations of releases 1.1 and 1.2, with the top's frozen tables against releases 1.0 and 1.1, are not kept as files of their own, since a configuration must include the locked limits file of its own name. Their last runs stay recorded in [runs/release_1_1.rst](runs/release_1_1.rst) and [runs/release_1_2.rst](runs/release_1_2.rst).
+- The sign-off configurations of releases 1.1 and 1.2, with the top's frozen tables against releases 1.0 and 1.1, are not kept as files of their own, since a configuration must include the locked limits file of its own name. Their last runs stay recorded in [Release 1.1](runs/release_1_1.rst) and [Release 1.2](runs/release_1_2.rst).
 - The east inputs' room in flat timing is 57.0% against a budget of 52%. The budgets were not iterated after the first rebudget (bus plan).
 - Paths through the SRAMs, power and drop rest on the SRAMs' typical-only Liberty and on their power from the requirements, and are estimates.
 
-Figures below come from the release-1.3 run from a clean checkout of commit ad9d7b1 ([runs/release_1_3.rst](runs/release_1_3.rst)), sign-off and the project's scripts alike, unless a row names another run.
+Figures below come from the release-1.3 run from a clean checkout of commit ad9d7b1 ([Release 1.3](runs/release_1_3.rst)), sign-off and the project's scripts alike, unless a row names another run.
 
-| Target | Specification | Measured | Run | Measured, 1.25 GHz ([runs/signoff_07.rst](runs/signoff_07.rst)) |
+| Target | Specification | Measured | Run | Measured, 1.25 GHz ([Sign-off of the 1.25 GHz grade](runs/signoff_07.rst)) |
 |---|---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and under `--release` | `make signoff`, `signoff run --release` | SIGNOFF PASS at 800 ps, 29 checks, and 30 under `--release`; frozen against release 1.3 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, and under `--release` | `make signoff`, `signoff run --release` | SIGNOFF PASS at 800 ps, 30 checks, and 31 under `--release`; frozen against release 1.3 |
@@ -67,9 +67,9 @@ Figures below come from the release-1.3 run from a clean checkout of commit ad9d
 | Core clock at SS, partition | 909 ps | setup +39.2 ps, hold +9.0 ps (FF) | partition sign-off | 800 ps: setup +17.4 ps, hold +7.5 ps (FF) |
 | Core clock at SS, top | 909 ps | setup +113.5 ps, hold +11.2 ps (FF); release 1.2: +113.1 and +11.3 | top sign-off | 800 ps: setup +44.9 ps, hold +10.9 ps (FF) |
 | Flat timing across both levels | no negative slack | func setup +39.5 ps, hold +7.7 ps; shift setup +839.6 ps, hold +8.8 ps | `make flat-timing` | func setup +20.9 ps, hold +1.9 ps (FF); shift setup +723.6 ps, hold +2.4 ps (FF) |
-| Partition port budgets | rebudgeted from flat timing | west 58% in, 62% out; east 52% in, 62% out; each between its outside delay and room in flat timing | `make flat-timing` ([runs/budget_01.rst](runs/budget_01.rst)) | west 59% in, 65% out; east 48% in, 64% out; each between outside delay and room |
+| Partition port budgets | rebudgeted from flat timing | west 58% in, 62% out; east 52% in, 62% out; each between its outside delay and room in flat timing | `make flat-timing` ([Partition port budgets from flat timing](runs/budget_01.rst)) | west 59% in, 65% out; east 48% in, 64% out; each between outside delay and room |
 | Die | 3:1, long side east-west; locked goals 8,250 and 47,200 um2 | 376.704 by 125.184 um, 3.01:1, 47,157 um2; partition 69.120 by 119.232 um, 8,241 um2 | sign-off goals | the same outline, 47,157 and 8,241.3 um2 |
-| Estimate latency | at most 400 cycles | exactly 115 - r cycles for reader r, checked on every estimate | testbench, every run ([runs/mutants_02.rst](runs/mutants_02.rst)) | 115 - r cycles, the locked testbench on the final netlists in sign-off |
+| Estimate latency | at most 400 cycles | exactly 115 - r cycles for reader r, checked on every estimate | testbench, every run ([Mutants with the estimate latency fixed](runs/mutants_02.rst)) | 115 - r cycles, the locked testbench on the final netlists in sign-off |
 | Decision port to every correlator | at most 10 cycles beyond the set delay, equal in all partitions | 10 cycles in all four, synthesized and routed netlists, set delays of 48 and 8,163 bits | `make latency` | 10 cycles in all four, synthesized and routed netlists, 48 and 8,163 bits |
 | Sample port to the reader's buffer | at most 5 cycles | 5 cycles in all four, synthesized and routed netlists | `make latency` | 5 cycles in all four |
 | Insertion delay | 595 ps on `clk`, 714 ps on `axi_clk` | 286.5 ps and 284.6 ps | `make measure-clock` | 324.0 ps and 315.5 ps |
@@ -79,14 +79,14 @@ Figures below come from the release-1.3 run from a clean checkout of commit ad9d
 | Static IR drop | 0.5% partition, 2.0% top, 2.5% together | 0.28% VDD and 0.29% VSS in the partition; 1.76% VDD and 1.95% VSS at the top, fed at 16 um bumps; 2.04% and 2.24% together | both sign-offs | 1.25 GHz split 0.4%, 2.1%, 2.5%: partition 0.320% VDD, 0.367% VSS; top 1.637% and 1.589%; 1.957% and 1.956% together |
 | Power | estimate only | 27.38 mW a partition, 131.08 mW in all (release 1.2: the same) | both sign-offs | 31.16 mW a partition, 149.21 mW in all |
 | Layers | partitions M1 to M5, top to M7, power M8 and M9 | as specified, checked by sign-off's routing check | both sign-offs | as specified, sign-off's routing check |
-| Cells | 22,000 per partition, 19,000 at the top (estimates) | 17,467 logic cells per partition and 15,298 at the top; 111,318 placed with scan, buffers, repair and the 15 used spares; 1,220 free spare cells apart | both sign-offs, `make measure-vt`; choice of phases in [runs/synth_01.rst](runs/synth_01.rst) | 17,467 logic cells per partition, 15,298 at the top (sign-off) |
+| Cells | 22,000 per partition, 19,000 at the top (estimates) | 17,467 logic cells per partition and 15,298 at the top; 111,318 placed with scan, buffers, repair and the 15 used spares; 1,220 free spare cells apart | both sign-offs, `make measure-vt`; choice of phases in [First synthesis and the correlated phases](runs/synth_01.rst) | 17,467 logic cells per partition, 15,298 at the top (sign-off) |
 | Scan | full scan, four chains per partition and four at the top, AXI flops on their own | 20 chains shift their stitched length on both final netlists, chain 19 holds the 95 AXI-domain flops with their spare | `make scan-shift` | 20 chains shift their stitched length |
 | Coverage | 90% of lines and branches | top 99.3% and 98.0%, partition 99.4% and 97.5% | both sign-offs | top 99.25% and 97.97%, partition 99.35% and 97.49% |
-| Mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; partition 29 of 30 and 19 of 20, one survivor out of reach of any specified input and one equivalent | both sign-offs ([runs/mutants_04.rst](runs/mutants_04.rst)) | top 30 of 30 and 20 of 20; partition 29 of 30 and 19 of 20 |
-| Protocol assertions | restored, each seen to fire | 12 checkers pass in all 12 testbench runs, each fires on its forced case (13 cases), and 5 clean cases pass | `make assertions-bench assertions-forced` ([runs/assertions_01.rst](runs/assertions_01.rst)) | not run at 800 ps |
-| Hand-off views | GDS, LEF, Liberty and SPEF by corner, netlist, SDC by mode | all 22 files of both levels; against release 1.2 the partition's eleven are equal, and the top's LEF has the same pins and shapes | `make handoff` ([doc/integration.rst](doc/integration.rst)) | all 22 files in `build/handoff_1250` |
+| Mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; partition 29 of 30 and 19 of 20, one survivor out of reach of any specified input and one equivalent | both sign-offs ([Mutant 26 and the range of the normalised terms](runs/mutants_04.rst)) | top 30 of 30 and 20 of 20; partition 29 of 30 and 19 of 20 |
+| Protocol assertions | restored, each seen to fire | 12 checkers pass in all 12 testbench runs, each fires on its forced case (13 cases), and 5 clean cases pass | `make assertions-bench assertions-forced` ([Protocol checkers bound from the bench](runs/assertions_01.rst)) | not run at 800 ps |
+| Hand-off views | GDS, LEF, Liberty and SPEF by corner, netlist, SDC by mode | all 22 files of both levels; against release 1.2 the partition's eleven are equal, and the top's LEF has the same pins and shapes | `make handoff` ([Integration notes](doc/integration.rst)) | all 22 files in `build/handoff_1250` |
 
-The RTL was frozen at commit c956fcf ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)): a later RTL change needs a reason from a report, a review or a failing test, and the changes since are the register-map changes of releases 1.1 and 1.3. All runs are listed in [runs/README.rst](runs/README.rst).
+The RTL was frozen at commit c956fcf ([RTL freeze](runs/rtl_freeze.rst)): a later RTL change needs a reason from a report, a review or a failing test, and the changes since are the register-map changes of releases 1.1 and 1.3. All runs are listed in [Runs](runs/README.rst).
 
 ## Building and testing
 
@@ -98,6 +98,6 @@ It runs the model's tests, the sign-off function checks with coverage and mutant
 
 Other targets: `make bench` (the twelve testbench runs in a few seconds), `make cases` (regenerate the vectors with the reference model), `make synth`, `make place-reader route-reader views-reader` (the partition's layout of release 1.2, which release 1.3 keeps), `make route-top` (the top of release 1.3, the change in metal alone on the top of release 1.2), `make release-1.0` (the routed release-1.0 top), `make release-1.1` (the ECO of release 1.1 on it), `make release-1.2` (both levels of release 1.2), `make signoff` (every level from the netlists to GDS, releases 1.1 and 1.2 included, then the whole sign-off of both, the partition first), `make mask-list` (the masks that release 1.3 changed), `make measure` (the project's own scripts, the spare reach among them), `make scan-shift` (the scan shift simulation), `make assertions-bench` and `make assertions-forced` (the testbench runs with the protocol checkers bound, and each checker seen to fire once), `make handoff` (GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode of both levels), `make picture-routed`, `make picture-spares` and `make picture-eco` (the pictures above) `make grade-1250` (both levels of the 1.25 GHz grade), `make bench-1250` and `make early-1250` (its function checks and early sign-off, in CI), `GRADE=1250` on `make measure`, `make scan-shift` and `make picture-routed` (the same at 800 ps, `make all-1250` runs all three) and `make all`, which rebuilds every result from the committed files. `build/` holds every output and is never committed.
 
-Each stage (synthesis of each level and of each older release's top, then for each release's build of each level floorplan, placement, clock tree, routing, finish and views, the top's ECO of release 1.1 and its change of release 1.3, each with its finish) keeps a stamp in `build/stamps/` with the hashes of the files it reads and of the stages before it. Make redoes a stage when that content changes, together with the stages after it, and not for the dates that a checkout gives its files, so a kept `build/` serves a fresh clone. Deleting a stage's stamp redoes that stage ([runs/reuse_01.rst](runs/reuse_01.rst)).
+Each stage (synthesis of each level and of each older release's top, then for each release's build of each level floorplan, placement, clock tree, routing, finish and views, the top's ECO of release 1.1 and its change of release 1.3, each with its finish) keeps a stamp in `build/stamps/` with the hashes of the files it reads and of the stages before it. Make redoes a stage when that content changes, together with the stages after it, and not for the dates that a checkout gives its files, so a kept `build/` serves a fresh clone. Deleting a stage's stamp redoes that stage ([Stages reused by content, not by date](runs/reuse_01.rst)).
 
-The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Python 3 with pytest, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also gives their versions and which tool runs each step.
+The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Python 3 with pytest, and the synthesis, layout, simulation and equivalence tools named in [Tools](tools/README.rst), which also gives their versions and which tool runs each step.
