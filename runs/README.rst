@@ -457,6 +457,86 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router, 0 deck
      - 47,157 um2 die
      - `Release 1.3 <release_1_3.rst>`__
+   * - ``make signoff``, clean checkout, commit 89d2eb1
+     - partition
+     - releases 1.0 to 1.3 and the 1.25 GHz grade built to GDS, whole sign-off of release 1.3 with the lock check compared, the frozen table and the record check, PASS
+     - +39.2
+     - 0
+     - +9.0
+     - as in `Release 1.2 <release_1_2.rst>`__
+     - 0 router, 0 deck
+     - 8,241 um2 die, 65.6%
+     - `Release 1.4 <release_1_4.rst>`__
+   * - ``make signoff``, clean checkout, commit 89d2eb1
+     - partition, 1.25 GHz
+     - whole sign-off at 800 ps with the lock check compared, the frozen table against release 1.3 and the record check, PASS
+     - +17.4
+     - 0
+     - +7.5
+     - cleared by the router
+     - 0 router, 0 deck
+     - 8,241 um2 die, 65.9%
+     - `Release 1.4 <release_1_4.rst>`__
+   * - ``make signoff``, clean checkout, commit 89d2eb1
+     - top
+     - whole sign-off of release 1.3 with the lock check compared, the frozen table against release 1.2 and the record check, PASS
+     - +113.5
+     - 0
+     - +11.2
+     - as in `Release 1.2 <release_1_2.rst>`__
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `Release 1.4 <release_1_4.rst>`__
+   * - ``make signoff``, clean checkout, commit 89d2eb1
+     - top, 1.25 GHz
+     - whole sign-off at 800 ps with the lock check compared, the frozen table against release 1.3 and the record check, PASS
+     - +44.9
+     - 0
+     - +10.7
+     - cleared by the router
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `Release 1.4 <release_1_4.rst>`__
+   * - ``signoff run --release``, clean checkout, commit 89d2eb1
+     - partition
+     - whole sign-off, release bars, PASS
+     - +39.2
+     - 0
+     - +9.0
+     - as above
+     - 0 router, 0 deck
+     - as above
+     - `Release 1.4 <release_1_4.rst>`__
+   * - ``signoff run --release``, clean checkout, commit 89d2eb1
+     - partition, 1.25 GHz
+     - whole sign-off, release bars, PASS
+     - +17.4
+     - 0
+     - +7.5
+     - as above
+     - 0 router, 0 deck
+     - as above
+     - `Release 1.4 <release_1_4.rst>`__
+   * - ``signoff run --release``, clean checkout, commit 89d2eb1
+     - top
+     - whole sign-off, release bars, PASS
+     - +113.5
+     - 0
+     - +11.2
+     - as above
+     - 0 router, 0 deck
+     - as above
+     - `Release 1.4 <release_1_4.rst>`__
+   * - ``signoff run --release``, clean checkout, commit 89d2eb1
+     - top, 1.25 GHz
+     - whole sign-off, release bars, PASS
+     - +44.9
+     - 0
+     - +10.7
+     - as above
+     - 0 router, 0 deck
+     - as above
+     - `Release 1.4 <release_1_4.rst>`__
 
 Other records
 =============
@@ -497,3 +577,4 @@ Other records
 - `Timing survey of release 1.3 at 1.25 GHz <survey_1250_01.rst>`__: the routed release-1.3 netlists timed at 800 ps before any change, the failing end points grouped by unit with the fix planned for each, and the outcome.
 - `Top drop at 1.25 GHz and M8 trial <ir_trial_1250_01.rst>`__: the top's drop at 1.25 GHz on the release-1.3 grid, where it lies, the M8 trial adopted for the grade and the partition's power ceiling.
 - `Sign-off of the 1.25 GHz grade <signoff_07.rst>`__: both levels of the 1.25 GHz grade laid out and signed off at 800 ps, also under ``--release``, in the working build; the measures, worst paths before and after, the layout runs that decided, the older releases' DEFs, and what is open.
+- `Release 1.4 <release_1_4.rst>`__: the release run of release 1.4 from a clean checkout with the locked limits and testbench beside it, ``make signoff`` over all four configurations, ``signoff run --release`` on all four, both grades' measures, scan shift, hand-off and pictures in that checkout, the older releases' DEFs built beside it, and its figures against the work build's.

@@ -2,7 +2,7 @@
 Sign-off of the 1.25 GHz grade
 ==============================
 
-Both levels of the 1.25 GHz grade (release 1.4) were laid out and signed off at 800 ps, 2026-12-22, in the project's working build on a new machine, from an empty ``build/``. The layout inputs are those of commit 91d174b; commit 877e247 adds only the recorded sign-off figures. The flow ran with its default 4 threads, sign-off with ``-j 8`` for the recording runs and ``-j 4`` for the release runs. This is not the release run from a clean checkout, which was not run for release 1.4 (see Open below).
+Both levels of the 1.25 GHz grade (release 1.4) were laid out and signed off at 800 ps, 2026-12-22, in the project's working build on a new machine, from an empty ``build/``. The layout inputs are those of commit 91d174b; commit 877e247 adds only the recorded sign-off figures. The flow ran with its default 4 threads, sign-off with ``-j 8`` for the recording runs and ``-j 4`` for the release runs. This is not the release run from a clean checkout, which is recorded in `Release 1.4 <release_1_4.rst>`__.
 
 Commands and results
 ====================
@@ -131,5 +131,5 @@ The same build wrote every older release's DEF from its own RTL, each equal to i
 Open
 ====
 
-- The release run from a clean checkout with the locked files beside it (``make signoff`` over all four configurations, ``--release`` on all four, both grades' measures, scan shift, hand-off, pictures and the older releases' checksums) was not run for release 1.4: the session's time ran out before it could finish. The sign-off of the two 1.1 GHz levels was not run on this machine.
+- The release run from a clean checkout was not part of this work build. It ran later, from a clean checkout of commit 89d2eb1, and gave every figure above again (`Release 1.4 <release_1_4.rst>`__), with the two 1.1 GHz levels signed off beside the grade.
 - The flat hold slack at FF of 1.9 ps (``dec_valid``) is the smallest margin of the grade.
