@@ -223,7 +223,7 @@ Slack at 1.25 GHz
 
 The 1.25 GHz grade keeps every bus, station, route, layer and latency above, because its RTL, pins and outline are those of release 1.3. Only the slack changes. Every path keeps 909 - 800 = 109 ps less of the period, so the coefficients, with +142.6 ps at 909 ps, kept +33.6 ps at 800 ps on the release-1.3 netlists (record "Timing survey of release 1.3 at 1.25 GHz").
 
-The figures below come from flat timing of the grade's own layouts (``make flat-timing GRADE=1250``), which links the final netlists of both levels of the grade, reads sign-off's extracted parasitics for each instance and the grade's SDCs, and reports one line for each bus. Setup is taken at the slow corner and hold at the fast one, in the functional mode, and each figure is the worst path through any pin of the bus on any partition.
+The figures below come from flat timing of the grade's own layouts (``make flat-timing GRADE=1250``) in the release run of commit 89d2eb1 (record "Release 1.4"), which links the final netlists of both levels of the grade, reads sign-off's extracted parasitics for each instance and the grade's SDCs, and reports one line for each bus. Setup is taken at the slow corner and hold at the fast one, in the functional mode, and each figure is the worst path through any pin of the bus on any partition.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +268,7 @@ The grade's budgets are shares of the 800 ps period, counted from the mean clock
    * - Edge
      - Budget
      - Release-1.3 netlists at 800 ps, outside delay and room
-     - Grade's layouts, outside delay and room
+     - Grade's layouts in the release run of 89d2eb1, outside delay and room
    * - west inputs
      - 59% (472 ps)
      - 57.6% and 58.9%

@@ -212,20 +212,20 @@ The plan for release 1.4, the 1.25 GHz grade of both levels, was read for faults
    * - DR-26
      - Synthesis aimed at 90% of 800 ps grows the correlator beyond the 13.3 um2 left under the partition's utilization bar, and the outline may not grow.
      - The grade lays out the release-1.3 synthesis unchanged; the speed comes after placement from Vt swaps and sizing, which keep the footprints.
-     - ``make measure-utilization GRADE=1250``: 52.43% with the spares, target 52%, bar below 52.5% (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__).
+     - ``make measure-utilization GRADE=1250``: 52.43% with the spares, target 52%, bar below 52.5% (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__ and the release run, `Release 1.4 <../runs/release_1_4.rst>`__).
    * - DR-27
      - Paths with less than 109 ps of slack at 909 ps fail at 800 ps, the divider's remainder loop among them, which may not take a pipeline register.
      - The release-1.3 netlists were timed at 800 ps first and the failing end points grouped by unit with a fix for each. Every group closed in the layout, with no RTL change.
-     - The survey (`Timing survey of release 1.3 at 1.25 GHz <../runs/survey_1250_01.rst>`__); sign-off of both 1.25 GHz levels with the locked testbench on their final netlists, and ``make latency GRADE=1250`` on the synthesized and routed netlists (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__).
+     - The survey (`Timing survey of release 1.3 at 1.25 GHz <../runs/survey_1250_01.rst>`__); sign-off of both 1.25 GHz levels with the locked testbench on their final netlists, and ``make latency GRADE=1250`` on the synthesized and routed netlists (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__ and the release run, `Release 1.4 <../runs/release_1_4.rst>`__).
    * - DR-28
      - The top's VSS drop scales to about 2.22% at 1.25 GHz against 2.1%.
-     - The top's power and drop check ran on the release-1.3 database with the partition's power scaled, and with a trial M8 grid; the trial was adopted for the grade and the partition's power ceiling set from it.
-     - The trial (`Top drop at 1.25 GHz and M8 trial <../runs/ir_trial_1250_01.rst>`__); both drop checks at sign-off, 0.367% VSS in the partition and 1.637% VDD at the top (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__).
+     - The top's power and drop check ran on the release-1.3 database with the partition's power scaled, and with a trial M8 grid; the trial was adopted for the grade. The partition's power ceiling was first set from the trial and then from the grade's own partition drop, 33.9 mW.
+     - The trial (`Top drop at 1.25 GHz and M8 trial <../runs/ir_trial_1250_01.rst>`__); both drop checks at sign-off, 0.367% VSS in the partition and 1.637% VDD at the top (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__ and the release run, `Release 1.4 <../runs/release_1_4.rst>`__).
    * - DR-29
      - The spare measure read a fixed 909 ps, so it passed a partition whose farthest register was 14.39 um from a spare against a reach of 13.6 um at 800 ps.
      - The measure reads the period from the level's SDC and stops when the SDC gives none; the register blocks get several spare groups.
-     - ``make measure-spares GRADE=1250``: R = 13.58 um, worst 12.23 um; seen to fail on the first 1.25 GHz layout at 22.36 um, and on an SDC without a period (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__, `Project checks seen to fail once <../runs/checks_01.rst>`__).
+     - ``make measure-spares GRADE=1250``: R = 13.58 um, worst 12.23 um; seen to fail on the first 1.25 GHz layout at 22.36 um, and on an SDC without a period (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__ and the release run, `Release 1.4 <../runs/release_1_4.rst>`__, `Project checks seen to fail once <../runs/checks_01.rst>`__).
    * - DR-30
      - Freezing the top's pins while the partition's move fails the frozen table or makes about 400 wires jog west of reader 0.
      - Both levels keep the outline, ports, pins and pin order of release 1.3, by frozen tables against release 1.3's DEFs.
-     - The frozen tables of both 1.25 GHz sign-offs, 0 changes in each item (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__).
+     - The frozen tables of both 1.25 GHz sign-offs, 0 changes in each item (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__ and the release run, `Release 1.4 <../runs/release_1_4.rst>`__).

@@ -76,19 +76,19 @@ The grade's figures for the boundary are given below. The measured ones come fro
    * - Insertion delay limit
      - 595 ps on ``clk``, 714 ps on ``axi_clk``
    * - Insertion delay measured
-     - largest insertion 324.0 ps on ``clk`` and 315.5 ps on ``axi_clk`` at the slow corner (``make measure-clock GRADE=1250``, record "Sign-off of the 1.25 GHz grade")
+     - largest insertion 324.0 ps on ``clk`` and 315.5 ps on ``axi_clk`` at the slow corner (``make measure-clock GRADE=1250``, release run of commit 89d2eb1, record "Release 1.4")
    * - Static IR drop limit per rail
      - 0.4% in a partition, 2.1% at the top, 2.5% together, with the bump map of release 1.3
    * - Power and drop measured
-     - 31.16 mW a partition and 149.21 mW in all; drop 0.320% VDD and 0.367% VSS in the partition, 1.637% and 1.589% at the top, 1.957% and 1.956% together (record "Sign-off of the 1.25 GHz grade")
+     - 31.16 mW a partition and 149.21 mW in all; drop 0.320% VDD and 0.367% VSS in the partition, 1.637% and 1.589% at the top, 1.957% and 1.956% together (release run of commit 89d2eb1, record "Release 1.4")
    * - Partition power ceiling
-     - 37.4 mW, set by the partition's 0.4% share (Specification, Speed grade 1.25 GHz)
+     - 33.9 mW, set by the partition's 0.4% share on the grade's partition grid, scaled from the release run's drop (Specification, Speed grade 1.25 GHz)
    * - SRAM power assumed
      - 3.41 mW for each 256x32 or 128x64, 6.82 mW for each 64x256
 
 The read channel, the detector, the formatter and servo balance their own boundary flops to the grade's measured insertion delays, as they do for release 1.3. Port delays in the SDC count from the mean clock arrival at the block's port registers.
 
-The grade has 18 spare groups in each partition and 39 at the top, where release 1.3 has 15 and 35, and each group holds one spare scan flop. The 20 chains keep their ports and their split by reader and clock, and chain 19 still holds only the AXI-domain flops. The partitions' chains and chains 16 to 18 are longer, and their lengths come from the grade's stitch reports: 1,228, 1,228, 1,228 and 1,229 stages in each partition, and 1,252, 1,252, 1,253 and 95 in chains 16 to 19 (``make scan-shift GRADE=1250``, record "Sign-off of the 1.25 GHz grade"). A test program made for release 1.3 must take these lengths.
+The grade has 18 spare groups in each partition and 39 at the top, where release 1.3 has 15 and 35, and each group holds one spare scan flop. The 20 chains keep their ports and their split by reader and clock, and chain 19 still holds only the AXI-domain flops. The partitions' chains and chains 16 to 18 are longer, and their lengths come from the grade's stitch reports: 1,228, 1,228, 1,228 and 1,229 stages in each partition, and 1,252, 1,252, 1,253 and 95 in chains 16 to 19 (``make scan-shift GRADE=1250``, release run of commit 89d2eb1, record "Release 1.4"). A test program made for release 1.3 must take these lengths.
 
 Changes in release 1.3
 ======================

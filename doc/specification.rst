@@ -924,7 +924,7 @@ Insertion delay
 
 The limits stay 595 ps on ``clk`` and 714 ps on ``axi_clk``, because the read channel balances its own flops at the boundary to these arrivals. They are now 74.4% of the core period (65.5% at 1.1 GHz) and 44.6% of the AXI period. The split of Insertion delay, 230 ps in the spine and 330 ps in a partition with 35 ps to the cap, is kept.
 
-Port delays count from the mean clock arrival at the port registers, so the insertion delay itself is not charged to a port path. The OCV on the clock paths that the two sides do not share is charged, however. With both sides at the cap, 5% of 2 x 595 ps is 59.5 ps, 7.4% of the period. At the 286.5 ps that release 1.3 measured (record "Release 1.3") it is 28.7 ps. The grade measures 324.0 ps on ``clk`` and 315.5 ps on ``axi_clk`` (record "Sign-off of the 1.25 GHz grade"), 32.4 ps of OCV at the boundary by the same rule.
+Port delays count from the mean clock arrival at the port registers, so the insertion delay itself is not charged to a port path. The OCV on the clock paths that the two sides do not share is charged, however. With both sides at the cap, 5% of 2 x 595 ps is 59.5 ps, 7.4% of the period. At the 286.5 ps that release 1.3 measured (record "Release 1.3") it is 28.7 ps. The grade measures 324.0 ps on ``clk`` and 315.5 ps on ``axi_clk`` (records "Sign-off of the 1.25 GHz grade" and "Release 1.4"), 32.4 ps of OCV at the boundary by the same rule.
 
 Hold across the partition boundaries
 ------------------------------------
@@ -940,7 +940,7 @@ The limit of 2.5% per rail is shared by the same rule as at 1.1 GHz. The release
 
 At reader 0's VSS pins, 7 mV of the top's 15.5 mV lies in the M5-to-M8 stacks and in the M5 run from the pin row to them, and the cuts from M8 to M9 take under 0.35 mV (same record). The grade therefore adds stacks through M8 and keeps M9 and its cuts. Its M8 straps are 0.85 um wide at a 2.7 um pitch, half that of M9, so every partition strap gets twice the stacks. Below 1 um of width they need only 0.5 um of spacing, so each rail pair still keeps 2 x 0.85 / 2.7 = 63% of the layer as metal (2 x 1.6 / 5.4 = 59% before). The offset of 1.105 um puts the partitions' centre row between a VDD and a VSS strap. In that record's trial, this grid took the top from 2.21% to 1.59% on VSS and from 2.00% to 1.62% on VDD. The partition's M5 straps move from 0.744 to 1.0 um, which brings the straps of both nets closer to the ends of the rows west of the sample buffer.
 
-The worst node of the top is reader 0's supply pin on VSS, and its voltage is linear in the partitions' power. On the adopted grid it reads 9.81 mV at 27.38 mW and 11.13 mV at 31.07 mW per partition, (11.13 - 9.81) / (31.07 - 27.38) = 0.358 mV per mW. The top's limit of 2.1% of 0.7 V, 14.7 mV, is then reached at 27.38 + (14.7 - 9.81) / 0.358 = 41.0 mW per partition, with all four at that power. The partition's own share binds first, at 27.38 x 0.4 / 0.293 = 37.4 mW, a scaled figure that was not run. A partition may therefore draw at most 37.4 mW, 6.3 mW above the scaled release-1.3 partition. Both figures rest on the release-1.3 partition grid, and the grade's partition grid has its own drop per mW, so both IR checks of the grade decide. The grade measures 31.16 mW a partition and 149.21 mW in all, with drops of 0.320% VDD and 0.367% VSS in the partition and 1.637% and 1.589% at the top, 1.957% and 1.956% together (record "Sign-off of the 1.25 GHz grade"). Power and drop rest on the SRAMs' assumed power and are estimates.
+The worst node of the top is reader 0's supply pin on VSS, and its voltage is linear in the partitions' power. On the adopted grid it reads 9.81 mV at 27.38 mW and 11.13 mV at 31.07 mW per partition, (11.13 - 9.81) / (31.07 - 27.38) = 0.358 mV per mW. The top's limit of 2.1% of 0.7 V, 14.7 mV, is then reached at 27.38 + (14.7 - 9.81) / 0.358 = 41.0 mW per partition, with all four at that power. The partition's own share binds first. On the release-1.3 partition grid it would bind at 27.38 x 0.4 / 0.293 = 37.4 mW, the figure that this section first set. The grade's partition grid has its own drop per mW: its sign-off reads 0.367% on VSS at 31.16 mW, and a partition's drop is linear in its own current, so its share is reached at 31.155 x 0.4 / 0.36729 = 33.9 mW. A partition of the grade may therefore draw at most 33.9 mW, 2.8 mW above its measured power, a figure scaled from that run and not run at that power. At 33.9 mW the top's worst VSS node would read 11.12 + 2.8 x 0.358 = 12.1 mV, 1.73%, so the top's share does not bind. The grade measures 31.16 mW a partition and 149.21 mW in all, with drops of 0.320% VDD and 0.367% VSS in the partition and 1.637% and 1.589% at the top, 1.957% and 1.956% together (records "Sign-off of the 1.25 GHz grade" and "Release 1.4"). Power and drop rest on the SRAMs' assumed power and are estimates.
 
 Spare cells
 -----------
@@ -969,7 +969,7 @@ The register block of each level spreads further than R, so it gets several grou
      - 18 on ``clk``
      - 38 on ``clk``, 1 on ``axi_clk``
 
-With the partition netlist's 3,100.7 um2 of cells over 5,971.1 um2 at floorplan (record "Spare cells of release 1.2"), the partition starts at (3,100.7 + 24.9) / 5,971.1 = 52.35%, below the bar of 52.5%. The grade measures 52.43% starting utilization, from 3,105.8 um2 of cells at floorplan and 24.9 um2 of spares, and a farthest register-block register of 12.23 um from a spare of its kind in the partition and 12.07 um at the top, against R = 13.58 um (record "Sign-off of the 1.25 GHz grade"). The top's 15 um windows no longer equal the reach, since a cell where four windows meet lies about 7.5 + 7.5 = 15 um from each of their groups. At both levels, therefore, only the register block is held to R.
+With the partition netlist's 3,100.7 um2 of cells over 5,971.1 um2 at floorplan (record "Spare cells of release 1.2"), the partition starts at (3,100.7 + 24.9) / 5,971.1 = 52.35%, below the bar of 52.5%. The grade measures 52.43% starting utilization, from 3,105.8 um2 of cells at floorplan and 24.9 um2 of spares, and a farthest register-block register of 12.23 um from a spare of its kind in the partition and 12.07 um at the top, against R = 13.58 um (records "Sign-off of the 1.25 GHz grade" and "Release 1.4"). The top's 15 um windows no longer equal the reach, since a cell where four windows meet lies about 7.5 + 7.5 = 15 um from each of their groups. At both levels, therefore, only the register block is held to R.
 
 Verification
 ============
