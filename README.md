@@ -24,7 +24,7 @@ The specification is [Cross-track position estimator specification](doc/specific
 | 1.1 | 6b7d193 | STATUS bit 1 is write-1-to-clear, and a STATUS write is answered with OKAY in place of SLVERR | from a clean checkout of 6b7d193; later commits change only documents, run records and a script that compares GDS files without their dates ([Release 1.1](runs/release_1_1.rst)) |
 | 1.2 | 00e7f70 | no change of function, port, pin or outline; both levels laid out again with spare cells in their base layers, for a later change in metal alone | from a clean checkout of 00e7f70; later commits change only the README and the run records ([Release 1.2](runs/release_1_2.rst)) |
 | 1.3 | ad9d7b1 | a SKEW write above 8,163 is answered with SLVERR and changes nothing; made in M1, V1, M2, V2 and M3 of the top alone, on 15 spare cells of release 1.2 | from a clean checkout of ad9d7b1; later commits change only the README and the run records ([Release 1.3](runs/release_1_3.rst)) |
-| 1.4 | 877e247 | a 1.25 GHz grade of both levels beside release 1.3: the same RTL, ports, pins, pin order and outline, laid out at 800 ps with its own constraints, spare groups and grids | not run from a clean checkout; both 1.25 GHz levels signed off, also under `--release`, in the working build at 877e247 ([Sign-off of the 1.25 GHz grade](runs/signoff_07.rst)) |
+| 1.4 | 89d2eb1 | a 1.25 GHz grade of both levels beside release 1.3: the same RTL, ports, pins, pin order and outline, laid out at 800 ps with its own constraints, spare groups and grids | from a clean checkout of 89d2eb1; later commits change only documents and run records ([Release 1.4](runs/release_1_4.rst)) |
 
 Release 1.1 is an engineering change on the routed release-1.0 top. The partition is unchanged. The top keeps the placement, clock tree, pins and outline of release 1.0, and 8 new cells beside the registers they change, with 25 nets routed again, carry the change ([ECO stage for release 1.1](runs/eco_01.rst)). The interface and the model carry the new rule, and a twelfth testbench run checks it ([STATUS write-1-to-clear in the bench](runs/status_w1c_01.rst)).
 
@@ -34,13 +34,13 @@ Release 1.3 is a change in metal alone on the routed release-1.2 top. The partit
 
 ## Status
 
-Both levels of release 1.3 are signed off. From a clean checkout with the locked limits beside it, `make signoff` gives SIGNOFF PASS for the partition `crosstrack_reader` and then for the top `crosstrack_top`, in both modes, with the outline goals of the locked limits. The partition's frozen table holds ports, pins, pin order and outline to release 1.1, and the top's holds base layers, clock tree, ports, pins, pin order, outline and every via and metal from V3 up to release 1.2. `signoff run --release` then gives SIGNOFF PASS at both levels, and the project's own scripts for the targets that sign-off does not measure all pass in that same checkout.
+Both levels of release 1.3 are signed off. From a clean checkout with the locked files beside it, `make signoff` gives SIGNOFF PASS for the partition `crosstrack_reader` and then for the top `crosstrack_top`, in both modes, with the outline goals of the locked limits. The partition's frozen table holds ports, pins, pin order and outline to release 1.1, and the top's holds base layers, clock tree, ports, pins, pin order, outline and every via and metal from V3 up to release 1.2. `signoff run --release` then gives SIGNOFF PASS at both levels, and the project's own scripts for the targets that sign-off does not measure all pass in that same checkout.
 
-Both levels of the 1.25 GHz grade (release 1.4) give SIGNOFF PASS at 800 ps, also under `signoff run --release`, with frozen tables that hold ports, pins, pin order and outline to release 1.3's DEFs, in the working build at commit 877e247; the project's own measures at 800 ps all pass there, and the six DEFs of releases 1.0 to 1.3 built in the same folder equal their records ([Sign-off of the 1.25 GHz grade](runs/signoff_07.rst)). The release-1.3 RTL is laid out unchanged: the end points that failed at 800 ps in the survey ([Timing survey of release 1.3 at 1.25 GHz](runs/survey_1250_01.rst)) closed with the layout's Vt swaps and sizing, and the grade has its own spare groups and power grids ([Top drop at 1.25 GHz and M8 trial](runs/ir_trial_1250_01.rst)).
+Both levels of the 1.25 GHz grade (release 1.4) are signed off. In the release run from a clean checkout of commit 89d2eb1, with the locked limits and testbench beside it, `make signoff` gives SIGNOFF PASS at all four levels, `crosstrack_reader_1250` and `crosstrack_top_1250` at 800 ps with frozen tables that hold ports, pins, pin order and outline to release 1.3's DEFs, and `signoff run --release` passes at all four. The project's own measures of both grades all pass in that checkout, and the six DEFs of releases 1.0 to 1.3 built there equal their records ([Release 1.4](runs/release_1_4.rst); the grade's layout runs are in [Sign-off of the 1.25 GHz grade](runs/signoff_07.rst)). The release-1.3 RTL is laid out unchanged: the end points that failed at 800 ps in the survey ([Timing survey of release 1.3 at 1.25 GHz](runs/survey_1250_01.rst)) closed with the layout's Vt swaps and sizing, and the grade has its own spare groups and power grids ([Top drop at 1.25 GHz and M8 trial](runs/ir_trial_1250_01.rst)).
 
 What is open:
 
-- The release run of release 1.4 from a clean checkout (`make signoff` over all four configurations, `--release` on all four, both grades' measures, scan shift, hand-off, pictures and the older releases' checksums) has not been run. The 1.25 GHz figures come from the working build, and the 1.1 GHz levels were not signed off again on the machine that built it.
+- A 1.25 GHz partition may draw at most 33.9 mW, 2.8 mW above its measured 31.16 mW, before its own 0.4% share of the drop binds. That ceiling is scaled from the release run's drop and was not run at that power (specification, Speed grade 1.25 GHz).
 - The 1.25 GHz grade's smallest margin is the flat hold slack at FF, +1.9 ps on `dec_valid` to the top's decision port register.
 - Two mutants of the partition survive, each with its reason in [Mutant 26 and the range of the normalised terms](runs/mutants_04.rst). Mutant 26 changes the value of the solver's clamp, which no input allowed by the specification reaches (specification, Range of the normalised terms). The model's tests check that bound on drawn sectors and meet both ends of the range. Mutant 103 is equivalent in every reachable state.
 - The protocol checkers are bound into the testbench in the project's own RTL runs (`make assertions-bench`), not in sign-off's bench, whose design check refuses a testbench that reaches inside the design ([Protocol checkers bound from the bench](runs/assertions_01.rst)).
@@ -55,12 +55,12 @@ What is open:
 - The east inputs' room in flat timing is 57.0% against a budget of 52%. The budgets were not iterated after the first rebudget (bus plan).
 - Paths through the SRAMs, power and drop rest on the SRAMs' typical-only Liberty and on their power from the requirements, and are estimates.
 
-Figures below come from the release-1.3 run from a clean checkout of commit ad9d7b1 ([Release 1.3](runs/release_1_3.rst)), sign-off and the project's scripts alike, unless a row names another run.
+Figures below come from the release-1.4 run from a clean checkout of commit 89d2eb1 ([Release 1.4](runs/release_1_4.rst)), sign-off and the project's scripts alike, unless a row names another run; for the 1.1 GHz levels they equal those of the release-1.3 run of commit ad9d7b1 ([Release 1.3](runs/release_1_3.rst)).
 
-| Target | Specification | Measured | Run | Measured, 1.25 GHz ([Sign-off of the 1.25 GHz grade](runs/signoff_07.rst)) |
+| Target | Specification | Measured | Run | Measured, 1.25 GHz ([Release 1.4](runs/release_1_4.rst)) |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and under `--release` | `make signoff`, `signoff run --release` | SIGNOFF PASS at 800 ps, 29 checks, and 30 under `--release`; frozen against release 1.3 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, and under `--release` | `make signoff`, `signoff run --release` | SIGNOFF PASS at 800 ps, 30 checks, and 31 under `--release`; frozen against release 1.3 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and under `--release` | `make signoff`, `signoff run --release` | SIGNOFF PASS at 800 ps, 30 checks, and under `--release`; frozen against release 1.3 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, and under `--release` | `make signoff`, `signoff run --release` | SIGNOFF PASS at 800 ps, 31 checks, and under `--release`; frozen against release 1.3 |
 | Release 1.3 against release 1.2 | a SKEW write above 8,163 refused; a change in metal alone | top: 0 cells added, removed, resized or moved, 33 nets routed again; base layers, clock tree, ports, pins, pin order, outline and V3 to Pad unchanged; equivalence with the release-1.3 RTL passes; partition the same build as release 1.2 | top sign-off, frozen and equiv | not applicable |
 | Masks changed | metal and vias alone | M1, V1, M2, V2 and M3 of the top; V0 and V3 to Pad unchanged | `make mask-list` | not applicable: a new layout of both levels |
 | Spares | groups near the likeliest changes, every spare flop on a chain | 15 groups (195 cells) per partition, 35 (455) at the top, 15 of the top's used by release 1.3; every register of both register blocks still within 15.3 um of a free spare of each kind; every spare flop, 15 per partition and 35 at the top, on a chain of its own clock | `make measure-spares`, `make scan-shift` | R = 13.58 um at 800 ps; worst register-block distance 12.23 um in the partition, 12.07 um at the top; 234 spare cells per partition |
@@ -96,7 +96,7 @@ The test command, which CI runs, is
 
 It runs the model's tests, the sign-off function checks with coverage and mutants at both levels, the protocol checkers on their forced cases and bound into the testbench, the partition's flow through detailed placement with its floorplan and scan checks, the equivalence check of that placed netlist against the RTL, `signoff run --early` at both levels and the four-state simulation. Its last line counts the steps that passed and failed.
 
-Other targets: `make bench` (the twelve testbench runs in a few seconds), `make cases` (regenerate the vectors with the reference model), `make synth`, `make place-reader route-reader views-reader` (the partition's layout of release 1.2, which release 1.3 keeps), `make route-top` (the top of release 1.3, the change in metal alone on the top of release 1.2), `make release-1.0` (the routed release-1.0 top), `make release-1.1` (the ECO of release 1.1 on it), `make release-1.2` (both levels of release 1.2), `make signoff` (every level from the netlists to GDS, releases 1.1 and 1.2 included, then the whole sign-off of both, the partition first), `make mask-list` (the masks that release 1.3 changed), `make measure` (the project's own scripts, the spare reach among them), `make scan-shift` (the scan shift simulation), `make assertions-bench` and `make assertions-forced` (the testbench runs with the protocol checkers bound, and each checker seen to fire once), `make handoff` (GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode of both levels), `make picture-routed`, `make picture-spares` and `make picture-eco` (the pictures above) `make grade-1250` (both levels of the 1.25 GHz grade), `make bench-1250` and `make early-1250` (its function checks and early sign-off, in CI), `GRADE=1250` on `make measure`, `make scan-shift` and `make picture-routed` (the same at 800 ps, `make all-1250` runs all three) and `make all`, which rebuilds every result from the committed files. `build/` holds every output and is never committed.
+Other targets: `make bench` (the twelve testbench runs in a few seconds), `make cases` (regenerate the vectors with the reference model), `make synth`, `make place-reader route-reader views-reader` (the partition's layout of release 1.2, which release 1.3 keeps), `make route-top` (the top of release 1.3, the change in metal alone on the top of release 1.2), `make release-1.0` (the routed release-1.0 top), `make release-1.1` (the ECO of release 1.1 on it), `make release-1.2` (both levels of release 1.2), `make signoff` (every level of both grades from the netlists to GDS, releases 1.0 to 1.2 included, then the whole sign-off of all four configurations, the partitions first), `make mask-list` (the masks that release 1.3 changed), `make measure` (the project's own scripts, the spare reach among them), `make scan-shift` (the scan shift simulation), `make assertions-bench` and `make assertions-forced` (the testbench runs with the protocol checkers bound, and each checker seen to fire once), `make handoff` (GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode of both levels), `make picture-routed`, `make picture-spares` and `make picture-eco` (the pictures above) `make grade-1250` (both levels of the 1.25 GHz grade), `make bench-1250` and `make early-1250` (its function checks and early sign-off, in CI), `GRADE=1250` on `make measure`, `make scan-shift` and `make picture-routed` (the same at 800 ps, `make all-1250` runs all three) and `make all`, which rebuilds every result from the committed files. `build/` holds every output and is never committed.
 
 Each stage (synthesis of each level and of each older release's top, then for each release's build of each level floorplan, placement, clock tree, routing, finish and views, the top's ECO of release 1.1 and its change of release 1.3, each with its finish) keeps a stamp in `build/stamps/` with the hashes of the files it reads and of the stages before it. Make redoes a stage when that content changes, together with the stages after it, and not for the dates that a checkout gives its files, so a kept `build/` serves a fresh clone. Deleting a stage's stamp redoes that stage ([Stages reused by content, not by date](runs/reuse_01.rst)).
 
