@@ -134,57 +134,9 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 set grid_groups [llength $groups]
 
-# anchor groups at the centre of each named unit's placed cells, on the
-# clock of most of its flops; a unit named twice gets a second group a
-# window's quarter beside the first
-set anchor_count {}
-foreach unit $::env(SPARE_ANCHORS) {
-  if {[string match */* $unit]} {
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  set votes {}
-  foreach inst [$block getInsts] {
-    if {[string match "${unit}.*" [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-      if {[dict exists $::spare_flop_clock $inst]} {
-        dict incr votes [dict get $::spare_flop_clock $inst]
-      }
-    }
-  }
-  if {$count == 0} {
-    error "spares: no placed cells of unit $unit"
-  }
-  dict incr anchor_count $unit
-  set index [dict get $anchor_count $unit]
-  set target_x [expr {$sum_x / $count + ($index - 1) * $pitch_x / 4}]
-  set target_y [expr {$sum_y / $count}]
-  set point [nearest_free $target_x $target_y [expr {$target_x - $pitch_x}] [expr {$target_y - $pitch_y}] \
-    [expr {$target_x + $pitch_x}] [expr {$target_y + $pitch_y}]]
-  if {$point eq ""} {
-    error "spares: no free site near unit $unit"
-  }
-  set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-  if {$clock eq ""} {
-    error "spares: unit $unit has no flops"
-  }
-  lappend groups [list "${unit}${index}" {*}$point $clock]
-}
-
-# A unit named as UNIT/N, which placement spreads further than the reach,
-# gets N groups at cells of its own far apart: the cell nearest its centre
-# first, then each time the cell farthest from those already chosen, by the
-# wire's distance, as the reach counts it.
-foreach anchor $::env(SPARE_ANCHORS) {
-  if {![string match */* $anchor]} {
-    continue
-  }
-  lassign [split $anchor /] unit centres
+# the placed cells of a unit (its instances named UNIT.*), the sums of their
+# x and y, and the count of its flops on each clock
+proc unit_cells {block unit} {
   set cells {}
   set sum_x 0
   set sum_y 0
@@ -200,13 +152,58 @@ foreach anchor $::env(SPARE_ANCHORS) {
       }
     }
   }
-  if {[llength $cells] < $centres} {
-    error "spares: unit $unit has fewer placed cells than groups"
-  }
+  return [list $cells $sum_x $sum_y $votes]
+}
+
+# the clock of most of a unit's flops
+proc unit_clock {unit votes} {
   set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
   if {$clock eq ""} {
     error "spares: unit $unit has no flops"
   }
+  return $clock
+}
+
+# anchor groups at the centre of each named unit's placed cells, on the
+# clock of most of its flops; a unit named twice gets a second group a
+# window's quarter beside the first
+set anchor_count {}
+foreach unit $::env(SPARE_ANCHORS) {
+  if {[string match */* $unit]} {
+    continue
+  }
+  lassign [unit_cells $block $unit] cells sum_x sum_y votes
+  set count [llength $cells]
+  if {$count == 0} {
+    error "spares: no placed cells of unit $unit"
+  }
+  dict incr anchor_count $unit
+  set index [dict get $anchor_count $unit]
+  set target_x [expr {$sum_x / $count + ($index - 1) * $pitch_x / 4}]
+  set target_y [expr {$sum_y / $count}]
+  set point [nearest_free $target_x $target_y [expr {$target_x - $pitch_x}] [expr {$target_y - $pitch_y}] \
+    [expr {$target_x + $pitch_x}] [expr {$target_y + $pitch_y}]]
+  if {$point eq ""} {
+    error "spares: no free site near unit $unit"
+  }
+  set clock [unit_clock $unit $votes]
+  lappend groups [list "${unit}${index}" {*}$point $clock]
+}
+
+# A unit named as UNIT/N, which placement spreads further than the reach,
+# gets N groups at cells of its own far apart: the cell nearest its centre
+# first, then each time the cell farthest from those already chosen, by the
+# wire's distance, as the reach counts it.
+foreach anchor $::env(SPARE_ANCHORS) {
+  if {![string match */* $anchor]} {
+    continue
+  }
+  lassign [split $anchor /] unit centres
+  lassign [unit_cells $block $unit] cells sum_x sum_y votes
+  if {[llength $cells] < $centres} {
+    error "spares: unit $unit has fewer placed cells than groups"
+  }
+  set clock [unit_clock $unit $votes]
 
   set centre_x [expr {$sum_x / [llength $cells]}]
   set centre_y [expr {$sum_y / [llength $cells]}]
