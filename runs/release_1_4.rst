@@ -210,7 +210,7 @@ The partition's power ceiling of the grade follows from this run by the linearit
 Not run or not compared
 =======================
 
-- A later commit gathers the spare script's two searches of a unit's cells into one procedure. The layouts of releases 1.0 to 1.3 and of the grade were built again with it in the work build, and all eight DEFs equal those above; the sign-off was not run again on them.
+- A later commit gathers the spare script's two searches of a unit's cells into one procedure. The layouts of releases 1.0 to 1.3 and of the grade were built again with it in the work build, and all eight DEFs equal those above. ``make signoff`` in that build at commit 461678e gave SIGNOFF PASS at all four levels again, with the lock and record checks passed and the same slack, power and drop figures; ``--release`` and the measures were not run again there.
 - CI's own steps were not part of this run. CI passed on a clean checkout of commit 89d2eb1.
 - The hand-off views were not compared with those of the release-1.3 run, whose build was on an earlier machine; they are written from DEFs equal to that run's.
 - The checks seen to fail of the grade (`Project checks seen to fail once <checks_01.rst>`__) ran in the work build, not in this checkout.
