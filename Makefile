@@ -59,7 +59,7 @@ model-test:
 	$(PYTHON) -m pytest -p no:cacheprovider -q model
 
 # sign-off function checks on the RTL, partition first
-bench-signoff:
+bench-signoff: $(if $(grade_suffix),rtl-1.3)
 	for level in $(call graded,$(levels)); do \
 		signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 			--out $(BUILD_DIR)/signoff-bench/$$level || exit 1; \
@@ -72,10 +72,10 @@ mutants:
 	done
 
 # constraints and taps before routing: the placed partition, the synthesized top
-early: place-reader $(BUILD_DIR)/crosstrack_top/synth.v
+early: place-reader $(synth_netlist.crosstrack_top)
 	signoff run signoff/$(call graded,crosstrack_reader).toml --early $(folder.$(current.crosstrack_reader))/placed.def \
 		-j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff-early/$(call graded,crosstrack_reader)
-	signoff run signoff/$(call graded,crosstrack_top).toml --early $(BUILD_DIR)/crosstrack_top/synth.v \
+	signoff run signoff/$(call graded,crosstrack_top).toml --early $(synth_netlist.crosstrack_top) \
 		-j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff-early/$(call graded,crosstrack_top)
 
 # the function checks and early checks of the 1.25 GHz grade, for CI
@@ -85,33 +85,50 @@ bench-1250 early-1250: %-1250:
 
 # every level of both grades from the netlists to GDS, then the whole
 # sign-off of each, the partitions first, since a top's check of levels
-# reads its partition's run. In release 1.3 the partition's frozen table
-# starts from release 1.1 and the top's from release 1.2, and the 1.25 GHz
-# grade's from release 1.3 (SIGNOFF_ARGS=--record or --release passes on to
-# every run).
+# reads its partition's run. The frozen tables of release 1.5 and of the
+# 1.25 GHz grade start from release 1.3's layouts, built in the same run
+# (SIGNOFF_ARGS=--record or --release passes on to every run).
 SIGNOFF_ARGS ?=
 signoff_levels = crosstrack_reader crosstrack_reader_1250 crosstrack_top crosstrack_top_1250
 
-signoff: release-1.3 release-1.1 release-1.2 grade-1250 synth-top
+signoff: release-1.5 release-1.3 release-1.1 release-1.2 grade-1250 synth synth-1.3
 	status=0; \
 	for level in $(signoff_levels); do \
 		signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$$level || status=1; \
 	done; \
 	exit $$status
 
-# The masks that release 1.3 changed: the top's frozen check, in a run of
-# its own, with every routing and cut layer of the technology LEF held. Its
-# configuration is the top's own with only the list of held layers replaced.
+# the reverse patch that gives release 1.3's RTL, written again after each
+# change of the RTL: the text before its first blank line stays
+release_1_3_commit = 89d2eb1
+
+.PHONY: release-1.3-patch
+release-1.3-patch:
+	sed -n '1,/^$$/p' eco/release_1_3.patch > eco/release_1_3.patch.new
+	git diff -R --src-prefix=b/ --dst-prefix=a/ $(release_1_3_commit) -- rtl | grep -v -E '^(diff --git|index )' >> eco/release_1_3.patch.new
+	mv eco/release_1_3.patch.new eco/release_1_3.patch
+
+# The masks that release 1.3 changed: the top's frozen check of the routed
+# release-1.3 top against release 1.2's, in a run of its own, with every
+# base layer, the clock tree and every routing and cut layer of the
+# technology LEF held. Its configuration is the top's own with the layout,
+# the partition's views and the frozen table of release 1.3.
 tech_lef = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 mask_dir = $(BUILD_DIR)/masks
 
 .PHONY: mask-list
 
-mask-list: route-top release-1.2
+mask-list: release-1.3 release-1.2
 	mkdir -p $(mask_dir)
 	layers=$$(awk '$$1 == "LAYER" { name = $$2 } $$1 == "TYPE" && ($$2 == "ROUTING" || $$2 == "CUT") && !seen[name]++ { printf "%s\"%s\"", sep, name; sep = ", " }' $(tech_lef)); \
-	sed "s/^layers = \[.*\]$$/layers = [$$layers]/" signoff/crosstrack_top.toml > $(mask_dir)/crosstrack_top.toml
+	sed -e 's|^start = "build/crosstrack_top/release_1_3/final.def"$$|start = "build/crosstrack_top/release_1_2/final.def"|' \
+		-e 's|build/crosstrack_top/release_1_5/final|build/crosstrack_top/release_1_3/final|' \
+		-e 's|build/crosstrack_reader/release_1_5/|build/crosstrack_reader/release_1_2/|g' \
+		-e "s/^keep = \[.*\]$$/keep = [\"ports\", \"pins\", \"pin_order\", \"outline\", \"base_layers\", \"clock_tree\"]\nlayers = [$$layers]/" \
+		signoff/crosstrack_top.toml > $(mask_dir)/crosstrack_top.toml
 	grep -q '^layers = \["V0", "M1",' $(mask_dir)/crosstrack_top.toml
+	grep -q '^start = "build/crosstrack_top/release_1_2/final.def"$$' $(mask_dir)/crosstrack_top.toml
+	grep -q '^def = "build/crosstrack_top/release_1_3/final.def"$$' $(mask_dir)/crosstrack_top.toml
 	signoff run $(mask_dir)/crosstrack_top.toml --only frozen -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff-masks/crosstrack_top || true
 	$(PYTHON) -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["frozen"]["items"]; \
 		rows = [(item["name"][6:], item["text"].split(":")[0]) for item in items if item["name"].startswith("layer/")]; \
@@ -165,9 +182,9 @@ picture-spares: route-top
 		$(addprefix --lef ,$(sample_buffer_lef) $(filter %fakeram7_64x256.lef %fakeram7_256x32.lef %crosstrack_reader.lef,$(reader_lefs) $(top_lefs)))
 
 # the spares that release 1.3 uses, and the wire of the nets that it changed
-picture-eco: route-top
-	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(final_dir.$(current.crosstrack_top))/final.def \
-		$(metal_results)/6_0_route_plan.txt $(final_dir.$(current.crosstrack_top))/eco.png \
+picture-eco: release-1.3
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(final_dir.crosstrack_top_1_3)/final.def \
+		$(metal_results)/6_0_route_plan.txt $(final_dir.crosstrack_top_1_3)/eco.png \
 		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(cell_lefs)))
 
 # the landing checks, each counted; the last line gives the totals

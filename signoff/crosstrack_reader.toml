@@ -3,13 +3,13 @@ design = "designs/crosstrack_reader.json"
 
 [files]
 synth = "build/crosstrack_reader/synth.v"
-def = "build/crosstrack_reader/release_1_2/final.def"
-gds = "build/crosstrack_reader/release_1_2/final.gds"
+def = "build/crosstrack_reader/release_1_5/final.def"
+gds = "build/crosstrack_reader/release_1_5/final.gds"
 
-# Release 1.2 lays the partition out again with spare cells; its ports,
-# pins, pin order and outline stay those of release 1.1
+# Release 1.5 lays the partition out again for less power, as a drop-in
+# replacement of release 1.3's: the same ports, pins, pin order and outline
 [frozen]
-start = "build/crosstrack_reader/final.def"
+start = "build/crosstrack_reader/release_1_2/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]

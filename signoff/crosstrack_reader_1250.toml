@@ -2,7 +2,7 @@ include = "signoff/crosstrack_reader_1250.limits.toml"
 design = "designs/crosstrack_reader_1250.json"
 
 [files]
-synth = "build/crosstrack_reader/synth.v"
+synth = "build/crosstrack_reader/release_1_3/synth.v"
 def = "build/crosstrack_reader/grade_1250/final.def"
 gds = "build/crosstrack_reader/grade_1250/final.gds"
 

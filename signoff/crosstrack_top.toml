@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/crosstrack_top/synth.v"
-def = "build/crosstrack_top/release_1_3/final.def"
-gds = "build/crosstrack_top/release_1_3/final.gds"
+def = "build/crosstrack_top/release_1_5/final.def"
+gds = "build/crosstrack_top/release_1_5/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,13 +17,11 @@ sdc = ["constraints/crosstrack_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/crosstrack_top_shift.sdc"]
 
-# Release 1.3 is a metal-only change of the routed release-1.2 top: the
-# same cells in the same places, the same clock tree, and every via and
-# metal from V3 up as it was
+# Release 1.5 lays the top out again for less power, as a drop-in
+# replacement of release 1.3's: the same ports, pins, pin order and outline
 [frozen]
-start = "build/crosstrack_top/release_1_2/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+start = "build/crosstrack_top/release_1_3/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # skew buffers
 [[macro]]
@@ -49,9 +47,9 @@ model = ["models/fakeram7_64x256.sv"]
 # hardened reader partition, views written by its own layout run
 [[macro]]
 name = "crosstrack_reader"
-lef = "build/crosstrack_reader/release_1_2/crosstrack_reader.lef"
-gds = "build/crosstrack_reader/release_1_2/final.gds"
-lib = { slow = "build/crosstrack_reader/release_1_2/crosstrack_reader_slow.lib", typical = "build/crosstrack_reader/release_1_2/crosstrack_reader_typical.lib", fast = "build/crosstrack_reader/release_1_2/crosstrack_reader_fast.lib" }
+lef = "build/crosstrack_reader/release_1_5/crosstrack_reader.lef"
+gds = "build/crosstrack_reader/release_1_5/final.gds"
+lib = { slow = "build/crosstrack_reader/release_1_5/crosstrack_reader_slow.lib", typical = "build/crosstrack_reader/release_1_5/crosstrack_reader_typical.lib", fast = "build/crosstrack_reader/release_1_5/crosstrack_reader_fast.lib" }
 
 # The SoC feeds the top through bumps, each rail's 50 um apart in three rows
 # centred on the die, supply and ground alternating every 25 um along a row

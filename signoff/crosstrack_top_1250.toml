@@ -5,7 +5,7 @@ design = "designs/crosstrack_top_1250.json"
 patience = 3
 
 [files]
-synth = "build/crosstrack_top/synth.v"
+synth = "build/crosstrack_top/release_1_3/synth.v"
 def = "build/crosstrack_top/grade_1250/final.def"
 gds = "build/crosstrack_top/grade_1250/final.gds"
 

@@ -1,0 +1,1 @@
+include $(dir $(DESIGN_CONFIG))release_1_2.mk
