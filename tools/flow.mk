@@ -11,12 +11,13 @@ platform_dir = $(FLOW_HOME)/platforms/asap7
 # own: crosstrack_reader and crosstrack_top are release 1.0 (the partition
 # also serves release 1.1), and the _1_2 builds are release 1.2, laid out
 # again with spare cells. The top's release 1.1 is its ECO on release 1.0.
-# Each top build lays out the synthesis of its own release's RTL, and
-# release 1.3 is a metal-only change of the routed release-1.2 top. The
-# _1250 builds are the 1.25 GHz grade, laid out from release 1.3's synthesis
-# against constraints of their own.
+# Each build lays out the synthesis of its own release's RTL, and release
+# 1.3 is a metal-only change of the routed release-1.2 top. The _1250 builds
+# are the 1.25 GHz grade, laid out from release 1.3's synthesis against
+# constraints of their own, and the _1_5 builds the 1.1 GHz part laid out
+# again from the current RTL for less power.
 layout_builds = crosstrack_reader crosstrack_top crosstrack_reader_1_2 crosstrack_top_1_2 crosstrack_top_1_3 \
-	crosstrack_reader_1250 crosstrack_top_1250
+	crosstrack_reader_1250 crosstrack_top_1250 crosstrack_reader_1_5 crosstrack_top_1_5
 level.crosstrack_reader = crosstrack_reader
 level.crosstrack_top = crosstrack_top
 level.crosstrack_reader_1_2 = crosstrack_reader
@@ -24,6 +25,8 @@ level.crosstrack_top_1_2 = crosstrack_top
 level.crosstrack_top_1_3 = crosstrack_top
 level.crosstrack_reader_1250 = crosstrack_reader
 level.crosstrack_top_1250 = crosstrack_top
+level.crosstrack_reader_1_5 = crosstrack_reader
+level.crosstrack_top_1_5 = crosstrack_top
 variant.crosstrack_reader = base
 variant.crosstrack_top = base
 variant.crosstrack_reader_1_2 = release_1_2
@@ -31,6 +34,8 @@ variant.crosstrack_top_1_2 = release_1_2
 variant.crosstrack_top_1_3 = release_1_3
 variant.crosstrack_reader_1250 = grade_1250
 variant.crosstrack_top_1250 = grade_1250
+variant.crosstrack_reader_1_5 = release_1_5
+variant.crosstrack_top_1_5 = release_1_5
 config.crosstrack_reader = flow/crosstrack_reader/config.mk
 config.crosstrack_top = flow/crosstrack_top/config.mk
 config.crosstrack_reader_1_2 = flow/crosstrack_reader/release_1_2.mk
@@ -38,6 +43,8 @@ config.crosstrack_top_1_2 = flow/crosstrack_top/release_1_2.mk
 config.crosstrack_top_1_3 = flow/crosstrack_top/release_1_2.mk
 config.crosstrack_reader_1250 = flow/crosstrack_reader/grade_1250.mk
 config.crosstrack_top_1250 = flow/crosstrack_top/grade_1250.mk
+config.crosstrack_reader_1_5 = flow/crosstrack_reader/release_1_5.mk
+config.crosstrack_top_1_5 = flow/crosstrack_top/release_1_5.mk
 
 # the constraints of each build, by the name of the level's SDC, and the
 # core clock period that they set, in ps
@@ -50,14 +57,21 @@ core_period = $(or $(shell sed -n -e 's/^set period \([0-9.]*\)$$/\1/p' \
 
 # The build that every later target reads, per level, and the build whose
 # placement and scan chains it has, in the speed grade that GRADE names:
-# 1100 is release 1.3, 1250 the 1.25 GHz grade.
+# 1100 is release 1.5, 1250 the 1.25 GHz grade. Release 1.3's builds are the
+# reference that release 1.5 replaces.
 GRADE ?= 1100
 $(if $(filter-out 1100 1250,$(GRADE)),$(error GRADE is 1100 or 1250, not $(GRADE)))
 grade_suffix = $(if $(filter 1250,$(GRADE)),_1250)
-current.crosstrack_reader = $(if $(grade_suffix),crosstrack_reader_1250,crosstrack_reader_1_2)
-current.crosstrack_top = $(if $(grade_suffix),crosstrack_top_1250,crosstrack_top_1_3)
-placed_build.crosstrack_reader = $(if $(grade_suffix),crosstrack_reader_1250,crosstrack_reader_1_2)
-placed_build.crosstrack_top = $(if $(grade_suffix),crosstrack_top_1250,crosstrack_top_1_2)
+current.crosstrack_reader = $(if $(grade_suffix),crosstrack_reader_1250,crosstrack_reader_1_5)
+current.crosstrack_top = $(if $(grade_suffix),crosstrack_top_1250,crosstrack_top_1_5)
+placed_build.crosstrack_reader = $(current.crosstrack_reader)
+placed_build.crosstrack_top = $(current.crosstrack_top)
+reference_build.crosstrack_reader = crosstrack_reader_1_2
+reference_build.crosstrack_top = crosstrack_top_1_3
+
+# the synthesis of each grade's RTL: release 1.5's is the current one
+synth_netlist.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader/$(if $(grade_suffix),release_1_3/)synth.v
+synth_netlist.crosstrack_top = $(BUILD_DIR)/crosstrack_top/$(if $(grade_suffix),release_1_3/)synth.v
 
 # work, result and log folders of one build
 work_dir = $(build_root)/$(level.$(1))/layout
@@ -67,18 +81,22 @@ reports_dir = $(call work_dir,$(1))/reports/asap7/$(level.$(1))/$(variant.$(1))
 
 # each build's netlist and synthesis stamp, the folder of its routed copies
 # and views, and where its final database lies
-layout_netlist.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader/synth.v
+layout_netlist.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader/release_1_3/synth.v
 layout_netlist.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_0/synth.v
-layout_netlist.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/synth.v
+layout_netlist.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/release_1_3/synth.v
 layout_netlist.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2/synth.v
-layout_netlist.crosstrack_reader_1250 = $(BUILD_DIR)/crosstrack_reader/synth.v
-layout_netlist.crosstrack_top_1250 = $(BUILD_DIR)/crosstrack_top/synth.v
-layout_synth.crosstrack_reader = crosstrack_reader.synth
+layout_netlist.crosstrack_reader_1250 = $(BUILD_DIR)/crosstrack_reader/release_1_3/synth.v
+layout_netlist.crosstrack_top_1250 = $(BUILD_DIR)/crosstrack_top/release_1_3/synth.v
+layout_netlist.crosstrack_reader_1_5 = $(BUILD_DIR)/crosstrack_reader/synth.v
+layout_netlist.crosstrack_top_1_5 = $(BUILD_DIR)/crosstrack_top/synth.v
+layout_synth.crosstrack_reader = crosstrack_reader.release_1_3.synth
 layout_synth.crosstrack_top = crosstrack_top.release.synth
-layout_synth.crosstrack_reader_1_2 = crosstrack_reader.synth
+layout_synth.crosstrack_reader_1_2 = crosstrack_reader.release_1_3.synth
 layout_synth.crosstrack_top_1_2 = crosstrack_top.release_1_2.synth
-layout_synth.crosstrack_reader_1250 = crosstrack_reader.synth
-layout_synth.crosstrack_top_1250 = crosstrack_top.synth
+layout_synth.crosstrack_reader_1250 = crosstrack_reader.release_1_3.synth
+layout_synth.crosstrack_top_1250 = crosstrack_top.release_1_3.synth
+layout_synth.crosstrack_reader_1_5 = crosstrack_reader.synth
+layout_synth.crosstrack_top_1_5 = crosstrack_top.synth
 routed_dir.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader
 routed_dir.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_0
 routed_dir.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/release_1_2
@@ -86,6 +104,8 @@ routed_dir.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2
 routed_dir.crosstrack_top_1_3 = $(BUILD_DIR)/crosstrack_top/release_1_3
 routed_dir.crosstrack_reader_1250 = $(BUILD_DIR)/crosstrack_reader/grade_1250
 routed_dir.crosstrack_top_1250 = $(BUILD_DIR)/crosstrack_top/grade_1250
+routed_dir.crosstrack_reader_1_5 = $(BUILD_DIR)/crosstrack_reader/release_1_5
+routed_dir.crosstrack_top_1_5 = $(BUILD_DIR)/crosstrack_top/release_1_5
 final_variant.crosstrack_reader = base
 final_variant.crosstrack_top = eco
 final_variant.crosstrack_reader_1_2 = release_1_2
@@ -93,6 +113,8 @@ final_variant.crosstrack_top_1_2 = release_1_2
 final_variant.crosstrack_top_1_3 = release_1_3
 final_variant.crosstrack_reader_1250 = grade_1250
 final_variant.crosstrack_top_1250 = grade_1250
+final_variant.crosstrack_reader_1_5 = release_1_5
+final_variant.crosstrack_top_1_5 = release_1_5
 final_stamp.crosstrack_reader = crosstrack_reader.finish
 final_stamp.crosstrack_top = crosstrack_top.eco_finish
 final_stamp.crosstrack_reader_1_2 = crosstrack_reader_1_2.finish
@@ -100,6 +122,8 @@ final_stamp.crosstrack_top_1_2 = crosstrack_top_1_2.finish
 final_stamp.crosstrack_top_1_3 = crosstrack_top_1_3.finish
 final_stamp.crosstrack_reader_1250 = crosstrack_reader_1250.finish
 final_stamp.crosstrack_top_1250 = crosstrack_top_1250.finish
+final_stamp.crosstrack_reader_1_5 = crosstrack_reader_1_5.finish
+final_stamp.crosstrack_top_1_5 = crosstrack_top_1_5.finish
 final_results_dir = $(call work_dir,$(1))/results/asap7/$(level.$(1))/$(final_variant.$(1))
 
 # the folder of each build's finished copies: the top's release 1.1 is the
@@ -111,12 +135,15 @@ final_dir.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2
 final_dir.crosstrack_top_1_3 = $(BUILD_DIR)/crosstrack_top/release_1_3
 final_dir.crosstrack_reader_1250 = $(BUILD_DIR)/crosstrack_reader/grade_1250
 final_dir.crosstrack_top_1250 = $(BUILD_DIR)/crosstrack_top/grade_1250
+final_dir.crosstrack_reader_1_5 = $(BUILD_DIR)/crosstrack_reader/release_1_5
+final_dir.crosstrack_top_1_5 = $(BUILD_DIR)/crosstrack_top/release_1_5
 
 # the partition build whose views and GDS a top build reads
 partition.crosstrack_top = crosstrack_reader
 partition.crosstrack_top_1_2 = crosstrack_reader_1_2
 partition.crosstrack_top_1_3 = crosstrack_reader_1_2
 partition.crosstrack_top_1250 = crosstrack_reader_1250
+partition.crosstrack_top_1_5 = crosstrack_reader_1_5
 
 # the netlist comes from synthesis, so the flow's own synthesis is skipped,
 # its two outputs put in place, and -o keeps make from rebuilding them
@@ -173,8 +200,10 @@ folder.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2
 folder.crosstrack_top_1_3 = $(BUILD_DIR)/crosstrack_top/release_1_2
 folder.crosstrack_reader_1250 = $(BUILD_DIR)/crosstrack_reader/grade_1250
 folder.crosstrack_top_1250 = $(BUILD_DIR)/crosstrack_top/grade_1250
+folder.crosstrack_reader_1_5 = $(BUILD_DIR)/crosstrack_reader/release_1_5
+folder.crosstrack_top_1_5 = $(BUILD_DIR)/crosstrack_top/release_1_5
 
-.PHONY: place-reader place-top release-1.0 release-1.1 release-1.2 grade-1250 place-reader-1250 route-reader-1250 abstract-reader timing-reader timing-top \
+.PHONY: place-reader place-top release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 grade-1250 place-reader-1250 route-reader-1250 abstract-reader timing-reader timing-top \
 	route-reader views-reader route-top views-top \
 	check-floorplan-reader check-floorplan-top picture-reader picture-top ci-place-reader
 
@@ -237,6 +266,8 @@ $(eval $(call layout_stamps,crosstrack_reader_1_2))
 $(eval $(call layout_stamps,crosstrack_top_1_2,crosstrack_reader_1_2.views))
 $(eval $(call layout_stamps,crosstrack_reader_1250))
 $(eval $(call layout_stamps,crosstrack_top_1250,crosstrack_reader_1250.views))
+$(eval $(call layout_stamps,crosstrack_reader_1_5))
+$(eval $(call layout_stamps,crosstrack_top_1_5,crosstrack_reader_1_5.views))
 
 # Layout stages of one build. Each runs the flow's stages unconditionally
 # from the database that the stage before saved, so make alone decides what
@@ -308,10 +339,11 @@ endef
 $(eval $(call layout_stages,crosstrack_reader,$(sample_buffer_lef)))
 $(eval $(call layout_stages,crosstrack_reader_1_2,$(sample_buffer_lef)))
 $(eval $(call layout_stages,crosstrack_reader_1250,$(sample_buffer_lef)))
-$(foreach build,crosstrack_reader crosstrack_reader_1_2 crosstrack_reader_1250,$(eval $(call views_rule,$(build))))
-$(foreach build,crosstrack_top crosstrack_top_1_2 crosstrack_top_1250, \
+$(eval $(call layout_stages,crosstrack_reader_1_5,$(sample_buffer_lef)))
+$(foreach build,crosstrack_reader crosstrack_reader_1_2 crosstrack_reader_1250 crosstrack_reader_1_5,$(eval $(call views_rule,$(build))))
+$(foreach build,crosstrack_top crosstrack_top_1_2 crosstrack_top_1250 crosstrack_top_1_5, \
 	$(eval $(call layout_stages,$(build),$(call level_views,$(partition.$(build))),$(final_dir.$(partition.$(build)))/final.def)))
-$(foreach build,crosstrack_top crosstrack_top_1_2 crosstrack_top_1250,$(eval $(call views_rule,$(build))))
+$(foreach build,crosstrack_top crosstrack_top_1_2 crosstrack_top_1250 crosstrack_top_1_5,$(eval $(call views_rule,$(build))))
 
 # The top's release 1.1 is an ECO that sources every change file in
 # eco/changes, in name order, on the routed release-1.0 database, then
@@ -387,7 +419,8 @@ release-1.0: $(BUILD_DIR)/crosstrack_top/release_1_0/final.def
 release-1.1: $(final_dir.crosstrack_top)/final.def
 release-1.2: $(final_dir.crosstrack_reader_1_2)/final.def $(final_dir.crosstrack_top_1_2)/final.def
 release-1.3: $(final_dir.crosstrack_top_1_3)/final.def
-grade-1250: $(final_dir.crosstrack_reader_1250)/final.def $(final_dir.crosstrack_top_1250)/final.def
+release-1.4 grade-1250: $(final_dir.crosstrack_reader_1250)/final.def $(final_dir.crosstrack_top_1250)/final.def
+release-1.5: $(final_dir.crosstrack_reader_1_5)/final.def $(final_dir.crosstrack_top_1_5)/final.def
 place-reader-1250: $(folder.crosstrack_reader_1250)/placed.def
 route-reader-1250: $(final_dir.crosstrack_reader_1250)/final.def
 place-reader: $(folder.$(current.crosstrack_reader))/placed.def

@@ -12,7 +12,7 @@ cell_models = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5
 LATENCY_STAGES ?= synth final
 LATENCY_SET_DELAYS ?= 48 8163
 LATENCY_PLUSARGS ?=
-latency_netlist.synth = $(BUILD_DIR)/$(1)/synth.v
+latency_netlist.synth = $(synth_netlist.$(1))
 latency_netlist.final = $(final_dir.$(current.$(1)))/final.v
 latency_netlists = $(call latency_netlist.$(1),crosstrack_reader) $(call latency_netlist.$(1),crosstrack_top)
 

@@ -6,41 +6,50 @@ design_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 reader_files := $(call design_key,crosstrack_reader,files)
 top_files := $(call design_key,crosstrack_top,files)
 
-# Each older release's top is built from its own RTL. Release 1.2's form of
-# each file that changed since is made by a reverse patch on the current
-# files, and release 1.0's by a reverse patch on release 1.2's form, each in
-# a folder of copies. Release 1.1 is an ECO on release 1.0 and reads no RTL.
-releases = 1_2 1_0
+# Each older release is built from its own RTL. Release 1.3's form of the
+# whole design is a copy of the current files with a reverse patch, release
+# 1.2's a reverse patch on that copy and release 1.0's one on release 1.2's,
+# each in a folder of its own. Release 1.1 is an ECO on release 1.0 and reads
+# no RTL, and release 1.4 is the 1.25 GHz grade of release 1.3's RTL.
+releases = 1_3 1_2 1_0
+release_patch.1_3 = eco/release_1_3.patch
 release_patch.1_2 = eco/release_1_2.patch
 release_patch.1_0 = eco/release_1_0.patch
+release_base.1_2 = 1_3
 release_base.1_0 = 1_2
 
 release_rtl_dir = $(BUILD_DIR)/rtl_$(1)
 $(foreach release,$(releases),$(eval release_changed.$(release) := $(shell sed -n 's|^+++ b/||p' $(release_patch.$(release)))))
-$(foreach release,$(releases),$(eval release_files.$(release) := $(sort $(release_changed.$(release)) $(release_files.$(release_base.$(release))))))
+release_copied.1_3 := $(sort $(reader_files) $(top_files))
+$(foreach release,1_2 1_0,$(eval release_copied.$(release) := $(release_changed.$(release))))
+$(foreach release,$(releases),$(eval release_files.$(release) := $(sort $(release_copied.$(release)) $(release_files.$(release_base.$(release))))))
 release_copies = $(addprefix $(call release_rtl_dir,$(1))/,$(release_files.$(1)))
-top_files_release = $(foreach file,$(top_files),$(if $(filter $(file),$(release_files.$(1))),$(call release_rtl_dir,$(1))/$(file),$(file)))
+files_release = $(foreach file,$(1),$(if $(filter $(file),$(release_files.$(2))),$(call release_rtl_dir,$(2))/$(file),$(file)))
+top_files_release = $(call files_release,$(top_files),$(1))
+reader_files_release = $(call files_release,$(reader_files),$(1))
 
 # copies of the earlier form first, then the current form of the other files
-# that the patch touches
+# that the release copies; a patch without hunks changes nothing
 define release_rtl
-$(call release_copies,$(1)) &: $(release_changed.$(1)) $(release_patch.$(1)) $(call release_copies,$(release_base.$(1)))
+$(call release_copies,$(1)) &: $(release_copied.$(1)) $(release_patch.$(1)) $(call release_copies,$(release_base.$(1)))
 	rm -rf $(call release_rtl_dir,$(1))
 	mkdir -p $(call release_rtl_dir,$(1))
 	$(if $(release_base.$(1)),cp -R $(call release_rtl_dir,$(release_base.$(1)))/. $(call release_rtl_dir,$(1)))
-	for file in $(release_changed.$(1)); do \
+	for file in $(release_copied.$(1)); do \
 		test -f $(call release_rtl_dir,$(1))/$$$$file || { mkdir -p $(call release_rtl_dir,$(1))/$$$$(dirname $$$$file) && cp $$$$file $(call release_rtl_dir,$(1))/$$$$file; } || exit 1; \
 	done
-	patch -s -F 0 -d $(call release_rtl_dir,$(1)) -p1 --no-backup-if-mismatch < $(release_patch.$(1))
+	$(if $(release_changed.$(1)),patch -s -F 0 -d $(call release_rtl_dir,$(1)) -p1 --no-backup-if-mismatch < $(release_patch.$(1)))
 endef
 
 $(foreach release,$(releases),$(eval $(call release_rtl,$(release))))
 
-.PHONY: synth synth-reader synth-top
+.PHONY: synth synth-reader synth-top synth-1.3 rtl-1.3
 
-synth: synth-reader synth-top
+synth: synth-reader synth-top synth-1.3
 synth-reader: $(BUILD_DIR)/crosstrack_reader/synth.v
 synth-top: $(BUILD_DIR)/crosstrack_top/synth.v
+synth-1.3: $(BUILD_DIR)/crosstrack_reader/release_1_3/synth.v $(BUILD_DIR)/crosstrack_top/release_1_3/synth.v
+rtl-1.3: $(call release_copies,1_3)
 
 # what each level reads besides its RTL; of its design file only the lists
 # of sources and macros count
@@ -54,19 +63,28 @@ $(eval $(call stamp_rule,crosstrack_reader.synth,$(reader_files) $(call synth_in
 $(eval $(call stamp_rule,crosstrack_top.synth,$(top_files) $(call synth_inputs,crosstrack_top),,top_synth_settings))
 $(eval $(call stamp_rule,crosstrack_top.release.synth,$(call top_files_release,1_0) $(call synth_inputs,crosstrack_top),,top_synth_settings))
 $(eval $(call stamp_rule,crosstrack_top.release_1_2.synth,$(call top_files_release,1_2) $(call synth_inputs,crosstrack_top),,top_synth_settings))
+$(eval $(call stamp_rule,crosstrack_top.release_1_3.synth,$(call top_files_release,1_3) $(call synth_inputs,crosstrack_top),,top_synth_settings))
+$(eval $(call stamp_rule,crosstrack_reader.release_1_3.synth,$(call reader_files_release,1_3) $(call synth_inputs,crosstrack_reader),,reader_synth_settings))
 
-# partition, as its own netlist
-$(BUILD_DIR)/crosstrack_reader/synth.v: $(call stamp,crosstrack_reader.synth)
+# partition, as its own netlist; $(1) netlist, $(2) sources
+define synth_reader
 	mkdir -p $(@D)
 	SYNTH_TOP=crosstrack_reader \
 	SYNTH_OUT=$(@D) \
-	SYNTH_FILES="$(reader_files)" \
+	SYNTH_FILES="$(2)" \
 	SYNTH_MACROS="$(reader_macros)" \
 	SYNTH_BLACKBOX="" \
 	SYNTH_SDC=constraints/crosstrack_reader.sdc \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	gatesyn --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+endef
+
+$(BUILD_DIR)/crosstrack_reader/synth.v: $(call stamp,crosstrack_reader.synth)
+	$(call synth_reader,$@,$(reader_files))
+
+$(BUILD_DIR)/crosstrack_reader/release_1_3/synth.v: $(call stamp,crosstrack_reader.release_1_3.synth)
+	$(call synth_reader,$@,$(call reader_files_release,1_3))
 
 # top, with the partition left as a black box; $(1) netlist, $(2) sources
 define synth_top
@@ -87,6 +105,9 @@ $(BUILD_DIR)/crosstrack_top/synth.v: $(call stamp,crosstrack_top.synth)
 
 # the older releases' tops, for their own layouts; the current synthesis
 # above is the equivalence reference
+$(BUILD_DIR)/crosstrack_top/release_1_3/synth.v: $(call stamp,crosstrack_top.release_1_3.synth)
+	$(call synth_top,$@,$(call top_files_release,1_3))
+
 $(BUILD_DIR)/crosstrack_top/release_1_0/synth.v: $(call stamp,crosstrack_top.release.synth)
 	$(call synth_top,$@,$(call top_files_release,1_0))
 
