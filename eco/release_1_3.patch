@@ -3,3 +3,87 @@ applies it to a copy of the whole design in build/, from which every older
 release and the 1.25 GHz grade are synthesized and laid out, and release
 1.2's patch applies on that copy. Release 1.4 shares this RTL. The hunks
 are written by 'make release-1.3-patch' from the RTL of release 1.4.
+
+--- a/rtl/reader/coefficient_bank.sv
++++ b/rtl/reader/coefficient_bank.sv
+@@ -37,7 +37,6 @@ module coefficient_bank
+   logic                  merging;
+   logic                  writing;
+   logic                  memory_enable;
+-  logic                  memory_clock;
+   logic                  memory_write;
+   logic [SET_WIDTH-1:0]  memory_address;
+   logic [SET_BITS-1:0]   read_data;
+@@ -84,17 +83,8 @@ module coefficient_bank
+   assign memory_write = writing;
+   assign memory_address = stream_read ? stream_set : last_set;
+ 
+-  // the bank is idle between set reads and commands, and its view
+-  // charges every clock edge whatever its enable
+-  clock_gate memory_gate (
+-    .clk       (clk),
+-    .enable    (memory_enable),
+-    .scan_en   (scan_en),
+-    .gated_clk (memory_clock)
+-  );
+-
+   coefficient_memory memory (
+-    .clk        (memory_clock),
++    .clk        (clk),
+     .enable     (memory_enable),
+     .write      (memory_write),
+     .address    (memory_address),
+--- a/rtl/top/crosstrack_top.sv
++++ b/rtl/top/crosstrack_top.sv
+@@ -291,7 +291,6 @@ module crosstrack_top
+   skew_buffer skew_minus (
+     .clk         (clk),
+     .rst_n       (core_rst_n),
+-    .scan_en     (scan_en),
+     .in_bits     (adjacent_minus),
+     .in_valid    (adjacent_valid),
+     .skew_shadow (skew_minus_shadow),
+@@ -307,7 +306,6 @@ module crosstrack_top
+   skew_buffer skew_plus (
+     .clk         (clk),
+     .rst_n       (core_rst_n),
+-    .scan_en     (scan_en),
+     .in_bits     (adjacent_plus),
+     .in_valid    (adjacent_valid),
+     .skew_shadow (skew_plus_shadow),
+--- a/rtl/top/skew_buffer.sv
++++ b/rtl/top/skew_buffer.sv
+@@ -3,7 +3,6 @@ module skew_buffer
+ (
+   input  logic                  clk,
+   input  logic                  rst_n,
+-  input  logic                  scan_en,
+ 
+   input  logic [PHASES-1:0]     in_bits,
+   input  logic                  in_valid,
+@@ -36,7 +35,6 @@ module skew_buffer
+   logic [ADDRESS_WIDTH-1:0] block;
+   logic [BLOCK_WIDTH-1:0]   packed_bits;
+   logic                     memory_enable;
+-  logic                     memory_clock;
+   logic                     memory_write;
+   logic [ADDRESS_WIDTH-1:0] memory_address;
+   logic [BLOCK_WIDTH-1:0]   memory_read_data;
+@@ -122,16 +120,8 @@ module skew_buffer
+     end
+   end
+ 
+-  // the memory works in three slots of every eight
+-  clock_gate memory_gate (
+-    .clk       (clk),
+-    .enable    (memory_enable),
+-    .scan_en   (scan_en),
+-    .gated_clk (memory_clock)
+-  );
+-
+   skew_memory memory (
+-    .clk        (memory_clock),
++    .clk        (clk),
+     .enable     (memory_enable),
+     .write      (memory_write),
+     .address    (memory_address),

@@ -37,6 +37,7 @@ module coefficient_bank
   logic                  merging;
   logic                  writing;
   logic                  memory_enable;
+  logic                  memory_clock;
   logic                  memory_write;
   logic [SET_WIDTH-1:0]  memory_address;
   logic [SET_BITS-1:0]   read_data;
@@ -83,8 +84,17 @@ module coefficient_bank
   assign memory_write = writing;
   assign memory_address = stream_read ? stream_set : last_set;
 
+  // the bank is idle between set reads and commands, and its view
+  // charges every clock edge whatever its enable
+  clock_gate memory_gate (
+    .clk       (clk),
+    .enable    (memory_enable),
+    .scan_en   (scan_en),
+    .gated_clk (memory_clock)
+  );
+
   coefficient_memory memory (
-    .clk        (clk),
+    .clk        (memory_clock),
     .enable     (memory_enable),
     .write      (memory_write),
     .address    (memory_address),

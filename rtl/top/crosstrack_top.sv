@@ -291,6 +291,7 @@ module crosstrack_top
   skew_buffer skew_minus (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .in_bits     (adjacent_minus),
     .in_valid    (adjacent_valid),
     .skew_shadow (skew_minus_shadow),
@@ -306,6 +307,7 @@ module crosstrack_top
   skew_buffer skew_plus (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .in_bits     (adjacent_plus),
     .in_valid    (adjacent_valid),
     .skew_shadow (skew_plus_shadow),

@@ -3,6 +3,7 @@ module skew_buffer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [PHASES-1:0]     in_bits,
   input  logic                  in_valid,
@@ -35,6 +36,7 @@ module skew_buffer
   logic [ADDRESS_WIDTH-1:0] block;
   logic [BLOCK_WIDTH-1:0]   packed_bits;
   logic                     memory_enable;
+  logic                     memory_clock;
   logic                     memory_write;
   logic [ADDRESS_WIDTH-1:0] memory_address;
   logic [BLOCK_WIDTH-1:0]   memory_read_data;
@@ -120,8 +122,16 @@ module skew_buffer
     end
   end
 
+  // the memory works in three slots of every eight
+  clock_gate memory_gate (
+    .clk       (clk),
+    .enable    (memory_enable),
+    .scan_en   (scan_en),
+    .gated_clk (memory_clock)
+  );
+
   skew_memory memory (
-    .clk        (clk),
+    .clk        (memory_clock),
     .enable     (memory_enable),
     .write      (memory_write),
     .address    (memory_address),
