@@ -14,7 +14,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
-      lappend ::sram_clock_pins [list $iterm $net]
+      set gate ""
+      foreach source [$net getITerms] {
+        if {[$source isOutputSignal] && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+          set gate [[$source getInst] getName]
+        }
+      }
+      lappend ::sram_clock_pins [list $iterm $net $gate]
       $iterm disconnect
     }
   }

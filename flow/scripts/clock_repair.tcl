@@ -41,9 +41,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# An SRAM behind a clock gate goes back on the gate's output, whose clock
+# pin the tree has clocked with the registers around it.
 set memories [dict create]
 foreach item $::sram_clock_pins {
-  dict lappend memories [[lindex $item 0] getInst] [lindex $item 0]
+  lassign $item pin net gate
+  if {$gate ne ""} {
+    set output [[$block findInst $gate] findITerm GCLK]
+    $pin connect [$output getNet]
+    puts "clock: [[$pin getInst] getName] back on its clock gate $gate"
+    continue
+  }
+  dict lappend memories [$pin getInst] $pin
 }
 dict for {memory pins} $memories {
   lassign [pin_center [lindex $pins 0]] x y
