@@ -14,18 +14,25 @@ cell_libraries = $(foreach vt,LVT RVT SLVT, \
 	$(nldm_dir)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 slow_libraries.crosstrack_reader = $(call cell_libraries,SS) \
 	$(nldm_dir)/fakeregfile_128x64.lib $(nldm_dir)/fakeram7_64x256.lib
-slow_libraries.crosstrack_top = $(call cell_libraries,SS) \
-	$(nldm_dir)/fakeram7_256x32.lib $(final_dir.$(current.crosstrack_reader))/crosstrack_reader_slow.lib
+slow_libraries.crosstrack_top = $(call top_slow_libraries,$(current.crosstrack_reader))
+top_slow_libraries = $(call cell_libraries,SS) $(nldm_dir)/fakeram7_256x32.lib $(final_dir.$(1))/crosstrack_reader_slow.lib
 
-mode_sdc = $(CONSTRAINTS_DIR)/$(call constraint_set,$(current.$(1)))_$(2).sdc
+mode_sdc = $(call build_sdc,$(current.$(1)),$(2))
+build_sdc = $(CONSTRAINTS_DIR)/$(call constraint_set,$(1))_$(2).sdc
 flow_setting = $(shell sed -n 's/^export $(2) *= *//p' $(call config_files,$(config.$(current.$(1)))) | tail -n 1)
 halo = $(call flow_setting,$(1),MACRO_ROWS_HALO_X) $(call flow_setting,$(1),MACRO_ROWS_HALO_Y)
 
-# the last database of a level's current layout, and the extracted
-# parasitics that the flow writes beside the final one
+# the last database of a build's layout, and the extracted parasitics that
+# the flow writes beside the final one
 layout_stages = 3_place 4_cts 5_route 6_final
-latest_database = $(lastword $(wildcard $(foreach stage,$(layout_stages),$(call results_dir,$(current.$(1)))/$(stage).odb) $(call final_results_dir,$(current.$(1)))/6_final.odb))
-final_spef = $(if $(filter %/6_final.odb,$(call latest_database,$(1))),$(wildcard $(dir $(call latest_database,$(1)))6_final.spef))
+last_database = $(lastword $(wildcard $(foreach stage,$(layout_stages),$(call results_dir,$(1))/$(stage).odb) $(call final_results_dir,$(1))/6_final.odb))
+last_spef = $(if $(filter %/6_final.odb,$(call last_database,$(1))),$(wildcard $(dir $(call last_database,$(1)))6_final.spef))
+latest_database = $(call last_database,$(current.$(1)))
+final_spef = $(call last_spef,$(current.$(1)))
+
+# a released layout is read from its final database alone
+released_database = $(call final_results_dir,$(1))/6_final.odb
+released_spef = $(call final_results_dir,$(1))/6_final.spef
 
 .PHONY: measure-utilization measure-channels measure-clock measure-layout-views measure-spares
 
@@ -56,17 +63,34 @@ measure-channels:
 	MEASURE_DATABASE=$(call latest_database,crosstrack_top) MEASURE_HALO="$(call flow_setting,crosstrack_top,MACRO_ROWS_HALO_X)" \
 		MEASURE_LIMIT=12 $(measure_run) scripts/measure_channels.tcl
 
-# the partition's own arrivals first, which the top adds to its arrival at
-# each partition's clock pin
+# The partition's own arrivals first, which the top adds to its arrival at
+# each partition's clock pin. The mean arrival at each port group's registers
+# must stay within 10 ps of the reference release's, whose final layouts are
+# measured first. The 1.25 GHz grade has no reference.
+reference_build.crosstrack_reader = $(if $(grade_suffix),,crosstrack_reader_1_2)
+reference_build.crosstrack_top = $(if $(grade_suffix),,crosstrack_top_1_3)
+reference_dir = $(MEASURE_DIR)/$(reference_build.crosstrack_top)
+
+# $(1) partition build, $(2) top build, $(3) and $(4) the functions that give
+# a build's database and parasitics, $(5) output folder, $(6) settings of the
+# top's run
+define clock_measure
+	mkdir -p $(5)
+	MEASURE_DATABASE=$(call $(3),$(1)) MEASURE_SPEF=$(call $(4),$(1)) \
+		MEASURE_LIBERTY="$(slow_libraries.crosstrack_reader)" MEASURE_SDC=$(call build_sdc,$(1),func) \
+		MEASURE_PARTITION=$(5)/partition_clock.txt $(measure_run) scripts/measure_clock.tcl
+	MEASURE_DATABASE=$(call $(3),$(2)) MEASURE_SPEF=$(call $(4),$(2)) \
+		MEASURE_LIBERTY="$(call top_slow_libraries,$(1))" MEASURE_SDC=$(call build_sdc,$(2),func) \
+		MEASURE_PARTITION=$(5)/partition_clock.txt MEASURE_LIMITS="clk 595 axi_clk 714" \
+		MEASURE_ARRIVALS=$(5)/arrivals.txt $(6) $(measure_run) scripts/measure_clock.tcl
+endef
+
 measure-clock:
-	mkdir -p $(MEASURE_DIR)
-	MEASURE_DATABASE=$(call latest_database,crosstrack_reader) MEASURE_SPEF=$(call final_spef,crosstrack_reader) \
-		MEASURE_LIBERTY="$(slow_libraries.crosstrack_reader)" MEASURE_SDC=$(call mode_sdc,crosstrack_reader,func) \
-		MEASURE_PARTITION=$(MEASURE_DIR)/partition_clock.txt $(measure_run) scripts/measure_clock.tcl
-	MEASURE_DATABASE=$(call latest_database,crosstrack_top) MEASURE_SPEF=$(call final_spef,crosstrack_top) \
-		MEASURE_LIBERTY="$(slow_libraries.crosstrack_top)" MEASURE_SDC=$(call mode_sdc,crosstrack_top,func) \
-		MEASURE_PARTITION=$(MEASURE_DIR)/partition_clock.txt MEASURE_LIMITS="clk 595 axi_clk 714" \
-		$(measure_run) scripts/measure_clock.tcl
+	$(if $(reference_build.crosstrack_top),$(call clock_measure,$(reference_build.crosstrack_reader),$(reference_build.crosstrack_top), \
+		released_database,released_spef,$(reference_dir)))
+	$(if $(reference_build.crosstrack_top),,@echo "clock arrival at the port registers: no reference for this grade")
+	$(call clock_measure,$(current.crosstrack_reader),$(current.crosstrack_top),last_database,last_spef,$(MEASURE_DIR), \
+		$(if $(reference_build.crosstrack_top),MEASURE_ARRIVAL_REFERENCE=$(reference_dir)/arrivals.txt))
 
 # Netlist and parasitics of each level's last database, for flat timing and
 # the Vt count until sign-off has written its own. The parasitics are the
