@@ -33,6 +33,59 @@ are written by 'make release-1.3-patch' from the RTL of release 1.4.
      .enable     (memory_enable),
      .write      (memory_write),
      .address    (memory_address),
+--- a/rtl/reader/correlator.sv
++++ b/rtl/reader/correlator.sv
+@@ -3,7 +3,6 @@ module correlator
+ (
+   input  logic                         clk,
+   input  logic                         rst_n,
+-  input  logic                         scan_en,
+ 
+   input  logic [SAMPLE_WORD_WIDTH-1:0] samples,
+   input  logic [STREAM_BUS_WIDTH-1:0]  stream,
+@@ -49,7 +48,6 @@ module correlator
+   logic end_summed;
+   logic sector_open;
+   logic sector_closed;
+-  logic total_clock;
+ 
+   // full adders across a word
+   function automatic redundant_t compress(
+@@ -158,18 +156,13 @@ module correlator
+   end
+ 
+   // totals held until the next sector closes
+-  clock_gate total_gate (
+-    .clk       (clk),
+-    .enable    (sector_closed),
+-    .scan_en   (scan_en),
+-    .gated_clk (total_clock)
+-  );
+-
+-  always_ff @(posedge total_clock) begin
+-    for (int t = 0; t < TRACKS; t++) begin
+-      corr_total[TOTAL_WIDTH*t +: TOTAL_WIDTH] <= cross_accumulated[t];
++  always_ff @(posedge clk) begin
++    if (sector_closed) begin
++      for (int t = 0; t < TRACKS; t++) begin
++        corr_total[TOTAL_WIDTH*t +: TOTAL_WIDTH] <= cross_accumulated[t];
++      end
++      energy_total <= energy_accumulated;
+     end
+-    energy_total <= energy_accumulated;
+   end
+ 
+ endmodule
+--- a/rtl/reader/crosstrack_reader.sv
++++ b/rtl/reader/crosstrack_reader.sv
+@@ -214,7 +214,6 @@ module crosstrack_reader
+   correlator correlation (
+     .clk          (clk),
+     .rst_n        (rst_n),
+-    .scan_en      (scan_en),
+     .samples      (aligned_samples),
+     .stream       (stream),
+     .stream_valid (stream_valid),
 --- a/rtl/top/crosstrack_top.sv
 +++ b/rtl/top/crosstrack_top.sv
 @@ -291,7 +291,6 @@ module crosstrack_top

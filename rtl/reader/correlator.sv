@@ -3,6 +3,7 @@ module correlator
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic [SAMPLE_WORD_WIDTH-1:0] samples,
   input  logic [STREAM_BUS_WIDTH-1:0]  stream,
@@ -48,6 +49,7 @@ module correlator
   logic end_summed;
   logic sector_open;
   logic sector_closed;
+  logic total_clock;
 
   // full adders across a word
   function automatic redundant_t compress(
@@ -156,13 +158,18 @@ module correlator
   end
 
   // totals held until the next sector closes
-  always_ff @(posedge clk) begin
-    if (sector_closed) begin
-      for (int t = 0; t < TRACKS; t++) begin
-        corr_total[TOTAL_WIDTH*t +: TOTAL_WIDTH] <= cross_accumulated[t];
-      end
-      energy_total <= energy_accumulated;
+  clock_gate total_gate (
+    .clk       (clk),
+    .enable    (sector_closed),
+    .scan_en   (scan_en),
+    .gated_clk (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
+    for (int t = 0; t < TRACKS; t++) begin
+      corr_total[TOTAL_WIDTH*t +: TOTAL_WIDTH] <= cross_accumulated[t];
     end
+    energy_total <= energy_accumulated;
   end
 
 endmodule

@@ -214,6 +214,7 @@ module crosstrack_reader
   correlator correlation (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .samples      (aligned_samples),
     .stream       (stream),
     .stream_valid (stream_valid),
