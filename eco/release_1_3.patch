@@ -104,6 +104,59 @@ are written by 'make release-1.3-patch' from the RTL of release 1.4.
      .in_bits     (adjacent_plus),
      .in_valid    (adjacent_valid),
      .skew_shadow (skew_plus_shadow),
+@@ -378,7 +376,6 @@ module crosstrack_top
+   servo_output servo (
+     .clk          (clk),
+     .rst_n        (core_rst_n),
+-    .scan_en      (scan_en),
+     .offset_valid (offset_valid[READERS-1]),
+     .offset_value (offset_value[READERS-1]),
+     .offset_flag  (offset_flag[READERS-1]),
+--- a/rtl/top/servo_output.sv
++++ b/rtl/top/servo_output.sv
+@@ -3,7 +3,6 @@ module servo_output
+ (
+   input  logic                          clk,
+   input  logic                          rst_n,
+-  input  logic                          scan_en,
+ 
+   input  logic [READERS-1:0]            offset_valid,
+   input  logic [READERS*OFFSET_WIDTH-1:0] offset_value,
+@@ -16,33 +15,14 @@ module servo_output
+   output logic [READERS*SET_WIDTH-1:0]  servo_set
+ );
+ 
+-  logic offset_load;
+-  logic offset_clock;
+-
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       servo_valid <= '0;
+-    end else begin
+-      servo_valid <= offset_valid;
+-    end
+-  end
+-
+-  // the gate opens in reset too, so that the reset still loads
+-  assign offset_load = (|offset_valid) | ~rst_n;
+-
+-  clock_gate offset_gate (
+-    .clk       (clk),
+-    .enable    (offset_load),
+-    .scan_en   (scan_en),
+-    .gated_clk (offset_clock)
+-  );
+-
+-  always_ff @(posedge offset_clock) begin
+-    if (!rst_n) begin
+       servo_offset <= '0;
+       servo_flag <= '0;
+       servo_set <= '0;
+     end else begin
++      servo_valid <= offset_valid;
+       for (int r = 0; r < READERS; r++) begin
+         if (offset_valid[r]) begin
+           servo_offset[OFFSET_WIDTH*r +: OFFSET_WIDTH] <= offset_value[OFFSET_WIDTH*r +: OFFSET_WIDTH];
 --- a/rtl/top/skew_buffer.sv
 +++ b/rtl/top/skew_buffer.sv
 @@ -3,7 +3,6 @@ module skew_buffer
@@ -122,7 +175,16 @@ are written by 'make release-1.3-patch' from the RTL of release 1.4.
    logic                     memory_write;
    logic [ADDRESS_WIDTH-1:0] memory_address;
    logic [BLOCK_WIDTH-1:0]   memory_read_data;
-@@ -122,16 +120,8 @@ module skew_buffer
+@@ -55,8 +53,6 @@ module skew_buffer
+   logic                     full;
+   logic [TIME_WIDTH-1:0]    head_age;
+   logic                     drop;
+-  logic                     history_write;
+-  logic                     history_clock;
+ 
+   logic                     active;
+   logic                     selected;
+@@ -124,16 +120,8 @@ module skew_buffer
      end
    end
  
@@ -140,3 +202,40 @@ are written by 'make release-1.3-patch' from the RTL of release 1.4.
      .enable     (memory_enable),
      .write      (memory_write),
      .address    (memory_address),
+@@ -156,9 +144,7 @@ module skew_buffer
+ 
+   // adjacent valid history, kept for the longest set delay so that either lane can seek in it
+   assign push_needed = in_valid != last_value;
+-  // tail - head == 8 written as a difference in the wrap bit alone, so that
+-  // the history gate's enable does not wait for a subtractor
+-  assign full = (tail ^ head) == POINTER_WIDTH'(HISTORY_DEPTH);
++  assign full = (tail - head) == POINTER_WIDTH'(HISTORY_DEPTH);
+   assign head_age = now - change_time[head[POINTER_WIDTH-2:0]];
+   assign drop = (head != tail) & (head_age >= TIME_WIDTH'(RETENTION)) & ~|lane_retarget
+               & (lane_pointer[0] != head) & (lane_pointer[1] != head);
+@@ -183,20 +169,11 @@ module skew_buffer
+     end
+   end
+ 
+-  // one gate for all eight entries, because a gate per entry draws more
+-  // than the hold multiplexers it would remove
+-  assign history_write = push_needed & ~full;
+-
+-  clock_gate history_gate (
+-    .clk       (clk),
+-    .enable    (history_write),
+-    .scan_en   (scan_en),
+-    .gated_clk (history_clock)
+-  );
+-
+-  always_ff @(posedge history_clock) begin
+-    change_time[tail[POINTER_WIDTH-2:0]] <= now;
+-    change_value[tail[POINTER_WIDTH-2:0]] <= in_valid;
++  always_ff @(posedge clk) begin
++    if (push_needed & ~full) begin
++      change_time[tail[POINTER_WIDTH-2:0]] <= now;
++      change_value[tail[POINTER_WIDTH-2:0]] <= in_valid;
++    end
+   end
+ 
+   // a refused change leaves the delayed valid wrong for up to one set delay

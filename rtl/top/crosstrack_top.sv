@@ -378,6 +378,7 @@ module crosstrack_top
   servo_output servo (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .offset_valid (offset_valid[READERS-1]),
     .offset_value (offset_value[READERS-1]),
     .offset_flag  (offset_flag[READERS-1]),

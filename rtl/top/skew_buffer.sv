@@ -55,6 +55,8 @@ module skew_buffer
   logic                     full;
   logic [TIME_WIDTH-1:0]    head_age;
   logic                     drop;
+  logic                     history_write;
+  logic                     history_clock;
 
   logic                     active;
   logic                     selected;
@@ -154,7 +156,9 @@ module skew_buffer
 
   // adjacent valid history, kept for the longest set delay so that either lane can seek in it
   assign push_needed = in_valid != last_value;
-  assign full = (tail - head) == POINTER_WIDTH'(HISTORY_DEPTH);
+  // tail - head == 8 written as a difference in the wrap bit alone, so that
+  // the history gate's enable does not wait for a subtractor
+  assign full = (tail ^ head) == POINTER_WIDTH'(HISTORY_DEPTH);
   assign head_age = now - change_time[head[POINTER_WIDTH-2:0]];
   assign drop = (head != tail) & (head_age >= TIME_WIDTH'(RETENTION)) & ~|lane_retarget
               & (lane_pointer[0] != head) & (lane_pointer[1] != head);
@@ -179,11 +183,20 @@ module skew_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_needed & ~full) begin
-      change_time[tail[POINTER_WIDTH-2:0]] <= now;
-      change_value[tail[POINTER_WIDTH-2:0]] <= in_valid;
-    end
+  // one gate for all eight entries, because a gate per entry draws more
+  // than the hold multiplexers it would remove
+  assign history_write = push_needed & ~full;
+
+  clock_gate history_gate (
+    .clk       (clk),
+    .enable    (history_write),
+    .scan_en   (scan_en),
+    .gated_clk (history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
+    change_time[tail[POINTER_WIDTH-2:0]] <= now;
+    change_value[tail[POINTER_WIDTH-2:0]] <= in_valid;
   end
 
   // a refused change leaves the delayed valid wrong for up to one set delay
