@@ -17,11 +17,17 @@ foreach inst [[ord::get_db_block] getInsts] {
       set gate ""
       foreach source [$net getITerms] {
         if {[$source isOutputSignal] && [string match ICG* [[[$source getInst] getMaster] getName]]} {
-          set gate [[$source getInst] getName]
+          set gate [$source getInst]
         }
       }
-      lappend ::sram_clock_pins [list $iterm $net $gate]
+      lappend ::sram_clock_pins [list $iterm $gate]
       $iterm disconnect
+
+      # an SRAM's own clock gate leaves the tree too, and takes the place
+      # of its clock buffer once the tree is built
+      if {$gate ne "" && [[$gate findITerm CLK] getNet] ne "NULL"} {
+        [$gate findITerm CLK] disconnect
+      }
     }
   }
 }

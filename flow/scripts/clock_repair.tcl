@@ -41,18 +41,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# An SRAM behind a clock gate goes back on the gate's output, whose clock
-# pin the tree has clocked with the registers around it.
 set memories [dict create]
+set gates [dict create]
 foreach item $::sram_clock_pins {
-  lassign $item pin net gate
-  if {$gate ne ""} {
-    set output [[$block findInst $gate] findITerm GCLK]
-    $pin connect [$output getNet]
-    puts "clock: [[$pin getInst] getName] back on its clock gate $gate"
-    continue
-  }
+  lassign $item pin gate
   dict lappend memories [$pin getInst] $pin
+  if {$gate ne ""} {
+    dict set gates [$pin getInst] $gate
+  }
 }
 dict for {memory pins} $memories {
   lassign [pin_center [lindex $pins 0]] x y
@@ -66,6 +62,46 @@ dict for {memory pins} $memories {
     }
   }
   set leaf [[driver [$best getNet]] getInst]
+
+  # A gated SRAM's clock gate stands where its buffer would. The gate is
+  # slower than a buffer, so it is fed from the level of the tree, up to
+  # three buffers above the leaf, at which the SRAM is clocked nearest to
+  # the leaf's registers.
+  if {[dict exists $gates $memory]} {
+    set gate [dict get $gates $memory]
+    $gate swapMaster [[ord::get_db] findMaster [regsub {^ICGx[0-9]+} [[$gate getMaster] getName] ICGx4]]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    foreach pin $pins {
+      $pin connect [[$gate findITerm GCLK] getNet]
+    }
+    set feeds [list [[$leaf findITerm A] getNet]]
+    while {[llength $feeds] < 4 && [llength [[lindex $feeds end] getBTerms]] == 0} {
+      set parent [[driver [lindex $feeds end]] getInst]
+      if {![string match BUF* [[$parent getMaster] getName]]} {
+        break
+      }
+      lappend feeds [[$parent findITerm A] getNet]
+    }
+    set clock_input [$gate findITerm CLK]
+    set memory_pin "[$memory getName]/[[[lindex $pins 0] getMTerm] getName]"
+    set target [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
+    set chosen ""
+    foreach feed $feeds {
+      $clock_input connect $feed
+      estimate_parasitics -placement
+      set miss [expr {abs([get_property [get_pins $memory_pin] arrival_max_rise] - $target)}]
+      if {$chosen eq "" || $miss < $chosen_miss} {
+        set chosen $feed
+        set chosen_miss $miss
+      }
+    }
+    $clock_input connect $chosen
+    puts [format "clock: %s on its gate %s from %s, %.1f ps from the registers of %s" [$memory getName] [$gate getName] \
+      [$chosen getName] $chosen_miss [$leaf getName]]
+    continue
+  }
+
   set name "[$memory getName]_clock"
   set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_buffer]
   $buffer setLocation $x $y

@@ -35,6 +35,15 @@ set column_width [expr {($cell_area / $utilization + $macro_area) / ($die_height
 set die_width [expr {2 * $margin + 4 * ($partition_width + $channel) + $column_width}]
 set die_width [expr {$width_step * ceil($die_width / $width_step)}]
 
+# a drop-in replacement keeps the outline of the release that it replaces
+if {[info exists ::env(OUTLINE_WIDTH)]} {
+  set held_column [expr {$::env(OUTLINE_WIDTH) - 2 * $margin - 4 * ($partition_width + $channel)}]
+  puts [format "outline: %.3f um wide at %.0f%%, held at %.3f um, where the top cells start at %.1f%%" \
+    $die_width $::env(CORE_UTILIZATION) $::env(OUTLINE_WIDTH) \
+    [expr {100.0 * $cell_area / ($held_column * ($die_height - 2 * $margin) - $macro_area)}]]
+  set die_width $::env(OUTLINE_WIDTH)
+}
+
 # rows everywhere, cut round the partitions, so that margins and channels
 # take port buffers, repeaters and the clock spine; the floorplan step takes
 # one way of sizing, so the utilization goes

@@ -37,9 +37,13 @@ set pins [lsort -command {apply {{a b} { expr {[pin_x $a] < [pin_x $b] ? -1 : 1}
 set spine_y [expr {[microns [[$block getDieArea] yMax]] - 1.5}]
 set west_x [expr {([pin_x [lindex $pins 0]] + [pin_x [lindex $pins 1]]) / 2}]
 set east_x [expr {([pin_x [lindex $pins 2]] + [pin_x [lindex $pins 3]]) / 2}]
-set middle [add_buffer clock_spine_middle BUFx16f_ASAP7_75t_L [expr {($west_x + $east_x) / 2}] $spine_y $clock_net]
-set west [add_buffer clock_spine_west BUFx12f_ASAP7_75t_L $west_x $spine_y [output_net $middle]]
-set east [add_buffer clock_spine_east BUFx12f_ASAP7_75t_L $east_x $spine_y [output_net $middle]]
+set spine_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+if {[info exists ::env(SPINE_CELLS)]} {
+  set spine_cells $::env(SPINE_CELLS)
+}
+set middle [add_buffer clock_spine_middle [lindex $spine_cells 0] [expr {($west_x + $east_x) / 2}] $spine_y $clock_net]
+set west [add_buffer clock_spine_west [lindex $spine_cells 1] $west_x $spine_y [output_net $middle]]
+set east [add_buffer clock_spine_east [lindex $spine_cells 1] $east_x $spine_y [output_net $middle]]
 foreach pin $pins side {west west east east} {
   $pin connect [output_net [set $side]]
 }
