@@ -66,8 +66,6 @@ current.crosstrack_reader = $(if $(grade_suffix),crosstrack_reader_1250,crosstra
 current.crosstrack_top = $(if $(grade_suffix),crosstrack_top_1250,crosstrack_top_1_5)
 placed_build.crosstrack_reader = $(current.crosstrack_reader)
 placed_build.crosstrack_top = $(current.crosstrack_top)
-reference_build.crosstrack_reader = crosstrack_reader_1_2
-reference_build.crosstrack_top = crosstrack_top_1_3
 
 # the synthesis of each grade's RTL: release 1.5's is the current one
 synth_netlist.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader/$(if $(grade_suffix),release_1_3/)synth.v
