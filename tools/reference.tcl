@@ -1,9 +1,15 @@
 source [file join [file dirname [info script]] libraries.tcl]
 
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
+set sources [list -top $::env(SYNTH_TOP)]
+foreach module $::env(SYNTH_BLACKBOX) {
+    lappend sources -blackbox $module
+}
+read_rtl {*}$sources {*}$::env(SYNTH_FILES)
 
 # scan chains are stitched after placement, the RTL ties these low
-remove_ports $::env(REFERENCE_REMOVED_PORTS)
+if {[llength $::env(REFERENCE_REMOVED_PORTS)]} {
+    remove_ports $::env(REFERENCE_REMOVED_PORTS)
+}
 
 set out $::env(REFERENCE_OUT)
 write_reference -findings $out/in/ref.findings $out/in/ref.v
@@ -22,7 +28,7 @@ puts $job "clock: \['clk'\]"
 puts $job "constants: {scan_en: 0}"
 puts $job "hints: \['in/stages'\]"
 puts $job "threads: $::env(SYNTH_THREADS)"
-puts $job "budget_wall_s: 1800"
+puts $job "budget_wall_s: $::env(REFERENCE_BUDGET)"
 puts $job "report_json: 'report.json'"
 puts $job "log_file: 'eqcheck.log'"
 close $job

@@ -131,10 +131,69 @@ equivalence-reader: $(EQCHECK_NETLIST)
 	SYNTH_TOP=crosstrack_reader \
 	SYNTH_FILES="$(reader_files)" \
 	SYNTH_MACROS="$(reader_macros)" \
+	SYNTH_BLACKBOX="" \
 	REFERENCE_REMOVED_PORTS=scan_out \
 	REFERENCE_OUT=$(equivalence_dir) \
+	REFERENCE_BUDGET=1800 \
 	SYNTH_THREADS=$(EQCHECK_THREADS) \
 	gatesyn tools/reference.tcl > $(equivalence_dir)/reference.log 2>&1 || { tail -40 $(equivalence_dir)/reference.log; exit 1; }
 	python3 scripts/drop_output_ports.py $(EQCHECK_NETLIST) $(equivalence_dir)/in/net.v --top crosstrack_reader --port scan_out
 	cp -rL $(EQCHECK_STAGES) $(equivalence_dir)/in/stages
 	cd $(equivalence_dir) && eqcheck --config job.yaml
+
+# Release 1.3's RTL against the current synthesis of each level, so that the
+# clock gates of release 1.5 are seen to change no register's behaviour. The
+# checker compares a macro at its pins, so a gated memory clock never equals
+# release 1.3's. The reference therefore takes release 1.5's three memory
+# gates from a patch on release 1.3's copy, and those gates are compared with
+# the patch, not with release 1.3. Both sides tie scan_out low, so no port is
+# taken off. Another netlist can be given, with its stages folder beside it.
+EQCHECK_RELEASE_NETLIST.crosstrack_reader ?= $(BUILD_DIR)/crosstrack_reader/synth.v
+EQCHECK_RELEASE_NETLIST.crosstrack_top ?= $(BUILD_DIR)/crosstrack_top/synth.v
+EQCHECK_RELEASE_BUDGET ?= 600
+
+memory_gates_patch = eco/release_1_3_memory_gates.patch
+memory_gates_dir = $(BUILD_DIR)/rtl_1_3_memory_gates
+memory_gates_copies = $(addprefix $(memory_gates_dir)/,$(release_files.1_3))
+memory_gates_files = $(patsubst $(call release_rtl_dir,1_3)/%,$(memory_gates_dir)/%,$(1))
+
+$(memory_gates_copies) &: $(call release_copies,1_3) $(memory_gates_patch)
+	rm -rf $(memory_gates_dir)
+	mkdir -p $(memory_gates_dir)
+	cp -R $(call release_rtl_dir,1_3)/. $(memory_gates_dir)
+	patch -s -F 0 -d $(memory_gates_dir) -p1 --no-backup-if-mismatch < $(memory_gates_patch)
+
+reference_files.crosstrack_reader = $(call memory_gates_files,$(call reader_files_release,1_3))
+reference_files.crosstrack_top = $(call memory_gates_files,$(call top_files_release,1_3))
+reference_macros.crosstrack_reader = $(reader_macros)
+reference_macros.crosstrack_top = $(top_macros)
+reference_blackbox.crosstrack_top = crosstrack_reader
+release_equivalence_dir = $(realpath $(BUILD_DIR))/$(1)/eqcheck_release
+
+# $(1) level
+define equivalence_release
+.PHONY: equivalence-release-$(1)
+
+equivalence-release-$(1): $$(EQCHECK_RELEASE_NETLIST.$(1)) $$(memory_gates_copies)
+	test -n "$$(realpath $$(BUILD_DIR))"
+	rm -rf $$(call release_equivalence_dir,$(1))
+	mkdir -p $$(call release_equivalence_dir,$(1))/in
+	SYNTH_TOP=$(1) \
+	SYNTH_FILES="$$(reference_files.$(1))" \
+	SYNTH_MACROS="$$(reference_macros.$(1))" \
+	SYNTH_BLACKBOX="$$(reference_blackbox.$(1))" \
+	REFERENCE_REMOVED_PORTS="" \
+	REFERENCE_OUT=$$(call release_equivalence_dir,$(1)) \
+	REFERENCE_BUDGET=$$(EQCHECK_RELEASE_BUDGET) \
+	SYNTH_THREADS=$$(EQCHECK_THREADS) \
+	gatesyn tools/reference.tcl > $$(call release_equivalence_dir,$(1))/reference.log 2>&1 || { tail -40 $$(call release_equivalence_dir,$(1))/reference.log; exit 1; }
+	cp $$(EQCHECK_RELEASE_NETLIST.$(1)) $$(call release_equivalence_dir,$(1))/in/net.v
+	cp -rL $$(dir $$(EQCHECK_RELEASE_NETLIST.$(1)))stages $$(call release_equivalence_dir,$(1))/in/stages
+	cd $$(call release_equivalence_dir,$(1)) && eqcheck --config job.yaml
+endef
+
+$(foreach level,crosstrack_reader crosstrack_top,$(eval $(call equivalence_release,$(level))))
+
+.PHONY: equivalence-release
+
+equivalence-release: equivalence-release-crosstrack_reader equivalence-release-crosstrack_top
