@@ -188,7 +188,7 @@ picture-eco: release-1.3
 		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(cell_lefs)))
 
 # the landing checks, each counted; the last line gives the totals
-ci_steps = model-test mutants bench-1250 assertions-forced assertions-bench ci-place-reader equivalence-reader early early-1250 four-state
+ci_steps = model-test mutants bench-1250 assertions-forced assertions-bench ci-place-reader equivalence-reader equivalence-release early early-1250 four-state
 
 ci:
 	@mkdir -p $(BUILD_DIR)/ci
