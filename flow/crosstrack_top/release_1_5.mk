@@ -10,10 +10,15 @@ export ADDITIONAL_GDS = $(WORK_HOME)/../../crosstrack_reader/release_1_5/final.g
 # the outline of release 1.3, which release 1.5 replaces
 export OUTLINE_WIDTH = 376.704
 
-# The partition's own tree is about 8 ps later than release 1.3's, so the
-# spine to its clock pins is built of larger buffers, which holds the
-# clock arrival at the port registers.
-export SPINE_CELLS = BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_L
-
 # each clock gate is copied beside its registers, as in the partition
 export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" -clone_clock_gates -max_skew 20
+
+# the column's tree root stands about 60 um from the clock port, so its
+# delay buffers go to the port, which keeps the spine's input sharp
+export COLUMN_DELAY_AT_PORT = 1
+
+# The column aims 5 ps past the partition's latest clock path, and its
+# delay buffers are sized together to land nearest that aim, which
+# holds the clock arrival at its port registers.
+export COLUMN_LEAD = -5
+export COLUMN_DELAY_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L

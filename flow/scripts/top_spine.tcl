@@ -37,13 +37,9 @@ set pins [lsort -command {apply {{a b} { expr {[pin_x $a] < [pin_x $b] ? -1 : 1}
 set spine_y [expr {[microns [[$block getDieArea] yMax]] - 1.5}]
 set west_x [expr {([pin_x [lindex $pins 0]] + [pin_x [lindex $pins 1]]) / 2}]
 set east_x [expr {([pin_x [lindex $pins 2]] + [pin_x [lindex $pins 3]]) / 2}]
-set spine_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-if {[info exists ::env(SPINE_CELLS)]} {
-  set spine_cells $::env(SPINE_CELLS)
-}
-set middle [add_buffer clock_spine_middle [lindex $spine_cells 0] [expr {($west_x + $east_x) / 2}] $spine_y $clock_net]
-set west [add_buffer clock_spine_west [lindex $spine_cells 1] $west_x $spine_y [output_net $middle]]
-set east [add_buffer clock_spine_east [lindex $spine_cells 1] $east_x $spine_y [output_net $middle]]
+set middle [add_buffer clock_spine_middle BUFx16f_ASAP7_75t_L [expr {($west_x + $east_x) / 2}] $spine_y $clock_net]
+set west [add_buffer clock_spine_west BUFx12f_ASAP7_75t_L $west_x $spine_y [output_net $middle]]
+set east [add_buffer clock_spine_east BUFx12f_ASAP7_75t_L $east_x $spine_y [output_net $middle]]
 foreach pin $pins side {west west east east} {
   $pin connect [output_net [set $side]]
 }
@@ -77,21 +73,62 @@ set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == crosstr
 set column_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == CLK"]
 set target [expr {[mean_arrival $partition_pins] + $partition_tree}]
 
+# the column may aim off the partition's latest path, where that path and
+# the registers' mean lie apart
+if {[info exists ::env(COLUMN_LEAD)]} {
+  set target [expr {$target - $::env(COLUMN_LEAD)}]
+}
+
 # the column's tree is shorter than the partitions' own, so buffers go
 # ahead of its root until its registers meet the partitions' registers
 set root_location [$tree_root getLocation]
 set x [microns [lindex $root_location 0]]
 set y [microns [lindex $root_location 1]]
+
+# where the tree's root stands far from the clock port, its delay buffers
+# go to the port instead, so that the wire that the port drives to the
+# spine stays short
+if {[info exists ::env(COLUMN_DELAY_AT_PORT)]} {
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set x [microns [$port_box xMin]]
+  set y [microns [$port_box yMin]]
+}
 set delays {}
 set column [mean_arrival $column_pins]
+set delay_cell BUFx4_ASAP7_75t_L
 while {$column < $target - 6.0 && [llength $delays] < 40} {
   set name clock_column_delay_[llength $delays]
-  set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$tree_root getName]/A] \
+  set delay [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$tree_root getName]/A] \
     -location [list $x $y] -buffer_name $name -net_name ${name}_net]
   lappend delays $delay
   set tree_root [$block findInst [get_full_name $delay]]
   estimate_parasitics -placement
   set column [mean_arrival $column_pins]
+}
+
+# the delay buffers can be sized together, so that the column lands
+# nearest its aim in steps finer than a whole buffer
+if {[info exists ::env(COLUMN_DELAY_SIZES)] && [llength $delays]} {
+  set delay_insts [lmap delay $delays { $block findInst [get_full_name $delay] }]
+  set best_master $delay_cell
+  set best_miss [expr {abs($column - $target)}]
+  foreach master_name $::env(COLUMN_DELAY_SIZES) {
+    foreach inst $delay_insts {
+      $inst swapMaster [[ord::get_db] findMaster $master_name]
+    }
+    estimate_parasitics -placement
+    set miss [expr {abs([mean_arrival $column_pins] - $target)}]
+    if {$miss < $best_miss} {
+      set best_master $master_name
+      set best_miss $miss
+    }
+  }
+  foreach inst $delay_insts {
+    $inst swapMaster [[ord::get_db] findMaster $best_master]
+  }
+  estimate_parasitics -placement
+  set column [mean_arrival $column_pins]
+  puts "clock: the column's delay buffers are $best_master"
 }
 
 puts [format "clock: partition pins at %.1f ps, partition registers about %.1f ps, column registers %.1f ps behind %d buffers" \
