@@ -73,10 +73,11 @@ set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == crosstr
 set column_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == CLK"]
 set target [expr {[mean_arrival $partition_pins] + $partition_tree}]
 
-# the column may aim off the partition's latest path, where that path and
-# the registers' mean lie apart
-if {[info exists ::env(COLUMN_LEAD)]} {
-  set target [expr {$target - $::env(COLUMN_LEAD)}]
+# A drop-in replacement aims its column at the arrival that the release it
+# replaces had, as placement estimates it, since the partition's latest
+# path comes from whichever memory or register its tree clocks last.
+if {[info exists ::env(COLUMN_AIM)]} {
+  set target $::env(COLUMN_AIM)
 }
 
 # the column's tree is shorter than the partitions' own, so buffers go
