@@ -229,3 +229,37 @@ The plan for release 1.4, the 1.25 GHz grade of both levels, was read for faults
      - Freezing the top's pins while the partition's move fails the frozen table or makes about 400 wires jog west of reader 0.
      - Both levels keep the outline, ports, pins and pin order of release 1.3, by frozen tables against release 1.3's DEFs.
      - The frozen tables of both 1.25 GHz sign-offs, 0 changes in each item (`Sign-off of the 1.25 GHz grade <../runs/signoff_07.rst>`__ and the release run, `Release 1.4 <../runs/release_1_4.rst>`__).
+
+Release 1.5 plan
+================
+
+The plan for release 1.5, the 1.1 GHz part laid out again for less power as a drop-in for release 1.3 under the same level names, was read for faults before the work began. The five findings and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 30 30
+
+   * - Id
+     - Failing case
+     - What the plan does now
+     - Covered by
+   * - DR-31
+     - Every older partition and both 1.25 GHz levels were laid out from the current partition synthesis, the 1.25 GHz top from the current top synthesis, and the grade's sign-off listed the current RTL files. The first clock gate in the RTL would lay releases 1.0 to 1.4 out again with the gate in them, so none of the eight recorded DEFs would be met, and a frozen table against a release-1.3 DEF rebuilt from the new netlist would compare release 1.5 with itself.
+     - Release 1.3's RTL of both levels is recreated from a reverse patch (``eco/release_1_3.patch``, ``make rtl-1.3``) and synthesized on its own. Every older layout and both 1.25 GHz levels, with their sign-off configurations, read it, and the frozen references are release 1.3's DEFs built that way.
+     - All eight recorded DEFs (partition 3e083353, 7f7141f5 and efacf49f, top 42ae273b, 62f2d78a, f329eeea, 1750d5f4 and 238dbaab) rebuilt equal before the first RTL change landed and after every flow change since, and again in the release run (`Release 1.5 <../runs/release_1_5.rst>`__).
+   * - DR-32
+     - A shorter clock tree moves the clock arrival at the port registers, against which the SoC balances its boundary, with no change in sign-off, because port delays are timed from the level's own arrival. One buffer level less at the top moves reader 0's sample and coefficient registers and the column's decision registers about 25 ps earlier, and the read channel loses that much hold on the coefficients.
+     - ``make measure-clock`` holds the mean clock arrival at SS of each port group's registers within 10 ps of release 1.3's. A group that is missing on either side fails.
+     - The measure seen to fail on a reference with one group shifted by 11 ps and on one with a group missing, and on the layout runs that it turned back (`Release 1.5 layouts and clock arrival <../runs/layout_1_5_01.rst>`__). ``make measure-clock`` on the release-1.5 layouts in the release run (`Release 1.5 <../runs/release_1_5.rst>`__).
+   * - DR-33
+     - Goals rounded to 25.5 and 122.0 mW would ask for 10.2% at the partition, and for 12.7% from the top's own logic when a partition falls just short.
+     - The goals are 25.54 and 122.18 mW of total power, in the locked limits. The top's own logic (``power_mw`` less ``macro_power_mw``) is reported against 14.02 mW. That figure leaves out the skew memories' Liberty power, which the 15.576 mW base includes (`Power breakdown of release 1.3 <../runs/power_01.rst>`__), so only the locked totals bind.
+     - The power goals of both sign-offs in the release run (`Release 1.5 <../runs/release_1_5.rst>`__).
+   * - DR-34
+     - A relay station loads on an enable that reads ``out_ready``. In reader 0 that is the ``coef_ready`` port, whose path to the station's registers is already the partition's worst, and a clock gate on that enable would end the path at the gate, whose clock arrives ahead of its registers.
+     - No relay station is gated, so no gate's enable reads the stop of a valid/ready path.
+     - The list of every clock gate in the specification (Power), in which no relay station, register node or coefficient streamer has a gate.
+   * - DR-35
+     - The plan's list of gated registers was wrong, and gating the offset stage's passed value, which loads every cycle, would change what the register holds, so a check that matches registers would fail.
+     - The candidates come from the measured breakdown (`Power breakdown of release 1.3 <../runs/power_01.rst>`__), and the specification (Power) lists the gated registers and why. No gate changes what a register holds, because each gate's enable is the registers' existing load condition. The offset stage's passed value is not gated.
+     - The equivalence checker proves both levels' synthesized netlists equal to release 1.3's RTL with the memory gates added by ``eco/release_1_3_memory_gates.patch`` (``make equivalence-release``, in CI), as recorded in `Equivalence of the clock gates with release 1.3 <../runs/equivalence_02.rst>`__.

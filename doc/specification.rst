@@ -749,6 +749,185 @@ Partitions route signals and power on M1 to M5, with their power pins as M5 stra
 
 Over the die of 0.0432 mm2 the memories alone draw about 0.97 W/mm2, and the logic adds more. The static IR drop limit of 2.5% per rail is shared between the levels, because their drops add. A partition fed at its pins from a short via stack drops about 0.2%, so it gets 0.5%. The top gets 2.0%. Fed at single points on its M9 straps 50 um apart, the top would drop about 1.6% from the memories alone, so it is fed over pad-sized areas instead, as the integration notes describe. Power figures rest on the macros' single typical view and are estimates.
 
+Power at the workload
+---------------------
+
+Power is measured by sign-off on the routed netlist of each level with the activity of the testbench's workload run. The power table covers every leaf instance, the memories' own Liberty power included, and is split into classes: registers, clock network (clock buffers, inverters and clock gates), combinational logic and memories. Leakage is counted within each class. The level's total adds fixed figures to the table, namely the memory power of the limits at the partition (3.0 + 6.0 mW), and at the top the skew buffers' 2 x 3.0 mW and each partition at its own run's total. The record `Power breakdown of release 1.3 <../runs/power_01.rst>`__ gives the breakdown of release 1.3 below, with the split by unit and register group from which the clock gates of release 1.5 were chosen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Release 1.3 (mW)
+     - Partition
+     - Top
+   * - Registers
+     - 4.842
+     - 4.738
+   * - Clock network
+     - 2.630
+     - 1.910
+   * - Combinational logic
+     - 1.763
+     - 2.731
+   * - Memories, Liberty power
+     - 9.142
+     - 6.196
+   * - Power table, all of the above
+     - 18.377
+     - 15.576
+   * - Fixed figures
+     - 9.000
+     - 115.507
+   * - Total
+     - 27.377
+     - 131.083
+
+By unit, the sample delay (6.820 mW, of which its memory takes 6.054 mW), the coefficient bank (3.150 mW, its memory 3.088 mW) and the clock tree (2.518 mW) draw most of a partition's power table, and the correlator follows with 1.487 mW. At the top the two skew buffers draw 3.838 and 3.819 mW (their memories 3.100 and 3.097 mW), the clock tree 1.863 mW and the Gram accumulator 1.642 mW.
+
+Release 1.5 is the 1.1 GHz part laid out again for less power, as a drop-in for release 1.3 under the same level names. Function, register map, ports, cycle counts, pins and outlines are those of release 1.3, and the mean clock arrival at the port registers of each port group stays within 10 ps of release 1.3's. At the workload a partition may draw at most 25.54 mW, the memories' 9.0 mW and 90% of 18.377 mW. The top may draw at most 122.18 mW, four partitions at 25.539 mW, the skew buffers' 6.0 mW and 90% of 15.576 mW. Both totals are locked goals. The top's own logic is also reported, as its total less its memory power (``power_mw`` less ``macro_power_mw``), against 14.02 mW, 90% of 15.576 mW. That figure leaves out the skew memories' Liberty power, which the 15.576 mW includes, so release 1.3 already gives 9.379 mW against it. The saving comes from clock gates on registers and memories that are clocked in every cycle but work in few of them, and from the clock trees of both levels, which are built with the gates copied beside their registers. The 1.25 GHz grade keeps the RTL of release 1.3.
+
+Clock gates
+-----------
+
+Every clock gate is an instance of ``clock_gate`` and takes ``scan_en`` on its test enable, so every register behind a gate shifts in shift mode. A gate's enable is the load condition that its registers had before they were gated, so no gate changes what a register holds, and no enable reads the stop of a valid/ready path. The table lists every gate of both levels. Widths are counted in the synthesized netlists. The load rate is the share of the workload's cycles in which the registers load, or in which the gate's enable is high for a register that was already gated, as the release-1.3 breakdown gives it. For a memory it is the duty of the chip enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 8 20 12 14
+
+   * - Gate
+     - Registers
+     - Width
+     - Enable
+     - Load rate
+     - Added
+   * - ``bank.memory_gate``
+     - Coefficient bank, ``fakeram7_64x256`` clock pin
+     - memory
+     - Bank chip enable (set read, command read or write)
+     - 0.0018
+     - release 1.5
+   * - ``correlation.total_gate``
+     - ``corr_total``, ``energy_total``
+     - 96 + 32
+     - ``sector_closed``
+     - 0.0014
+     - release 1.5
+   * - ``delay.streams[0..1].window_gate`` (2)
+     - ``window``
+     - 128 each
+     - Write pointer parity equal to the stream's
+     - 0.5011, 0.4989
+     - earlier
+   * - ``bank.words[0..7].word_gate`` (8)
+     - Staging ``word``
+     - 32 each
+     - Staging write, merge or reset
+     -
+     - earlier
+   * - ``bank.beat_gate``
+     - ``beat_register``
+     - 256
+     - Beat load or advance
+     -
+     - earlier
+   * - ``sequencer.terms[0..5].term_gate`` (6)
+     - Gram ``term``
+     - 32 each
+     - Gram beat of that term
+     - 0.0014
+     - earlier
+   * - ``solver.mac.pipeline_gate``
+     - Multiplier pipeline and accumulator
+     - 374
+     - Solver busy
+     -
+     - earlier
+   * - ``solver.scaled_gate``
+     - ``scaled_term``
+     - 170
+     - Normalisation steps
+     -
+     - earlier
+   * - ``solver.cofactor_register[0..5].gate`` (6)
+     - Minor ``value``
+     - 35 each
+     - Result written to that minor
+     -
+     - earlier
+   * - ``solver.weight_register[0..2].gate`` (3)
+     - n\ :sub:`t` ``value``
+     - 54 each
+     - Result written to that weight
+     -
+     - earlier
+   * - ``solver.determinant_gate``
+     - ``determinant``
+     - 54
+     - Result written to det
+     -
+     - earlier
+   * - ``solver.divider`` remainder, divisor and quotient gates (3)
+     - ``remainder``, ``divisor``, ``quotient``
+     - 73, 73, 17
+     - Dividend load or step, divisor load, step
+     -
+     - earlier
+   * - ``skew_minus.memory_gate``, ``skew_plus.memory_gate``
+     - Skew memory, ``fakeram7_256x32`` clock pin
+     - memory
+     - Memory chip enable (write slot and two read slots)
+     - 0.3746
+     - release 1.5
+   * - ``skew_minus.history_gate``, ``skew_plus.history_gate``
+     - ``change_time``, ``change_value``
+     - 104 + 8 each
+     - Adjacent valid changed and the change queue not full
+     - 0.0000 to 0.0001
+     - release 1.5
+   * - ``servo.offset_gate``
+     - ``servo_offset``, ``servo_set``, ``servo_flag``
+     - 64 + 24 + 4
+     - Any offset valid, or the core reset
+     - 0.0015 to 0.0029
+     - release 1.5
+   * - ``registers.shadow_gate``
+     - ``taps_shadow``, both SKEW shadows
+     - 192 + 2 x 13
+     - Shadow write, or the core reset
+     - 0.0025
+     - earlier
+   * - ``rebuild.tap_gate``
+     - ``taps``, ``negated_taps``
+     - 192 + 216
+     - Apply, or the core reset
+     - 0.0017
+     - earlier
+   * - ``gram.holding_gate``
+     - ``holding``
+     - 192
+     - Sector end summed
+     - 0.0014
+     - earlier
+   * - ``divider.divider_gate``
+     - AXI slave and AXI reset synchronizer (``axi_clk``)
+     - 94
+     - ``axi_phase``
+     - every second cycle
+     - earlier
+
+The first twelve rows are the partition's 34 gates and the rest the top's 9. The divider's gate makes ``axi_clk`` (Clocking) and is not a power measure. The gates that release 1.3 already had sit on registers that load once a sector or a few times a solve, and on the sample buffer's read window, which loads every second cycle.
+
+Release 1.5 adds seven gates. The correlator totals load only in the cycle after a sector closes, and the gate on ``sector_closed`` replaces their hold multiplexers. The skew buffers' change history loads only when ``dec_adj_valid`` changes, and one gate serves all eight entries, because a gate per entry would draw more than the hold multiplexers it removes. Its queue-full term compares the pointers' wrap bit instead of subtracting them, which is the same function with a shallower enable. The servo port registers load only with an offset valid, and the gate opens in the core reset as well, so that the reset still clears them. Each reader's lane keeps its own hold on its offset valid behind that gate.
+
+The memory gates pay because the memories' Liberty views charge each clock edge whatever the chip enable. Each clock pin has an internal power of 1.345 per edge with no condition on the enable, which read as pJ comes to about 2.96 mW a clock pin at 1.1 GHz, 95 to 98% of each memory's Liberty power at release 1.3. The coefficient bank works in about 0.2% of the workload's cycles and each skew memory in three slots of eight, so a gate on the chip enable stops most of those edges. A memory does nothing on an edge with its chip enable low, so the gated memory sees exactly the accesses that it saw before. The saving lies in the memories' Liberty power within the power table. The memory power figures of the limits (3.0 + 6.0 mW a partition, 3.0 mW a skew buffer) are fixed figures and are unchanged.
+
+Left without a clock gate
+-------------------------
+
+Four groups are left without a gate. The coefficient lanes' relay stations and the register chain's request and response stations load on an enable that reads ``out_ready``, the stop of their valid/ready path (in reader 0 the ``coef_ready`` port, whose path to the station registers is the partition's worst). A gate on that enable would end the path at the gate, whose clock arrives ahead of its registers, as design review finding DR-34 shows. The power goals were met without them. The offset stage's passed value loads in every cycle, so a gate on its own load condition would never close, and one on the lanes' valid would change what it holds (reader 0's tied lanes would never load), as design review finding DR-35 shows. The sample buffer memory is read and written in every cycle, and the skew buffer's packing register loads one 4-bit slice in every cycle, so a gate on either would be open in every cycle.
+
 Test
 ====
 

@@ -2,7 +2,7 @@
 Power breakdown of release 1.3
 ==============================
 
-The power recovery of the 1.1 GHz part (architecture, section Power recovery of the 1.1 GHz part) asks for 10% less logic power at both levels, and design review finding DR-35 asks that its candidates come from a measured breakdown by unit and class. This record gives that breakdown for the release-1.3 sign-off runs of the partition and the top, before any change. The netlists are those of the timing survey of release 1.3 at 1.25 GHz (``final.v`` MD5 bc74bbf9 for the partition and cc50d31b for the top). The figures come from each run's ``report.json``, its power table (``power/instances.tsv``, one row per leaf instance), the class of each instance that sign-off took from its clock session (``power/clocks.log``), the workload's activity (``activity/activity.tcl``), the routed netlist (``layout/final.v``) and the Liberty files that the power session read. ``scripts/power_breakdown.py`` reads them and prints the tables below. ``BUILD_DIR`` is the build folder of the release-1.3 ``make signoff``.
+The power recovery of the 1.1 GHz part (architecture, section Power recovery of the 1.1 GHz part) asks for 10% less logic power at both levels, and design review finding DR-35 asks that its candidates come from a measured breakdown by unit and class. This record gives that breakdown for the release-1.3 sign-off runs of the partition and the top, before any change. The netlists are release 1.3's routed netlists (``final.v`` MD5 bc74bbf9 for the partition and cc50d31b for the top), the same as in the release-1.3 and release-1.4 release runs. The figures come from each run's ``report.json``, its power table (``power/instances.tsv``, one row per leaf instance), the class of each instance that sign-off took from its clock session (``power/clocks.log``), the workload's activity (``activity/activity.tcl``), the routed netlist (``layout/final.v``) and the Liberty files that the power session read. ``scripts/power_breakdown.py`` reads them and prints the tables below. ``BUILD_DIR`` is the build folder of the release-1.3 ``make signoff``.
 
 .. code-block:: sh
 
