@@ -1,18 +1,18 @@
 name,figure,value
 crosstrack_reader,bench_cycles,8717
 crosstrack_reader,bench_estimate_latency_cycles,115
-crosstrack_reader,cell_area_um2,3516.56
+crosstrack_reader,cell_area_um2,3455.62
 crosstrack_reader,core_area_um2,8230.12
 crosstrack_reader,die_area_um2,8241.32
 crosstrack_reader,excepted_endpoints,0
 crosstrack_reader,exceptions,2
-crosstrack_reader,hold_slack_ns,0.008991
+crosstrack_reader,hold_slack_ns,0.007224
 crosstrack_reader,period_ns,0.909
-crosstrack_reader,power_mw,27.3768
-crosstrack_reader,setup_slack_ns,0.039236
-crosstrack_reader,synth_cells,17473
-crosstrack_reader,timed_endpoints,21806
-crosstrack_reader,wire_length_um,149010
+crosstrack_reader,power_mw,24.0497
+crosstrack_reader,setup_slack_ns,0.027086
+crosstrack_reader,synth_cells,17569
+crosstrack_reader,timed_endpoints,21976
+crosstrack_reader,wire_length_um,146473
 crosstrack_reader_1250,bench_cycles,8717
 crosstrack_reader_1250,bench_estimate_latency_cycles,115
 crosstrack_reader_1250,cell_area_um2,3544.09
@@ -29,19 +29,19 @@ crosstrack_reader_1250,timed_endpoints,21812
 crosstrack_reader_1250,wire_length_um,150975
 crosstrack_top,bench_cycles,8717
 crosstrack_top,bench_estimate_latency_cycles,115
-crosstrack_top,cell_area_um2,3539.06
+crosstrack_top,cell_area_um2,3507.19
 crosstrack_top,core_area_um2,47091.8
 crosstrack_top,die_area_um2,47157.3
 crosstrack_top,excepted_endpoints,48
 crosstrack_top,exceptions,8
-crosstrack_top,hold_slack_ns,0.011233
+crosstrack_top,hold_slack_ns,0.013131
 crosstrack_top,max_delays_ns,0.909
 crosstrack_top,period_ns,0.909
-crosstrack_top,power_mw,131.083
-crosstrack_top,setup_slack_ns,0.113479
-crosstrack_top,synth_cells,15304
-crosstrack_top,timed_endpoints,20348
-crosstrack_top,wire_length_um,134382
+crosstrack_top,power_mw,113.671
+crosstrack_top,setup_slack_ns,0.121246
+crosstrack_top,synth_cells,15312
+crosstrack_top,timed_endpoints,20428
+crosstrack_top,wire_length_um,132215
 crosstrack_top_1250,bench_cycles,8717
 crosstrack_top_1250,bench_estimate_latency_cycles,115
 crosstrack_top_1250,cell_area_um2,3507.03
