@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``crosstrack_top`` is placed as one hard block of 376.704 by 125.184 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan). Figures below come from the layouts of release 1.2, signed off and measured by the project's scripts in `Release 1.2 <../runs/release_1_2.rst>`__. Releases 1.0 and 1.1 are described in `Release 1.0 <../runs/release_1_0.rst>`__ and `Release 1.1 <../runs/release_1_1.rst>`__.
+``crosstrack_top`` is placed as one hard block of 376.704 by 125.184 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan). Figures below come from the layouts of release 1.2, signed off and measured by the project's scripts in `Release 1.2 <../runs/release_1_2.rst>`__. Release 1.5's figures, in its own section, come from its release run (`Release 1.5 <../runs/release_1_5.rst>`__). Releases 1.0 and 1.1 are described in `Release 1.0 <../runs/release_1_0.rst>`__ and `Release 1.1 <../runs/release_1_1.rst>`__.
 
 Views
 =====
@@ -34,6 +34,116 @@ Views
    * - SDC
      - ``crosstrack_top_func.sdc``, ``crosstrack_top_shift.sdc``, and the same for ``crosstrack_reader``
      - Each mode's constraints as read on the routed level at the slow corner, so that every port delay names the register clock pin nearest the tree's mean arrival. They need no other file.
+
+Release 1.5
+===========
+
+Release 1.5 is a drop-in replacement of release 1.3 at 1.1 GHz that draws less power. The function, the register map, the cycle counts at every port, the ports, the pins and their order and the outline are those of release 1.3 at both levels, by sign-off's frozen tables against release 1.3's DEFs, and the cells keep the names ``crosstrack_top`` and ``crosstrack_reader``. Both levels are laid out again from RTL with clock gates on the coefficient bank, the skew memories, the correlator totals, the skew buffers' change history and the servo port registers (Specification, Clock gates), and with smaller clock trees (`Release 1.5 layouts and clock arrival <../runs/layout_1_5_01.rst>`__). ``make handoff`` writes release 1.5's views into ``build/handoff`` under the names listed under Views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Views
+     - Against release 1.3
+   * - ``crosstrack_reader.lef``
+     - equal, apart from the tool's comment lines
+   * - ``crosstrack_top.lef``
+     - the same outline, pins and supply straps
+   * - Liberty of both levels at each corner
+     - changed: timing and area of the new layouts
+   * - SDC of both levels in each mode
+     - changed only where the port delays name a register clock pin near the new tree's mean arrival; the values in ps are those of release 1.3
+   * - Netlist, GDS and SPEF of both levels
+     - changed: both levels placed, clocked and routed again
+
+The figures that the SoC budgets are given below, with release 1.3's beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.5
+     - Release 1.3
+   * - Power at the workload, each partition
+     - 24.05 mW
+     - 27.38 mW
+   * - Power at the workload, in all
+     - 113.67 mW
+     - 131.08 mW
+   * - Static drop, partition
+     - 0.282% VDD, 0.291% VSS
+     - 0.28% VDD, 0.29% VSS
+   * - Static drop, top
+     - 1.545% VDD, 1.711% VSS
+     - 1.76% VDD, 1.95% VSS
+   * - Static drop, together
+     - 1.83% VDD, 2.00% VSS
+     - 2.04% VDD, 2.24% VSS
+   * - SRAM power assumed
+     - 3.0 mW for each 256x32 or 128x64, 6.0 mW for each 64x256
+     - the same
+   * - Scan chain lengths, each partition
+     - 1,228, 1,228, 1,228 and 1,229 stages
+     - 1,227, 1,228, 1,227 and 1,228 stages
+   * - Scan chain lengths, chains 16 to 19
+     - 1,251, 1,251, 1,251 and 95 stages
+     - the same
+
+The read channel, the detector, the formatter and servo balance their boundary flops to the clock arrival at the block's port registers. Release 1.5 holds the mean arrival at SS of each port group's registers within 10 ps of release 1.3's, measured by ``make measure-clock`` on the extracted final layouts of both releases (`Clock arrival at the port registers <../runs/measure_05.rst>`__). A partition's group counts the registers behind its west or east pins, at the top's arrival at that partition's clock pin plus its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 18 16
+
+   * - Port group
+     - Registers
+     - Release 1.5 (ps)
+     - Release 1.3 (ps)
+     - Moved (ps)
+   * - Samples, ``smp_*``
+     - 128
+     - 269.6
+     - 264.3
+     - +5.3
+   * - Decisions, ``dec_*``
+     - 16
+     - 282.2
+     - 277.0
+     - +5.2
+   * - Coefficients, ``coef_*``
+     - 473
+     - 268.6
+     - 264.7
+     - +3.9
+   * - Servo, ``servo_*``
+     - 96
+     - 277.0
+     - 279.3
+     - -2.3
+   * - AXI channels, ``axi_clk``
+     - 91
+     - 282.3
+     - 283.9
+     - -1.6
+   * - ``axi_phase``
+     - 1
+     - 275.5
+     - 278.0
+     - -2.5
+   * - Partitions, west pins
+     - 966 each
+     - 267.8 to 268.4
+     - 264.3 to 265.1
+     - +3.3 to +3.5
+   * - Partitions, east pins
+     - 1,061 each
+     - 267.1 to 267.7
+     - 264.2 to 265.0
+     - +2.7 to +2.9
+
+Each partition of release 1.5 has 18 spare groups, where release 1.3 has 15, four of them at its register block, and the top keeps 35. The 20 chains keep their ports and their split by reader and clock, and chain 19 still holds only the AXI-domain flops, but a test program made for release 1.3 must take the partitions' new chain lengths.
 
 Speed grade 1.25 GHz
 ====================

@@ -537,6 +537,36 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router, 0 deck
      - as above
      - `Release 1.4 <release_1_4.rst>`__
+   * - ``make measure-clock``, work build, commits 1de12e7 to 8a7a9ca
+     - both
+     - release-1.5 layouts routed, the clock arrival at the port registers against release 1.3, FAIL then pass
+     - not timed
+     - not timed
+     - not timed
+     - global routing failed once on the partition's early views, then cleared by the router
+     - not checked
+     - 69.120 and 376.704 um wide, release 1.3's outlines
+     - `Release 1.5 layouts and clock arrival <layout_1_5_01.rst>`__
+   * - ``signoff run --record``, work build, commit 8a7a9ca
+     - partition
+     - whole sign-off of release 1.5 with the frozen table against release 1.3 and the power goal, PASS
+     - +27.1
+     - 0
+     - +7.2
+     - cleared by the router
+     - 0 router, 0 deck
+     - 8,241 um2 die, 64.8%
+     - `Power of release 1.5 <power_02.rst>`__
+   * - ``signoff run --record``, work build, commit 8a7a9ca
+     - top
+     - whole sign-off of release 1.5 with the frozen table against release 1.3, the power goal and the partition's run, PASS
+     - +121.2
+     - 0
+     - +13.1
+     - cleared by the router
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `Power of release 1.5 <power_02.rst>`__
 
 Other records
 =============
@@ -578,3 +608,9 @@ Other records
 - `Top drop at 1.25 GHz and M8 trial <ir_trial_1250_01.rst>`__: the top's drop at 1.25 GHz on the release-1.3 grid, where it lies, the M8 trial adopted for the grade and the partition's power ceiling.
 - `Sign-off of the 1.25 GHz grade <signoff_07.rst>`__: both levels of the 1.25 GHz grade laid out and signed off at 800 ps, also under ``--release``, in the working build; the measures, worst paths before and after, the layout runs that decided, the older releases' DEFs, and what is open.
 - `Release 1.4 <release_1_4.rst>`__: the release run of release 1.4 from a clean checkout with the locked limits and testbench beside it, ``make signoff`` over all four configurations, ``signoff run --release`` on all four, both grades' measures, scan shift, hand-off and pictures in that checkout, the older releases' DEFs built beside it, and its figures against the work build's.
+- `Power breakdown of release 1.3 <power_01.rst>`__: the power of release 1.3 at both levels by class, unit and register group from its sign-off runs, what each figure contains, the memories' clock-pin power, and the candidates for clock gates with their load rates.
+- `Release 1.5 layouts and clock arrival <layout_1_5_01.rst>`__: the layout runs of release 1.5 that decided a setting, the SRAM clock repair with a gated memory, the outline held, the tree settings tried, the top's clock spine and column delay, and the partition's spares.
+- `Clock arrival at the port registers <measure_05.rst>`__: the clock measure's port groups and their mean arrivals, release 1.3's reference, the measure seen to fail on bad references, and release 1.5's moves.
+- `Equivalence of the clock gates with release 1.3 <equivalence_02.rst>`__: both levels' netlists proved equal to release 1.3's RTL with the memory gates patched in, the check seen to fail, the testbench with the new gates, and what the proof leaves out.
+- `Power of release 1.5 <power_02.rst>`__: release 1.5's power against release 1.3's at both levels by class, unit and register group, where the saving came from, and the goals.
+- `Release 1.5 <release_1_5.rst>`__: the release run of release 1.5 from a clean checkout with the locked limits and testbench beside it, ``make signoff`` over all four configurations, ``signoff run --release`` on all four, both grades' measures, scan shift, hand-off and pictures, and the eight older DEFs built beside it.

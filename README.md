@@ -1,18 +1,18 @@
 # Volta-PES cross-track position estimator
 
-Volta-PES estimates, once per sector, how far each of the four readers of a TDMR head sits off the main track. Each reader's samples are fitted by least squares to the ideal readback of the main track and of both adjacent tracks, and the adjacent-track weights give a fractional offset. The offset goes to servo and selects one of 64 equalizer coefficient sets, which is streamed to the read channel. The design has two levels on ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C): the top `crosstrack_top`, which holds the shared decision path, skew buffers, Gram accumulation and the AXI4-Lite register port, and four instances of the hardened partition `crosstrack_reader`, one per reader, in a row. Release 1.4 adds a 1.25 GHz grade (800 ps at SS) of both levels, `crosstrack_reader_1250` and `crosstrack_top_1250`: the same RTL, ports, pins and outline, a drop-in part beside the 1.1 GHz design, which stays as it was.
+Volta-PES estimates, once per sector, how far each of the four readers of a TDMR head sits off the main track. Each reader's samples are fitted by least squares to the ideal readback of the main track and of both adjacent tracks, and the adjacent-track weights give a fractional offset. The offset goes to servo and selects one of 64 equalizer coefficient sets, which is streamed to the read channel. The design has two levels on ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C): the top `crosstrack_top`, which holds the shared decision path, skew buffers, Gram accumulation and the AXI4-Lite register port, and four instances of the hardened partition `crosstrack_reader`, one per reader, in a row. Release 1.4 adds a 1.25 GHz grade (800 ps at SS) of both levels, `crosstrack_reader_1250` and `crosstrack_top_1250`: the same RTL, ports, pins and outline, a drop-in part beside the 1.1 GHz design. Release 1.5 replaces release 1.3 at 1.1 GHz under the same level names: the same function, ports, pins and outline, laid out again with clock gates and smaller clock trees, for 12% less power a partition and 13% less in all at the sign-off workload. The 1.25 GHz grade stays release 1.4.
 
-![Routed top level](runs/img/crosstrack_top_routed_06.png)
+![Routed top level](runs/img/crosstrack_top_routed_07.png)
 
-The routed top of release 1.3 from its merged GDS, 376.704 by 125.184 um (`make picture-routed`, release run in [Release 1.3](runs/release_1_3.rst)). Readers 0 to 3 stand from the west, each outlined in yellow (the cell boundary layer, which also outlines the die), with its coefficient bank and sample buffer as the dark blocks along its south edge. The top column with its two skew buffers is at the east end. Wiring is dark blue on M4, green on M5, light blue on M6 and magenta on M7, and the M9 supply mesh is drawn in grey outline.
+The routed top of release 1.5 from its merged GDS, 376.704 by 125.184 um (`make picture-routed`, release run in [Release 1.5](runs/release_1_5.rst)). Readers 0 to 3 stand from the west, each outlined in yellow (the cell boundary layer, which also outlines the die), with its coefficient bank and sample buffer as the dark blocks along its south edge. The top column with its two skew buffers is at the east end. Wiring is dark blue on M4, green on M5, light blue on M6 and magenta on M7, and the M9 supply mesh is drawn in grey outline.
 
-![Spare groups](runs/img/spares_01.png)
+![Spare groups](runs/img/spares_02.png)
 
-The spare groups on the same die (`make picture-spares`, same run): each partition's 15 groups in green, drawn in all four partitions (dark blue) beside their SRAMs (light blue), and the top column's 35 groups in yellow beside its skew buffers. Each mark stands at a group's tie cell.
+The spare groups on the same die (`make picture-spares`, same run): each partition's 18 groups in green, drawn in all four partitions (dark blue) beside their SRAMs (light blue), and the top column's 35 groups in yellow beside its skew buffers. Each mark stands at a group's tie cell.
 
 ![Spares used by release 1.3](runs/img/eco_01.png)
 
-The change of release 1.3 at the top's register block, about 30 by 25 um (`make picture-eco`, same run): the 15 spares that it uses in red, the free spares nearby in yellow, the wire of the 33 nets that it routed again in light blue, on M2 and M3, and the other cells in grey.
+The change of release 1.3 at the top's register block, about 30 by 25 um (`make picture-eco`, from the routed release-1.3 top of the same run): the 15 spares that it uses in red, the free spares nearby in yellow, the wire of the 33 nets that it routed again in light blue, on M2 and M3, and the other cells in grey.
 
 The specification is [Cross-track position estimator specification](doc/specification.rst), the ports and registers are in [Interface](doc/interface.rst), the design review with the test or run for each finding is [Design review](doc/design_review.rst), the long buses are in [Bus plan](doc/bus_plan.rst), [Integration notes](doc/integration.rst) has the integration notes with the hand-off views and the changes of each release, and [Engineering changes](doc/eco.rst) describes how a released top is changed.
 
@@ -25,6 +25,7 @@ The specification is [Cross-track position estimator specification](doc/specific
 | 1.2 | 00e7f70 | no change of function, port, pin or outline; both levels laid out again with spare cells in their base layers, for a later change in metal alone | from a clean checkout of 00e7f70; later commits change only the README and the run records ([Release 1.2](runs/release_1_2.rst)) |
 | 1.3 | ad9d7b1 | a SKEW write above 8,163 is answered with SLVERR and changes nothing; made in M1, V1, M2, V2 and M3 of the top alone, on 15 spare cells of release 1.2 | from a clean checkout of ad9d7b1; later commits change only the README and the run records ([Release 1.3](runs/release_1_3.rst)) |
 | 1.4 | 89d2eb1 | a 1.25 GHz grade of both levels beside release 1.3: the same RTL, ports, pins, pin order and outline, laid out at 800 ps with its own constraints, spare groups and grids | from a clean checkout of 89d2eb1; later commits change only documents, run records and the spare script's form, with which every DEF rebuilt equal ([Release 1.4](runs/release_1_4.rst)) |
+| 1.5 | d826a48 | a drop-in replacement of release 1.3 at 1.1 GHz: the same function, register map, cycle counts, ports, pins, pin order and outline, laid out again with clock gates on the coefficient bank, the skew memories and three rarely loaded register groups, and with smaller clock trees; 24.05 mW a partition and 113.67 mW in all, where release 1.3 draws 27.38 and 131.08 mW | from a clean checkout of d826a48; later commits change only documents and run records ([Release 1.5](runs/release_1_5.rst)) |
 
 Release 1.1 is an engineering change on the routed release-1.0 top. The partition is unchanged. The top keeps the placement, clock tree, pins and outline of release 1.0, and 8 new cells beside the registers they change, with 25 nets routed again, carry the change ([ECO stage for release 1.1](runs/eco_01.rst)). The interface and the model carry the new rule, and a twelfth testbench run checks it ([STATUS write-1-to-clear in the bench](runs/status_w1c_01.rst)).
 
@@ -32,59 +33,62 @@ Release 1.2 lays the release-1.1 RTL out again at both levels, each in a flow va
 
 Release 1.3 is a change in metal alone on the routed release-1.2 top. The partition is release 1.2's. Fifteen spare cells beside the register block, chosen by script, gate the SLVERR register's refused term and the shadow clock gate's write term, and 33 nets are routed again on M2 and M3 in a session that holds every other wire ([Metal-only change for release 1.3](runs/metal_eco_01.rst)). No cell is added, moved or resized, and the base layers, the clock tree and every via and metal from V3 up equal release 1.2's by sign-off's frozen table. The interface, the model and the testbench carry the new rule ([SKEW range of release 1.3 in the bench](runs/skew_range_01.rst)). Every older release builds from its own RTL, recreated from committed files by a chain of reverse patches, and `make release-1.0 release-1.1 release-1.2` give the recorded DEFs ([Older releases built from their own RTL](runs/releases_01.rst)).
 
+Release 1.5 lays both 1.1 GHz levels out again from RTL with clock gates, for less power at the sign-off workload, as a drop-in replacement of release 1.3 (specification, Power). The coefficient bank and both skew memories are clocked through gates enabled by their own chip enables, since their Liberty views charge every clock edge, and the correlator totals, the skew buffers' change history and the servo port registers sit behind gates enabled by their load conditions, so every register loads exactly as before ([Power breakdown of release 1.3](runs/power_01.rst), [Equivalence of the clock gates with release 1.3](runs/equivalence_02.rst)). The trees copy each gate beside its registers, and the top's column is delayed to hold the clock arrival at every port group's registers within 10 ps of release 1.3's ([Release 1.5 layouts and clock arrival](runs/layout_1_5_01.rst)). Release 1.3's RTL of both levels is kept as a reverse patch, from which every older layout and the 1.25 GHz grade are built, and all eight recorded DEFs of releases 1.0 to 1.4 rebuild equal.
+
 ## Status
 
-Both levels of release 1.3 are signed off. From a clean checkout with the locked files beside it, `make signoff` gives SIGNOFF PASS for the partition `crosstrack_reader` and then for the top `crosstrack_top`, in both modes, with the outline goals of the locked limits. The partition's frozen table holds ports, pins, pin order and outline to release 1.1, and the top's holds base layers, clock tree, ports, pins, pin order, outline and every via and metal from V3 up to release 1.2. `signoff run --release` then gives SIGNOFF PASS at both levels, and the project's own scripts for the targets that sign-off does not measure all pass in that same checkout.
+Both levels of release 1.5 are signed off. In the release run from a clean checkout of commit d826a48, with the locked limits and testbench beside it, `make signoff` gives SIGNOFF PASS for the partition `crosstrack_reader` and the top `crosstrack_top`, in both modes, with the outline goals and the power goals of the locked limits (at most 25.54 mW a partition and 122.18 mW in all), and with frozen tables that hold ports, pins, pin order and outline to release 1.3's DEFs built in the same run. `signoff run --release` then gives SIGNOFF PASS at both levels, and the project's own scripts for the targets that sign-off does not measure all pass in that same checkout, the clock arrival at every port group's registers within 10 ps of release 1.3's among them ([Release 1.5](runs/release_1_5.rst)). Release 1.3, which release 1.5 replaces, was signed off in its own release run ([Release 1.3](runs/release_1_3.rst)), and its layouts still build to their recorded DEFs.
 
-Both levels of the 1.25 GHz grade (release 1.4) are signed off. In the release run from a clean checkout of commit 89d2eb1, with the locked limits and testbench beside it, `make signoff` gives SIGNOFF PASS at all four levels, `crosstrack_reader_1250` and `crosstrack_top_1250` at 800 ps with frozen tables that hold ports, pins, pin order and outline to release 1.3's DEFs, and `signoff run --release` passes at all four. The project's own measures of both grades all pass in that checkout, and the six DEFs of releases 1.0 to 1.3 built there equal their records ([Release 1.4](runs/release_1_4.rst); the grade's layout runs are in [Sign-off of the 1.25 GHz grade](runs/signoff_07.rst)). The release-1.3 RTL is laid out unchanged: the end points that failed at 800 ps in the survey ([Timing survey of release 1.3 at 1.25 GHz](runs/survey_1250_01.rst)) closed with the layout's Vt swaps and sizing, and the grade has its own spare groups and power grids ([Top drop at 1.25 GHz and M8 trial](runs/ir_trial_1250_01.rst)).
+Both levels of the 1.25 GHz grade (release 1.4) are signed off, and give SIGNOFF PASS again in release 1.5's release run, laid out from release 1.3's RTL recreated by its reverse patch. In the release run from a clean checkout of commit 89d2eb1, with the locked limits and testbench beside it, `make signoff` gives SIGNOFF PASS at all four levels, `crosstrack_reader_1250` and `crosstrack_top_1250` at 800 ps with frozen tables that hold ports, pins, pin order and outline to release 1.3's DEFs, and `signoff run --release` passes at all four. The project's own measures of both grades all pass in that checkout, and the six DEFs of releases 1.0 to 1.3 built there equal their records ([Release 1.4](runs/release_1_4.rst); the grade's layout runs are in [Sign-off of the 1.25 GHz grade](runs/signoff_07.rst)). The release-1.3 RTL is laid out unchanged: the end points that failed at 800 ps in the survey ([Timing survey of release 1.3 at 1.25 GHz](runs/survey_1250_01.rst)) closed with the layout's Vt swaps and sizing, and the grade has its own spare groups and power grids ([Top drop at 1.25 GHz and M8 trial](runs/ir_trial_1250_01.rst)).
 
 What is open:
 
+- The saving of the memory gates, about 3.0 mW a partition and 3.7 mW at the top, rests on the memories' Liberty views, which charge every clock edge the same energy whatever the chip enable. A real memory's idle clock power was not modelled ([Power of release 1.5](runs/power_02.rst)).
+- That the gated memories see the same accesses as in release 1.3 rests on the memory models doing nothing on an edge with the chip enable low. The equivalence check proves every register and the gates' form against release 1.3 with the gates patched in, and a proof with the memories modelled ended without an answer after 7.8 minutes ([Equivalence of the clock gates with release 1.3](runs/equivalence_02.rst)).
+- The top's own logic, its total less its memory power as the review asks, is 8.98 mW against 14.02 mW. That figure leaves out the skew memories' Liberty power, which the 15.576 mW of release 1.3 on which the 14.02 mW rests includes, so release 1.3 already met it with 9.38 mW. The top's whole power table is 11.47 mW against 15.576 mW ([Power breakdown of release 1.3](runs/power_01.rst)).
+- The decision registers' clock arrival is the closest to the 10 ps bound, at +5.2 ps. The trees move by as much from one placement to the next as the settings do, so the top's column is aimed at a fixed arrival by the placement's estimate, which lay 12 to 23 ps above the extracted arrival in the layouts tried ([Release 1.5 layouts and clock arrival](runs/layout_1_5_01.rst)).
+- The coefficient relay stations and the request stations are not gated, since their load reads a valid/ready stop (design review finding DR-34), and sizing and Vt recovery on data paths were not tried. Both power goals were met without them.
 - A 1.25 GHz partition may draw at most 33.9 mW, 2.8 mW above its measured 31.16 mW, before its own 0.4% share of the drop binds. That ceiling is scaled from the release run's drop and was not run at that power (specification, Speed grade 1.25 GHz).
 - The 1.25 GHz grade's smallest margin is the flat hold slack at FF, +1.9 ps on `dec_valid` to the top's decision port register.
 - Two mutants of the partition survive, each with its reason in [Mutant 26 and the range of the normalised terms](runs/mutants_04.rst). Mutant 26 changes the value of the solver's clamp, which no input allowed by the specification reaches (specification, Range of the normalised terms). The model's tests check that bound on drawn sectors and meet both ends of the range. Mutant 103 is equivalent in every reachable state.
-- The protocol checkers are bound into the testbench in the project's own RTL runs (`make assertions-bench`), not in sign-off's bench, whose design check refuses a testbench that reaches inside the design ([Protocol checkers bound from the bench](runs/assertions_01.rst)).
-- The top's static drop on VSS is 1.95% against its 2.0% share, 0.02 points more than in release 1.1, since each partition of release 1.2 draws 0.19 mW more. Its cause is the position of the bumps against reader 0 ([Static drop at the top by rail and bump](runs/ir_01.rst)), and the figure rests on the assumed bump map.
-- The top's hold slack is +11.2 ps, 2.0 ps less than release 1.1's +13.2 ps, on a scan hop between two flops on different leaves of the clock tree of release 1.2. The flow repairs hold to 15 ps at its own estimate.
-- The partition's spare grid is coarser than the spare reach of 15.3 um, because its starting utilization must stay below 52.5%. Its register block has every kind of spare within reach, but logic cells elsewhere lie up to 24.4 um from the nearest spare of a kind, and the 95th percentile is 18.2 um at most. The top's grid is at the reach.
-- Release 1.3 took the NAND2, NOR2, AOI21 and OAI21 spares of one of the two groups at the top's register block. Its farthest flops now have one free spare of each of those kinds within reach, where release 1.2 had two to six, so a next change of that size in the register block would miss the reach there ([Metal-only change for release 1.3](runs/metal_eco_01.rst)). The library has no multiplexer cell, so a spare AOI22 with an inverter stands in for one.
-- Sign-off's design check takes at most twelve testbench runs a level, so the top's new run skew_range plays the vectors of skew_bits as its traffic and takes its place in the top's list. The partition's list keeps skew_bits ([SKEW range of release 1.3 in the bench](runs/skew_range_01.rst)).
-- One hand change of the new logic is not caught by the testbench: a clock-gate enable without the reset term holds the old shadow for the first cycle of a core reset only, and every later cycle of the reset loads D_MIN, so no port shows it. Sign-off's equivalence check of the release-1.3 top with its RTL covers that term.
-- The top's final database of release 1.3 is read back from DEF after the change's wire is spliced in. Its LEF view therefore lists the two supply pins first; the pins, shapes and obstructions are those of release 1.2. Its mode SDCs name another register clock pin for the port delays, with the same values.
-- The sign-off configurations of releases 1.1 and 1.2, with the top's frozen tables against releases 1.0 and 1.1, are not kept as files of their own, since a configuration must include the locked limits file of its own name. Their last runs stay recorded in [Release 1.1](runs/release_1_1.rst) and [Release 1.2](runs/release_1_2.rst).
-- The east inputs' room in flat timing is 57.0% against a budget of 52%. The budgets were not iterated after the first rebudget (bus plan).
+- The protocol checkers are bound into the testbench in the project's own RTL runs (`make assertions-bench`), not in sign-off's bench, whose design check refuses a testbench that reaches inside the design ([Protocol checkers bound from the bench](runs/assertions_01.rst)). They were not run at 800 ps.
+- The top's static drop on VSS is 1.71% against its 2.0% share, and 2.00% together with the partition's against 2.5%. Its cause is the position of the bumps against reader 0 ([Static drop at the top by rail and bump](runs/ir_01.rst)), and the figure rests on the assumed bump map.
+- The partition's spare grid is coarser than the spare reach of 15.3 um, because its starting utilization must stay below 52.5%. Its register block has every kind of spare within 12.6 um, but logic cells elsewhere lie up to 26.7 um from the nearest spare of a kind, and the 95th percentile is 18.9 um at most. The top's grid is at the reach.
+- Sign-off's design check takes at most twelve testbench runs a level, so the top's run skew_range plays the vectors of skew_bits as its traffic and takes its place in the top's list. The partition's list keeps skew_bits ([SKEW range of release 1.3 in the bench](runs/skew_range_01.rst)).
+- The sign-off configurations of releases 1.1 to 1.3, with the top's frozen tables against releases 1.0 to 1.2, are not kept as files of their own, since a configuration must include the locked limits file of its own name, and that file now holds release 1.5's power goals. Their last runs stay recorded in [Release 1.1](runs/release_1_1.rst), [Release 1.2](runs/release_1_2.rst) and [Release 1.3](runs/release_1_3.rst). `make mask-list` still runs release 1.3's frozen check with every layer held, from the top's configuration with release 1.3's files.
+- The east inputs' room in flat timing is 58.3% against a budget of 52%. The budgets were kept from the first rebudget, since each still lies between its outside delay and its room (bus plan).
 - Paths through the SRAMs, power and drop rest on the SRAMs' typical-only Liberty and on their power from the requirements, and are estimates.
 
-Figures below come from the release-1.4 run from a clean checkout of commit 89d2eb1 ([Release 1.4](runs/release_1_4.rst)), sign-off and the project's scripts alike, unless a row names another run; for the 1.1 GHz levels they equal those of the release-1.3 run of commit ad9d7b1 ([Release 1.3](runs/release_1_3.rst)).
+Figures below come from the release-1.5 run from a clean checkout of commit d826a48 ([Release 1.5](runs/release_1_5.rst)), sign-off and the project's scripts alike, unless a row names another run. The 1.25 GHz column equals the release-1.4 run of commit 89d2eb1 ([Release 1.4](runs/release_1_4.rst)).
 
 | Target | Specification | Measured | Run | Measured, 1.25 GHz ([Release 1.4](runs/release_1_4.rst)) |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and under `--release` | `make signoff`, `signoff run --release` | SIGNOFF PASS at 800 ps, 30 checks, and under `--release`; frozen against release 1.3 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, and under `--release` | `make signoff`, `signoff run --release` | SIGNOFF PASS at 800 ps, 31 checks, and under `--release`; frozen against release 1.3 |
-| Release 1.3 against release 1.2 | a SKEW write above 8,163 refused; a change in metal alone | top: 0 cells added, removed, resized or moved, 33 nets routed again; base layers, clock tree, ports, pins, pin order, outline and V3 to Pad unchanged; equivalence with the release-1.3 RTL passes; partition the same build as release 1.2 | top sign-off, frozen and equiv | not applicable |
-| Masks changed | metal and vias alone | M1, V1, M2, V2 and M3 of the top; V0 and V3 to Pad unchanged | `make mask-list` | not applicable: a new layout of both levels |
-| Spares | groups near the likeliest changes, every spare flop on a chain | 15 groups (195 cells) per partition, 35 (455) at the top, 15 of the top's used by release 1.3; every register of both register blocks still within 15.3 um of a free spare of each kind; every spare flop, 15 per partition and 35 at the top, on a chain of its own clock | `make measure-spares`, `make scan-shift` | R = 13.58 um at 800 ps; worst register-block distance 12.23 um in the partition, 12.07 um at the top; 234 spare cells per partition |
-| Core clock at SS, partition | 909 ps | setup +39.2 ps, hold +9.0 ps (FF) | partition sign-off | 800 ps: setup +17.4 ps, hold +7.5 ps (FF) |
-| Core clock at SS, top | 909 ps | setup +113.5 ps, hold +11.2 ps (FF); release 1.2: +113.1 and +11.3 | top sign-off | 800 ps: setup +44.9 ps, hold +10.9 ps (FF) |
-| Flat timing across both levels | no negative slack | func setup +39.5 ps, hold +7.7 ps; shift setup +839.6 ps, hold +8.8 ps | `make flat-timing` | func setup +20.9 ps, hold +1.9 ps (FF); shift setup +723.6 ps, hold +2.4 ps (FF) |
-| Partition port budgets | rebudgeted from flat timing | west 58% in, 62% out; east 52% in, 62% out; each between its outside delay and room in flat timing | `make flat-timing` ([Partition port budgets from flat timing](runs/budget_01.rst)) | west 59% in, 65% out; east 48% in, 64% out; each between outside delay and room |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and under `--release`; frozen against release 1.3 | `make signoff`, `signoff run --release` | SIGNOFF PASS at 800 ps, 30 checks, and under `--release`; frozen against release 1.3 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, and under `--release`; frozen against release 1.3 | `make signoff`, `signoff run --release` | SIGNOFF PASS at 800 ps, 31 checks, and under `--release`; frozen against release 1.3 |
+| Release 1.5 against release 1.3 | a drop-in replacement | ports, pins, pin order and outline of both levels equal to release 1.3's DEFs; the partition's LEF equal; both synthesized netlists equal to release 1.3's RTL with the memory gates patched in | both sign-offs' frozen tables, `make equivalence-release` ([Equivalence of the clock gates with release 1.3](runs/equivalence_02.rst)) | frozen against release 1.3 |
+| Clock arrival at the port registers | each port group's mean at SS within 10 ps of release 1.3's | -2.5 to +5.3 ps: samples +5.3, decisions +5.2, coefficients +3.9, servo -2.3, AXI -1.6, partitions' west and east pins +2.7 to +3.5 | `make measure-clock` ([Clock arrival at the port registers](runs/measure_05.rst)) | no reference for the grade |
+| Spares | groups near the likeliest changes, every spare flop on a chain | 18 groups (234 cells) per partition, four of them at the register block, and 35 (455) at the top; every register of both register blocks within 15.3 um of a spare of each kind (12.6 um at worst in the partition, 14.2 um at the top); every spare flop, 18 per partition and 35 at the top, on a chain of its own clock | `make measure-spares`, `make scan-shift` | R = 13.58 um at 800 ps; worst register-block distance 12.23 um in the partition, 12.07 um at the top; 234 spare cells per partition |
+| Core clock at SS, partition | 909 ps | setup +27.1 ps, hold +7.2 ps (FF); release 1.3: +39.2 and +9.0 | partition sign-off | 800 ps: setup +17.4 ps, hold +7.5 ps (FF) |
+| Core clock at SS, top | 909 ps | setup +121.2 ps, hold +13.1 ps (FF); release 1.3: +113.5 and +11.2 | top sign-off | 800 ps: setup +44.9 ps, hold +10.9 ps (FF) |
+| Flat timing across both levels | no negative slack | func setup +27.1 ps, hold +9.0 ps (FF); shift setup +850.4 ps, hold +9.4 ps (FF) | `make flat-timing` | func setup +20.9 ps, hold +1.9 ps (FF); shift setup +723.6 ps, hold +2.4 ps (FF) |
+| Partition port budgets | rebudgeted from flat timing | west 58% in, 62% out; east 52% in, 62% out; each between its outside delay and room in flat timing (west 50.6% to 63.8% in, 55.2% to 72.1% out; east 35.6% to 58.3% in, 54.0% to 75.1% out) | `make flat-timing` ([Partition port budgets from flat timing](runs/budget_01.rst)) | west 59% in, 65% out; east 48% in, 64% out; each between outside delay and room |
 | Die | 3:1, long side east-west; locked goals 8,250 and 47,200 um2 | 376.704 by 125.184 um, 3.01:1, 47,157 um2; partition 69.120 by 119.232 um, 8,241 um2 | sign-off goals | the same outline, 47,157 and 8,241.3 um2 |
 | Estimate latency | at most 400 cycles | exactly 115 - r cycles for reader r, checked on every estimate | testbench, every run ([Mutants with the estimate latency fixed](runs/mutants_02.rst)) | 115 - r cycles, the locked testbench on the final netlists in sign-off |
 | Decision port to every correlator | at most 10 cycles beyond the set delay, equal in all partitions | 10 cycles in all four, synthesized and routed netlists, set delays of 48 and 8,163 bits | `make latency` | 10 cycles in all four, synthesized and routed netlists, 48 and 8,163 bits |
 | Sample port to the reader's buffer | at most 5 cycles | 5 cycles in all four, synthesized and routed netlists | `make latency` | 5 cycles in all four |
-| Insertion delay | 595 ps on `clk`, 714 ps on `axi_clk` | 286.5 ps and 284.6 ps | `make measure-clock` | 324.0 ps and 315.5 ps |
-| Partition utilization | 52% starting | 52.28% starting with the spares (51.93% without), 65.6% routed | `make measure-utilization`, the flow's final report | 52.43% starting with the spares |
+| Insertion delay | 595 ps on `clk`, 714 ps on `axi_clk` | 291.3 ps and 283.3 ps | `make measure-clock` | 324.0 ps and 315.5 ps |
+| Partition utilization | 52% starting | 52.31% starting with the spares in release 1.3's outline, 64.8% routed | `make measure-utilization`, partition sign-off | 52.43% starting with the spares |
 | Channels | at most 12 um | 12.0 um between partitions, 11.97 um to the top column | `make measure-channels` | 12.0 um and 11.97 um |
-| SLVT share | at most 35% of cells | 3.4% partition, 4.7% top, 3.7% overall, free spares apart and used ones counted | `make measure-vt` | 8.3% partition, 16.3% top, 10.0% overall |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% together | 0.28% VDD and 0.29% VSS in the partition; 1.76% VDD and 1.95% VSS at the top, fed at 16 um bumps; 2.04% and 2.24% together | both sign-offs | 1.25 GHz split 0.4%, 2.1%, 2.5%: partition 0.320% VDD, 0.367% VSS; top 1.637% and 1.589%; 1.957% and 1.956% together |
-| Power | estimate only | 27.38 mW a partition, 131.08 mW in all (release 1.2: the same) | both sign-offs | 31.16 mW a partition, 149.21 mW in all |
+| SLVT share | at most 35% of cells | 3.8% partition, 6.2% top, 4.4% overall, free spares apart | `make measure-vt` | 8.3% partition, 16.3% top, 10.0% overall |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% together | 0.282% VDD and 0.291% VSS in the partition; 1.545% VDD and 1.711% VSS at the top, fed at 16 um bumps; 1.83% and 2.00% together. Release 1.3: 0.28% and 0.29%, 1.76% and 1.95%, 2.04% and 2.24% | both sign-offs | 1.25 GHz split 0.4%, 2.1%, 2.5%: partition 0.320% VDD, 0.367% VSS; top 1.637% and 1.589%; 1.957% and 1.956% together |
+| Power | at most 25.54 mW a partition and 122.18 mW in all; the top's own logic reported against 14.02 mW | 24.05 mW a partition, 113.67 mW in all; the top's own logic 8.98 mW (its whole power table 11.47 mW). Release 1.3: 27.38 and 131.08 mW, own logic 9.38 mW (15.58 mW) | both sign-offs ([Power of release 1.5](runs/power_02.rst)) | 31.16 mW a partition, 149.21 mW in all |
 | Layers | partitions M1 to M5, top to M7, power M8 and M9 | as specified, checked by sign-off's routing check | both sign-offs | as specified, sign-off's routing check |
-| Cells | 22,000 per partition, 19,000 at the top (estimates) | 17,467 logic cells per partition and 15,298 at the top; 111,318 placed with scan, buffers, repair and the 15 used spares; 1,220 free spare cells apart | both sign-offs, `make measure-vt`; choice of phases in [First synthesis and the correlated phases](runs/synth_01.rst) | 17,467 logic cells per partition, 15,298 at the top (sign-off) |
-| Scan | full scan, four chains per partition and four at the top, AXI flops on their own | 20 chains shift their stitched length on both final netlists, chain 19 holds the 95 AXI-domain flops with their spare | `make scan-shift` | 20 chains shift their stitched length |
-| Coverage | 90% of lines and branches | top 99.3% and 98.0%, partition 99.4% and 97.5% | both sign-offs | top 99.25% and 97.97%, partition 99.35% and 97.49% |
+| Cells | 22,000 per partition, 19,000 at the top (estimates) | 17,563 logic cells per partition and 15,306 at the top; 110,539 placed with scan, buffers and repair, 1,391 free spare cells among them | both sign-offs, `make measure-vt`; choice of phases in [First synthesis and the correlated phases](runs/synth_01.rst) | 17,467 logic cells per partition, 15,298 at the top (sign-off) |
+| Scan | full scan, four chains per partition and four at the top, AXI flops on their own | 20 chains shift their stitched length on both final netlists: 1,228, 1,228, 1,228 and 1,229 stages in each partition, 1,251, 1,251, 1,251 and 95 at the top; chain 19 holds the 95 AXI-domain flops with their spare | `make scan-shift` | 20 chains shift their stitched length |
+| Coverage | 90% of lines and branches | top 99.26% and 97.96%, partition 99.35% and 97.47% | both sign-offs | top 99.25% and 97.97%, partition 99.35% and 97.49% |
 | Mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; partition 29 of 30 and 19 of 20, one survivor out of reach of any specified input and one equivalent | both sign-offs ([Mutant 26 and the range of the normalised terms](runs/mutants_04.rst)) | top 30 of 30 and 20 of 20; partition 29 of 30 and 19 of 20 |
 | Protocol assertions | restored, each seen to fire | 12 checkers pass in all 12 testbench runs, each fires on its forced case (13 cases), and 5 clean cases pass | `make assertions-bench assertions-forced` ([Protocol checkers bound from the bench](runs/assertions_01.rst)) | not run at 800 ps |
-| Hand-off views | GDS, LEF, Liberty and SPEF by corner, netlist, SDC by mode | all 22 files of both levels; against release 1.2 the partition's eleven are equal, and the top's LEF has the same pins and shapes | `make handoff` ([Integration notes](doc/integration.rst)) | all 22 files in `build/handoff_1250` |
+| Hand-off views | GDS, LEF, Liberty and SPEF by corner, netlist, SDC by mode | all 22 files of both levels of release 1.5 in `build/handoff`; against release 1.3 the partition's LEF is equal and the rest changed ([Integration notes](doc/integration.rst), Release 1.5) | `make handoff` | all 22 files in `build/handoff_1250` |
 
 The RTL was frozen at commit c956fcf ([RTL freeze](runs/rtl_freeze.rst)): a later RTL change needs a reason from a report, a review or a failing test, and the changes since are the register-map changes of releases 1.1 and 1.3. All runs are listed in [Runs](runs/README.rst).
 
@@ -94,10 +98,10 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, the sign-off function checks with coverage and mutants at both levels, the protocol checkers on their forced cases and bound into the testbench, the partition's flow through detailed placement with its floorplan and scan checks, the equivalence check of that placed netlist against the RTL, `signoff run --early` at both levels and the four-state simulation. Its last line counts the steps that passed and failed.
+It runs the model's tests, the sign-off function checks with coverage and mutants at both levels, the protocol checkers on their forced cases and bound into the testbench, the partition's flow through detailed placement with its floorplan and scan checks, the equivalence check of that placed netlist against the RTL and of both levels' synthesized netlists against release 1.3's RTL with the memory gates patched in, `signoff run --early` at both levels and the four-state simulation. Its last line counts the steps that passed and failed.
 
-Other targets: `make bench` (the twelve testbench runs in a few seconds), `make cases` (regenerate the vectors with the reference model), `make synth`, `make place-reader route-reader views-reader` (the partition's layout of release 1.2, which release 1.3 keeps), `make route-top` (the top of release 1.3, the change in metal alone on the top of release 1.2), `make release-1.0` (the routed release-1.0 top), `make release-1.1` (the ECO of release 1.1 on it), `make release-1.2` (both levels of release 1.2), `make signoff` (every level of both grades from the netlists to GDS, releases 1.0 to 1.2 included, then the whole sign-off of all four configurations, the partitions first), `make mask-list` (the masks that release 1.3 changed), `make measure` (the project's own scripts, the spare reach among them), `make scan-shift` (the scan shift simulation), `make assertions-bench` and `make assertions-forced` (the testbench runs with the protocol checkers bound, and each checker seen to fire once), `make handoff` (GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode of both levels), `make picture-routed`, `make picture-spares` and `make picture-eco` (the pictures above) `make grade-1250` (both levels of the 1.25 GHz grade), `make bench-1250` and `make early-1250` (its function checks and early sign-off, in CI), `GRADE=1250` on `make measure`, `make scan-shift` and `make picture-routed` (the same at 800 ps, `make all-1250` runs all three) and `make all`, which rebuilds every result from the committed files. `build/` holds every output and is never committed.
+Other targets: `make bench` (the twelve testbench runs in a few seconds), `make cases` (regenerate the vectors with the reference model), `make synth`, `make place-reader route-reader views-reader` and `make route-top` (the partition and the top of release 1.5), `make release-1.5` (both), `make release-1.3` (the top of release 1.3, the change in metal alone on the top of release 1.2, with release 1.2's partition), `make rtl-1.3` and `make synth-1.3` (release 1.3's RTL from its reverse patch, and its synthesis at both levels), `make release-1.3-patch` (the reverse patch written again after a change of the RTL), `make equivalence-release` (both levels' netlists against release 1.3's RTL), `make release-1.0` (the routed release-1.0 top), `make release-1.1` (the ECO of release 1.1 on it), `make release-1.2` (both levels of release 1.2), `make signoff` (every level of both grades from the netlists to GDS, releases 1.0 to 1.3 included, then the whole sign-off of all four configurations, the partitions first), `make mask-list` (the masks that release 1.3 changed), `make measure` (the project's own scripts, the spare reach among them), `make scan-shift` (the scan shift simulation), `make assertions-bench` and `make assertions-forced` (the testbench runs with the protocol checkers bound, and each checker seen to fire once), `make handoff` (GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode of both levels), `make picture-routed`, `make picture-spares` and `make picture-eco` (the pictures above) `make grade-1250` or `make release-1.4` (both levels of the 1.25 GHz grade), `make bench-1250` and `make early-1250` (its function checks and early sign-off, in CI), `GRADE=1250` on `make measure`, `make scan-shift` and `make picture-routed` (the same at 800 ps, `make all-1250` runs all three) and `make all`, which rebuilds every result from the committed files. `build/` holds every output and is never committed.
 
-Each stage (synthesis of each level and of each older release's top, then for each release's build of each level floorplan, placement, clock tree, routing, finish and views, the top's ECO of release 1.1 and its change of release 1.3, each with its finish) keeps a stamp in `build/stamps/` with the hashes of the files it reads and of the stages before it. Make redoes a stage when that content changes, together with the stages after it, and not for the dates that a checkout gives its files, so a kept `build/` serves a fresh clone. Deleting a stage's stamp redoes that stage ([Stages reused by content, not by date](runs/reuse_01.rst)).
+Each stage (synthesis of each level and of each older release's RTL, then for each release's build of each level floorplan, placement, clock tree, routing, finish and views, the top's ECO of release 1.1 and its change of release 1.3, each with its finish) keeps a stamp in `build/stamps/` with the hashes of the files it reads and of the stages before it. Make redoes a stage when that content changes, together with the stages after it, and not for the dates that a checkout gives its files, so a kept `build/` serves a fresh clone. Deleting a stage's stamp redoes that stage ([Stages reused by content, not by date](runs/reuse_01.rst)).
 
 The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Python 3 with pytest, and the synthesis, layout, simulation and equivalence tools named in [Tools](tools/README.rst), which also gives their versions and which tool runs each step.
