@@ -143,9 +143,11 @@ partition.crosstrack_top_1_3 = crosstrack_reader_1_2
 partition.crosstrack_top_1250 = crosstrack_reader_1250
 partition.crosstrack_top_1_5 = crosstrack_reader_1_5
 
-# the netlist comes from synthesis, so the flow's own synthesis is skipped,
-# its two outputs put in place, and -o keeps make from rebuilding them
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The netlist comes from synthesis, so the flow's own synthesis is skipped,
+# its two outputs put in place, and -o keeps make from rebuilding them. The
+# flow's stages of one call run in order even under make -j, since its GDS
+# merge does not wait for the final report that writes its DEF.
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(config.$(1)) \
 	FLOW_VARIANT=$(variant.$(1)) \
 	WORK_HOME=$(call work_dir,$(1)) \
