@@ -928,6 +928,11 @@ Left without a clock gate
 
 Four groups are left without a gate. The coefficient lanes' relay stations and the register chain's request and response stations load on an enable that reads ``out_ready``, the stop of their valid/ready path (in reader 0 the ``coef_ready`` port, whose path to the station registers is the partition's worst). A gate on that enable would end the path at the gate, whose clock arrives ahead of its registers, as design review finding DR-34 shows. The power goals were met without them. The offset stage's passed value loads in every cycle, so a gate on its own load condition would never close, and one on the lanes' valid would change what it holds (reader 0's tied lanes would never load), as design review finding DR-35 shows. The sample buffer memory is read and written in every cycle, and the skew buffer's packing register loads one 4-bit slice in every cycle, so a gate on either would be open in every cycle.
 
+Power of release 1.5
+--------------------
+
+At the workload a partition of release 1.5 draws 24.05 mW and the top 113.67 mW in all, where release 1.3 draws 27.38 and 131.08 mW. The partition's power table falls from 18.377 to 15.050 mW (18%) and the top's from 15.576 to 11.472 mW (26%). The memory gates bring about nine tenths of the saving, since the coefficient bank's Liberty power falls from 3.088 to 0.135 mW and the two skew memories' from 6.196 to 2.495 mW. The smaller partition tree, the correlator totals, the skew buffers' change history and the servo port registers bring the rest. The top's own logic, its total less its memory power, is 8.98 mW against 14.02 mW. The figures come from the sign-off of both levels, and `Power of release 1.5 <../runs/power_02.rst>`__ gives them by class, unit and register group.
+
 Test
 ====
 
