@@ -49,7 +49,7 @@ Release 1.5 is a drop-in replacement of release 1.3 at 1.1 GHz that draws less p
    * - ``crosstrack_reader.lef``
      - equal, apart from the tool's comment lines
    * - ``crosstrack_top.lef``
-     - the same outline, pins and supply straps
+     - the same outline, pins with their shapes, supply pins and obstructions, listed in another order, since release 1.3's view was written from a database read back from DEF
    * - Liberty of both levels at each corner
      - changed: timing and area of the new layouts
    * - SDC of both levels in each mode

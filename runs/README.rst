@@ -567,6 +567,46 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router, 0 deck
      - 47,157 um2 die
      - `Power of release 1.5 <power_02.rst>`__
+   * - ``make signoff``, clean checkout, commit d826a48
+     - partition
+     - releases 1.0 to 1.5 built to GDS, whole sign-off of release 1.5 with the lock check compared, the frozen table against release 1.3, the power goal and the record check, PASS
+     - +27.1
+     - 0
+     - +7.2
+     - cleared by the router
+     - 0 router, 0 deck
+     - 8,241 um2 die, 64.8%
+     - `Release 1.5 <release_1_5.rst>`__
+   * - ``make signoff``, clean checkout, commit d826a48
+     - top
+     - whole sign-off of release 1.5 with the lock check compared, the frozen table against release 1.3, the power goal and the record check, PASS
+     - +121.2
+     - 0
+     - +13.1
+     - cleared by the router
+     - 0 router, 0 deck
+     - 47,157 um2 die
+     - `Release 1.5 <release_1_5.rst>`__
+   * - ``signoff run --release``, clean checkout, commit d826a48
+     - partition
+     - whole sign-off, release bars, PASS
+     - +27.1
+     - 0
+     - +7.2
+     - cleared by the router
+     - 0 router, 0 deck
+     - as above
+     - `Release 1.5 <release_1_5.rst>`__
+   * - ``signoff run --release``, clean checkout, commit d826a48
+     - top
+     - whole sign-off, release bars, PASS
+     - +121.2
+     - 0
+     - +13.1
+     - cleared by the router
+     - 0 router, 0 deck
+     - as above
+     - `Release 1.5 <release_1_5.rst>`__
 
 Other records
 =============

@@ -25,7 +25,7 @@ The specification is [Cross-track position estimator specification](doc/specific
 | 1.2 | 00e7f70 | no change of function, port, pin or outline; both levels laid out again with spare cells in their base layers, for a later change in metal alone | from a clean checkout of 00e7f70; later commits change only the README and the run records ([Release 1.2](runs/release_1_2.rst)) |
 | 1.3 | ad9d7b1 | a SKEW write above 8,163 is answered with SLVERR and changes nothing; made in M1, V1, M2, V2 and M3 of the top alone, on 15 spare cells of release 1.2 | from a clean checkout of ad9d7b1; later commits change only the README and the run records ([Release 1.3](runs/release_1_3.rst)) |
 | 1.4 | 89d2eb1 | a 1.25 GHz grade of both levels beside release 1.3: the same RTL, ports, pins, pin order and outline, laid out at 800 ps with its own constraints, spare groups and grids | from a clean checkout of 89d2eb1; later commits change only documents, run records and the spare script's form, with which every DEF rebuilt equal ([Release 1.4](runs/release_1_4.rst)) |
-| 1.5 | d826a48 | a drop-in replacement of release 1.3 at 1.1 GHz: the same function, register map, cycle counts, ports, pins, pin order and outline, laid out again with clock gates on the coefficient bank, the skew memories and three rarely loaded register groups, and with smaller clock trees; 24.05 mW a partition and 113.67 mW in all, where release 1.3 draws 27.38 and 131.08 mW | from a clean checkout of d826a48; later commits change only documents and run records ([Release 1.5](runs/release_1_5.rst)) |
+| 1.5 | d826a48 | a drop-in replacement of release 1.3 at 1.1 GHz: the same function, register map, cycle counts, ports, pins, pin order and outline, laid out again with clock gates on the coefficient bank, the skew memories and three rarely loaded register groups, and with smaller clock trees; 24.05 mW a partition and 113.67 mW in all, where release 1.3 draws 27.38 and 131.08 mW | from a clean checkout of d826a48; later commits change only documents, run records and the flow include, whose calls of the flow's own make now take one job each, so that `make -j` keeps the flow's stages in order ([Release 1.5](runs/release_1_5.rst)) |
 
 Release 1.1 is an engineering change on the routed release-1.0 top. The partition is unchanged. The top keeps the placement, clock tree, pins and outline of release 1.0, and 8 new cells beside the registers they change, with 25 nets routed again, carry the change ([ECO stage for release 1.1](runs/eco_01.rst)). The interface and the model carry the new rule, and a twelfth testbench run checks it ([STATUS write-1-to-clear in the bench](runs/status_w1c_01.rst)).
 
