@@ -17,6 +17,7 @@ module coefficient_bank
 
   input  logic                            stream_read,
   input  logic [SET_WIDTH-1:0]            stream_set,
+  output logic                            stream_hold,
   input  logic                            beat_load,
   input  logic                            beat_advance,
   output logic [COEF_WIDTH-1:0]           beat_data
@@ -48,6 +49,9 @@ module coefficient_bank
   assign merging = state == COMMAND_MERGE;
   assign writing = (state == COMMAND_WRITE) & ~stream_read;
   assign command_done = (merging & load_held) | writing;
+
+  // a set is written in a single cycle that a stream read always wins
+  assign stream_hold = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

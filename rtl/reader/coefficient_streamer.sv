@@ -9,6 +9,7 @@ module coefficient_streamer
 
   output logic                                  stream_read,
   output logic [SET_WIDTH-1:0]                  stream_set,
+  input  logic                                  stream_hold,
   output logic                                  beat_load,
   output logic                                  beat_advance,
   input  logic [COEF_WIDTH-1:0]                 beat_data,
@@ -50,7 +51,8 @@ module coefficient_streamer
   end
 
   // the bank is read only once the previous set has left the beat register
-  assign stream_read = pending_valid & ~streaming;
+  // and the bank holds no write burst
+  assign stream_read = pending_valid & ~streaming & ~stream_hold;
   assign stream_set = pending_set;
   assign transfer = lane_valid & west_coef_ready[0];
   assign set_sent = transfer & (lane_beat == LAST_BEAT);

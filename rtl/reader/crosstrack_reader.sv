@@ -132,6 +132,7 @@ module crosstrack_reader
   logic [SET_WIDTH-1:0]                 last_set;
   logic                                 stream_read;
   logic [SET_WIDTH-1:0]                 stream_set;
+  logic                                 stream_hold;
   logic                                 beat_load;
   logic                                 beat_advance;
   logic [COEF_WIDTH-1:0]                beat_data;
@@ -360,6 +361,7 @@ module crosstrack_reader
     .last_set      (last_set),
     .stream_read   (stream_read),
     .stream_set    (stream_set),
+    .stream_hold   (stream_hold),
     .beat_load     (beat_load),
     .beat_advance  (beat_advance),
     .beat_data     (beat_data)
@@ -372,6 +374,7 @@ module crosstrack_reader
     .select_set      (solver_set),
     .stream_read     (stream_read),
     .stream_set      (stream_set),
+    .stream_hold     (stream_hold),
     .beat_load       (beat_load),
     .beat_advance    (beat_advance),
     .beat_data       (beat_data),

@@ -1,0 +1,99 @@
+{
+  "top": "crosstrack_reader",
+  "files": [
+    "rtl/common/crosstrack_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/register_node.sv",
+    "rtl/common/relay_station.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/reader/broadcast_stage.sv",
+    "rtl/compact/coefficient_bank.sv",
+    "rtl/compact/coefficient_memory.sv",
+    "rtl/reader/coefficient_streamer.sv",
+    "rtl/reader/correlator.sv",
+    "rtl/reader/estimate_sequencer.sv",
+    "rtl/reader/fit_solver.sv",
+    "rtl/reader/multiply_accumulate.sv",
+    "rtl/reader/offset_stage.sv",
+    "rtl/reader/reader_registers.sv",
+    "rtl/reader/restoring_divider.sv",
+    "rtl/reader/sample_delay.sv",
+    "rtl/reader/sample_memory.sv",
+    "rtl/reader/sample_stage.sv",
+    "rtl/reader/crosstrack_reader.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "east_bcast_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "crosstrack_tb",
+    "files": [
+      "rtl/top/axi_slave.sv",
+      "rtl/top/broadcast_launch.sv",
+      "rtl/top/clock_divider.sv",
+      "rtl/top/control_registers.sv",
+      "rtl/top/decision_input.sv",
+      "rtl/top/gram_accumulator.sv",
+      "rtl/top/response_rebuild.sv",
+      "rtl/top/servo_output.sv",
+      "rtl/top/skew_buffer.sv",
+      "rtl/top/skew_memory.sv",
+      "rtl/top/crosstrack_top.sv",
+      "tb/crosstrack_bench_pkg.sv",
+      "tb/axi_master.sv",
+      "tb/equalizer_model.sv",
+      "tb/servo_monitor.sv",
+      "tb/crosstrack_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_reader0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency_max",
+      "+test=latency_min",
+      "+test=offset_ends",
+      "+test=skew_bits",
+      "+test=taps_mid_sector",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=axi_phases",
+      "+test=coef_backpressure",
+      "+test=bank_partial"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/crosstrack_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/crosstrack_reader/compact.mk",
+    "sdc": [
+      "constraints/crosstrack_reader_compact.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
