@@ -105,7 +105,7 @@ release_1_3_commit = 89d2eb1
 .PHONY: release-1.3-patch
 release-1.3-patch:
 	sed -n '1,/^$$/p' eco/release_1_3.patch > eco/release_1_3.patch.new
-	git diff -R --src-prefix=b/ --dst-prefix=a/ $(release_1_3_commit) -- rtl | grep -v -E '^(diff --git|index )' >> eco/release_1_3.patch.new
+	git diff -R --src-prefix=b/ --dst-prefix=a/ $(release_1_3_commit) -- rtl ':!rtl/compact' | grep -v -E '^(diff --git|index )' >> eco/release_1_3.patch.new
 	mv eco/release_1_3.patch.new eco/release_1_3.patch
 
 # The masks that release 1.3 changed: the top's frozen check of the routed

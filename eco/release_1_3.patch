@@ -6,7 +6,15 @@ are written by 'make release-1.3-patch' from the RTL of release 1.4.
 
 --- a/rtl/reader/coefficient_bank.sv
 +++ b/rtl/reader/coefficient_bank.sv
-@@ -37,7 +37,6 @@ module coefficient_bank
+@@ -17,7 +17,6 @@ module coefficient_bank
+ 
+   input  logic                            stream_read,
+   input  logic [SET_WIDTH-1:0]            stream_set,
+-  output logic                            stream_hold,
+   input  logic                            beat_load,
+   input  logic                            beat_advance,
+   output logic [COEF_WIDTH-1:0]           beat_data
+@@ -38,7 +37,6 @@ module coefficient_bank
    logic                  merging;
    logic                  writing;
    logic                  memory_enable;
@@ -14,7 +22,17 @@ are written by 'make release-1.3-patch' from the RTL of release 1.4.
    logic                  memory_write;
    logic [SET_WIDTH-1:0]  memory_address;
    logic [SET_BITS-1:0]   read_data;
-@@ -84,17 +83,8 @@ module coefficient_bank
+@@ -50,9 +48,6 @@ module coefficient_bank
+   assign writing = (state == COMMAND_WRITE) & ~stream_read;
+   assign command_done = (merging & load_held) | writing;
+ 
+-  // a set is written in a single cycle that a stream read always wins
+-  assign stream_hold = 1'b0;
+-
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       state <= COMMAND_IDLE;
+@@ -88,17 +83,8 @@ module coefficient_bank
    assign memory_write = writing;
    assign memory_address = stream_read ? stream_set : last_set;
  
@@ -33,6 +51,26 @@ are written by 'make release-1.3-patch' from the RTL of release 1.4.
      .enable     (memory_enable),
      .write      (memory_write),
      .address    (memory_address),
+--- a/rtl/reader/coefficient_streamer.sv
++++ b/rtl/reader/coefficient_streamer.sv
+@@ -9,7 +9,6 @@ module coefficient_streamer
+ 
+   output logic                                  stream_read,
+   output logic [SET_WIDTH-1:0]                  stream_set,
+-  input  logic                                  stream_hold,
+   output logic                                  beat_load,
+   output logic                                  beat_advance,
+   input  logic [COEF_WIDTH-1:0]                 beat_data,
+@@ -51,8 +50,7 @@ module coefficient_streamer
+   end
+ 
+   // the bank is read only once the previous set has left the beat register
+-  // and the bank holds no write burst
+-  assign stream_read = pending_valid & ~streaming & ~stream_hold;
++  assign stream_read = pending_valid & ~streaming;
+   assign stream_set = pending_set;
+   assign transfer = lane_valid & west_coef_ready[0];
+   assign set_sent = transfer & (lane_beat == LAST_BEAT);
 --- a/rtl/reader/correlator.sv
 +++ b/rtl/reader/correlator.sv
 @@ -3,7 +3,6 @@ module correlator
@@ -78,7 +116,15 @@ are written by 'make release-1.3-patch' from the RTL of release 1.4.
  endmodule
 --- a/rtl/reader/crosstrack_reader.sv
 +++ b/rtl/reader/crosstrack_reader.sv
-@@ -214,7 +214,6 @@ module crosstrack_reader
+@@ -132,7 +132,6 @@ module crosstrack_reader
+   logic [SET_WIDTH-1:0]                 last_set;
+   logic                                 stream_read;
+   logic [SET_WIDTH-1:0]                 stream_set;
+-  logic                                 stream_hold;
+   logic                                 beat_load;
+   logic                                 beat_advance;
+   logic [COEF_WIDTH-1:0]                beat_data;
+@@ -215,7 +214,6 @@ module crosstrack_reader
    correlator correlation (
      .clk          (clk),
      .rst_n        (rst_n),
@@ -86,6 +132,22 @@ are written by 'make release-1.3-patch' from the RTL of release 1.4.
      .samples      (aligned_samples),
      .stream       (stream),
      .stream_valid (stream_valid),
+@@ -361,7 +359,6 @@ module crosstrack_reader
+     .last_set      (last_set),
+     .stream_read   (stream_read),
+     .stream_set    (stream_set),
+-    .stream_hold   (stream_hold),
+     .beat_load     (beat_load),
+     .beat_advance  (beat_advance),
+     .beat_data     (beat_data)
+@@ -374,7 +371,6 @@ module crosstrack_reader
+     .select_set      (solver_set),
+     .stream_read     (stream_read),
+     .stream_set      (stream_set),
+-    .stream_hold     (stream_hold),
+     .beat_load       (beat_load),
+     .beat_advance    (beat_advance),
+     .beat_data       (beat_data),
 --- a/rtl/top/crosstrack_top.sv
 +++ b/rtl/top/crosstrack_top.sv
 @@ -291,7 +291,6 @@ module crosstrack_top
