@@ -86,6 +86,9 @@ Units
    * - ``coefficient_bank``, ``coefficient_memory``
      - partition
      - The 64x256 bank (``fakeram7_64x256``), eight staging words with a valid bit each, read-modify-write commit, load, beat register.
+   * - ``coefficient_bank``, ``coefficient_memory``, compact forms
+     - partition
+     - In the compact derivative, the 256x64 bank (``fakeram_256x64``), the same staging words, commands of four accesses, a commit's write burst, and a beat buffer of four 64-bit entries (Compact derivative).
    * - ``coefficient_streamer``
      - partition
      - Pending set index, four beats over valid/ready, relay stations of the lanes from the east.
@@ -1154,6 +1157,44 @@ The register block of each level spreads further than R, so it gets several grou
      - 38 on ``clk``, 1 on ``axi_clk``
 
 With the partition netlist's 3,100.7 um2 of cells over 5,971.1 um2 at floorplan (record "Spare cells of release 1.2"), the partition starts at (3,100.7 + 24.9) / 5,971.1 = 52.35%, below the bar of 52.5%. The grade measures 52.43% starting utilization, from 3,105.8 um2 of cells at floorplan and 24.9 um2 of spares, and a farthest register-block register of 12.23 um from a spare of its kind in the partition and 12.07 um at the top, against R = 13.58 um (records "Sign-off of the 1.25 GHz grade" and "Release 1.4"). The top's 15 um windows no longer equal the reach, since a cell where four windows meet lies about 7.5 + 7.5 = 15 um from each of their groups. At both levels, therefore, only the register block is held to R.
+
+Compact derivative
+==================
+
+The compact derivative is the 1.1 GHz design with the coefficient bank on a smaller memory, ``fakeram_256x64`` (256 words of 64 bits, 16.72 by 42.0 um) in place of ``fakeram7_64x256`` (64 words of 256 bits, 33.25 by 46.8 um). Both memories hold 16,384 bits, and their pins and Liberty timing have the same form. Its levels are ``crosstrack_reader_compact``, the module ``crosstrack_reader`` with the narrow bank, and ``crosstrack_top_compact``, the module ``crosstrack_top`` with four partitions of that kind. Release 1.5 and the 1.25 GHz grade are built and signed off beside it unchanged.
+
+Function, register map, ports, every cycle count of Pipeline and latency, clocks, uncertainty, OCV, port delays, insertion caps, layers, the Vt rule and the bump map's rule are those of the 1.1 GHz design. Only the partition's RTL changes, in ``coefficient_bank`` and ``coefficient_memory``, whose compact forms replace the 1.1 GHz ones in the partition's file list. The top's RTL is that of release 1.5. The streamer is shared by both forms, and the wide bank ties its ``stream_hold`` low, so release 1.5's netlists do not move.
+
+Narrow bank
+-----------
+
+Set s, beat b is word 4s + b of the memory. As in the wide bank, beat b carries staging word 2b in bits [31:0] and word 2b + 1 in bits [63:32]. Every access takes the single port for one cycle, and the memory's output is valid in the cycle after a read. The memory is clocked through ``bank.memory_gate``, whose enable is its chip enable, so it sees no edge without an access.
+
+A stream reads the set's four words on four consecutive cycles, whatever ``coef_ready`` does. Each word is taken from the memory output only in the cycle after its read, into the beat buffer of four 64-bit entries. The head entry drives the lane and takes beat 0. Entries 1 to 3 take beats 1 to 3, and the head takes each next beat when its beat is taken, straight from the memory output if that beat arrives in the same cycle. The stream's first read is in the cycle of ``stream_read``, as in release 1.5, so beat 0 is offered two cycles later and the beats follow on release 1.5's cycles. A beat that waits on ``coef_ready`` is never overwritten, since every word of the set is already in the buffer or on its way, and no later access reaches the buffer until beat 3 has been taken. No gate's enable reads ``coef_ready``. The head's gate is enabled from the registered state of the lane, and each entry's gate by a registered pulse that follows the stream's start.
+
+A firmware load reads the set's four words in four accesses and fills the eight staging words two at a time, each pair in the cycle after its read. A commit does the same, keeping each staged word whose valid bit is set, and then writes the four words in a burst of four consecutive cycles. Commands take the port in any cycle that no stream read uses. The stream keeps priority, except that a write burst, once started, runs to its end. A stream that becomes due during a burst therefore starts up to three cycles later than in release 1.5, and never reads a set that is partly written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Operation
+     - Port cycles and completion
+   * - Stream of set s
+     - Reads of words 4s to 4s + 3 in four consecutive cycles, beat 0 offered two cycles after the first
+   * - Load of set s
+     - Four reads, then one cycle for the last pair. Done 5 to 13 cycles after the bank takes the command
+   * - Commit of set s
+     - Four reads, one cycle, then four writes in a row. Done 9 to 17 cycles after the bank takes the command
+
+The upper bounds hold whatever ``coef_ready`` does. A stream holds the port for four cycles, and the next one needs both a new selection and the four beats of the last one taken. Selections are at least a sector of 256 cycles apart, so a pending set and one new selection, at most two stream bursts and 8 cycles of waiting, can meet one command.
+
+A core reset reaches the bank's command state and the staging words only after a write burst under way has finished, at most three cycles into a reset that lasts at least 8 cycles. The access that the reset cuts is answered with SLVERR as always, but the set in the bank is either wholly old or wholly new. A reset before the burst's first write leaves the set old. The streamer and the beat buffer take the reset at once.
+
+Memory model
+------------
+
+The kit's behavioural model of ``fakeram_256x64`` ORs the write data into the stored word. A set written over another would then read back as the OR of both, so that model cannot check a commit. The project's model writes the whole word. Like the kit's model, it gives an unknown read after an edge with the chip enable low, and it also gives an unknown read after a write, so that a design that took the output after either would fail in simulation.
 
 Verification
 ============

@@ -59,6 +59,9 @@ READER_REGISTERS = {
 BANK_COMMIT = 0
 BANK_LOAD = 1
 
+# bank memories by form: words, and staging words in a memory word
+BANK_FORMS = {"wide": (64, 8), "compact": (256, 2)}
+
 STIMULUS_BITS = 144
 WRITE_BITS = 80
 EXPECT_BITS = 64
@@ -289,9 +292,12 @@ class Sector:
 
 class Estimator:
     def __init__(self, phases=4, *, skew_reset, sample_delay_reset,
-                 reset_lead=RESET_LEAD_MIN, fill_margin=None):
+                 reset_lead=RESET_LEAD_MIN, fill_margin=None, bank_form="wide"):
         if not 2 <= phases <= 4:
             raise ValueError(f"CORRELATED_PHASES {phases} is outside 2 to 4")
+        if bank_form not in BANK_FORMS:
+            raise ValueError(f"bank form {bank_form} is neither wide nor compact")
+        self.bank_form = bank_form
         self.phases = phases
         self.skew_reset = skew_reset
         self.sample_delay_reset = sample_delay_reset
@@ -308,7 +314,8 @@ class Estimator:
         self.commit_pending = False
         self.floor = [0] * READERS
         self.current_set = [0] * READERS
-        self.bank = [[[None] * 8 for _ in range(64)] for _ in range(READERS)]
+        depth, halves = BANK_FORMS[bank_form]
+        self.bank = [[[None] * halves for _ in range(depth)] for _ in range(READERS)]
         self.staging = [[0] * 8 for _ in range(READERS)]
         self.staging_valid = [[False] * 8 for _ in range(READERS)]
 
@@ -395,13 +402,21 @@ class Estimator:
             return True
         return False
 
+    def bank_location(self, index, word):
+        # the wide bank holds a set in one word, the compact one beat b of
+        # set s in word 4s + b
+        if self.bank_form == "compact":
+            return 4 * index + word // 2, word % 2
+        return index, word
+
     def _bank_command(self, reader, index, operation):
-        stored = self.bank[reader][index]
         for word in range(8):
+            address, half = self.bank_location(index, word)
+            stored = self.bank[reader][address]
             if operation == BANK_LOAD:
-                self.staging[reader][word] = stored[word]
+                self.staging[reader][word] = stored[half]
             elif self.staging_valid[reader][word]:
-                stored[word] = self.staging[reader][word]
+                stored[half] = self.staging[reader][word]
         self.staging_valid[reader] = [False] * 8
 
     def _apply_shadows(self):
@@ -563,7 +578,10 @@ class Estimator:
             self.estimates.append(estimate)
 
     def _beats(self, reader, index):
-        words = self.bank[reader][index]
+        words = []
+        for word in range(8):
+            address, half = self.bank_location(index, word)
+            words.append(self.bank[reader][address][half])
         beats = []
         for beat in range(4):
             low, high = words[2 * beat], words[2 * beat + 1]

@@ -368,3 +368,40 @@ def test_case_files_are_up_to_date(tmp_path):
     assert generated == sorted(path.name for path in CASES.glob("*.mem"))
     for name in generated:
         assert (tmp_path / name).read_text() == (CASES / name).read_text(), name
+
+
+def compact_bank_after(commands):
+    estimator = model.Estimator(skew_reset=D_MIN, sample_delay_reset=generate_cases.L_MIN,
+                                bank_form="compact")
+    for name, data in commands:
+        assert estimator.write(model.register_address(name, 1), data)
+    return estimator
+
+
+def test_compact_bank_holds_beat_b_of_set_s_in_word_4s_plus_b():
+    words = [0x1000_0000 + w for w in range(8)]
+    estimator = compact_bank_after([(f"STAGE{w}", words[w]) for w in range(8)] + [("BANK_CMD", 5)])
+    for beat in range(4):
+        assert estimator.bank[1][4 * 5 + beat] == [words[2 * beat], words[2 * beat + 1]]
+    assert estimator.bank[1][4 * 5 - 1] == [None, None]
+    assert estimator.bank[1][4 * 6] == [None, None]
+    assert estimator._beats(1, 5) == tuple(words[2 * b + 1] << 32 | words[2 * b] for b in range(4))
+
+
+def test_compact_commit_keeps_words_not_staged():
+    full = [(f"STAGE{w}", 0x100 + w) for w in range(8)] + [("BANK_CMD", 9)]
+    estimator = compact_bank_after(full + [("STAGE3", 0xABC), ("BANK_CMD", 9), ("BANK_CMD", 0x109)])
+    assert estimator.staging[1] == [0x100, 0x101, 0x102, 0xABC, 0x104, 0x105, 0x106, 0x107]
+    assert estimator.bank[1][4 * 9 + 1] == [0x102, 0xABC]
+
+
+def test_both_bank_forms_stream_the_same_sets():
+    stimulus, writes, expected = model.read_case(CASES, generate_cases.CASES[0].name)
+    streamed = []
+    for form in ("wide", "compact"):
+        estimator = model.run(stimulus, writes, generate_cases.correlated_phases(PACKAGE),
+                              skew_reset=generate_cases.SKEW_LOWEST,
+                              sample_delay_reset=generate_cases.L_MIN, bank_form=form)
+        assert [estimate.word() for estimate in estimator.estimates] == expected
+        streamed.append(estimator.selections)
+    assert streamed[0] == streamed[1]
