@@ -36,6 +36,7 @@ include tools/measure.mk
 include tools/latency.mk
 include tools/scan.mk
 include tools/assertions.mk
+include tools/bank.mk
 
 levels = crosstrack_reader crosstrack_top
 
