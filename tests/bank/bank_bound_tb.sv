@@ -6,7 +6,7 @@ module bank_bound_tb;
 
   localparam int LOAD_BOUND = 13;
   localparam int COMMIT_BOUND = 17;
-  localparam int COMMAND_LATER_MOST = 9;
+  parameter int COMMAND_LATER_MOST = 9;
   localparam int RESET_CYCLES = 12;
   localparam int SWEEP_LAST = 12;
   localparam int RESET_SWEEP_FIRST = -2;

@@ -258,6 +258,9 @@ module bank_harness;
           fail("stream read before the last beat of the previous set was taken");
         end
         due = (pending_from > lane_free_from) ? pending_from : lane_free_from;
+        if (cycle < due) begin
+          fail($sformatf("stream started %0d cycles early", due - cycle));
+        end
         if (cycle - due > STREAM_LATE_MOST) begin
           fail($sformatf("stream started %0d cycles late", cycle - due));
         end
