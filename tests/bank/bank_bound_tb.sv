@@ -219,6 +219,24 @@ module bank_bound_tb;
     end
   end
 
+  // cycles from each reader's reset end to its bank's first command
+  wire [3:0] readers_reset_n = {dut.u_reader3.bank.rst_n, dut.u_reader2.bank.rst_n,
+                                dut.u_reader1.bank.rst_n, dut.u_reader0.bank.rst_n};
+  wire [3:0] readers_command = {dut.u_reader3.bank.command_valid, dut.u_reader2.bank.command_valid,
+                                dut.u_reader1.bank.command_valid, dut.u_reader0.bank.command_valid};
+  int  readers_release [4] = '{default: 0};
+  int  readers_gap [4] = '{default: -1};
+
+  always @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      if (readers_reset_n[r] !== 1'b1) begin
+        readers_release[r] = cycle + 1;
+      end else if (readers_command[r] === 1'b1 && readers_gap[r] < 0) begin
+        readers_gap[r] = cycle - readers_release[r];
+      end
+    end
+  end
+
   // reader 0's lane at the port: a beat on offer stays until taken
   bit          offer_pending = 1'b0;
   logic [63:0] offer_data;
@@ -696,6 +714,26 @@ module bank_bound_tb;
     end
   endtask
 
+  // a core reset alone, ending in either phase of axi_clk, then a BANK_CMD
+  // load to one reader in the first cycle after it, for each reader
+  task automatic first_commands();
+    int edges;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int r = 0; r < 4; r++) begin
+        while (axi_phase !== 1'(phase)) begin
+          wait_cycles(1);
+        end
+        rst_n = 1'b0;
+        wait_cycles(RESET_CYCLES);
+        rst_n = 1'b1;
+        readers_gap[r] = -1;
+        write_timed(reader_address(r, BANK_CMD), 32'h100 | 32'(COMMANDED), RESPONSE_OKAY, edges);
+        $display("core reset: a load to reader %0d presented in the first cycle after it reached the bank %0d cycles after the reader's reset ended",
+                 r, readers_gap[r]);
+      end
+    end
+  endtask
+
   initial begin
     power_on();
     write_set(STREAMED);
@@ -707,6 +745,7 @@ module bank_bound_tb;
     stream_sweep();
     axi_reset_held();
     core_reset_sweep();
+    first_commands();
 
     $display("FIGURE floor_write_axi %0d", floor_held);
     $display("FIGURE command_limit_axi %0d", command_limit);
