@@ -2,7 +2,7 @@
 Coefficient bank tests on the compact partition
 ===============================================
 
-The compact derivative streams each coefficient set from a four-entry buffer in front of a 256x64 single-port memory (architecture, section Compact derivative). Design review findings DR-36 to DR-39 each ask for a test of that bank, and ``tests/bank`` now holds one testbench for each. Three are unit benches around ``coefficient_bank`` and ``coefficient_streamer`` from the compact partition's file list, with the project's ``fakeram_256x64`` model, which gives an unknown read after a write. The bound test runs ``crosstrack_top`` with the compact partition's files and starts each stream by forcing the streamer's selection input in reader 0 for one cycle, because a sector through the estimator would take thousands of cycles. ``make bank-tests`` runs the four tests, and ``make bank-faults`` applies one fault patch per test to a copy of the bank under the build folder. Runs of 2026-12-23 on commit 12c94dd, four-state, with an empty ``HOME``. Both targets together took 6 s.
+The compact derivative streams each coefficient set from a four-entry buffer in front of a 256x64 single-port memory (architecture, section Compact derivative). Design review findings DR-36 to DR-39 each ask for a test of that bank, and ``tests/bank`` now holds one testbench for each. Three are unit benches around ``coefficient_bank`` and ``coefficient_streamer`` from the compact partition's file list, with the project's ``fakeram_256x64`` model, which gives an unknown read after a write. The bound test runs ``crosstrack_top`` with the compact partition's files and starts each stream by forcing the streamer's selection input in reader 0 for one cycle, because a sector through the estimator would take thousands of cycles. ``make bank-tests`` runs the five tests, and ``make bank-faults`` applies one fault patch per test to a copy of the bank under the build folder. Runs of 2026-12-23 on commit 12c94dd, four-state, with an empty ``HOME``. Both targets together took 6 s.
 
 Results
 =======
@@ -38,9 +38,9 @@ Results
      - fail, sets half new and half zero after a reset 7 or 8 cycles into a commit (4 errors)
    * - ``bank_reset_command_tb``
      - none
-     - FAIL
-     - none
-     - not run
+     - FAIL on the first bank, pass after its change
+     - ``reset_command.patch``: the command state held in reset for three cycles after the reset ends, as in the first bank
+     - fail, commands 0 to 2 cycles after the reset never done
 
 The unit benches share ``bank_harness``, which checks every run at the equalizer side and at the memory's pins. A beat on offer stays unchanged until taken, beats of a set follow back to back, and beat 0 is on offer exactly 2 cycles after the stream's first read. A stream reads its four words on consecutive cycles from word 4s. It starts in the cycle it is due, or at most 3 cycles later and only while a write burst holds the port. Write bursts are four whole words from word 4s, no write comes 3 or more cycles into a core reset, and a load or commit is done within 13 or 17 cycles of the bank taking it. Each check was seen to fail on a throwaway change to a copy of the bank or the streamer (a stream of three reads, a burst that starts inside a reset, a stream held during a command's reads, a beat counter that skips, a lane that drops a held beat, a streamer that reads a cycle early or with no set selected), and the bound test's limit fired with a stricter value of 3.
 
@@ -113,7 +113,24 @@ Commands after a core reset
    cycle 48 rst_n 1 reset_age 000 writing 0 state 1 command_valid 0 command_load 1 command_done 0 memory_enable 1
    cycle 52 rst_n 1 reset_age 000 writing 0 state 2 command_valid 0 command_load 1 command_done 1 memory_enable 0
 
-The load of cycle 38 is lost, and the one of cycle 47 is done in cycle 52. A register node waits for that done, so a lost command would stop the whole register port. From the AXI port the window is not met: the bound test presents a BANK_CMD load to each reader in the first cycle after a core reset, ending in either ``axi_clk`` phase, and it reaches reader 3's bank 8 cycles and reader 0's 11 cycles after the reader's reset ends. The test stays in and fails, and ``bank_commit_reset_tb`` waits out those three cycles before its load. The RTL is unchanged.
+The load of cycle 38 is lost, and the one of cycle 47 is done in cycle 52. A register node waits for that done, so a lost command would stop the whole register port. From the AXI port the window is not met: the bound test presents a BANK_CMD load to each reader in the first cycle after a core reset, ending in either ``axi_clk`` phase, and it reaches reader 3's bank 8 cycles and reader 0's 11 cycles after the reader's reset ends. ``bank_commit_reset_tb`` waits out those three cycles before its load.
+
+The bank was then changed so that the reset's age holds the command state only while ``rst_n`` is low, which still clears a burst flag that is unknown from power-up three cycles into the reset. The test passes on the changed bank and now runs in ``make bank-tests``, and ``reset_command.patch`` restores the first form, on which it fails:
+
+::
+
+   held_beat      pass   0.14 s
+   bound          pass   0.71 s
+   commit_stream  pass   0.12 s
+   commit_reset   pass   0.08 s
+   reset_command  pass   0.04 s
+   held_beat      clean pass fault FAIL caught
+   bound          clean pass fault FAIL caught
+   commit_stream  clean pass fault FAIL caught
+   commit_reset   clean pass fault FAIL caught
+   reset_command  clean pass fault FAIL caught
+
+The other four fault patches were written again for the changed lines around them, with the same changes.
 
 Not checked
 ===========

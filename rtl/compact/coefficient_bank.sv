@@ -36,6 +36,7 @@ module coefficient_bank
   command_state_t        state;
   logic                  bank_reset;
   logic [2:0]            reset_age;
+  logic                  command_reset;
   logic                  load_held;
   logic [1:0]            command_word;
   logic                  command_read;
@@ -70,11 +71,14 @@ module coefficient_bank
   // bank never keeps a set that is half new.
   assign bank_reset = ~rst_n & ~writing;
 
-  // three cycles into a reset no burst can still run, which also clears a
-  // burst flag that is unknown from power-up
+  // Three cycles into a reset no burst can still run, which also clears a
+  // burst flag that is unknown from power-up. The age acts only while the
+  // reset lasts, so a command in the first cycle after it is taken.
   always_ff @(posedge clk) begin
     reset_age <= {reset_age[1:0], ~rst_n};
   end
+
+  assign command_reset = bank_reset | (~rst_n & reset_age[2]);
 
   // stream reads: four words on consecutive cycles from the start
   always_ff @(posedge clk) begin
@@ -107,7 +111,7 @@ module coefficient_bank
   assign command_done = ((state == COMMAND_MERGE) & load_held) | (writing & (write_word == 2'd3));
 
   always_ff @(posedge clk) begin
-    if (bank_reset | reset_age[2]) begin
+    if (command_reset) begin
       state <= COMMAND_IDLE;
       load_held <= 1'b0;
       last_set <= '0;
