@@ -18,7 +18,7 @@ bank_unit_files := $(bank_cells) \
 bank_top_files := $(bank_cells) $(bank_partition) $(bank_top) $(bank_models) tb/crosstrack_bench_pkg.sv tb/axi_master.sv
 
 # each bench, its sources and the fault that it must catch
-bank_benches = held_beat bound commit_stream commit_reset
+bank_benches = held_beat bound commit_stream commit_reset reset_command
 bank_files.held_beat = $(bank_unit_files)
 bank_files.bound = $(bank_top_files)
 bank_files.commit_stream = $(bank_unit_files)
