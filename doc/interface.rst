@@ -514,6 +514,8 @@ Coefficient bank
 
 A set is eight 32-bit words, and word w is bits [32w+31:32w] of the bank's 256-bit word. Firmware writes the words it wants to change into STAGE0 to STAGE7, then writes BANK_CMD with the set number and operation 0. The commit reads the set, replaces the words whose valid bit is set, writes the set back and clears every valid bit, so words not staged keep their value. A load (operation 1) reads the set into the staging words and clears the valid bits, after which firmware reads the set back through STAGE0 to STAGE7. A BANK_CMD write is answered only after its operation has finished.
 
+In the compact derivative (``crosstrack_reader_compact``) the bank is a memory of 256 words of 64 bits, and set s, beat b is its word 4s + b. Registers, fields and the order of operations are the same. A load takes four reads and a commit four reads and four writes, so a command takes longer, but it never waits for ``coef_ready``. The bank finishes a load within 13 core cycles and a commit within 17 of taking it, whatever ``coef_ready`` does, and a BANK_CMD write is answered at most 9 ``axi_clk`` cycles later than a write to another register of the same reader would be. At reader 0, whose requests cross every partition, that is 20 cycles from the first ``axi_clk`` edge at which the write is offered, against 11 for a FLOOR write. A stream that becomes due while a commit writes its set starts up to 3 cycles later than it would have, and carries the new contents.
+
 Where requests meet
 ===================
 
@@ -561,6 +563,12 @@ Where requests meet
      - The streaming read goes first, so a set streamed from that read carries the old contents. The command follows.
    * - Bank commit to a set that is on the lanes or pending
      - A set already in the beat register goes out as it was read. A pending set is read from the bank only later, and then carries the committed contents.
+   * - Compact derivative: bank command and a stream read on the same cycle
+     - The stream's four reads go first, so a set streamed from them carries the old contents, and the command follows. A commit whose write burst has started keeps the port for its four writes, and the stream starts after them, up to 3 cycles late, with the new contents. No set on the lanes is ever mixed from two versions.
+   * - Compact derivative: bank command with a beat waiting on ``coef_ready``
+     - The command runs. The beats still to come are already in the beat buffer, so they carry the streamed set. The command is answered within the bound of Coefficient bank.
+   * - Compact derivative: core reset during a commit's write burst
+     - The burst finishes its four writes before the bank takes the reset, so the set is wholly new. A reset before the first write leaves it wholly old. The access is answered with SLVERR.
    * - New estimate while a set is still streaming
      - The set in progress always finishes all four beats. The new selection becomes the pending set, and a newer selection overwrites it. The bank is read for the pending set only after beat 3 has left the beat register.
    * - Estimate with keep while a set is streaming or pending
