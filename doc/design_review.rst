@@ -263,3 +263,33 @@ The plan for release 1.5, the 1.1 GHz part laid out again for less power as a dr
      - The plan's list of gated registers was wrong, and gating the offset stage's passed value, which loads every cycle, would change what the register holds, so a check that matches registers would fail.
      - The candidates come from the measured breakdown (`Power breakdown of release 1.3 <../runs/power_01.rst>`__), and the specification (Power) lists the gated registers and why. No gate changes what a register holds, because each gate's enable is the registers' existing load condition. The offset stage's passed value is not gated.
      - The equivalence checker proves both levels' synthesized netlists equal to release 1.3's RTL with the memory gates added by ``eco/release_1_3_memory_gates.patch`` (``make equivalence-release``, in CI), as recorded in `Equivalence of the clock gates with release 1.3 <../runs/equivalence_02.rst>`__.
+
+Compact derivative plan
+=======================
+
+The plan for the compact derivative, the 1.1 GHz design with the coefficient bank on a 256x64 memory and both levels laid out again in smaller outlines beside release 1.5, was read for faults between its parts before the work began. The locked testbench meets none of these cases, since every bank command in its vectors comes before the stream starts. The four findings and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 30 30
+
+   * - Id
+     - Failing case
+     - What the plan does now
+     - Covered by
+   * - DR-36
+     - With one 64-bit register after the memory, beats leave back to back only if word b + 2 is read in the cycle that beat b is taken. A load or a commit's merge read while beat 2 waits on a low ``coef_ready`` overwrites the memory output, and beat 3 carries a word of another set. Holding the output instead needs a chip enable or gate enable that reads ``coef_ready``, or an edge with the chip enable low, which the kit's model answers with an unknown read.
+     - A set streams from a buffer of four 64-bit entries, filled by four reads on consecutive cycles whatever ``coef_ready`` does, each entry taking the memory output only in the cycle after its read. No gate's enable reads ``coef_ready``. The project's memory model gives an unknown read after an edge with the chip enable low (specification, Compact derivative).
+     - ``bank_held_beat_tb`` (``make bank-tests``, in CI): reader 0's beat 0, 1, 2 or 3 held while a load and a commit of another set run, in 76 cases, each set received exactly. Seen to fail on ``tests/bank/faults/held_beat.patch`` (``make bank-faults``, in CI). The power goal of the compact partition's sign-off at the workload (`Coefficient bank tests on the compact partition <../runs/bank_tests_01.rst>`__).
+   * - DR-37
+     - If commits waited for a stream's last beat, a commit to reader 0 with ``coef_ready[0]`` held low would never finish. A BANK_CMD write is answered only when its operation has finished, and the AXI port handles one access at a time, so the whole register port would stop, also after an AXI reset.
+     - A stream holds the port for its four reads only. A load finishes within 13 core cycles and a commit within 17 of the bank taking it, and the interface states the bound at the AXI port (Interface, Coefficient bank).
+     - ``bank_bound_tb`` on the top with the compact partitions: with ``coef_ready[0]`` low and a beat on offer, a commit at most 19 and a load at most 17 ``axi_clk`` cycles against a bound of 20 (a FLOOR write takes 11), a STATUS read behind a commit 22 against 27, the bank within 13 and 17 core cycles, an AXI reset during a held commit, and an access in the first cycle after it. Seen to fail on ``bound.patch``, a commit that waits for the lane to drain.
+   * - DR-38
+     - A stream that becomes due after a commit of the same set has written two of its four words takes the port by priority and reads two new words and two old ones, a set that firmware never wrote.
+     - A commit's write burst, once started, finishes before any stream read, and the stream starts at most three cycles later than in release 1.5 (Interface, Where requests meet).
+     - ``bank_commit_stream_tb``: a stream of set 12 selected in every cycle from 3 before to 20 after a commit of the same set gave 72 whole sets, 27 old and 45 new, and no stream more than 3 cycles late. Seen to fail on ``commit_stream.patch``, a stream that interrupts the burst.
+   * - DR-39
+     - A core reset after two of a commit's four writes leaves the set half new in the bank, which no reset clears, so every later stream of that set is mixed.
+     - A write burst under way finishes before the bank's command state and staging words take the reset, at most three cycles into a reset of at least 8. The access is still answered with SLVERR.
+     - ``bank_commit_reset_tb``: core resets of 8 and 12 cycles 0 to 12 cycles after a commit, each set then wholly old (14) or new (12), no write 3 or more cycles into a reset. Seen to fail on ``commit_reset.patch``. ``bank_reset_command_tb`` found that the first form of the bank dropped a command in the three cycles after a reset, and passes on the changed bank.
