@@ -168,31 +168,39 @@ reference_files.crosstrack_top = $(call memory_gates_files,$(call top_files_rele
 reference_macros.crosstrack_reader = $(reader_macros)
 reference_macros.crosstrack_top = $(top_macros)
 reference_blackbox.crosstrack_top = crosstrack_reader
-release_equivalence_dir = $(realpath $(BUILD_DIR))/$(1)/eqcheck_release
+equivalence_run_dir = $(realpath $(BUILD_DIR))/$(1)/$(2)
 
-# $(1) level
-define equivalence_release
-.PHONY: equivalence-release-$(1)
+# $(1) level, $(2) target, $(3) its folder, $(4) reference sources,
+# $(5) netlist, whose stages folder lies beside it
+define equivalence_run
+.PHONY: $(2)
 
-equivalence-release-$(1): $$(EQCHECK_RELEASE_NETLIST.$(1)) $$(memory_gates_copies)
+$(2): $(5) $(4)
 	test -n "$$(realpath $$(BUILD_DIR))"
-	rm -rf $$(call release_equivalence_dir,$(1))
-	mkdir -p $$(call release_equivalence_dir,$(1))/in
+	rm -rf $$(call equivalence_run_dir,$(1),$(3))
+	mkdir -p $$(call equivalence_run_dir,$(1),$(3))/in
 	SYNTH_TOP=$(1) \
-	SYNTH_FILES="$$(reference_files.$(1))" \
+	SYNTH_FILES="$(4)" \
 	SYNTH_MACROS="$$(reference_macros.$(1))" \
 	SYNTH_BLACKBOX="$$(reference_blackbox.$(1))" \
 	REFERENCE_REMOVED_PORTS="" \
-	REFERENCE_OUT=$$(call release_equivalence_dir,$(1)) \
+	REFERENCE_OUT=$$(call equivalence_run_dir,$(1),$(3)) \
 	REFERENCE_BUDGET=$$(EQCHECK_RELEASE_BUDGET) \
 	SYNTH_THREADS=$$(EQCHECK_THREADS) \
-	gatesyn tools/reference.tcl > $$(call release_equivalence_dir,$(1))/reference.log 2>&1 || { tail -40 $$(call release_equivalence_dir,$(1))/reference.log; exit 1; }
-	cp $$(EQCHECK_RELEASE_NETLIST.$(1)) $$(call release_equivalence_dir,$(1))/in/net.v
-	cp -rL $$(dir $$(EQCHECK_RELEASE_NETLIST.$(1)))stages $$(call release_equivalence_dir,$(1))/in/stages
-	cd $$(call release_equivalence_dir,$(1)) && eqcheck --config job.yaml
+	gatesyn tools/reference.tcl > $$(call equivalence_run_dir,$(1),$(3))/reference.log 2>&1 || { tail -40 $$(call equivalence_run_dir,$(1),$(3))/reference.log; exit 1; }
+	cp $(5) $$(call equivalence_run_dir,$(1),$(3))/in/net.v
+	cp -rL $$(dir $(5))stages $$(call equivalence_run_dir,$(1),$(3))/in/stages
+	cd $$(call equivalence_run_dir,$(1),$(3)) && eqcheck --config job.yaml
 endef
 
-$(foreach level,crosstrack_reader crosstrack_top,$(eval $(call equivalence_release,$(level))))
+$(foreach level,crosstrack_reader crosstrack_top,$(eval $(call equivalence_run,$(level),equivalence-release-$(level),eqcheck_release,$(reference_files.$(level)),$(EQCHECK_RELEASE_NETLIST.$(level)))))
+
+# The top's synthesized netlist, which release 1.5 and the compact
+# derivative both lay out, against the current top RTL, the partition a
+# black box. Another netlist can be given, with its stages folder beside it.
+EQCHECK_TOP_NETLIST ?= $(BUILD_DIR)/crosstrack_top/synth.v
+
+$(eval $(call equivalence_run,crosstrack_top,equivalence-top,eqcheck_top,$(top_files),$(EQCHECK_TOP_NETLIST)))
 
 .PHONY: equivalence-release
 
