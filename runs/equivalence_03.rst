@@ -19,8 +19,8 @@ The compact derivative's top lays out the top's synthesized netlist of release 1
 
 ::
 
-   [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ... boxes, compared at their pins alone: 6
-   [eqcheck] Found difference for PO: u_reader3.east_bcast_commit_pending (index 0)
-   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ... boxes, compared at their pins alone: 6
+   Found difference for PO: u_reader3.east_bcast_commit_pending (index 0)
+   Verdict: NOT-EQUIVALENT (exit 1)
 
 The bad netlist was given as ``EQCHECK_TOP_NETLIST``, with the stages folder copied beside it. The compact partition's netlist is proved equal to its RTL by sign-off's own equivalence check in each sign-off run of ``crosstrack_reader_compact``.
