@@ -15,9 +15,12 @@ platform_dir = $(FLOW_HOME)/platforms/asap7
 # 1.3 is a metal-only change of the routed release-1.2 top. The _1250 builds
 # are the 1.25 GHz grade, laid out from release 1.3's synthesis against
 # constraints of their own, and the _1_5 builds the 1.1 GHz part laid out
-# again from the current RTL for less power.
+# again from the current RTL for less power. The _compact builds are the
+# compact derivative of release 1.5, its partition synthesized from the
+# compact RTL and its top from release 1.5's netlist.
 layout_builds = crosstrack_reader crosstrack_top crosstrack_reader_1_2 crosstrack_top_1_2 crosstrack_top_1_3 \
-	crosstrack_reader_1250 crosstrack_top_1250 crosstrack_reader_1_5 crosstrack_top_1_5
+	crosstrack_reader_1250 crosstrack_top_1250 crosstrack_reader_1_5 crosstrack_top_1_5 \
+	crosstrack_reader_compact crosstrack_top_compact
 level.crosstrack_reader = crosstrack_reader
 level.crosstrack_top = crosstrack_top
 level.crosstrack_reader_1_2 = crosstrack_reader
@@ -27,6 +30,8 @@ level.crosstrack_reader_1250 = crosstrack_reader
 level.crosstrack_top_1250 = crosstrack_top
 level.crosstrack_reader_1_5 = crosstrack_reader
 level.crosstrack_top_1_5 = crosstrack_top
+level.crosstrack_reader_compact = crosstrack_reader
+level.crosstrack_top_compact = crosstrack_top
 variant.crosstrack_reader = base
 variant.crosstrack_top = base
 variant.crosstrack_reader_1_2 = release_1_2
@@ -36,6 +41,8 @@ variant.crosstrack_reader_1250 = grade_1250
 variant.crosstrack_top_1250 = grade_1250
 variant.crosstrack_reader_1_5 = release_1_5
 variant.crosstrack_top_1_5 = release_1_5
+variant.crosstrack_reader_compact = compact
+variant.crosstrack_top_compact = compact
 config.crosstrack_reader = flow/crosstrack_reader/config.mk
 config.crosstrack_top = flow/crosstrack_top/config.mk
 config.crosstrack_reader_1_2 = flow/crosstrack_reader/release_1_2.mk
@@ -45,31 +52,39 @@ config.crosstrack_reader_1250 = flow/crosstrack_reader/grade_1250.mk
 config.crosstrack_top_1250 = flow/crosstrack_top/grade_1250.mk
 config.crosstrack_reader_1_5 = flow/crosstrack_reader/release_1_5.mk
 config.crosstrack_top_1_5 = flow/crosstrack_top/release_1_5.mk
+config.crosstrack_reader_compact = flow/crosstrack_reader/compact.mk
+config.crosstrack_top_compact = flow/crosstrack_top/compact.mk
 
 # the constraints of each build, by the name of the level's SDC, and the
 # core clock period that they set, in ps
 constraint_set = $(or $(constraint_set.$(1)),$(level.$(1)))
 constraint_set.crosstrack_reader_1250 = crosstrack_reader_1250
 constraint_set.crosstrack_top_1250 = crosstrack_top_1250
+constraint_set.crosstrack_reader_compact = crosstrack_reader_compact
 core_period = $(or $(shell sed -n -e 's/^set period \([0-9.]*\)$$/\1/p' \
 	-e 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' $(CONSTRAINTS_DIR)/$(call constraint_set,$(1)).sdc), \
 	$(error no core clock period in $(CONSTRAINTS_DIR)/$(call constraint_set,$(1)).sdc))
 
 # The build that every later target reads, per level, and the build whose
 # placement and scan chains it has, in the speed grade that GRADE names:
-# 1100 is release 1.5, 1250 the 1.25 GHz grade. Release 1.3's builds are the
-# reference that release 1.5 replaces.
+# 1100 is release 1.5, 1250 the 1.25 GHz grade and compact the compact
+# derivative. Release 1.3's builds are the reference that release 1.5
+# replaces.
 GRADE ?= 1100
-$(if $(filter-out 1100 1250,$(GRADE)),$(error GRADE is 1100 or 1250, not $(GRADE)))
-grade_suffix = $(if $(filter 1250,$(GRADE)),_1250)
-current.crosstrack_reader = $(if $(grade_suffix),crosstrack_reader_1250,crosstrack_reader_1_5)
-current.crosstrack_top = $(if $(grade_suffix),crosstrack_top_1250,crosstrack_top_1_5)
+$(if $(filter-out 1100 1250 compact,$(GRADE)),$(error GRADE is 1100, 1250 or compact, not $(GRADE)))
+grade_suffix = $(if $(filter 1250 compact,$(GRADE)),_$(GRADE))
+grade_build.1100 = _1_5
+grade_build.1250 = _1250
+grade_build.compact = _compact
+current.crosstrack_reader = crosstrack_reader$(grade_build.$(GRADE))
+current.crosstrack_top = crosstrack_top$(grade_build.$(GRADE))
 placed_build.crosstrack_reader = $(current.crosstrack_reader)
 placed_build.crosstrack_top = $(current.crosstrack_top)
 
-# the synthesis of each grade's RTL: release 1.5's is the current one
-synth_netlist.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader/$(if $(grade_suffix),release_1_3/)synth.v
-synth_netlist.crosstrack_top = $(BUILD_DIR)/crosstrack_top/$(if $(grade_suffix),release_1_3/)synth.v
+# the synthesis of each grade's RTL: release 1.5's is the current one, and
+# the compact derivative's partition has its own
+synth_netlist.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader/$(if $(filter 1250,$(GRADE)),release_1_3/)$(if $(filter compact,$(GRADE)),compact/)synth.v
+synth_netlist.crosstrack_top = $(BUILD_DIR)/crosstrack_top/$(if $(filter 1250,$(GRADE)),release_1_3/)synth.v
 
 # work, result and log folders of one build
 work_dir = $(build_root)/$(level.$(1))/layout
@@ -87,6 +102,8 @@ layout_netlist.crosstrack_reader_1250 = $(BUILD_DIR)/crosstrack_reader/release_1
 layout_netlist.crosstrack_top_1250 = $(BUILD_DIR)/crosstrack_top/release_1_3/synth.v
 layout_netlist.crosstrack_reader_1_5 = $(BUILD_DIR)/crosstrack_reader/synth.v
 layout_netlist.crosstrack_top_1_5 = $(BUILD_DIR)/crosstrack_top/synth.v
+layout_netlist.crosstrack_reader_compact = $(BUILD_DIR)/crosstrack_reader/compact/synth.v
+layout_netlist.crosstrack_top_compact = $(BUILD_DIR)/crosstrack_top/synth.v
 layout_synth.crosstrack_reader = crosstrack_reader.release_1_3.synth
 layout_synth.crosstrack_top = crosstrack_top.release.synth
 layout_synth.crosstrack_reader_1_2 = crosstrack_reader.release_1_3.synth
@@ -95,6 +112,8 @@ layout_synth.crosstrack_reader_1250 = crosstrack_reader.release_1_3.synth
 layout_synth.crosstrack_top_1250 = crosstrack_top.release_1_3.synth
 layout_synth.crosstrack_reader_1_5 = crosstrack_reader.synth
 layout_synth.crosstrack_top_1_5 = crosstrack_top.synth
+layout_synth.crosstrack_reader_compact = crosstrack_reader_compact.synth
+layout_synth.crosstrack_top_compact = crosstrack_top.synth
 routed_dir.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader
 routed_dir.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_0
 routed_dir.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/release_1_2
@@ -104,6 +123,8 @@ routed_dir.crosstrack_reader_1250 = $(BUILD_DIR)/crosstrack_reader/grade_1250
 routed_dir.crosstrack_top_1250 = $(BUILD_DIR)/crosstrack_top/grade_1250
 routed_dir.crosstrack_reader_1_5 = $(BUILD_DIR)/crosstrack_reader/release_1_5
 routed_dir.crosstrack_top_1_5 = $(BUILD_DIR)/crosstrack_top/release_1_5
+routed_dir.crosstrack_reader_compact = $(BUILD_DIR)/crosstrack_reader/compact
+routed_dir.crosstrack_top_compact = $(BUILD_DIR)/crosstrack_top/compact
 final_variant.crosstrack_reader = base
 final_variant.crosstrack_top = eco
 final_variant.crosstrack_reader_1_2 = release_1_2
@@ -113,6 +134,8 @@ final_variant.crosstrack_reader_1250 = grade_1250
 final_variant.crosstrack_top_1250 = grade_1250
 final_variant.crosstrack_reader_1_5 = release_1_5
 final_variant.crosstrack_top_1_5 = release_1_5
+final_variant.crosstrack_reader_compact = compact
+final_variant.crosstrack_top_compact = compact
 final_stamp.crosstrack_reader = crosstrack_reader.finish
 final_stamp.crosstrack_top = crosstrack_top.eco_finish
 final_stamp.crosstrack_reader_1_2 = crosstrack_reader_1_2.finish
@@ -122,6 +145,8 @@ final_stamp.crosstrack_reader_1250 = crosstrack_reader_1250.finish
 final_stamp.crosstrack_top_1250 = crosstrack_top_1250.finish
 final_stamp.crosstrack_reader_1_5 = crosstrack_reader_1_5.finish
 final_stamp.crosstrack_top_1_5 = crosstrack_top_1_5.finish
+final_stamp.crosstrack_reader_compact = crosstrack_reader_compact.finish
+final_stamp.crosstrack_top_compact = crosstrack_top_compact.finish
 final_results_dir = $(call work_dir,$(1))/results/asap7/$(level.$(1))/$(final_variant.$(1))
 
 # the folder of each build's finished copies: the top's release 1.1 is the
@@ -135,6 +160,8 @@ final_dir.crosstrack_reader_1250 = $(BUILD_DIR)/crosstrack_reader/grade_1250
 final_dir.crosstrack_top_1250 = $(BUILD_DIR)/crosstrack_top/grade_1250
 final_dir.crosstrack_reader_1_5 = $(BUILD_DIR)/crosstrack_reader/release_1_5
 final_dir.crosstrack_top_1_5 = $(BUILD_DIR)/crosstrack_top/release_1_5
+final_dir.crosstrack_reader_compact = $(BUILD_DIR)/crosstrack_reader/compact
+final_dir.crosstrack_top_compact = $(BUILD_DIR)/crosstrack_top/compact
 
 # the partition build whose views and GDS a top build reads
 partition.crosstrack_top = crosstrack_reader
@@ -142,6 +169,7 @@ partition.crosstrack_top_1_2 = crosstrack_reader_1_2
 partition.crosstrack_top_1_3 = crosstrack_reader_1_2
 partition.crosstrack_top_1250 = crosstrack_reader_1250
 partition.crosstrack_top_1_5 = crosstrack_reader_1_5
+partition.crosstrack_top_compact = crosstrack_reader_compact
 
 # The netlist comes from synthesis, so the flow's own synthesis is skipped,
 # its two outputs put in place, and -o keeps make from rebuilding them. The
@@ -189,7 +217,9 @@ $(sample_buffer_lef): $(platform_dir)/lef/fakeregfile_128x64.lef
 # views that a DEF of each level needs outside the layout tool
 cell_lefs = $(platform_dir)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(platform_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-reader_lefs = $(cell_lefs) $(sample_buffer_lef) $(platform_dir)/lef/fakeram7_64x256.lef
+# the coefficient bank's memory in the grade
+bank_macro = $(if $(filter compact,$(GRADE)),fakeram_256x64,fakeram7_64x256)
+reader_lefs = $(cell_lefs) $(sample_buffer_lef) $(platform_dir)/lef/$(bank_macro).lef
 top_lefs = $(cell_lefs) $(platform_dir)/lef/fakeram7_256x32.lef $(final_dir.$(current.crosstrack_reader))/crosstrack_reader.lef
 
 # the folder of each build's placed DEF and netlist
@@ -202,8 +232,11 @@ folder.crosstrack_reader_1250 = $(BUILD_DIR)/crosstrack_reader/grade_1250
 folder.crosstrack_top_1250 = $(BUILD_DIR)/crosstrack_top/grade_1250
 folder.crosstrack_reader_1_5 = $(BUILD_DIR)/crosstrack_reader/release_1_5
 folder.crosstrack_top_1_5 = $(BUILD_DIR)/crosstrack_top/release_1_5
+folder.crosstrack_reader_compact = $(BUILD_DIR)/crosstrack_reader/compact
+folder.crosstrack_top_compact = $(BUILD_DIR)/crosstrack_top/compact
 
 .PHONY: place-reader place-top release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 grade-1250 place-reader-1250 route-reader-1250 abstract-reader timing-reader timing-top \
+	grade-compact place-reader-compact route-reader-compact place-top-compact \
 	route-reader views-reader route-top views-top \
 	check-floorplan-reader check-floorplan-top picture-reader picture-top ci-place-reader
 
@@ -268,6 +301,8 @@ $(eval $(call layout_stamps,crosstrack_reader_1250))
 $(eval $(call layout_stamps,crosstrack_top_1250,crosstrack_reader_1250.views))
 $(eval $(call layout_stamps,crosstrack_reader_1_5))
 $(eval $(call layout_stamps,crosstrack_top_1_5,crosstrack_reader_1_5.views))
+$(eval $(call layout_stamps,crosstrack_reader_compact))
+$(eval $(call layout_stamps,crosstrack_top_compact,crosstrack_reader_compact.views))
 
 # Layout stages of one build. Each runs the flow's stages unconditionally
 # from the database that the stage before saved, so make alone decides what
@@ -340,10 +375,11 @@ $(eval $(call layout_stages,crosstrack_reader,$(sample_buffer_lef)))
 $(eval $(call layout_stages,crosstrack_reader_1_2,$(sample_buffer_lef)))
 $(eval $(call layout_stages,crosstrack_reader_1250,$(sample_buffer_lef)))
 $(eval $(call layout_stages,crosstrack_reader_1_5,$(sample_buffer_lef)))
-$(foreach build,crosstrack_reader crosstrack_reader_1_2 crosstrack_reader_1250 crosstrack_reader_1_5,$(eval $(call views_rule,$(build))))
-$(foreach build,crosstrack_top crosstrack_top_1_2 crosstrack_top_1250 crosstrack_top_1_5, \
+$(eval $(call layout_stages,crosstrack_reader_compact,$(sample_buffer_lef)))
+$(foreach build,crosstrack_reader crosstrack_reader_1_2 crosstrack_reader_1250 crosstrack_reader_1_5 crosstrack_reader_compact,$(eval $(call views_rule,$(build))))
+$(foreach build,crosstrack_top crosstrack_top_1_2 crosstrack_top_1250 crosstrack_top_1_5 crosstrack_top_compact, \
 	$(eval $(call layout_stages,$(build),$(call level_views,$(partition.$(build))),$(final_dir.$(partition.$(build)))/final.def)))
-$(foreach build,crosstrack_top crosstrack_top_1_2 crosstrack_top_1250 crosstrack_top_1_5,$(eval $(call views_rule,$(build))))
+$(foreach build,crosstrack_top crosstrack_top_1_2 crosstrack_top_1250 crosstrack_top_1_5 crosstrack_top_compact,$(eval $(call views_rule,$(build))))
 
 # The top's release 1.1 is an ECO that sources every change file in
 # eco/changes, in name order, on the routed release-1.0 database, then
@@ -421,6 +457,10 @@ release-1.2: $(final_dir.crosstrack_reader_1_2)/final.def $(final_dir.crosstrack
 release-1.3: $(final_dir.crosstrack_top_1_3)/final.def
 release-1.4 grade-1250: $(final_dir.crosstrack_reader_1250)/final.def $(final_dir.crosstrack_top_1250)/final.def
 release-1.5: $(final_dir.crosstrack_reader_1_5)/final.def $(final_dir.crosstrack_top_1_5)/final.def
+grade-compact: $(final_dir.crosstrack_reader_compact)/final.def $(final_dir.crosstrack_top_compact)/final.def
+place-reader-compact: $(folder.crosstrack_reader_compact)/placed.def
+route-reader-compact: $(final_dir.crosstrack_reader_compact)/final.def
+place-top-compact: $(folder.crosstrack_top_compact)/placed.def
 place-reader-1250: $(folder.crosstrack_reader_1250)/placed.def
 route-reader-1250: $(final_dir.crosstrack_reader_1250)/final.def
 place-reader: $(folder.$(current.crosstrack_reader))/placed.def

@@ -3,7 +3,7 @@ SIM_THREADS ?= 4
 LATENCY_PERIOD_NS ?= $(shell echo $(call core_period,$(current.crosstrack_top)) | awk '{ print $$1 / 1000 }')
 
 latency_dir = $(BUILD_DIR)/measure$(grade_suffix)/latency
-latency_models = models/fakeram7_256x32.sv models/fakeram7_64x256.sv models/fakeregfile_128x64.sv
+latency_models = models/fakeram7_256x32.sv models/$(bank_macro).sv models/fakeregfile_128x64.sv
 latency_bench = tb/crosstrack_bench_pkg.sv tb/axi_master.sv tb/latency_tb.sv
 cell_models = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 

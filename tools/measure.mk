@@ -13,7 +13,7 @@ cell_libraries = $(foreach vt,LVT RVT SLVT, \
 	$(nldm_dir)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
 	$(nldm_dir)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 slow_libraries.crosstrack_reader = $(call cell_libraries,SS) \
-	$(nldm_dir)/fakeregfile_128x64.lib $(nldm_dir)/fakeram7_64x256.lib
+	$(nldm_dir)/fakeregfile_128x64.lib $(nldm_dir)/$(bank_macro).lib
 slow_libraries.crosstrack_top = $(call top_slow_libraries,$(current.crosstrack_reader))
 top_slow_libraries = $(call cell_libraries,SS) $(nldm_dir)/fakeram7_256x32.lib $(final_dir.$(1))/crosstrack_reader_slow.lib
 
@@ -66,9 +66,14 @@ measure-channels:
 # The partition's own arrivals first, which the top adds to its arrival at
 # each partition's clock pin. The mean arrival at each port group's registers
 # must stay within 10 ps of the reference release's, whose final layouts are
-# measured first. The 1.25 GHz grade has no reference.
-reference_build.crosstrack_reader = $(if $(grade_suffix),,crosstrack_reader_1_2)
-reference_build.crosstrack_top = $(if $(grade_suffix),,crosstrack_top_1_3)
+# measured first: release 1.3's for release 1.5, and release 1.5's for the
+# compact derivative. The 1.25 GHz grade has no reference.
+reference_build.crosstrack_reader = $(reference_build.$(GRADE).crosstrack_reader)
+reference_build.crosstrack_top = $(reference_build.$(GRADE).crosstrack_top)
+reference_build.1100.crosstrack_reader = crosstrack_reader_1_2
+reference_build.1100.crosstrack_top = crosstrack_top_1_3
+reference_build.compact.crosstrack_reader = crosstrack_reader_1_5
+reference_build.compact.crosstrack_top = crosstrack_top_1_5
 reference_dir = $(MEASURE_DIR)/$(reference_build.crosstrack_top)
 
 # $(1) partition build, $(2) top build, $(3) and $(4) the functions that give

@@ -7,7 +7,7 @@ SCAN_PLUSARGS ?=
 scan_chains = $(call reports_dir,$(placed_build.$(1)))/scan_chains.txt
 SCAN_READER_CHAINS ?= $(call scan_chains,crosstrack_reader)
 SCAN_TOP_CHAINS ?= $(call scan_chains,crosstrack_top)
-scan_models = models/fakeram7_256x32.sv models/fakeram7_64x256.sv models/fakeregfile_128x64.sv
+scan_models = models/fakeram7_256x32.sv models/$(bank_macro).sv models/fakeregfile_128x64.sv
 scan_cells = $(latency_dir)/cells.v
 
 .PHONY: scan-shift scan-shift-reader scan-shift-top

@@ -5,6 +5,7 @@ design_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 
 reader_files := $(call design_key,crosstrack_reader,files)
 top_files := $(call design_key,crosstrack_top,files)
+compact_files := $(call design_key,crosstrack_reader_compact,files)
 
 # Each older release is built from its own RTL. Release 1.3's form of the
 # whole design is a copy of the current files with a reverse patch, release
@@ -43,7 +44,7 @@ endef
 
 $(foreach release,$(releases),$(eval $(call release_rtl,$(release))))
 
-.PHONY: synth synth-reader synth-top synth-1.3 rtl-1.3
+.PHONY: synth synth-reader synth-top synth-1.3 rtl-1.3 synth-compact
 
 synth: synth-reader synth-top synth-1.3
 synth-reader: $(BUILD_DIR)/crosstrack_reader/synth.v
@@ -51,12 +52,18 @@ synth-top: $(BUILD_DIR)/crosstrack_top/synth.v
 synth-1.3: $(BUILD_DIR)/crosstrack_reader/release_1_3/synth.v $(BUILD_DIR)/crosstrack_top/release_1_3/synth.v
 rtl-1.3: $(call release_copies,1_3)
 
+# the compact derivative's partition, on the 256x64 bank
+compact_netlist = $(BUILD_DIR)/crosstrack_reader/compact/synth.v
+synth-compact: $(compact_netlist)
+
 # what each level reads besides its RTL; of its design file only the lists
 # of sources and macros count
 reader_macros := $(call design_key,crosstrack_reader,macros)
+compact_macros := $(call design_key,crosstrack_reader_compact,macros)
 top_macros := $(filter-out crosstrack_reader,$(call design_key,crosstrack_top,macros))
 synth_inputs = constraints/$(1).sdc $(sdc_helper) tools/synth.tcl tools/libraries.tcl
 reader_synth_settings = $(shell gatesyn --version) macros $(reader_macros)
+compact_synth_settings = $(shell gatesyn --version) macros $(compact_macros)
 top_synth_settings = $(shell gatesyn --version) macros $(top_macros) black box crosstrack_reader
 
 $(eval $(call stamp_rule,crosstrack_reader.synth,$(reader_files) $(call synth_inputs,crosstrack_reader),,reader_synth_settings))
@@ -65,16 +72,18 @@ $(eval $(call stamp_rule,crosstrack_top.release.synth,$(call top_files_release,1
 $(eval $(call stamp_rule,crosstrack_top.release_1_2.synth,$(call top_files_release,1_2) $(call synth_inputs,crosstrack_top),,top_synth_settings))
 $(eval $(call stamp_rule,crosstrack_top.release_1_3.synth,$(call top_files_release,1_3) $(call synth_inputs,crosstrack_top),,top_synth_settings))
 $(eval $(call stamp_rule,crosstrack_reader.release_1_3.synth,$(call reader_files_release,1_3) $(call synth_inputs,crosstrack_reader),,reader_synth_settings))
+$(eval $(call stamp_rule,crosstrack_reader_compact.synth,$(compact_files) $(call synth_inputs,crosstrack_reader_compact),,compact_synth_settings))
 
-# partition, as its own netlist; $(1) netlist, $(2) sources
+# partition, as its own netlist; $(1) netlist, $(2) sources, $(3) macros
+# and $(4) constraints where they are not release 1.5's
 define synth_reader
 	mkdir -p $(@D)
 	SYNTH_TOP=crosstrack_reader \
 	SYNTH_OUT=$(@D) \
 	SYNTH_FILES="$(2)" \
-	SYNTH_MACROS="$(reader_macros)" \
+	SYNTH_MACROS="$(or $(3),$(reader_macros))" \
 	SYNTH_BLACKBOX="" \
-	SYNTH_SDC=constraints/crosstrack_reader.sdc \
+	SYNTH_SDC=$(or $(4),constraints/crosstrack_reader.sdc) \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	gatesyn --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
@@ -85,6 +94,9 @@ $(BUILD_DIR)/crosstrack_reader/synth.v: $(call stamp,crosstrack_reader.synth)
 
 $(BUILD_DIR)/crosstrack_reader/release_1_3/synth.v: $(call stamp,crosstrack_reader.release_1_3.synth)
 	$(call synth_reader,$@,$(call reader_files_release,1_3))
+
+$(compact_netlist): $(call stamp,crosstrack_reader_compact.synth)
+	$(call synth_reader,$@,$(compact_files),$(compact_macros),constraints/crosstrack_reader_compact.sdc)
 
 # top, with the partition left as a black box; $(1) netlist, $(2) sources
 define synth_top
