@@ -44,12 +44,13 @@ graded = $(addsuffix $(grade_suffix),$(1))
 
 .PHONY: all cases model-test bench-signoff mutants early ci ci-summary signoff handoff scan-shift
 
-all: signoff handoff measure scan-shift mask-list picture-reader picture-top picture-routed picture-spares picture-eco all-1250
+all: signoff handoff measure scan-shift mask-list picture-reader picture-top picture-routed picture-spares picture-eco all-1250 all-compact
 
-# the measures and pictures of the 1.25 GHz grade
-.PHONY: all-1250
-all-1250:
-	$(MAKE) GRADE=1250 measure scan-shift picture-routed
+# the measures and pictures of the 1.25 GHz grade and of the compact
+# derivative
+.PHONY: all-1250 all-compact
+all-1250 all-compact: all-%:
+	$(MAKE) GRADE=$* measure scan-shift picture-routed
 
 # reference model and generated vectors
 cases:
@@ -59,7 +60,7 @@ model-test:
 	$(PYTHON) -m pytest -p no:cacheprovider -q model
 
 # sign-off function checks on the RTL, partition first
-bench-signoff: $(if $(grade_suffix),rtl-1.3)
+bench-signoff: $(if $(filter 1250,$(GRADE)),rtl-1.3)
 	for level in $(call graded,$(levels)); do \
 		signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 			--out $(BUILD_DIR)/signoff-bench/$$level || exit 1; \
@@ -78,20 +79,25 @@ early: place-reader $(synth_netlist.crosstrack_top)
 	signoff run signoff/$(call graded,crosstrack_top).toml --early $(synth_netlist.crosstrack_top) \
 		-j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff-early/$(call graded,crosstrack_top)
 
-# the function checks and early checks of the 1.25 GHz grade, for CI
-.PHONY: bench-1250 early-1250
+# the function checks and early checks of the 1.25 GHz grade, for CI, and
+# of the compact derivative
+.PHONY: bench-1250 early-1250 bench-compact early-compact
 bench-1250 early-1250: %-1250:
 	$(MAKE) --no-print-directory GRADE=1250 $(if $(filter bench,$*),bench-signoff,$*)
+bench-compact early-compact: %-compact:
+	$(MAKE) --no-print-directory GRADE=compact $(if $(filter bench,$*),bench-signoff,$*)
 
-# every level of both grades from the netlists to GDS, then the whole
-# sign-off of each, the partitions first, since a top's check of levels
-# reads its partition's run. The frozen tables of release 1.5 and of the
-# 1.25 GHz grade start from release 1.3's layouts, built in the same run
-# (SIGNOFF_ARGS=--record or --release passes on to every run).
+# every level of both grades and of the compact derivative from the
+# netlists to GDS, then the whole sign-off of each, the partitions first,
+# since a top's check of levels reads its partition's run. The frozen tables
+# of release 1.5 and of the 1.25 GHz grade start from release 1.3's layouts,
+# and those of the compact derivative from release 1.5's, built in the same
+# run (SIGNOFF_ARGS=--record or --release passes on to every run).
 SIGNOFF_ARGS ?=
-signoff_levels = crosstrack_reader crosstrack_reader_1250 crosstrack_top crosstrack_top_1250
+signoff_levels = crosstrack_reader crosstrack_reader_1250 crosstrack_reader_compact \
+	crosstrack_top crosstrack_top_1250 crosstrack_top_compact
 
-signoff: release-1.5 release-1.3 release-1.1 release-1.2 grade-1250 synth synth-1.3
+signoff: release-1.5 release-1.3 release-1.1 release-1.2 grade-1250 grade-compact synth synth-1.3 synth-compact
 	status=0; \
 	for level in $(signoff_levels); do \
 		signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$$level || status=1; \
@@ -154,10 +160,11 @@ define handoff_level
 
 endef
 
-# both grades, each in a folder of its own
+# both grades and the compact derivative, each in a folder of its own
 handoff:
 	$(MAKE) --no-print-directory handoff-grade GRADE=1100
 	$(MAKE) --no-print-directory handoff-grade GRADE=1250
+	$(MAKE) --no-print-directory handoff-grade GRADE=compact
 
 .PHONY: handoff-grade
 handoff-grade: route-top views-reader views-top mode-sdc-reader mode-sdc-top
@@ -179,7 +186,7 @@ picture-routed: route-top
 picture-spares: route-top
 	$(KLAYOUT_PYTHON) scripts/spare_picture.py $(final_dir.$(current.crosstrack_top))/final.def \
 		$(final_dir.$(current.crosstrack_reader))/final.def $(final_dir.$(current.crosstrack_top))/spares.png \
-		$(addprefix --lef ,$(sample_buffer_lef) $(filter %fakeram7_64x256.lef %fakeram7_256x32.lef %crosstrack_reader.lef,$(reader_lefs) $(top_lefs)))
+		$(addprefix --lef ,$(sample_buffer_lef) $(filter %$(bank_macro).lef %fakeram7_256x32.lef %crosstrack_reader.lef,$(reader_lefs) $(top_lefs)))
 
 # the spares that release 1.3 uses, and the wire of the nets that it changed
 picture-eco: release-1.3
@@ -239,7 +246,7 @@ measure-vt: $(if $(signed),,measure-layout-views)
 FLAT_TOOL ?= sta
 flat_libraries.slow = $(call cell_libraries,SS)
 flat_libraries.fast = $(call cell_libraries,FF)
-flat_macros = $(foreach macro,fakeram7_256x32 fakeregfile_128x64 fakeram7_64x256,$(nldm_dir)/$(macro).lib)
+flat_macros = $(foreach macro,fakeram7_256x32 fakeregfile_128x64 $(bank_macro),$(nldm_dir)/$(macro).lib)
 
 flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(call mode_sdc,crosstrack_top,$(1)) \
 	FLAT_PARTITION_SDC=$(CONSTRAINTS_DIR)/$(call constraint_set,$(current.crosstrack_reader)).sdc \
