@@ -40,6 +40,10 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
+# release 1.5's bank, whose layout the frozen table's start holds
+[[macro]]
+name = "fakeram7_64x256"
+
 # budgets by edge from flat timing, as in the SDC
 [[timing.port]]
 name = "west_*"
