@@ -14,5 +14,13 @@ export ADDITIONAL_GDS = $(WORK_HOME)/../../crosstrack_reader/compact/final.gds
 # by the placement's estimate, and its port registers came out 10.0 to
 # 15.0 ps before release 1.5's in the extracted layout, since the shorter
 # spine leaves the estimate further above the extraction (17.6 to 24.2 ps,
-# against 10.4 to 17.2 ps in release 1.5). The aim is raised by that step.
-export COLUMN_AIM = 302
+# against 10.4 to 17.2 ps in release 1.5). At 297 ps every port group lies
+# within -4.2 to +2.7 ps of release 1.5's.
+export COLUMN_AIM = 297
+
+# Flat timing of these layouts put the reference of the top's input delays
+# at 133.0 ps at FF, a partition register, and the column's first scan flop
+# at 171.2 ps, which left 0.9 ps of hold in shift. The column's inputs are
+# repaired after the tree against a reference that much earlier, rounded up.
+export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/compact_top_clock.tcl
+export FLAT_REFERENCE_OFFSET = 40
