@@ -608,6 +608,77 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - as above
      - `Release 1.5 <release_1_5.rst>`__
 
+   * - ``make grade-compact``, work build, commit 9cb0523
+     - partition
+     - GDS and views, compact derivative, first layout
+     - +15.5 (sign-off +20.3)
+     - 0
+     - +9.0 (sign-off +8.5)
+     - 1 track over on 1 gcell edge, none short
+     - 0 router
+     - 64.800 x 114.192 um, 52.03% starting with spares, 57.4% routed
+     - `Compact derivative layouts <layout_compact_01.rst>`__
+   * - ``make grade-compact``, work build, commit 9cb0523
+     - top
+     - GDS, compact partitions merged, release 1.5's column aim; clock arrival FAIL
+     - +112.8
+     - 0
+     - 0 violations
+     - 5 tracks over on 5 gcell edges, none short
+     - 0 router
+     - 361.152 x 120.144 um
+     - `Compact derivative layouts <layout_compact_01.rst>`__
+   * - ``signoff run --only ir``, trial configuration, commit 9cb0523
+     - top
+     - static drop on the first routed compact top, release 1.5's grid, partitions at 24.05 mW
+     - not run
+     - not run
+     - not run
+     - routed
+     - not run
+     - VDD 1.626%, VSS 1.725%
+     - `Static drop of the compact top <ir_compact_01.rst>`__
+   * - ``make grade-compact``, work build, commit 2bb7ce6
+     - top
+     - GDS, column aim 302 ps; flat hold FAIL
+     - +100.0
+     - 0
+     - 0 violations (flat -2.3 at FF)
+     - routed
+     - 0 router
+     - 361.152 x 120.144 um
+     - `Compact derivative layouts <layout_compact_01.rst>`__
+   * - ``make grade-compact``, work build, commit 4a262e1
+     - top
+     - GDS, column aim 297 ps, column inputs repaired against flat timing's reference
+     - +103.7 (sign-off +104.1)
+     - 0
+     - 0 violations (sign-off +11.1, flat +6.1)
+     - 1 track over on 1 gcell edge, none short
+     - 0 router
+     - 361.152 x 120.144 um
+     - `Compact derivative layouts <layout_compact_01.rst>`__
+   * - ``signoff run --record``, work build, commit 4a262e1
+     - partition
+     - whole sign-off of the compact partition with the frozen table against release 1.5, PASS
+     - +20.3
+     - 0
+     - +8.5
+     - cleared by the router
+     - 0 router, 0 deck
+     - 7,399.6 um2 die
+     - `Sign-off of the compact derivative <signoff_compact_01.rst>`__
+   * - ``signoff run --record``, work build, commit 4a262e1
+     - top
+     - whole sign-off of the compact top with the frozen table against release 1.5 and the partition's run, PASS
+     - +104.1
+     - 0
+     - +11.1
+     - cleared by the router
+     - 0 router, 0 deck
+     - 43,390 um2 die
+     - `Sign-off of the compact derivative <signoff_compact_01.rst>`__
+
 Other records
 =============
 
@@ -654,3 +725,6 @@ Other records
 - `Equivalence of the clock gates with release 1.3 <equivalence_02.rst>`__: both levels' netlists proved equal to release 1.3's RTL with the memory gates patched in, the check seen to fail, the testbench with the new gates, and what the proof leaves out.
 - `Power of release 1.5 <power_02.rst>`__: release 1.5's power against release 1.3's at both levels by class, unit and register group, where the saving came from, and the goals.
 - `Release 1.5 <release_1_5.rst>`__: the release run of release 1.5 from a clean checkout with the locked limits and testbench beside it, ``make signoff`` over all four configurations, ``signoff run --release`` on all four, both grades' measures, scan shift, hand-off and pictures, and the eight older DEFs built beside it.
+- `Compact derivative layouts <layout_compact_01.rst>`__: both levels of the compact derivative, the partition's outline from the top's 3:1 shape, the column's aim against release 1.5's clock arrival, the flat hold at the column's inputs and its repair, and release 1.5 built again equal.
+- `Static drop of the compact top <ir_compact_01.rst>`__: the top's drop on the first routed compact top with release 1.5's grid and the compact bump map, and why that grid was kept.
+- `Sign-off of the compact derivative <signoff_compact_01.rst>`__: the whole sign-off of both compact levels, their figures against release 1.5's, the project's measures, scan shift and the port budgets from flat timing.
