@@ -200,6 +200,40 @@ The read channel, the detector, the formatter and servo balance their own bounda
 
 The grade has 18 spare groups in each partition and 39 at the top, where release 1.3 has 15 and 35, and each group holds one spare scan flop. The 20 chains keep their ports and their split by reader and clock, and chain 19 still holds only the AXI-domain flops. The partitions' chains and chains 16 to 18 are longer, and their lengths come from the grade's stitch reports: 1,228, 1,228, 1,228 and 1,229 stages in each partition, and 1,252, 1,252, 1,253 and 95 in chains 16 to 19 (``make scan-shift GRADE=1250``, release run of commit 89d2eb1, record "Release 1.4"). A test program made for release 1.3 must take these lengths.
 
+Compact derivative
+==================
+
+The compact derivative of release 1.5 has its function, register map, cycle counts at the ports, ports and pin order at both levels, and puts each partition's coefficient bank on a 256x64 memory (Specification, Compact derivative). Its cells keep the names ``crosstrack_top`` and ``crosstrack_reader``. ``make handoff`` writes its 22 views into ``build/handoff_compact`` under the names listed under Views. The figures below come from its sign-off in the work build (`Sign-off of the compact derivative <../runs/signoff_compact_01.rst>`__).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Compact derivative
+   * - Outline
+     - 361.152 by 120.144 um, 43,390 um2; partitions 64.800 by 114.192 um, 12 um apart, readers 0 to 3 from the west and the top column at the east end
+   * - Pins
+     - release 1.5's ports and order along each edge at both levels, at heights that follow the new edges
+   * - Power at the workload
+     - 23.89 mW a partition, 112.95 mW in all
+   * - Static drop
+     - 0.287% VDD and 0.373% VSS in the partition, 1.615% and 1.714% at the top, 1.90% and 2.09% together, with release 1.5's grids
+   * - Bump map
+     - the rule under Power feed on the smaller die: rows at y = 10.072, 60.072 and 110.072 um, 14 pads a row, 21 pads on each rail
+   * - Insertion delay
+     - 285.7 ps on ``clk`` and 279.8 ps on ``axi_clk`` at the slow corner
+   * - Clock arrival at the port registers
+     - each port group's mean at SS within -3.6 to +2.9 ps of release 1.5's
+   * - Partition port budgets
+     - release 1.5's: west 58% in and 62% out, east 52% in and 62% out
+   * - Scan chain lengths
+     - 1,234, 1,235, 1,235 and 1,235 stages in each partition; 1,250, 1,250, 1,251 and 95 in chains 16 to 19
+   * - SRAM power assumed
+     - 3.0 mW for each 256x32 or 128x64, 6.0 mW for each 256x64
+
+A test program made for release 1.5 must take the new chain lengths.
+
 Changes in release 1.3
 ======================
 

@@ -1,6 +1,6 @@
 # Volta-PES cross-track position estimator
 
-Volta-PES estimates, once per sector, how far each of the four readers of a TDMR head sits off the main track. Each reader's samples are fitted by least squares to the ideal readback of the main track and of both adjacent tracks, and the adjacent-track weights give a fractional offset. The offset goes to servo and selects one of 64 equalizer coefficient sets, which is streamed to the read channel. The design has two levels on ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C): the top `crosstrack_top`, which holds the shared decision path, skew buffers, Gram accumulation and the AXI4-Lite register port, and four instances of the hardened partition `crosstrack_reader`, one per reader, in a row. Release 1.4 adds a 1.25 GHz grade (800 ps at SS) of both levels, `crosstrack_reader_1250` and `crosstrack_top_1250`: the same RTL, ports, pins and outline, a drop-in part beside the 1.1 GHz design. Release 1.5 replaces release 1.3 at 1.1 GHz under the same level names: the same function, ports, pins and outline, laid out again with clock gates and smaller clock trees, for 12% less power a partition and 13% less in all at the sign-off workload. The 1.25 GHz grade stays release 1.4.
+Volta-PES estimates, once per sector, how far each of the four readers of a TDMR head sits off the main track. Each reader's samples are fitted by least squares to the ideal readback of the main track and of both adjacent tracks, and the adjacent-track weights give a fractional offset. The offset goes to servo and selects one of 64 equalizer coefficient sets, which is streamed to the read channel. The design has two levels on ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C): the top `crosstrack_top`, which holds the shared decision path, skew buffers, Gram accumulation and the AXI4-Lite register port, and four instances of the hardened partition `crosstrack_reader`, one per reader, in a row. Release 1.4 adds a 1.25 GHz grade (800 ps at SS) of both levels, `crosstrack_reader_1250` and `crosstrack_top_1250`: the same RTL, ports, pins and outline, a drop-in part beside the 1.1 GHz design. Release 1.5 replaces release 1.3 at 1.1 GHz under the same level names: the same function, ports, pins and outline, laid out again with clock gates and smaller clock trees, for 12% less power a partition and 13% less in all at the sign-off workload. The 1.25 GHz grade stays release 1.4. The compact derivative of release 1.5, `crosstrack_reader_compact` and `crosstrack_top_compact`, keeps its function, ports and pin order and puts the coefficient bank on a 256x64 memory, in outlines of 7,400 and 43,390 um2 in place of 8,241 and 47,157 um2.
 
 ![Routed top level](runs/img/crosstrack_top_routed_07.png)
 
@@ -41,6 +41,8 @@ Both levels of release 1.5 are signed off. In the release run from a clean check
 
 Both levels of the 1.25 GHz grade (release 1.4) are signed off, and give SIGNOFF PASS again in release 1.5's release run, laid out from release 1.3's RTL recreated by its reverse patch. In the release run from a clean checkout of commit 89d2eb1, with the locked limits and testbench beside it, `make signoff` gives SIGNOFF PASS at all four levels, `crosstrack_reader_1250` and `crosstrack_top_1250` at 800 ps with frozen tables that hold ports, pins, pin order and outline to release 1.3's DEFs, and `signoff run --release` passes at all four. The project's own measures of both grades all pass in that checkout, and the six DEFs of releases 1.0 to 1.3 built there equal their records ([Release 1.4](runs/release_1_4.rst); the grade's layout runs are in [Sign-off of the 1.25 GHz grade](runs/signoff_07.rst)). The release-1.3 RTL is laid out unchanged: the end points that failed at 800 ps in the survey ([Timing survey of release 1.3 at 1.25 GHz](runs/survey_1250_01.rst)) closed with the layout's Vt swaps and sizing, and the grade has its own spare groups and power grids ([Top drop at 1.25 GHz and M8 trial](runs/ir_trial_1250_01.rst)).
 
+Both levels of the compact derivative are signed off in the work build, not yet in a release run from a clean checkout. `signoff run` gives SIGNOFF PASS for `crosstrack_reader_compact` (29 checks) and `crosstrack_top_compact` (30 checks), with frozen tables that hold ports and pin order to release 1.5's DEFs, at 23.89 mW a partition and 112.95 mW in all, and `make measure GRADE=compact` passes all seven of the project's scripts. The partition is 64.800 by 114.192 um at 52.03% starting utilization with its spares, and the top 361.152 by 120.144 um, 3.006:1, with 12 um channels. Its drop is 0.287% VDD and 0.373% VSS in the partition and 1.615% and 1.714% at the top on release 1.5's grid, and every port group's mean clock arrival lies within -3.6 to +2.9 ps of release 1.5's ([Compact derivative layouts](runs/layout_compact_01.rst), [Static drop of the compact top](runs/ir_compact_01.rst), [Sign-off of the compact derivative](runs/signoff_compact_01.rst)).
+
 What is open:
 
 - The saving of the memory gates, about 3.0 mW a partition and 3.7 mW at the top, rests on the memories' Liberty views, which charge every clock edge the same energy whatever the chip enable. A real memory's idle clock power was not modelled ([Power of release 1.5](runs/power_02.rst)).
@@ -57,6 +59,8 @@ What is open:
 - Sign-off's design check takes at most twelve testbench runs a level, so the top's run skew_range plays the vectors of skew_bits as its traffic and takes its place in the top's list. The partition's list keeps skew_bits ([SKEW range of release 1.3 in the bench](runs/skew_range_01.rst)).
 - The sign-off configurations of releases 1.1 to 1.3, with the top's frozen tables against releases 1.0 to 1.2, are not kept as files of their own, since a configuration must include the locked limits file of its own name, and that file now holds release 1.5's power goals. Their last runs stay recorded in [Release 1.1](runs/release_1_1.rst), [Release 1.2](runs/release_1_2.rst) and [Release 1.3](runs/release_1_3.rst). `make mask-list` still runs release 1.3's frozen check with every layer held, from the top's configuration with release 1.3's files.
 - The east inputs' room in flat timing is 58.3% against a budget of 52%. The budgets were kept from the first rebudget, since each still lies between its outside delay and its room (bus plan).
+- Mutant 23 of the compact partition survives: the compact bank's reset condition of its merge valid bits held at 0 (`rtl/compact/coefficient_bank.sv`). The partition still catches 28 of 30 and 18 of 20 ([Sign-off of the compact derivative](runs/signoff_compact_01.rst)).
+- The compact derivative has no release run from a clean checkout and no `--release` run, and CI's floorplan check knows only release 1.5's macros.
 - Paths through the SRAMs, power and drop rest on the SRAMs' typical-only Liberty and on their power from the requirements, and are estimates.
 
 Figures below come from the release-1.5 run from a clean checkout of commit d826a48 ([Release 1.5](runs/release_1_5.rst)), sign-off and the project's scripts alike, unless a row names another run. The 1.25 GHz column equals the release-1.4 run of commit 89d2eb1 ([Release 1.4](runs/release_1_4.rst)).
@@ -100,7 +104,7 @@ The test command, which CI runs, is
 
 It runs the model's tests, the sign-off function checks with coverage and mutants at both levels, the protocol checkers on their forced cases and bound into the testbench, the partition's flow through detailed placement with its floorplan and scan checks, the equivalence check of that placed netlist against the RTL and of both levels' synthesized netlists against release 1.3's RTL with the memory gates patched in, `signoff run --early` at both levels and the four-state simulation. Its last line counts the steps that passed and failed.
 
-Other targets: `make bench` (the twelve testbench runs in a few seconds), `make cases` (regenerate the vectors with the reference model), `make synth`, `make place-reader route-reader views-reader` and `make route-top` (the partition and the top of release 1.5), `make release-1.5` (both), `make release-1.3` (the top of release 1.3, the change in metal alone on the top of release 1.2, with release 1.2's partition), `make rtl-1.3` and `make synth-1.3` (release 1.3's RTL from its reverse patch, and its synthesis at both levels), `make release-1.3-patch` (the reverse patch written again after a change of the RTL), `make equivalence-release` (both levels' netlists against release 1.3's RTL), `make release-1.0` (the routed release-1.0 top), `make release-1.1` (the ECO of release 1.1 on it), `make release-1.2` (both levels of release 1.2), `make signoff` (every level of both grades from the netlists to GDS, releases 1.0 to 1.3 included, then the whole sign-off of all four configurations, the partitions first), `make mask-list` (the masks that release 1.3 changed), `make measure` (the project's own scripts, the spare reach among them), `make scan-shift` (the scan shift simulation), `make assertions-bench` and `make assertions-forced` (the testbench runs with the protocol checkers bound, and each checker seen to fire once), `make handoff` (GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode of both levels), `make picture-routed`, `make picture-spares` and `make picture-eco` (the pictures above) `make grade-1250` or `make release-1.4` (both levels of the 1.25 GHz grade), `make bench-1250` and `make early-1250` (its function checks and early sign-off, in CI), `GRADE=1250` on `make measure`, `make scan-shift` and `make picture-routed` (the same at 800 ps, `make all-1250` runs all three) and `make all`, which rebuilds every result from the committed files. `build/` holds every output and is never committed.
+Other targets: `make bench` (the twelve testbench runs in a few seconds), `make cases` (regenerate the vectors with the reference model), `make synth`, `make place-reader route-reader views-reader` and `make route-top` (the partition and the top of release 1.5), `make release-1.5` (both), `make release-1.3` (the top of release 1.3, the change in metal alone on the top of release 1.2, with release 1.2's partition), `make rtl-1.3` and `make synth-1.3` (release 1.3's RTL from its reverse patch, and its synthesis at both levels), `make release-1.3-patch` (the reverse patch written again after a change of the RTL), `make equivalence-release` (both levels' netlists against release 1.3's RTL), `make release-1.0` (the routed release-1.0 top), `make release-1.1` (the ECO of release 1.1 on it), `make release-1.2` (both levels of release 1.2), `make signoff` (every level of both grades and of the compact derivative from the netlists to GDS, releases 1.0 to 1.3 included, then the whole sign-off of all six configurations, the partitions first), `make mask-list` (the masks that release 1.3 changed), `make measure` (the project's own scripts, the spare reach among them), `make scan-shift` (the scan shift simulation), `make assertions-bench` and `make assertions-forced` (the testbench runs with the protocol checkers bound, and each checker seen to fire once), `make handoff` (GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode of both levels), `make picture-routed`, `make picture-spares` and `make picture-eco` (the pictures above) `make grade-1250` or `make release-1.4` (both levels of the 1.25 GHz grade), `make bench-1250` and `make early-1250` (its function checks and early sign-off, in CI), `GRADE=1250` on `make measure`, `make scan-shift` and `make picture-routed` (the same at 800 ps, `make all-1250` runs all three), `make grade-compact` (both levels of the compact derivative; `make synth-compact`, `make place-reader-compact`, `make route-reader-compact` and `make place-top-compact` for its stages), `make bench-compact` and `make early-compact` (its function checks and early sign-off), `GRADE=compact` on `make measure`, `make scan-shift`, `make picture-routed` and `make handoff-grade` (`make all-compact` runs the first three) and `make all`, which rebuilds every result from the committed files. `build/` holds every output and is never committed.
 
 Each stage (synthesis of each level and of each older release's RTL, then for each release's build of each level floorplan, placement, clock tree, routing, finish and views, the top's ECO of release 1.1 and its change of release 1.3, each with its finish) keeps a stamp in `build/stamps/` with the hashes of the files it reads and of the stages before it. Make redoes a stage when that content changes, together with the stages after it, and not for the dates that a checkout gives its files, so a kept `build/` serves a fresh clone. Deleting a stage's stamp redoes that stage ([Stages reused by content, not by date](runs/reuse_01.rst)).
 
