@@ -196,15 +196,18 @@ if {$level eq "crosstrack_reader"} {
   # turned outwards and towards the logic above
   set clearance [ord::microns_to_dbu 5.0]
   set track [ord::microns_to_dbu 0.048]
-  foreach {master_name orient} {fakeregfile_128x64 MX fakeram7_64x256 R180} {
-    set found [macros_of $master_name]
+  foreach {unit orient} {delay MX bank R180} {
+    set found [lmap inst $::macros {
+      if {![string match "${unit}.*" [$inst getName]]} continue
+      set inst
+    }]
     if {[llength $found] != 1} {
-      fail "expected one $master_name, found [llength $found]"
+      fail "expected one memory in unit $unit, found [llength $found]"
       continue
     }
     set inst [lindex $found 0]
     set box [$inst getBBox]
-    dict set sram $master_name $box
+    dict set sram $unit $box
     if {[$inst getOrient] ne $orient} {
       fail "[$inst getName] is in [$inst getOrient], not $orient"
     }
@@ -216,7 +219,7 @@ if {$level eq "crosstrack_reader"} {
     }
   }
   if {[dict size $sram] == 2 &&
-      [[dict get $sram fakeregfile_128x64] xMax] > [[dict get $sram fakeram7_64x256] xMin]} {
+      [[dict get $sram delay] xMax] > [[dict get $sram bank] xMin]} {
     fail "the sample buffer is not west of the coefficient bank"
   }
 } else {

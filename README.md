@@ -60,7 +60,7 @@ What is open:
 - The sign-off configurations of releases 1.1 to 1.3, with the top's frozen tables against releases 1.0 to 1.2, are not kept as files of their own, since a configuration must include the locked limits file of its own name, and that file now holds release 1.5's power goals. Their last runs stay recorded in [Release 1.1](runs/release_1_1.rst), [Release 1.2](runs/release_1_2.rst) and [Release 1.3](runs/release_1_3.rst). `make mask-list` still runs release 1.3's frozen check with every layer held, from the top's configuration with release 1.3's files.
 - The east inputs' room in flat timing is 58.3% against a budget of 52%. The budgets were kept from the first rebudget, since each still lies between its outside delay and its room (bus plan).
 - Mutant 23 of the compact partition survives: the compact bank's reset condition of its merge valid bits held at 0 (`rtl/compact/coefficient_bank.sv`). The partition still catches 28 of 30 and 18 of 20 ([Sign-off of the compact derivative](runs/signoff_compact_01.rst)).
-- The compact derivative has no release run from a clean checkout and no `--release` run, and CI's floorplan check knows only release 1.5's macros.
+- The compact derivative has no release run from a clean checkout and no `--release` run.
 - Paths through the SRAMs, power and drop rest on the SRAMs' typical-only Liberty and on their power from the requirements, and are estimates.
 
 Figures below come from the release-1.5 run from a clean checkout of commit d826a48 ([Release 1.5](runs/release_1_5.rst)), sign-off and the project's scripts alike, unless a row names another run. The 1.25 GHz column equals the release-1.4 run of commit 89d2eb1 ([Release 1.4](runs/release_1_4.rst)).
