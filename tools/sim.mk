@@ -4,8 +4,9 @@ SIM_PERIOD_NS ?= 0.909
 SIM_SEED ?= 1
 SIM_ONLY ?=
 
-sim_dir = $(BUILD_DIR)/sim
-sim_design = designs/crosstrack_top.json
+# the compact derivative simulates its top with the compact partition's RTL
+sim_dir = $(BUILD_DIR)/sim$(if $(filter compact,$(GRADE)),_compact)
+sim_design = designs/crosstrack_top$(if $(filter compact,$(GRADE)),_compact).json
 sim_key = $(shell python3 -c 'import functools, json, sys; value = functools.reduce(lambda node, key: node[key], sys.argv[2:], json.load(open(sys.argv[1]))); print(" ".join(value) if isinstance(value, list) else value)' $(sim_design) $(1))
 
 sim_rtl := $(call sim_key,files)
