@@ -82,10 +82,10 @@ early: place-reader $(synth_netlist.crosstrack_top)
 
 # the function checks and early checks of the 1.25 GHz grade, for CI, and
 # of the compact derivative
-.PHONY: bench-1250 early-1250 bench-compact early-compact
+.PHONY: bench-1250 early-1250 bench-compact early-compact four-state-compact
 bench-1250 early-1250: %-1250:
 	$(MAKE) --no-print-directory GRADE=1250 $(if $(filter bench,$*),bench-signoff,$*)
-bench-compact early-compact: %-compact:
+bench-compact early-compact four-state-compact: %-compact:
 	$(MAKE) --no-print-directory GRADE=compact $(if $(filter bench,$*),bench-signoff,$*)
 
 # every level of both grades and of the compact derivative from the
@@ -196,7 +196,8 @@ picture-eco: release-1.3
 		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(cell_lefs)))
 
 # the landing checks, each counted; the last line gives the totals
-ci_steps = model-test mutants bench-1250 assertions-forced assertions-bench ci-place-reader equivalence-reader equivalence-release early early-1250 four-state
+ci_steps = model-test mutants bench-1250 bench-compact bank-tests bank-faults assertions-forced assertions-bench \
+	ci-place-reader equivalence-reader equivalence-release equivalence-top early early-1250 early-compact four-state four-state-compact
 
 ci:
 	@mkdir -p $(BUILD_DIR)/ci
