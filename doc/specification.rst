@@ -745,6 +745,10 @@ Partitions route signals and power on M1 to M5, with their power pins as M5 stra
      - 4
      - 6 mW
      - 24 mW
+   * - ``fakeram_256x64``, compact derivative in place of the 64x256
+     - 4
+     - 6 mW
+     - 24 mW
    * - All
      - 10
      -
@@ -793,7 +797,7 @@ Release 1.5 is the 1.1 GHz part laid out again for less power, as a drop-in for 
 Clock gates
 -----------
 
-Every clock gate is an instance of ``clock_gate`` and takes ``scan_en`` on its test enable, so every register behind a gate shifts in shift mode. A gate's enable is the load condition that its registers had before they were gated, so no gate changes what a register holds, and no enable reads the stop of a valid/ready path. The table lists every gate of both levels. Widths are counted in the synthesized netlists. The load rate is the share of the workload's cycles in which the registers load, or in which the gate's enable is high for a register that was already gated, as the release-1.3 breakdown gives it. For a memory it is the duty of the chip enable.
+Every clock gate is an instance of ``clock_gate`` and takes ``scan_en`` on its test enable, so every register behind a gate shifts in shift mode. A gate's enable is the load condition that its registers had before they were gated, so no gate changes what a register holds. No gate added in release 1.5 or in the compact derivative has an enable that reads the stop of a valid/ready path. The wide bank's older ``bank.beat_gate`` does, since its beat advance is a transfer on reader 0's lane, which reads ``coef_ready``. The table lists every gate of both levels. Widths are counted in the synthesized netlists. The load rate is the share of the workload's cycles in which the registers load, or in which the gate's enable is high for a register that was already gated, as the release-1.3 breakdown gives it. For a memory it is the duty of the chip enable.
 
 .. list-table::
    :header-rows: 1
@@ -835,6 +839,24 @@ Every clock gate is an instance of ``clock_gate`` and takes ``scan_en`` on its t
      - Beat load or advance
      -
      - earlier
+   * - ``bank.memory_gate``, compact form
+     - Coefficient bank, ``fakeram_256x64`` clock pin
+     - memory
+     - Bank chip enable (stream read, command read or write)
+     -
+     - compact derivative
+   * - ``bank.head_gate``, compact form
+     - ``beat_head``
+     - 64
+     - Beat load, or the lane's registered busy state
+     -
+     - compact derivative
+   * - ``bank.beats[1..3].entry_gate`` (3), compact form
+     - Beat buffer ``entry``
+     - 64 each
+     - Registered fill pulse after the stream's read of that beat
+     -
+     - compact derivative
    * - ``sequencer.terms[0..5].term_gate`` (6)
      - Gram ``term``
      - 32 each
