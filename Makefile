@@ -204,10 +204,11 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(ci_steps); do \
 		echo "== $$step"; \
+		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step > $(BUILD_DIR)/ci/$$step.log 2>&1; then \
-			echo "$$step: pass"; passed=$$((passed + 1)); \
+			echo "$$step: pass, $$(($$(date +%s) - start)) s"; passed=$$((passed + 1)); \
 		else \
-			tail -n 30 $(BUILD_DIR)/ci/$$step.log; echo "$$step: FAIL"; failed=$$((failed + 1)); \
+			tail -n 30 $(BUILD_DIR)/ci/$$step.log; echo "$$step: FAIL, $$(($$(date +%s) - start)) s"; failed=$$((failed + 1)); \
 		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
