@@ -29,18 +29,18 @@ crosstrack_reader_1250,timed_endpoints,21812
 crosstrack_reader_1250,wire_length_um,150975
 crosstrack_reader_compact,bench_cycles,8777
 crosstrack_reader_compact,bench_estimate_latency_cycles,115
-crosstrack_reader_compact,cell_area_um2,3461.88
+crosstrack_reader_compact,cell_area_um2,3473.96
 crosstrack_reader_compact,core_area_um2,7383.31
 crosstrack_reader_compact,die_area_um2,7399.64
 crosstrack_reader_compact,excepted_endpoints,0
 crosstrack_reader_compact,exceptions,2
-crosstrack_reader_compact,hold_slack_ns,0.008512
+crosstrack_reader_compact,hold_slack_ns,0.008511
 crosstrack_reader_compact,period_ns,0.909
-crosstrack_reader_compact,power_mw,23.8871
-crosstrack_reader_compact,setup_slack_ns,0.020312
-crosstrack_reader_compact,synth_cells,17371
-crosstrack_reader_compact,timed_endpoints,21686
-crosstrack_reader_compact,wire_length_um,135065
+crosstrack_reader_compact,power_mw,23.7672
+crosstrack_reader_compact,setup_slack_ns,0.025565
+crosstrack_reader_compact,synth_cells,17410
+crosstrack_reader_compact,timed_endpoints,21724
+crosstrack_reader_compact,wire_length_um,135130
 crosstrack_top,bench_cycles,8717
 crosstrack_top,bench_estimate_latency_cycles,115
 crosstrack_top,cell_area_um2,3507.19
@@ -73,16 +73,16 @@ crosstrack_top_1250,timed_endpoints,20356
 crosstrack_top_1250,wire_length_um,135388
 crosstrack_top_compact,bench_cycles,8777
 crosstrack_top_compact,bench_estimate_latency_cycles,115
-crosstrack_top_compact,cell_area_um2,3486.09
+crosstrack_top_compact,cell_area_um2,3458.46
 crosstrack_top_compact,core_area_um2,43294.9
 crosstrack_top_compact,die_area_um2,43390.2
 crosstrack_top_compact,excepted_endpoints,48
 crosstrack_top_compact,exceptions,8
-crosstrack_top_compact,hold_slack_ns,0.011121
+crosstrack_top_compact,hold_slack_ns,0.010832
 crosstrack_top_compact,max_delays_ns,0.909
 crosstrack_top_compact,period_ns,0.909
-crosstrack_top_compact,power_mw,112.953
-crosstrack_top_compact,setup_slack_ns,0.104123
+crosstrack_top_compact,power_mw,112.519
+crosstrack_top_compact,setup_slack_ns,0.112518
 crosstrack_top_compact,synth_cells,15312
-crosstrack_top_compact,timed_endpoints,20402
-crosstrack_top_compact,wire_length_um,133698
+crosstrack_top_compact,timed_endpoints,20440
+crosstrack_top_compact,wire_length_um,134286
