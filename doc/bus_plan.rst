@@ -287,3 +287,77 @@ The grade's budgets are shares of the 800 ps period, counted from the mean clock
      - 54.5% (reader 3, ``east_offset_set``) and 72.4%
 
 The release-1.3 figures come from the record "Timing survey of release 1.3 at 1.25 GHz", timed with the 1.1 GHz shares. The coefficient ports take a fixed 400 ps outside, so the west outputs' outside delay at reader 0 grows from 55.9% of 909 ps to 63.5% of 800 ps, above the old 62%. The east inputs' room fell to 51.1%, below the old 52%, on the register node's address paths. The grade moves the west outputs to 65% and the east inputs to 48%, both between those bounds. The west inputs' 59% lies 0.1 point above the room of the release-1.3 partition, so that edge holds only once the grade's layout of the partition gains room on its west inputs, where the ``coef_ready`` stop into the coefficient relay stations is the partition's worst port path. The grade's layout gives that edge a room of 63.1%, so all four budgets lie between their outside delay and room in flat timing at 800 ps (record "Sign-off of the 1.25 GHz grade").
+
+Compact derivative
+==================
+
+The compact derivative keeps every bus, station, pin order, layer and latency above. Its partitions are 64.800 um wide in place of 69.120 um and 114.192 um tall in place of 119.232 um, so a feedthrough crosses 4.3 um less of each partition, and the pins of each edge stand on the same M4 tracks from the south edge up, ending 5.0 um lower. The partition's own coefficient lane now leaves straight from the head register of the bank's beat buffer.
+
+The figures below come from flat timing of the compact layouts (``make flat-timing GRADE=compact``) in the work build of commit 28ab690, which the release run repeats (record "Release 1.6"). Setup is taken at the slow corner and hold at the fast one, in the functional mode, and each figure is the worst path through any pin of the bus on any partition. Every bus runs as a feedthrough across M4 at each channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Stations
+     - Latency (cycles)
+     - Setup, slow (ps)
+     - Hold, fast (ps)
+   * - Samples
+     - one flop per partition crossed, then 3 - r padding stages
+     - 5 to the buffer write in every reader
+     - +172.5
+     - +21.9
+   * - Coefficients
+     - one relay station per partition crossed
+     - reader r's beat leaves its bank r + 1 stations before the port
+     - +120.6
+     - +24.6
+   * - Broadcast
+     - launch, one flop per partition, alignment stages
+     - 10 to every correlator beyond the set delay
+     - +400.8
+     - +68.0
+   * - Register requests
+     - one relay station per partition
+     - one cycle per partition crossed, more where a station stops
+     - +229.2
+     - +57.3
+   * - Register responses
+     - one relay station per partition
+     - one cycle per partition crossed, more where a station stops
+     - +237.5
+     - +44.1
+   * - Offsets
+     - one flop per partition crossed, then the servo port register
+     - 115 - r from the sector end
+     - +289.9
+     - +70.9
+
+The latencies were shown again on the compact partition's synthesized and routed netlists with the top at set delays of 48 and 8,163 bits (``make latency GRADE=compact``): the sample reached the buffer write at cycle 5 and every decision reached every correlator 10 cycles after the port, in all four readers.
+
+The partition keeps release 1.5's budgets, because each lies between its largest outside delay and its room in flat timing of the compact layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Budget
+     - Outside delay
+     - Room
+   * - west inputs
+     - 58%
+     - 51.6% (reader 0, ``west_smp_data``)
+     - 62.3% (reader 0, ``west_coef_ready``)
+   * - west outputs
+     - 62%
+     - 52.7% (reader 0, ``west_coef_data``)
+     - 70.2% (reader 1, ``west_bcast_stream``)
+   * - east inputs
+     - 52%
+     - 36.6% (reader 1, ``east_coef_data``)
+     - 55.7% (reader 3, ``east_reg_req_addr``)
+   * - east outputs
+     - 62%
+     - 51.8% (reader 3, ``east_reg_req_ready``)
+     - 74.3% (reader 2, ``east_smp_data``)

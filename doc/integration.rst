@@ -203,7 +203,22 @@ The grade has 18 spare groups in each partition and 39 at the top, where release
 Compact derivative
 ==================
 
-The compact derivative of release 1.5 has its function, register map, cycle counts at the ports, ports and pin order at both levels, and puts each partition's coefficient bank on a 256x64 memory (Specification, Compact derivative). Its cells keep the names ``crosstrack_top`` and ``crosstrack_reader``. ``make handoff`` writes its 22 views into ``build/handoff_compact`` under the names listed under Views. The figures below come from its sign-off in the work build (`Sign-off of the compact derivative <../runs/signoff_compact_01.rst>`__).
+The compact derivative of release 1.5 has release 1.5's function, register map, cycle counts at the ports, ports and pin order at both levels, and puts each partition's coefficient bank on a 256x64 memory in smaller outlines (Specification, Compact derivative). Its cells keep the names ``crosstrack_top`` and ``crosstrack_reader``, so the SoC's netlist instantiates it unchanged, but its LEF has another outline. ``make handoff`` writes its 22 views into ``build/handoff_compact`` under the names listed under Views. Figures below come from its sign-off and the project's scripts in the work build of commit 28ab690 (`Sign-off of the compact derivative <../runs/signoff_compact_01.rst>`__), which the release run repeats (`Release 1.6 <../runs/release_1_6.rst>`__).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Views
+     - Against release 1.5
+   * - LEF of both levels
+     - A smaller outline, 64.800 by 114.192 um for the partition and 361.152 by 120.144 um for the top, with the same pins in the same order along each edge, at the heights below, and the supply straps of release 1.5's grids over the new outline.
+   * - Liberty of both levels at each corner
+     - Changed: timing and area of the compact layouts. The partition's coefficient lane now leaves from a 64-bit head register of the beat buffer.
+   * - SDC of both levels in each mode
+     - The same port delays in ps as release 1.5, each naming a register clock pin near the compact tree's mean arrival. The partition's budgets stay 58% in and 62% out on the west edge and 52% in and 62% out on the east edge.
+   * - Netlist, GDS and SPEF of both levels
+     - Changed: the partition synthesized from the compact RTL, both levels placed, clocked and routed again.
 
 .. list-table::
    :header-rows: 1
@@ -212,25 +227,77 @@ The compact derivative of release 1.5 has its function, register map, cycle coun
    * - Item
      - Compact derivative
    * - Outline
-     - 361.152 by 120.144 um, 43,390 um2; partitions 64.800 by 114.192 um, 12 um apart, readers 0 to 3 from the west and the top column at the east end
-   * - Pins
-     - release 1.5's ports and order along each edge at both levels, at heights that follow the new edges
+     - 361.152 by 120.144 um, 43,390 um2, 3.006:1; partitions 64.800 by 114.192 um, 12.000 um apart, 11.972 um from the top column, readers 0 to 3 from the west and the column at the east end
+   * - Partition pins
+     - 683 on the west edge and 618 on the east edge on M4, in release 1.5's order and tracks, from 2.124 um up to 110.988 um (west) and 112.044 um (east) above the partition's south edge
+   * - Top pins
+     - release 1.5's ports, sides and order, spread over the new edges
    * - Power at the workload
-     - 23.89 mW a partition, 112.95 mW in all
+     - 23.77 mW a partition, 112.52 mW in all
    * - Static drop
-     - 0.287% VDD and 0.373% VSS in the partition, 1.615% and 1.714% at the top, 1.90% and 2.09% together, with release 1.5's grids
+     - 0.296% VDD and 0.303% VSS in the partition, 1.607% and 1.705% at the top, 1.90% and 2.01% together, with release 1.5's grids
    * - Bump map
-     - the rule under Power feed on the smaller die: rows at y = 10.072, 60.072 and 110.072 um, 14 pads a row, 21 pads on each rail
+     - the rule under Power feed on the smaller die: rows at y = 10.072, 60.072 and 110.072 um, 14 pads a row from at least 17 um inside the die's ends, 21 pads on each rail, centred on the die
    * - Insertion delay
-     - 285.7 ps on ``clk`` and 279.8 ps on ``axi_clk`` at the slow corner
-   * - Clock arrival at the port registers
-     - each port group's mean at SS within -3.6 to +2.9 ps of release 1.5's
+     - 291.7 ps on ``clk`` and 276.8 ps on ``axi_clk`` at the slow corner
    * - Partition port budgets
-     - release 1.5's: west 58% in and 62% out, east 52% in and 62% out
+     - release 1.5's, each between its outside delay and its room in flat timing of the compact layouts (Bus plan, Compact derivative)
    * - Scan chain lengths
      - 1,234, 1,235, 1,235 and 1,235 stages in each partition; 1,250, 1,250, 1,251 and 95 in chains 16 to 19
    * - SRAM power assumed
      - 3.0 mW for each 256x32 or 128x64, 6.0 mW for each 256x64
+
+The clock arrival at the port registers follows release 1.5's within 10 ps in every port group (``make measure-clock GRADE=compact``), measured on the extracted final layouts of both. A partition's group counts the registers behind its west or east pins, at the top's arrival at that partition's clock pin plus its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 18 16
+
+   * - Port group
+     - Registers
+     - Compact (ps)
+     - Release 1.5 (ps)
+     - Moved (ps)
+   * - Samples, ``smp_*``
+     - 128
+     - 267.6
+     - 269.6
+     - -2.0
+   * - Decisions, ``dec_*``
+     - 16
+     - 280.3
+     - 282.2
+     - -1.9
+   * - Coefficients, ``coef_*``
+     - 476
+     - 266.4
+     - 268.6
+     - -2.2
+   * - Servo, ``servo_*``
+     - 96
+     - 277.9
+     - 277.0
+     - +0.9
+   * - AXI channels, ``axi_clk``
+     - 91
+     - 276.2
+     - 282.3
+     - -6.1
+   * - ``axi_phase``
+     - 1
+     - 272.7
+     - 275.5
+     - -2.8
+   * - Partitions, west pins
+     - 969 each
+     - 265.3 to 265.8
+     - 267.8 to 268.4
+     - -2.5 to -2.6
+   * - Partitions, east pins
+     - 1,061 each
+     - 265.3 to 265.8
+     - 267.1 to 267.7
+     - -1.8 to -1.9
 
 A test program made for release 1.5 must take the new chain lengths.
 

@@ -1218,6 +1218,63 @@ Memory model
 
 The kit's behavioural model of ``fakeram_256x64`` ORs the write data into the stored word. A set written over another would then read back as the OR of both, so that model cannot check a commit. The project's model writes the whole word. Like the kit's model, it gives an unknown read after an edge with the chip enable low, and it also gives an unknown read after a write, so that a design that took the output after either would fail in simulation.
 
+Outlines
+--------
+
+The partition's outline is sized from the compact synthesis, with every flop at the size of its scan flop and the spare groups counted, at 52% starting utilization beside the two memories and their halos. Its height is not free, because the top must stay a 3:1 rectangle of four partitions, three 12 um channels, the channel to the top column and the column at the partition's height, with the column's area taken from the top's cells at 52% beside its skew buffers. The partition is therefore 64.800 by 114.192 um (7,399.6 um2) and starts at 52.17% with its spares, and the top is 361.152 by 120.144 um (3.006:1, 43,390 um2) with a column 48.0 um wide. The sample buffer and the bank stand on the south edge as in release 1.5, and the pins keep release 1.5's order and M4 tracks on both edges, from 2.124 um up to 110.988 um on the west edge and 112.044 um on the east edge, where release 1.5's reach 115.980 and 117.036 um. The top keeps release 1.5's grids and the bump map's rule (Integration notes, Compact derivative).
+
+Power and area
+--------------
+
+The figures below come from the sign-off of both levels at the workload, in the same form as Power of release 1.5. The logic outside the memories is the power table less the memories' own Liberty power, which equals ``power_mw`` less ``macro_power_mw``. Power rests on the memories' typical-only Liberty and on the fixed memory figures, and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure
+     - Partition, release 1.5
+     - Partition, compact
+     - Top, release 1.5
+     - Top, compact
+   * - Die area (um2)
+     - 8,241.3
+     - 7,399.6
+     - 47,157
+     - 43,390
+   * - Cell area (um2)
+     - 3,455.6
+     - 3,474.0
+     - 3,507.2
+     - 3,458.5
+   * - Logic cells
+     - 17,563
+     - 17,404
+     - 15,306
+     - 15,306
+   * - ``power_mw``
+     - 24.05
+     - 23.77
+     - 113.67
+     - 112.52
+   * - Power table, every instance (mW)
+     - 15.050
+     - 14.767
+     - 11.472
+     - 11.450
+   * - Memories' own Liberty power (mW)
+     - 6.189
+     - 6.208
+     - 2.495
+     - 2.496
+   * - Logic outside the memories (mW)
+     - 8.861
+     - 8.559
+     - 8.977
+     - 8.954
+
+Each partition is 10.2% smaller and the die 8.0%. The narrow bank draws 0.151 mW of its own Liberty power where the wide one draws 0.135 mW, because a set now takes four accesses. The partition's logic saves 0.30 mW, most of it in a clock tree that spans a smaller outline, and the four partitions bring the top's total down by 1.15 mW.
+
 Verification
 ============
 

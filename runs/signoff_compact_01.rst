@@ -137,9 +137,82 @@ Flat timing places each edge's budget between the largest outside delay and the 
      - 73.0%
      - 62%
 
+After the bank's reset change
+=============================
+
+The bank test of commands after a core reset then found that the bank dropped a command in the first three cycles after a reset (`Coefficient bank tests on the compact partition <bank_tests_01.rst>`__), and the bank was changed at commit 4c7214f. Both compact levels were laid out again from the new partition netlist (``make grade-compact``, 2.5 minutes at eight threads) and signed off again with ``--record`` at commit 0b569c2, the partition first, and ``make measure``, ``make scan-shift``, ``make picture-routed`` and ``make handoff-grade`` ran with ``GRADE=compact`` on the new layouts. Both levels give SIGNOFF PASS again, and all seven measures pass.
+
+::
+
+   SIGNOFF PASS crosstrack_reader_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   goals die_area_um2 7399.6 (at most 7500)
+   goals power_mw 23.767 (at most 25.54)
+   ir drop/VDD 0.29557 % (at most 0.5)
+   ir drop/VSS 0.30314 % (at most 0.5)
+   slack setup/func/SS 0.025565 ns, west_coef_ready[1] to streamer.lanes[0].station.auxiliary_data[34]
+   slack hold/func/FF 0.008511 ns, spare_c0r1_flop_0/QN to solver.mac.multiplicand_held[25]/SI
+   SIGNOFF PASS crosstrack_top_compact: 30 passed; not applicable: antenna, rebuilt, faults, record
+   goals die_area_um2 43390 (at most 44000)
+   goals power_mw 112.52 (at most 122.18)
+   ir drop/VDD 1.6067 % (at most 2)
+   ir drop/VSS 1.7049 % (at most 2)
+   slack setup/func/SS 0.11252 ns, coef_ready[1] to u_reader0/west_coef_ready[1]
+   slack hold/func/FF 0.010832 ns, gram.rows[0][0]/QN to skew_plus.change_time[5][12]/SI
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First layouts, commit 4a262e1
+     - After the change, commit 0b569c2
+   * - Partition setup at SS and hold at FF
+     - +20.3 and +8.5 ps
+     - +25.6 and +8.5 ps
+   * - Top setup at SS and hold at FF
+     - +104.1 and +11.1 ps
+     - +112.5 and +10.8 ps
+   * - Partition logic cells and cell area
+     - 17,365, 3,461.9 um2
+     - 17,404, 3,474.0 um2
+   * - Power, partition and in all
+     - 23.89 and 112.95 mW
+     - 23.77 and 112.52 mW
+   * - Drop, partition VDD and VSS
+     - 0.287% and 0.373%
+     - 0.296% and 0.303%
+   * - Drop, top VDD and VSS
+     - 1.615% and 1.714%
+     - 1.607% and 1.705%
+   * - Starting utilization with spares
+     - 52.03%
+     - 52.17%
+   * - Insertion delay, ``clk`` and ``axi_clk``
+     - 285.7 and 279.8 ps
+     - 291.7 and 276.8 ps
+   * - Clock arrival against release 1.5
+     - -3.6 to +2.9 ps
+     - -6.1 to +0.9 ps
+   * - Flat timing, func setup (SS) and hold (FF)
+     - +23.0 and +8.3 ps
+     - +26.8 and +8.5 ps
+   * - Flat timing, shift setup (SS) and hold (FF)
+     - +826.8 and +6.1 ps
+     - +833.7 and +9.3 ps
+   * - SLVT, partition, top and overall
+     - 3.4%, 5.7% and 3.9%
+     - 3.1%, 5.6% and 3.6%
+   * - Port budgets in flat timing, outside and room
+     - as above
+     - west in 51.6% and 62.3%, west out 52.7% and 70.2%, east in 36.6% and 55.7%, east out 51.8% and 74.3%, each budget between them
+   * - Scan chains
+     - as above
+     - the same lengths
+
+The partition's mutants are recorded in `Mutants of the compact partition's bank <mutants_05.rst>`__. The first layouts' figures above are kept as the record of that run.
+
 Open
 ====
 
-- Two mutants of the partition survive. Mutant 28 is the solver's clamp, which no specified input reaches (the record "Mutant 26 and the range of the normalised terms"). Mutant 23 holds the compact bank's reset condition of its merge valid bits at 0, in ``rtl/compact/coefficient_bank.sv``, and needs a test of its own; both bars still pass.
-- ``signoff run --release`` and a whole ``make signoff`` from a clean checkout were not run for the compact levels.
+- Two mutants of the partition survive in each bar, the bank's two among them, with their answers in `Mutants of the compact partition's bank <mutants_05.rst>`__.
+- ``signoff run --release`` and a whole ``make signoff`` from a clean checkout are in the release run (`Release 1.6 <release_1_6.rst>`__), not here.
 - The drops, power and paths through the SRAMs rest on the SRAMs' typical-only Liberty and their power from the requirements, and are estimates.
