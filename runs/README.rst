@@ -678,6 +678,26 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router, 0 deck
      - 43,390 um2 die
      - `Sign-off of the compact derivative <signoff_compact_01.rst>`__
+   * - ``signoff run --record``, work build, commit 0b569c2
+     - partition
+     - whole sign-off of the compact partition after the bank's reset change, PASS
+     - +25.6
+     - 0
+     - +8.5
+     - cleared by the router
+     - 0 router, 0 deck
+     - 7,399.6 um2 die
+     - `Sign-off of the compact derivative <signoff_compact_01.rst>`__
+   * - ``signoff run --record``, work build, commit 0b569c2
+     - top
+     - whole sign-off of the compact top after the bank's reset change, PASS
+     - +112.5
+     - 0
+     - +10.8
+     - cleared by the router
+     - 0 router, 0 deck
+     - 43,390 um2 die
+     - `Sign-off of the compact derivative <signoff_compact_01.rst>`__
 
 Other records
 =============
@@ -728,3 +748,7 @@ Other records
 - `Compact derivative layouts <layout_compact_01.rst>`__: both levels of the compact derivative, the partition's outline from the top's 3:1 shape, the column's aim against release 1.5's clock arrival, the flat hold at the column's inputs and its repair, and release 1.5 built again equal.
 - `Static drop of the compact top <ir_compact_01.rst>`__: the top's drop on the first routed compact top with release 1.5's grid and the compact bump map, and why that grid was kept.
 - `Sign-off of the compact derivative <signoff_compact_01.rst>`__: the whole sign-off of both compact levels, their figures against release 1.5's, the project's measures, scan shift and the port budgets from flat timing.
+- `Coefficient bank tests on the compact partition <bank_tests_01.rst>`__: the tests of findings DR-36 to DR-39 and of commands after a core reset, each seen to fail on its fault patch, the command bounds measured at the bank and at the AXI port, and the bank's change after the last test failed.
+- `Equivalence of the top with its RTL <equivalence_03.rst>`__: the top's synthesized netlist, which the compact top lays out, proved equal to the current top RTL, and the check seen to fail on one swapped gate.
+- `Mutants of the compact partition's bank <mutants_05.rst>`__: the compact partition's four survivors and what answers each.
+- `Power of the compact derivative <power_03.rst>`__: both compact levels' power against release 1.5's by class and unit, with the logic outside the memories.
