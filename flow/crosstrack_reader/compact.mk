@@ -17,5 +17,3 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 # buffers of 8.36 by 42.0 um with 1 um halos.
 export TOP_SHAPE = 3 2.976 12.0 5477.1
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/compact_outline.tcl
-export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/compact_macros.tcl
-export PDN_TCL = $(DESIGN_DIR)/../scripts/compact_pdn.tcl

@@ -5,15 +5,15 @@ set core_right [ord::dbu_to_microns [$core xMax]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set halo $::env(MACRO_ROWS_HALO_X)
 
-proc find_macro {master_name} {
+proc find_macro {unit} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
+    if {[[$inst getMaster] isBlock] && [string match "${unit}.*" [$inst getName]]} {
       lappend found $inst
     }
   }
   if {[llength $found] != 1} {
-    error "macros: expected one $master_name, found [llength $found]"
+    error "macros: expected one macro in unit $unit, found [llength $found]"
   }
   return [lindex $found 0]
 }
@@ -32,8 +32,8 @@ proc signal_pins {inst} {
   return $count
 }
 
-set sample_buffer [find_macro fakeregfile_128x64]
-set coefficient_bank [find_macro fakeram7_64x256]
+set sample_buffer [find_macro delay]
+set coefficient_bank [find_macro bank]
 
 # the two macros stand side by side on the south edge, one halo apart, with
 # their pins turned outwards to the side strips that hold their logic; each

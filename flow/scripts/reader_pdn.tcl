@@ -18,6 +18,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # the SRAMs' supply rails run on M4 across each macro
-define_pdn_grid -name memories -macro -cells {fakeregfile_128x64 fakeram7_64x256} \
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name memories -macro -cells [lsort -unique $memories] \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid memories -layers {M4 M5}
