@@ -698,6 +698,26 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router, 0 deck
      - 43,390 um2 die
      - `Sign-off of the compact derivative <signoff_compact_01.rst>`__
+   * - release run, clean checkout of commit 28ab690
+     - partition
+     - ``make signoff`` at all six configurations and ``signoff run --release`` on the compact partition, PASS
+     - +25.6
+     - 0
+     - +8.5
+     - cleared by the router
+     - 0 router, 0 deck
+     - 7,399.6 um2 die
+     - `Release 1.6 <release_1_6.rst>`__
+   * - release run, clean checkout of commit 28ab690
+     - top
+     - ``make signoff`` at all six configurations and ``signoff run --release`` on the compact top, PASS
+     - +112.5
+     - 0
+     - +10.8
+     - cleared by the router
+     - 0 router, 0 deck
+     - 43,390 um2 die
+     - `Release 1.6 <release_1_6.rst>`__
 
 Other records
 =============
@@ -752,3 +772,4 @@ Other records
 - `Equivalence of the top with its RTL <equivalence_03.rst>`__: the top's synthesized netlist, which the compact top lays out, proved equal to the current top RTL, and the check seen to fail on one swapped gate.
 - `Mutants of the compact partition's bank <mutants_05.rst>`__: the compact partition's four survivors and what answers each.
 - `Power of the compact derivative <power_03.rst>`__: both compact levels' power against release 1.5's by class and unit, with the logic outside the memories.
+- `Release 1.6 <release_1_6.rst>`__: the release run of the compact derivative from a clean checkout with the locked limits and testbench beside it, ``make signoff`` over all six configurations, ``signoff run --release`` on both compact levels, the measures, scan shift, hand-off and pictures of both grades and the compact derivative, and the twelve DEFs, the ten older ones as recorded.
