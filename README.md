@@ -30,7 +30,7 @@ The specification is [Cross-track position estimator specification](doc/specific
 | 1.3 | ad9d7b1 | a SKEW write above 8,163 is answered with SLVERR and changes nothing; made in M1, V1, M2, V2 and M3 of the top alone, on 15 spare cells of release 1.2 | from a clean checkout of ad9d7b1; later commits change only the README and the run records ([Release 1.3](runs/release_1_3.rst)) |
 | 1.4 | 89d2eb1 | a 1.25 GHz grade of both levels beside release 1.3: the same RTL, ports, pins, pin order and outline, laid out at 800 ps with its own constraints, spare groups and grids | from a clean checkout of 89d2eb1; later commits change only documents, run records and the spare script's form, with which every DEF rebuilt equal ([Release 1.4](runs/release_1_4.rst)) |
 | 1.5 | d826a48 | a drop-in replacement of release 1.3 at 1.1 GHz: the same function, register map, cycle counts, ports, pins, pin order and outline, laid out again with clock gates on the coefficient bank, the skew memories and three rarely loaded register groups, and with smaller clock trees; 24.05 mW a partition and 113.67 mW in all, where release 1.3 draws 27.38 and 131.08 mW | from a clean checkout of d826a48; later commits change only documents, run records and the flow include, whose calls of the flow's own make now take one job each, so that `make -j` keeps the flow's stages in order ([Release 1.5](runs/release_1_5.rst)) |
-| 1.6 | 28ab690 | the compact derivative beside release 1.5 and the 1.25 GHz grade: the coefficient bank on a 256x64 memory, streamed from a four-entry buffer, with commands that never wait for `coef_ready` and a commit's write burst that a stream or a core reset lets finish; both levels laid out again at 52% starting utilization in a 3:1 outline, 7,399.6 and 43,390 um2; 23.77 mW a partition and 112.52 mW in all | from a clean checkout of 28ab690; later commits change only documents and run records ([Release 1.6](runs/release_1_6.rst)) |
+| 1.6 | 28ab690 | the compact derivative beside release 1.5 and the 1.25 GHz grade: the coefficient bank on a 256x64 memory, streamed from a four-entry buffer, with commands that never wait for `coef_ready` and a commit's write burst that a stream or a core reset lets finish; both levels laid out again at 52% starting utilization in a 3:1 outline, 7,399.6 and 43,390 um2; 23.77 mW a partition and 112.52 mW in all | from a clean checkout of 28ab690; later commits change only documents, run records, the tools README and the form of the partition's layout scripts, with which all twelve DEFs rebuilt equal ([Release 1.6](runs/release_1_6.rst)) |
 
 Release 1.1 is an engineering change on the routed release-1.0 top. The partition is unchanged. The top keeps the placement, clock tree, pins and outline of release 1.0, and 8 new cells beside the registers they change, with 25 nets routed again, carry the change ([ECO stage for release 1.1](runs/eco_01.rst)). The interface and the model carry the new rule, and a twelfth testbench run checks it ([STATUS write-1-to-clear in the bench](runs/status_w1c_01.rst)).
 
@@ -68,7 +68,7 @@ What is open:
 - The bank tests run in the four-state simulator, not in sign-off's bench. The bound test starts its streams by forcing the selection inside reader 0 and runs no sector through the estimator, and the unit benches drive the bank's reset without the partition's synchronizer ([Coefficient bank tests on the compact partition](runs/bank_tests_01.rst)).
 - The compact bank's command bound (13 and 17 core cycles, 20 `axi_clk` cycles at reader 0) rests on selections at least a sector of 256 cycles apart, which the specification's sector length gives. A shorter sector is outside the specification.
 - The wide bank's beat register gate, older than release 1.5, has an enable that reads `coef_ready` through its beat advance, where the specification said no gate's enable read a valid/ready stop. The specification now says so, and the released RTL is unchanged. The compact bank's gates read no stop.
-- The compact top's IR check was asked for on its first placed layout, but sign-off's drop check needs extracted wires, so the trial ran on the first routed compact top, which kept release 1.5's grid (1.63% VDD and 1.73% VSS with partitions at 24.05 mW, [Static drop of the compact top](runs/ir_compact_01.rst)).
+- The compact top's grid was to be settled by a drop check on its first placed layout, but sign-off's drop check needs extracted wires, so the trial ran on the first routed compact top, which kept release 1.5's grid (1.63% VDD and 1.73% VSS with partitions at 24.05 mW, [Static drop of the compact top](runs/ir_compact_01.rst)).
 - The protocol checkers were not bound into the compact partition's runs, and were not run at 800 ps.
 - Paths through the SRAMs, power and drop rest on the SRAMs' typical-only Liberty and on their power from the requirements, and are estimates.
 
