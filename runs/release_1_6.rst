@@ -194,3 +194,8 @@ Every figure of the compact derivative equals that of the work build at commit 2
      - 29 of 30 and 19 of 20; 30 of 30 and 20 of 20
 
 Not run here: ``signoff run --release`` of the four existing configurations, which passed in the release-1.5 run of commit d826a48 and whose ``make signoff`` verdicts above are unchanged; the protocol checkers on the compact partition.
+
+CI
+==
+
+``.ci/run`` on a clean clone of commit b9b6965 with an empty ``HOME`` passed all 17 steps of ``make ci`` in 17.7 minutes. The longest were the mutants of both 1.1 GHz levels (239 s), the testbench runs with the protocol checkers bound (223 s), the early sign-off of the 1.25 GHz grade and of the compact derivative (113 and 102 s) and the compact partition's function checks (77 s). The compact steps, the bank tests and the top's equivalence added 199 s in all.
