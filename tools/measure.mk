@@ -66,12 +66,15 @@ measure-channels:
 # The partition's own arrivals first, which the top adds to its arrival at
 # each partition's clock pin. The mean arrival at each port group's registers
 # must stay within 10 ps of the reference release's, whose final layouts are
-# measured first: release 1.3's for release 1.5, and release 1.5's for the
-# compact derivative. The 1.25 GHz grade has no reference.
+# measured first: release 1.3's for release 1.5, release 1.4's for the
+# 1.25 GHz grade of release 1.7, and release 1.5's for the compact
+# derivative.
 reference_build.crosstrack_reader = $(reference_build.$(GRADE).crosstrack_reader)
 reference_build.crosstrack_top = $(reference_build.$(GRADE).crosstrack_top)
 reference_build.1100.crosstrack_reader = crosstrack_reader_1_2
 reference_build.1100.crosstrack_top = crosstrack_top_1_3
+reference_build.1250.crosstrack_reader = crosstrack_reader_1250
+reference_build.1250.crosstrack_top = crosstrack_top_1250
 reference_build.compact.crosstrack_reader = crosstrack_reader_1_5
 reference_build.compact.crosstrack_top = crosstrack_top_1_5
 reference_dir = $(MEASURE_DIR)/$(reference_build.crosstrack_top)
@@ -91,11 +94,20 @@ define clock_measure
 endef
 
 measure-clock:
-	$(if $(reference_build.crosstrack_top),$(call clock_measure,$(reference_build.crosstrack_reader),$(reference_build.crosstrack_top), \
-		released_database,released_spef,$(reference_dir)))
-	$(if $(reference_build.crosstrack_top),,@echo "clock arrival at the port registers: no reference for this grade")
+	$(call clock_measure,$(reference_build.crosstrack_reader),$(reference_build.crosstrack_top),released_database,released_spef,$(reference_dir))
 	$(call clock_measure,$(current.crosstrack_reader),$(current.crosstrack_top),last_database,last_spef,$(MEASURE_DIR), \
-		$(if $(reference_build.crosstrack_top),MEASURE_ARRIVAL_REFERENCE=$(reference_dir)/arrivals.txt))
+		MEASURE_ARRIVAL_REFERENCE=$(reference_dir)/arrivals.txt)
+
+# The enable setup slack of every clock gate at the gate's own clock pin,
+# on the database that the clock tree step saved, by gate group
+gate_measure = MEASURE_DATABASE=$(call results_dir,$(current.$(1)))/4_cts.odb MEASURE_LIBERTY="$(slow_libraries.$(1))" \
+	MEASURE_SDC=$(call mode_sdc,$(1),func) $(measure_run) scripts/measure_gates.tcl
+
+.PHONY: measure-gates
+
+measure-gates:
+	$(call gate_measure,crosstrack_reader)
+	$(call gate_measure,crosstrack_top)
 
 # Netlist and parasitics of each level's last database, for flat timing and
 # the Vt count until sign-off has written its own. The parasitics are the

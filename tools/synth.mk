@@ -214,6 +214,11 @@ EQCHECK_TOP_NETLIST ?= $(BUILD_DIR)/crosstrack_top/synth.v
 
 $(eval $(call equivalence_run,crosstrack_top,equivalence-top,eqcheck_top,$(top_files),$(EQCHECK_TOP_NETLIST)))
 
+# The partition's synthesized netlist, which release 1.5 and the 1.25 GHz
+# grade of release 1.7 both lay out, against the current partition RTL.
+# The top's netlist of both is the one that equivalence-top proves.
+$(eval $(call equivalence_run,crosstrack_reader,equivalence-1250,eqcheck_1250,$(reader_files),$(BUILD_DIR)/crosstrack_reader/synth.v))
+
 .PHONY: equivalence-release
 
 equivalence-release: equivalence-release-crosstrack_reader equivalence-release-crosstrack_top
