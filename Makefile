@@ -61,7 +61,7 @@ model-test:
 	$(PYTHON) -m pytest -p no:cacheprovider -q model
 
 # sign-off function checks on the RTL, partition first
-bench-signoff: $(if $(filter 1250,$(GRADE)),rtl-1.3)
+bench-signoff:
 	for level in $(call graded,$(levels)); do \
 		signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 			--out $(BUILD_DIR)/signoff-bench/$$level || exit 1; \
@@ -91,14 +91,15 @@ bench-compact early-compact four-state-compact: %-compact:
 # every level of both grades and of the compact derivative from the
 # netlists to GDS, then the whole sign-off of each, the partitions first,
 # since a top's check of levels reads its partition's run. The frozen tables
-# of release 1.5 and of the 1.25 GHz grade start from release 1.3's layouts,
-# and those of the compact derivative from release 1.5's, built in the same
-# run (SIGNOFF_ARGS=--record or --release passes on to every run).
+# of release 1.5 start from release 1.3's layouts, those of the 1.25 GHz
+# grade from release 1.4's and those of the compact derivative from release
+# 1.5's, built in the same run (SIGNOFF_ARGS=--record or --release passes
+# on to every run).
 SIGNOFF_ARGS ?=
 signoff_levels = crosstrack_reader crosstrack_reader_1250 crosstrack_reader_compact \
 	crosstrack_top crosstrack_top_1250 crosstrack_top_compact
 
-signoff: release-1.5 release-1.3 release-1.1 release-1.2 grade-1250 grade-compact synth synth-1.3 synth-compact
+signoff: release-1.5 release-1.4 release-1.3 release-1.1 release-1.2 grade-1250 grade-compact synth synth-1.3 synth-compact
 	status=0; \
 	for level in $(signoff_levels); do \
 		signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$$level || status=1; \
@@ -197,7 +198,7 @@ picture-eco: release-1.3
 
 # the landing checks, each counted; the last line gives the totals
 ci_steps = model-test mutants bench-1250 bench-compact bank-tests bank-faults assertions-forced assertions-bench \
-	ci-place-reader equivalence-reader equivalence-release equivalence-top early early-1250 early-compact four-state four-state-compact
+	ci-place-reader equivalence-reader equivalence-release equivalence-top equivalence-1250 early early-1250 early-compact four-state four-state-compact
 
 ci:
 	@mkdir -p $(BUILD_DIR)/ci
@@ -216,7 +217,7 @@ ci:
 
 # targets that the sign-off command does not measure, each with its verdict
 .PHONY: measure measure-vt flat-timing
-measure_steps = measure-utilization measure-spares measure-channels measure-vt measure-clock flat-timing latency
+measure_steps = measure-utilization measure-spares measure-channels measure-vt measure-clock measure-gates flat-timing latency
 
 measure:
 	@mkdir -p $(MEASURE_DIR)

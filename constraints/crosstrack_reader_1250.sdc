@@ -29,7 +29,10 @@ set outside [at_mean_arrival clk]
 # at which the inside of some partition would run out of slack (bus plan,
 # partition budgets). The west edge of reader 0 meets the die's ports and the
 # east edge of reader 3 the top column, so those edges need more outside.
-set west_input_budget [expr {0.59 * $period}]
+# Release 1.7's partition tree spreads its registers wider about their mean,
+# so the samples reach reader 0 at 59.3% of the period past that mean, and
+# its west inputs take 61% where release 1.4's took 59%.
+set west_input_budget [expr {0.61 * $period}]
 set west_output_budget [expr {0.65 * $period}]
 set east_input_budget [expr {0.48 * $period}]
 set east_output_budget [expr {0.64 * $period}]

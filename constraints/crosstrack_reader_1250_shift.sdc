@@ -27,7 +27,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # the same shares as in functional mode, of the shift period
-foreach {side input_share output_share} {west 0.59 0.65 east 0.48 0.64} {
+foreach {side input_share output_share} {west 0.61 0.65 east 0.48 0.64} {
   set inputs [get_ports -filter "direction == input" ${side}_*]
   set outputs [get_ports -filter "direction == output" ${side}_*]
   set_input_delay {*}$outside -max [expr {$input_share * $period}] $inputs

@@ -1,26 +1,26 @@
 {
   "top": "crosstrack_reader",
   "files": [
-    "build/rtl_1_3/rtl/common/crosstrack_pkg.sv",
-    "build/rtl_1_3/rtl/common/clock_gate.sv",
-    "build/rtl_1_3/rtl/common/register_node.sv",
-    "build/rtl_1_3/rtl/common/relay_station.sv",
-    "build/rtl_1_3/rtl/common/reset_sync.sv",
-    "build/rtl_1_3/rtl/reader/broadcast_stage.sv",
-    "build/rtl_1_3/rtl/reader/coefficient_bank.sv",
-    "build/rtl_1_3/rtl/reader/coefficient_memory.sv",
-    "build/rtl_1_3/rtl/reader/coefficient_streamer.sv",
-    "build/rtl_1_3/rtl/reader/correlator.sv",
-    "build/rtl_1_3/rtl/reader/estimate_sequencer.sv",
-    "build/rtl_1_3/rtl/reader/fit_solver.sv",
-    "build/rtl_1_3/rtl/reader/multiply_accumulate.sv",
-    "build/rtl_1_3/rtl/reader/offset_stage.sv",
-    "build/rtl_1_3/rtl/reader/reader_registers.sv",
-    "build/rtl_1_3/rtl/reader/restoring_divider.sv",
-    "build/rtl_1_3/rtl/reader/sample_delay.sv",
-    "build/rtl_1_3/rtl/reader/sample_memory.sv",
-    "build/rtl_1_3/rtl/reader/sample_stage.sv",
-    "build/rtl_1_3/rtl/reader/crosstrack_reader.sv"
+    "rtl/common/crosstrack_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/register_node.sv",
+    "rtl/common/relay_station.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/reader/broadcast_stage.sv",
+    "rtl/reader/coefficient_bank.sv",
+    "rtl/reader/coefficient_memory.sv",
+    "rtl/reader/coefficient_streamer.sv",
+    "rtl/reader/correlator.sv",
+    "rtl/reader/estimate_sequencer.sv",
+    "rtl/reader/fit_solver.sv",
+    "rtl/reader/multiply_accumulate.sv",
+    "rtl/reader/offset_stage.sv",
+    "rtl/reader/reader_registers.sv",
+    "rtl/reader/restoring_divider.sv",
+    "rtl/reader/sample_delay.sv",
+    "rtl/reader/sample_memory.sv",
+    "rtl/reader/sample_stage.sv",
+    "rtl/reader/crosstrack_reader.sv"
   ],
   "inc": [],
   "clocks": [
@@ -38,17 +38,17 @@
   "bench": {
     "top": "crosstrack_tb",
     "files": [
-      "build/rtl_1_3/rtl/top/axi_slave.sv",
-      "build/rtl_1_3/rtl/top/broadcast_launch.sv",
-      "build/rtl_1_3/rtl/top/clock_divider.sv",
-      "build/rtl_1_3/rtl/top/control_registers.sv",
-      "build/rtl_1_3/rtl/top/decision_input.sv",
-      "build/rtl_1_3/rtl/top/gram_accumulator.sv",
-      "build/rtl_1_3/rtl/top/response_rebuild.sv",
-      "build/rtl_1_3/rtl/top/servo_output.sv",
-      "build/rtl_1_3/rtl/top/skew_buffer.sv",
-      "build/rtl_1_3/rtl/top/skew_memory.sv",
-      "build/rtl_1_3/rtl/top/crosstrack_top.sv",
+      "rtl/top/axi_slave.sv",
+      "rtl/top/broadcast_launch.sv",
+      "rtl/top/clock_divider.sv",
+      "rtl/top/control_registers.sv",
+      "rtl/top/decision_input.sv",
+      "rtl/top/gram_accumulator.sv",
+      "rtl/top/response_rebuild.sv",
+      "rtl/top/servo_output.sv",
+      "rtl/top/skew_buffer.sv",
+      "rtl/top/skew_memory.sv",
+      "rtl/top/crosstrack_top.sv",
       "tb/crosstrack_bench_pkg.sv",
       "tb/axi_master.sv",
       "tb/equalizer_model.sv",
@@ -83,7 +83,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/crosstrack_reader/grade_1250.mk",
+    "config": "flow/crosstrack_reader/release_1_7.mk",
     "sdc": [
       "constraints/crosstrack_reader_1250.sdc"
     ]

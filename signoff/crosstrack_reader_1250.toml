@@ -2,14 +2,14 @@ include = "signoff/crosstrack_reader_1250.limits.toml"
 design = "designs/crosstrack_reader_1250.json"
 
 [files]
-synth = "build/crosstrack_reader/release_1_3/synth.v"
-def = "build/crosstrack_reader/grade_1250/final.def"
-gds = "build/crosstrack_reader/grade_1250/final.gds"
+synth = "build/crosstrack_reader/synth.v"
+def = "build/crosstrack_reader/release_1_7/final.def"
+gds = "build/crosstrack_reader/release_1_7/final.gds"
 
-# the 1.25 GHz grade drops into the slot of release 1.3, whose partition
-# is release 1.2's
+# Release 1.7 lays the grade out again from release 1.5's RTL, as a
+# drop-in replacement of release 1.4's partition
 [frozen]
-start = "build/crosstrack_reader/release_1_2/final.def"
+start = "build/crosstrack_reader/grade_1250/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
@@ -43,7 +43,7 @@ model = ["models/fakeram7_256x32.sv"]
 # budgets by edge from flat timing at 800 ps, as in the SDC
 [[timing.port]]
 name = "west_*"
-input_pct = [0, 59]
+input_pct = [0, 61]
 output_pct = [0, 65]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5

@@ -5,9 +5,9 @@ design = "designs/crosstrack_top_1250.json"
 patience = 3
 
 [files]
-synth = "build/crosstrack_top/release_1_3/synth.v"
-def = "build/crosstrack_top/grade_1250/final.def"
-gds = "build/crosstrack_top/grade_1250/final.gds"
+synth = "build/crosstrack_top/synth.v"
+def = "build/crosstrack_top/release_1_7/final.def"
+gds = "build/crosstrack_top/release_1_7/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,9 +17,10 @@ sdc = ["constraints/crosstrack_top_1250_func.sdc"]
 name = "shift"
 sdc = ["constraints/crosstrack_top_1250_shift.sdc"]
 
-# the 1.25 GHz grade drops into the slot of release 1.3
+# Release 1.7 lays the grade out again from release 1.5's RTL, as a
+# drop-in replacement of release 1.4's top
 [frozen]
-start = "build/crosstrack_top/release_1_3/final.def"
+start = "build/crosstrack_top/grade_1250/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # skew buffers
@@ -47,9 +48,9 @@ model = ["models/fakeram7_64x256.sv"]
 # layout run
 [[macro]]
 name = "crosstrack_reader"
-lef = "build/crosstrack_reader/grade_1250/crosstrack_reader.lef"
-gds = "build/crosstrack_reader/grade_1250/final.gds"
-lib = { slow = "build/crosstrack_reader/grade_1250/crosstrack_reader_slow.lib", typical = "build/crosstrack_reader/grade_1250/crosstrack_reader_typical.lib", fast = "build/crosstrack_reader/grade_1250/crosstrack_reader_fast.lib" }
+lef = "build/crosstrack_reader/release_1_7/crosstrack_reader.lef"
+gds = "build/crosstrack_reader/release_1_7/final.gds"
+lib = { slow = "build/crosstrack_reader/release_1_7/crosstrack_reader_slow.lib", typical = "build/crosstrack_reader/release_1_7/crosstrack_reader_typical.lib", fast = "build/crosstrack_reader/release_1_7/crosstrack_reader_fast.lib" }
 report = "build/signoff/crosstrack_reader_1250/report.json"
 
 # The SoC feeds the top through bumps, each rail's 50 um apart in three rows

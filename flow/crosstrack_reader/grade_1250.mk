@@ -2,7 +2,8 @@ include $(dir $(DESIGN_CONFIG))release_1_2.mk
 
 # the 1.25 GHz grade: the synthesis, outline, pins and spare groups of the
 # 1.1 GHz partition, laid out against the 800 ps clock
-export SDC_FILE = $(DESIGN_DIR)/../../constraints/crosstrack_reader_1250_layout.sdc
+# release 1.4's own constraints, which release 1.7 rebudgets
+export SDC_FILE = $(DESIGN_DIR)/../../constraints/release_1_4/crosstrack_reader_1250_layout.sdc
 
 # The reach at 800 ps is 13.6 um, and the register block spreads over about
 # 35 um of height, so it gets four groups spread over it in place of one.

@@ -22,5 +22,5 @@ export COLUMN_AIM = 297
 # at 133.0 ps at FF, a partition register, and the column's first scan flop
 # at 171.2 ps, which left 0.9 ps of hold in shift. The column's inputs are
 # repaired after the tree against a reference that much earlier, rounded up.
-export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/compact_top_clock.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/top_column_hold.tcl
 export FLAT_REFERENCE_OFFSET = 40

@@ -71,6 +71,62 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == crosstrack_reader" *] -filter "name == clk"]
 set column_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == CLK"]
+
+# Delay buffers go ahead of a root, one BUFx4 at a time, until the mean
+# of its sinks comes within 6 ps of the aim. The buffers can then be sized
+# together (a list of masters), so that the sinks land nearest the aim in
+# steps finer than a whole buffer.
+proc delay_chain {prefix root sinks aim x y sizes} {
+  set block [ord::get_db_block]
+  set delays {}
+  set delay_cell BUFx4_ASAP7_75t_L
+  while {[mean_arrival $sinks] < $aim - 6.0 && [llength $delays] < 40} {
+    set name ${prefix}_[llength $delays]
+    set delay [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$root getName]/A] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+    set root [$block findInst [get_full_name $delay]]
+    lappend delays $root
+    estimate_parasitics -placement
+  }
+  if {[llength $sizes] && [llength $delays]} {
+    set best_master $delay_cell
+    set best_miss [expr {abs([mean_arrival $sinks] - $aim)}]
+    foreach master_name $sizes {
+      foreach inst $delays {
+        $inst swapMaster [[ord::get_db] findMaster $master_name]
+      }
+      estimate_parasitics -placement
+      set miss [expr {abs([mean_arrival $sinks] - $aim)}]
+      if {$miss < $best_miss} {
+        set best_master $master_name
+        set best_miss $miss
+      }
+    }
+    foreach inst $delays {
+      $inst swapMaster [[ord::get_db] findMaster $best_master]
+    }
+    estimate_parasitics -placement
+    puts "clock: the delay buffers of $prefix are $best_master"
+  }
+  return $delays
+}
+
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [microns [$port_box xMin]]
+set port_y [microns [$port_box yMin]]
+
+# A drop-in replacement whose partitions' own trees are shorter than those
+# of the release it replaces delays the spine as a whole, at the clock port,
+# until the partition pins and the latest tree of the partition's view reach
+# PARTITION_AIM (ps, as placement estimates the pins). The column's aim is
+# then set on its own.
+if {[info exists ::env(PARTITION_AIM)]} {
+  set spine_delays [delay_chain clock_spine_delay $middle $partition_pins [expr {$::env(PARTITION_AIM) - $partition_tree}] $port_x $port_y \
+    [expr {[info exists ::env(SPINE_DELAY_SIZES)] ? $::env(SPINE_DELAY_SIZES) : ""}]]
+  lappend spine {*}$spine_delays
+  puts [format "clock: partition pins at %.1f ps behind %d spine delay buffers" [mean_arrival $partition_pins] [llength $spine_delays]]
+}
+
 set target [expr {[mean_arrival $partition_pins] + $partition_tree}]
 
 # A drop-in replacement aims its column at the arrival that the release it
@@ -90,52 +146,17 @@ set y [microns [lindex $root_location 1]]
 # go to the port instead, so that the wire that the port drives to the
 # spine stays short
 if {[info exists ::env(COLUMN_DELAY_AT_PORT)]} {
-  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set x [microns [$port_box xMin]]
-  set y [microns [$port_box yMin]]
+  set x $port_x
+  set y $port_y
 }
-set delays {}
+set delays [delay_chain clock_column_delay $tree_root $column_pins $target $x $y \
+  [expr {[info exists ::env(COLUMN_DELAY_SIZES)] ? $::env(COLUMN_DELAY_SIZES) : ""}]]
 set column [mean_arrival $column_pins]
-set delay_cell BUFx4_ASAP7_75t_L
-while {$column < $target - 6.0 && [llength $delays] < 40} {
-  set name clock_column_delay_[llength $delays]
-  set delay [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$tree_root getName]/A] \
-    -location [list $x $y] -buffer_name $name -net_name ${name}_net]
-  lappend delays $delay
-  set tree_root [$block findInst [get_full_name $delay]]
-  estimate_parasitics -placement
-  set column [mean_arrival $column_pins]
-}
-
-# the delay buffers can be sized together, so that the column lands
-# nearest its aim in steps finer than a whole buffer
-if {[info exists ::env(COLUMN_DELAY_SIZES)] && [llength $delays]} {
-  set delay_insts [lmap delay $delays { $block findInst [get_full_name $delay] }]
-  set best_master $delay_cell
-  set best_miss [expr {abs($column - $target)}]
-  foreach master_name $::env(COLUMN_DELAY_SIZES) {
-    foreach inst $delay_insts {
-      $inst swapMaster [[ord::get_db] findMaster $master_name]
-    }
-    estimate_parasitics -placement
-    set miss [expr {abs([mean_arrival $column_pins] - $target)}]
-    if {$miss < $best_miss} {
-      set best_master $master_name
-      set best_miss $miss
-    }
-  }
-  foreach inst $delay_insts {
-    $inst swapMaster [[ord::get_db] findMaster $best_master]
-  }
-  estimate_parasitics -placement
-  set column [mean_arrival $column_pins]
-  puts "clock: the column's delay buffers are $best_master"
-}
 
 puts [format "clock: partition pins at %.1f ps, partition registers about %.1f ps, column registers %.1f ps behind %d buffers" \
   [mean_arrival $partition_pins] $target $column [llength $delays]]
 
-foreach inst [concat $spine [lmap delay $delays { $block findInst [get_full_name $delay] }]] {
+foreach inst [concat $spine $delays] {
   set_dont_touch [get_cells [$inst getName]]
   set_dont_touch [get_nets [[output_net $inst] getName]]
 }
