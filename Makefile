@@ -143,6 +143,32 @@ mask-list: release-1.3 release-1.2
 		print("\n".join(f"{layer:4} {text}" for layer, text in rows)); sys.exit(0 if rows else 1)' \
 		$(BUILD_DIR)/signoff-masks/crosstrack_top/report.json | tee $(mask_dir)/masks.txt
 
+# Release 1.4's power at the sign-off workload, against which release 1.7
+# is judged. Release 1.4 can no longer pass the power goals of its level
+# names, so its configurations are written from the grade's with release
+# 1.4's layouts, constraints and release 1.3's RTL, and run for power alone.
+release_1_4_dir = $(BUILD_DIR)/release_1_4
+
+.PHONY: power-1.4
+
+power-1.4: release-1.4 rtl-1.3 synth-1.3
+	mkdir -p $(release_1_4_dir)
+	for level in crosstrack_reader crosstrack_top; do \
+		sed -e 's|"rtl/|"build/rtl_1_3/rtl/|' -e 's|/release_1_7\.mk"|/grade_1250.mk"|' \
+			-e 's|"constraints/crosstrack_reader_1250\.sdc"|"constraints/release_1_4/crosstrack_reader_1250.sdc"|' \
+			designs/$${level}_1250.json > $(release_1_4_dir)/$${level}_1250.json || exit 1; \
+		sed -e "s|^design = .*|design = \"$(release_1_4_dir)/$${level}_1250.json\"|" \
+			-e 's|/release_1_7/|/grade_1250/|g' -e 's|^synth = "build/\([a-z_]*\)/synth\.v"|synth = "build/\1/release_1_3/synth.v"|' \
+			-e 's|"constraints/crosstrack_reader_1250_|"constraints/release_1_4/crosstrack_reader_1250_|' \
+			-e 's|"build/signoff/crosstrack_reader_1250/report\.json"|"$(release_1_4_dir)/signoff/crosstrack_reader_1250/report.json"|' \
+			signoff/$${level}_1250.toml > $(release_1_4_dir)/$${level}_1250.toml || exit 1; \
+		! grep -n 'release_1_7\|"rtl/' $(release_1_4_dir)/$${level}_1250.json $(release_1_4_dir)/$${level}_1250.toml || exit 1; \
+	done
+	for level in crosstrack_reader crosstrack_top; do \
+		signoff run $(release_1_4_dir)/$${level}_1250.toml --only power -j $(SIGNOFF_CORES) \
+			--out $(release_1_4_dir)/signoff/$${level}_1250 || exit 1; \
+	done
+
 # views for chip integration, for both levels: GDS, LEF, Liberty by corner,
 # netlist, SPEF by corner and SDC by mode. The platform's extraction rules
 # have a single RC corner, so each corner's SPEF is the same extraction.
