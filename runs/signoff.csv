@@ -15,18 +15,18 @@ crosstrack_reader,timed_endpoints,21976
 crosstrack_reader,wire_length_um,146473
 crosstrack_reader_1250,bench_cycles,8717
 crosstrack_reader_1250,bench_estimate_latency_cycles,115
-crosstrack_reader_1250,cell_area_um2,3494.53
+crosstrack_reader_1250,cell_area_um2,3488.35
 crosstrack_reader_1250,core_area_um2,8230.12
 crosstrack_reader_1250,die_area_um2,8241.32
 crosstrack_reader_1250,excepted_endpoints,0
 crosstrack_reader_1250,exceptions,2
-crosstrack_reader_1250,hold_slack_ns,0.006748
+crosstrack_reader_1250,hold_slack_ns,0.006786
 crosstrack_reader_1250,period_ns,0.8
-crosstrack_reader_1250,power_mw,27.4088
-crosstrack_reader_1250,setup_slack_ns,0.014791
+crosstrack_reader_1250,power_mw,27.0655
+crosstrack_reader_1250,setup_slack_ns,0.019383
 crosstrack_reader_1250,synth_cells,17569
-crosstrack_reader_1250,timed_endpoints,22004
-crosstrack_reader_1250,wire_length_um,147134
+crosstrack_reader_1250,timed_endpoints,21972
+crosstrack_reader_1250,wire_length_um,147774
 crosstrack_reader_compact,bench_cycles,8777
 crosstrack_reader_compact,bench_estimate_latency_cycles,115
 crosstrack_reader_compact,cell_area_um2,3473.96
@@ -58,19 +58,19 @@ crosstrack_top,timed_endpoints,20428
 crosstrack_top,wire_length_um,132215
 crosstrack_top_1250,bench_cycles,8717
 crosstrack_top_1250,bench_estimate_latency_cycles,115
-crosstrack_top_1250,cell_area_um2,3519.57
+crosstrack_top_1250,cell_area_um2,3496.71
 crosstrack_top_1250,core_area_um2,47091.8
 crosstrack_top_1250,die_area_um2,47157.3
 crosstrack_top_1250,excepted_endpoints,48
 crosstrack_top_1250,exceptions,8
-crosstrack_top_1250,hold_slack_ns,0.011098
+crosstrack_top_1250,hold_slack_ns,0.008248
 crosstrack_top_1250,max_delays_ns,0.8
 crosstrack_top_1250,period_ns,0.8
-crosstrack_top_1250,power_mw,129.54
-crosstrack_top_1250,setup_slack_ns,0.058012
+crosstrack_top_1250,power_mw,128.046
+crosstrack_top_1250,setup_slack_ns,0.036831
 crosstrack_top_1250,synth_cells,15312
-crosstrack_top_1250,timed_endpoints,20430
-crosstrack_top_1250,wire_length_um,136791
+crosstrack_top_1250,timed_endpoints,20456
+crosstrack_top_1250,wire_length_um,134801
 crosstrack_top_compact,bench_cycles,8777
 crosstrack_top_compact,bench_estimate_latency_cycles,115
 crosstrack_top_compact,cell_area_um2,3458.46

@@ -18,3 +18,11 @@ export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L -buf_list "BUFx4_ASAP7_75t_L BUFx
 # of each marker left cleared it in one round; the layout at the budget
 # below needs none.
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/route_repair.tcl
+
+# With release 1.4's four groups at the register block, this placement left
+# a register 13.88 um from the nearest spare buffer and flop, past the reach
+# of 13.58 um at 800 ps, and with five one 13.74 um from the nearest spare
+# oai21, so the block gets six. Twenty groups then start the partition at
+# 52.52%, over the bar of 52.5%, so the streamer's own group goes: it stood
+# 3.9 um from the grid group at (34.5, 75.0) um.
+export SPARE_ANCHORS = registers/6 sequencer solver

@@ -26,9 +26,12 @@ export SPINE_DELAY_SIZES = $(COLUMN_DELAY_SIZES)
 # (pins at 126.6, 138.7 and 135.0 ps, trees of 191.5, 191.5 and 198.6 ps),
 # against release 1.4's 295.8 to 302.5 ps, and the columns aimed at 326,
 # 320 and 320 ps landed at 327.1, 320.3 and 315.2 ps and came out 5.1 to
-# 8.4, -1.1 to 2.5 and -7.2 to -1.0 ps off release 1.4's at SS.
+# 8.4, -1.1 to 2.5 and -7.2 to -1.0 ps off release 1.4's at SS. With the
+# partition of six register block groups, the column aimed at 324 ps landed
+# at 320.7 ps and its AXI registers 11.3 ps before release 1.4's, so the
+# column aims 4 ps later.
 export PARTITION_AIM = 330
-export COLUMN_AIM = 324
+export COLUMN_AIM = 328
 
 # Flat timing counts the top's input delays from a partition register,
 # which lies ahead of the column's registers, so the column's inputs are
@@ -38,6 +41,17 @@ export COLUMN_AIM = 324
 # FF) and stopped short, which left -0.5 ps of flat hold at FF on
 # dec_adj_minus[0]. Flat timing of that layout put its reference at
 # 155.0 ps at FF, a partition register, and the top's own at 161.5 ps, so
-# the offset is that difference rounded up.
+# the offset is that difference rounded up. With the partition of six
+# register block groups the references lay 149.6 and 167.7 ps apart at FF,
+# and dec_valid held -1.2 ps in flat timing in shift at an offset of 10 ps;
+# the offset is 20 ps. At 25 ps, repaired after the tree alone, the repair
+# after global routing took buffers back for setup and left -1.6 ps on
+# dec_adj_minus[0], so the moved input delay stays for the later stages.
 export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/top_column_hold.tcl
-export FLAT_REFERENCE_OFFSET = 10
+export FLAT_REFERENCE_OFFSET = 20
+export FLAT_REFERENCE_KEPT = 1
+
+# With release 1.4's six groups at the register block, this placement left
+# a register 14.42 um from the nearest spare flop, past the reach of
+# 13.58 um at 800 ps, so the block gets seven.
+export SPARE_ANCHORS = registers/7 slave decisions launch skew_minus skew_plus

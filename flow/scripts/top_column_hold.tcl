@@ -13,8 +13,12 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
-source $::env(LAYOUT_SDC_FILE)
-set_propagated_clock [all_clocks]
+# The moved input delay can be kept for the later stages, whose setup
+# repair would otherwise take hold buffers back on these inputs.
+if {![info exists ::env(FLAT_REFERENCE_KEPT)]} {
+  source $::env(LAYOUT_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
