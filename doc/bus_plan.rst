@@ -221,41 +221,41 @@ The layouts of releases 1.0 and 1.1 gave bounds within a point of these (`Target
 Slack at 1.25 GHz
 =================
 
-The 1.25 GHz grade keeps every bus, station, route, layer and latency above, because its RTL, pins and outline are those of release 1.3. Only the slack changes. Every path keeps 909 - 800 = 109 ps less of the period, so the coefficients, with +142.6 ps at 909 ps, kept +33.6 ps at 800 ps on the release-1.3 netlists (record "Timing survey of release 1.3 at 1.25 GHz").
+The 1.25 GHz grade keeps every bus, station, route, layer and latency above, because its ports, pins and outline are those of release 1.3, and release 1.7's clock gates change no station. Only the slack changes. Every path keeps 909 - 800 = 109 ps less of the period, so the coefficients, with +142.6 ps at 909 ps, kept +33.6 ps at 800 ps on the release-1.3 netlists (record "Timing survey of release 1.3 at 1.25 GHz").
 
-The figures below come from flat timing of the grade's own layouts (``make flat-timing GRADE=1250``) in the release run of commit 89d2eb1 (record "Release 1.4"), which links the final netlists of both levels of the grade, reads sign-off's extracted parasitics for each instance and the grade's SDCs, and reports one line for each bus. Setup is taken at the slow corner and hold at the fast one, in the functional mode, and each figure is the worst path through any pin of the bus on any partition.
+The figures below come from flat timing of release 1.7's layouts (``make flat-timing GRADE=1250``) in the work build of commit 056f3d7, with the flow's extracted parasitics (record "Release 1.7 layouts"). Flat timing links the final netlists of both levels, reads the parasitics for each instance and the grade's SDCs, and reports one line for each bus. Setup is taken at the slow corner and hold at the fast one, in the functional mode, and each figure is the worst path through any pin of the bus on any partition. Release 1.4's figures, from its release run of commit 89d2eb1 (record "Release 1.4"), stand beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Bus
      - Partition pins
-     - Setup at 800 ps, slow (ps)
-     - Hold, fast (ps)
+     - Setup at 800 ps, slow, release 1.4 and 1.7 (ps)
+     - Hold, fast, release 1.4 and 1.7 (ps)
    * - Samples
      - 896
-     - +105.3 ps
-     - +16.2 ps
+     - +105.3 and +90.0
+     - +16.2 and +10.2
    * - Coefficients
      - 1,904
-     - +62.7 ps
-     - +19.2 ps
+     - +62.7 and +71.6
+     - +19.2 and +13.3
    * - Broadcast
      - 1,016
-     - +235.0 ps
-     - +56.8 ps
+     - +235.0 and +263.9
+     - +56.8 and +75.2
    * - Register requests
      - 392
-     - +172.0 ps
-     - +64.7 ps
+     - +172.0 and +191.5
+     - +64.7 and +54.5
    * - Register responses
      - 280
-     - +208.0 ps
-     - +61.5 ps
+     - +208.0 and +167.1
+     - +61.5 and +54.6
    * - Offsets
      - 672
-     - +172.8 ps
-     - +58.9 ps
+     - +172.8 and +181.1
+     - +58.9 and +78.6
 
 Partition budgets at 1.25 GHz
 =============================
@@ -268,25 +268,30 @@ The grade's budgets are shares of the 800 ps period, counted from the mean clock
    * - Edge
      - Budget
      - Release-1.3 netlists at 800 ps, outside delay and room
-     - Grade's layouts in the release run of 89d2eb1, outside delay and room
+     - Release 1.4's layouts in the release run of 89d2eb1, outside delay and room
+     - Release 1.7's layouts, work build of 056f3d7, outside delay and room
    * - west inputs
-     - 59% (472 ps)
+     - 59% (472 ps), 61% (488 ps) in release 1.7
      - 57.6% and 58.9%
      - 57.2% (reader 0, ``west_smp_data``) and 63.1% (reader 0, ``west_coef_ready``)
+     - 57.7% (reader 0, ``west_smp_data``) and 64.8% (reader 0, ``west_coef_ready``)
    * - west outputs
      - 65% (520 ps)
      - 63.5% (reader 0, ``west_coef_data``) and 68.7%
      - 62.1% (reader 0, ``west_coef_data``) and 72.2%
+     - 63.4% (reader 0, ``west_coef_data``) and 70.0%
    * - east inputs
      - 48% (384 ps)
      - 41.4% (reader 3, ``east_bcast_stream``) and 51.1% (reader 3, ``east_reg_req_addr``)
      - 40.3% (reader 3, ``east_bcast_stream``) and 52.6% (reader 3, ``east_reg_req_addr``)
+     - 37.6% (reader 3, ``east_bcast_stream``) and 52.3% (reader 3, ``east_reg_req_addr``)
    * - east outputs
      - 64% (512 ps)
      - within the bounds at 62%, figures not recorded
      - 54.5% (reader 3, ``east_offset_set``) and 72.4%
+     - 55.2% (reader 3, ``east_offset_valid``) and 70.3%
 
-The release-1.3 figures come from the record "Timing survey of release 1.3 at 1.25 GHz", timed with the 1.1 GHz shares. The coefficient ports take a fixed 400 ps outside, so the west outputs' outside delay at reader 0 grows from 55.9% of 909 ps to 63.5% of 800 ps, above the old 62%. The east inputs' room fell to 51.1%, below the old 52%, on the register node's address paths. The grade moves the west outputs to 65% and the east inputs to 48%, both between those bounds. The west inputs' 59% lies 0.1 point above the room of the release-1.3 partition, so that edge holds only once the grade's layout of the partition gains room on its west inputs, where the ``coef_ready`` stop into the coefficient relay stations is the partition's worst port path. The grade's layout gives that edge a room of 63.1%, so all four budgets lie between their outside delay and room in flat timing at 800 ps (record "Sign-off of the 1.25 GHz grade").
+The release-1.3 figures come from the record "Timing survey of release 1.3 at 1.25 GHz", timed with the 1.1 GHz shares. The coefficient ports take a fixed 400 ps outside, so the west outputs' outside delay at reader 0 grows from 55.9% of 909 ps to 63.5% of 800 ps, above the old 62%. The east inputs' room fell to 51.1%, below the old 52%, on the register node's address paths. The grade moves the west outputs to 65% and the east inputs to 48%, both between those bounds. The west inputs' 59% lies 0.1 point above the room of the release-1.3 partition, so that edge holds only once the grade's layout of the partition gains room on its west inputs, where the ``coef_ready`` stop into the coefficient relay stations is the partition's worst port path. The grade's layout gives that edge a room of 63.1%, so all four budgets lie between their outside delay and room in flat timing at 800 ps (record "Sign-off of the 1.25 GHz grade"). Release 1.7's partition tree spreads its registers wider about their mean, so the first layout of release 1.7 put the samples' outside delay at 59.3%, over 59%, and release 1.7 sets the west inputs to 61%, between that outside delay and the room of 63.7% (record "Release 1.7 layouts").
 
 Compact derivative
 ==================

@@ -293,3 +293,25 @@ The plan for the compact derivative, the 1.1 GHz design with the coefficient ban
      - A core reset after two of a commit's four writes leaves the set half new in the bank, which no reset clears, so every later stream of that set is mixed.
      - A write burst under way finishes before the bank's command state and staging words take the reset, at most three cycles into a reset of at least 8. The access is still answered with SLVERR.
      - ``bank_commit_reset_tb``: core resets of 8 and 12 cycles 0 to 12 cycles after a commit, each set then wholly old (14) or new (12), no write 3 or more cycles into a reset. Seen to fail on ``commit_reset.patch``. ``bank_reset_command_tb`` found that the first form of the bank dropped a command in the three cycles after a reset, and passes on the changed bank.
+
+Release 1.7 plan
+================
+
+The plan for release 1.7, the 1.25 GHz grade laid out again from release 1.5's RTL with its clock gates as a drop-in replacement of release 1.4 under the same level names, was read for faults before the work began. The two findings and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 30 30
+
+   * - Id
+     - Failing case
+     - What the plan does now
+     - Covered by
+   * - DR-40
+     - The clock measure had no reference for the 1.25 GHz grade and passed with "no reference for this grade", while release 1.4's port registers lie 26 to 33 ps after release 1.5's. A grade built with release 1.5's trees and column aim would land every port group about 30 ps early with every check passing, and the read channel would lose that much hold on ``coef_data``.
+     - Release 1.4's layouts, rebuilt from release 1.3's RTL to their recorded DEFs, are the reference of ``make measure-clock GRADE=1250``. The top's spine to the partitions and its column are delayed at the clock port and aimed at release 1.4's arrivals, the partitions by their pins and the latest tree of the partition's view. The power of the grade is measured with the arrivals held.
+     - The measure failed on the first layout (the partitions 7.6 to 15.3 ps early) and on a later one (14 ps late), and with release 1.5's layouts in place of the grade's, every group 26.3 to 35.3 ps early (`Release 1.7 layouts <../runs/layout_1_7_01.rst>`__). The final layouts lie within -8.6 to +7.8 ps of release 1.4's in every group (Integration notes, Release 1.7).
+   * - DR-41
+     - Flat timing counts the top's input delays from a partition register, while the top's own timing counts from the column's registers, so the top's hold repair stops short on the column's inputs. Release 1.4 had +1.9 ps of flat hold at FF on ``dec_valid``, and a move of the column within DR-40's bound removes it.
+     - The grade's top repairs hold after the tree on ``dec_*`` and ``scan_in*`` with the minimum input delay moved back by the difference of the two references, measured on the grade's own flat run and rounded up (20 ps), and keeps that input delay through the later stages, whose setup repair would otherwise take the buffers back. Flat hold at FF is read in both modes before sign-off.
+     - Flat timing failed at -0.5 and -1.0 ps with the compact derivative's offset, and at -1.2 and -1.6 ps with offsets repaired after the tree alone. The final layouts hold +6.9 ps (func) and +3.0 ps (shift) at FF on the decision inputs, with the decision inputs' setup met (`Release 1.7 layouts <../runs/layout_1_7_01.rst>`__).

@@ -148,7 +148,7 @@ Each partition of release 1.5 has 18 spare groups, where release 1.3 has 15, fou
 Speed grade 1.25 GHz
 ====================
 
-The 1.25 GHz grade is a drop-in part for release 1.3. It takes ``clk`` at 800 ps and has the function, the register map, the cycle counts, the ports, the pins and their order and the outline of release 1.3 at both levels (Specification, Speed grade 1.25 GHz). Its cells keep the names ``crosstrack_top`` and ``crosstrack_reader``, so the SoC's netlist instantiates either grade unchanged. Only one grade's views can be read at a time.
+This section describes the grade as release 1.4 built it, from release 1.3's RTL. Release 1.7 replaces release 1.4's layouts and views under the same names (Release 1.7), and ``build/handoff_1250`` now holds release 1.7's views. The 1.25 GHz grade is a drop-in part for release 1.3. It takes ``clk`` at 800 ps and has the function, the register map, the cycle counts, the ports, the pins and their order and the outline of release 1.3 at both levels (Specification, Speed grade 1.25 GHz). Its cells keep the names ``crosstrack_top`` and ``crosstrack_reader``, so the SoC's netlist instantiates either grade unchanged. Only one grade's views can be read at a time.
 
 ``make handoff`` writes both grades, the 1.1 GHz design of release 1.3 into ``build/handoff`` and the 1.25 GHz grade into ``build/handoff_1250``. Each folder holds the same 22 file names, eleven for each level, as listed under Views. The DEF files are not handed off.
 
@@ -199,6 +199,104 @@ The grade's figures for the boundary are given below. The measured ones come fro
 The read channel, the detector, the formatter and servo balance their own boundary flops to the grade's measured insertion delays, as they do for release 1.3. Port delays in the SDC count from the mean clock arrival at the block's port registers.
 
 The grade has 18 spare groups in each partition and 39 at the top, where release 1.3 has 15 and 35, and each group holds one spare scan flop. The 20 chains keep their ports and their split by reader and clock, and chain 19 still holds only the AXI-domain flops. The partitions' chains and chains 16 to 18 are longer, and their lengths come from the grade's stitch reports: 1,228, 1,228, 1,228 and 1,229 stages in each partition, and 1,252, 1,252, 1,253 and 95 in chains 16 to 19 (``make scan-shift GRADE=1250``, release run of commit 89d2eb1, record "Release 1.4"). A test program made for release 1.3 must take these lengths.
+
+Release 1.7
+===========
+
+Release 1.7 replaces release 1.4 as the 1.25 GHz grade under the same level names, ``crosstrack_reader_1250`` and ``crosstrack_top_1250``, and cells ``crosstrack_reader`` and ``crosstrack_top``. It has release 1.4's function, register map, cycle count at every port, ports, pins, pin order and outline, by sign-off's frozen tables against release 1.4's DEFs, and is laid out again from release 1.5's RTL with its clock gates (Specification, Release 1.7 on the current RTL). ``make handoff`` writes its 22 views into ``build/handoff_1250``, under the names listed under Views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Views
+     - Against release 1.4
+   * - LEF of the partition
+     - Unchanged, byte for byte.
+   * - LEF of the top
+     - The same outline, pins and pin order by the frozen table, and release 1.4's grids. Not compared byte for byte.
+   * - Liberty of both levels at each corner
+     - Changed. Timing from the new layouts, with the partition's clock tree latency of release 1.5's tree (the latest path 184.5 to 229.5 ps in the slow view, by input slew), and the area of the new cells.
+   * - SDC of both levels in each mode
+     - Changed in the partition's west input budget, 61% in place of 59% (Port budgets). The top's port delays in ps are release 1.4's.
+   * - Netlist, GDS and SPEF of both levels
+     - Changed. Release 1.5's synthesized netlists, placed, clocked and routed again, with the clock gates, the top's delay buffers ahead of its spine and column, and six spare groups at the partition's register block and seven at the top's.
+
+The SoC balances its boundary to the clock arrival at the block's port registers, and release 1.7 keeps release 1.4's. ``make measure-clock GRADE=1250`` measures the mean arrival at SS of each port group's registers on the extracted final layouts of both releases. The figures below come from the work build of commit 056f3d7 (`Release 1.7 layouts <../runs/layout_1_7_01.rst>`__).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Release 1.4 (ps)
+     - Release 1.7 (ps)
+     - Moved (ps)
+   * - ``samples``
+     - 128
+     - 295.9
+     - 295.3
+     - -0.6
+   * - ``decisions``
+     - 16
+     - 311.0
+     - 317.8
+     - +6.8
+   * - ``coefficients``
+     - 473
+     - 295.5
+     - 293.8
+     - -1.7
+   * - ``servo``
+     - 96
+     - 307.6
+     - 309.3
+     - +1.7
+   * - ``axi``
+     - 91
+     - 314.8
+     - 309.2
+     - -5.6
+   * - ``axi_phase``
+     - 1
+     - 305.4
+     - 313.2
+     - +7.8
+   * - ``u_reader0`` and ``u_reader1``, west and east
+     - 966 and 1061 each
+     - 295.8 to 296.1
+     - 294.2 to 294.5
+     - -1.8 to -1.4
+   * - ``u_reader2`` and ``u_reader3``, west and east
+     - 966 and 1061 each
+     - 302.2 to 302.5
+     - 293.8 to 294.1
+     - -8.6 to -8.2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.4
+     - Release 1.7
+   * - Power, partition and in all, at the sign-off workload
+     - 31.16 and 149.21 mW
+     - 27.07 and 128.05 mW
+   * - Partition power ceiling from its drop share
+     - 33.9 mW
+     - 33.8 mW
+   * - Static drop, partition and top, VDD and VSS
+     - 0.320% and 0.367%; 1.637% and 1.589%
+     - 0.320% and 0.320%; 1.233% and 1.381%
+   * - Largest insertion delay at SS, ``clk`` and ``axi_clk``
+     - 324.0 and 315.5 ps
+     - 324.6 and 310.0 ps
+   * - Flat hold at FF on the decision inputs, func and shift
+     - +1.9 and +2.4 ps
+     - +6.9 and +3.0 ps
+
+The power figures rest on the SRAMs' assumed power and on their typical-only Liberty, and are estimates (`Power of release 1.7 at 1.25 GHz <../runs/power_04.rst>`__).
 
 Compact derivative
 ==================

@@ -1002,7 +1002,7 @@ Port delays at the top and the partition budgets are given in the integration no
 Speed grade 1.25 GHz
 ====================
 
-A second speed grade runs ``clk`` at 800 ps (1.25 GHz) at the same SS corner, for a read channel of 4 x 1.25 = 5.0 GS/s. It is a drop-in part for release 1.3 and is built and signed off beside the 1.1 GHz design, which is not changed. Its levels are ``crosstrack_reader_1250`` and ``crosstrack_top_1250``, which lay out the modules ``crosstrack_reader`` and ``crosstrack_top``, the top with four partitions of the same grade.
+A second speed grade runs ``clk`` at 800 ps (1.25 GHz) at the same SS corner, for a read channel of 4 x 1.25 = 5.0 GS/s. It is a drop-in part for release 1.3 and is built and signed off beside the 1.1 GHz design, which is not changed. Release 1.4 built it from release 1.3's RTL, as this section describes, and release 1.7 builds it from release 1.5's (Release 1.7 on the current RTL). Its levels are ``crosstrack_reader_1250`` and ``crosstrack_top_1250``, which lay out the modules ``crosstrack_reader`` and ``crosstrack_top``, the top with four partitions of the same grade.
 
 The grade lays out the RTL and the synthesized netlists of release 1.3 again. The register map, the reset behaviour, the ports, the pins and their order, and the outlines (partition 69.120 by 119.232 um, die 376.704 by 125.184 um) are those of release 1.3 at both levels, and sign-off's frozen table of each level holds ports, pins, pin order and outline to that level's DEF of release 1.3. Every cycle count of Pipeline and latency holds, so the estimate of reader r still arrives 115 - r cycles after its sector end, which is 92.0 ns at reader 0 in place of 104.5 ns. Both levels of the grade take the testbench of release 1.3 unchanged. Uncertainty, OCV, the layers, the Vt rule, the cell estimates and the bump map are those of the 1.1 GHz design.
 
@@ -1179,6 +1179,51 @@ The register block of each level spreads further than R, so it gets several grou
      - 38 on ``clk``, 1 on ``axi_clk``
 
 With the partition netlist's 3,100.7 um2 of cells over 5,971.1 um2 at floorplan (record "Spare cells of release 1.2"), the partition starts at (3,100.7 + 24.9) / 5,971.1 = 52.35%, below the bar of 52.5%. The grade measures 52.43% starting utilization, from 3,105.8 um2 of cells at floorplan and 24.9 um2 of spares, and a farthest register-block register of 12.23 um from a spare of its kind in the partition and 12.07 um at the top, against R = 13.58 um (records "Sign-off of the 1.25 GHz grade" and "Release 1.4"). The top's 15 um windows no longer equal the reach, since a cell where four windows meet lies about 7.5 + 7.5 = 15 um from each of their groups. At both levels, therefore, only the register block is held to R.
+
+Release 1.7 on the current RTL
+------------------------------
+
+Release 1.7 lays out both levels of the grade again from release 1.5's RTL and synthesized netlists, with its clock gates (Clock gates), as a drop-in replacement of release 1.4 under the same level names. The function, the register map, the ports, the cycle count at every port, the pins and their order and the outline are those of release 1.4, and sign-off's frozen table of each level holds ports, pins, pin order and outline to release 1.4's DEF, rebuilt from release 1.3's RTL. Release 1.4's layouts stay buildable (``make release-1.4``) with its own constraints, which are kept apart from the grade's. Everything in this section above holds for release 1.7 except what the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.4
+     - Release 1.7
+   * - RTL and netlists
+     - release 1.3's
+     - release 1.5's, with the gates on the coefficient bank, the skew memories, the correlator totals, the skew change history and the servo port registers
+   * - Partition clock tree
+     - 209 to 235 ps from the partition's clock pin
+     - release 1.5's, each gate copied beside its registers, 183 to 218 ps
+   * - Top clock feed
+     - the spine and the column's tree as built
+     - delay buffers at the clock port ahead of the spine and of the column's tree, aimed at release 1.4's arrivals
+   * - West input budget of the partition
+     - 59%
+     - 61%, since release 1.5's tree spreads the registers wider about their mean
+   * - Spare groups at the register block, partition and top
+     - 4 and 6, with a streamer group
+     - 6 and 7, without the streamer's group
+   * - Starting utilization, cells alone and with spares
+     - 52.43% with spares
+     - 52.05% and 52.49%
+   * - Power, partition and in all
+     - 31.16 and 149.21 mW
+     - 27.07 and 128.05 mW, against goals of 28.04 and 134.29 mW
+   * - Partition power ceiling from its 0.4% drop share
+     - 33.9 mW
+     - 33.8 mW
+
+Each port group's mean clock arrival at SS must lie within 10 ps of release 1.4's, since the SoC balances its boundary to those arrivals (Integration notes, Release 1.7). Release 1.5's tree reaches the partition's port registers about 30 ps earlier than release 1.4's. That delay is cheapest at the top, where two buffers ahead of the spine serve all four partitions, while a longer tree inside the partition would be paid four times out of the partition's margin of about 0.3 to 0.5 mW. The spine aims at the partitions' registers as the partition's slow view gives them, so that a new layout of the partition moves the spine with it.
+
+Each clock gate's enable must meet its setup at 800 ps at the gate's own clock pin, which the tree reaches ahead of the gate's registers. The bank's chip enable comes through the stream and command logic, and its gate is clocked about 60 ps before the bank's registers. ``make measure-gates`` reports every gate group after the clock tree, and the least slack at 800 ps is 138.4 ps, on the bank's word gates.
+
+Flat timing counts the top's input delays from a partition register, which lies ahead of the column's registers, so the top's hold repair on ``dec_*`` and ``scan_in*`` moves their minimum input delay back by the difference, measured on the grade's own flat run (20 ps), and keeps it through routing. A hold buffer there costs about three times its delay at FF in setup at SS, and the decision inputs keep about 97 ps of setup at SS, so the offset is rounded up by a few ps only. Flat hold at FF on the decision inputs must be no less than release 1.4's +1.9 ps.
+
+Power at the workload falls by 4.09 mW a partition (13.1%) and by 21.2 mW in all (14.2%). The memory gates give 3.36 mW a partition and 4.21 mW at the top, on Liberty views that charge every clock edge, and the smaller partition tree 0.53 mW. The logic outside the memories falls from 10.57 to 9.84 mW in the partition and from 10.76 to 10.16 mW at the top (record "Power of release 1.7 at 1.25 GHz"). The partition's power ceiling, scaled from its 0.320% drop at 27.07 mW to the 0.4% share, is 33.8 mW. Power and drop rest on the SRAMs' assumed power and are estimates.
 
 Compact derivative
 ==================

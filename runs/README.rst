@@ -718,6 +718,46 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router, 0 deck
      - 43,390 um2 die
      - `Release 1.6 <release_1_6.rst>`__
+   * - ``make grade-1250``, work build, commit 4bd108d
+     - partition
+     - release 1.7, first layout at release 1.4's budgets; one short left by the router, cleared by rerouting 44 nets
+     - +18.3
+     - 0
+     - +3.3
+     - cleared by the router
+     - 1 router before the reroute, 0 after
+     - 8,241.3 um2 die
+     - `Release 1.7 layouts <layout_1_7_01.rst>`__
+   * - ``make grade-1250``, work build, commits 4bd108d to 056f3d7
+     - top
+     - release 1.7, eight layouts aiming the spine and column and repairing the column's inputs; clock and flat hold FAIL in five
+     - +36.8 (last)
+     - 0
+     - +8.2 (last)
+     - cleared by the router
+     - 0 router
+     - 47,157 um2 die
+     - `Release 1.7 layouts <layout_1_7_01.rst>`__
+   * - ``signoff run --record``, work build, commit 056f3d7
+     - partition and top
+     - whole sign-off of release 1.7's grade levels, PASS
+     - +19.4 and +36.8
+     - 0
+     - +6.8 and +8.2
+     - cleared by the router
+     - 0 router, 0 deck
+     - 8,241.3 and 47,157 um2 die
+     - `Power of release 1.7 at 1.25 GHz <power_04.rst>`__
+   * - release run, clean checkout of commit 056f3d7
+     - partition and top
+     - ``signoff run --release`` on both grade levels, PASS
+     - +19.4 and +36.8
+     - 0
+     - +6.8 and +8.2
+     - cleared by the router
+     - 0 router, 0 deck
+     - 8,241.3 and 47,157 um2 die
+     - `Release 1.7 <release_1_7.rst>`__
 
 Other records
 =============
@@ -773,3 +813,6 @@ Other records
 - `Mutants of the compact partition's bank <mutants_05.rst>`__: the compact partition's four survivors and what answers each.
 - `Power of the compact derivative <power_03.rst>`__: both compact levels' power against release 1.5's by class and unit, with the logic outside the memories.
 - `Release 1.6 <release_1_6.rst>`__: the release run of the compact derivative from a clean checkout with the locked limits and testbench beside it, ``make signoff`` over all six configurations, ``signoff run --release`` on both compact levels, the measures, scan shift, hand-off and pictures of both grades and the compact derivative, and the twelve DEFs, the ten older ones as recorded.
+- `Release 1.7 layouts <layout_1_7_01.rst>`__: the layout runs of release 1.7 that decided a setting, the router's short at the bank's pins and its reroute, the west input budget, the spare groups for the 800 ps reach, the spine and column aimed at release 1.4's clock arrivals, the column's inputs repaired against flat timing's reference, and the clock gates' enable slack.
+- `Power of release 1.7 at 1.25 GHz <power_04.rst>`__: both grade levels' power against release 1.4's by class and unit, with the logic outside the memories, and the partition's power ceiling.
+- `Release 1.7 <release_1_7.rst>`__: the release run of release 1.7 from a clean checkout with the locked limits and testbench beside it, ``signoff run --release`` on both grade levels, the grade's measures, scan shift, hand-off and picture, release 1.4's power, and the fourteen DEFs, what the run left out.
