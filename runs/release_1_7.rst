@@ -155,4 +155,9 @@ Figures against release 1.4
      - 29 of 30 and 19 of 20; 30 of 30 and 20 of 20
      - 29 of 30 and 19 of 20; 30 of 30 and 20 of 20
 
-Not run here: ``make signoff`` over the six configurations, ``signoff run --release`` of the four other configurations, the measures, scan shift, hand-off and pictures of the 1.1 GHz part and the compact derivative, ``make mask-list``, and the protocol checkers at 800 ps. CI on the landing was not run on this machine before the session ended; the grade's CI steps (``bench-1250``, ``early-1250`` and ``equivalence-1250``) were run one by one in the work build and passed.
+Not run here: ``make signoff`` over the six configurations, ``signoff run --release`` of the four other configurations, the measures, scan shift, hand-off and pictures of the 1.1 GHz part and the compact derivative, ``make mask-list``, and the protocol checkers at 800 ps.
+
+CI
+==
+
+``.ci/run`` on a clean clone of commit c42be91 with an empty ``HOME`` passed all 18 steps of ``make ci`` in 21.8 minutes, over the aim of 20 minutes. The new step ``equivalence-1250`` took 8 s. The early sign-off of the grade now places release 1.7's partition (136 s), as does that of the compact derivative (136 s), and the mutants of both 1.1 GHz levels took 279 s.

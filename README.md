@@ -54,6 +54,7 @@ The open items are these. Each is discussed in [Releases](doc/releases.rst), Ope
 - The 1.25 GHz partition's 33.8 mW ceiling is scaled, not run at that power ([Power of release 1.7 at 1.25 GHz](runs/power_04.rst)).
 - The 1.25 GHz grade's smallest margins are the flat hold at FF in shift, +3.0 ps on `dec_adj_valid`, and readers 2 and 3, clocked 8.6 ps before release 1.4's ([Release 1.7 layouts](runs/layout_1_7_01.rst)).
 - Release 1.7's release run left out `make signoff` over all six configurations and the measures of the other two parts, whose layouts rebuilt to their recorded DEFs ([Release 1.7](runs/release_1_7.rst)).
+- CI took 21.8 minutes on a clean clone, over its aim of 20 minutes ([Release 1.7](runs/release_1_7.rst)).
 - Release 1.4 can no longer be signed off under its level names, whose limits now hold release 1.7's power goals. Its last run is that of release 1.6 ([Release 1.6](runs/release_1_6.rst)).
 - Mutants 26 and 103 of the partition survive, one unreachable by any specified input, one equivalent ([Mutant 26 and the range of the normalised terms](runs/mutants_04.rst)).
 - The protocol checkers are bound only in the project's RTL runs, not in sign-off's bench ([Protocol checkers bound from the bench](runs/assertions_01.rst)).
