@@ -199,7 +199,7 @@ The block has no AXI protection signals.
 Samples and decisions
 ---------------------
 
-Samples and decisions are taken in every cycle and have no handshake. What arrives while the core is in reset is dropped, and the buffers start to fill when the reset ends. The decision index, the sector rules and the pairing of samples with decisions are given in the specification (Arithmetic). The formatter sends each adjacent track D bits ahead of the main decisions it belongs to, with D from D_MIN to D_MAX (specification, Skew buffers).
+Samples and decisions are taken in every cycle and have no handshake. What arrives while the core is in reset is dropped, and the buffers start to fill when the reset ends. After a core reset the decision ports are taken again from the second cycle after the first cycle that ends with ``rst_n`` high, or one cycle later when ``rst_n`` rises too close to that clock edge for the synchronizer, and decisions that arrive before that cycle are dropped. The adjacent change queue leaves the reset with the value 0, so ``dec_adj_valid`` high in the first cycle taken is a change (specification, Skew buffers). The decision index, the sector rules and the pairing of samples with decisions are given in the specification (Arithmetic). The formatter sends each adjacent track D bits ahead of the main decisions it belongs to, with D from D_MIN to D_MAX (specification, Skew buffers).
 
 Coefficients
 ------------
@@ -214,7 +214,7 @@ Servo
 AXI4-Lite
 ---------
 
-The slave handles one access at a time. It raises ``axi_awready`` and ``axi_wready`` together, in one cycle, once both ``axi_awvalid`` and ``axi_wvalid`` are high. A read is taken with ``axi_arready`` when no write has both its channels valid. No ready output rises while an access is outstanding, while the AXI reset is asserted, or while the core or any partition is in reset. Bits 1 and 0 of an address are ignored. ``axi_clk`` is made inside the block, so the SoC sees its phase on ``axi_phase`` (see *Integration notes*).
+The slave handles one access at a time. The idle slave chooses between a write and a read (Where requests meet) at the ``axi_clk`` edge at which it sees the requests, and raises the ready one cycle later, ``axi_awready`` and ``axi_wready`` together for a write and ``axi_arready`` for a read. No ready output rises while an access is outstanding, while the AXI reset is asserted, or while the core or any partition is in reset. Bits 1 and 0 of an address are ignored. ``axi_clk`` is made inside the block, so the SoC sees its phase on ``axi_phase`` (see *Integration notes*).
 
 Partition ports
 ===============
@@ -512,7 +512,7 @@ Taps, set delays and sample delays take effect together at the first sector star
 Coefficient bank
 ----------------
 
-A set is eight 32-bit words, and word w is bits [32w+31:32w] of the bank's 256-bit word. Firmware writes the words it wants to change into STAGE0 to STAGE7, then writes BANK_CMD with the set number and operation 0. The commit reads the set, replaces the words whose valid bit is set, writes the set back and clears every valid bit, so words not staged keep their value. A load (operation 1) reads the set into the staging words and clears the valid bits, after which firmware reads the set back through STAGE0 to STAGE7. A BANK_CMD write is answered only after its operation has finished.
+A set is eight 32-bit words, and word w is bits [32w+31:32w] of the bank's 256-bit word. Firmware writes the words it wants to change into STAGE0 to STAGE7, then writes BANK_CMD with the set number and operation 0. The commit reads the set, replaces the words whose valid bit is set, writes the set back and clears every valid bit, so words not staged keep their value. STAGE0 to STAGE7 then read the set as written. A load (operation 1) reads the set into the staging words and clears the valid bits, after which firmware reads the set back through STAGE0 to STAGE7. A BANK_CMD write is answered only after its operation has finished.
 
 In the compact derivative (``crosstrack_reader_compact``) the bank is a memory of 256 words of 64 bits, and set s, beat b is its word 4s + b. Registers, fields and the order of operations are the same. A load takes four reads and a commit four reads and four writes, so a command takes longer, but it never waits for ``coef_ready``. The bank finishes a load within 13 core cycles and a commit within 17 of taking it, whatever ``coef_ready`` does, and a BANK_CMD write is answered at most 9 ``axi_clk`` cycles later than a write to another register of the same reader would be. At reader 0, whose requests cross every partition, that is 20 cycles from the first ``axi_clk`` edge at which the write is offered, against 11 for a FLOOR write. A stream that becomes due while a commit writes its set starts up to 3 cycles later than it would have, and carries the new contents.
 
@@ -525,8 +525,8 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - AXI write (AW and W both valid) and read both waiting
-     - The write goes first. A read waiting beside an AW without its W is taken first.
+   * - AXI write and read both waiting
+     - A write whose AW and W are both valid at the edge at which the idle slave chooses goes first, and otherwise a valid read is taken, even if AW and W have both become valid by the next edge.
    * - AW and W presented in different cycles
      - The slave waits until both are valid and takes them together.
    * - Core reset with an AXI access in flight

@@ -249,7 +249,7 @@ A new sector can start on the cycle after an end, and it lasts at least 256 cycl
 Coefficient and offset paths
 ----------------------------
 
-When an estimate selects a set and the beat register is empty, beat 0 of that set is offered on reader r's lane of the ``coef_`` ports |COEF_FIRST_BEAT| + r cycles after the solver finishes, if no bank command holds the bank and the lanes are not stopped. Reader r's beats cross one relay station in each of readers r - 1 to 0. The offset lane of reader r crosses one station in each of readers r + 1 to 3 and then the servo port register.
+When an estimate selects a set and the beat register is empty, beat 0 of that set is offered on reader r's lane of the ``coef_`` ports 113 + r cycles after the cycle in which the sector's end is on the ``dec_`` ports, |COEF_FIRST_BEAT| + r cycles after ``done``, if no bank command holds the bank and the lanes are not stopped. Reader r's beats cross one relay station in each of readers r - 1 to 0. The offset lane of reader r crosses one station in each of readers r + 1 to 3 and then the servo port register.
 
 Register requests run from the top's node westward through one relay station per partition, and responses run back eastward the same way. The round trip therefore grows by two stations for each partition further west, and it is not fixed, because each station can stop.
 
@@ -392,18 +392,18 @@ Skew buffers
 
 A skew buffer packs 8 cycles of 4 decisions into one 32-bit word, so its 256 words hold 2,048 cycles. The single port makes one write and two reads in every 8 cycles. A word is written once its eighth cycle has arrived and must be read before its location is written again, which costs one word of 8 cycles. The coarse delay therefore reaches 2,040 cycles (8,160 bits), and the bit shift of 0 to 3 bits after the buffer adds up to 3 bits more, so the longest set delay, D_MAX, is 8,163 bits. The shortest set delay, D_MIN, is the time through packing, the memory read and the bit shift, |D_MIN| bits.
 
-Each skew buffer keeps two read lanes, one for the set delay in force and one that follows the shadow SKEW register, so that a committed delay takes effect exactly at a sector start. A lane that takes a new delay needs 32 cycles to settle, so a sector that applies a set delay written fewer than 32 cycles before its start can be held.
+Each skew buffer keeps two read lanes, one for the set delay in force and one that follows the shadow SKEW register, so that a committed delay takes effect exactly at a sector start. A lane that takes a new delay needs 32 cycles to settle, and the sectors held while it settles are given in Fill and hold.
 
-The buffer is written every cycle, valid or not. The times at which ``dec_adj_valid`` changes are kept in a queue of |ADJ_QUEUE_DEPTH| entries and replayed D bits later, so each adjacent decision keeps the valid of its own port cycle. A change stays in the queue for |CHANGE_RETENTION| cycles, the time that the buffer holds, because a read lane that takes a new set delay must find the valid of every decision that it can still read. A change that finds |ADJ_QUEUE_DEPTH| changes of the last |CHANGE_RETENTION| cycles in the queue is refused. The queue keeps the last value that it took, so every later cycle in which ``dec_adj_valid`` differs from that value is refused too, and a single cycle of the other value gives one refused change.
+The buffer is written every cycle, valid or not. The times at which ``dec_adj_valid`` changes are kept in a queue of |ADJ_QUEUE_DEPTH| entries and replayed D bits later, so each adjacent decision keeps the valid of its own port cycle. A change stays in the queue for |CHANGE_RETENTION| cycles, the time that the buffer holds, because a read lane that takes a new set delay must find the valid of every decision that it can still read. A change that finds |ADJ_QUEUE_DEPTH| changes of the last |CHANGE_RETENTION| cycles in the queue, one made exactly |CHANGE_RETENTION| cycles before it included, is refused. The queue keeps the last value that it took, so every later cycle in which ``dec_adj_valid`` differs from that value is refused too, and a single cycle of the other value gives one refused change.
 
-A refused change sets STATUS bit 1 and holds every sector that is open at some time in the |DAMAGE_CYCLES| cycles after it, because the delayed adjacent valid can be wrong for that long. The bit stays set until firmware writes 1 to it or the core reset clears it. An overflow in the cycle in which the write clears the bit sets it again, so no overflow is lost. A write of 0 to bit 1 leaves it as it is, and the other bits of STATUS ignore writes.
+A refused change sets STATUS bit 1 and holds every sector that is open at some time in the |DAMAGE_CYCLES| cycles that begin with the cycle of the refused change, because the delayed adjacent valid can be wrong for that long. The bit stays set until firmware writes 1 to it or the core reset clears it. An overflow in the cycle in which the write clears the bit sets it again, so no overflow is lost. A write of 0 to bit 1 leaves it as it is, and the other bits of STATUS ignore writes.
 
 Fill and hold
 -------------
 
-Both kinds of buffer are written every cycle from the end of the core reset on, and a delay change moves only the read side. A skew buffer counts as filled once ceil(D/4) cycles and a margin of less than 32 cycles have passed since the core reset ended, and the sample buffer likewise with ceil(L/4). A sector that starts fewer than ceil(D/4) or ceil(L/4) cycles after the end of the core reset is always held, and one that starts 32 or more cycles later than that is not held for this reason. The read stream that follows a shadow delay also needs time to settle, so a sector is held when it applies a SKEW value written fewer than 33 cycles before its start, or a SAMPLE_DELAY value written (or a previous apply made) fewer than 16 cycles before it. A commit answered at least 64 cycles ahead of the sector start never meets this.
+Both kinds of buffer are written every cycle from the end of the core reset on, and a delay change moves only the read side. A skew buffer counts as filled once ceil(D/4) cycles and a margin of less than 32 cycles have passed since the core reset ended, and the sample buffer likewise with ceil(L/4). A sector that starts fewer than ceil(D/4) or ceil(L/4) cycles after the end of the core reset is always held, and one that starts 32 or more cycles later than that is not held for this reason. The read stream that follows a shadow delay also needs time to settle. A sector is therefore held when it applies the value of a SKEW write that changed the shadow fewer than 33 cycles before its start, or when its start applies a commit fewer than 34 cycles after an apply that moved either set delay (top hold). It is also held when it applies a SAMPLE_DELAY value written (or a previous apply made) fewer than 16 cycles before it (partition hold). A commit answered at least 64 cycles ahead of the sector start never meets this.
 
-The top hold travels with the sector end on the broadcast. It is set when either skew buffer was not filled at the sector start, when the delayed adjacent valid was low for any of the four decisions of any cycle from the sector start to its end, or when the change queue overflowed during the sector. The partition hold is set when the sample buffer was not filled at the sector start. A held estimate is flagged and keeps the set in force.
+The top hold travels with the sector end on the broadcast. It is set when either skew buffer was not filled or not settled at the sector start, as above, when the delayed adjacent valid was low for any of the four decisions of any cycle from the sector start to its end, or when a refused change holds the sector (Skew buffers). The partition hold is set when the sample buffer was not filled or not settled at the sector start. A held estimate is flagged and keeps the set in force.
 
 Shadow registers
 ----------------
@@ -420,7 +420,7 @@ Each reset is asynchronous at its port, synchronized once in its own domain by `
 Core reset alone
 ----------------
 
-The core reset stops the streams, drops the sector in progress and clears the Gram and correlation sums, the FIR history, the fill counts, the pending commit and the pending coefficient sets. Every coefficient and offset output is withdrawn, even a beat that is on offer. The synchronized core reset travels to the partitions with the broadcast, so all four leave reset on the same cycle, 4 cycles after the broadcast launch flop does. The top keeps a copy delayed to match. Relay stations hold stop while in reset. An AXI access in flight is answered with SLVERR, and the AXI port accepts no new transfer until the partitions have left reset.
+The core reset stops the streams, drops the sector in progress and clears the Gram and correlation sums, the FIR history, the fill counts, the pending commit and the pending coefficient sets. Every coefficient and offset output is withdrawn, even a beat that is on offer. The synchronized core reset travels to the partitions with the broadcast, so all four leave reset on the same cycle, 4 cycles after the broadcast launch flop does. The top keeps a copy delayed to match. Relay stations hold stop while in reset. An AXI access in flight is answered with SLVERR, and the AXI port accepts no new transfer until the partitions have left reset. *Interface* (Samples and decisions) gives the cycle from which the decision ports are taken again and the value with which the adjacent change queue starts.
 
 The divider's phase flop is cleared in the first cycle of each core reset and toggles in all other cycles, so ``axi_clk`` runs through the core reset.
 
@@ -1410,4 +1410,4 @@ The rules that hold inside the design are checked by protocol checkers that the 
 .. |ADJ_QUEUE_DEPTH| replace:: 8
 .. |CHANGE_RETENTION| replace:: 2,048
 .. |DAMAGE_CYCLES| replace:: 4,096
-.. |COEF_FIRST_BEAT| replace:: 4
+.. |COEF_FIRST_BEAT| replace:: 3
