@@ -5,9 +5,6 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# in shift every flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -37,7 +34,10 @@ foreach {side input_share output_share} {west 0.61 0.65 east 0.48 0.64} {
 }
 
 set budget [expr {0.6 * $period}]
-set inputs [get_ports {reader_index* scan_in*}]
+# scan_en is left free, so that its fall ahead of a capture edge and its
+# rise after one are timed at the shift clock, with the functional paths
+# that the capture takes
+set inputs [get_ports {reader_index* scan_en scan_in*}]
 set outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs

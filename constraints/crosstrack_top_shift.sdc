@@ -4,9 +4,10 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# in shift every flop takes its scan input and every clock gate is open,
-# so the divider passes clk unchanged to the AXI flops and no axi_clk is made
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its fall ahead of a capture edge and its
+# rise after one are timed at the shift clock, with the functional paths
+# that the capture takes. The divider is then taken to pass every clk edge,
+# as it does in shift, which times the AXI flops' capture at half its period.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -25,9 +26,10 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# scan chains, 40% of the shift period for the tester and its wiring
-set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# scan chains and their enable, 40% of the shift period for the tester and
+# its wiring
+set_input_delay {*}$outside -max 2000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

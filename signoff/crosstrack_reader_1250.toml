@@ -57,7 +57,7 @@ load_ff = 5
 
 # the strap and the scan ports come straight from the top, first cut
 [[timing.port]]
-name = ["reader_index*", "scan_in*", "scan_out*"]
+name = ["reader_index*", "scan_en", "scan_in*", "scan_out*"]
 input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_L"
