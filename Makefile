@@ -37,6 +37,7 @@ include tools/latency.mk
 include tools/scan.mk
 include tools/assertions.mk
 include tools/bank.mk
+include tools/queue.mk
 
 levels = crosstrack_reader crosstrack_top
 
@@ -223,7 +224,7 @@ picture-eco: release-1.3
 		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(cell_lefs)))
 
 # the landing checks, each counted; the last line gives the totals
-ci_steps = model-test mutants bench-1250 bench-compact bank-tests bank-faults assertions-forced assertions-bench \
+ci_steps = model-test mutants bench-1250 bench-compact bank-tests bank-faults queue-tests queue-faults assertions-forced assertions-bench \
 	ci-place-reader equivalence-reader equivalence-release equivalence-top equivalence-1250 early early-1250 early-compact four-state four-state-compact
 
 ci:

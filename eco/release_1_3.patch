@@ -264,7 +264,7 @@ are written by 'make release-1.3-patch' from the RTL of release 1.4.
      .enable     (memory_enable),
      .write      (memory_write),
      .address    (memory_address),
-@@ -156,9 +144,7 @@ module skew_buffer
+@@ -156,13 +144,10 @@ module skew_buffer
  
    // adjacent valid history, kept for the longest set delay so that either lane can seek in it
    assign push_needed = in_valid != last_value;
@@ -273,9 +273,15 @@ are written by 'make release-1.3-patch' from the RTL of release 1.4.
 -  assign full = (tail ^ head) == POINTER_WIDTH'(HISTORY_DEPTH);
 +  assign full = (tail - head) == POINTER_WIDTH'(HISTORY_DEPTH);
    assign head_age = now - change_time[head[POINTER_WIDTH-2:0]];
-   assign drop = (head != tail) & (head_age >= TIME_WIDTH'(RETENTION)) & ~|lane_retarget
-               & (lane_pointer[0] != head) & (lane_pointer[1] != head);
-@@ -183,20 +169,11 @@ module skew_buffer
+-  // an entry past the retention is due for every lane at every set delay,
+-  // so it leaves even while a lane steps onto it or retargets
+-  assign drop = (head != tail) & (head_age >= TIME_WIDTH'(RETENTION));
++  assign drop = (head != tail) & (head_age >= TIME_WIDTH'(RETENTION)) & ~|lane_retarget
++              & (lane_pointer[0] != head) & (lane_pointer[1] != head);
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -184,20 +169,11 @@ module skew_buffer
      end
    end
  
@@ -301,3 +307,15 @@ are written by 'make release-1.3-patch' from the RTL of release 1.4.
    end
  
    // a refused change leaves the delayed valid wrong for up to one set delay
+@@ -308,9 +284,9 @@ module skew_buffer
+       end else begin
+         lane_valid_previous[k] <= lane_valid[k];
+         if (lane_retarget[k]) begin
+-          lane_pointer[k] <= drop ? head + 1'b1 : head;
++          lane_pointer[k] <= head;
+           lane_due[k] <= now + TIME_WIDTH'(2) - TIME_WIDTH'(skew_shadow[SKEW_WIDTH-1:2]);
+-          lane_valid[k] <= drop ? change_value[head[POINTER_WIDTH-2:0]] : base_value;
++          lane_valid[k] <= base_value;
+         end else begin
+           lane_due[k] <= lane_due[k] + 1'b1;
+           if (step) begin

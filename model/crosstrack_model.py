@@ -448,14 +448,9 @@ class Estimator:
         if valid == self.queued_valid:
             return
 
-        # a change leaves the queue CHANGE_RETENTION cycles after it entered, or a cycle
-        # later when a read lane retargets then, so only a sure answer is given
-        self.queued_changes = [t for t in self.queued_changes if u - t <= CHANGE_RETENTION + 1]
-        held = sum(1 for t in self.queued_changes if u - t <= CHANGE_RETENTION)
-        if held < CHANGE_QUEUE_DEPTH <= len(self.queued_changes):
-            raise ValueError(f"adjacent valid change at cycle {u} meets a change that may "
-                             "still be queued")
-        if held < CHANGE_QUEUE_DEPTH:
+        # a change made exactly CHANGE_RETENTION cycles before this one still counts
+        self.queued_changes = [t for t in self.queued_changes if u - t <= CHANGE_RETENTION]
+        if len(self.queued_changes) < CHANGE_QUEUE_DEPTH:
             self.queued_changes.append(u)
             self.queued_valid = valid
             return

@@ -308,11 +308,9 @@ def test_refused_change_is_refused_until_the_port_returns():
 
 def test_change_leaves_the_queue_after_its_retention():
     assert run_small(pulsed(2100, FILL + (2048,))).overflows == [2048]
-    with pytest.raises(ValueError, match="may still be queued"):
-        run_small(pulsed(2100, FILL + (2049,)))
-    estimator = run_small(pulsed(2100, FILL + (2050,)))
+    estimator = run_small(pulsed(2100, FILL + (2049,)))
     assert estimator.overflows == []
-    assert estimator.queued_changes[-2:] == [2050, 2051]
+    assert estimator.queued_changes[-2:] == [2049, 2050]
 
 
 def test_status_write_clears_overflow():

@@ -160,8 +160,9 @@ module skew_buffer
   // the history gate's enable does not wait for a subtractor
   assign full = (tail ^ head) == POINTER_WIDTH'(HISTORY_DEPTH);
   assign head_age = now - change_time[head[POINTER_WIDTH-2:0]];
-  assign drop = (head != tail) & (head_age >= TIME_WIDTH'(RETENTION)) & ~|lane_retarget
-              & (lane_pointer[0] != head) & (lane_pointer[1] != head);
+  // an entry past the retention is due for every lane at every set delay,
+  // so it leaves even while a lane steps onto it or retargets
+  assign drop = (head != tail) & (head_age >= TIME_WIDTH'(RETENTION));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -307,9 +308,9 @@ module skew_buffer
       end else begin
         lane_valid_previous[k] <= lane_valid[k];
         if (lane_retarget[k]) begin
-          lane_pointer[k] <= head;
+          lane_pointer[k] <= drop ? head + 1'b1 : head;
           lane_due[k] <= now + TIME_WIDTH'(2) - TIME_WIDTH'(skew_shadow[SKEW_WIDTH-1:2]);
-          lane_valid[k] <= base_value;
+          lane_valid[k] <= drop ? change_value[head[POINTER_WIDTH-2:0]] : base_value;
         end else begin
           lane_due[k] <= lane_due[k] + 1'b1;
           if (step) begin
