@@ -19,10 +19,14 @@ platform_dir = $(FLOW_HOME)/platforms/asap7
 # builds are the compact derivative of release 1.5, its partition
 # synthesized from the compact RTL and its top from release 1.5's netlist.
 # The _1_7 builds are the 1.25 GHz grade laid out again from release 1.5's
-# synthesis (release 1.7), in the slot of release 1.4.
+# synthesis (release 1.7), in the slot of release 1.4. Releases 1.5 to 1.7
+# lay out the top's synthesis of release 1.7's RTL. The _1_8 builds are the
+# three tops of release 1.8, laid out from the current RTL with the
+# partitions of releases 1.5, 1.7 and 1.6.
 layout_builds = crosstrack_reader crosstrack_top crosstrack_reader_1_2 crosstrack_top_1_2 crosstrack_top_1_3 \
 	crosstrack_reader_1250 crosstrack_top_1250 crosstrack_reader_1_5 crosstrack_top_1_5 \
-	crosstrack_reader_compact crosstrack_top_compact crosstrack_reader_1_7 crosstrack_top_1_7
+	crosstrack_reader_compact crosstrack_top_compact crosstrack_reader_1_7 crosstrack_top_1_7 \
+	crosstrack_top_1_8 crosstrack_top_1_8_1250 crosstrack_top_1_8_compact
 level.crosstrack_reader = crosstrack_reader
 level.crosstrack_top = crosstrack_top
 level.crosstrack_reader_1_2 = crosstrack_reader
@@ -36,6 +40,9 @@ level.crosstrack_reader_compact = crosstrack_reader
 level.crosstrack_top_compact = crosstrack_top
 level.crosstrack_reader_1_7 = crosstrack_reader
 level.crosstrack_top_1_7 = crosstrack_top
+level.crosstrack_top_1_8 = crosstrack_top
+level.crosstrack_top_1_8_1250 = crosstrack_top
+level.crosstrack_top_1_8_compact = crosstrack_top
 variant.crosstrack_reader = base
 variant.crosstrack_top = base
 variant.crosstrack_reader_1_2 = release_1_2
@@ -49,6 +56,9 @@ variant.crosstrack_reader_compact = compact
 variant.crosstrack_top_compact = compact
 variant.crosstrack_reader_1_7 = release_1_7
 variant.crosstrack_top_1_7 = release_1_7
+variant.crosstrack_top_1_8 = release_1_8
+variant.crosstrack_top_1_8_1250 = release_1_8_1250
+variant.crosstrack_top_1_8_compact = release_1_8_compact
 config.crosstrack_reader = flow/crosstrack_reader/config.mk
 config.crosstrack_top = flow/crosstrack_top/config.mk
 config.crosstrack_reader_1_2 = flow/crosstrack_reader/release_1_2.mk
@@ -62,6 +72,9 @@ config.crosstrack_reader_compact = flow/crosstrack_reader/compact.mk
 config.crosstrack_top_compact = flow/crosstrack_top/compact.mk
 config.crosstrack_reader_1_7 = flow/crosstrack_reader/release_1_7.mk
 config.crosstrack_top_1_7 = flow/crosstrack_top/release_1_7.mk
+config.crosstrack_top_1_8 = flow/crosstrack_top/release_1_8.mk
+config.crosstrack_top_1_8_1250 = flow/crosstrack_top/release_1_8_1250.mk
+config.crosstrack_top_1_8_compact = flow/crosstrack_top/release_1_8_compact.mk
 
 # the constraints of each build, by the name of the level's SDC, and the
 # core clock period that they set, in ps
@@ -71,23 +84,27 @@ constraint_set.crosstrack_top_1250 = crosstrack_top_1250
 constraint_set.crosstrack_reader_compact = crosstrack_reader_compact
 constraint_set.crosstrack_reader_1_7 = crosstrack_reader_1250
 constraint_set.crosstrack_top_1_7 = crosstrack_top_1250
+constraint_set.crosstrack_top_1_8_1250 = crosstrack_top_1250
 core_period = $(or $(shell sed -n -e 's/^set period \([0-9.]*\)$$/\1/p' \
 	-e 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' $(CONSTRAINTS_DIR)/$(call constraint_set,$(1)).sdc), \
 	$(error no core clock period in $(CONSTRAINTS_DIR)/$(call constraint_set,$(1)).sdc))
 
 # The build that every later target reads, per level, and the build whose
 # placement and scan chains it has, in the speed grade that GRADE names:
-# 1100 is release 1.5, 1250 the 1.25 GHz grade of release 1.7 and compact
-# the compact derivative. Release 1.3's builds are the reference that
-# release 1.5 replaces, and release 1.4's the one that release 1.7 replaces.
+# 1100 is the 1.1 GHz part, 1250 the 1.25 GHz grade and compact the compact
+# derivative, each with the top of release 1.8 and its partition of
+# release 1.5, 1.7 or 1.6.
 GRADE ?= 1100
 $(if $(filter-out 1100 1250 compact,$(GRADE)),$(error GRADE is 1100, 1250 or compact, not $(GRADE)))
 grade_suffix = $(if $(filter 1250 compact,$(GRADE)),_$(GRADE))
 grade_build.1100 = _1_5
 grade_build.1250 = _1_7
 grade_build.compact = _compact
+top_grade_build.1100 = _1_8
+top_grade_build.1250 = _1_8_1250
+top_grade_build.compact = _1_8_compact
 current.crosstrack_reader = crosstrack_reader$(grade_build.$(GRADE))
-current.crosstrack_top = crosstrack_top$(grade_build.$(GRADE))
+current.crosstrack_top = crosstrack_top$(top_grade_build.$(GRADE))
 placed_build.crosstrack_reader = $(current.crosstrack_reader)
 placed_build.crosstrack_top = $(current.crosstrack_top)
 
@@ -112,11 +129,14 @@ layout_netlist.crosstrack_top_1_2 = $(BUILD_DIR)/crosstrack_top/release_1_2/synt
 layout_netlist.crosstrack_reader_1250 = $(BUILD_DIR)/crosstrack_reader/release_1_3/synth.v
 layout_netlist.crosstrack_top_1250 = $(BUILD_DIR)/crosstrack_top/release_1_3/synth.v
 layout_netlist.crosstrack_reader_1_5 = $(BUILD_DIR)/crosstrack_reader/synth.v
-layout_netlist.crosstrack_top_1_5 = $(BUILD_DIR)/crosstrack_top/synth.v
+layout_netlist.crosstrack_top_1_5 = $(BUILD_DIR)/crosstrack_top/release_1_7/synth.v
 layout_netlist.crosstrack_reader_compact = $(BUILD_DIR)/crosstrack_reader/compact/synth.v
-layout_netlist.crosstrack_top_compact = $(BUILD_DIR)/crosstrack_top/synth.v
+layout_netlist.crosstrack_top_compact = $(BUILD_DIR)/crosstrack_top/release_1_7/synth.v
 layout_netlist.crosstrack_reader_1_7 = $(BUILD_DIR)/crosstrack_reader/synth.v
-layout_netlist.crosstrack_top_1_7 = $(BUILD_DIR)/crosstrack_top/synth.v
+layout_netlist.crosstrack_top_1_7 = $(BUILD_DIR)/crosstrack_top/release_1_7/synth.v
+layout_netlist.crosstrack_top_1_8 = $(BUILD_DIR)/crosstrack_top/synth.v
+layout_netlist.crosstrack_top_1_8_1250 = $(BUILD_DIR)/crosstrack_top/synth.v
+layout_netlist.crosstrack_top_1_8_compact = $(BUILD_DIR)/crosstrack_top/synth.v
 layout_synth.crosstrack_reader = crosstrack_reader.release_1_3.synth
 layout_synth.crosstrack_top = crosstrack_top.release.synth
 layout_synth.crosstrack_reader_1_2 = crosstrack_reader.release_1_3.synth
@@ -124,11 +144,14 @@ layout_synth.crosstrack_top_1_2 = crosstrack_top.release_1_2.synth
 layout_synth.crosstrack_reader_1250 = crosstrack_reader.release_1_3.synth
 layout_synth.crosstrack_top_1250 = crosstrack_top.release_1_3.synth
 layout_synth.crosstrack_reader_1_5 = crosstrack_reader.synth
-layout_synth.crosstrack_top_1_5 = crosstrack_top.synth
+layout_synth.crosstrack_top_1_5 = crosstrack_top.release_1_7.synth
 layout_synth.crosstrack_reader_compact = crosstrack_reader_compact.synth
-layout_synth.crosstrack_top_compact = crosstrack_top.synth
+layout_synth.crosstrack_top_compact = crosstrack_top.release_1_7.synth
 layout_synth.crosstrack_reader_1_7 = crosstrack_reader.synth
-layout_synth.crosstrack_top_1_7 = crosstrack_top.synth
+layout_synth.crosstrack_top_1_7 = crosstrack_top.release_1_7.synth
+layout_synth.crosstrack_top_1_8 = crosstrack_top.synth
+layout_synth.crosstrack_top_1_8_1250 = crosstrack_top.synth
+layout_synth.crosstrack_top_1_8_compact = crosstrack_top.synth
 routed_dir.crosstrack_reader = $(BUILD_DIR)/crosstrack_reader
 routed_dir.crosstrack_top = $(BUILD_DIR)/crosstrack_top/release_1_0
 routed_dir.crosstrack_reader_1_2 = $(BUILD_DIR)/crosstrack_reader/release_1_2
@@ -142,6 +165,9 @@ routed_dir.crosstrack_reader_compact = $(BUILD_DIR)/crosstrack_reader/compact
 routed_dir.crosstrack_top_compact = $(BUILD_DIR)/crosstrack_top/compact
 routed_dir.crosstrack_reader_1_7 = $(BUILD_DIR)/crosstrack_reader/release_1_7
 routed_dir.crosstrack_top_1_7 = $(BUILD_DIR)/crosstrack_top/release_1_7
+routed_dir.crosstrack_top_1_8 = $(BUILD_DIR)/crosstrack_top/release_1_8
+routed_dir.crosstrack_top_1_8_1250 = $(BUILD_DIR)/crosstrack_top/release_1_8_1250
+routed_dir.crosstrack_top_1_8_compact = $(BUILD_DIR)/crosstrack_top/release_1_8_compact
 final_variant.crosstrack_reader = base
 final_variant.crosstrack_top = eco
 final_variant.crosstrack_reader_1_2 = release_1_2
@@ -155,6 +181,9 @@ final_variant.crosstrack_reader_compact = compact
 final_variant.crosstrack_top_compact = compact
 final_variant.crosstrack_reader_1_7 = release_1_7
 final_variant.crosstrack_top_1_7 = release_1_7
+final_variant.crosstrack_top_1_8 = release_1_8
+final_variant.crosstrack_top_1_8_1250 = release_1_8_1250
+final_variant.crosstrack_top_1_8_compact = release_1_8_compact
 final_stamp.crosstrack_reader = crosstrack_reader.finish
 final_stamp.crosstrack_top = crosstrack_top.eco_finish
 final_stamp.crosstrack_reader_1_2 = crosstrack_reader_1_2.finish
@@ -168,6 +197,9 @@ final_stamp.crosstrack_reader_compact = crosstrack_reader_compact.finish
 final_stamp.crosstrack_top_compact = crosstrack_top_compact.finish
 final_stamp.crosstrack_reader_1_7 = crosstrack_reader_1_7.finish
 final_stamp.crosstrack_top_1_7 = crosstrack_top_1_7.finish
+final_stamp.crosstrack_top_1_8 = crosstrack_top_1_8.finish
+final_stamp.crosstrack_top_1_8_1250 = crosstrack_top_1_8_1250.finish
+final_stamp.crosstrack_top_1_8_compact = crosstrack_top_1_8_compact.finish
 final_results_dir = $(call work_dir,$(1))/results/asap7/$(level.$(1))/$(final_variant.$(1))
 
 # the folder of each build's finished copies: the top's release 1.1 is the
@@ -185,6 +217,9 @@ final_dir.crosstrack_reader_compact = $(BUILD_DIR)/crosstrack_reader/compact
 final_dir.crosstrack_top_compact = $(BUILD_DIR)/crosstrack_top/compact
 final_dir.crosstrack_reader_1_7 = $(BUILD_DIR)/crosstrack_reader/release_1_7
 final_dir.crosstrack_top_1_7 = $(BUILD_DIR)/crosstrack_top/release_1_7
+final_dir.crosstrack_top_1_8 = $(BUILD_DIR)/crosstrack_top/release_1_8
+final_dir.crosstrack_top_1_8_1250 = $(BUILD_DIR)/crosstrack_top/release_1_8_1250
+final_dir.crosstrack_top_1_8_compact = $(BUILD_DIR)/crosstrack_top/release_1_8_compact
 
 # the partition build whose views and GDS a top build reads
 partition.crosstrack_top = crosstrack_reader
@@ -194,6 +229,9 @@ partition.crosstrack_top_1250 = crosstrack_reader_1250
 partition.crosstrack_top_1_5 = crosstrack_reader_1_5
 partition.crosstrack_top_compact = crosstrack_reader_compact
 partition.crosstrack_top_1_7 = crosstrack_reader_1_7
+partition.crosstrack_top_1_8 = crosstrack_reader_1_5
+partition.crosstrack_top_1_8_1250 = crosstrack_reader_1_7
+partition.crosstrack_top_1_8_compact = crosstrack_reader_compact
 
 # The netlist comes from synthesis, so the flow's own synthesis is skipped,
 # its two outputs put in place, and -o keeps make from rebuilding them. The
@@ -260,8 +298,11 @@ folder.crosstrack_reader_compact = $(BUILD_DIR)/crosstrack_reader/compact
 folder.crosstrack_top_compact = $(BUILD_DIR)/crosstrack_top/compact
 folder.crosstrack_reader_1_7 = $(BUILD_DIR)/crosstrack_reader/release_1_7
 folder.crosstrack_top_1_7 = $(BUILD_DIR)/crosstrack_top/release_1_7
+folder.crosstrack_top_1_8 = $(BUILD_DIR)/crosstrack_top/release_1_8
+folder.crosstrack_top_1_8_1250 = $(BUILD_DIR)/crosstrack_top/release_1_8_1250
+folder.crosstrack_top_1_8_compact = $(BUILD_DIR)/crosstrack_top/release_1_8_compact
 
-.PHONY: place-reader place-top release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 release-1.7 grade-1250 place-reader-1250 route-reader-1250 place-top-1250 abstract-reader timing-reader timing-top \
+.PHONY: place-reader place-top release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 release-1.6 release-1.7 release-1.8 grade-1100 grade-1250 place-reader-1250 route-reader-1250 place-top-1250 abstract-reader timing-reader timing-top \
 	grade-compact place-reader-compact route-reader-compact place-top-compact \
 	route-reader views-reader route-top views-top \
 	check-floorplan-reader check-floorplan-top picture-reader picture-top ci-place-reader
@@ -331,6 +372,9 @@ $(eval $(call layout_stamps,crosstrack_reader_compact))
 $(eval $(call layout_stamps,crosstrack_top_compact,crosstrack_reader_compact.views))
 $(eval $(call layout_stamps,crosstrack_reader_1_7))
 $(eval $(call layout_stamps,crosstrack_top_1_7,crosstrack_reader_1_7.views))
+$(eval $(call layout_stamps,crosstrack_top_1_8,crosstrack_reader_1_5.views))
+$(eval $(call layout_stamps,crosstrack_top_1_8_1250,crosstrack_reader_1_7.views))
+$(eval $(call layout_stamps,crosstrack_top_1_8_compact,crosstrack_reader_compact.views))
 
 # Layout stages of one build. Each runs the flow's stages unconditionally
 # from the database that the stage before saved, so make alone decides what
@@ -406,9 +450,11 @@ $(eval $(call layout_stages,crosstrack_reader_1_5,$(sample_buffer_lef)))
 $(eval $(call layout_stages,crosstrack_reader_compact,$(sample_buffer_lef)))
 $(eval $(call layout_stages,crosstrack_reader_1_7,$(sample_buffer_lef)))
 $(foreach build,crosstrack_reader crosstrack_reader_1_2 crosstrack_reader_1250 crosstrack_reader_1_5 crosstrack_reader_compact crosstrack_reader_1_7,$(eval $(call views_rule,$(build))))
-$(foreach build,crosstrack_top crosstrack_top_1_2 crosstrack_top_1250 crosstrack_top_1_5 crosstrack_top_compact crosstrack_top_1_7, \
+$(foreach build,crosstrack_top crosstrack_top_1_2 crosstrack_top_1250 crosstrack_top_1_5 crosstrack_top_compact crosstrack_top_1_7 \
+	crosstrack_top_1_8 crosstrack_top_1_8_1250 crosstrack_top_1_8_compact, \
 	$(eval $(call layout_stages,$(build),$(call level_views,$(partition.$(build))),$(final_dir.$(partition.$(build)))/final.def)))
-$(foreach build,crosstrack_top crosstrack_top_1_2 crosstrack_top_1250 crosstrack_top_1_5 crosstrack_top_compact crosstrack_top_1_7,$(eval $(call views_rule,$(build))))
+$(foreach build,crosstrack_top crosstrack_top_1_2 crosstrack_top_1250 crosstrack_top_1_5 crosstrack_top_compact crosstrack_top_1_7 \
+	crosstrack_top_1_8 crosstrack_top_1_8_1250 crosstrack_top_1_8_compact,$(eval $(call views_rule,$(build))))
 
 # The top's release 1.1 is an ECO that sources every change file in
 # eco/changes, in name order, on the routed release-1.0 database, then
@@ -486,14 +532,18 @@ release-1.2: $(final_dir.crosstrack_reader_1_2)/final.def $(final_dir.crosstrack
 release-1.3: $(final_dir.crosstrack_top_1_3)/final.def
 release-1.4: $(final_dir.crosstrack_reader_1250)/final.def $(final_dir.crosstrack_top_1250)/final.def
 release-1.5: $(final_dir.crosstrack_reader_1_5)/final.def $(final_dir.crosstrack_top_1_5)/final.def
-release-1.7 grade-1250: $(final_dir.crosstrack_reader_1_7)/final.def $(final_dir.crosstrack_top_1_7)/final.def
-grade-compact: $(final_dir.crosstrack_reader_compact)/final.def $(final_dir.crosstrack_top_compact)/final.def
+release-1.6: $(final_dir.crosstrack_reader_compact)/final.def $(final_dir.crosstrack_top_compact)/final.def
+release-1.7: $(final_dir.crosstrack_reader_1_7)/final.def $(final_dir.crosstrack_top_1_7)/final.def
+release-1.8: grade-1100 grade-1250 grade-compact
+grade-1100: $(final_dir.crosstrack_reader_1_5)/final.def $(final_dir.crosstrack_top_1_8)/final.def
+grade-1250: $(final_dir.crosstrack_reader_1_7)/final.def $(final_dir.crosstrack_top_1_8_1250)/final.def
+grade-compact: $(final_dir.crosstrack_reader_compact)/final.def $(final_dir.crosstrack_top_1_8_compact)/final.def
 place-reader-compact: $(folder.crosstrack_reader_compact)/placed.def
 route-reader-compact: $(final_dir.crosstrack_reader_compact)/final.def
-place-top-compact: $(folder.crosstrack_top_compact)/placed.def
+place-top-compact: $(folder.crosstrack_top_1_8_compact)/placed.def
 place-reader-1250: $(folder.crosstrack_reader_1_7)/placed.def
 route-reader-1250: $(final_dir.crosstrack_reader_1_7)/final.def
-place-top-1250: $(folder.crosstrack_top_1_7)/placed.def
+place-top-1250: $(folder.crosstrack_top_1_8_1250)/placed.def
 place-reader: $(folder.$(current.crosstrack_reader))/placed.def
 place-top: $(folder.$(current.crosstrack_top))/placed.def
 route-reader: $(final_dir.$(current.crosstrack_reader))/final.def

@@ -66,17 +66,17 @@ measure-channels:
 # The partition's own arrivals first, which the top adds to its arrival at
 # each partition's clock pin. The mean arrival at each port group's registers
 # must stay within 10 ps of the reference release's, whose final layouts are
-# measured first: release 1.3's for release 1.5, release 1.4's for the
-# 1.25 GHz grade of release 1.7, and release 1.5's for the compact
-# derivative.
+# measured first: the release that release 1.8 replaces in each part,
+# release 1.5 at 1.1 GHz, release 1.7 at 1.25 GHz and release 1.6 in the
+# compact derivative.
 reference_build.crosstrack_reader = $(reference_build.$(GRADE).crosstrack_reader)
 reference_build.crosstrack_top = $(reference_build.$(GRADE).crosstrack_top)
-reference_build.1100.crosstrack_reader = crosstrack_reader_1_2
-reference_build.1100.crosstrack_top = crosstrack_top_1_3
-reference_build.1250.crosstrack_reader = crosstrack_reader_1250
-reference_build.1250.crosstrack_top = crosstrack_top_1250
-reference_build.compact.crosstrack_reader = crosstrack_reader_1_5
-reference_build.compact.crosstrack_top = crosstrack_top_1_5
+reference_build.1100.crosstrack_reader = crosstrack_reader_1_5
+reference_build.1100.crosstrack_top = crosstrack_top_1_5
+reference_build.1250.crosstrack_reader = crosstrack_reader_1_7
+reference_build.1250.crosstrack_top = crosstrack_top_1_7
+reference_build.compact.crosstrack_reader = crosstrack_reader_compact
+reference_build.compact.crosstrack_top = crosstrack_top_compact
 reference_dir = $(MEASURE_DIR)/$(reference_build.crosstrack_top)
 
 # $(1) partition build, $(2) top build, $(3) and $(4) the functions that give

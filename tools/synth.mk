@@ -12,7 +12,10 @@ compact_files := $(call design_key,crosstrack_reader_compact,files)
 # 1.2's a reverse patch on that copy and release 1.0's one on release 1.2's,
 # each in a folder of its own. Release 1.1 is an ECO on release 1.0 and reads
 # no RTL, and release 1.4 is the 1.25 GHz grade of release 1.3's RTL.
-releases = 1_3 1_2 1_0
+# Release 1.7's top, which releases 1.5 and 1.6 share, is a copy of the
+# current files with a reverse patch of its own.
+releases = 1_3 1_2 1_0 1_7
+release_patch.1_7 = eco/release_1_7.patch
 release_patch.1_3 = eco/release_1_3.patch
 release_patch.1_2 = eco/release_1_2.patch
 release_patch.1_0 = eco/release_1_0.patch
@@ -22,6 +25,7 @@ release_base.1_0 = 1_2
 release_rtl_dir = $(BUILD_DIR)/rtl_$(1)
 $(foreach release,$(releases),$(eval release_changed.$(release) := $(shell sed -n 's|^+++ b/||p' $(release_patch.$(release)))))
 release_copied.1_3 := $(sort $(reader_files) $(top_files))
+release_copied.1_7 := $(sort $(top_files))
 $(foreach release,1_2 1_0,$(eval release_copied.$(release) := $(release_changed.$(release))))
 $(foreach release,$(releases),$(eval release_files.$(release) := $(sort $(release_copied.$(release)) $(release_files.$(release_base.$(release))))))
 release_copies = $(addprefix $(call release_rtl_dir,$(1))/,$(release_files.$(1)))
@@ -44,13 +48,14 @@ endef
 
 $(foreach release,$(releases),$(eval $(call release_rtl,$(release))))
 
-.PHONY: synth synth-reader synth-top synth-1.3 rtl-1.3 synth-compact
+.PHONY: synth synth-reader synth-top synth-1.3 rtl-1.3 synth-1.7 synth-compact
 
-synth: synth-reader synth-top synth-1.3
+synth: synth-reader synth-top synth-1.3 synth-1.7
 synth-reader: $(BUILD_DIR)/crosstrack_reader/synth.v
 synth-top: $(BUILD_DIR)/crosstrack_top/synth.v
 synth-1.3: $(BUILD_DIR)/crosstrack_reader/release_1_3/synth.v $(BUILD_DIR)/crosstrack_top/release_1_3/synth.v
 rtl-1.3: $(call release_copies,1_3)
+synth-1.7: $(BUILD_DIR)/crosstrack_top/release_1_7/synth.v
 
 # the compact derivative's partition, on the 256x64 bank
 compact_netlist = $(BUILD_DIR)/crosstrack_reader/compact/synth.v
@@ -71,6 +76,7 @@ $(eval $(call stamp_rule,crosstrack_top.synth,$(top_files) $(call synth_inputs,c
 $(eval $(call stamp_rule,crosstrack_top.release.synth,$(call top_files_release,1_0) $(call synth_inputs,crosstrack_top),,top_synth_settings))
 $(eval $(call stamp_rule,crosstrack_top.release_1_2.synth,$(call top_files_release,1_2) $(call synth_inputs,crosstrack_top),,top_synth_settings))
 $(eval $(call stamp_rule,crosstrack_top.release_1_3.synth,$(call top_files_release,1_3) $(call synth_inputs,crosstrack_top),,top_synth_settings))
+$(eval $(call stamp_rule,crosstrack_top.release_1_7.synth,$(call top_files_release,1_7) $(call synth_inputs,crosstrack_top),,top_synth_settings))
 $(eval $(call stamp_rule,crosstrack_reader.release_1_3.synth,$(call reader_files_release,1_3) $(call synth_inputs,crosstrack_reader),,reader_synth_settings))
 $(eval $(call stamp_rule,crosstrack_reader_compact.synth,$(compact_files) $(call synth_inputs,crosstrack_reader_compact),,compact_synth_settings))
 
@@ -120,6 +126,9 @@ $(BUILD_DIR)/crosstrack_top/synth.v: $(call stamp,crosstrack_top.synth)
 $(BUILD_DIR)/crosstrack_top/release_1_3/synth.v: $(call stamp,crosstrack_top.release_1_3.synth)
 	$(call synth_top,$@,$(call top_files_release,1_3))
 
+$(BUILD_DIR)/crosstrack_top/release_1_7/synth.v: $(call stamp,crosstrack_top.release_1_7.synth)
+	$(call synth_top,$@,$(call top_files_release,1_7))
+
 $(BUILD_DIR)/crosstrack_top/release_1_0/synth.v: $(call stamp,crosstrack_top.release.synth)
 	$(call synth_top,$@,$(call top_files_release,1_0))
 
@@ -153,15 +162,16 @@ equivalence-reader: $(EQCHECK_NETLIST)
 	cp -rL $(EQCHECK_STAGES) $(equivalence_dir)/in/stages
 	cd $(equivalence_dir) && eqcheck --config job.yaml
 
-# Release 1.3's RTL against the current synthesis of each level, so that the
-# clock gates of release 1.5 are seen to change no register's behaviour. The
+# Release 1.3's RTL against the synthesis of release 1.7's RTL at each level
+# (the partition's is the current one), so that the clock gates of release
+# 1.5 are seen to change no register's behaviour. The
 # checker compares a macro at its pins, so a gated memory clock never equals
 # release 1.3's. The reference therefore takes release 1.5's three memory
 # gates from a patch on release 1.3's copy, and those gates are compared with
 # the patch, not with release 1.3. Both sides tie scan_out low, so no port is
 # taken off. Another netlist can be given, with its stages folder beside it.
 EQCHECK_RELEASE_NETLIST.crosstrack_reader ?= $(BUILD_DIR)/crosstrack_reader/synth.v
-EQCHECK_RELEASE_NETLIST.crosstrack_top ?= $(BUILD_DIR)/crosstrack_top/synth.v
+EQCHECK_RELEASE_NETLIST.crosstrack_top ?= $(BUILD_DIR)/crosstrack_top/release_1_7/synth.v
 EQCHECK_RELEASE_BUDGET ?= 600
 
 memory_gates_patch = eco/release_1_3_memory_gates.patch
@@ -207,16 +217,17 @@ endef
 
 $(foreach level,crosstrack_reader crosstrack_top,$(eval $(call equivalence_run,$(level),equivalence-release-$(level),eqcheck_release,$(reference_files.$(level)),$(EQCHECK_RELEASE_NETLIST.$(level)))))
 
-# The top's synthesized netlist, which release 1.5 and the compact
-# derivative both lay out, against the current top RTL, the partition a
-# black box. Another netlist can be given, with its stages folder beside it.
+# The top's synthesized netlist, which release 1.8 lays out in all three
+# parts, against the current top RTL, the partition a black box. Another
+# netlist can be given, with its stages folder beside it.
 EQCHECK_TOP_NETLIST ?= $(BUILD_DIR)/crosstrack_top/synth.v
 
 $(eval $(call equivalence_run,crosstrack_top,equivalence-top,eqcheck_top,$(top_files),$(EQCHECK_TOP_NETLIST)))
 
 # The partition's synthesized netlist, which release 1.5 and the 1.25 GHz
 # grade of release 1.7 both lay out, against the current partition RTL.
-# The top's netlist of both is the one that equivalence-top proves.
+# The tops of both in release 1.8 are the netlist that equivalence-top
+# proves.
 $(eval $(call equivalence_run,crosstrack_reader,equivalence-1250,eqcheck_1250,$(reader_files),$(BUILD_DIR)/crosstrack_reader/synth.v))
 
 .PHONY: equivalence-release
