@@ -89,33 +89,37 @@ bench-1250 early-1250: %-1250:
 bench-compact early-compact four-state-compact: %-compact:
 	$(MAKE) --no-print-directory GRADE=compact $(if $(filter bench,$*),bench-signoff,$*)
 
-# every level of both grades and of the compact derivative from the
-# netlists to GDS, then the whole sign-off of each, the partitions first,
-# since a top's check of levels reads its partition's run. The frozen tables
-# of release 1.5 start from release 1.3's layouts, those of the 1.25 GHz
-# grade from release 1.4's and those of the compact derivative from release
-# 1.5's, built in the same run (SIGNOFF_ARGS=--record or --release passes
-# on to every run).
+# every level of the three parts and every older release from the
+# netlists to GDS, then the whole sign-off of each part's two levels, the
+# partitions first, since a top's check of levels reads its partition's run.
+# The frozen tables of the 1.1 GHz part start from release 1.3's layouts,
+# those of the 1.25 GHz grade from release 1.4's and those of the compact
+# derivative from release 1.5's, built in the same run (SIGNOFF_ARGS=--record
+# or --release passes on to every run).
 SIGNOFF_ARGS ?=
 signoff_levels = crosstrack_reader crosstrack_reader_1250 crosstrack_reader_compact \
 	crosstrack_top crosstrack_top_1250 crosstrack_top_compact
 
-signoff: release-1.5 release-1.4 release-1.3 release-1.1 release-1.2 grade-1250 grade-compact synth synth-1.3 synth-compact
+signoff: release-1.8 release-1.7 release-1.6 release-1.5 release-1.4 release-1.3 release-1.1 release-1.2 synth synth-1.3 synth-compact
 	status=0; \
 	for level in $(signoff_levels); do \
 		signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$$level || status=1; \
 	done; \
 	exit $$status
 
-# the reverse patch that gives release 1.3's RTL, written again after each
-# change of the RTL: the text before its first blank line stays
-release_1_3_commit = 89d2eb1
+# the reverse patches that give release 1.3's and release 1.7's RTL, written
+# again after each change of the RTL: the text before a patch's first blank
+# line stays
+release_commit.1.3 = 89d2eb1
+release_commit.1.7 = 056f3d7
+release_paths.1.3 = rtl ':!rtl/compact'
+release_paths.1.7 = rtl
 
-.PHONY: release-1.3-patch
-release-1.3-patch:
-	sed -n '1,/^$$/p' eco/release_1_3.patch > eco/release_1_3.patch.new
-	git diff -R --src-prefix=b/ --dst-prefix=a/ $(release_1_3_commit) -- rtl ':!rtl/compact' | grep -v -E '^(diff --git|index )' >> eco/release_1_3.patch.new
-	mv eco/release_1_3.patch.new eco/release_1_3.patch
+.PHONY: release-1.3-patch release-1.7-patch
+release-1.3-patch release-1.7-patch: release-%-patch:
+	sed -n '1,/^$$/p' eco/release_$(subst .,_,$*).patch > eco/release_$(subst .,_,$*).patch.new
+	git diff -R --src-prefix=b/ --dst-prefix=a/ $(release_commit.$*) -- $(release_paths.$*) | grep -v -E '^(diff --git|index )' >> eco/release_$(subst .,_,$*).patch.new
+	mv eco/release_$(subst .,_,$*).patch.new eco/release_$(subst .,_,$*).patch
 
 # The masks that release 1.3 changed: the top's frozen check of the routed
 # release-1.3 top against release 1.2's, in a run of its own, with every
@@ -159,11 +163,11 @@ power-1.4: release-1.4 rtl-1.3 synth-1.3
 			-e 's|"constraints/crosstrack_reader_1250\.sdc"|"constraints/release_1_4/crosstrack_reader_1250.sdc"|' \
 			designs/$${level}_1250.json > $(release_1_4_dir)/$${level}_1250.json || exit 1; \
 		sed -e "s|^design = .*|design = \"$(release_1_4_dir)/$${level}_1250.json\"|" \
-			-e 's|/release_1_7/|/grade_1250/|g' -e 's|^synth = "build/\([a-z_]*\)/synth\.v"|synth = "build/\1/release_1_3/synth.v"|' \
+			-e 's|/release_1_7/|/grade_1250/|g' -e 's|/release_1_8_1250/|/grade_1250/|g' -e 's|^synth = "build/\([a-z_]*\)/synth\.v"|synth = "build/\1/release_1_3/synth.v"|' \
 			-e 's|"constraints/crosstrack_reader_1250_|"constraints/release_1_4/crosstrack_reader_1250_|' \
 			-e 's|"build/signoff/crosstrack_reader_1250/report\.json"|"$(release_1_4_dir)/signoff/crosstrack_reader_1250/report.json"|' \
 			signoff/$${level}_1250.toml > $(release_1_4_dir)/$${level}_1250.toml || exit 1; \
-		! grep -n 'release_1_7\|"rtl/' $(release_1_4_dir)/$${level}_1250.json $(release_1_4_dir)/$${level}_1250.toml || exit 1; \
+		! grep -n 'release_1_[78]\|"rtl/' $(release_1_4_dir)/$${level}_1250.json $(release_1_4_dir)/$${level}_1250.toml || exit 1; \
 	done
 	for level in crosstrack_reader crosstrack_top; do \
 		signoff run $(release_1_4_dir)/$${level}_1250.toml --only power -j $(SIGNOFF_CORES) \

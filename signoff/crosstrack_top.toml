@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/crosstrack_top/synth.v"
-def = "build/crosstrack_top/release_1_5/final.def"
-gds = "build/crosstrack_top/release_1_5/final.gds"
+def = "build/crosstrack_top/release_1_8/final.def"
+gds = "build/crosstrack_top/release_1_8/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,8 +17,8 @@ sdc = ["constraints/crosstrack_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/crosstrack_top_shift.sdc"]
 
-# Release 1.5 lays the top out again for less power, as a drop-in
-# replacement of release 1.3's: the same ports, pins, pin order and outline
+# release 1.8 keeps release 1.3's ports, pins, pin order and outline, as
+# release 1.5 did
 [frozen]
 start = "build/crosstrack_top/release_1_3/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
@@ -450,7 +450,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 # scan chains carry nothing in func and are only kept timed there, while in
-# shift the tester side takes 40% of the period
+# shift the tester side takes 40% of the period, for scan_en too
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
@@ -460,7 +460,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.000]
 output_ns = [0.0, 2.000]

@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/crosstrack_top/synth.v"
-def = "build/crosstrack_top/release_1_7/final.def"
-gds = "build/crosstrack_top/release_1_7/final.gds"
+def = "build/crosstrack_top/release_1_8_1250/final.def"
+gds = "build/crosstrack_top/release_1_8_1250/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,8 +17,8 @@ sdc = ["constraints/crosstrack_top_1250_func.sdc"]
 name = "shift"
 sdc = ["constraints/crosstrack_top_1250_shift.sdc"]
 
-# Release 1.7 lays the grade out again from release 1.5's RTL, as a
-# drop-in replacement of release 1.4's top
+# release 1.8 keeps release 1.4's ports, pins, pin order and outline, as
+# release 1.7 did
 [frozen]
 start = "build/crosstrack_top/grade_1250/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
@@ -452,7 +452,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 # scan chains carry nothing in func and are only kept timed there, while in
-# shift the tester side takes 40% of the period
+# shift the tester side takes 40% of the period, for scan_en too
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
@@ -462,7 +462,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.000]
 output_ns = [0.0, 2.000]

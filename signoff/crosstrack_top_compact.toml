@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/crosstrack_top/synth.v"
-def = "build/crosstrack_top/compact/final.def"
-gds = "build/crosstrack_top/compact/final.gds"
+def = "build/crosstrack_top/release_1_8_compact/final.def"
+gds = "build/crosstrack_top/release_1_8_compact/final.gds"
 
 [[mode]]
 name = "func"
@@ -441,7 +441,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 # scan chains carry nothing in func and are only kept timed there, while in
-# shift the tester side takes 40% of the period
+# shift the tester side takes 40% of the period, for scan_en too
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
@@ -451,7 +451,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.000]
 output_ns = [0.0, 2.000]
