@@ -2,20 +2,19 @@ BUILD_DIR ?= build
 SIM_SEED ?= 1
 
 bank_dir = $(BUILD_DIR)/bank
-bank_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
 
-# the compact partition's sources, and the top's own beside them
-bank_cells := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-bank_partition := $(call bank_key,designs/crosstrack_reader_compact.json,files)
-bank_top := $(filter rtl/top/%,$(call bank_key,designs/crosstrack_top.json,files))
+# sources of a test of the whole top with the partition of design $(1)
+top_test_files = +incdir+tests $(sim_cells) $(call design_key,$(1),files) $(filter rtl/top/%,$(top_files)) \
+	$(wildcard $(addprefix models/,$(addsuffix .sv,$(sort $(call design_key,$(1),macros) $(filter-out $(reader_macros),$(top_macros)))))) \
+	tb/crosstrack_bench_pkg.sv tb/axi_master.sv
+
+bank_partition := $(compact_files)
 bank_memory := $(filter %/coefficient_bank.sv,$(bank_partition))
-bank_models := $(wildcard $(addprefix models/,$(addsuffix .sv,$(filter-out fakeram7_64x256 crosstrack_reader, \
-	$(call bank_key,designs/crosstrack_reader_compact.json,macros) $(call bank_key,designs/crosstrack_top.json,macros)))))
 
-bank_unit_files := $(bank_cells) \
+bank_unit_files := +incdir+tests $(sim_cells) \
 	$(filter %/crosstrack_pkg.sv %/clock_gate.sv %/relay_station.sv %/coefficient_bank.sv %/coefficient_memory.sv %/coefficient_streamer.sv,$(bank_partition)) \
 	models/fakeram_256x64.sv tests/bank/bank_harness.sv
-bank_top_files := $(bank_cells) $(bank_partition) $(bank_top) $(bank_models) tb/crosstrack_bench_pkg.sv tb/axi_master.sv
+bank_top_files := $(call top_test_files,crosstrack_reader_compact)
 
 # each bench, its sources and the fault that it must catch
 bank_benches = held_beat bound commit_stream commit_reset reset_command

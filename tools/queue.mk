@@ -3,18 +3,9 @@ SIM_SEED ?= 1
 SIM_THREADS ?= 4
 
 queue_dir = $(BUILD_DIR)/queue
-queue_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
 
-# the partition's sources, the top's own beside them, and the memory models
-queue_cells := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-queue_partition := $(call queue_key,designs/crosstrack_reader.json,files)
-queue_top := $(filter rtl/top/%,$(call queue_key,designs/crosstrack_top.json,files))
-queue_skew_buffer := $(filter %/skew_buffer.sv,$(queue_top))
-queue_models := $(wildcard $(addprefix models/,$(addsuffix .sv,$(filter-out crosstrack_reader,$(sort \
-	$(call queue_key,designs/crosstrack_reader.json,macros) $(call queue_key,designs/crosstrack_top.json,macros))))))
-queue_bench := tests/queue/queue_retention_tb.sv
-queue_files := $(queue_cells) $(queue_partition) $(queue_top) $(queue_models) \
-	tb/crosstrack_bench_pkg.sv tb/axi_master.sv $(queue_bench)
+queue_files := $(call top_test_files,crosstrack_reader) tests/queue/queue_retention_tb.sv
+queue_skew_buffer := $(filter %/skew_buffer.sv,$(queue_files))
 
 # a case that the fault must fail
 queue_reported = FAIL apply at t0+2047, ninth change at t0+2049
