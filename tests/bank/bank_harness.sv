@@ -98,19 +98,7 @@ module bank_harness;
   wire [1:0]  lane_beat = west_coef_beat[1:0];
   wire [63:0] lane_data = west_coef_data[63:0];
 
-  always begin
-    #0.4545 clk = 1'b1;
-    #0.4545 clk = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-  end
-
-  function automatic void fail(input string message);
-    error_count++;
-    $error("cycle %0d: %s", cycle, message);
-  endfunction
+  `include "bench_cycle.svh"
 
   // what the bank should hold, set by set
   logic [255:0] image [SETS];

@@ -45,95 +45,7 @@ module queue_retention_tb;
   localparam int WEIGHT_SETS = 4;
   localparam int WEIGHTS [WEIGHT_SETS][3] = '{'{0, 1, 0}, '{0, 1, 1}, '{2, 1, 0}, '{0, 1, 2}};
 
-  logic         clk = 1'b0;
-  logic         rst_n = 1'b1;
-  logic         rst_axi_n = 1'b1;
-  logic [127:0] smp_data = '0;
-  logic [3:0]   dec_main = '0;
-  logic         dec_valid = 1'b0;
-  logic         dec_sector_start = 1'b0;
-  logic         dec_sector_end = 1'b0;
-  logic [3:0]   dec_adj_minus = '0;
-  logic [3:0]   dec_adj_plus = '0;
-  logic         dec_adj_valid = 1'b0;
-  logic [255:0] coef_data;
-  logic [3:0]   coef_valid;
-  logic [7:0]   coef_beat;
-  logic [3:0]   coef_ready = 4'b1111;
-  logic [63:0]  servo_offset;
-  logic [3:0]   servo_flag;
-  logic [23:0]  servo_set;
-  logic [3:0]   servo_valid;
-  logic [15:0]  axi_awaddr;
-  logic         axi_awvalid;
-  logic         axi_awready;
-  logic [31:0]  axi_wdata;
-  logic [3:0]   axi_wstrb;
-  logic         axi_wvalid;
-  logic         axi_wready;
-  logic [1:0]   axi_bresp;
-  logic         axi_bvalid;
-  logic         axi_bready;
-  logic [15:0]  axi_araddr;
-  logic         axi_arvalid;
-  logic         axi_arready;
-  logic [31:0]  axi_rdata;
-  logic [1:0]   axi_rresp;
-  logic         axi_rvalid;
-  logic         axi_rready;
-  logic         axi_phase;
-  logic         scan_en = 1'b0;
-  logic [19:0]  scan_in = '0;
-  logic [19:0]  scan_out;
-
-  int           cycle = 0;
-  int           error_count = 0;
-  int           case_errors = 0;
-
-  crosstrack_top dut (.*);
-
-  axi_master u_axi (
-    .clk,
-    .reset_n(rst_axi_n),
-    .axi_phase,
-    .cycle,
-    .axi_awaddr,
-    .axi_awvalid,
-    .axi_awready,
-    .axi_wdata,
-    .axi_wstrb,
-    .axi_wvalid,
-    .axi_wready,
-    .axi_bresp,
-    .axi_bvalid,
-    .axi_bready,
-    .axi_araddr,
-    .axi_arvalid,
-    .axi_arready,
-    .axi_rdata,
-    .axi_rresp,
-    .axi_rvalid,
-    .axi_rready
-  );
-
-  always begin
-    #0.4545 clk = 1'b1;
-    #0.4545 clk = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-  end
-
-  function automatic void fail(input string message);
-    error_count++;
-    case_errors++;
-    $error("cycle %0d: %s", cycle, message);
-  endfunction
-
-  function automatic logic [15:0] top_address(input logic [11:0] offset);
-    return {4'd0, offset};
-  endfunction
+  `include "top_harness.svh"
 
   // plan of a case in port cycles, -1 for an event left out
   int first_start = -1;
@@ -464,6 +376,7 @@ module queue_retention_tb;
   int issue_to_retarget = -1;
   int retarget_to_answer = -1;
   string summary [$];
+  int case_start_errors;
 
   // one case from a core reset: the first sector applies the delays in force,
   // and a lane retargets at t0+offset by an applying start or a SKEW write
@@ -487,7 +400,7 @@ module queue_retention_tb;
       name = $sformatf("SKEW_PLUS write at t0+%0d", offset);
     end
     name = $sformatf("%s, ninth change at t0+%0d", name, ninth_offset);
-    case_errors = 0;
+    case_start_errors = error_count;
     $display("case: %s", name);
 
     core_reset();
@@ -550,7 +463,7 @@ module queue_retention_tb;
     check_changes("plus", plus_changes, plus_empty_at_t0);
     check_sector("second", second_end, second_rotation);
     check_status("after the estimates");
-    if (case_errors == 0) begin
+    if (error_count == case_start_errors) begin
       summary.push_back({"pass ", name});
     end else begin
       summary.push_back({"FAIL ", name});
