@@ -486,6 +486,12 @@ modes = ["func"]
 reason = "both resets are asynchronous at the ports and pass a two-flop reset_sync in their own domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "rst_axi_n"]
+modes = ["shift"]
+reason = "scan_en is free in the shift mode, so the capture cycle takes both resets through the same two-flop reset_sync as in functional mode"
+
+[[crossing]]
 scheme = "other"
 from = ["scan_in"]
 to = ["u_reader*.scan_in"]
