@@ -961,7 +961,7 @@ At the workload a partition of release 1.5 draws 24.05 mW and the top 113.67 mW 
 Test
 ====
 
-All flops are scan flops with a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. Every clock gate takes ``scan_en`` on its test enable, so every flop shifts in shift mode, the AXI domain included. Each partition has four chains and the top four more. Chain 19, the last of the top's, holds the AXI-domain flops alone, so that no chain mixes the AXI branch with the core tree and needs hold padding in shift. Chains are stitched by location after global placement. The functional mode holds ``scan_en`` at 0 and the shift mode at 1, with ``clk`` at 5 ns.
+All flops are scan flops with a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. Every clock gate takes ``scan_en`` on its test enable, so every flop shifts in shift mode, the AXI domain included. Each partition has four chains and the top four more. Chain 19, the last of the top's, holds the AXI-domain flops alone, so that no chain mixes the AXI branch with the core tree and needs hold padding in shift. Chains are stitched by location after global placement. The functional mode holds ``scan_en`` at 0. The shift mode runs ``clk`` at 5 ns and leaves ``scan_en`` free, so its changes between shift and capture are timed at that clock (Integration notes, Scan).
 
 Targets
 =======
