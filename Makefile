@@ -135,7 +135,7 @@ mask-list: release-1.3 release-1.2
 	mkdir -p $(mask_dir)
 	layers=$$(awk '$$1 == "LAYER" { name = $$2 } $$1 == "TYPE" && ($$2 == "ROUTING" || $$2 == "CUT") && !seen[name]++ { printf "%s\"%s\"", sep, name; sep = ", " }' $(tech_lef)); \
 	sed -e 's|^start = "build/crosstrack_top/release_1_3/final.def"$$|start = "build/crosstrack_top/release_1_2/final.def"|' \
-		-e 's|build/crosstrack_top/release_1_5/final|build/crosstrack_top/release_1_3/final|' \
+		-e 's|build/crosstrack_top/release_1_8/final|build/crosstrack_top/release_1_3/final|' \
 		-e 's|build/crosstrack_reader/release_1_5/|build/crosstrack_reader/release_1_2/|g' \
 		-e "s/^keep = \[.*\]$$/keep = [\"ports\", \"pins\", \"pin_order\", \"outline\", \"base_layers\", \"clock_tree\"]\nlayers = [$$layers]/" \
 		signoff/crosstrack_top.toml > $(mask_dir)/crosstrack_top.toml
