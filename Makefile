@@ -227,7 +227,10 @@ picture-eco: release-1.3
 		$(metal_results)/6_0_route_plan.txt $(final_dir.crosstrack_top_1_3)/eco.png \
 		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(cell_lefs)))
 
-# the landing checks, each counted; the last line gives the totals
+# the landing checks, each counted; the last line gives the totals. The
+# steps run one at a time, so their sign-off runs and simulator builds take
+# most of the cores.
+CI_CORES ?= 14
 ci_steps = model-test mutants bench-1250 bench-compact bank-tests bank-faults queue-tests queue-faults assertions-forced assertions-bench \
 	ci-place-reader equivalence-reader equivalence-release equivalence-top equivalence-1250 early early-1250 early-compact four-state four-state-compact
 
@@ -237,7 +240,7 @@ ci:
 	for step in $(ci_steps); do \
 		echo "== $$step"; \
 		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step > $(BUILD_DIR)/ci/$$step.log 2>&1; then \
+		if $(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_CORES) SIM_THREADS=$(CI_CORES) $$step > $(BUILD_DIR)/ci/$$step.log 2>&1; then \
 			echo "$$step: pass, $$(($$(date +%s) - start)) s"; passed=$$((passed + 1)); \
 		else \
 			tail -n 30 $(BUILD_DIR)/ci/$$step.log; echo "$$step: FAIL, $$(($$(date +%s) - start)) s"; failed=$$((failed + 1)); \
