@@ -315,3 +315,25 @@ The plan for release 1.7, the 1.25 GHz grade laid out again from release 1.5's R
      - Flat timing counts the top's input delays from a partition register, while the top's own timing counts from the column's registers, so the top's hold repair stops short on the column's inputs. Release 1.4 had +1.9 ps of flat hold at FF on ``dec_valid``, and a move of the column within DR-40's bound removes it.
      - The grade's top repairs hold after the tree on ``dec_*`` and ``scan_in*`` with the minimum input delay moved back by the difference of the two references, measured on the grade's own flat run and rounded up (20 ps), and keeps that input delay through the later stages, whose setup repair would otherwise take the buffers back. Flat hold at FF is read in both modes before sign-off.
      - Flat timing failed at -0.5 and -1.0 ps with the compact derivative's offset, and at -1.2 and -1.6 ps with offsets repaired after the tree alone. The final layouts hold +6.9 ps (func) and +3.0 ps (shift) at FF on the decision inputs, with the decision inputs' setup met (`Release 1.7 layouts <../runs/layout_1_7_01.rst>`__).
+
+Release 1.8
+===========
+
+Two faults were found in release 1.7 and its predecessors after release, one in the top's RTL and one in the constraints of every level. Release 1.8 mends both in all three parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 30 30
+
+   * - Id
+     - Failing case
+     - What the design does now
+     - Covered by
+   * - DR-42
+     - Eight changes of ``dec_adj_valid`` at t0 to t0 + 7, then a sector start at t0 + 2,047 that applies a commit. The oldest change stayed in the queue in the cycle in which a read lane took the new set delay and in the next, so a change at t0 + 2,049, which fits, was refused: STATUS read 0x3 and every reader's estimate was held.
+     - A change leaves the queue once it is 2,048 cycles old, whatever the read lanes do. A lane that steps onto it takes it in the same cycle, and a lane that retargets in that cycle starts after it with its value (Specification, Skew buffers).
+     - ``make queue-tests``: sixteen cases, a lane retargeted at t0 + 2,046 to t0 + 2,049 by an applying sector start or by a SKEW write that changes the shadow, with the ninth change at t0 + 2,049 or t0 + 2,050. STATUS reads 0x1 and every estimate is unflagged with its exact set and offset. Ten cases fail on the old queue (``make queue-faults``, `Adjacent change queue at the end of its retention <../runs/queue_retention_01.rst>`__).
+   * - DR-43
+     - The functional constraints held ``scan_en`` at 0 and the shift constraints at 1, so no sign-off mode timed its tree, which reaches every scan flop's enable and every clock gate's test enable.
+     - The shift mode of every level leaves ``scan_en`` free at the 5 ns shift clock with the scan ports' budget, so its fall ahead of a capture edge and its rise after one are signed off (Integration notes, Scan).
+     - Sign-off of all six configurations in the release run of release 1.8 (`Release 1.8 <../runs/release_1_8.rst>`__).

@@ -7,9 +7,11 @@ A change after release is made on the routed top of the last release, not by a n
 Builds
 ======
 
-Each older release is built from its own RTL, which make recreates from the committed files. ``eco/release_1_2.patch`` is a reverse patch on the current RTL that gives the RTL of release 1.2, which release 1.1 shares, and make applies it to copies of the files that it touches in ``build/rtl_1_2``. ``eco/release_1_0.patch`` is a reverse patch on that form, and make applies it to a copy of ``build/rtl_1_2`` in ``build/rtl_1_0``, with any other file that it touches copied from the current RTL. Both patches are applied with no fuzz, so a patch that does not apply exactly stops the build. A later release that changes the RTL adds a reverse patch from its files to those of the release before, and the older patches apply to that form in turn.
+Each older release is built from its own RTL, which make recreates from the committed files. ``eco/release_1_2.patch`` is a reverse patch on release 1.3's RTL that gives the RTL of release 1.2, which release 1.1 shares, and make applies it to a copy of ``build/rtl_1_3`` in ``build/rtl_1_2``. ``eco/release_1_0.patch`` is a reverse patch on that form, and make applies it to a copy of ``build/rtl_1_2`` in ``build/rtl_1_0``, with any other file that it touches copied from the current RTL. Both patches are applied with no fuzz, so a patch that does not apply exactly stops the build. A later release that changes the RTL adds a reverse patch from its files to those of the release before, and the older patches apply to that form in turn.
 
-The top of each older release is synthesized from those copies, into ``build/crosstrack_top/release_1_0/synth.v`` and ``build/crosstrack_top/release_1_2/synth.v``, each with a stamp of its own. ``build/crosstrack_top/synth.v`` is the synthesis of the current RTL. It is the equivalence reference of the current release and the netlist from which its change is found, and no layout of an older release reads it. The partition's RTL is the same in every release, so its one synthesis serves every release.
+The top of each older release is synthesized from those copies, into ``build/crosstrack_top/release_1_0/synth.v`` and ``build/crosstrack_top/release_1_2/synth.v``, each with a stamp of its own. ``build/crosstrack_top/synth.v`` is the synthesis of the current RTL. It is the equivalence reference of the current release and the netlist from which its change is found, and no layout of an older release reads it.
+
+``eco/release_1_3.patch`` is a reverse patch on the current RTL of both levels that gives release 1.3's, which releases 1.0 to 1.4 are built from, and ``eco/release_1_7.patch`` one on the current top RTL that gives release 1.7's, from which the tops of releases 1.5, 1.6 and 1.7 are synthesized into ``build/crosstrack_top/release_1_7/synth.v``. ``make release-1.3-patch`` and ``make release-1.7-patch`` write them again after a change of the RTL. The partition of releases 1.5 to 1.8 is synthesized from the current RTL.
 
 ``make release-1.0`` builds the released top from its synthesis. Every layout stage of that build is the one that made release 1.0, and its routed database is ``build/crosstrack_top/release_1_0/final.odb``, with the DEF, netlist, parasitics and GDS beside it.
 

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``crosstrack_top`` is placed as one hard block of 376.704 by 125.184 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan). Figures below come from the layouts of release 1.2, signed off and measured by the project's scripts in `Release 1.2 <../runs/release_1_2.rst>`__. Release 1.5's figures, in its own section, come from its release run (`Release 1.5 <../runs/release_1_5.rst>`__). Releases 1.0 and 1.1 are described in `Release 1.0 <../runs/release_1_0.rst>`__ and `Release 1.1 <../runs/release_1_1.rst>`__.
+``crosstrack_top`` is placed as one hard block of 376.704 by 125.184 um beside the read channel, which faces its west edge. The detector and the formatter face the north edge, and servo and the AXI4-Lite interconnect the east edge. The block takes one core clock and two resets, and it makes its own AXI clock. Port sides are given in the specification (Floorplan). Figures below come from the layouts of release 1.2, signed off and measured by the project's scripts in `Release 1.2 <../runs/release_1_2.rst>`__. Release 1.5's figures, in its own section, come from its release run (`Release 1.5 <../runs/release_1_5.rst>`__), and so do release 1.8's (`Release 1.8 <../runs/release_1_8.rst>`__). Releases 1.0 and 1.1 are described in `Release 1.0 <../runs/release_1_0.rst>`__ and `Release 1.1 <../runs/release_1_1.rst>`__.
 
 Views
 =====
@@ -34,6 +34,76 @@ Views
    * - SDC
      - ``crosstrack_top_func.sdc``, ``crosstrack_top_shift.sdc``, and the same for ``crosstrack_reader``
      - Each mode's constraints as read on the routed level at the slow corner, so that every port delay names the register clock pin nearest the tree's mean arrival. They need no other file.
+
+Release 1.8
+===========
+
+Release 1.8 replaces the top of each part under the same level and cell names: release 1.5's at 1.1 GHz, release 1.7's in the 1.25 GHz grade and release 1.6's in the compact derivative. The partitions are those releases' own. The top keeps the adjacent change queue's oldest change for exactly 2,048 cycles, also while a read lane takes a new set delay, so a change that fits the queue is no longer refused at the end of that time (Specification, Skew buffers). Firmware and the formatter see no other change. The function otherwise, the register map, the cycle counts at every port, the ports, the pins, their order and the outline of each level are those of the release replaced, by sign-off's frozen tables. ``make handoff`` writes the three parts' views into ``build/handoff``, ``build/handoff_1250`` and ``build/handoff_compact``, under the names listed under Views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Views
+     - Against the release replaced
+   * - GDS, LEF, Liberty, netlist and SPEF of the partition
+     - Unchanged, the same layout.
+   * - SDC of the partition in the shift mode
+     - Changed. ``scan_en`` is free, with 60% of the shift period outside (Scan).
+   * - LEF of the top
+     - The same outline, pins and pin order by the frozen table, and the same grid. Not compared byte for byte.
+   * - Liberty of the top at each corner
+     - Changed. Timing and area of the new layout.
+   * - SDC of the top
+     - The functional mode's port delays in ps are unchanged. In the shift mode ``scan_en`` is free, with 2 ns outside (Scan).
+   * - Netlist, GDS and SPEF of the top
+     - Changed. The mended netlist placed, clocked and routed again with the settings of the release replaced. The compact top's column is aimed 10 ps earlier.
+
+The SoC balances its boundary to the clock arrival at the block's port registers. ``make measure-clock`` measures the mean arrival at SS of each port group's registers on the extracted final layouts of release 1.8 and of the release replaced, in each part, and every group lies within the 10 ps bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Moved, every port group
+     - Closest to the bound
+     - Insertion delay, ``clk`` and ``axi_clk``
+   * - 1.1 GHz, against release 1.5
+     - -1.8 to +5.5 ps
+     - ``servo``, +5.5 ps
+     - 290.8 and 281.5 ps
+   * - 1.25 GHz, against release 1.7
+     - -4.2 to +9.3 ps
+     - ``u_reader2`` and ``u_reader3``, +9.2 to +9.3 ps
+     - 329.8 and 306.9 ps
+   * - Compact, against release 1.6
+     - -1.7 to +8.4 ps
+     - ``axi``, +8.4 ps
+     - 291.1 and 285.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1 GHz, release 1.5 and 1.8
+     - 1.25 GHz, release 1.7 and 1.8
+     - Compact, release 1.6 and 1.8
+   * - Power in all at the sign-off workload
+     - 113.67 and 113.68 mW
+     - 128.05 and 128.35 mW
+     - 112.52 and 112.34 mW
+   * - Top's static drop, VDD and VSS
+     - 1.545% and 1.711%; 1.545% and 1.711%
+     - 1.233% and 1.381%; 1.277% and 1.381%
+     - 1.607% and 1.705%; 1.606% and 1.705%
+   * - Top's setup at SS and hold at FF
+     - +121.2 and +13.1 ps; +119.8 and +12.3 ps
+     - +36.8 and +8.2 ps; +44.2 and +13.1 ps
+     - +112.5 and +10.8 ps; +112.5 and +10.0 ps
+
+The partitions' figures are those of their own releases. Power and drop rest on the SRAMs' assumed power and their typical-only Liberty, and are estimates.
+
+Every scan chain keeps the length that it has in the release replaced, and the partitions' chains are unchanged. The top's chains 16 to 19 are stitched again by location on the new placement, so a test program must take their new order of flops from the stitch reports (``make scan-shift``).
 
 Release 1.5
 ===========
@@ -562,7 +632,7 @@ The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. ``scan
      - 95
      - inverted
 
-``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode, which runs ``clk`` at 5 ns with 2 ns of the shift period outside on the scan ports. The capture cycle runs in the functional mode. The scan shift simulation passed every chain on both levels' routed netlists (``make scan-shift``).
+``scan_en`` is held at 0 in the functional mode. The shift mode runs ``clk`` at 5 ns with ``scan_en`` free, so sign-off times the shift paths and the capture paths at that clock, and the tester side takes 2 ns of the period outside ``scan_en``, ``scan_in`` and ``scan_out``, counted from the mean clock arrival at the registers. Capture therefore runs at 5 ns. ``scan_en`` must fall at least 3 ns before the capture edge, that is within 2 ns of the shift edge before it, and it may rise again from the capture edge on, since its hold is signed off with no delay outside. Its slowest path, to the scan enable of a partition's flop or clock gate, leaves 0.76 ns of the 3 ns unused at SS in flat timing at 1.1 GHz, 0.21 ns in the 1.25 GHz grade and 0.67 ns in the compact derivative (``make flat-timing``, `Release 1.8 <../runs/release_1_8.rst>`__). The scan shift simulation passed every chain on both levels' routed netlists (``make scan-shift``).
 
 Power feed
 ==========

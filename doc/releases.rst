@@ -46,9 +46,13 @@ Release history
      - The compact derivative beside release 1.5 and the 1.25 GHz grade. The coefficient bank is on a 256x64 memory, streamed from a four-entry buffer, with commands that never wait for ``coef_ready`` and a commit's write burst that a stream or a core reset lets finish. Both levels are laid out again at 52% starting utilization in a 3:1 outline, 7,399.6 and 43,390 um2, and draw 23.77 mW a partition and 112.52 mW in all.
      - From a clean checkout of 28ab690. Later commits change only documents, run records, the tools document and the form of the partition's layout scripts, with which all twelve DEFs rebuilt equal (`Release 1.6 <../runs/release_1_6.rst>`__).
    * - 1.7
-     - not yet
-     - The 1.25 GHz grade laid out again from release 1.5's RTL, with its clock gates, as a drop-in replacement of release 1.4.
-     - In progress, not yet run.
+     - 056f3d7
+     - The 1.25 GHz grade laid out again from release 1.5's RTL, with its clock gates, as a drop-in replacement of release 1.4. It draws 27.07 mW a partition and 128.05 mW in all, where release 1.4 draws 31.16 and 149.21 mW.
+     - From a clean checkout of 056f3d7, the grade's two levels alone. Later commits change only documents and run records (`Release 1.7 <../runs/release_1_7.rst>`__).
+   * - 1.8
+     - e22c777
+     - The adjacent change queue drops a change once it is 2,048 cycles old, also while a read lane takes a new set delay, so a change that fits is no longer refused then. ``scan_en`` is timed in the shift mode of every level. The three tops are laid out again from the mended RTL, beside the partitions of releases 1.5, 1.7 and 1.6.
+     - From a clean checkout of e22c777. Later commits change only documents, run records, the mask list's path to the 1.1 GHz top, with which it then passed in the same checkout, and the cores that CI's steps take (`Release 1.8 <../runs/release_1_8.rst>`__).
 
 Release 1.0
 ===========
@@ -351,6 +355,13 @@ Release 1.7
 
 Release 1.7 lays the 1.25 GHz grade out again from release 1.5's RTL, with its clock gates, as a drop-in replacement of release 1.4 under the same level names, ``crosstrack_reader_1250`` and ``crosstrack_top_1250``. Both levels keep release 1.4's ports, pins, pin order and outline by sign-off's frozen tables against release 1.4's DEFs, and every port group's clock arrival within 10 ps of release 1.4's (`Release 1.7 layouts <../runs/layout_1_7_01.rst>`__). The grade's locked limits now hold release 1.7's power goals, at most 28.04 mW a partition and 134.29 mW in all, 90% of release 1.4's 31.16 and 149.21 mW. Release 1.7 draws 27.07 and 128.05 mW (`Power of release 1.7 at 1.25 GHz <../runs/power_04.rst>`__). Both levels give SIGNOFF PASS under ``signoff run --release`` in the release run of commit 056f3d7 (`Release 1.7 <../runs/release_1_7.rst>`__). Release 1.4's layouts are still built, from release 1.3's RTL and release 1.4's own constraints, by ``make release-1.4``. They are the reference of the grade's frozen tables and clock measure, and ``make power-1.4`` measures their power at the workload.
 
+Release 1.8
+===========
+
+Release 1.8 mends a fault of the top's RTL in all three parts and times ``scan_en`` at every level. In each skew buffer the oldest entry of the adjacent change queue stayed in the queue in the cycle in which a read lane took a new set delay and in the next, so a change that came up to two cycles after that entry's retention was refused, STATUS bit 1 was set and the sectors of the next 4,096 cycles were held. A change now leaves the queue once it is 2,048 cycles old, whatever the lanes do (design review finding DR-42, `Adjacent change queue at the end of its retention <../runs/queue_retention_01.rst>`__). The shift mode of every level leaves ``scan_en`` free at the 5 ns shift clock, so its tree, which no mode timed before, is signed off ahead of and after each capture edge (DR-43, Integration notes, Scan).
+
+The three tops, ``crosstrack_top``, ``crosstrack_top_1250`` and ``crosstrack_top_compact``, are laid out again from the mended RTL in the settings of the release that each replaces, with the partitions of releases 1.5, 1.7 and 1.6 unchanged. The compact top's column aims 10 ps earlier than release 1.6's. Each top keeps its part's ports, pins, pin order and outline by sign-off's frozen tables, and its port registers' clock arrival within 10 ps of the release before (`Release 1.8 <../runs/release_1_8.rst>`__). Release 1.7's top RTL is kept as a reverse patch, from which the tops of releases 1.5 to 1.7 rebuild to their recorded DEFs.
+
 Open items
 ==========
 
@@ -359,10 +370,11 @@ The items below are open in the releases above. Each names the run record that h
 - The saving of the memory gates, about 3.0 mW a partition and 3.7 mW at the top, rests on the memories' Liberty views, which charge every clock edge the same energy whatever the chip enable. A real memory's idle clock power was not modelled (`Power of release 1.5 <../runs/power_02.rst>`__).
 - That the gated memories see the same accesses as in release 1.3 rests on the memory models doing nothing on an edge with the chip enable low. The equivalence check proves every register and the gates' form against release 1.3 with the gates patched in, and a proof with the memories modelled ended without an answer after 7.8 minutes (`Equivalence of the clock gates with release 1.3 <../runs/equivalence_02.rst>`__).
 - The top's own logic, its total less its memory power as design review finding DR-33 asks, is 8.98 mW against 14.02 mW. That figure leaves out the skew memories' Liberty power, which the 15.576 mW of release 1.3 on which the 14.02 mW rests includes, so release 1.3 already met it with 9.38 mW. The top's whole power table is 11.47 mW against 15.576 mW (`Power breakdown of release 1.3 <../runs/power_01.rst>`__).
-- The decision registers' clock arrival is the closest to the 10 ps bound, at +5.2 ps. The trees move by as much from one placement to the next as the settings do, so the top's column is aimed at a fixed arrival by the placement's estimate, which lay 12 to 23 ps above the extracted arrival in the layouts tried (`Release 1.5 layouts and clock arrival <../runs/layout_1_5_01.rst>`__).
 - The coefficient relay stations and the request stations are not gated, since their load reads a valid/ready stop (design review finding DR-34), and sizing and Vt recovery on data paths were not tried. Both power goals were met without them (`Power of release 1.5 <../runs/power_02.rst>`__).
 - A 1.25 GHz partition of release 1.7 may draw at most 33.8 mW, 6.7 mW above its measured 27.07 mW, before its own 0.4% share of the drop binds. That ceiling is scaled from the drop at 27.07 mW and was not run at that power (`Power of release 1.7 at 1.25 GHz <../runs/power_04.rst>`__). Release 1.4's was 33.9 mW.
-- The 1.25 GHz grade's smallest margins are the flat hold slack at FF in shift, +3.0 ps on ``dec_adj_valid`` to the top's decision port register, above release 1.4's +1.9 ps, and readers 2 and 3, whose port registers are clocked 8.6 ps before release 1.4's against the bound of 10 ps (`Release 1.7 layouts <../runs/layout_1_7_01.rst>`__).
+- Release 1.8's smallest margins are readers 2 and 3 of the 1.25 GHz grade, whose port registers are clocked 9.2 to 9.3 ps after release 1.7's against the bound of 10 ps, the compact top's ``axi`` registers at +8.4 ps against release 1.6's, and ``scan_en`` in the 1.25 GHz grade, whose slowest path leaves 0.21 ns of its 3 ns at SS in flat timing (`Release 1.8 <../runs/release_1_8.rst>`__). The trees move by a few ps from one layout of a netlist to the next, and each top keeps the column aim of the release it replaces, the compact top's moved by 10 ps.
+- The directed test of the change queue does not see alone the second part of its mend, by which a lane that retargets in the cycle of a drop starts after the dropped entry. Without it the lane would take the same value one cycle later, inside its 32 cycles of settling, in which no sector reads it (`Adjacent change queue at the end of its retention <../runs/queue_retention_01.rst>`__).
+- The reference model holds no sector for a read lane's settling, neither one that applies a SKEW write that changed the shadow fewer than 33 cycles before its start nor one whose start applies a commit fewer than 34 cycles after an apply that moved a set delay (Specification, Fill and hold), and it refuses no stimulus that does so. Its vectors write every commit after the previous apply and at least 100 cycles before the start that applies it, so none reaches those holds.
 - Two mutants of the partition survive, each with its reason in `Mutant 26 and the range of the normalised terms <../runs/mutants_04.rst>`__. Mutant 26 changes the value of the solver's clamp, which no input allowed by the specification reaches (Specification, Range of the normalised terms). The model's tests check that bound on drawn sectors and meet both ends of the range. Mutant 103 is equivalent in every reachable state.
 - The protocol checkers are bound into the testbench in the project's own RTL runs (``make assertions-bench``), not in sign-off's bench, whose design check refuses a testbench that reaches inside the design (`Protocol checkers bound from the bench <../runs/assertions_01.rst>`__).
 - The top's static drop on VSS is 1.71% against its 2.0% share, and 2.00% together with the partition's against 2.5%. Its cause is the position of the bumps against reader 0 (`Static drop at the top by rail and bump <../runs/ir_01.rst>`__), and the figure rests on the assumed bump map.
@@ -377,18 +389,18 @@ The items below are open in the releases above. Each names the run record that h
 - The compact top's grid was to be settled by a drop check on its first placed layout, but sign-off's drop check needs extracted wires, so the trial ran on the first routed compact top, which kept release 1.5's grid (1.63% VDD and 1.73% VSS with partitions at 24.05 mW, `Static drop of the compact top <../runs/ir_compact_01.rst>`__).
 - The protocol checkers were not bound into the compact partition's runs, and were not run at 800 ps (`Release 1.6 <../runs/release_1_6.rst>`__, `Release 1.5 <../runs/release_1_5.rst>`__).
 - Paths through the SRAMs, power and drop rest on the SRAMs' typical-only Liberty and on their power from the requirements, and are estimates (`Power of release 1.5 <../runs/power_02.rst>`__).
-- Release 1.7's release run covered the grade's two levels, their measures, scan shift, hand-off and picture, and the layouts of every release, but not ``make signoff`` over all six configurations, for lack of time in the session that built it (`Release 1.7 <../runs/release_1_7.rst>`__).
+- CI took 20.1 minutes on a clean clone of commit c77e09d, 5 s over its aim of 20 minutes, with its sign-off runs and simulator builds given 14 cores (`Release 1.8 <../runs/release_1_8.rst>`__).
 - Release 1.4 can no longer be signed off under its level names, whose limits now hold release 1.7's power goals. Its last whole sign-off is in the release run of release 1.6 (`Release 1.6 <../runs/release_1_6.rst>`__).
 
 RTL freeze
 ==========
 
-The RTL was frozen at commit c956fcf (`RTL freeze <../runs/rtl_freeze.rst>`__). A later RTL change needs a reason from a report, a design review or a failing test. The changes since are the register-map changes of releases 1.1 and 1.3, the clock gates of release 1.5 and the compact derivative's bank, whose last change followed a failing test of commands after a core reset. All runs are listed in `Runs <../runs/README.rst>`__.
+The RTL was frozen at commit c956fcf (`RTL freeze <../runs/rtl_freeze.rst>`__). A later RTL change needs a reason from a report, a design review or a failing test. The changes since are the register-map changes of releases 1.1 and 1.3, the clock gates of release 1.5, the compact derivative's bank, whose last change followed a failing test of commands after a core reset, and the change queue's drop of release 1.8, which followed a failing directed test. All runs are listed in `Runs <../runs/README.rst>`__.
 
 Builds and targets
 ==================
 
-``make ci`` is the test command that CI runs. It runs the model's tests, the sign-off function checks with coverage and mutants at both levels and the function checks of the 1.25 GHz grade and of the compact partition, the bank tests and each one's fault, and the protocol checkers on their forced cases and bound into the testbench. It then runs the partition's flow through detailed placement with its floorplan and scan checks, and the equivalence check of that placed netlist against the RTL, of both levels' synthesized netlists against release 1.3's RTL with the memory gates patched in and of the top's netlist against its own RTL. Last come ``signoff run --early`` at both levels of release 1.5, the 1.25 GHz grade and the compact derivative, and the four-state simulation of the top with either partition. Each step prints its time, and the last line counts the steps that passed and failed.
+``make ci`` is the test command that CI runs. It runs the model's tests, the sign-off function checks with coverage and mutants at both levels and the function checks of the 1.25 GHz grade and of the compact partition, the bank tests and each one's fault, the change queue's directed test and its fault, and the protocol checkers on their forced cases and bound into the testbench. It then runs the partition's flow through detailed placement with its floorplan and scan checks, and the equivalence check of that placed netlist against the RTL, of release 1.7's synthesized netlists of both levels against release 1.3's RTL with the memory gates patched in and of the top's current netlist against its own RTL. Last come ``signoff run --early`` at both levels of the 1.1 GHz part, the 1.25 GHz grade and the compact derivative, and the four-state simulation of the top with either partition. Each step prints its time, and the last line counts the steps that passed and failed.
 
 .. list-table::
    :header-rows: 1
@@ -401,11 +413,13 @@ Builds and targets
    * - ``make cases``
      - The vectors, regenerated with the reference model
    * - ``make synth``
-     - Release 1.5's synthesized netlists of both levels
+     - The synthesized netlists of the current RTL at both levels, with release 1.3's at both levels and release 1.7's top
    * - ``make place-reader route-reader views-reader``, ``make route-top``
-     - The partition and the top of release 1.5
-   * - ``make release-1.5``
-     - Both levels of release 1.5
+     - The partition of release 1.5 and the top of release 1.8
+   * - ``make grade-1100``, ``make grade-1250``, ``make grade-compact``
+     - Both levels of each part: release 1.8's top with the partition of release 1.5, 1.7 or 1.6. ``make release-1.8`` builds all three.
+   * - ``make release-1.5``, ``make release-1.6``, ``make release-1.7``
+     - Both levels of releases 1.5 (1.1 GHz), 1.6 (compact) and 1.7 (1.25 GHz), the tops from release 1.7's top RTL
    * - ``make release-1.0``
      - The routed release-1.0 top
    * - ``make release-1.1``
@@ -414,16 +428,16 @@ Builds and targets
      - Both levels of release 1.2
    * - ``make release-1.3``
      - The top of release 1.3, the change in metal alone on the top of release 1.2, with release 1.2's partition
-   * - ``make rtl-1.3``, ``make synth-1.3``
-     - Release 1.3's RTL from its reverse patch, and its synthesis at both levels
-   * - ``make release-1.3-patch``
-     - The reverse patch, written again after a change of the RTL
+   * - ``make rtl-1.3``, ``make synth-1.3``, ``make synth-1.7``
+     - Release 1.3's RTL from its reverse patch and its synthesis at both levels, and the synthesis of release 1.7's top
+   * - ``make release-1.3-patch``, ``make release-1.7-patch``
+     - The reverse patches, written again after a change of the RTL
    * - ``make equivalence-release``
-     - Both levels' netlists against release 1.3's RTL
+     - Release 1.7's netlists of both levels against release 1.3's RTL
    * - ``make equivalence-top``
-     - The top's netlist against its RTL
-   * - ``make grade-1250`` or ``make release-1.4``
-     - Both levels of the 1.25 GHz grade
+     - The top's current netlist against its RTL
+   * - ``make release-1.4``
+     - Both levels of the 1.25 GHz grade of release 1.4
    * - ``make bench-1250``, ``make early-1250``
      - The grade's function checks and early sign-off, in CI
    * - ``make grade-compact``
@@ -434,8 +448,10 @@ Builds and targets
      - The four-state simulation of the compact top
    * - ``make bank-tests``, ``make bank-faults``
      - The compact bank's tests, and each seen to fail on its fault patch
+   * - ``make queue-tests``, ``make queue-faults``
+     - The change queue's directed test at the end of its retention, and the test seen to fail on the old queue
    * - ``make signoff``
-     - Every level of both grades and of the compact derivative from the netlists to GDS, releases 1.0 to 1.3 included, then the whole sign-off of all six configurations, the partitions first
+     - Every level of the three parts from the netlists to GDS, releases 1.0 to 1.7 included, then the whole sign-off of all six configurations, the partitions first
    * - ``make mask-list``
      - The masks that release 1.3 changed
    * - ``make measure``
@@ -447,7 +463,7 @@ Builds and targets
    * - ``make handoff``
      - GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode of both levels
    * - ``make picture-routed``, ``make picture-spares``, ``make picture-eco``
-     - The pictures of release 1.5 and release 1.3 above
+     - The pictures of the routed top and its spares, and of release 1.3's change
    * - ``GRADE=1250`` on ``make measure``, ``make scan-shift`` and ``make picture-routed``
      - The same at 800 ps. ``make all-1250`` runs all three.
    * - ``GRADE=compact`` on ``make measure``, ``make scan-shift``, ``make picture-routed`` and ``make handoff-grade``
@@ -457,4 +473,4 @@ Builds and targets
 
 ``build/`` holds every output and is never committed.
 
-Each stage keeps a stamp in ``build/stamps/`` with the hashes of the files it reads and of the stages before it. The stages are the synthesis of each level and of each older release's RTL, then for each release's build of each level the floorplan, placement, clock tree, routing, finish and views, and the top's ECO of release 1.1 and its change of release 1.3, each with its finish. Make redoes a stage when that content changes, together with the stages after it, and not for the dates that a checkout gives its files, so a kept ``build/`` serves a fresh clone. Deleting a stage's stamp redoes that stage (`Stages reused by content, not by date <../runs/reuse_01.rst>`__).
+Each stage keeps a stamp in ``build/stamps/`` with the hashes of the files it reads and of the stages before it. The stages are the synthesis of each level and of each older release's RTL, then for each release's build of each level the floorplan, placement, clock tree, routing, finish and views, and the top's ECO of release 1.1 and its change of release 1.3, each with its finish. The tops of releases 1.5 to 1.8 are builds of their own. Make redoes a stage when that content changes, together with the stages after it, and not for the dates that a checkout gives its files, so a kept ``build/`` serves a fresh clone. Deleting a stage's stamp redoes that stage (`Stages reused by content, not by date <../runs/reuse_01.rst>`__).

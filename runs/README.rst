@@ -758,6 +758,46 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router, 0 deck
      - 8,241.3 and 47,157 um2 die
      - `Release 1.7 <release_1_7.rst>`__
+   * - ``make queue-tests queue-faults``, commit 9bd9f81
+     - top RTL with four partitions
+     - directed test of the change queue, 16 cases PASS, 10 FAIL on the old queue
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - RTL
+     - `Adjacent change queue at the end of its retention <queue_retention_01.rst>`__
+   * - ``make grade-1100 grade-1250 grade-compact``, work build, commits 96a2e2b to 16e0fbd
+     - top
+     - release 1.8, the three tops and the compact top again with its column aimed 10 ps earlier; clock FAIL on the first compact top (+16.4 ps)
+     - +119.8, +44.2 and +112.5
+     - 0
+     - +12.3, +13.1 and +10.0
+     - cleared by the router
+     - 0 router
+     - 47,157, 47,157 and 43,390 um2 die
+     - `Release 1.8 <release_1_8.rst>`__
+   * - ``signoff run --record``, work build, inputs of commit 16e0fbd
+     - partition and top, all three parts
+     - whole sign-off, PASS at five levels, the 1.1 GHz top FAIL on crossings in shift (the resets' synchronizers, listed since)
+     - +27.1, +19.4, +25.6 (partitions)
+     - 0
+     - +7.2, +6.8, +8.5 (partitions)
+     - cleared by the router
+     - 0 router, 0 deck
+     - as above
+     - `Release 1.8 <release_1_8.rst>`__
+   * - release run, clean checkout of commit e22c777
+     - partition and top, all three parts
+     - ``make signoff SIGNOFF_ARGS=--release`` over all six levels, PASS
+     - +27.1, +19.4, +25.6; +119.8, +44.2, +112.5
+     - 0
+     - +7.2, +6.8, +8.5; +12.3, +13.1, +10.0
+     - cleared by the router
+     - 0 router, 0 deck
+     - as above
+     - `Release 1.8 <release_1_8.rst>`__
 
 Other records
 =============
@@ -816,3 +856,5 @@ Other records
 - `Release 1.7 layouts <layout_1_7_01.rst>`__: the layout runs of release 1.7 that decided a setting, the router's short at the bank's pins and its reroute, the west input budget, the spare groups for the 800 ps reach, the spine and column aimed at release 1.4's clock arrivals, the column's inputs repaired against flat timing's reference, and the clock gates' enable slack.
 - `Power of release 1.7 at 1.25 GHz <power_04.rst>`__: both grade levels' power against release 1.4's by class and unit, with the logic outside the memories, and the partition's power ceiling.
 - `Release 1.7 <release_1_7.rst>`__: the release run of release 1.7 from a clean checkout with the locked limits and testbench beside it, ``signoff run --release`` on both grade levels, the grade's measures, scan shift, hand-off and picture, release 1.4's power, and the fourteen DEFs, what the run left out.
+- `Adjacent change queue at the end of its retention <queue_retention_01.rst>`__: the directed test of the skew buffers' change queue with a lane retargeted at the end of the oldest change's retention, its sixteen cases on the mended and the old queue, and what it does not see.
+- `Release 1.8 <release_1_8.rst>`__: the layouts of release 1.8's three tops, the compact column aimed again, the shift mode with ``scan_en`` free and the resets' crossing it showed, and the release run from a clean checkout with ``make signoff`` over all six configurations under ``--release``, the measures, scan shift, hand-off and pictures of all three parts, the mask list and the seventeen DEFs.
