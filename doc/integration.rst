@@ -108,7 +108,7 @@ Every scan chain keeps the length that it has in the release replaced, and the p
 Release 1.5
 ===========
 
-Release 1.5 is a drop-in replacement of release 1.3 at 1.1 GHz that draws less power. The function, the register map, the cycle counts at every port, the ports, the pins and their order and the outline are those of release 1.3 at both levels, by sign-off's frozen tables against release 1.3's DEFs, and the cells keep the names ``crosstrack_top`` and ``crosstrack_reader``. Both levels are laid out again from RTL with clock gates on the coefficient bank, the skew memories, the correlator totals, the skew buffers' change history and the servo port registers (Specification, Clock gates), and with smaller clock trees (`Release 1.5 layouts and clock arrival <../runs/layout_1_5_01.rst>`__). ``make handoff`` writes release 1.5's views into ``build/handoff`` under the names listed under Views.
+Release 1.5 is a drop-in replacement of release 1.3 at 1.1 GHz that draws less power. The function, the register map, the cycle counts at every port, the ports, the pins and their order and the outline are those of release 1.3 at both levels, by sign-off's frozen tables against release 1.3's DEFs, and the cells keep the names ``crosstrack_top`` and ``crosstrack_reader``. Both levels are laid out again from RTL with clock gates on the coefficient bank, the skew memories, the correlator totals, the skew buffers' change history and the servo port registers (Specification, Clock gates), and with smaller clock trees (`Release 1.5 layouts and clock arrival <../runs/layout_1_5_01.rst>`__). Its release run wrote release 1.5's views into ``build/handoff`` under the names listed under Views, where ``make handoff`` now writes release 1.8's.
 
 .. list-table::
    :header-rows: 1
@@ -218,9 +218,9 @@ Each partition of release 1.5 has 18 spare groups, where release 1.3 has 15, fou
 Speed grade 1.25 GHz
 ====================
 
-This section describes the grade as release 1.4 built it, from release 1.3's RTL. Release 1.7 replaces release 1.4's layouts and views under the same names (Release 1.7), and ``build/handoff_1250`` now holds release 1.7's views. The 1.25 GHz grade is a drop-in part for release 1.3. It takes ``clk`` at 800 ps and has the function, the register map, the cycle counts, the ports, the pins and their order and the outline of release 1.3 at both levels (Specification, Speed grade 1.25 GHz). Its cells keep the names ``crosstrack_top`` and ``crosstrack_reader``, so the SoC's netlist instantiates either grade unchanged. Only one grade's views can be read at a time.
+This section describes the grade as release 1.4 built it, from release 1.3's RTL. Release 1.7 replaced release 1.4's layouts and views under the same names (Release 1.7), and release 1.8 replaced release 1.7's top (Release 1.8), whose views ``build/handoff_1250`` now holds. The 1.25 GHz grade is a drop-in part for release 1.3. It takes ``clk`` at 800 ps and has the function, the register map, the cycle counts, the ports, the pins and their order and the outline of release 1.3 at both levels (Specification, Speed grade 1.25 GHz). Its cells keep the names ``crosstrack_top`` and ``crosstrack_reader``, so the SoC's netlist instantiates either grade unchanged. Only one grade's views can be read at a time.
 
-``make handoff`` writes both grades, the 1.1 GHz design of release 1.3 into ``build/handoff`` and the 1.25 GHz grade into ``build/handoff_1250``. Each folder holds the same 22 file names, eleven for each level, as listed under Views. The DEF files are not handed off.
+Release 1.4's release run wrote both grades, the 1.1 GHz design of release 1.3 into ``build/handoff`` and the 1.25 GHz grade into ``build/handoff_1250``. Each folder holds the same 22 file names, eleven for each level, as listed under Views. The DEF files are not handed off.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +273,7 @@ The grade has 18 spare groups in each partition and 39 at the top, where release
 Release 1.7
 ===========
 
-Release 1.7 replaces release 1.4 as the 1.25 GHz grade under the same level names, ``crosstrack_reader_1250`` and ``crosstrack_top_1250``, and cells ``crosstrack_reader`` and ``crosstrack_top``. It has release 1.4's function, register map, cycle count at every port, ports, pins, pin order and outline, by sign-off's frozen tables against release 1.4's DEFs, and is laid out again from release 1.5's RTL with its clock gates (Specification, Release 1.7 on the current RTL). ``make handoff`` writes its 22 views into ``build/handoff_1250``, under the names listed under Views.
+Release 1.7 replaces release 1.4 as the 1.25 GHz grade under the same level names, ``crosstrack_reader_1250`` and ``crosstrack_top_1250``, and cells ``crosstrack_reader`` and ``crosstrack_top``. It has release 1.4's function, register map, cycle count at every port, ports, pins, pin order and outline, by sign-off's frozen tables against release 1.4's DEFs, and is laid out again from release 1.5's RTL with its clock gates (Specification, Release 1.7 on the current RTL). Its release run wrote its 22 views into ``build/handoff_1250``, under the names listed under Views.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +371,7 @@ The power figures rest on the SRAMs' assumed power and on their typical-only Lib
 Compact derivative
 ==================
 
-The compact derivative of release 1.5 has release 1.5's function, register map, cycle counts at the ports, ports and pin order at both levels, and puts each partition's coefficient bank on a 256x64 memory in smaller outlines (Specification, Compact derivative). Its cells keep the names ``crosstrack_top`` and ``crosstrack_reader``, so the SoC's netlist instantiates it unchanged, but its LEF has another outline. ``make handoff`` writes its 22 views into ``build/handoff_compact`` under the names listed under Views. Figures below come from its sign-off and the project's scripts in the work build of commit 28ab690 (`Sign-off of the compact derivative <../runs/signoff_compact_01.rst>`__), which the release run repeats (`Release 1.6 <../runs/release_1_6.rst>`__).
+The compact derivative of release 1.5 has release 1.5's function, register map, cycle counts at the ports, ports and pin order at both levels, and puts each partition's coefficient bank on a 256x64 memory in smaller outlines (Specification, Compact derivative). Its cells keep the names ``crosstrack_top`` and ``crosstrack_reader``, so the SoC's netlist instantiates it unchanged, but its LEF has another outline. Its release run wrote its 22 views into ``build/handoff_compact`` under the names listed under Views. Figures below come from its sign-off and the project's scripts in the work build of commit 28ab690 (`Sign-off of the compact derivative <../runs/signoff_compact_01.rst>`__), which the release run repeats (`Release 1.6 <../runs/release_1_6.rst>`__).
 
 .. list-table::
    :header-rows: 1
