@@ -98,9 +98,12 @@ assertions_checkers = tb/checkers/reset_arming.sv tb/checkers/relay_station_chec
 	tb/checkers/register_node_checker.sv tb/checkers/fit_solver_checker.sv tb/checkers/axi_slave_checker.sv
 assertions_bench_binary = $(assertions_dir)/bench/$(sim_bench_top)
 
+# The twelve runs take seconds, and the optimizing compile of the model took
+# four minutes, so the model is compiled without optimization.
 $(assertions_bench_binary): $(sim_rtl) $(sim_models) $(sim_bench) $(assertions_checkers) $(sim_design)
 	mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
+		-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 		--top-module $(sim_bench_top) --Mdir $(@D) -o $(sim_bench_top) \
 		$(sim_cells) $(sim_rtl) $(sim_models) $(assertions_checkers) $(filter-out $(assertions_checkers),$(sim_bench)) \
 		> $(@D)/build.log 2>&1 || { grep -A3 '%Error' $(@D)/build.log | head -40; exit 1; }
