@@ -52,7 +52,7 @@ Release history
    * - 1.8
      - e22c777
      - The adjacent change queue drops a change once it is 2,048 cycles old, also while a read lane takes a new set delay, so a change that fits is no longer refused then. ``scan_en`` is timed in the shift mode of every level. The three tops are laid out again from the mended RTL, beside the partitions of releases 1.5, 1.7 and 1.6.
-     - From a clean checkout of e22c777. Later commits change only documents, run records, the mask list's path to the 1.1 GHz top, with which it then passed in the same checkout, and the cores that CI's steps take (`Release 1.8 <../runs/release_1_8.rst>`__).
+     - From a clean checkout of e22c777. Later commits change only documents, run records, the mask list's path to the 1.1 GHz top, with which it then passed in the same checkout, and CI's cores and the protocol checkers' testbench build, with which CI takes 17.2 minutes (`Release 1.8 <../runs/release_1_8.rst>`__).
 
 Release 1.0
 ===========
@@ -389,7 +389,6 @@ The items below are open in the releases above. Each names the run record that h
 - The compact top's grid was to be settled by a drop check on its first placed layout, but sign-off's drop check needs extracted wires, so the trial ran on the first routed compact top, which kept release 1.5's grid (1.63% VDD and 1.73% VSS with partitions at 24.05 mW, `Static drop of the compact top <../runs/ir_compact_01.rst>`__).
 - The protocol checkers were not bound into the compact partition's runs, and were not run at 800 ps (`Release 1.6 <../runs/release_1_6.rst>`__, `Release 1.5 <../runs/release_1_5.rst>`__).
 - Paths through the SRAMs, power and drop rest on the SRAMs' typical-only Liberty and on their power from the requirements, and are estimates (`Power of release 1.5 <../runs/power_02.rst>`__).
-- CI took 20.1 minutes on a clean clone of commit c77e09d, 5 s over its aim of 20 minutes, with its sign-off runs and simulator builds given 14 cores (`Release 1.8 <../runs/release_1_8.rst>`__).
 - Release 1.4 can no longer be signed off under its level names, whose limits now hold release 1.7's power goals. Its last whole sign-off is in the release run of release 1.6 (`Release 1.6 <../runs/release_1_6.rst>`__).
 
 RTL freeze

@@ -54,7 +54,6 @@ The open items are these. Each is discussed in [Releases](doc/releases.rst), Ope
 - The 1.25 GHz partition's 33.8 mW ceiling is scaled, not run at that power ([Power of release 1.7 at 1.25 GHz](runs/power_04.rst)).
 - Release 1.8's smallest margins are readers 2 and 3 of the 1.25 GHz grade, clocked 9.3 ps after release 1.7's against the 10 ps bound, the compact top's `axi` registers at +8.4 ps against release 1.6's, and `scan_en` in the 1.25 GHz grade with 0.21 ns left of its 3 ns ([Release 1.8](runs/release_1_8.rst)).
 - The directed test of the change queue does not see alone the start of a lane that retargets in the cycle of a drop, whose effect falls inside the lane's settling ([Adjacent change queue at the end of its retention](runs/queue_retention_01.rst)).
-- CI took 20.1 minutes on a clean clone, 5 s over its aim of 20 minutes ([Release 1.8](runs/release_1_8.rst)).
 - Release 1.4 can no longer be signed off under its level names, whose limits now hold release 1.7's power goals. Its last run is that of release 1.6 ([Release 1.6](runs/release_1_6.rst)).
 - The reference model leaves out the holds for a read lane's settling, which its vectors never reach ([Releases](doc/releases.rst), Open items).
 - Mutants 26 and 103 of the partition survive, one unreachable by any specified input, one equivalent ([Mutant 26 and the range of the normalised terms](runs/mutants_04.rst)).
