@@ -221,6 +221,6 @@ What was not run or not met
 ===========================
 
 - ``make mask-list`` failed in the run as given above, and passed only at the later commit.
-- ``make power-1.4`` was not run. Release 1.4's power is that of its own record (`Power of release 1.7 at 1.25 GHz <power_04.rst>`__).
+- ``make power-1.4`` was not run in the release run. In the work build of commit b7a21ac, which maps the grade's new top paths to release 1.4's, it gave 31.155 mW a partition and 24.587 mW for the top's own logic, equal to its record (`Power of release 1.7 at 1.25 GHz <power_04.rst>`__).
 - The protocol checkers were not run at 800 ps or on the compact partition, as in the releases before.
 - CI ran on its own after this run. On a clean clone of commit c77e09d with an empty ``HOME``, 20 of 20 steps passed in 20.1 minutes (1,205 s), 5 s over the aim of 20 minutes, with 14 cores for each step's sign-off runs and simulator builds; ``assertions-bench`` took 251 s, almost all of it the optimizing compile of the model. With that build compiled without optimization (commit ceb18a5), 20 of 20 steps passed in 17.2 minutes (1,031 s), ``assertions-bench`` in 44 s, ``mutants`` in 219 s and the three ``early`` runs in 102 to 138 s.
