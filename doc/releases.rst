@@ -374,7 +374,7 @@ The items below are open in the releases above. Each names the run record that h
 - A 1.25 GHz partition of release 1.7 may draw at most 33.8 mW, 6.7 mW above its measured 27.07 mW, before its own 0.4% share of the drop binds. That ceiling is scaled from the drop at 27.07 mW and was not run at that power (`Power of release 1.7 at 1.25 GHz <../runs/power_04.rst>`__). Release 1.4's was 33.9 mW.
 - Release 1.8's smallest margins are readers 2 and 3 of the 1.25 GHz grade, whose port registers are clocked 9.2 to 9.3 ps after release 1.7's against the bound of 10 ps, the compact top's ``axi`` registers at +8.4 ps against release 1.6's, and ``scan_en`` in the 1.25 GHz grade, whose slowest path leaves 0.21 ns of its 3 ns at SS in flat timing (`Release 1.8 <../runs/release_1_8.rst>`__). The trees move by a few ps from one layout of a netlist to the next, and each top keeps the column aim of the release it replaces, the compact top's moved by 10 ps.
 - The directed test of the change queue does not see alone the second part of its mend, by which a lane that retargets in the cycle of a drop starts after the dropped entry. Without it the lane would take the same value one cycle later, inside its 32 cycles of settling, in which no sector reads it (`Adjacent change queue at the end of its retention <../runs/queue_retention_01.rst>`__).
-- The reference model holds no sector for a read lane's settling, neither one that applies a SKEW write that changed the shadow fewer than 33 cycles before its start nor one whose start applies a commit fewer than 34 cycles after an apply that moved a set delay (Specification, Fill and hold), and it refuses no stimulus that does so. Its vectors write every commit after the previous apply and at least 100 cycles before the start that applies it, so none reaches those holds.
+- The reference model holds no sector for a read lane's settling, neither one that applies a SKEW write that changed the shadow fewer than 33 cycles before its start nor one whose start applies a commit fewer than 34 cycles after the previous apply, if that apply moved a set delay (Specification, Fill and hold), and it refuses no stimulus that does so. Its vectors write every commit after the previous apply and at least 100 cycles before the start that applies it, so none reaches those holds.
 - Two mutants of the partition survive, each with its reason in `Mutant 26 and the range of the normalised terms <../runs/mutants_04.rst>`__. Mutant 26 changes the value of the solver's clamp, which no input allowed by the specification reaches (Specification, Range of the normalised terms). The model's tests check that bound on drawn sectors and meet both ends of the range. Mutant 103 is equivalent in every reachable state.
 - The protocol checkers are bound into the testbench in the project's own RTL runs (``make assertions-bench``), not in sign-off's bench, whose design check refuses a testbench that reaches inside the design (`Protocol checkers bound from the bench <../runs/assertions_01.rst>`__).
 - The top's static drop on VSS is 1.71% against its 2.0% share, and 2.00% together with the partition's against 2.5%. Its cause is the position of the bumps against reader 0 (`Static drop at the top by rail and bump <../runs/ir_01.rst>`__), and the figure rests on the assumed bump map.

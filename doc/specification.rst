@@ -401,7 +401,7 @@ A refused change sets STATUS bit 1 and holds every sector that is open at some t
 Fill and hold
 -------------
 
-Both kinds of buffer are written every cycle from the end of the core reset on, and a delay change moves only the read side. A skew buffer counts as filled once ceil(D/4) cycles and a margin of less than 32 cycles have passed since the core reset ended, and the sample buffer likewise with ceil(L/4). A sector that starts fewer than ceil(D/4) or ceil(L/4) cycles after the end of the core reset is always held, and one that starts 32 or more cycles later than that is not held for this reason. The read stream that follows a shadow delay also needs time to settle. A sector is therefore held when it applies the value of a SKEW write that changed the shadow fewer than 33 cycles before its start, or when its start applies a commit fewer than 34 cycles after an apply that moved either set delay (top hold). It is also held when it applies a SAMPLE_DELAY value written (or a previous apply made) fewer than 16 cycles before it (partition hold). A commit answered at least 64 cycles ahead of the sector start never meets this.
+Both kinds of buffer are written every cycle from the end of the core reset on, and a delay change moves only the read side. A skew buffer counts as filled once ceil(D/4) cycles and a margin of less than 32 cycles have passed since the core reset ended, and the sample buffer likewise with ceil(L/4). A sector that starts fewer than ceil(D/4) or ceil(L/4) cycles after the end of the core reset is always held, and one that starts 32 or more cycles later than that is not held for this reason. The read stream that follows a shadow delay also needs time to settle. A sector is therefore held when it applies the value of a SKEW write that changed the shadow fewer than 33 cycles before its start, or when its start applies a commit fewer than 34 cycles after the previous apply, if that apply moved either set delay (top hold). It is also held when it applies a SAMPLE_DELAY value written (or a previous apply made) fewer than 16 cycles before it (partition hold). A commit answered at least 64 cycles ahead of the sector start never meets this.
 
 The top hold travels with the sector end on the broadcast. It is set when either skew buffer was not filled or not settled at the sector start, as above, when the delayed adjacent valid was low for any of the four decisions of any cycle from the sector start to its end, or when a refused change holds the sector (Skew buffers). The partition hold is set when the sample buffer was not filled or not settled at the sector start. A held estimate is flagged and keeps the set in force.
 
